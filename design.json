@@ -1,0 +1,40 @@
+{
+  "top": "fsr_chip",
+  "files": [
+    "rtl/fsr_pkg.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_invert.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/elastic_buffer.sv",
+    "rtl/clock_reset.sv",
+    "rtl/phy_wrapper.sv",
+    "rtl/spi_target.sv",
+    "rtl/register_file.sv",
+    "rtl/calendar_arbiter.sv",
+    "rtl/sdram_controller.sv",
+    "rtl/ingest_port.sv",
+    "rtl/output_timing.sv",
+    "rtl/playout_port.sv",
+    "rtl/fsr_core.sv",
+    "rtl/sdi_phy.sv",
+    "rtl/fsr_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "spi_sclk", "period_ns": 100.0, "target_ns": 100.0},
+    {"port": "genlock_clk", "period_ns": 37.037, "target_ns": 37.037}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/fsr_model.py",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "sdi_phy"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_port_mbps_min", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
