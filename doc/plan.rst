@@ -343,9 +343,10 @@ Each field's two CRCs (active picture AP, full field FF) use the CRC-CCITT
 polynomial x^16 + x^12 + x^5 + 1 over all ten bits of each sample, least
 significant bit first, starting from zero at the first sample of the field.
 AP covers the active samples of the field's active lines. FF covers every
-sample of the field's active lines except the EAV and SAV words. The EDH
-packet of a field is in the HANC of its EDH line, ending on the sample before
-SAV. Its format is in the interface specification.
+sample of the field's active lines except the EAV and SAV words. A field's
+CRCs travel in the EDH packet on the EDH line of the following field, in its
+HANC, ending on the sample before SAV. The format is in the interface
+specification.
 
 An ingest port compares the received CRCs against its own and counts AP and
 FF mismatches per lane. A packet whose valid flag is clear is not compared. A
