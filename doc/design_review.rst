@@ -1,0 +1,190 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and got only the requirements and the plan. Each looked for one kind of
+failure (ordinary operation; limits, errors and mode changes; budgets), worked
+concrete cases and recomputed the budgets against the kit's Liberty and LEF
+files. Nothing was run. Every finding was confirmed and the plan was changed.
+A second reading of the plan and the requirements later raised six more cases
+(R1 to R6), which are kept here in the same form.
+
+The last column names the bench run (``+test=NAME``), model or sign-off check
+that covers the case. Where it says "planned", the run is not yet in the bench,
+and ``tb/pending`` or ``signoff/pending`` lists it.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 1
+     - A round lacks a write while one source feeds all three outputs. Reads
+       are R0 R0 R0, so W0 sits next to a read of another row of bank 0 in any
+       order, and look-ahead would close the bank inside its own burst.
+     - serious
+     - The controller waits out tWR, tRP and tRCD for the row change in one
+       bank. The missing burst frees 8 cycles against about 5.
+     - round scheduler model; ``shared_source`` run
+   * - 2
+     - Input slightly slow, offset 2. At output frame start the rule repeats
+       frame k-2, but the playout buffer already holds about 512 words of the
+       frame after it. Flushing underflows; keeping them plays a wrong line.
+     - serious
+     - The frame is chosen when the fetch reaches the end of a frame, and a
+       switch is applied at the switch word. One decision per source. The
+       playout port checks alignment by word count.
+     - frame ownership model; ``repeat_drop`` and ``switching`` runs
+   * - 3
+     - The six-line workload ends 384 us after start, but the first frame a
+       playout port may read exists only after a whole frame plus SDRAM
+       initialization.
+     - serious
+     - Frame geometry in registers with the standards' reset values. The
+       workload runs short frames of full-length lines until every output
+       plays, then measures six lines.
+     - ``workload`` run
+   * - 4
+     - Lane 1 loses lock with 10 words in its buffer. Resetting the write
+       pointer alone lets the core side read a level of 728 and write stale
+       bursts into the ring.
+     - serious
+     - A lock or enable reset covers both sides of the buffer and the
+       arbiter's port state. Neither side transfers until both are out of
+       reset.
+     - ``resets`` run
+   * - 5
+     - rst_n rises with sclk idle. A two-stage SPI reset synchronizer needs
+       two sclk edges, so the first transaction loses two bits.
+     - serious
+     - The bit counter and shift register are held in reset while rst_n is
+       low or spi_cs_n is high, and released by spi_cs_n falling.
+     - ``spi`` and ``resets`` runs
+   * - 6
+     - On a tester every LOCKED input is low. If the lock terms act after the
+       test bypass, the receive and transmit domains stay in reset in shift.
+     - serious
+     - In test mode each domain's reset is the rst_n pad alone, lock terms
+       masked.
+     - scan shift simulation with every LOCKED low (planned)
+   * - 7
+     - The 10 pF board load is above every kit output pad's Liberty
+       max_capacitance at the slow corner, though the delay tables reach it.
+     - serious
+     - Pads are chosen by their tables and the output budget; their outside
+       pins are listed for the board load as sign-off provides.
+     - sign-off electrical check (planned, after routing)
+   * - 8
+     - SPI mode 0 launching MISO on the falling edge gets 50 ns against a
+       50 ns output delay.
+     - serious
+     - MISO is launched on the rising edge right after the host samples.
+     - sign-off timing of spi_miso; ``spi`` run
+   * - 9
+     - The plan said the writer reaches the frame being read 0.1 frame after
+       the reader leaves it. With the writer halfway through its frame it
+       enters that region 0.607 frame in, behind the reader.
+     - minor
+     - The invariant is a ring distance of at least 2^20 - (2 + p) F words
+       from the write address forward to the read address.
+     - bench assertion in every run
+   * - 10
+     - Lane 1 drops at line 300 and relocks. The rule would pick the
+       half-written frame and show a torn frame with good EDH.
+     - minor
+     - A frame is complete only when its word count matches the standard.
+     - ``rejected_frames`` run
+   * - 11
+     - Lanes locked at reset release fill their buffers in 60.7 us, before
+       SDRAM initialization ends.
+     - minor
+     - Ingest discards input until the controller is ready, then begins at
+       the next frame start.
+     - ``workload`` run
+   * - 12
+     - After a relock or transmit reset the first EDH comparison covers a
+       partial field, and the first regenerated packet too.
+     - minor
+     - The first comparison is skipped; the first output packet has its
+       CRC-valid flags clear.
+     - ``resets`` run
+   * - 13
+     - SDRAM output slack with OCV on both pad delays is about 1.3 ns for
+       address and command and 1.05 ns for DQ, and goes negative if sdram_clk
+       leaves at the tree root.
+     - minor
+     - sdram_clk leaves from a cell placed with the address registers and
+       balanced as a clk_mem sink.
+     - sign-off timing of the SDRAM ports (planned, after routing)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A frame arrives one line short after an upstream switch and is not
+       recorded. The next frame starts after it, wraps, and overwrites the
+       start of the frame that outputs will repeat, displaced by a count that
+       is not a multiple of 5 words.
+     - serious
+     - A rejected or abandoned frame is written over by the next one, from
+       the same start address. Words beyond the standard's length are
+       dropped.
+     - frame ownership model; ``rejected_frames`` run
+   * - R2
+     - TX_LOCKED drops for 100 ns during a round's reads. The buffer and the
+       port state are reset, but a read burst already with the controller
+       returns its words into the empty buffer, displacing every later frame.
+     - serious
+     - The arbiter stops granting the port and holds both sides of its buffer
+       in reset until the controller reports that all its bursts, returning
+       read data included, have ended.
+     - ``resets`` run
+   * - R3
+     - Output 0 plays source 1 and the cable is pulled. Resetting "the
+       arbiter's state for the port" loses source 1's frame records, so the
+       output has nothing to repeat.
+     - serious
+     - A receive reset keeps the write address and the records. Outputs
+       repeat the last complete frame; ingest restarts over the abandoned
+       frame. Black is sent until a source has a complete frame.
+     - frame ownership model; ``resets`` run
+   * - R4
+     - The switching line starts at word 2,700 (625 lines), between bursts
+       and inside a sample, so a switch splices one sample from two sources.
+     - serious
+     - The switch word is a multiple of 40 words (128 samples), the first in
+       the active part of the switching line: 2,800 for 625 lines, 3,320 for
+       525.
+     - ``switching`` run
+   * - R5
+     - Scan capture is timed in neither mode, so hold races between the
+       former clock domains on the one test clock sign off clean.
+     - serious
+     - The shift mode is timed with scan_en free, so capture paths are timed
+       on the test clock at both corners.
+     - sign-off timing, shift mode
+   * - R6
+     - The slot table has no defined effect on burst order. Read as an order,
+       R0 W1 R2 W0 R1 W2 costs three turnarounds and 57.6 cycles a round.
+     - serious
+     - Entries select the ports and the round boundary; the arbiter alone
+       orders the bursts. Format, wrap, reset contents and repeated ports are
+       specified.
+     - ``limits`` run with a reordered table
