@@ -1,1 +1,2 @@
 # tools targets
+include tools/synth.mk

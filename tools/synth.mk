@@ -1,0 +1,55 @@
+# SYNTHESIS
+export PDK_ROOT ?= /opt/pdk
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC ?= constraints/func.sdc
+PHY_SLOW_LIB ?= phy/sdi_phy_slow_1p08V_125C.lib
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+synth: $(SYNTH_DIR)/fsr_chip.v
+
+$(SYNTH_DIR)/fsr_chip.v: tools/synth.tcl tools/synth.mk $(SYNTH_SDC) $(PHY_SLOW_LIB) design.json $(SYNTH_RTL)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	mkdir -p $(SYNTH_DIR)
+	echo $(SLOT_ENTRIES) > $(SYNTH_DIR)/slot_entries.txt
+	timeout 1800 gatesyn tools/synth.tcl $(SYNTH_DIR) $(SLOT_ENTRIES) $(PHY_SLOW_LIB) $(SYNTH_SDC) $(SYNTH_RTL) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/cells.txt | head -9
+
+# Every setting of the slot table that the specification accepts, each in a
+# folder of its own, for choosing the one nearest the planned cell count.
+SLOT_SWEEP ?= 32 48 64 80 96 112 128
+synth-sweep:
+	for entries in $(SLOT_SWEEP); do \
+	  mkdir -p $(SYNTH_DIR)/sweep/$$entries; \
+	  timeout 1800 gatesyn tools/synth.tcl $(SYNTH_DIR)/sweep/$$entries $$entries $(PHY_SLOW_LIB) $(SYNTH_SDC) $(SYNTH_RTL) \
+	    > $(SYNTH_DIR)/sweep/$$entries/synth.log 2>&1 || exit 1; \
+	  echo "$$entries $$(grep '^logic ' $(SYNTH_DIR)/sweep/$$entries/cells.txt)"; \
+	done
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real build folder with its inputs one level below.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_NETLIST ?= $(SYNTH_DIR)/fsr_chip.v
+EQUIV_VIEWS := $(SYNTH_DIR)/equiv_views
+EQUIV_RTL := $(filter-out rtl/sdi_phy.sv,$(SYNTH_RTL)) $(EQUIV_VIEWS)/sdi_phy.sv
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	cp $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIV_DIR)/inputs/stdcell.lib
+	cp $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(EQUIV_DIR)/inputs/sram.lib
+	cp $(EQUIV_VIEWS)/io.lib $(EQUIV_VIEWS)/phy.lib $(EQUIV_DIR)/inputs/
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
+	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR)/inputs && timeout 1800 gatesyn ref --top fsr_chip -G SLOT_ENTRIES=$$(cat $(CURDIR)/$(SYNTH_DIR)/slot_entries.txt) \
+	  --lib stdcell.lib --lib io.lib --lib sram.lib --lib phy.lib --blackbox sdi_phy --ignore-assertions --three-state \
+	  --findings reference.found -o reference.v $(addprefix $(CURDIR)/,$(EQUIV_RTL)) > ../reference.log 2>&1 \
+	  || { tail -20 ../reference.log; exit 1; }
+	cd $(EQUIV_DIR) && timeout 2400 eqcheck --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -3 equiv.log; exit $$status
+
+.PHONY: synth synth-sweep equiv
