@@ -1,0 +1,88 @@
+# CORE CLOCK
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+
+# MEMORY CLOCK
+# Created on the clock mux after the divider register, because a generated
+# clock on the register's own output stops the clock tree builder.
+create_generated_clock -name clk_mem -source [get_ports clk_core] -divide_by 2 \
+    [get_pins u_core/u_clock_reset/u_mem_clock_mux/u_mux/X]
+
+# SDRAM CLOCK
+create_generated_clock -name clk_sdram -source [get_pins u_core/u_clock_reset/u_mem_clock_mux/u_mux/X] \
+    -master_clock clk_mem -divide_by 1 -invert [get_ports sdram_clk]
+
+# PHY CLOCKS
+create_clock -name clk_rx0 -period 37.037 [get_pins u_phy/RX0_CLK] ;# recovered clock of lane 0
+create_clock -name clk_rx1 -period 37.037 [get_pins u_phy/RX1_CLK] ;# recovered clock of lane 1
+create_clock -name clk_rx2 -period 37.037 [get_pins u_phy/RX2_CLK] ;# recovered clock of lane 2
+create_clock -name clk_tx -period 37.037 [get_pins u_phy/TX_CLK] ;# transmit clock from the PHY's PLL
+
+# SPI CLOCK
+create_clock -name clk_spi -period 100.0 [get_ports spi_sclk]
+
+# GENLOCK REFERENCE
+create_clock -name clk_genlock -period 37.037 [get_ports genlock_clk]
+
+# EVERY CLOCK
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The analog pad has one set of tables for every corner, so it takes the
+# derate of a cell with a typical view only.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
+
+# MODE
+# Functional mode holds the test clock muxes on their functional clocks and
+# keeps the SRAM enables and data pads out of scan.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off in functional mode, so the scan muxes pass functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# SDRAM
+# Address, command, masks and write data are launched by clk_mem and timed
+# against the forwarded clock at its own pin.
+set sdram_outputs [get_ports {sdram_cke sdram_cs_n sdram_ras_n sdram_cas_n sdram_we_n sdram_ba[*] sdram_a[*] sdram_dqm[*] sdram_dq[*]}]
+set_output_delay -clock clk_sdram -max 6.0 $sdram_outputs
+set_output_delay -clock clk_sdram -min -1.0 $sdram_outputs
+
+# Read data follows a rising sdram_clk and is captured on the falling edge of clk_mem.
+set_input_delay -clock clk_sdram -max 7.5 [get_ports sdram_dq[*]]
+set_input_delay -clock clk_sdram -min 2.5 [get_ports sdram_dq[*]]
+
+# SPI
+set_input_delay -clock clk_spi -max 45.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+set_output_delay -clock clk_spi -max 50.0 [get_ports spi_miso]
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
+
+# RESET AND INTERRUPT
+# rst_n only reaches reset synchronizers and the SPI target's reset, and irq
+# is a level for the host, so both are bounded instead of timed to a clock.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 8.333 -ignore_clock_latency -to [get_ports irq]
+set_false_path -hold -to [get_ports irq]
+
+# CLOCK DOMAIN CROSSINGS
+# The receive, transmit and SPI clocks are asynchronous to the core family
+# and meet it only through Gray pointers, synchronizers and held data. Each
+# crossing is bounded to one core period so that a synchronizer never sees
+# a stale value, and hold is not checked across.
+set core_clocks [get_clocks {clk_core clk_mem}]
+set asynchronous_clocks [get_clocks {clk_rx0 clk_rx1 clk_rx2 clk_tx clk_spi}]
+set_max_delay 8.333 -ignore_clock_latency -from $core_clocks -to $asynchronous_clocks
+set_max_delay 8.333 -ignore_clock_latency -from $asynchronous_clocks -to $core_clocks
+set_false_path -hold -from $core_clocks -to $asynchronous_clocks
+set_false_path -hold -from $asynchronous_clocks -to $core_clocks
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_core rst_n genlock_clk spi_sclk spi_cs_n spi_mosi test_mode scan_en}]
+set_load 10.0 [all_outputs]
+
+# The data pads carry the 10 pF board load both ways. A kit buffer driving it
+# would add some 10 ns that the SDRAM's own drivers do not take, so read data
+# gets the edge rate of an SDR SDRAM output instead.
+set_input_transition 1.0 [get_ports sdram_dq[*]]
+set_max_fanout 8 [current_design]
