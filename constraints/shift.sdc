@@ -19,10 +19,10 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The analog pad has one set of tables for every corner, so it takes the
-# derate of a cell with a typical view only.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
+# The analog pad and the PHY macro give the same delays at every corner, so
+# they take the derate of a cell with a typical view only.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/sg13g2_IOPadAnalog */sdi_phy}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/sg13g2_IOPadAnalog */sdi_phy}]
 
 # MODE
 # Test mode puts every register on clk_core through the clock muxes, bypasses
