@@ -264,4 +264,87 @@ package video_bench_pkg;
     endfunction
   endclass
 
+  // OUTPUT CHECK
+  // Takes the sent stream by raster position and checks TRS, the EDH packet
+  // against the CRCs of what was sent, and stored or black samples.
+  class output_check;
+    raster_t raster;
+    bit [15:0] ap_crc;
+    bit [15:0] ff_crc;
+    bit [15:0] last_ap_crc;
+    bit [15:0] last_ff_crc;
+    bit field_seen;
+    bit last_valid;
+    int errors;
+    int packets;
+    int clear_packets;
+    int stored_samples;
+    int black_samples;
+
+    function new(raster_t r);
+      raster = r;
+      errors = 0;
+      packets = 0;
+      clear_packets = 0;
+      stored_samples = 0;
+      black_samples = 0;
+      field_seen = 1'b0;
+      last_valid = 1'b0;
+      ap_crc = 0;
+      ff_crc = 0;
+    endfunction
+
+    function automatic void fail(int line, int x, string message);
+      errors++;
+      if (errors <= 10)
+        $display("ERROR: line %0d sample %0d: %s", line, x, message);
+    endfunction
+
+    // stored: the sample of the stored frame, or -1 where black is due;
+    // black_allowed: black may stand for the stored sample (underflow)
+    function automatic void take(int line, int x, bit [9:0] data, int stored, bit black_allowed);
+      bit f;
+      bit v;
+      bit [9:0] expected;
+      int first;
+      bit packet_word;
+      f = field_of(raster, line);
+      v = vblank_of(raster, line);
+      first = edh_first(raster);
+      if (x == 0 && (line == raster.first_line || line == raster.field2_line)) begin
+        last_ap_crc = ap_crc;
+        last_ff_crc = ff_crc;
+        last_valid = field_seen;
+        field_seen = 1'b1;
+        ap_crc = 0;
+        ff_crc = 0;
+      end
+      packet_word = edh_line(raster, line) && x >= first && x < first + 23;
+      if (x < 4) begin
+        expected = trs_word(x, f, v, 1'b1);
+      end else if (x >= raster.active_start - 4 && x < raster.active_start) begin
+        expected = trs_word(x - raster.active_start + 4, f, v, 1'b0);
+      end else if (packet_word) begin
+        expected = edh_word(x - first, last_ap_crc, last_ff_crc, last_valid);
+        if (x == first + 8) begin
+          packets++;
+          if (!data[7])
+            clear_packets++;
+        end
+      end else if (stored >= 0 && !(black_allowed && data == blank(x))) begin
+        expected = 10'(stored);
+        stored_samples++;
+      end else begin
+        expected = blank(x);
+        black_samples++;
+      end
+      if (data != expected)
+        fail(line, x, $sformatf("sent %03h, expected %03h", data, expected));
+      if (!v && x >= raster.active_start)
+        ap_crc = crc_step(ap_crc, data);
+      if (!v && x >= 4 && !(x >= raster.active_start - 4 && x < raster.active_start))
+        ff_crc = crc_step(ff_crc, data);
+    endfunction
+  endclass
+
 endpackage
