@@ -14,7 +14,6 @@ DATA_BITS = 10
 TRACK_STEP = 3.36
 PIN_STEPS = 2
 GROUP_GAP_STEPS = 12
-FIRST_PIN_STEPS = 27
 CORE_PIN_LAYER = "Metal4"
 CORE_PIN_WIDTH = 0.30
 CORE_PIN_DEPTH = 2.0
@@ -85,8 +84,11 @@ def core_groups():
 def pins():
     """Every pin with its direction, use, layer and rectangle in um."""
     result = []
-    step = FIRST_PIN_STEPS
-    for group in core_groups():
+    groups = core_groups()
+    count = sum(len(group) for group in groups)
+    span = (count - len(groups)) * PIN_STEPS + (len(groups) - 1) * GROUP_GAP_STEPS
+    step = round((WIDTH / TRACK_STEP - span) / 2)
+    for group in groups:
         for name, direction in group:
             centre = round(step * TRACK_STEP, 3)
             use = "clock" if name.endswith("_CLK") else "signal"
