@@ -210,7 +210,7 @@ module fsr_tb;
       fail("STATUS.SDRAM_READY never rose");
   endtask
 
-  // Lanes start two lines before a frame start, so that ingest sees an EAV with F = 1 first
+  // Lanes start two lines last_whole a frame start, so that ingest sees an EAV with F = 1 first
   task automatic start_lanes(input logic [2:0] lanes);
     for (int lane = 0; lane < 3; lane++)
       if (lanes[lane]) begin
@@ -388,48 +388,6 @@ module fsr_tb;
   int repeats [3];
   int drops [3];
 
-  // Each whole output frame shows one whole frame of its source, and the numbers never go back
-  task automatic check_sequence(input int output_index, input int source, input int min_step, input int max_step,
-                                input int min_frames);
-    int previous;
-    int count;
-    int step;
-    previous = -1;
-    count = 0;
-    repeats[output_index] = 0;
-    drops[output_index] = 0;
-    for (int i = 0; i < frame_count(output_index); i++) begin
-      int first_source;
-      int first_frame;
-      bit whole;
-      bit switched;
-      frame_info(output_index, i, first_source, first_frame, whole, switched);
-      if (!whole || first_source == 3 || first_source < 0)
-        continue;
-      if (first_source != source) begin
-        fail($sformatf("output %0d plays source %0d, expected %0d", output_index, first_source, source));
-        continue;
-      end
-      count++;
-      if (previous >= 0) begin
-        step = first_frame - previous;
-        if (step == 0)
-          repeats[output_index]++;
-        if (step > 1)
-          drops[output_index] += step - 1;
-        if (step < min_step || step > max_step)
-          fail($sformatf("output %0d: frame %0d follows frame %0d (steps %0d to %0d allowed)", output_index,
-                         first_frame, previous, min_step, max_step));
-      end
-      previous = first_frame;
-    end
-    if (count < min_frames)
-      fail($sformatf("output %0d: %0d whole frames of source %0d, at least %0d expected", output_index, count,
-                     source, min_frames));
-    $display("output %0d: %0d frames of source %0d, %0d repeated, %0d dropped", output_index, count, source,
-             repeats[output_index], drops[output_index]);
-  endtask
-
   function automatic int frame_count(int output_index);
     case (output_index)
       0: return u_output_0.frames.size();
@@ -438,27 +396,84 @@ module fsr_tb;
     endcase
   endfunction
 
-  function automatic void frame_info(int output_index, int i, output int source, output int frame, output bit whole,
-                                     output bit switched);
+  // Each whole output frame shows one whole frame of its source, chosen by the offset rule, never going back
+  task automatic check_sequence(input int output_index, input int source, input logic [2:0] offset_two,
+                                input int min_frames);
+    frame_record_t record;
+    int previous;
+    int count;
+    int offset;
+    int newest_early;
+    int newest_late;
+    previous = -1;
+    count = 0;
+    repeats[output_index] = 0;
+    drops[output_index] = 0;
+    offset = offset_two[source] ? 2 : 1;
+    for (int i = 0; i < frame_count(output_index); i++) begin
+      record = frame_record(output_index, i);
+      if (!record.whole || record.switched || record.first_source == 3)
+        continue;
+      if (record.first_source != source) begin
+        fail($sformatf("output %0d plays source %0d, expected %0d", output_index, record.first_source, source));
+        continue;
+      end
+      count++;
+      newest_early = newest_whole(source, record.start_ns - 2.0 * LINE_NS);
+      newest_late = newest_whole(source, record.start_ns);
+      if (record.first_frame < newest_early - (offset - 1) || record.first_frame > newest_late - (offset - 1))
+        fail($sformatf("output %0d plays frame %0d of source %0d at %.0f ns, offset %0d allows %0d to %0d",
+                       output_index, record.first_frame, source, record.start_ns, offset,
+                       newest_early - (offset - 1), newest_late - (offset - 1)));
+      if (previous >= 0) begin
+        if (record.first_frame < previous)
+          fail($sformatf("output %0d goes back from frame %0d to %0d", output_index, previous,
+                         record.first_frame));
+        else if (record.first_frame == previous)
+          repeats[output_index]++;
+        else
+          drops[output_index] += record.first_frame - previous - 1;
+      end
+      previous = record.first_frame;
+    end
+    if (count < min_frames)
+      fail($sformatf("output %0d: %0d whole frames of source %0d, at least %0d expected", output_index, count,
+                     source, min_frames));
+    $display("output %0d: %0d frames of source %0d, %0d repeated, %0d dropped", output_index, count, source,
+             repeats[output_index], drops[output_index]);
+  endtask
+
+  // Outputs on one source show the same frame in the same output frame
+  task automatic check_identical(input int first_output, input int second_output, input real from_ns,
+                                 input real to_ns);
+    frame_record_t a;
+    frame_record_t b;
+    int compared;
+    compared = 0;
+    for (int i = 0; i < frame_count(first_output); i++) begin
+      a = frame_record(first_output, i);
+      if (!a.whole || a.start_ns < from_ns || a.start_ns > to_ns)
+        continue;
+      for (int k = 0; k < frame_count(second_output); k++) begin
+        b = frame_record(second_output, k);
+        if (!b.whole || b.start_ns < a.start_ns - 1000.0 || b.start_ns > a.start_ns + 1000.0)
+          continue;
+        compared++;
+        if (a.second_source != b.second_source || a.second_frame != b.second_frame)
+          fail($sformatf("outputs %0d and %0d differ at %.0f ns: source %0d frame %0d against source %0d frame %0d",
+                         first_output, second_output, a.start_ns, a.second_source, a.second_frame,
+                         b.second_source, b.second_frame));
+      end
+    end
+    if (compared == 0)
+      fail($sformatf("outputs %0d and %0d have no frame in common to compare", first_output, second_output));
+  endtask
+
+  function automatic frame_record_t frame_record(int output_index, int i);
     case (output_index)
-      0: begin
-        source = u_output_0.frames[i].first_source;
-        frame = u_output_0.frames[i].first_frame;
-        whole = u_output_0.frames[i].whole;
-        switched = u_output_0.frames[i].switched;
-      end
-      1: begin
-        source = u_output_1.frames[i].first_source;
-        frame = u_output_1.frames[i].first_frame;
-        whole = u_output_1.frames[i].whole;
-        switched = u_output_1.frames[i].switched;
-      end
-      default: begin
-        source = u_output_2.frames[i].first_source;
-        frame = u_output_2.frames[i].first_frame;
-        whole = u_output_2.frames[i].whole;
-        switched = u_output_2.frames[i].switched;
-      end
+      0: return u_output_0.frames[i];
+      1: return u_output_1.frames[i];
+      default: return u_output_2.frames[i];
     endcase
   endfunction
 
@@ -491,7 +506,410 @@ module fsr_tb;
     read_register(ROUND_MAX, value);
     $display("ROUND_MAX register: %0d cycles", value[15:0]);
     for (int j = 0; j < 3; j++)
-      check_sequence(j, j, 1, 1, 2);
+      check_sequence(j, j, 3'b000, 2);
+  endtask
+
+  function automatic int generator_frame_of(int lane);
+    return generator_frame[lane];
+  endfunction
+
+  task automatic wait_frames(input real frames);
+    #((frames * FRAME_NS) * 1ns);
+  endtask
+
+  // Rates far enough from TX_CLK that repeats and drops fall inside a short run
+  task automatic run_repeat_drop();
+    bring_up(3'b111, 3'b111, 3'b110, 32'h0000_0210, 3'b111);
+    set_checking(1'b1);
+    rx_period_ns[0] = 37.037 * 1.25;
+    rx_period_ns[1] = 37.037 / 1.09;
+    wait_frames(8.0);
+    check_sequence(0, 0, 3'b110, 5);
+    check_sequence(1, 1, 3'b110, 5);
+    check_sequence(2, 2, 3'b110, 5);
+    if (repeats[0] == 0)
+      fail("the slow source was never repeated");
+    if (drops[0] != 0)
+      fail("the slow source had frames dropped");
+    if (repeats[1] != 0)
+      fail("the fast source had frames repeated");
+    if (repeats[2] != 0 || drops[2] != 0)
+      fail("the source at the output rate was repeated or dropped");
+    check_buffers(0);
+  endtask
+
+  // Switch while lines 3 to 4 play, away from the switch line
+  task automatic switch_sources(input logic [31:0] sources);
+    wait (u_output_0.line == 3);
+    write_register(OUTPUT_SRC, sources);
+  endtask
+
+  function automatic int switched_frames(int output_index, int old_source, int new_source);
+    frame_record_t record;
+    int count;
+    count = 0;
+    for (int i = 0; i < frame_count(output_index); i++) begin
+      record = frame_record(output_index, i);
+      if (!record.switched)
+        continue;
+      count++;
+      if (record.first_source != old_source || record.second_source != new_source)
+        fail($sformatf("output %0d switches from source %0d to %0d, expected %0d to %0d", output_index,
+                       record.first_source, record.second_source, old_source, new_source));
+    end
+    return count;
+  endfunction
+
+  task automatic run_switching();
+    real first_switch;
+    real second_switch;
+    frame_record_t record;
+    frame_record_t other;
+    bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0100, 3'b111);
+    set_checking(1'b1);
+    wait_frames(1.0);
+    first_switch = $realtime;
+    switch_sources(32'h0000_0002);
+    wait_frames(2.5);
+    second_switch = $realtime;
+    u_output_1.allow_black = 1'b1;
+    switch_sources(32'h0000_0032);
+    wait_frames(2.0);
+
+    if (switched_frames(0, 0, 2) != 1)
+      fail("output 0 did not switch exactly once from source 0 to 2");
+    if (switched_frames(2, 1, 0) != 1)
+      fail("output 2 did not switch exactly once from source 1 to 0");
+    if (switched_frames(1, 0, 3) != 1)
+      fail("output 1 did not switch exactly once from source 0 to black");
+    check_identical(0, 1, 0.0, first_switch - FRAME_NS);
+    check_identical(1, 2, first_switch + 2.0 * FRAME_NS, second_switch - FRAME_NS);
+
+    // The switched output takes the frame that the other output on its new source shows
+    for (int i = 0; i < frame_count(2); i++) begin
+      record = frame_record(2, i);
+      if (!record.switched)
+        continue;
+      for (int k = 0; k < frame_count(1); k++) begin
+        other = frame_record(1, k);
+        if (other.whole && other.start_ns > record.start_ns - 1000.0 && other.start_ns < record.start_ns + 1000.0
+            && other.first_frame != record.second_frame)
+          fail($sformatf("output 2 switches into frame %0d of source 0 while output 1 shows frame %0d",
+                         record.second_frame, other.first_frame));
+      end
+    end
+    check_buffers(0);
+  endtask
+
+  // EDH
+  task automatic check_reference_packets();
+    logic [9:0] reference [2 * EDH_WORDS];
+    bit [15:0] active_crc;
+    bit [15:0] full_crc;
+    bit [9:0] expected;
+    foreach (reference[k])
+      reference[k] = 10'h3ff;
+    $readmemh("tests/cases/edh_packets.hex", reference);
+    if (reference[3] !== 10'h1f4 || reference[EDH_WORDS + 3] !== 10'h1f4) begin
+      fail("tests/cases/edh_packets.hex from the reference model is missing or holds no packets");
+      return;
+    end
+    for (int field = 0; field < 2; field++) begin
+      picture_crcs(0, 0, field[0], active_crc, full_crc);
+      for (int k = 0; k < EDH_WORDS; k++) begin
+        expected = edh_word(k, active_crc, full_crc, 1'b1, 1'b1);
+        if (reference[field * EDH_WORDS + k] !== expected) begin
+          fail($sformatf("reference packet of field %0d word %0d is %03h, the bench computes %03h", field + 1, k,
+                         reference[field * EDH_WORDS + k], expected));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_edh();
+    logic [31:0] value;
+    check_reference_packets();
+    bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0210, 3'b111);
+    set_checking(1'b1);
+    corrupt_active_fields[1] = 2;
+    corrupt_blanking_fields[1] = 1;
+    wait (corrupt_active_fields[1] == 0 && corrupt_blanking_fields[1] == 0);
+    wait_frames(1.0);
+    expect_register(EDH_COUNT + 0, 32'h0000_0000, 32'hffff_ffff, "EDH count of clean lane 0");
+    expect_register(EDH_COUNT + 1, 32'h0003_0002, 32'hffff_ffff, "EDH count of lane 1 after 2 AP and 3 FF errors");
+    expect_register(EDH_COUNT + 2, 32'h0000_0000, 32'hffff_ffff, "EDH count of clean lane 2");
+    expect_register(IRQ_STATUS, 32'h0000_0002, 32'h0000_0007, "EDH_ERROR of lane 1 alone");
+    if (irq !== 1'b1)
+      fail("irq low with EDH_ERROR set and enabled");
+    write_register(IRQ_STATUS, 32'h0000_0002);
+    expect_register(IRQ_STATUS, 32'h0000_0000, IRQ_ALL, "IRQ_STATUS after write-one-to-clear");
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_STATUS clear");
+    write_register(EDH_COUNT + 1, 32'h0);
+    expect_register(EDH_COUNT + 1, 32'h0, 32'hffff_ffff, "EDH count of lane 1 after its clear");
+
+    // A packet with its valid flags clear is not compared
+    wait (generator_line[1] == geometry.act1_first);
+    send_invalid_flags[1] = 1'b1;
+    corrupt_active_fields[1] = 1;
+    wait (corrupt_active_fields[1] == 0);
+    wait_frames(1.0);
+    expect_register(EDH_COUNT + 1, 32'h0, 32'hffff_ffff, "EDH count after a packet with its flags clear");
+    read_register(IRQ_STATUS, value);
+    if (value[1])
+      fail("EDH_ERROR set by a packet with its flags clear");
+    check_buffers(0);
+  endtask
+
+  // RESETS
+  task automatic run_resets();
+    logic [31:0] value;
+    real relock;
+    bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0210, 3'b111);
+    set_checking(1'b1);
+    wait_frames(0.5);
+
+    // Lane 1 unlocks and lane 2 is disabled mid-frame
+    break_frame(1);
+    rx_locked[1] = 1'b0;
+    break_frame(2);
+    write_register(CONTROL, 32'h0000_0073);
+    wait_lines(1.5);
+    rx_locked[1] = 1'b1;
+    write_register(CONTROL, 32'h0000_0077);
+    relock = $realtime;
+    wait_frames(2.5);
+    expect_register(IRQ_STATUS, 32'h0000_2000, 32'h0000_2000, "RX_LOCK_LOST of lane 1");
+    expect_register(EDH_COUNT + 1, 32'h0, 32'hffff_ffff, "EDH count of lane 1 after relock");
+    expect_register(EDH_COUNT + 2, 32'h0, 32'hffff_ffff, "EDH count of lane 2 after re-enable");
+    if (newest_whole(1, $realtime) < 0 || frame_done_ns[frame_key(1, newest_whole(1, $realtime))] < relock)
+      fail("no whole frame of lane 1 after its relock");
+
+    // Transmit PLL unlock for about 100 ns while reads run
+    wait (u_output_0.line == geometry.act1_first);
+    tx_locked = 1'b0;
+    #(100ns);
+    tx_locked = 1'b1;
+    u_output_0.transmit_reset();
+    u_output_1.transmit_reset();
+    u_output_2.transmit_reset();
+    wait_frames(2.5);
+    expect_register(IRQ_STATUS, 32'h0001_0000, 32'h0001_0000, "TX_LOCK_LOST");
+    if (u_output_0.clear_packets == 0)
+      fail("no EDH packet with clear flags after the transmit reset");
+
+    // Output 0 disabled and enabled again
+    write_register(CONTROL, 32'h0000_0067);
+    wait_lines(2.0);
+    write_register(CONTROL, 32'h0000_0077);
+    wait_frames(2.5);
+    for (int j = 0; j < 3; j++)
+      check_sequence(j, j, 3'b000, 4);
+    check_buffers(0);
+
+    // A transaction cut short by spi_cs_n, then one right after
+    u_spi.abort_after(20);
+    expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID right after an aborted transaction");
+    expect_register(OUTPUT_SRC, 32'h0000_0210, 32'h0000_0333, "OUTPUT_SRC unchanged by an aborted write");
+
+    // Chip reset in mid-traffic, and a transaction in the first cycle after it
+    set_checking(1'b0);
+    u_output_0.checking = 1'b0;
+    u_output_1.checking = 1'b0;
+    u_output_2.checking = 1'b0;
+    rst_n = 1'b0;
+    u_sdram.expect_initialization();
+    #(300ns);
+    rst_n = 1'b1;
+    expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID in the first transaction after reset");
+    expect_register(CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after reset");
+    write_register(OFFSETS, 32'h0000_0005);
+    expect_register(OFFSETS, 32'h0000_0005, 32'hffff_ffff, "OFFSETS written right after reset");
+    expect_register(STATUS, 32'h0, 32'h0007_0100, "SDRAM_READY and SOURCE_VALID after reset");
+    wait_ready();
+  endtask
+
+  // SPI
+  task automatic expect_reset_values();
+    logic [31:0] geometry_625 [11] = '{625, 1, 313, 23, 310, 336, 623, 5, 318, 2800, 337504};
+    logic [31:0] geometry_525 [11] = '{525, 4, 266, 20, 263, 283, 525, 9, 272, 3320, 281536};
+    logic [3:0] slots [8] = '{4'd0, 4'd1, 4'd2, 4'd4, 4'd5, 4'd6, 4'd15, 4'd15};
+    expect_register(CONTROL, 32'h0, 32'hffff_ffff, "CONTROL reset value");
+    expect_register(IRQ_ENABLE, 32'h0, 32'hffff_ffff, "IRQ_ENABLE reset value");
+    expect_register(OFFSETS, 32'h0, 32'hffff_ffff, "OFFSETS reset value");
+    expect_register(OUTPUT_SRC, 32'h0000_0210, 32'hffff_ffff, "OUTPUT_SRC reset value");
+    expect_register(SLOT_LEN, 32'd7, 32'hffff_ffff, "SLOT_LEN reset value");
+    for (int n = 0; n < 3; n++) begin
+      expect_register(EDH_COUNT + n, 32'h0, 32'hffff_ffff, "EDH_COUNT reset value");
+      expect_register(FRAME_CNT + n, 32'h0, 32'hffff_ffff, "FRAME_CNT reset value");
+    end
+    expect_register(ROUND_MAX, 32'h0, 32'hffff_ffff, "ROUND_MAX reset value");
+    for (int n = 0; n < 12; n++) begin
+      expect_register(GEOM_625 + n, n < 11 ? geometry_625[n] : 0, 32'hffff_ffff, "GEOM_625 reset value");
+      expect_register(GEOM_525 + n, n < 11 ? geometry_525[n] : 0, 32'hffff_ffff, "GEOM_525 reset value");
+    end
+    for (int k = 0; k < 8; k++)
+      expect_register(SLOT + k, 32'(slots[k]), 32'hffff_ffff, "slot table reset value");
+  endtask
+
+  task automatic run_spi();
+    logic [31:0] value;
+    int unused [7] = '{'h000b, 'h001c, 'h001f, 'h002c, 'h0030, 'h00ff, 'h7fff};
+    rst_n = 1'b0;
+    #(100ns);
+    chip_reset();
+    expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID in the first transaction after reset");
+    expect_register(IRQ_STATUS, 32'h0, 32'hffff_ffff, "IRQ_STATUS last_whole the SDRAM is ready");
+    expect_reset_values();
+
+    // Read and write
+    write_register(CONTROL, 32'hffff_ffff);
+    expect_register(CONTROL, 32'h0000_0177, 32'hffff_ffff, "CONTROL fields");
+    write_register(CONTROL, 32'h0);
+    write_register(IRQ_ENABLE, 32'hffff_ffff);
+    expect_register(IRQ_ENABLE, IRQ_ALL, 32'hffff_ffff, "IRQ_ENABLE fields");
+    write_register(OFFSETS, 32'hffff_fffa);
+    expect_register(OFFSETS, 32'h0000_0002, 32'hffff_ffff, "OFFSETS fields");
+    write_register(OUTPUT_SRC, 32'hffff_fc9b);
+    expect_register(OUTPUT_SRC, 32'h0000_0013, 32'hffff_ffff, "OUTPUT_SRC fields");
+    write_register(SLOT_LEN, 32'h0000_0125);
+    expect_register(SLOT_LEN, 32'h0000_0025, 32'hffff_ffff, "SLOT_LEN fields");
+    for (int n = 0; n < 11; n++) begin
+      write_register(GEOM_625 + n, 32'(40 + 8 * n));
+      write_register(GEOM_525 + n, 32'(48 + 8 * n));
+    end
+    for (int n = 0; n < 11; n++) begin
+      expect_register(GEOM_625 + n, 32'(40 + 8 * n), 32'hffff_ffff, "GEOM_625 written");
+      expect_register(GEOM_525 + n, 32'(48 + 8 * n), 32'hffff_ffff, "GEOM_525 written");
+    end
+    for (int k = 0; k < 8; k++)
+      write_register(SLOT + k, 32'hffff_fff0 | 32'(k + 7));
+    for (int k = 0; k < 8; k++)
+      expect_register(SLOT + k, 32'(k + 7), 32'hffff_ffff, "slot entry written");
+
+    // Read-only, counters and unused addresses
+    write_register(ID, 32'h0);
+    expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID after a write");
+    write_register(STATUS, 32'hffff_ffff);
+    expect_register(STATUS, 32'h0, 32'h0077_0100, "STATUS after a write");
+    foreach (unused[i]) begin
+      write_register(unused[i], 32'hffff_ffff);
+      expect_register(unused[i], 32'h0, 32'hffff_ffff, "unused address");
+    end
+
+    // Transactions of the wrong length have no effect
+    u_spi.transfer(1'b1, OFFSETS, 32'h0000_0005, value, 55);
+    u_spi.transfer(1'b1, OFFSETS, 32'h0000_0005, value, 57);
+    expect_register(OFFSETS, 32'h0000_0002, 32'hffff_ffff, "OFFSETS after writes of 55 and 57 bits");
+    u_spi.abort_after(30);
+    expect_register(OUTPUT_SRC, 32'h0000_0013, 32'hffff_ffff, "OUTPUT_SRC after an aborted write");
+
+    // SDRAM_READY sets its interrupt bit, which clears by writing one
+    write_register(IRQ_ENABLE, 32'h0100_0000);
+    wait_ready();
+    expect_register(IRQ_STATUS, 32'h0100_0000, 32'hffff_ffff, "SDRAM_READY interrupt");
+    if (irq !== 1'b1)
+      fail("irq low with SDRAM_READY pending and enabled");
+    write_register(IRQ_STATUS, 32'h0100_0000);
+    expect_register(IRQ_STATUS, 32'h0, 32'hffff_ffff, "IRQ_STATUS after write-one-to-clear");
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS cleared");
+
+    // Counters clear on any write
+    write_register(ROUND_MAX, 32'h1234);
+    expect_register(ROUND_MAX, 32'h0, 32'hffff_ffff, "ROUND_MAX after a clear");
+
+    // Reset brings every register back
+    chip_reset();
+    expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID in the first transaction after the second reset");
+    expect_reset_values();
+  endtask
+
+  // Review finding 1: three reads of bank 0 with a write of bank 0 in every round
+  task automatic run_one_source();
+    bring_up(3'b101, 3'b111, 3'b000, 32'h0000_0000, 3'b111);
+    set_checking(1'b1);
+    measure_window(6, 3'b101);
+    $display("longest round %0d cycles, refresh share %.2f", u_monitor.window_longest_any,
+             u_monitor.window_rounds == 0 ? 0.0 : real'(u_monitor.window_refresh) / u_monitor.window_rounds);
+    if (u_monitor.window_rounds == 0)
+      fail("no round in the window");
+    else if (real'(u_monitor.window_longest_any)
+             + real'(u_monitor.window_refresh) / u_monitor.window_rounds > 56.0)
+      fail("a round with one source on three outputs exceeds 56 cycles");
+    for (int j = 0; j < 3; j++)
+      check_sequence(j, 0, 3'b000, 2);
+    check_identical(0, 1, 0.0, $realtime);
+    check_identical(0, 2, 0.0, $realtime);
+    check_buffers(0);
+  endtask
+
+  // A frame one line short, then one line long
+  task automatic run_short_frames();
+    int last_whole;
+    int base_before;
+    int base_after;
+    logic [31:0] value;
+    bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0210, 3'b111);
+    set_checking(1'b1);
+    line_adjust[1] = -1;
+    last_whole = generator_frame[1];
+    wait (generator_frame[1] == last_whole + 1);
+    line_adjust[1] = 1;
+    wait (generator_frame[1] == last_whole + 3);
+    wait_frames(2.5);
+    read_register(FRAME_CNT + 1, value);
+    if (value[31:16] != 2)
+      fail($sformatf("FRAME_CNT of source 1 counts %0d rejected frames, expected 2", value[31:16]));
+    expect_register(IRQ_STATUS, 32'h0020_0000, 32'h0070_0000, "FRAME_REJECTED of source 1 alone");
+    base_before = frame_base(1, last_whole);
+    base_after = frame_base(1, last_whole + 3);
+    if (base_before < 0 || base_after != base_before + geometry.frame_words)
+      fail($sformatf("frame after the rejected ones starts at %0d, expected %0d", base_after,
+                     base_before + geometry.frame_words));
+    for (int j = 0; j < 3; j++)
+      check_sequence(j, j, 3'b000, 4);
+    check_buffers(0);
+  endtask
+
+  // Slot table order, a port left out, and a lane whose data stops
+  task automatic run_slots();
+    logic [3:0] reordered [7] = '{4'd4, 4'd1, 4'd6, 4'd0, 4'd5, 4'd2, 4'd15};
+    logic [3:0] partial [5] = '{4'd0, 4'd2, 4'd4, 4'd5, 4'd15};
+    logic [31:0] flags;
+    bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0210, 3'b111);
+    set_checking(1'b1);
+
+    rx_running[0] = 1'b0;
+    wait_lines(2.0);
+    rx_running[0] = 1'b1;
+    expect_register(IRQ_STATUS, 32'h0, 32'h0000_0010, "INGEST_OVERFLOW of a lane whose data stopped");
+
+    for (int k = 0; k < 7; k++)
+      write_register(SLOT + k, 32'(reordered[k]));
+    wait_lines(1.0);
+    write_register(IRQ_STATUS, 32'hffff_ffff);
+    measure_window(6, 3'b111);
+    $display("reordered table: longest six-burst round %0d cycles, figure %.2f", u_monitor.window_longest,
+             u_monitor.round_figure());
+    if (u_monitor.window_full_rounds == 0 || u_monitor.round_figure() > 56.0)
+      fail("the reordered slot table misses the 56-cycle round");
+    check_buffers(0);
+
+    u_output_1.checking = 1'b0;
+    u_output_2.checking = 1'b0;
+    for (int k = 0; k < 5; k++)
+      write_register(SLOT + k, 32'(partial[k]));
+    write_register(SLOT_LEN, 32'd5);
+    wait_lines(2.5);
+    read_register(IRQ_STATUS, flags);
+    if (!flags[5])
+      fail("no INGEST_OVERFLOW of port 1, which the table leaves out");
+    if (!flags[10])
+      fail("no PLAYOUT_UNDERFLOW of output 2, which the table leaves out");
+    if ((flags & 32'h0000_0350) != 0)
+      fail($sformatf("IRQ_STATUS 0x%08h flags ports that the table serves", flags));
   endtask
 
   // FINISH
@@ -518,6 +936,14 @@ module fsr_tb;
     $display("run %s, clk_core %.3f ns", test_name, core_period_ns);
     case (test_name)
       "workload": run_workload();
+      "repeat_drop": run_repeat_drop();
+      "switching": run_switching();
+      "edh": run_edh();
+      "resets": run_resets();
+      "spi": run_spi();
+      "one_source": run_one_source();
+      "short_frames": run_short_frames();
+      "slots": run_slots();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -29,6 +29,7 @@ module memory_monitor (
   int  window_full_rounds;
   int  window_refresh;
   int  window_longest;
+  int  window_longest_any;
   int  longest_any;
   int  full_rounds_any;
 
@@ -63,6 +64,7 @@ module memory_monitor (
     window_full_rounds = 0;
     window_refresh = 0;
     window_longest = 0;
+    window_longest_any = 0;
   endfunction
 
   function automatic void close_window();
@@ -82,6 +84,8 @@ module memory_monitor (
     if (window_open) begin
       window_rounds++;
       window_refresh += round_refresh;
+      if (length > window_longest_any)
+        window_longest_any = length;
     end
     if (round_writes + round_reads == 6) begin
       full_rounds_any++;

@@ -9,17 +9,6 @@ module output_checker #(
   localparam int UNKNOWN = -1;
   localparam int REPORT_LIMIT = 12;
 
-  // Decoded content of one output frame
-  typedef struct {
-    int  first_source;
-    int  first_frame;
-    int  second_source;
-    int  second_frame;
-    bit  switched;
-    bit  whole;                              // every line seen from frame start
-    realtime finish;
-  } frame_record_t;
-
   frame_record_t frames[$];
 
   // STREAM POSITION
@@ -34,6 +23,7 @@ module output_checker #(
   // FRAME BEING RECEIVED
   bit       frame_open;
   bit       frame_from_start;
+  real      frame_start_ns;
   int       segment_source [2];
   int       segment_frame [2];
   int       segments;
@@ -59,6 +49,7 @@ module output_checker #(
   int       resyncs;
   int       disabled_samples;
   bit       allow_black;                     // black lines are no error while set
+  bit       checking;                        // cleared where the bench expects a broken stream
   bit       line_error;
 
   initial begin
@@ -77,6 +68,7 @@ module output_checker #(
     clear_packets = 0;
     expect_clear_flags = 1'b1;
     allow_black = 1'b1;
+    checking = 1'b1;
     enabled = 1'b0;
   end
 
@@ -222,8 +214,8 @@ module output_checker #(
     record.second_source = segments > 1 ? segment_source[1] : record.first_source;
     record.second_frame = segments > 1 ? segment_frame[1] : record.first_frame;
     record.switched = segment_switched;
-    record.whole = frame_from_start;
-    record.finish = $realtime;
+    record.whole = frame_from_start && segments > 0;
+    record.start_ns = frame_start_ns;
     frames.push_back(record);
   endfunction
 
@@ -231,6 +223,7 @@ module output_checker #(
     close_frame();
     frame_open = 1'b1;
     frame_from_start = from_start;
+    frame_start_ns = $realtime;
     segments = 0;
     segment_switched = 1'b0;
   endfunction
@@ -332,6 +325,10 @@ module output_checker #(
 
   // SAMPLE STREAM
   function automatic void take(bit enable, bit [9:0] data);
+    if (!checking) begin
+      lose_sync();
+      return;
+    end
     if (!enable) begin
       disabled_samples++;
       if (enabled) begin

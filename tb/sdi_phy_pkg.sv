@@ -77,6 +77,18 @@ package sdi_phy_pkg;
   // Whole frames, and frames cut short or long, keyed by source and frame number
   bit  frame_whole[int];
   bit  frame_broken[int];
+  real frame_done_ns[int];
+
+  // Decoded content of one output frame
+  typedef struct {
+    int  first_source;
+    int  first_frame;
+    int  second_source;
+    int  second_frame;
+    bit  switched;
+    bit  whole;                              // every line seen from frame start
+    real start_ns;
+  } frame_record_t;
 
   // TRANSMIT CAPTURE
   logic [10:0] tx_fifo[3][$];                // {TXi_ENABLE, TXi_DATA}
@@ -163,13 +175,14 @@ package sdi_phy_pkg;
   endfunction
 
   // EDH
+  // x^16 + x^12 + x^5 + 1, shifted out least significant bit first as each sample's bits arrive
   function automatic bit [15:0] crc_update(bit [15:0] crc, bit [9:0] value);
     bit feedback;
     for (int b = 0; b < 10; b++) begin
-      feedback = crc[15] ^ value[b];
-      crc = {crc[14:0], 1'b0};
+      feedback = crc[0] ^ value[b];
+      crc = crc >> 1;
       if (feedback)
-        crc ^= 16'h1021;
+        crc ^= 16'h8408;
     end
     return crc;
   endfunction
@@ -220,6 +233,23 @@ package sdi_phy_pkg;
     return active_line(line) && sample >= 4 && !(sample >= geometry.active_start - 4 && sample < geometry.active_start);
   endfunction
 
+  // CRCs of one field of the test picture as sent, before any transmission error
+  function automatic void picture_crcs(int source, int frame, bit field, output bit [15:0] active_crc,
+                                       output bit [15:0] full_crc);
+    active_crc = 0;
+    full_crc = 0;
+    for (int line = 1; line <= geometry.lines; line++) begin
+      if (field_bit(line) != field || !active_line(line))
+        continue;
+      for (int x = 0; x < geometry.samples; x++) begin
+        if (in_active_crc(line, x))
+          active_crc = crc_update(active_crc, picture_sample(source, frame, line, x));
+        if (in_full_crc(line, x))
+          full_crc = crc_update(full_crc, picture_sample(source, frame, line, x));
+      end
+    end
+  endfunction
+
   // GENERATOR CONTROL
   function automatic void start_lane(int lane, int source_frame, int line);
     lane_started[lane] = 1'b1;
@@ -267,9 +297,10 @@ package sdi_phy_pkg;
     line_counter[lane]++;
     if (line_counter[lane] == frame_lines[lane]) begin
       generator_line[lane] = geometry.first_line;
-      if (frame_lines[lane] == geometry.lines && !frame_broken[key])
+      if (frame_lines[lane] == geometry.lines && !frame_broken[key]) begin
         frame_whole[key] = 1'b1;
-      else
+        frame_done_ns[key] = $realtime;
+      end else
         frame_broken[key] = 1'b1;
       generator_frame[lane]++;
       frames_started[lane]++;
@@ -347,6 +378,16 @@ package sdi_phy_pkg;
     if (corrupted.exists(sample_key(source, frame, line, sample)))
       value ^= corruption_mask;
     return value;
+  endfunction
+
+  // Newest frame of a source that had arrived whole by a given time
+  function automatic int newest_whole(int source, real time_ns);
+    int newest;
+    newest = -1;
+    for (int n = 0; n <= generator_frame[source]; n++)
+      if (frame_whole[frame_key(source, n)] && frame_done_ns[frame_key(source, n)] <= time_ns)
+        newest = n;
+    return newest;
   endfunction
 
   function automatic void tx_capture(int lane, bit enable, bit [9:0] data);
