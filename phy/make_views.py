@@ -35,6 +35,9 @@ INPUT_GATE_AREA = 0.1807
 OUTPUT_DIFF_AREA = 0.7086
 
 # TIMING AT THE PINS
+# No earliest change of receive data is given, so it may change as RXi_CLK
+# rises. The 18.5 ns setup puts the PHY's sampling near the falling edge of
+# TX_CLK, so a hold of zero at the rising edge leaves about half a period.
 RX_DATA_LATE_NS = 15.0
 RX_DATA_EARLY_NS = 0.0
 TX_DATA_SETUP_NS = 18.5
