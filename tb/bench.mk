@@ -35,3 +35,5 @@ sim: $(BENCH_BINARY)
 	  echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; [ $$failed = 0 ]
 
 .PHONY: sim bench-build
+
+include tools/sim.mk

@@ -367,7 +367,7 @@ module fsr_tb;
       int good;
       total = 0;
       good = 0;
-      foreach (line_log[lane][i]) begin
+      for (int i = 0; i < line_log[lane].size(); i++) begin
         if (line_log[lane][i].start < window_start || line_log[lane][i].finish > window_end)
           continue;
         total++;

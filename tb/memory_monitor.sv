@@ -146,7 +146,7 @@ module memory_monitor (
     bit found;
     found = 1'b0;
     reads_seen++;
-    foreach (readers[bank][i]) begin
+    for (int i = 0; i < readers[bank].size(); i++) begin
       if (!found && readers[bank][i].next == address) begin
         readers[bank][i].next = address + BURST;
         readers[bank][i].last_cycle = cycle;
@@ -169,7 +169,7 @@ module memory_monitor (
     frame_words = sdi_phy_pkg::geometry.frame_words;
     writes_seen++;
     progress = address - frame_base(address);
-    foreach (readers[bank][i]) begin
+    for (int i = 0; i < readers[bank].size(); i++) begin
       if (cycle - readers[bank][i].last_cycle > READER_IDLE_CYCLES)
         continue;
       if (address >= readers[bank][i].next && address < readers[bank][i].base + frame_words) begin

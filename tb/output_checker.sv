@@ -170,7 +170,7 @@ module output_checker #(
                        stored_sample(source, frame, line, x)));
         break;
       end
-    if (!frame_whole[frame_key(source, frame)])
+    if (!frame_whole.exists(frame_key(source, frame)))
       fail($sformatf("plays source %0d frame %0d, which did not arrive whole", source, frame));
     add_segment(source, frame, at_switch);
   endfunction

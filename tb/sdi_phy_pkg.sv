@@ -297,7 +297,7 @@ package sdi_phy_pkg;
     line_counter[lane]++;
     if (line_counter[lane] == frame_lines[lane]) begin
       generator_line[lane] = geometry.first_line;
-      if (frame_lines[lane] == geometry.lines && !frame_broken[key]) begin
+      if (frame_lines[lane] == geometry.lines && !frame_broken.exists(key)) begin
         frame_whole[key] = 1'b1;
         frame_done_ns[key] = $realtime;
       end else
@@ -385,7 +385,7 @@ package sdi_phy_pkg;
     int newest;
     newest = -1;
     for (int n = 0; n <= generator_frame[source]; n++)
-      if (frame_whole[frame_key(source, n)] && frame_done_ns[frame_key(source, n)] <= time_ns)
+      if (frame_whole.exists(frame_key(source, n)) && frame_done_ns[frame_key(source, n)] <= time_ns)
         newest = n;
     return newest;
   endfunction
