@@ -51,6 +51,7 @@ module sdram_model (
   int          last_write_data [4];
   int          last_activate_any;
   int          last_refresh;
+  int          refresh_interval_start;
   int          last_mode_set;
   int          last_command;
   int          refresh_count;
@@ -91,6 +92,7 @@ module sdram_model (
     end
     last_activate_any = NEVER;
     last_refresh = NEVER;
+    refresh_interval_start = NEVER;
     last_mode_set = NEVER;
     last_command = NEVER;
     refresh_count = 0;
@@ -243,11 +245,10 @@ module sdram_model (
           if (cycle - last_precharge[b] < T_RP)
             violation($sformatf("REFRESH %0d cycles after PRECHARGE (tRP %0d)", cycle - last_precharge[b], T_RP));
         end
-        if (refresh_armed && cycle - last_refresh > T_REFI_MAX)
-          violation($sformatf("refresh interval of %0d cycles (at most %0d)", cycle - last_refresh, T_REFI_MAX));
         if (!precharge_all_seen)
           violation("REFRESH before the first PRECHARGE ALL");
         last_refresh = cycle;
+        refresh_interval_start = cycle;
         refresh_count++;
       end
 
@@ -262,7 +263,7 @@ module sdram_model (
         mode_set_done = 1'b1;
         refresh_armed = 1'b1;
         last_mode_set = cycle;
-        last_refresh = cycle;
+        refresh_interval_start = cycle;
       end
 
       TERMINATE: violation("BURST TERMINATE, which the frame store never uses");
@@ -276,9 +277,12 @@ module sdram_model (
   // CLOCK EDGE
   always @(posedge clk) begin
     cycle++;
-    if (!cke)
-      violation("CKE low");
-    else if (!cs_n)
+    if (refresh_armed && cycle - refresh_interval_start == T_REFI_MAX + 1)
+      violation($sformatf("no refresh for %0d cycles", T_REFI_MAX + 1));
+    if (!cke) begin
+      if (mode_set_done)
+        violation("CKE low after initialization");
+    end else if (!cs_n)
       execute(command_t'({ras_n, cas_n, we_n}));
 
     // Write data sampled on its edge
