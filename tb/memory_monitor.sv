@@ -71,7 +71,8 @@ module memory_monitor (
     window_open = 1'b0;
   endfunction
 
-  // Longest six-burst round plus the window's refresh share per round
+  // Longest six-burst round plus the window's refresh share per round. A round with no write cannot be told
+  // apart from the reads before it, so rounds of more than three reads or writes are left out of the maxima.
   function automatic real round_figure();
     if (window_rounds == 0)
       return 0.0;
@@ -84,7 +85,7 @@ module memory_monitor (
     if (window_open) begin
       window_rounds++;
       window_refresh += round_refresh;
-      if (length > window_longest_any)
+      if (length > window_longest_any && round_writes <= 3 && round_reads <= 3)
         window_longest_any = length;
     end
     if (round_writes + round_reads == 6) begin
