@@ -1,0 +1,12 @@
+// Clock inverter on a fixed kit cell.
+module clock_invert (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sg13g2_inv_4 u_inv (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,23 @@
+// Flop chain that brings one asynchronous level into the clk domain.
+module sync_bit #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_q <= '0;
+    end else begin
+      stage_q <= {stage_q[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage_q[STAGES-1];
+
+endmodule

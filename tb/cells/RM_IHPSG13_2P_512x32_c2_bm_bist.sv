@@ -1,0 +1,61 @@
+/* verilator lint_off UNUSEDSIGNAL */
+module RM_IHPSG13_2P_512x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [8:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM,
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic        B_REN,
+  input  logic [8:0]  B_ADDR,
+  input  logic [31:0] B_DIN,
+  input  logic        B_DLY,
+  output logic [31:0] B_DOUT,
+  input  logic [31:0] B_BM,
+  input  logic        B_BIST_CLK,
+  input  logic        B_BIST_EN,
+  input  logic        B_BIST_MEN,
+  input  logic        B_BIST_WEN,
+  input  logic        B_BIST_REN,
+  input  logic [8:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN,
+  input  logic [31:0] B_BIST_BM
+);
+/* verilator lint_on UNUSEDSIGNAL */
+
+  logic [31:0] memory [512];
+  logic [31:0] b_dout_q;
+
+  // PORT A WRITES
+  always_ff @(posedge A_CLK) begin
+    if (A_MEN && A_WEN) begin
+      memory[A_ADDR] <= (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
+    end
+  end
+
+  // PORT B READS
+  always_ff @(posedge B_CLK) begin
+    if (B_MEN && B_REN) begin
+      b_dout_q <= memory[B_ADDR];
+    end
+  end
+
+  // Port A reads and port B writes are not modelled, because the wrapper never uses them
+  assign A_DOUT = 'x;
+  assign B_DOUT = b_dout_q;
+
+endmodule

@@ -1,0 +1,44 @@
+#!/bin/bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+out=build/infra/unit
+mkdir -p "$out"
+cells=(tb/cells/*.sv)
+wrappers=(rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/clock_invert.sv rtl/sram_2p_512x32.sv)
+benches=("$@")
+if [ ${#benches[@]} -eq 0 ]; then
+  benches=(elastic_buffer_marks elastic_buffer_plain spi_registers)
+fi
+
+run() {
+  local name=$1 top=$2
+  shift 2
+  local seed
+  for seed in 1 2 3; do
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+      --top-module "$top" -GSEED=$seed -Mdir "$out/$name" "$@" > "$out/$name.build.log" 2>&1
+    if "$out/$name/V$top" > "$out/$name.$seed.log" 2>&1; then
+      grep -v "^- " "$out/$name.$seed.log" | tail -n 2 | head -n 1 | sed "s/^/$name seed $seed: /"
+    else
+      echo "$name seed $seed: FAILED, see $out/$name.$seed.log"
+      status=1
+    fi
+  done
+}
+
+status=0
+for bench in "${benches[@]}"; do
+  case $bench in
+    elastic_buffer_marks)
+      run "$bench" elastic_buffer_tb -GMARKS=1 tb/unit/lint.vlt "${wrappers[@]}" rtl/elastic_buffer.sv "${cells[@]}" tb/unit/elastic_buffer_tb.sv ;;
+    elastic_buffer_plain)
+      run "$bench" elastic_buffer_tb -GMARKS=0 tb/unit/lint.vlt "${wrappers[@]}" rtl/elastic_buffer.sv "${cells[@]}" tb/unit/elastic_buffer_tb.sv ;;
+    spi_registers)
+      run "$bench" spi_registers_tb tb/unit/lint.vlt rtl/fsr_pkg.sv "${wrappers[@]}" rtl/spi_target.sv rtl/register_file.sv "${cells[@]}" tb/unit/spi_registers_tb.sv ;;
+    *)
+      echo "unknown bench $bench"
+      status=1 ;;
+  esac
+done
+exit $status
