@@ -216,7 +216,7 @@ module video_playout_tb;
         if (output_frame >= 0 && output_frame < OUTPUT_FRAMES) begin
           stored_sample = played[output_frame] > 0 ? int'(stored[played[output_frame]][stored_index(l) + x]) : -1;
           black_allowed = played[output_frame] == STARVED_FRAME;
-          if (black_allowed && stored_sample >= 0 && tx_data == blank(x) && !vblank_of(raster, l) && x >= raster.active_start)
+          if (black_allowed && stored_sample >= 0 && tx_data == blank(x) && 10'(stored_sample) != blank(x))
             starved_last_line = l;
           monitor.take(l, x, tx_data, stored_sample, black_allowed);
         end
@@ -246,7 +246,7 @@ module video_playout_tb;
     for (int f = 0; f < OUTPUT_FRAMES; f++)
       check(played[f] == (f < 2 ? 0 : f - 1), $sformatf("output frame %0d plays stored frame %0d", f, played[f]));
     check(underflows == 1, $sformatf("%0d underflow events, expected 1", underflows));
-    check(starved_last_line != 0 && starved_last_line < raster.act1_last,
+    check(starved_last_line != 0 && starved_last_line <= raster.act1_first + 1,
           $sformatf("starved frame black until line %0d", starved_last_line));
     check(ap_errors == 1 && ff_errors == 1, $sformatf("round trip: %0d AP and %0d FF errors, expected 1 and 1", ap_errors, ff_errors));
     $display("playout %s: %0d output frames, %0d stored and %0d black samples, %0d packets, %0d underflow, round trip %0d/%0d errors",
