@@ -122,6 +122,7 @@ module video_ingest_tb;
     bit [9:0] samples [$];
     bit [31:0] expected [$];
     int first;
+    int marks_before_reset;
 
     raster = short_raster(STANDARD_525);
     geometry = to_geometry(raster);
@@ -164,8 +165,26 @@ module video_ingest_tb;
     end
     send_frame(source, FRAMES + 1, GOOD, 1'b0, 0);
 
+    // RESET IN MID-FRAME
+    // The port drops the frame in progress, restarts at the next frame start
+    // and skips the first EDH comparison.
+    marks_before_reset = mark_at.size();
+    fork
+      send_frame(source, FRAMES + 2, GOOD, 1'b0, 0);
+      begin
+        repeat (raster.samples * 3 + 100) @(negedge clk);
+        rst_n = 1'b0;
+        while (written.size() > mark_at[$])
+          void'(written.pop_back());
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    for (int i = 0; i < 3; i++)
+      send_frame(source, FRAMES + 3 + i, GOOD, 1'b0, 0);
+
     // MARKS AND WORDS
-    check(mark_at.size() == FRAMES, $sformatf("%0d marks, expected %0d", mark_at.size(), FRAMES));
+    check(marks_before_reset == FRAMES, $sformatf("%0d marks, expected %0d", marks_before_reset, FRAMES));
     for (int i = 0; i < FRAMES && i < mark_at.size(); i++) begin
       bit complete_expected;
       complete_expected = (kinds[i] == GOOD || kinds[i] == CORRUPT) && !(i > 0 && kinds[i - 1] == BUSY_MARK);
@@ -184,6 +203,14 @@ module video_ingest_tb;
         end
     end
     check(mark_at[0] % 8 == 0 && raster.frame_words % 8 == 0, "frames padded to 8 words");
+
+    // The frame sent last before the reset phase is marked in it, then two after the restart
+    check(mark_at.size() == marks_before_reset + 3,
+          $sformatf("%0d marks in the reset phase, expected 3", mark_at.size() - marks_before_reset));
+    for (int i = marks_before_reset; i < mark_at.size(); i++)
+      check(mark_complete[i] && mark_at[i] - mark_at[i - 1] == raster.frame_words,
+            $sformatf("mark %0d after the reset: complete %0d, %0d words", i - marks_before_reset,
+                      mark_complete[i], mark_at[i] - mark_at[i - 1]));
 
     // EDH
     check(ap_errors == 1, $sformatf("%0d AP errors, expected 1", ap_errors));
