@@ -15,6 +15,10 @@
     "rtl/register_file.sv",
     "rtl/calendar_arbiter.sv",
     "rtl/sdram_controller.sv",
+    "rtl/edh_crc.sv",
+    "rtl/edh_packet.sv",
+    "rtl/sample_packer.sv",
+    "rtl/sample_unpacker.sv",
     "rtl/ingest_port.sv",
     "rtl/output_timing.sv",
     "rtl/playout_port.sv",
