@@ -59,7 +59,16 @@ module video_ingest_tb;
   logic      ap_toggle_seen;
   logic      ff_toggle_seen;
 
+  // The packer's queue must never be pushed while full
+  int queue_peak = 0;
+
   always @(posedge clk) begin
+    if (dut.u_packer.queue_count > queue_peak)
+      queue_peak = dut.u_packer.queue_count;
+    if (dut.u_packer.push && !dut.u_packer.pop && dut.u_packer.queue_count == 4) begin
+      errors++;
+      $display("ERROR: packer queue pushed while full");
+    end
     if (buf_wr_en)
       written.push_back(buf_wr_data);
     if (buf_mark) begin
@@ -216,8 +225,8 @@ module video_ingest_tb;
     check(ap_errors == 1, $sformatf("%0d AP errors, expected 1", ap_errors));
     check(ff_errors == 1, $sformatf("%0d FF errors, expected 1", ff_errors));
 
-    $display("ingest %s: %0d frames, %0d words, %0d marks, %0d AP and %0d FF errors",
-             STANDARD_525 ? "525" : "625", FRAMES, written.size(), mark_at.size(), ap_errors, ff_errors);
+    $display("ingest %s: %0d frames, %0d words, %0d marks, %0d AP and %0d FF errors, queue peak %0d of 4",
+             STANDARD_525 ? "525" : "625", FRAMES, written.size(), mark_at.size(), ap_errors, ff_errors, queue_peak);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
   end

@@ -128,7 +128,16 @@ module video_playout_tb;
   int underflows;
   logic underflow_seen;
 
+  // The unpacker's queue must never be pushed while full
+  int queue_peak = 0;
+
   always @(posedge clk) begin
+    if (dut.u_unpacker.queue_count > queue_peak)
+      queue_peak = dut.u_unpacker.queue_count;
+    if (dut.u_unpacker.push && !dut.u_unpacker.pop && dut.u_unpacker.queue_count == 8) begin
+      errors++;
+      $display("ERROR: unpacker queue pushed while full");
+    end
     ap_toggle_seen <= edh_ap_error_toggle;
     ff_toggle_seen <= edh_ff_error_toggle;
     underflow_seen <= underflow_toggle;
@@ -249,9 +258,9 @@ module video_playout_tb;
     check(starved_last_line != 0 && starved_last_line <= raster.act1_first + 1,
           $sformatf("starved frame black until line %0d", starved_last_line));
     check(ap_errors == 1 && ff_errors == 1, $sformatf("round trip: %0d AP and %0d FF errors, expected 1 and 1", ap_errors, ff_errors));
-    $display("playout %s: %0d output frames, %0d stored and %0d black samples, %0d packets, %0d underflow, round trip %0d/%0d errors",
+    $display("playout %s: %0d output frames, %0d stored and %0d black samples, %0d packets, %0d underflow, round trip %0d/%0d errors, queue peak %0d of 8",
              STANDARD_525 ? "525" : "625", OUTPUT_FRAMES, monitor.stored_samples, monitor.black_samples,
-             monitor.packets, underflows, ap_errors, ff_errors);
+             monitor.packets, underflows, ap_errors, ff_errors, queue_peak);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
   end
