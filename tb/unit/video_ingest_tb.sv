@@ -5,12 +5,15 @@ module video_ingest_tb;
   parameter bit STANDARD_525 = 1'b1;
   parameter int SEED = 1;
 
-  typedef enum int {GOOD, SHORT, LONG, BAD_LINES, CORRUPT, BUSY_MARK} kind_t;
+  typedef enum int {GOOD, SHORT, LONG, BAD_LINES, CORRUPT, BUSY_MARK, TRIMMED} kind_t;
 
   // Frame kinds from the first packed frame on; the frame after BUSY_MARK is
   // rejected with it, because its first words precede the late mark.
-  localparam int FRAMES = 12;
-  kind_t kinds [FRAMES] = '{GOOD, GOOD, SHORT, GOOD, LONG, GOOD, BAD_LINES, GOOD, CORRUPT, GOOD, BUSY_MARK, GOOD};
+  // TRIMMED cuts one line so that the frame ends one to three samples into a
+  // group and needs seven padding words, the longest tail.
+  localparam int FRAMES = 14;
+  kind_t kinds [FRAMES] = '{GOOD, GOOD, SHORT, GOOD, LONG, GOOD, BAD_LINES, GOOD, CORRUPT, GOOD, BUSY_MARK, GOOD,
+                            TRIMMED, GOOD};
 
   // CLOCK AND DEVICE
   logic clk = 1'b0;
@@ -97,14 +100,22 @@ module video_ingest_tb;
   task automatic send_frame(picture_source source, int frame, kind_t kind, bit record, int index);
     int line;
     int length;
+    int trim;
+    int total;
     bit [9:0] samples [$];
     line = raster.first_line;
+    total = raster.lines * raster.samples;
+    trim = 1;
+    while (!((total - trim) % 16 >= 1 && (total - trim) % 16 <= 3 && ((total - trim + 15) / 16 * 5) % 8 == 1))
+      trim++;
     for (int k = 0; k < raster.lines + (kind == LONG ? 1 : 0); k++) begin
       length = raster.samples;
       if (kind == BAD_LINES && k == 2)
         length = raster.samples - 1;
       if (kind == BAD_LINES && k == 4)
         length = raster.samples + 1;
+      if (kind == TRIMMED && k == 1)
+        length = raster.samples - trim;
       if (!(kind == SHORT && line == raster.act1_first)) begin
         source.make_line(frame, line, length, samples);
         if (kind == CORRUPT && line == raster.act1_first)
