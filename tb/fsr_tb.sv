@@ -210,11 +210,14 @@ module fsr_tb;
       fail("STATUS.SDRAM_READY never rose");
   endtask
 
-  // Lanes start two lines last_whole a frame start, so that ingest sees an EAV with F = 1 first
-  task automatic start_lanes(input logic [2:0] lanes);
+  // Lanes start so that their first frame start comes after SDRAM initialization and an EAV with F = 1
+  task automatic start_lanes(input logic [2:0] lanes, input real frame_start_ns);
+    int total;
     for (int lane = 0; lane < 3; lane++)
       if (lanes[lane]) begin
-        start_lane(lane, 0, geometry.lines - 1);
+        total = int'(frame_start_ns / rx_period_ns[lane]);
+        start_lane(lane, 0, geometry.lines - total / geometry.samples,
+                   (geometry.samples - total % geometry.samples) % geometry.samples);
         rx_locked[lane] = 1'b1;
       end
   endtask
@@ -239,13 +242,13 @@ module fsr_tb;
     #(100ns);
     chip_reset();
     tx_locked = 1'b1;
+    start_lanes(lanes, 175000.0);
     write_geometry();
     write_register(IRQ_ENABLE, IRQ_ALL);
     write_register(OFFSETS, 32'(offset_two));
     write_register(OUTPUT_SRC, sources);
-    wait_ready();
     write_register(CONTROL, {24'h0, 1'b0, outputs, 1'b0, lanes});
-    start_lanes(lanes);
+    wait_ready();
     wait_playing(playing, 4.0);
     write_register(IRQ_STATUS, 32'hffff_ffff);
   endtask
@@ -760,7 +763,7 @@ module fsr_tb;
     #(100ns);
     chip_reset();
     expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID in the first transaction after reset");
-    expect_register(IRQ_STATUS, 32'h0, 32'hffff_ffff, "IRQ_STATUS last_whole the SDRAM is ready");
+    expect_register(IRQ_STATUS, 32'h0, 32'hffff_ffff, "IRQ_STATUS before the SDRAM is ready");
     expect_reset_values();
 
     // Read and write

@@ -176,7 +176,7 @@ package sdi_phy_pkg;
 
   // EDH
   // x^16 + x^12 + x^5 + 1, shifted out least significant bit first as each sample's bits arrive
-  function automatic bit [15:0] crc_update(bit [15:0] crc, bit [9:0] value);
+  function automatic bit [15:0] crc_bits(bit [15:0] crc, bit [9:0] value);
     bit feedback;
     for (int b = 0; b < 10; b++) begin
       feedback = crc[0] ^ value[b];
@@ -185,6 +185,19 @@ package sdi_phy_pkg;
         crc ^= 16'h8408;
     end
     return crc;
+  endfunction
+
+  // Ten bits at once, since a sample fits the register
+  bit [15:0] crc_table [1024];
+  bit        crc_table_ready;
+
+  function automatic bit [15:0] crc_update(bit [15:0] crc, bit [9:0] value);
+    if (!crc_table_ready) begin
+      for (int k = 0; k < 1024; k++)
+        crc_table[k] = crc_bits(16'h0, 10'(k));
+      crc_table_ready = 1'b1;
+    end
+    return (crc >> 10) ^ crc_table[(crc[9:0] ^ value)];
   endfunction
 
   function automatic bit [9:0] user_word(bit [7:0] payload);
@@ -251,14 +264,14 @@ package sdi_phy_pkg;
   endfunction
 
   // GENERATOR CONTROL
-  function automatic void start_lane(int lane, int source_frame, int line);
+  function automatic void start_lane(int lane, int source_frame, int line, int sample = 0);
     lane_started[lane] = 1'b1;
     generator_frame[lane] = source_frame;
     generator_line[lane] = line;
-    generator_sample[lane] = 0;
+    generator_sample[lane] = sample;
     frame_lines[lane] = geometry.lines;
     line_counter[lane] = (line - geometry.first_line + geometry.lines) % geometry.lines;
-    if (line_counter[lane] != 0)
+    if (line_counter[lane] != 0 || sample != 0)
       frame_broken[frame_key(lane, source_frame)] = 1'b1;
     crc_active[lane] = 0;
     crc_full[lane] = 0;
@@ -373,9 +386,9 @@ package sdi_phy_pkg;
   function automatic bit [9:0] stored_sample(int source, int frame, int line, int sample);
     bit [9:0] value;
     value = picture_sample(source, frame, line, sample);
-    if (edh_sent.exists(sample_key(source, frame, line, sample)))
+    if (edh_position(line, sample) && edh_sent.exists(sample_key(source, frame, line, sample)))
       value = edh_sent[sample_key(source, frame, line, sample)];
-    if (corrupted.exists(sample_key(source, frame, line, sample)))
+    if (corrupted.size() > 0 && corrupted.exists(sample_key(source, frame, line, sample)))
       value ^= corruption_mask;
     return value;
   endfunction

@@ -309,6 +309,8 @@ module sdram_model (
   task automatic drive_data();
     int next;
     next = cycle + 1;
+    if (!dq_drive && !read_due.exists(next))
+      return;
     #(DATA_HOLD_NS * 1ns);
     if (read_due.exists(next)) begin
       dq_out = 32'hxxxx_xxxx;
