@@ -136,7 +136,7 @@ module sample_packer
 
   // WORD QUEUE
   // A frame end can owe up to twelve words and a mark while the next frame
-  // keeps arriving, so four entries absorb the backlog of the new frame.
+  // keeps arriving. The longest tail fills all four entries.
   assign head_entry = queue[queue_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
