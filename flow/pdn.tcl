@@ -1,0 +1,55 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+add_global_connection -net VDD -pin_pattern {^vdd$}
+add_global_connection -net VSS -pin_pattern {^vss$}
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# PHY OPENING
+# Obstructions on the top metals over the PHY and its keep-out, up to the
+# die's north edge, keep every strap and the core ring out of it. They are
+# removed once the grid is built, so that the router can still reach the
+# PHY's pins. Rows are already cut there, so Metal1 has no rail to stop.
+# Straps end with their via enclosure up to 0.45 um past an obstruction, so
+# the opening is 1 um wider than the keep-out.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set keep_out [expr {round(($::env(PHY_KEEP_OUT) + 1.0) * $dbu)}]
+set phy_box [[$block findInst $::env(PHY_INSTANCE)] getBBox]
+set die [$block getDieArea]
+global phy_openings
+set phy_openings {}
+foreach layer {TopMetal1 TopMetal2} {
+  lappend phy_openings [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {[$phy_box xMin] - $keep_out}] [expr {[$phy_box yMin] - $keep_out}] \
+    [expr {[$phy_box xMax] + $keep_out}] [$die yMax]]
+}
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 3.0 \
+  -core_offsets 4.0 -connect_to_pads
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_STRAP_WIDTH) \
+  -pitch $::env(PDN_STRAP_PITCH) -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_STRAP_WIDTH) \
+  -pitch $::env(PDN_STRAP_PITCH) -offset 20.0 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+# The SRAMs' supply pins run upright on Metal4. Metal5 stripes cross them and
+# join the TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells $::env(SRAM_MASTER) -halo 2.0 \
+  -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch 20.0 -offset 10.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,11 @@
+set lef_list [open $::env(FLOW_RESULTS)/3_place.lefs]
+foreach lef [split [string trim [read $lef_list]] "\n"] {
+  read_lef $lef
+}
+close $lef_list
+read_def $::env(FLOW_RESULTS)/3_place.def
+
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+save_image -resolution 2.0 $::env(FLOW_REPORTS)/3_place.png
