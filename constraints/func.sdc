@@ -57,6 +57,12 @@ set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock clk_spi -max 50.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
+# PHY
+# The lock flags leave the PHY in the same 15 ns window after their clocks as
+# its data, but are read as asynchronous levels, so their crossings are
+# bounded from the PHY's pins rather than from the clock edge.
+set_max_delay 8.333 -ignore_clock_latency -from [get_pins {u_phy/RX*_LOCKED u_phy/TX_LOCKED}]
+
 # RESET AND INTERRUPT
 # rst_n only reaches reset synchronizers and the SPI target's reset, and irq
 # is a level for the host, so both are bounded instead of timed to a clock.

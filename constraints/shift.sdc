@@ -39,6 +39,13 @@ set test_outputs [get_ports {spi_miso irq sdram_cke sdram_cs_n sdram_ras_n sdram
 set_output_delay -clock clk_core -max 16.0 $test_outputs
 set_output_delay -clock clk_core -min 0.0 $test_outputs
 
+# PHY
+# Test mode masks the PHY's lock flags, but synthesis folds the mask into the
+# reset terms where case analysis cannot follow it. The flags are bounded from
+# the PHY's pins as in functional mode, with no hold check against clk_core.
+set_max_delay 8.333 -ignore_clock_latency -from [get_pins {u_phy/RX*_LOCKED u_phy/TX_LOCKED}]
+set_false_path -hold -from [get_pins {u_phy/RX*_LOCKED u_phy/TX_LOCKED}]
+
 # RESET
 # In test mode rst_n drives the register resets directly. The tester holds it
 # still around clk_core edges, so it is bounded instead of timed to a clock.
