@@ -16,7 +16,7 @@ run() {
   shift 2
   local seed
   for seed in 1 2 3; do
-    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+    verilator --binary --timing --x-initial-edge -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
       --top-module "$top" -GSEED=$seed -Mdir "$out/$name" "$@" > "$out/$name.build.log" 2>&1
     if "$out/$name/V$top" > "$out/$name.$seed.log" 2>&1; then
       grep -v "^- " "$out/$name.$seed.log" | tail -n 2 | head -n 1 | sed "s/^/$name seed $seed: /"
