@@ -58,9 +58,14 @@ set_output_delay -clock clk_spi -max 50.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
 # PHY
-# The lock flags leave the PHY in the same 15 ns window after their clocks as
-# its data, but are read as asynchronous levels, so their crossings are
-# bounded from the PHY's pins rather than from the clock edge.
+# The PHY's Liberty times the lock flags like data, 15 ns after their clocks,
+# but a receive clock may stop while its lane is unlocked, and every reader
+# takes the flags as asynchronous levels. The clock arcs are cut, and the
+# flags are bounded from the PHY's pins instead.
+set_disable_timing -from RX0_CLK -to RX0_LOCKED [get_cells u_phy]
+set_disable_timing -from RX1_CLK -to RX1_LOCKED [get_cells u_phy]
+set_disable_timing -from RX2_CLK -to RX2_LOCKED [get_cells u_phy]
+set_disable_timing -from TX_CLK -to TX_LOCKED [get_cells u_phy]
 set_max_delay 8.333 -ignore_clock_latency -from [get_pins {u_phy/RX*_LOCKED u_phy/TX_LOCKED}]
 
 # RESET AND INTERRUPT

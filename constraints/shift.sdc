@@ -40,11 +40,14 @@ set_output_delay -clock clk_core -max 16.0 $test_outputs
 set_output_delay -clock clk_core -min 0.0 $test_outputs
 
 # PHY
-# Test mode masks the PHY's lock flags, but synthesis folds the mask into the
-# reset terms where case analysis cannot follow it. The flags are bounded from
-# the PHY's pins as in functional mode, with no hold check against clk_core.
+# The lock flags are asynchronous levels, so their clock arcs are cut as in
+# functional mode. Test mode masks them, but synthesis folds the mask into the
+# reset terms where case analysis cannot follow it, so they keep their bound.
+set_disable_timing -from RX0_CLK -to RX0_LOCKED [get_cells u_phy]
+set_disable_timing -from RX1_CLK -to RX1_LOCKED [get_cells u_phy]
+set_disable_timing -from RX2_CLK -to RX2_LOCKED [get_cells u_phy]
+set_disable_timing -from TX_CLK -to TX_LOCKED [get_cells u_phy]
 set_max_delay 8.333 -ignore_clock_latency -from [get_pins {u_phy/RX*_LOCKED u_phy/TX_LOCKED}]
-set_false_path -hold -from [get_pins {u_phy/RX*_LOCKED u_phy/TX_LOCKED}]
 
 # RESET
 # In test mode rst_n drives the register resets directly. The tester holds it
