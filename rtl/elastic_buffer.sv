@@ -222,7 +222,7 @@ module elastic_buffer #(
   logic [9:0] rd_ptr_next;
   logic [9:0] visible_seen;
   logic [9:0] rd_level_q;
-  logic [31:0] rd_data_q;
+  logic       read_issued_q;
 
   assign visible_seen = from_gray(visible_gray_seen);
   assign rd_accept = rd_en & rd_ready & (rd_level_q != 10'd0);
@@ -233,11 +233,32 @@ module elastic_buffer #(
       rd_ptr_q <= '0;
       rd_ptr_gray_q <= '0;
       rd_level_q <= '0;
-      rd_data_q <= '0;
+      read_issued_q <= 1'b0;
     end else begin
       rd_ptr_q <= rd_ptr_next;
       rd_ptr_gray_q <= to_gray(rd_ptr_next);
       rd_level_q <= visible_seen - rd_ptr_next;
+      read_issued_q <= rd_accept;
+    end
+  end
+
+  // READ DATA REGISTER
+  // Loads only after a read, so the macro's unknown output before its first
+  // read never reaches the port.
+  logic        rd_data_clk;
+  logic [31:0] rd_data_q;
+
+  clock_gate u_rd_data_gate (
+    .clk         (rd_clk),
+    .enable      (read_issued_q),
+    .test_enable (test_mode),
+    .gclk        (rd_data_clk)
+  );
+
+  always_ff @(posedge rd_data_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_data_q <= '0;
+    end else begin
       rd_data_q <= sram_rd_data;
     end
   end
