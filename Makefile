@@ -12,6 +12,7 @@ include tools/tools.mk
 
 # UNITS OF THE FLOW
 include tb/bench.mk
+include phy/phy.mk
 include flow/flow.mk
 include model/model.mk
 include signoff/signoff.mk
