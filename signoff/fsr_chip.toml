@@ -70,3 +70,69 @@ hold = { scan_en = 0 }
 ports = ["sdram_dq[16]", "sdram_dq[17]", "sdram_dq[18]", "sdram_dq[19]", "sdram_dq[20]", "sdram_dq[21]", "sdram_dq[22]", "sdram_dq[23]", "sdram_dq[24]", "sdram_dq[25]", "sdram_dq[26]", "sdram_dq[27]", "sdram_dq[28]", "sdram_dq[29]", "sdram_dq[30]", "sdram_dq[31]"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan, with outputs on the upper data pads"
+
+# CROSSINGS
+# The SPI target's registers are reset by rst_n or spi_cs_n straight, as the
+# specification has it, and released by spi_cs_n falling while spi_sclk is
+# still idle, so that reset needs no synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.address_q", "u_core.u_spi.bit_count_q", "u_core.u_spi.miso_q", "u_core.u_spi.request_q",
+      "u_core.u_spi.shift_q", "u_core.u_spi.write_q"]
+modes = ["func"]
+reason = "the SPI registers leave reset on spi_cs_n falling, with spi_sclk idle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pad is released into each domain through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_registers.ingest_enable_q", "u_core.u_registers.output_enable_q", "u_core.u_arbiter.hold_q",
+        "u_core.u_*_buffer_*.wr_running_q", "u_core.u_*_buffer_*.rd_running_q",
+        "u_core.u_phy_wrap_*.rx_locked_q", "u_core.u_phy_wrap_0.g_tx_locked.tx_locked_q"]
+modes = ["func"]
+reason = "lane, output and drain terms reset both sides of a buffer through its reset and peer synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_*_buffer_*.rd_ptr_gray_q", "u_core.u_*_buffer_*.visible_gray_q"]
+reason = "Gray-coded buffer pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ingest_buffer_*.g_marks.mark_toggle_q", "u_core.u_ingest_buffer_*.g_marks.take_toggle_q",
+        "u_core.u_ingest_*.edh_ap_error_toggle", "u_core.u_ingest_*.edh_ff_error_toggle", "u_core.u_ingest_*.overflow_toggle",
+        "u_core.u_playout_*.underflow_toggle", "u_core.u_spi.request_q", "u_core.u_spi.acknowledge_q"]
+reason = "toggles that flip once per mark, event or SPI transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_playout_*.playing", "u_core.u_output_timing.frame_parity", "u_core.u_sdram.phase_q"]
+reason = "levels that hold for many cycles of the reading clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ingest_buffer_*.mark_ptr_q", "u_core.u_ingest_buffer_*.g_marks.mark_complete_q"]
+reason = "a mark's position and status are held while its toggle is pending and read behind its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.shift_q", "u_core.u_spi.address_q", "u_core.u_spi.write_q", "u_core.u_spi.read_data_q"]
+reason = "SPI address, data and read-back are held across the request and acknowledge handshake"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_registers.standard_q", "u_core.u_registers.g_geometry_lines*.line_625_q",
+        "u_core.u_registers.g_geometry_lines*.line_525_q", "u_core.u_registers.frame_words_625_q",
+        "u_core.u_registers.frame_words_525_q"]
+reason = "the standard and geometry are written only while every port that reads them is disabled"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers and resets every register from the pad"
