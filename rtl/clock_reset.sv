@@ -118,7 +118,7 @@ module clock_reset
   // A tester leaves every LOCKED input low, so test mode masks the lock terms.
   logic tx_arst_n;
 
-  assign tx_arst_n = test_mode ? rst_n : (rst_n & tx_locked);
+  assign tx_arst_n = rst_n & (test_mode | tx_locked);
 
   reset_sync u_tx_reset_sync (
     .clk        (clk_tx),
@@ -129,9 +129,10 @@ module clock_reset
   );
 
   // BUFFER RESET TERMS
-  assign ing_rx_arst_n = test_mode ? {LANES{rst_n}} : ({LANES{rst_n}} & rx_locked & ingest_enable);
-  assign ing_mem_arst_n = test_mode ? {LANES{rst_n}} : ({LANES{rst_n}} & ~ing_hold);
-  assign pla_mem_arst_n = test_mode ? {LANES{rst_n}} : ({LANES{rst_n}} & ~pla_hold);
-  assign pla_tx_arst_n = test_mode ? {LANES{rst_n}} : ({LANES{rst_n}} & {LANES{tx_locked}} & output_enable);
+  // Written as AND and OR of the pad reset, so no term can pulse low in a mux
+  assign ing_rx_arst_n = {LANES{rst_n}} & ({LANES{test_mode}} | (rx_locked & ingest_enable));
+  assign ing_mem_arst_n = {LANES{rst_n}} & ({LANES{test_mode}} | ~ing_hold);
+  assign pla_mem_arst_n = {LANES{rst_n}} & ({LANES{test_mode}} | ~pla_hold);
+  assign pla_tx_arst_n = {LANES{rst_n}} & ({LANES{test_mode}} | ({LANES{tx_locked}} & output_enable));
 
 endmodule

@@ -17,6 +17,13 @@ module reset_sync (
     end
   end
 
-  assign rst_n = test_mode ? test_rst_n : stage_q[1];
+  // A single mux cell, because a gate-built choice in front of the clears
+  // could pulse when its select and an arm change together
+  sg13g2_mux2_1 u_mux (
+    .A0 (stage_q[1]),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

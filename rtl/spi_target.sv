@@ -28,7 +28,7 @@ module spi_target (
   // and its falling edge releases them.
   logic select_rst_n;
 
-  assign select_rst_n = test_mode ? rst_n_pad : (rst_n_pad & ~spi_cs_n);
+  assign select_rst_n = rst_n_pad & (test_mode | ~spi_cs_n);
 
   // SPI CLOCK DOMAIN
   logic [5:0]  bit_count_q;                  // rising edges since select
