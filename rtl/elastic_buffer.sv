@@ -74,8 +74,8 @@ module elastic_buffer #(
     .rst_n      (rd_rst_n)
   );
 
-  // The peer term synchronizers run on the pad reset alone, so that holding
-  // one side in reset never clears the news that the other side is in reset.
+  // The peer term synchronizers are reset by the pad alone, so a side held in
+  // reset still reports that the other side is in reset.
   sync_bit u_wr_peer_sync (
     .clk   (wr_clk),
     .rst_n (test_rst_n),

@@ -18,7 +18,7 @@ module sram_2p_512x32 (
   logic write_enable;
   logic read_enable;
 
-  // Scan shift toggles every flop, so the macro must not see random accesses
+  // Hold the macro idle in scan shift, where address and data toggle at random
   assign shift = test_mode & scan_en;
   assign write_enable = wr_en & ~shift;
   assign read_enable = rd_en & ~shift;
