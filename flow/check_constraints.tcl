@@ -12,7 +12,7 @@ if {[llength $unmatched] > 0} {
 
 # EVERY ENDPOINT CONSTRAINED
 # Two kinds of endpoint have no check by nature and are let pass: ports on
-# pads without a timing model (the PHY's serial and analog supply pads) and
+# analog pads (the PHY's serial and supply pads, whose pins are all inout) and
 # ports on which a clock is defined (the forwarded SDRAM clock).
 set clock_sources {}
 foreach clock [all_clocks] {
@@ -30,14 +30,19 @@ foreach line [split $setup_messages "\n"] {
   set bterm [$block findBTerm $endpoint]
   if {$bterm ne "NULL"} {
     if {$endpoint in $clock_sources} continue
-    set timed 0
+    set digital 0
     foreach iterm [[$bterm getNet] getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$master isPad] || [llength [get_lib_cells -quiet */[$master getName]]] > 0} {
-        set timed 1
+      if {![$master isPad]} {
+        set digital 1
+      }
+      foreach pin [get_lib_pins -quiet */[$master getName]/*] {
+        if {[get_property $pin direction] in {input output}} {
+          set digital 1
+        }
       }
     }
-    if {!$timed} continue
+    if {!$digital} continue
   }
   lappend unconstrained $endpoint
 }

@@ -21,11 +21,22 @@ PHY_FAST_LIB ?= $(PHY_DIR)/sdi_phy_fast_1p32V_m40C.lib
 PHY_TYP_LIB ?= $(PHY_DIR)/sdi_phy_typ_1p20V_25C.lib
 PHY_GDS ?= $(PROJECT_DIR)/build/phy/sdi_phy.gds
 
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef $(PHY_LEF)
-export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib $(PHY_SLOW_LIB)
-export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib $(PHY_FAST_LIB)
-export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib $(PHY_TYP_LIB)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds $(PHY_GDS)
+# The pad views are named here rather than taken from the platform, whose
+# pad library lacks the analog pad that the constraints refer to.
+IO_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+PLATFORM_VIEWS = $(FLOW_HOME)/platforms/$(PLATFORM)
+export LOAD_ADDITIONAL_FILES = 0
+
+export ADDITIONAL_LEFS = $(PLATFORM_VIEWS)/lef/sg13g2_io.lef $(PLATFORM_VIEWS)/lef/bondpad_70x70.lef \
+  $(SRAM_DIR)/lef/$(SRAM_MASTER).lef $(PHY_LEF)
+export ADDITIONAL_SLOW_LIBS = $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib $(PHY_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(IO_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib $(PHY_FAST_LIB)
+export ADDITIONAL_TYP_LIBS = $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib $(PHY_TYP_LIB)
+export ADDITIONAL_GDS = $(PLATFORM_VIEWS)/gds/sg13g2_io.gds $(PLATFORM_VIEWS)/gds/bondpad_70x70.gds \
+  $(SRAM_DIR)/gds/$(SRAM_MASTER).gds $(PHY_GDS)
 
 # Both corners are loaded in every step, so that repair sees setup at the
 # slow corner and hold at the fast one.
@@ -42,10 +53,9 @@ export IO_SEALRING_OFFSET = 70
 export IO_GAP_FILLER = sg13g2_Filler200
 export CORE_MARGIN = 25
 export PAD_LIST = $(WORK_HOME)/pads.tsv
-PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)/lef
 FLOORPLAN_BOXES := $(shell python3 $(FLOW_DIR)/padring.py \
-  --lef $(PLATFORM_LEF_DIR)/sg13g2_io.lef --lef $(PLATFORM_LEF_DIR)/bondpad_70x70.lef \
-  --lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef --gap-filler $(IO_GAP_FILLER) \
+  --lef $(PLATFORM_VIEWS)/lef/sg13g2_io.lef --lef $(PLATFORM_VIEWS)/lef/bondpad_70x70.lef \
+  --lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef --gap-filler $(IO_GAP_FILLER) \
   --seal-ring $(IO_SEALRING_OFFSET) --core-margin $(CORE_MARGIN) --pads $(PAD_LIST))
 export DIE_AREA = $(wordlist 1,4,$(FLOORPLAN_BOXES))
 export CORE_AREA = $(wordlist 5,8,$(FLOORPLAN_BOXES))

@@ -12,17 +12,29 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# PHY ANALOG SUPPLIES
+# The PHY's own supplies come from their analog pads and join no core rail.
+# Their nets are made supply nets of their own, wired apart from the grid.
+set block [ord::get_db_block]
+foreach iterm [[$block findInst $::env(PHY_INSTANCE)] getITerms] {
+  set type [$iterm getSigType]
+  set net [$iterm getNet]
+  if {$type in {POWER GROUND} && $net ne "NULL"} {
+    $net setSpecial
+    $net setSigType $type
+  }
+}
+
 # PHY OPENING
 # Obstructions on the top metals over the PHY and its keep-out, up to the
 # die's north edge, keep every strap and the core ring out of it. They are
 # removed once the grid is built, so that the router can still reach the
 # PHY's pins. Rows are already cut there, so Metal1 has no rail to stop.
-# Straps end with their via enclosure up to 0.45 um past an obstruction, so
-# the opening is 1 um wider than the keep-out.
-set block [ord::get_db_block]
+# A strap runs on to the far edge of the last strap that it crosses, so the
+# opening is a strap width wider than the keep-out.
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set keep_out [expr {round(($::env(PHY_KEEP_OUT) + 1.0) * $dbu)}]
+set keep_out [expr {round(($::env(PHY_KEEP_OUT) + $::env(PDN_STRAP_WIDTH)) * $dbu)}]
 set phy_box [[$block findInst $::env(PHY_INSTANCE)] getBBox]
 set die [$block getDieArea]
 global phy_openings

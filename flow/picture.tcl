@@ -5,6 +5,7 @@ foreach lef [split [string trim [read $lef_list]] "\n"] {
 close $lef_list
 read_def $::env(FLOW_RESULTS)/3_place.def
 
+# Cells, macros and pads only, so that the placement shows through the grid.
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
