@@ -9,7 +9,7 @@ KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 synth: $(SYNTH_DIR)/fsr_chip.v
 
 $(SYNTH_DIR)/fsr_chip.v: tools/synth.tcl tools/synth.mk $(SYNTH_SDC) $(PHY_SLOW_LIB) design.json $(SYNTH_RTL)
-	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/views
 	mkdir -p $(SYNTH_DIR)
 	echo $(SLOT_ENTRIES) > $(SYNTH_DIR)/slot_entries.txt
 	timeout 1800 gatesyn tools/synth.tcl $(SYNTH_DIR) $(SLOT_ENTRIES) $(PHY_SLOW_LIB) $(SYNTH_SDC) $(SYNTH_RTL) \
@@ -33,7 +33,7 @@ synth-sweep:
 # in the real build folder with its inputs one level below.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_NETLIST ?= $(SYNTH_DIR)/fsr_chip.v
-EQUIV_VIEWS := $(SYNTH_DIR)/equiv_views
+EQUIV_VIEWS := $(SYNTH_DIR)/views
 EQUIV_RTL := $(filter-out rtl/sdi_phy.sv,$(SYNTH_RTL)) $(EQUIV_VIEWS)/sdi_phy.sv
 
 equiv: $(EQUIV_NETLIST)
@@ -41,7 +41,8 @@ equiv: $(EQUIV_NETLIST)
 	mkdir -p $(EQUIV_DIR)/inputs
 	cp $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIV_DIR)/inputs/stdcell.lib
 	cp $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(EQUIV_DIR)/inputs/sram.lib
-	cp $(EQUIV_VIEWS)/io.lib $(EQUIV_VIEWS)/phy.lib $(EQUIV_DIR)/inputs/
+	cp $(EQUIV_VIEWS)/sg13g2_io_boxes.lib $(EQUIV_DIR)/inputs/io.lib
+	cp $(EQUIV_VIEWS)/sdi_phy_slow.lib $(EQUIV_DIR)/inputs/phy.lib
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
 	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml

@@ -17,43 +17,69 @@ proc write_text {path text} {
     close $channel
 }
 
+# Replaces the Liberty group that begins with head, braces and all.
+proc replace_group {text head replacement} {
+    set start [string first $head $text]
+    set depth 0
+    for {set end [string first "\{" $text $start]} {$end < [string length $text]} {incr end} {
+        switch -- [string index $text $end] {
+            "\{" { incr depth }
+            "\}" { if {[incr depth -1] == 0} break }
+        }
+    }
+    string replace $text $start $end $replacement
+}
+
 # The standard cells come first, since the first library sets the units.
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# The analog pad's only arc runs from its pad pin back to itself, with tables
-# that synthesis refuses to map, and both its pins are inout, which leaves the
-# lanes and analog supplies with two drivers each and no reference for the
-# equivalence check. Synthesis reads a copy in which the pad is a passive cell.
-# The netlist is the same, since nothing digital passes the pad.
+# ANALOG VIEWS
+# The lanes and analog supplies run from inout ports through the analog pads
+# to inout pins of the PHY, which leaves each such net with two drivers, no
+# stages for the equivalence check and no reference at all. The analog pad's
+# only arc, from its pad pin back to itself, also has tables that synthesis
+# refuses to map. So synthesis and the equivalence check read the analog pad
+# as a cell that drives the PHY, and the PHY's analog pins as inputs. The
+# netlist is the same, since nothing digital passes these pins.
+file mkdir $out_dir/views
 set text [read_text $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
-set start [string first "cell (sg13g2_IOPadAnalog)" $text]
-set depth 0
-for {set end [string first "\{" $text $start]} {$end < [string length $text]} {incr end} {
-    switch -- [string index $text $end] {
-        "\{" { incr depth }
-        "\}" { if {[incr depth -1] == 0} break }
-    }
-}
 set passive {cell (sg13g2_IOPadAnalog) {
     area : 14400;
     dont_use : true;
     pad_cell : true;
     pin (pad) { direction : input; is_pad : true; capacitance : 0; }
-    pin (padres) { direction : input; capacitance : 0; }
+    pin (padres) { direction : output; }
   }}
-write_text $out_dir/sg13g2_io_slow.lib [string replace $text $start $end $passive]
-read_liberty $out_dir/sg13g2_io_slow.lib
+write_text $out_dir/views/sg13g2_io_slow.lib [replace_group $text "cell (sg13g2_IOPadAnalog)" $passive]
+read_liberty $out_dir/views/sg13g2_io_slow.lib
 
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# Synthesis leaves out connections to supply pins, and then fails its own
-# check of the mapped netlist where the analog supply pads join the PHY. It
-# reads the PHY's supply pins as plain pins, which keeps those nets as the RTL
-# writes them.
+# Synthesis also leaves out connections to supply pins and then fails its own
+# check where the analog supply pads join the PHY, so the PHY's supply pins
+# become plain pins too.
 set text [read_text $phy_lib]
-regsub -all {pg_pin \((\w+)\) \{[^\}]*\}} $text {pin (\1) { direction : inout; }} text
-write_text $out_dir/sdi_phy_slow.lib $text
-read_liberty $out_dir/sdi_phy_slow.lib
+regsub -all {pg_pin \((\w+)\) \{[^\}]*\}} $text {pin (\1) { direction : input; }} text
+regsub -all {direction : inout;} $text {direction : input;} text
+
+# The constraints cut the clock arcs of the lock flags, which are asynchronous
+# levels, and synthesis reads the flags without them to match.
+foreach flag {RX0_LOCKED RX1_LOCKED RX2_LOCKED TX_LOCKED} {
+    set text [replace_group $text "pin ($flag)" "pin ($flag) { direction : output; }"]
+}
+write_text $out_dir/views/sdi_phy_slow.lib $text
+read_liberty $out_dir/views/sdi_phy_slow.lib
+
+set sources [lmap source $sources {
+    set text [read_text $source]
+    if {![regexp {module\s+sdi_phy\M} $text]} {
+        set source
+    } else {
+        regsub -all {\minout\M} $text input text
+        write_text $out_dir/views/sdi_phy.sv $text
+        set source $out_dir/views/sdi_phy.sv
+    }
+}]
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -91,24 +117,13 @@ write_hints $out_dir/hints
 write_register_record $out_dir/registers.tsv
 
 # EQUIVALENCE VIEWS
-# The equivalence check compares pads and the PHY at their pins. Their pad,
-# lane and supply pins become one-way here, or the reference would see two
-# drivers on every net between a port, a pad and the PHY.
-file mkdir $out_dir/equiv_views
-set text [read_text $out_dir/sg13g2_io_slow.lib]
+# The equivalence check compares the pads at their pins. Their pad pins
+# become inputs here, or the reference would see two drivers on every net
+# between a port and its pad.
+set text [read_text $out_dir/views/sg13g2_io_slow.lib]
 regsub -all {\n\s*(function|three_state) :[^\n]*} $text {} text
 regsub -all {(pin \(pad\) \{\s*direction : )"?inout"?;} $text {\1input;} text
-set text [string map {"padres) \{ direction : input" "padres) \{ direction : output"} $text]
-write_text $out_dir/equiv_views/io.lib $text
-regsub -all {direction : inout;} [read_text $out_dir/sdi_phy_slow.lib] {direction : input;} text
-write_text $out_dir/equiv_views/phy.lib $text
-foreach source $sources {
-    set text [read_text $source]
-    if {[regexp {module\s+sdi_phy\M} $text]} {
-        regsub -all {\minout\M} $text input text
-        write_text $out_dir/equiv_views/sdi_phy.sv $text
-    }
-}
+write_text $out_dir/views/sg13g2_io_boxes.lib $text
 
 # REPORTS
 report_results > $out_dir/results.txt
