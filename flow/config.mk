@@ -95,6 +95,8 @@ export PDN_STRAP_WIDTH = 10.0
 export PDN_STRAP_PITCH = 100.0
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/io_regions.tcl
+export IO_BAND = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0

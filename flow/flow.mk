@@ -24,10 +24,13 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
+# Settings live in scripts and variables that the flow does not track, so
+# each call builds its stages anew.
 floorplan: flow-inputs
+	$(ORFS) clean_floorplan clean_place
 	$(ORFS) floorplan
 
-place: flow-inputs
+place: floorplan
 	$(ORFS) place
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -no_init -exit flow/picture.tcl

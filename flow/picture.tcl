@@ -6,7 +6,5 @@ close $lef_list
 read_def $::env(FLOW_RESULTS)/3_place.def
 
 # Cells, macros and pads only, so that the placement shows through the grid.
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 2.0 $::env(FLOW_REPORTS)/3_place.png
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} $::env(FLOW_REPORTS)/3_place.png

@@ -31,26 +31,37 @@ puts $report [format "utilization %.1f %%" [expr {100.0 * $cell_area / $row_area
 
 # PLACED TIMING
 # Setup at the slow corner, by clock, with wires estimated from placement.
+# Scan data pins are also counted apart: their checks hold only in shift,
+# where scan_en selects them.
 estimate_parasitics -placement
+puts $report [format "%-12s %9s %11s %7s %9s %11s" clock WNS TNS failing "WNS func" "TNS func"]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set paths [find_timing_paths -path_group $name -corner slow -sort_by_slack -group_path_count 100000]
-  set wns 0.0
-  set tns 0.0
-  set count 0
+  set worst {0.0 0.0}
+  set total {0.0 0.0}
+  set failing 0
   foreach path $paths {
     set slack [get_property $path slack]
-    if {$slack < $wns} {
-      set wns $slack
+    set scan_data [string match */SCD [get_full_name [get_property $path endpoint]]]
+    foreach index [expr {$scan_data ? {0} : {0 1}}] {
+      if {$slack < [lindex $worst $index]} {
+        lset worst $index $slack
+      }
+      if {$slack < 0} {
+        lset total $index [expr {[lindex $total $index] + $slack}]
+      }
     }
     if {$slack < 0} {
-      set tns [expr {$tns + $slack}]
-      incr count
+      incr failing
     }
   }
-  puts $report [format "clock %-12s WNS %8.3f ns  TNS %10.3f ns  failing %d" $name $wns $tns $count]
+  puts $report [format "%-12s %9.3f %11.3f %7d %9.3f %11.3f" $name \
+    [lindex $worst 0] [lindex $total 0] $failing [lindex $worst 1] [lindex $total 1]]
 }
+close $report
+report_wns -digits 3 >> $::env(REPORTS_DIR)/3_place_summary.txt
+report_tns -digits 3 >> $::env(REPORTS_DIR)/3_place_summary.txt
 report_checks -path_delay max -corner slow -group_path_count 5 > $::env(REPORTS_DIR)/3_place_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $::env(REPORTS_DIR)/3_place_hold_fast.rpt
-close $report
 puts [read [open $::env(REPORTS_DIR)/3_place_summary.txt]]

@@ -18,6 +18,7 @@ PLAYOUT_ROW = (250.0, 470.0)
 ROW_TOLERANCE = 25.0
 CHANNEL_MIN = 300.0
 SCAN_ENABLE_FANOUT_MAX = 32
+IO_REGISTER_REACH = 250.0
 
 SRAM_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 PHY_MASTER = "sdi_phy"
@@ -245,6 +246,36 @@ def check_pads(components, masters, die, pad_list, faults):
             fail(faults, f"pads of the {edge[3:].lower()} edge are out of order")
 
 
+def check_io_registers(components, masters, nets, faults):
+    """Each SDRAM output register must sit near its pad."""
+    pin_of = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            pin_of[pin] = net
+    far = []
+    for pad, component in components.items():
+        if not pad.startswith("u_pad_sdram_") or pad == "u_pad_sdram_clk":
+            continue
+        net = pin_of.get((pad, "c2p"))
+        for _ in range(4):
+            sources = [(name, pin) for name, pin in nets.get(net, []) if pin in ("Q", "X", "Y")]
+            if not sources:
+                break
+            name = sources[0][0]
+            if re.match(r"sg13g2_s?dfr", components[name]["master"]):
+                register = box_of(components[name], masters)
+                pad_box = box_of(component, masters)
+                distance = (abs((register[0] + register[2]) / 2 - (pad_box[0] + pad_box[2]) / 2)
+                            + abs((register[1] + register[3]) / 2 - (pad_box[1] + pad_box[3]) / 2))
+                if distance > IO_REGISTER_REACH:
+                    far.append((pad, name, distance))
+                break
+            inputs = [pin_of.get((name, pin)) for pin in ("A", "A0", "A1", "B")]
+            net = next((candidate for candidate in inputs if candidate), None)
+    for pad, name, distance in far:
+        fail(faults, f"output register {name} is {distance:.0f} um from {pad}")
+
+
 def check_chains(chain_list, components, nets, faults):
     chains = defaultdict(list)
     for row in csv.DictReader(open(chain_list), delimiter="\t"):
@@ -354,6 +385,7 @@ def main():
         check_keep_out(components, masters, special, phy, faults)
     check_grid(special, components, masters, faults)
     check_pads(components, masters, die, args.pads, faults)
+    check_io_registers(components, masters, nets, faults)
     chained = check_chains(args.chains, components, nets, faults)
 
     cell_area = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1]
