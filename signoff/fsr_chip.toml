@@ -111,8 +111,13 @@ reason = "toggles that flip once per mark, event or SPI transfer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_playout_*.playing", "u_core.u_output_timing.frame_parity", "u_core.u_sdram.phase_q"]
+from = ["u_core.u_playout_*.playing", "u_core.u_output_timing.frame_parity"]
 reason = "levels that hold for many cycles of the reading clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sdram.phase_q"]
+reason = "the SDRAM ready level rises once after initialization and holds"
 
 [[crossing]]
 scheme = "qualified"
