@@ -47,8 +47,9 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/check_constraints.tcl
 
 # PAD RING
 # The die follows from the pad ring: the south edge sets its width and the
-# west edge its height. Every supply pad has a 10 um filler against its
-# neighbours, because the kit's supply pads break its rules where they abut.
+# west edge its height. Every supply pad has a 1 um filler against its
+# neighbours, because the kit's rules break (Cnt.b) where an IOVdd pad abuts
+# an IOVss pad, and a 1 um filler clears them.
 export IO_SEALRING_OFFSET = 70
 export IO_GAP_FILLER = sg13g2_Filler200
 export CORE_MARGIN = 25

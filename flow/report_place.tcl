@@ -30,13 +30,13 @@ puts $report [format "row area %.0f um2" [expr {$row_area / $dbu / $dbu}]]
 puts $report [format "utilization %.1f %%" [expr {100.0 * $cell_area / $row_area}]]
 
 # PLACED TIMING
-# Setup at the slow corner, by clock, with wires estimated from placement.
-# Scan data pins are also counted apart: their checks hold only in shift,
-# where scan_en selects them.
+# Setup at the slow corner, by path group, with wires estimated from
+# placement. Scan data pins are also counted apart: their checks hold only
+# in shift, where scan_en selects them.
 estimate_parasitics -placement
-puts $report [format "%-12s %9s %11s %7s %9s %11s" clock WNS TNS failing "WNS func" "TNS func"]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
+puts $report [format "%-14s %9s %11s %7s %9s %11s" group WNS TNS failing "WNS func" "TNS func"]
+foreach name [sta::path_group_names] {
+  if {$name eq "unconstrained"} continue
   set paths [find_timing_paths -path_group $name -corner slow -sort_by_slack -group_path_count 100000]
   set worst {0.0 0.0}
   set total {0.0 0.0}
@@ -56,7 +56,7 @@ foreach clock [all_clocks] {
       incr failing
     }
   }
-  puts $report [format "%-12s %9.3f %11.3f %7d %9.3f %11.3f" $name \
+  puts $report [format "%-14s %9.3f %11.3f %7d %9.3f %11.3f" $name \
     [lindex $worst 0] [lindex $total 0] $failing [lindex $worst 1] [lindex $total 1]]
 }
 close $report
