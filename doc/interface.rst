@@ -119,10 +119,11 @@ Bits    Content
 ======  ======================================================================
 
 A read samples the register between bits 16 and 24. A write takes effect in
-clk_core within 4 core cycles after the 56th rising edge. ``spi_cs_n`` must
-stay low for at least one ``spi_sclk`` period after the 56th rising edge and
-high for at least one period between transactions. A transaction with more or
-fewer than 56 bits has no effect. Unused addresses read 0 and ignore writes.
+clk_core within 4 core cycles after the 56th rising edge. Bits after the 56th
+are ignored, and a transaction that ends before the 56th bit has no effect.
+``spi_cs_n`` must stay low for at least one ``spi_sclk`` period after the 56th
+rising edge and high for at least one period between transactions. Unused
+addresses read 0 and ignore writes.
 
 Registers
 =========

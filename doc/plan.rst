@@ -233,8 +233,10 @@ grants each one that is ready:
 - a playout port is ready when its port is enabled and out of reset, a frame is
   chosen, and its buffer has room for 8 words beyond the words in flight.
 
-Refresh is due every 900 memory cycles and is inserted at the next round
-boundary, before the round's bursts. Writes go first, then reads. The order of
+Refresh falls due 860 memory cycles after the previous AUTO REFRESH and is
+inserted at the next round boundary, before the round's bursts. A round lasts
+56 cycles at most and the refresh's own precharge a few more, so AUTO REFRESH
+commands stay within tREFI (937 cycles) of each other. Writes go first, then reads. The order of
 the writes is chosen so that the first write's bank differs from the previous
 round's last read, and the last write's bank from this round's first read;
 reads of one source stand together. Rows are left open. The controller issues
@@ -280,7 +282,7 @@ tRRD     1       activate to activate, two banks
 tWR      2       last write data to precharge
 tRFC     5       refresh to any command
 tMRD     2       mode register set to any command
-tREFI    900     refresh interval used (937 allowed)
+tREFI    860     refresh falls due (937 allowed between commands)
 =======  ======  ==========================================
 
 Initialization after reset: CKE high and NOP for 6,000 cycles (100 us),
