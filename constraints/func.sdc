@@ -79,8 +79,9 @@ set_false_path -hold -to [get_ports irq]
 # CLOCK DOMAIN CROSSINGS
 # The receive, transmit and SPI clocks are asynchronous to the core family
 # and meet it only through Gray pointers, synchronizers and held data. Each
-# crossing is bounded to one core period so that a synchronizer never sees
-# a stale value, and hold is not checked across.
+# crossing is bounded to one core period, which keeps the bits of a pointer
+# or held word within one cycle of the reading clock. Hold is not checked
+# across.
 set core_clocks [get_clocks {clk_core clk_mem}]
 set asynchronous_clocks [get_clocks {clk_rx0 clk_rx1 clk_rx2 clk_tx clk_spi}]
 set_max_delay 8.333 -ignore_clock_latency -from $core_clocks -to $asynchronous_clocks
@@ -91,9 +92,9 @@ set_false_path -hold -from $asynchronous_clocks -to $core_clocks
 # PORT ELECTRICAL
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_core rst_n genlock_clk spi_sclk spi_cs_n spi_mosi test_mode scan_en}]
 set_load 10.0 [all_outputs]
+set_max_fanout 8 [current_design]
 
 # The data pads carry the 10 pF board load both ways. A kit buffer driving it
 # would add some 10 ns that the SDRAM's own drivers do not take, so read data
 # gets the edge rate of an SDR SDRAM output instead.
 set_input_transition 1.0 [get_ports sdram_dq[*]]
-set_max_fanout 8 [current_design]

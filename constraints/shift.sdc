@@ -58,9 +58,9 @@ set_false_path -hold -from [get_ports rst_n]
 # PORT ELECTRICAL
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_core rst_n genlock_clk spi_sclk spi_cs_n spi_mosi test_mode scan_en}]
 set_load 10.0 [all_outputs]
+set_max_fanout 8 [current_design]
 
 # The data pads carry the 10 pF board load both ways. A kit buffer driving it
 # would add some 10 ns that the SDRAM's own drivers do not take, so read data
 # gets the edge rate of an SDR SDRAM output instead.
 set_input_transition 1.0 [get_ports sdram_dq[*]]
-set_max_fanout 8 [current_design]
