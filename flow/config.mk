@@ -92,7 +92,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_finish.tcl
-export PDN_STRAP_WIDTH = 10.0
+export PDN_STRAP_WIDTH = 20.0
 export PDN_STRAP_PITCH = 100.0
 
 # PLACEMENT

@@ -64,6 +64,7 @@ set owners [dict create]
 foreach pad [$block getInsts] {
   if {![[$pad getMaster] isPad] || [$pad findITerm p2c] eq "NULL" && [$pad findITerm c2p] eq "NULL"} continue
   set box [$pad getBBox]
+  # Side windows start above the south band, so that no two windows meet.
   if {[$box yMax] < [$core yMin]} {
     set window [list [$box xMin] [$core yMin] [$box xMax] [expr {[$core yMin] + $band}]]
   } elseif {[$box xMax] < [$core xMin]} {
@@ -73,7 +74,6 @@ foreach pad [$block getInsts] {
   } else {
     continue
   }
-  # Side windows start above the south band, so that no two windows meet.
   lassign $window x0 y0 x1 y1
   if {$y1 <= $y0} continue
   lappend windows [list $pad [list [expr {max($x0, [$core xMin])}] [expr {max($y0, [$core yMin])}] \

@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [clock_branch [$inst findITerm CLK]] branch falling
+  set branch [string map {\\ {}} $branch]
   set location [$inst getLocation]
   lappend flops [list [$inst getName] $branch $falling {*}$location]
 }
