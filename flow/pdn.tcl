@@ -25,26 +25,6 @@ foreach iterm [[$block findInst $::env(PHY_INSTANCE)] getITerms] {
   }
 }
 
-# PHY OPENING
-# Obstructions on the top metals over the PHY and its keep-out, up to the
-# die's north edge, keep every strap and the core ring out of it. They are
-# removed once the grid is built, so that the router can still reach the
-# PHY's pins. Rows are already cut there, so Metal1 has no rail to stop.
-# A strap runs on to the far edge of the last strap that it crosses, so the
-# opening is a strap width wider than the keep-out.
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-set keep_out [expr {round(($::env(PHY_KEEP_OUT) + $::env(PDN_STRAP_WIDTH)) * $dbu)}]
-set phy_box [[$block findInst $::env(PHY_INSTANCE)] getBBox]
-set die [$block getDieArea]
-global phy_openings
-set phy_openings {}
-foreach layer {TopMetal1 TopMetal2} {
-  lappend phy_openings [odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [expr {[$phy_box xMin] - $keep_out}] [expr {[$phy_box yMin] - $keep_out}] \
-    [expr {[$phy_box xMax] + $keep_out}] [$die yMax]]
-}
-
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE
 # The ring (3 + 8 + 2 + 8 um) fits the 25 um between core and pads. It joins

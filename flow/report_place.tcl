@@ -6,6 +6,10 @@ set lef_list [open $::env(RESULTS_DIR)/3_place.lefs w]
 puts $lef_list [join [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] "\n"]
 close $lef_list
 
+# SUPPLIES OF PLACED CELLS
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # UTILIZATION
 # Standard cells against the core rows that are left after the macros and
 # their keep-outs are cut out.

@@ -104,9 +104,13 @@ def read_def(path):
                 x = previous[0] if x == "*" else int(x) / units
                 y = previous[1] if y == "*" else int(y) / units
                 if previous:
+                    # Special wires end at their points and spread across
+                    # their width only.
                     half = int(width) / units / 2
-                    special[name].append((layer, min(previous[0], x) - half, min(previous[1], y) - half,
-                                          max(previous[0], x) + half, max(previous[1], y) + half))
+                    across_x = half if previous[0] == x else 0.0
+                    across_y = half if previous[1] == y else 0.0
+                    special[name].append((layer, min(previous[0], x) - across_x, min(previous[1], y) - across_y,
+                                          max(previous[0], x) + across_x, max(previous[1], y) + across_y))
                 previous = (x, y)
         for layer, x0, y0, x1, y1 in re.findall(
                 r"RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
