@@ -30,7 +30,9 @@ synth-sweep:
 
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
-# in the real build folder with its inputs one level below.
+# in the real build folder with its inputs one level below. The reference
+# joins flat names with dots where the netlist has slashes, so the netlist's
+# copy takes dots too, and registers pair by name.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_NETLIST ?= $(SYNTH_DIR)/fsr_chip.v
 EQUIV_VIEWS := $(SYNTH_DIR)/views
@@ -43,7 +45,7 @@ equiv: $(EQUIV_NETLIST)
 	cp $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(EQUIV_DIR)/inputs/sram.lib
 	cp $(EQUIV_VIEWS)/sg13g2_io_boxes.lib $(EQUIV_DIR)/inputs/io.lib
 	cp $(EQUIV_VIEWS)/sdi_phy_slow.lib $(EQUIV_DIR)/inputs/phy.lib
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v
+	sed -E ':a; s/(\\[^ /]*)\//\1./; ta' $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
 	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR)/inputs && timeout 1800 gatesyn ref --top fsr_chip -G SLOT_ENTRIES=$$(cat $(CURDIR)/$(SYNTH_DIR)/slot_entries.txt) \
