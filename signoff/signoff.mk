@@ -9,7 +9,7 @@ early: $(EARLY_INPUT)
 	signoff validate $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-signoff: gds $(SIGNOFF_OWN_CHECKS)
+signoff: gds phy-gds $(SIGNOFF_OWN_CHECKS)
 	signoff validate $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG)
 
