@@ -77,9 +77,8 @@ if {[llength $pad_x] == 0} {
   error "no pad is connected to [$phy getName]"
 }
 set pads_centre [expr {([tcl::mathfunc::min {*}$pad_x] + [tcl::mathfunc::max {*}$pad_x]) / 2}]
-set phy_master_db [$phy getMaster]
-set phy_x [expr {$pads_centre - [$phy_master_db getWidth] / 2}]
-set phy_y [expr {[$core yMax] - [$phy_master_db getHeight]}]
+set phy_x [expr {$pads_centre - [[$phy getMaster] getWidth] / 2}]
+set phy_y [expr {[$core yMax] - $phy_height}]
 set phy_location [list [lindex [snap_to_rows $phy_x $phy_y] 0] [micron $phy_y]]
 place_macro -macro_name [$phy getName] -location $phy_location -orientation R0 -exact
 

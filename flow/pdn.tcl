@@ -4,10 +4,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS!$}
-add_global_connection -net VDD -pin_pattern {^vdd$}
-add_global_connection -net VSS -pin_pattern {^vss$}
-add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -26,10 +22,10 @@ foreach iterm [[$block findInst $::env(PHY_INSTANCE)] getITerms] {
 }
 
 # CORE GRID
-define_pdn_grid -name core -voltage_domains CORE
 # The ring (3 + 8 + 2 + 8 um) fits the 25 um between core and pads. It joins
 # the pads' own supply rails on the top metals only, since stubs on lower
 # layers short the pads' signal pins.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 2.0 \
   -core_offsets 3.0 -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring

@@ -41,7 +41,7 @@ estimate_parasitics -placement
 puts $report [format "%-14s %9s %11s %7s %9s %11s" group WNS TNS failing "WNS func" "TNS func"]
 foreach name [sta::path_group_names] {
   if {$name eq "unconstrained"} continue
-  set paths [find_timing_paths -path_group $name -corner slow -sort_by_slack -group_path_count 100000]
+  set paths [find_timing_paths -path_group [list $name] -corner slow -sort_by_slack -group_path_count 100000]
   set worst {0.0 0.0}
   set total {0.0 0.0}
   set failing 0
