@@ -205,230 +205,109 @@ module arbiter_bench;
     end
   endfunction
 
-  function automatic logic [31:0] word_of(int lane, int frame, int offset);
-    return {2'(lane), 10'(frame), 20'(offset)};
-  endfunction
+  // BUFFER STAND-INS
+  logic                 ingest_enabled [LANES];
+  logic                 ingest_short [LANES];
+  logic [1023:0]        complete_frames [LANES];
+  int                   ingest_frame [LANES];
+  int                   ingest_words [LANES];
+  int                   ingest_errors [LANES];
+  logic                 frame_start = 1'b0;
+  int                   rate_step = RATE_STEP;
+  int                   output_period = OUTPUT_PERIOD;
+  logic                 segment [LANES];
+  int                   segment_source [LANES];
+  int                   segment_frame [LANES];
+  int                   frames_played [LANES];
+  int                   black_frames [LANES];
+  int                   underflows [LANES];
+  int                   switches [LANES];
+  int                   drained_words [LANES];
+  int                   playout_errors [LANES];
 
-  // INGEST STAND-INS
-  // A queue per lane holds words and frame marks (bit 32 set, bit 0 complete).
-  logic [32:0] ingest_queue [LANES][$];
-  bit          ingest_enabled [LANES];
-  bit          ingest_short [LANES];      // make the next frame short
-  int          ingest_frame [LANES];
-  int          ingest_word [LANES];
-  bit          ingest_waiting [LANES];    // discard until a frame start
-  int          ingest_credit [LANES];
-  int          ingest_words_written [LANES];
-  bit          frame_is_complete [LANES][int];
-  logic [31:0] ingest_pipe [LANES][2];
-  int          ingest_overflows = 0;
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    arbiter_ingest_standin #(
+      .LANE        (i),
+      .FRAME_WORDS (FRAME_WORDS),
+      .SHORT_WORDS (SHORT_WORDS),
+      .RATE_WHOLE  (RATE_WHOLE)
+    ) u_ingest (
+      .clk             (clk_mem),
+      .rst_n           (rst_n),
+      .sdram_ready     (sdram_ready),
+      .enabled         (ingest_enabled[i]),
+      .make_short      (ingest_short[i]),
+      .rate_step       (rate_step),
+      .peer_reset      (ing_peer_reset[i]),
+      .hold            (ing_hold[i]),
+      .rd_en           (ing_rd_en[i]),
+      .mark_take       (ing_mark_take[i]),
+      .ready           (ing_ready[i]),
+      .level           (ing_level[i]),
+      .mark_valid      (ing_mark_valid[i]),
+      .mark_complete   (ing_mark_complete[i]),
+      .rd_data         (ing_rd_data[i]),
+      .complete_frames (complete_frames[i]),
+      .frame           (ingest_frame[i]),
+      .words_read      (ingest_words[i]),
+      .errors          (ingest_errors[i])
+    );
 
-  function automatic int words_ahead(int lane);
-    int count = 0;
-    foreach (ingest_queue[lane][k]) begin
-      if (ingest_queue[lane][k][32]) break;
-      count++;
-    end
-    return count;
-  endfunction
-
-  function automatic bit mark_queued(int lane);
-    foreach (ingest_queue[lane][k]) begin
-      if (ingest_queue[lane][k][32]) return 1;
-    end
-    return 0;
-  endfunction
-
-  function automatic bit first_mark_complete(int lane);
-    foreach (ingest_queue[lane][k]) begin
-      if (ingest_queue[lane][k][32]) return ingest_queue[lane][k][0];
-    end
-    return 0;
-  endfunction
-
-  always @(posedge clk_mem) begin
-    for (int i = 0; i < LANES; i++) begin
-      bit reset_now;
-      reset_now = ing_peer_reset[i] || ing_hold[i] || !rst_n;
-
-      // read side
-      ingest_pipe[i][1] = ingest_pipe[i][0];
-      ingest_pipe[i][0] = 32'hbad0_0000;
-      if (ing_rd_en[i]) begin
-        if (reset_now) begin
-          ingest_pipe[i][0] = 32'hbad1_0000;
-        end else if (ingest_queue[i].size() == 0 || ingest_queue[i][0][32]) begin
-          fail($sformatf("ingest %0d read with no word ahead of a mark", i));
-        end else begin
-          ingest_pipe[i][0] = ingest_queue[i].pop_front();
-          ingest_words_written[i]++;
-        end
-      end
-      if (ing_mark_take[i]) begin
-        if (ingest_queue[i].size() == 0 || !ingest_queue[i][0][32]) begin
-          fail($sformatf("ingest %0d mark taken with words ahead", i));
-        end else begin
-          void'(ingest_queue[i].pop_front());
-        end
-      end
-
-      // write side
-      if (reset_now) begin
-        ingest_queue[i].delete();
-        if (!ingest_waiting[i] && ingest_word[i] != 0) begin
-          ingest_frame[i]++;
-        end
-        ingest_word[i] = 0;
-        ingest_waiting[i] = 1;
-      end else if (ingest_enabled[i] && sdram_ready) begin
-        ingest_credit[i] += RATE_STEP;
-        if (ingest_credit[i] >= RATE_WHOLE) begin
-          ingest_credit[i] -= RATE_WHOLE;
-          ingest_waiting[i] = 0;
-          if (ingest_queue[i].size() >= BUFFER_WORDS) begin
-            ingest_overflows++;
-            fail($sformatf("ingest %0d overflow", i));
-          end else begin
-            ingest_queue[i].push_back({1'b0, word_of(i, ingest_frame[i], ingest_word[i])});
-          end
-          ingest_word[i]++;
-          if (ingest_word[i] == (ingest_short[i] ? SHORT_WORDS : FRAME_WORDS)) begin
-            ingest_queue[i].push_back({32'd0, !ingest_short[i]});
-            frame_is_complete[i][ingest_frame[i]] = !ingest_short[i];
-            ingest_short[i] = 0;
-            ingest_frame[i]++;
-            ingest_word[i] = 0;
-          end
-        end
-      end
-
-      ing_ready[i] <= !reset_now && ingest_enabled[i];
-      ing_level[i] <= reset_now ? 10'd0 : 10'(words_ahead(i));
-      ing_mark_valid[i] <= !reset_now && mark_queued(i);
-      ing_mark_complete[i] <= first_mark_complete(i);
-      ing_rd_data[i] <= ingest_pipe[i][1];
-    end
+    arbiter_playout_standin #(
+      .PORT        (i),
+      .FRAME_WORDS (FRAME_WORDS),
+      .SWITCH_WORD (SWITCH_WORD)
+    ) u_playout (
+      .clk             (clk_mem),
+      .rst_n           (rst_n),
+      .frame_start     (frame_start),
+      .play_cycles     (output_period - 40),
+      .peer_reset      (pla_peer_reset[i]),
+      .hold            (pla_hold[i]),
+      .wr_en           (pla_wr_en[i]),
+      .wr_data         (pla_wr_data),
+      .complete_frames (complete_frames),
+      .ready           (pla_ready[i]),
+      .free            (pla_free[i]),
+      .segment         (segment[i]),
+      .segment_source  (segment_source[i]),
+      .segment_frame   (segment_frame[i]),
+      .frames_played   (frames_played[i]),
+      .black_frames    (black_frames[i]),
+      .underflows      (underflows[i]),
+      .switches        (switches[i]),
+      .drained_words   (drained_words[i]),
+      .errors          (playout_errors[i])
+    );
   end
 
-  // PLAYOUT STAND-INS
-  logic [31:0] playout_queue [LANES][$];
-  bit          playing [LANES];
-  int          play_index [LANES];
-  int          play_source [LANES];
-  int          play_frame [LANES];
-  int          play_credit [LANES];
-  int          underflows [LANES];
-  int          frames_played [LANES];
-  int          black_frames [LANES];
-  int          switches_seen [LANES];
-  int          drained_words [LANES];
-  bit          released [LANES];          // hold just ended, next write checked
-  int          output_frame = 0;
-  int          frame_timer = 0;
-  int          played_frame_of [int];     // output frame * 4 + source, frame id
-  int          read_bursts [LANES];
+  // OUTPUT FRAMES
+  // Outputs on one source must play the same frame in one output frame.
+  int output_frame = 0;
+  int frame_timer = 0;
+  int played_frame_of [int];
+  int read_bursts [LANES];
 
   always @(posedge clk_mem) begin
-    bit frame_start;
-    frame_start = 0;
+    frame_start <= 1'b0;
     if (rst_n && sdram_ready) begin
       frame_timer++;
-      if (frame_timer == OUTPUT_PERIOD) begin
+      if (frame_timer >= output_period) begin
         frame_timer = 0;
-        frame_start = 1;
+        frame_start <= 1'b1;
         output_frame++;
         frame_parity <= !frame_parity;
       end
     end
-
     for (int p = 0; p < LANES; p++) begin
-      bit reset_now;
-      reset_now = pla_peer_reset[p] || pla_hold[p] || !rst_n;
-
-      // write side
-      if (pla_wr_en[p]) begin
-        if (reset_now) begin
-          drained_words[p]++;
-        end else begin
-          if (released[p] && pla_wr_data[19:0] != 20'd0) begin
-            fail($sformatf("playout %0d got word %h first after its reset", p, pla_wr_data));
-          end
-          released[p] = 0;
-          if (playout_queue[p].size() >= BUFFER_WORDS) begin
-            fail($sformatf("playout %0d overflow", p));
-          end
-          playout_queue[p].push_back(pla_wr_data);
+      if (segment[p]) begin
+        int key;
+        key = output_frame * 4 + segment_source[p];
+        if (played_frame_of.exists(key) && played_frame_of[key] != segment_frame[p]) begin
+          fail($sformatf("outputs on source %0d play frames %0d and %0d", segment_source[p], segment_frame[p], played_frame_of[key]));
         end
+        played_frame_of[key] = segment_frame[p];
       end
-      if (reset_now) begin
-        playout_queue[p].delete();
-        playing[p] = 0;
-        released[p] = 1;
-      end
-
-      // output side
-      if (frame_start && !reset_now) begin
-        if (playing[p] && play_index[p] != FRAME_WORDS) begin
-          fail($sformatf("playout %0d frame ended after %0d words", p, play_index[p]));
-        end
-        playing[p] = playout_queue[p].size() != 0;
-        play_index[p] = 0;
-        play_credit[p] = 0;
-        if (playing[p]) frames_played[p]++;
-        else black_frames[p]++;
-      end
-      if (playing[p] && play_index[p] < FRAME_WORDS) begin
-        play_credit[p] += FRAME_WORDS;
-        if (play_credit[p] >= OUTPUT_PERIOD - 40) begin
-          logic [31:0] word;
-          int source;
-          int frame;
-          int offset;
-          play_credit[p] -= OUTPUT_PERIOD - 40;
-          if (playout_queue[p].size() == 0) begin
-            underflows[p]++;
-            fail($sformatf("playout %0d underflow at word %0d", p, play_index[p]));
-            playing[p] = 0;
-          end else begin
-            word = playout_queue[p].pop_front();
-            source = int'(word[31:30]);
-            frame = int'(word[29:20]);
-            offset = int'(word[19:0]);
-            if (offset != play_index[p]) begin
-              fail($sformatf("playout %0d word %0d has offset %0d", p, play_index[p], offset));
-            end
-            if (play_index[p] == 0) begin
-              play_source[p] = source;
-              play_frame[p] = frame;
-            end else if (source != play_source[p] || frame != play_frame[p]) begin
-              if (play_index[p] != SWITCH_WORD) begin
-                fail($sformatf("playout %0d changed source at word %0d", p, play_index[p]));
-              end
-              switches_seen[p]++;
-              play_source[p] = source;
-              play_frame[p] = frame;
-            end
-            if (source > 2) begin
-              fail($sformatf("playout %0d got word %h", p, word));
-            end else if (play_index[p] == 0 || play_index[p] == SWITCH_WORD) begin
-              if (!frame_is_complete[source].exists(frame) || !frame_is_complete[source][frame]) begin
-                fail($sformatf("playout %0d plays frame %0d of source %0d, not complete", p, frame, source));
-              end
-              if (played_frame_of.exists(output_frame * 4 + source)) begin
-                if (played_frame_of[output_frame * 4 + source] != frame) begin
-                  fail($sformatf("outputs on source %0d play frames %0d and %0d", source, frame, played_frame_of[output_frame * 4 + source]));
-                end
-              end else begin
-                played_frame_of[output_frame * 4 + source] = frame;
-              end
-            end
-            play_index[p]++;
-          end
-        end
-      end
-
-      pla_ready[p] <= !reset_now;
-      pla_free[p] <= reset_now ? 10'd0 : 10'(BUFFER_WORDS - playout_queue[p].size());
     end
   end
 
@@ -438,6 +317,31 @@ module arbiter_bench;
       $display("%0d cmd kind %0d lane %0d bank %0d row %0d column %0d first %0d levels %0d %0d %0d free %0d %0d %0d",
                mem_cycles, cmd_kind, cmd_lane, cmd_bank, cmd_row, cmd_column, cmd_first,
                ing_level[0], ing_level[1], ing_level[2], pla_free[0], pla_free[1], pla_free[2]);
+    end
+  end
+
+  // READ LATENCY
+  // Edges counted from the one that puts READ on the bus to the one that
+  // writes the first word into the playout buffer.
+  int edge_count = 0;
+  int read_edges [$];
+  int latency_max = 0;
+  int latency_min = 1 << 30;
+  int write_beats = 0;
+
+  always @(posedge clk_mem) begin
+    edge_count++;
+    if ({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} == 4'b0101) begin
+      read_edges.push_back(edge_count - 1);
+    end
+    if (pla_wr_en != 0) begin
+      if (write_beats % 8 == 0) begin
+        int latency;
+        latency = edge_count - read_edges.pop_front();
+        if (latency > latency_max) latency_max = latency;
+        if (latency < latency_min) latency_min = latency;
+      end
+      write_beats++;
     end
   end
 
@@ -453,6 +357,17 @@ module arbiter_bench;
       round_sum += round_cycles;
       if (int'(round_cycles) > round_max) round_max = int'(round_cycles);
       if (int'(round_cycles) < round_min) round_min = int'(round_cycles);
+    end
+  end
+
+  // REJECT AND RECORD PULSES
+  int completes [LANES];
+  int rejects [LANES];
+
+  always @(posedge clk_core) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (frame_complete[i]) completes[i]++;
+      if (frame_rejected[i]) rejects[i]++;
     end
   end
 
@@ -480,12 +395,6 @@ module arbiter_bench;
     for (int i = 0; i < LANES; i++) begin
       ingest_enabled[i] = (i != 2);
       ingest_short[i] = 0;
-      ingest_frame[i] = 0;
-      ingest_word[i] = 0;
-      ingest_waiting[i] = 1;
-      ingest_credit[i] = 0;
-      playing[i] = 0;
-      underflows[i] = 0;
       read_bursts[i] = 0;
     end
 
@@ -508,14 +417,17 @@ module arbiter_bench;
     $display("black check: output 2 fetched %0d bursts, sent %0d black frames", reads_before_lane2, black_frames[2]);
 
     // a short frame on lane 1 is rejected
+    @(posedge clk_mem);
     ingest_short[1] = 1;
+    @(posedge clk_mem);
+    ingest_short[1] = 0;
     wait_mem(3 * OUTPUT_PERIOD);
 
     // output 0 switches from source 0 to source 1 in mid frame
     wait (frame_timer == OUTPUT_PERIOD / 2);
     output_source[0] = 2'd1;
     wait_mem(2 * OUTPUT_PERIOD);
-    if (switches_seen[0] != 1) fail($sformatf("output 0 switched %0d times", switches_seen[0]));
+    if (switches[0] != 1) fail($sformatf("output 0 switched %0d times", switches[0]));
     output_source[0] = 2'd0;
     wait_mem(2 * OUTPUT_PERIOD);
 
@@ -542,16 +454,26 @@ module arbiter_bench;
     ing_peer_reset[0] = 1'b0;
     wait_mem(3 * OUTPUT_PERIOD);
 
+    // six-burst rounds: every port a little faster than the round allows
+    wait (frame_start);
+    rate_step = 960;
+    output_period = FRAME_WORDS * RATE_WHOLE / 960 + 40;
+    wait_mem(3 * output_period);
+
     $display("FIGURE round_cycles_max %0d", round_max);
     $display("rounds measured %0d, min %0d, mean %0.2f", rounds_measured, round_min,
              rounds_measured ? real'(round_sum) / rounds_measured : 0.0);
     $display("refreshes %0d, longest gap %0d cycles", refreshes, refresh_gap_max);
+    $display("first read word in the buffer %0d to %0d cycles after READ", latency_min, latency_max);
+    if (latency_max > 7) fail("read latency above 7 cycles");
+    if (rejects[1] != 1) fail($sformatf("lane 1 rejected %0d frames", rejects[1]));
     for (int p = 0; p < LANES; p++) begin
       $display("output %0d: %0d frames played, %0d black, %0d underflows, %0d read bursts",
                p, frames_played[p], black_frames[p], underflows[p], read_bursts[p]);
     end
     for (int i = 0; i < LANES; i++) begin
-      $display("lane %0d: %0d words written, frames to %0d", i, ingest_words_written[i], ingest_frame[i]);
+      $display("lane %0d: %0d words written, frames to %0d", i, ingest_words[i], ingest_frame[i]);
+      errors += ingest_errors[i] + playout_errors[i];
     end
     if (round_max > 56) fail("round longer than 56 cycles");
     if (rounds_measured < 100) fail("too few rounds measured");
@@ -565,17 +487,6 @@ module arbiter_bench;
     $finish;
   end
 
-  // REJECT AND RECORD PULSES
-  int completes [LANES];
-  int rejects [LANES];
-
-  always @(posedge clk_core) begin
-    for (int i = 0; i < LANES; i++) begin
-      if (frame_complete[i]) completes[i]++;
-      if (frame_rejected[i]) rejects[i]++;
-    end
-  end
-
   final begin
     for (int i = 0; i < LANES; i++) begin
       $display("lane %0d: %0d frames complete, %0d rejected", i, completes[i], rejects[i]);
@@ -583,7 +494,7 @@ module arbiter_bench;
   end
 
   initial begin
-    #20ms;
+    #6ms;
     $display("FAIL arbiter bench: time-out");
     $finish;
   end
