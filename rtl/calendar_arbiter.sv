@@ -52,6 +52,7 @@ module calendar_arbiter
   output logic                     cmd_first,        // first burst of a round
   output logic                     cmd_measure,      // the round before this one is measured
   input  logic                     cmd_ready,        // taken at an edge where valid and ready are both 1
+  input  logic                     cmd_refresh_done, // pulse: AUTO REFRESH is on the bus
   input  logic [PORTS-1:0]         cmd_done,         // pulse per finished burst, writes 0-2, reads 3-5
   input  logic [PORTS-1:0]         port_busy,        // bursts queued or in flight, writes 0-2, reads 3-5
   input  logic                     round_mark,       // controller has started a round's first burst
@@ -74,7 +75,7 @@ module calendar_arbiter
   localparam logic [1:0] KIND_REFRESH = 2'd2;
 
   localparam logic [1:0] SOURCE_BLACK = 2'd3;
-  localparam logic [9:0] REFRESH_INTERVAL = 10'd900;
+  localparam logic [9:0] REFRESH_INTERVAL = 10'd860;   // from one AUTO REFRESH to the next due
 
   // Write orders tried by the round scheduler, first to last bank
   localparam logic [5:0] WRITE_ORDERS [6] = '{
@@ -599,12 +600,12 @@ module calendar_arbiter
       previous_bank_q <= 2'd0;
       previous_bank_valid_q <= 1'b0;
     end else if (mem_phase) begin
-      if (sdram_ready_q) begin
-        if (refresh_timer_q == 10'd0) begin
-          refresh_timer_q <= REFRESH_INTERVAL - 10'd1;
+      if (cmd_refresh_done) begin
+        refresh_timer_q <= REFRESH_INTERVAL - 10'd1;
+      end else if (sdram_ready_q && refresh_timer_q != 10'd0) begin
+        refresh_timer_q <= refresh_timer_q - 10'd1;
+        if (refresh_timer_q == 10'd1) begin
           refresh_due_q <= 1'b1;
-        end else begin
-          refresh_timer_q <= refresh_timer_q - 10'd1;
         end
       end
 

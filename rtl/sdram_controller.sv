@@ -16,6 +16,7 @@ module sdram_controller
   input  logic                     cmd_first,        // first burst of a round
   input  logic                     cmd_measure,      // the round before this one is measured
   output logic                     cmd_ready,        // taken at an edge where valid and ready are both 1
+  output logic                     cmd_refresh_done, // pulse: AUTO REFRESH is on the bus
   output logic [PORTS-1:0]         cmd_done,         // pulse per finished burst, writes 0-2, reads 3-5
   output logic [PORTS-1:0]         port_busy,        // bursts queued or in flight, writes 0-2, reads 3-5
   output logic                     round_mark,       // first burst of a round is on the bus
@@ -375,6 +376,7 @@ module sdram_controller
   logic [3:0]  dqm_q;
   logic        round_mark_q;
   logic        round_measure_q;
+  logic        refresh_done_q;
 
   always_comb begin
     code_next = CODE_NOP;
@@ -422,6 +424,7 @@ module sdram_controller
       dqm_q <= 4'hf;
       round_mark_q <= 1'b0;
       round_measure_q <= 1'b0;
+      refresh_done_q <= 1'b0;
     end else begin
       code_q <= code_next;
       bank_q <= bank_next;
@@ -430,6 +433,7 @@ module sdram_controller
       dqm_q <= running ? 4'h0 : 4'hf;
       round_mark_q <= (slot_taken && write_stage_q[2].first) || (commit_read && head.first);
       round_measure_q <= (slot_taken && write_stage_q[2].measure) || (commit_read && head.measure);
+      refresh_done_q <= do_refresh;
     end
   end
 
@@ -443,6 +447,7 @@ module sdram_controller
   assign sdram_dqm = dqm_q;
   assign round_mark = round_mark_q;
   assign round_measure = round_measure_q;
+  assign cmd_refresh_done = refresh_done_q;
 
   // The ready flag rises with the first cycle of normal commands
   assign sdram_ready = running;

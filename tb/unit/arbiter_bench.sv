@@ -65,6 +65,7 @@ module arbiter_bench;
   logic                     cmd_first;
   logic                     cmd_measure;
   logic                     cmd_ready;
+  logic                     cmd_refresh_done;
   logic [PORTS-1:0]         cmd_done;
   logic [PORTS-1:0]         port_busy;
   logic                     round_mark;
@@ -130,6 +131,7 @@ module arbiter_bench;
     .cmd_first         (cmd_first),
     .cmd_measure       (cmd_measure),
     .cmd_ready         (cmd_ready),
+    .cmd_refresh_done  (cmd_refresh_done),
     .cmd_done          (cmd_done),
     .port_busy         (port_busy),
     .round_mark        (round_mark),
@@ -154,6 +156,7 @@ module arbiter_bench;
     .cmd_first     (cmd_first),
     .cmd_measure   (cmd_measure),
     .cmd_ready     (cmd_ready),
+    .cmd_refresh_done (cmd_refresh_done),
     .cmd_done      (cmd_done),
     .port_busy     (port_busy),
     .round_mark    (round_mark),
@@ -477,7 +480,7 @@ module arbiter_bench;
     end
     if (round_max > 56) fail("round longer than 56 cycles");
     if (rounds_measured < 100) fail("too few rounds measured");
-    if (refresh_gap_max > 1000) fail("refresh gap too long");
+    if (refresh_gap_max > 937) fail("refresh gap above tREFI");
     if (sdram_errors != 0) fail($sformatf("%0d SDRAM timing errors", sdram_errors));
     if (errors == 0) begin
       $display("PASS arbiter bench");
