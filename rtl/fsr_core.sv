@@ -139,6 +139,7 @@ module fsr_core
   logic                  cmd_first;
   logic                  cmd_measure;
   logic                  cmd_ready;
+  logic                  cmd_refresh_done;
   logic [PORTS-1:0]      cmd_done;
   logic [PORTS-1:0]      port_busy;
   logic                  round_mark;
@@ -327,6 +328,7 @@ module fsr_core
     .cmd_first         (cmd_first),
     .cmd_measure       (cmd_measure),
     .cmd_ready         (cmd_ready),
+    .cmd_refresh_done  (cmd_refresh_done),
     .cmd_done          (cmd_done),
     .port_busy         (port_busy),
     .round_mark        (round_mark),
@@ -351,6 +353,7 @@ module fsr_core
     .cmd_first     (cmd_first),
     .cmd_measure   (cmd_measure),
     .cmd_ready     (cmd_ready),
+    .cmd_refresh_done (cmd_refresh_done),
     .cmd_done      (cmd_done),
     .port_busy     (port_busy),
     .round_mark    (round_mark),
