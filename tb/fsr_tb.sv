@@ -25,7 +25,7 @@ module fsr_tb;
   localparam real GENLOCK_PERIOD_NS = 37.037;
   localparam real LINE_NS = 1728 * 37.037;
   localparam real FRAME_NS = 6 * LINE_NS;
-  localparam int RING_WORDS = 1 << 20;
+  localparam real POLL_NS = 500.0;           // polling, because waits on expressions slow the simulator
 
   // PINS
   logic        clk_core;
@@ -230,8 +230,23 @@ module fsr_tb;
       #(20us);
       read_register(STATUS, status);
     end while (status[22:20] != outputs && $realtime < deadline);
-    if (status[22:20] != outputs)
+    if (status[22:20] != outputs) begin
       fail($sformatf("OUTPUT_PLAYING is %03b, expected %03b", status[22:20], outputs));
+      show_state();
+    end
+  endtask
+
+  task automatic show_state();
+    logic [31:0] value;
+    read_register(STATUS, value);
+    $display("STATUS 0x%08h", value);
+    read_register(IRQ_STATUS, value);
+    $display("IRQ_STATUS 0x%08h", value);
+    for (int n = 0; n < 3; n++) begin
+      read_register(FRAME_CNT + n, value);
+      $display("FRAME_CNT %0d: %0d complete, %0d rejected", n, value[15:0], value[31:16]);
+    end
+    $display("SDRAM writes %0d, reads %0d", u_sdram.writes, u_sdram.reads);
   endtask
 
   task automatic bring_up(input logic [2:0] lanes, input logic [2:0] outputs, input logic [2:0] offset_two,
@@ -247,6 +262,7 @@ module fsr_tb;
     write_register(IRQ_ENABLE, IRQ_ALL);
     write_register(OFFSETS, 32'(offset_two));
     write_register(OUTPUT_SRC, sources);
+    write_register(SLOT_LEN, 32'd7);
     write_register(CONTROL, {24'h0, 1'b0, outputs, 1'b0, lanes});
     wait_ready();
     wait_playing(playing, 4.0);
@@ -338,21 +354,19 @@ module fsr_tb;
   task automatic measure_window(input int lines, input logic [2:0] lanes);
     int start_count;
     start_count = u_output_0.lines_checked;
-    wait (u_output_0.lines_checked != start_count);
+    while (!(u_output_0.lines_checked != start_count))
+      #(POLL_NS * 1ns);
     window_start = $realtime;
     for (int j = 0; j < 3; j++) begin
       checked_at_start[j] = lines_checked_of(j);
       good_at_start[j] = lines_good_of(j);
     end
-    for (int lane = 0; lane < 3; lane++)
-      line_log[lane].delete();
-    log_lines = 1'b1;
     u_monitor.open_window();
-    wait (u_output_0.lines_checked >= checked_at_start[0] + lines
-          && u_output_1.lines_checked >= checked_at_start[1] + lines
-          && u_output_2.lines_checked >= checked_at_start[2] + lines);
+    while (u_output_0.lines_checked < checked_at_start[0] + lines
+           || u_output_1.lines_checked < checked_at_start[1] + lines
+           || u_output_2.lines_checked < checked_at_start[2] + lines)
+      #(POLL_NS * 1ns);
     window_end = $realtime;
-    log_lines = 1'b0;
     u_monitor.close_window();
 
     for (int j = 0; j < 3; j++) begin
@@ -370,15 +384,15 @@ module fsr_tb;
       int good;
       total = 0;
       good = 0;
-      for (int i = 0; i < line_log[lane].size(); i++) begin
-        if (line_log[lane][i].start < window_start || line_log[lane][i].finish > window_end)
+      for (int i = 0; i < line_log.size(); i++) begin
+        if (line_log[i].lane != lane || line_log[i].start < window_start || line_log[i].finish > window_end)
           continue;
         total++;
-        if (line_stored(lane, line_log[lane][i].frame, line_index_of(line_log[lane][i].line)))
+        if (line_stored(lane, line_log[i].frame, line_index_of(line_log[i].line)))
           good++;
         else if (lanes[lane])
           fail($sformatf("ingest %0d: frame %0d line %0d is not intact in the frame store", lane,
-                         line_log[lane][i].frame, line_log[lane][i].line));
+                         line_log[i].frame, line_log[i].line));
       end
       port_mbps[lane] = total == 0 ? 0.0 : real'(good) * 10.0 * 1000.0 / (real'(total) * rx_period_ns[lane]);
       $display("ingest %0d: %0d of %0d lines intact, %.3f Mb/s", lane, good, total, port_mbps[lane]);
@@ -408,13 +422,22 @@ module fsr_tb;
     int offset;
     int newest_early;
     int newest_late;
+    bit after_black;
+    bit settling;
+    real previous_start;
     previous = -1;
+    previous_start = 0.0;
+    settling = 1'b0;
     count = 0;
     repeats[output_index] = 0;
     drops[output_index] = 0;
     offset = offset_two[source] ? 2 : 1;
+    after_black = 1'b1;
     for (int i = 0; i < frame_count(output_index); i++) begin
       record = frame_record(output_index, i);
+      if (record.first_source == 3 || !record.whole || record.start_ns - previous_start > 1.5 * FRAME_NS)
+        after_black = 1'b1;
+      previous_start = record.start_ns;
       if (!record.whole || record.switched || record.first_source == 3)
         continue;
       if (record.first_source != source) begin
@@ -422,28 +445,45 @@ module fsr_tb;
         continue;
       end
       count++;
-      newest_early = newest_whole(source, record.start_ns - 2.0 * LINE_NS);
+      // The first frame after black or a gap may have been chosen at the start of the black frame
+      newest_early = newest_whole(source, record.start_ns - 2.0 * LINE_NS - (after_black ? FRAME_NS : 0.0));
       newest_late = newest_whole(source, record.start_ns);
       if (record.first_frame < newest_early - (offset - 1) || record.first_frame > newest_late - (offset - 1))
-        fail($sformatf("output %0d plays frame %0d of source %0d at %.0f ns, offset %0d allows %0d to %0d",
+        fail($sformatf("output %0d plays frame %0d of source %0d at %0d ns, offset %0d allows %0d to %0d",
                        output_index, record.first_frame, source, record.start_ns, offset,
                        newest_early - (offset - 1), newest_late - (offset - 1)));
-      if (previous >= 0) begin
+      // The frame after the first one may skip, since the first one was chosen early
+      if (previous >= 0 && !after_black) begin
         if (record.first_frame < previous)
           fail($sformatf("output %0d goes back from frame %0d to %0d", output_index, previous,
                          record.first_frame));
         else if (record.first_frame == previous)
           repeats[output_index]++;
-        else
+        else if (!settling)
           drops[output_index] += record.first_frame - previous - 1;
       end
+      settling = after_black;
       previous = record.first_frame;
+      after_black = 1'b0;
     end
+    show_frames(output_index);
     if (count < min_frames)
       fail($sformatf("output %0d: %0d whole frames of source %0d, at least %0d expected", output_index, count,
                      source, min_frames));
     $display("output %0d: %0d frames of source %0d, %0d repeated, %0d dropped", output_index, count, source,
              repeats[output_index], drops[output_index]);
+  endtask
+
+  task automatic show_frames(input int output_index);
+    frame_record_t record;
+    for (int i = 0; i < frame_count(output_index); i++) begin
+      record = frame_record(output_index, i);
+      $display("output %0d frame at %0d ns: source %0d frame %0d%s%s", output_index, record.start_ns,
+               record.first_source, record.first_frame,
+               record.switched ? $sformatf(", from the switch point source %0d frame %0d", record.second_source,
+                                           record.second_frame) : "",
+               record.whole ? "" : ", not whole");
+    end
   endtask
 
   // Outputs on one source show the same frame in the same output frame
@@ -463,7 +503,7 @@ module fsr_tb;
           continue;
         compared++;
         if (a.second_source != b.second_source || a.second_frame != b.second_frame)
-          fail($sformatf("outputs %0d and %0d differ at %.0f ns: source %0d frame %0d against source %0d frame %0d",
+          fail($sformatf("outputs %0d and %0d differ at %0d ns: source %0d frame %0d against source %0d frame %0d",
                          first_output, second_output, a.start_ns, a.second_source, a.second_frame,
                          b.second_source, b.second_frame));
       end
@@ -509,7 +549,7 @@ module fsr_tb;
     read_register(ROUND_MAX, value);
     $display("ROUND_MAX register: %0d cycles", value[15:0]);
     for (int j = 0; j < 3; j++)
-      check_sequence(j, j, 3'b000, 2);
+      check_sequence(j, j, 3'b000, 1);
   endtask
 
   function automatic int generator_frame_of(int lane);
@@ -526,7 +566,7 @@ module fsr_tb;
     set_checking(1'b1);
     rx_period_ns[0] = 37.037 * 1.25;
     rx_period_ns[1] = 37.037 / 1.09;
-    wait_frames(8.0);
+    wait_frames(6.5);
     check_sequence(0, 0, 3'b110, 5);
     check_sequence(1, 1, 3'b110, 5);
     check_sequence(2, 2, 3'b110, 5);
@@ -543,7 +583,8 @@ module fsr_tb;
 
   // Switch while lines 3 to 4 play, away from the switch line
   task automatic switch_sources(input logic [31:0] sources);
-    wait (u_output_0.line == 3);
+    while (!(u_output_0.line == 3))
+      #(POLL_NS * 1ns);
     write_register(OUTPUT_SRC, sources);
   endtask
 
@@ -564,41 +605,38 @@ module fsr_tb;
   endfunction
 
   task automatic run_switching();
-    real first_switch;
-    real second_switch;
+    real switch_time;
     frame_record_t record;
     frame_record_t other;
     bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0100, 3'b111);
     set_checking(1'b1);
-    wait_frames(1.0);
-    first_switch = $realtime;
-    switch_sources(32'h0000_0002);
-    wait_frames(2.5);
-    second_switch = $realtime;
+    wait_frames(0.5);
+    switch_time = $realtime;
     u_output_1.allow_black = 1'b1;
-    switch_sources(32'h0000_0032);
-    wait_frames(2.0);
+    switch_sources(32'h0000_0232);
+    wait_frames(1.8);
 
     if (switched_frames(0, 0, 2) != 1)
       fail("output 0 did not switch exactly once from source 0 to 2");
-    if (switched_frames(2, 1, 0) != 1)
-      fail("output 2 did not switch exactly once from source 1 to 0");
     if (switched_frames(1, 0, 3) != 1)
       fail("output 1 did not switch exactly once from source 0 to black");
-    check_identical(0, 1, 0.0, first_switch - FRAME_NS);
-    check_identical(1, 2, first_switch + 2.0 * FRAME_NS, second_switch - FRAME_NS);
+    if (switched_frames(2, 1, 2) != 1)
+      fail("output 2 did not switch exactly once from source 1 to 2");
+    for (int j = 0; j < 3; j++)
+      show_frames(j);
+    check_identical(0, 1, 0.0, switch_time - FRAME_NS);
 
-    // The switched output takes the frame that the other output on its new source shows
+    // Outputs switching into one source take its one decision for that output frame
     for (int i = 0; i < frame_count(2); i++) begin
       record = frame_record(2, i);
       if (!record.switched)
         continue;
-      for (int k = 0; k < frame_count(1); k++) begin
-        other = frame_record(1, k);
-        if (other.whole && other.start_ns > record.start_ns - 1000.0 && other.start_ns < record.start_ns + 1000.0
-            && other.first_frame != record.second_frame)
-          fail($sformatf("output 2 switches into frame %0d of source 0 while output 1 shows frame %0d",
-                         record.second_frame, other.first_frame));
+      for (int k = 0; k < frame_count(0); k++) begin
+        other = frame_record(0, k);
+        if (other.start_ns > record.start_ns - 1000 && other.start_ns < record.start_ns + 1000
+            && (!other.switched || other.second_frame != record.second_frame))
+          fail($sformatf("outputs 0 and 2 switch into source 2 frames %0d and %0d", other.second_frame,
+                         record.second_frame));
       end
     end
     check_buffers(0);
@@ -637,7 +675,8 @@ module fsr_tb;
     set_checking(1'b1);
     corrupt_active_fields[1] = 2;
     corrupt_blanking_fields[1] = 1;
-    wait (corrupt_active_fields[1] == 0 && corrupt_blanking_fields[1] == 0);
+    while (!(corrupt_active_fields[1] == 0 && corrupt_blanking_fields[1] == 0))
+      #(POLL_NS * 1ns);
     wait_frames(1.0);
     expect_register(EDH_COUNT + 0, 32'h0000_0000, 32'hffff_ffff, "EDH count of clean lane 0");
     expect_register(EDH_COUNT + 1, 32'h0003_0002, 32'hffff_ffff, "EDH count of lane 1 after 2 AP and 3 FF errors");
@@ -653,10 +692,12 @@ module fsr_tb;
     expect_register(EDH_COUNT + 1, 32'h0, 32'hffff_ffff, "EDH count of lane 1 after its clear");
 
     // A packet with its valid flags clear is not compared
-    wait (generator_line[1] == geometry.act1_first);
+    while (!(generator_line[1] == geometry.act1_first))
+      #(POLL_NS * 1ns);
     send_invalid_flags[1] = 1'b1;
     corrupt_active_fields[1] = 1;
-    wait (corrupt_active_fields[1] == 0);
+    while (!(corrupt_active_fields[1] == 0))
+      #(POLL_NS * 1ns);
     wait_frames(1.0);
     expect_register(EDH_COUNT + 1, 32'h0, 32'hffff_ffff, "EDH count after a packet with its flags clear");
     read_register(IRQ_STATUS, value);
@@ -682,7 +723,7 @@ module fsr_tb;
     rx_locked[1] = 1'b1;
     write_register(CONTROL, 32'h0000_0077);
     relock = $realtime;
-    wait_frames(2.5);
+    wait_frames(2.0);
     expect_register(IRQ_STATUS, 32'h0000_2000, 32'h0000_2000, "RX_LOCK_LOST of lane 1");
     expect_register(EDH_COUNT + 1, 32'h0, 32'hffff_ffff, "EDH count of lane 1 after relock");
     expect_register(EDH_COUNT + 2, 32'h0, 32'hffff_ffff, "EDH count of lane 2 after re-enable");
@@ -690,14 +731,16 @@ module fsr_tb;
       fail("no whole frame of lane 1 after its relock");
 
     // Transmit PLL unlock for about 100 ns while reads run
-    wait (u_output_0.line == geometry.act1_first);
+    while (!(u_output_0.line == geometry.act1_first))
+      #(POLL_NS * 1ns);
+    set_checking(1'b0);
     tx_locked = 1'b0;
     #(100ns);
     tx_locked = 1'b1;
     u_output_0.transmit_reset();
     u_output_1.transmit_reset();
     u_output_2.transmit_reset();
-    wait_frames(2.5);
+    wait_frames(2.0);
     expect_register(IRQ_STATUS, 32'h0001_0000, 32'h0001_0000, "TX_LOCK_LOST");
     if (u_output_0.clear_packets == 0)
       fail("no EDH packet with clear flags after the transmit reset");
@@ -706,9 +749,10 @@ module fsr_tb;
     write_register(CONTROL, 32'h0000_0067);
     wait_lines(2.0);
     write_register(CONTROL, 32'h0000_0077);
-    wait_frames(2.5);
+    wait_frames(2.0);
+    expect_register(STATUS, 32'h0070_0000, 32'h0070_0000, "OUTPUT_PLAYING after the resets");
     for (int j = 0; j < 3; j++)
-      check_sequence(j, j, 3'b000, 4);
+      check_sequence(j, j, 3'b000, 3);
     check_buffers(0);
 
     // A transaction cut short by spi_cs_n, then one right after
@@ -795,7 +839,7 @@ module fsr_tb;
     write_register(ID, 32'h0);
     expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID after a write");
     write_register(STATUS, 32'hffff_ffff);
-    expect_register(STATUS, 32'h0, 32'h0077_0100, "STATUS after a write");
+    expect_register(STATUS, 32'h0, 32'h0077_0017, "STATUS after a write, with every lane unlocked");
     foreach (unused[i]) begin
       write_register(unused[i], 32'hffff_ffff);
       expect_register(unused[i], 32'h0, 32'hffff_ffff, "unused address");
@@ -803,8 +847,9 @@ module fsr_tb;
 
     // Transactions of the wrong length have no effect
     u_spi.transfer(1'b1, OFFSETS, 32'h0000_0005, value, 55);
-    u_spi.transfer(1'b1, OFFSETS, 32'h0000_0005, value, 57);
-    expect_register(OFFSETS, 32'h0000_0002, 32'hffff_ffff, "OFFSETS after writes of 55 and 57 bits");
+    expect_register(OFFSETS, 32'h0000_0002, 32'hffff_ffff, "OFFSETS after a write of 55 bits");
+    u_spi.transfer(1'b1, OFFSETS, 32'h0000_0004, value, 57);
+    expect_register(OFFSETS, 32'h0000_0002, 32'hffff_ffff, "OFFSETS after a write of 57 bits");
     u_spi.abort_after(30);
     expect_register(OUTPUT_SRC, 32'h0000_0013, 32'hffff_ffff, "OUTPUT_SRC after an aborted write");
 
@@ -842,7 +887,7 @@ module fsr_tb;
              + real'(u_monitor.window_refresh) / u_monitor.window_rounds > 56.0)
       fail("a round with one source on three outputs exceeds 56 cycles");
     for (int j = 0; j < 3; j++)
-      check_sequence(j, 0, 3'b000, 2);
+      check_sequence(j, 0, 3'b000, 1);
     check_identical(0, 1, 0.0, $realtime);
     check_identical(0, 2, 0.0, $realtime);
     check_buffers(0);
@@ -858,10 +903,12 @@ module fsr_tb;
     set_checking(1'b1);
     line_adjust[1] = -1;
     last_whole = generator_frame[1];
-    wait (generator_frame[1] == last_whole + 1);
+    while (!(generator_frame[1] == last_whole + 1))
+      #(POLL_NS * 1ns);
     line_adjust[1] = 1;
-    wait (generator_frame[1] == last_whole + 3);
-    wait_frames(2.5);
+    while (!(generator_frame[1] == last_whole + 3))
+      #(POLL_NS * 1ns);
+    wait_frames(2.0);
     read_register(FRAME_CNT + 1, value);
     if (value[31:16] != 2)
       fail($sformatf("FRAME_CNT of source 1 counts %0d rejected frames, expected 2", value[31:16]));

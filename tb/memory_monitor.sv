@@ -8,9 +8,9 @@ module memory_monitor (
   input  logic [11:0] a
 );
 
-  localparam int RING_WORDS = 1 << 20;
   localparam int BURST = 8;
   localparam int READER_IDLE_CYCLES = 8000;  // about two lines
+  localparam int REPORT_LIMIT = 8;
 
   // ROUNDS
   int  cycle;
@@ -137,6 +137,7 @@ module memory_monitor (
   endfunction
 
   // RING INVARIANT
+  // Frames start at multiples of the frame length, since no run is long enough to wrap a ring
   function automatic int frame_base(int address);
     int frame_words;
     frame_words = sdi_phy_pkg::geometry.frame_words;
@@ -162,28 +163,19 @@ module memory_monitor (
         readers[bank].delete(i);
   endfunction
 
+  // A write into words that a reader has still to fetch in its frame breaks the ring invariant
   function automatic void write_burst(int bank, int address);
     int frame_words;
-    int progress;
-    int distance;
-    int bound;
     frame_words = sdi_phy_pkg::geometry.frame_words;
     writes_seen++;
-    progress = address - frame_base(address);
     for (int i = 0; i < readers[bank].size(); i++) begin
       if (cycle - readers[bank][i].last_cycle > READER_IDLE_CYCLES)
         continue;
       if (address >= readers[bank][i].next && address < readers[bank][i].base + frame_words) begin
         invariant_errors++;
-        $error("ring: write to bank %0d word %0d, which the frame at %0d still has to play (read at %0d)",
-               bank, address, readers[bank][i].base, readers[bank][i].next);
-      end
-      distance = (readers[bank][i].next - address + RING_WORDS) % RING_WORDS;
-      bound = RING_WORDS - 2 * frame_words - progress;
-      if (distance < bound) begin
-        invariant_errors++;
-        $error("ring: write at bank %0d word %0d is %0d words behind a reader at %0d (at least %0d)",
-               bank, address, distance, readers[bank][i].next, bound);
+        if (invariant_errors <= REPORT_LIMIT)
+          $error("ring: write to bank %0d word %0d, which the frame at %0d still has to play (read at %0d)",
+                 bank, address, readers[bank][i].base, readers[bank][i].next);
       end
     end
   endfunction

@@ -189,7 +189,7 @@ module output_checker #(
       fail("first EDH packet after a reset has its valid flags set");
     end
     for (int k = 0; k < EDH_WORDS; k++) begin
-      if (flags && !last_field_whole && k >= 6 && k <= 11)
+      if (flags && !last_field_whole && (k >= 6 && k <= 11 || k == EDH_WORDS - 1))
         continue;
       expected = edh_word(k, flags ? last_active_crc : 16'h0, flags ? last_full_crc : 16'h0, flags, flags);
       if (!flags && k >= 6 && k <= 11 || !flags && k == 22)
@@ -205,6 +205,22 @@ module output_checker #(
     expect_clear_flags = 1'b0;
   endfunction
 
+  // Before the first frame start only the valid flags of a packet can be judged
+  function automatic void early_packet();
+    int first;
+    bit flags;
+    first = geometry.active_start - 4 - EDH_WORDS;
+    if (words[first] != 10'h000 || words[first + 1] != 10'h3ff || words[first + 2] != 10'h3ff
+        || words[first + 3] != 10'h1f4)
+      return;
+    flags = words[first + 8][7] || words[first + 11][7];
+    if (flags && expect_clear_flags)
+      fail("first EDH packet after a reset has its valid flags set");
+    if (!flags)
+      clear_packets++;
+    expect_clear_flags = 1'b0;
+  endfunction
+
   function automatic void close_frame();
     frame_record_t record;
     if (!frame_open)
@@ -215,7 +231,7 @@ module output_checker #(
     record.second_frame = segments > 1 ? segment_frame[1] : record.first_frame;
     record.switched = segment_switched;
     record.whole = frame_from_start && segments > 0;
-    record.start_ns = frame_start_ns;
+    record.start_ns = longint'(frame_start_ns);
     frames.push_back(record);
   endfunction
 
@@ -360,6 +376,8 @@ module output_checker #(
     if (position == geometry.samples) begin
       if (line_known)
         check_line();
+      else
+        early_packet();
       position = 0;
     end
     words[position] = data;
@@ -377,9 +395,9 @@ module output_checker #(
   endfunction
 
   always @(posedge clk) begin
-    while (tx_fifo[OUTPUT].size() > 0) begin
+    while (tx_read[OUTPUT] != tx_written[OUTPUT]) begin
       logic [10:0] entry;
-      entry = tx_fifo[OUTPUT].pop_front();
+      entry = tx_take(OUTPUT);
       take(entry[10], entry[9:0]);
     end
   end

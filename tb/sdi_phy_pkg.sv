@@ -60,16 +60,18 @@ package sdi_phy_pkg;
   bit  corrupted[longint];                   // key: source, frame, line, sample
   bit  [9:0] edh_sent[longint];              // received packets, as the frame store keeps them
 
-  // Lines sent while the log is on, for the ingest throughput
+  // Lines sent lately, for the ingest throughput
+  localparam int LINE_LOG_DEPTH = 96;
+  // Times in whole nanoseconds: a real member breaks queues of structs in Verilator
   typedef struct {
-    int      frame;
-    int      line;
-    real     start;
-    real     finish;
+    int     lane;
+    int     frame;
+    int     line;
+    longint start;
+    longint finish;
   } line_record_t;
 
-  bit           log_lines;
-  line_record_t line_log[3][$];
+  line_record_t line_log[$];
   realtime      line_start[3];
   int  frames_started[3];
   longint unsigned samples_sent[3];
@@ -87,11 +89,14 @@ package sdi_phy_pkg;
     int  second_frame;
     bit  switched;
     bit  whole;                              // every line seen from frame start
-    real start_ns;
+    longint start_ns;
   } frame_record_t;
 
   // TRANSMIT CAPTURE
-  logic [10:0] tx_fifo[3][$];                // {TXi_ENABLE, TXi_DATA}
+  localparam int TX_RING = 64;
+  logic [10:0] tx_ring [3][TX_RING];         // {TXi_ENABLE, TXi_DATA}
+  int unsigned tx_written [3];
+  int unsigned tx_read [3];
   longint unsigned tx_edges;
 
   // PICTURE
@@ -374,8 +379,10 @@ package sdi_phy_pkg;
     samples_sent[lane]++;
     generator_sample[lane]++;
     if (generator_sample[lane] == geometry.samples) begin
-      if (log_lines)
-        line_log[lane].push_back('{frame: frame, line: line, start: line_start[lane], finish: $realtime});
+      line_log.push_back('{lane: lane, frame: frame, line: line, start: longint'(line_start[lane]),
+                           finish: longint'($realtime)});
+      if (line_log.size() > LINE_LOG_DEPTH)
+        void'(line_log.pop_front());
       generator_sample[lane] = 0;
       end_of_line(lane);
     end
@@ -404,7 +411,15 @@ package sdi_phy_pkg;
   endfunction
 
   function automatic void tx_capture(int lane, bit enable, bit [9:0] data);
-    tx_fifo[lane].push_back({enable, data});
+    tx_ring[lane][tx_written[lane] % TX_RING] = {enable, data};
+    tx_written[lane]++;
+  endfunction
+
+  function automatic logic [10:0] tx_take(int lane);
+    logic [10:0] entry;
+    entry = tx_ring[lane][tx_read[lane] % TX_RING];
+    tx_read[lane]++;
+    return entry;
   endfunction
 
 endpackage

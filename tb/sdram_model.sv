@@ -27,6 +27,7 @@ module sdram_model (
   localparam real DATA_HOLD_NS = 2.5;        // read data held after the edge that samples it
   localparam real DATA_VALID_NS = 7.5;       // read data valid after the edge before
   localparam int NEVER = -1000000;
+  localparam int REPORT_LIMIT = 20;
 
   // COMMANDS
   typedef enum logic [2:0] {
@@ -104,7 +105,8 @@ module sdram_model (
 
   function automatic void violation(string message);
     violations++;
-    $error("sdram: cycle %0d: %s", cycle, message);
+    if (violations <= REPORT_LIMIT)
+      $error("sdram: cycle %0d: %s", cycle, message);
   endfunction
 
   function automatic int ring_address(int row, int column);
@@ -247,6 +249,8 @@ module sdram_model (
         end
         if (!precharge_all_seen)
           violation("REFRESH before the first PRECHARGE ALL");
+        if (refresh_armed && cycle - refresh_interval_start > T_REFI_MAX)
+          $display("sdram: cycle %0d: refresh after %0d cycles", cycle, cycle - refresh_interval_start);
         last_refresh = cycle;
         refresh_interval_start = cycle;
         refresh_count++;
