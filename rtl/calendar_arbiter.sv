@@ -338,8 +338,9 @@ module calendar_arbiter
   end
 
   // ROUND ORDER
-  // Stage one finds each write order's first and last bank, stage two picks
-  // the first read source and write order, stage three numbers the bursts.
+  // Stage one finds each write order's first and last bank, stage two tests
+  // every pair of lead read source and write order, stage three picks the
+  // first pair that passes and stage four numbers the bursts.
   logic [1:0]       order_source_q [LANES];   // bank of each read port
   logic [1:0]       order_previous_bank_q;
   logic             order_previous_valid_q;
@@ -380,38 +381,47 @@ module calendar_arbiter
     end
   end
 
-  logic       choice_found;
-  logic       fallback_found;
-  logic [1:0] choice_source;
-  logic [2:0] choice_order;
-  logic [1:0] fallback_source;
-  logic [2:0] fallback_order;
-  logic       lead_allowed;
-  logic       first_ok;
-  logic       last_ok;
+  logic [17:0] combination_ok;           // lead source times 6 plus write order
+  logic [17:0] combination_fallback;
+  logic [17:0] combination_ok_q;
+  logic [17:0] combination_fallback_q;
+  logic        lead_allowed;
+  logic        first_ok;
+  logic        last_ok;
 
   always_comb begin
-    choice_found = 1'b0;
-    fallback_found = 1'b0;
-    choice_source = 2'd0;
-    choice_order = 3'd0;
-    fallback_source = 2'd0;
-    fallback_order = 3'd0;
     for (int r = 0; r < LANES; r++) begin
       lead_allowed = (read_set_q == '0) ? (r == 0) : read_set_q[r];
       for (int w = 0; w < 6; w++) begin
         first_ok = (write_set_q == '0) || !order_previous_valid_q || first_bank_q[w] != order_previous_bank_q;
         last_ok = (write_set_q == '0) || (read_set_q == '0) || last_bank_q[w] != 2'(r);
-        if (lead_allowed && first_ok && last_ok && !choice_found) begin
-          choice_found = 1'b1;
-          choice_source = 2'(r);
-          choice_order = 3'(w);
-        end
-        if (lead_allowed && (first_ok || last_ok) && !fallback_found) begin
-          fallback_found = 1'b1;
-          fallback_source = 2'(r);
-          fallback_order = 3'(w);
-        end
+        combination_ok[6*r+w] = lead_allowed && first_ok && last_ok;
+        combination_fallback[6*r+w] = lead_allowed && (first_ok || last_ok);
+      end
+    end
+  end
+
+  logic       choice_found;
+  logic [1:0] choice_source;
+  logic [2:0] choice_order;
+  logic [1:0] fallback_source;
+  logic [2:0] fallback_order;
+
+  always_comb begin
+    choice_found = 1'b0;
+    choice_source = 2'd0;
+    choice_order = 3'd0;
+    fallback_source = 2'd0;
+    fallback_order = 3'd0;
+    for (int c = 17; c >= 0; c--) begin
+      if (combination_ok_q[c]) begin
+        choice_found = 1'b1;
+        choice_source = 2'(c / 6);
+        choice_order = 3'(c % 6);
+      end
+      if (combination_fallback_q[c]) begin
+        fallback_source = 2'(c / 6);
+        fallback_order = 3'(c % 6);
       end
     end
   end
@@ -469,6 +479,8 @@ module calendar_arbiter
         first_bank_q[w] <= 2'd0;
         last_bank_q[w] <= 2'd0;
       end
+      combination_ok_q <= '0;
+      combination_fallback_q <= '0;
       lead_source_q <= 2'd0;
       write_order_q <= 3'd0;
       for (int p = 0; p < PORTS; p++) begin
@@ -479,6 +491,8 @@ module calendar_arbiter
       read_set_q <= read_set;
       first_bank_q <= first_bank;
       last_bank_q <= last_bank;
+      combination_ok_q <= combination_ok;
+      combination_fallback_q <= combination_fallback;
       lead_source_q <= choice_found ? choice_source : fallback_source;
       write_order_q <= choice_found ? choice_order : fallback_order;
       for (int i = 0; i < LANES; i++) begin
@@ -785,6 +799,7 @@ module calendar_arbiter
   logic [BURST_BITS-1:0] record_start_q;
   logic                  chosen_black_q;
   logic [BURST_BITS-1:0] chosen_start_q;
+  logic [BURST_BITS-1:0] addend_q;
   logic [BURST_BITS-1:0] target_q;
 
   logic                  parity_event;
@@ -826,6 +841,7 @@ module calendar_arbiter
       record_start_q <= '0;
       chosen_black_q <= 1'b0;
       chosen_start_q <= '0;
+      addend_q <= '0;
       target_q <= '0;
       for (int s = 0; s < LANES; s++) begin
         for (int f = 0; f < 2; f++) begin
@@ -877,6 +893,11 @@ module calendar_arbiter
         end
 
         ENGINE_CHOOSE: begin
+          if (engine_kind_q == REQUEST_SWITCH) begin
+            addend_q <= BURST_BITS'(fetch_offset_q[engine_port_q]);
+          end else begin
+            addend_q <= '0;
+          end
           if (found_made_q) begin
             chosen_black_q <= found_black_q;
             chosen_start_q <= found_start_q;
@@ -891,11 +912,7 @@ module calendar_arbiter
         end
 
         ENGINE_ADD: begin
-          if (engine_kind_q == REQUEST_SWITCH) begin
-            target_q <= chosen_start_q + BURST_BITS'(fetch_offset_q[engine_port_q]);
-          end else begin
-            target_q <= chosen_start_q;
-          end
+          target_q <= chosen_start_q + addend_q;
           engine_state_q <= ENGINE_WRITE;
         end
 
