@@ -17,9 +17,10 @@ proc write_text {path text} {
     close $channel
 }
 
-# Replaces the Liberty group that begins with head, braces and all.
-proc replace_group {text head replacement} {
-    set start [string first $head $text]
+# Replaces the first Liberty group from offset on that begins with head,
+# braces and all.
+proc replace_group {text head replacement {offset 0}} {
+    set start [string first $head $text $offset]
     set depth 0
     for {set end [string first "\{" $text $start]} {$end < [string length $text]} {incr end} {
         switch -- [string index $text $end] {
@@ -50,7 +51,18 @@ set passive {cell (sg13g2_IOPadAnalog) {
     pin (pad) { direction : input; is_pad : true; capacitance : 0; }
     pin (padres) { direction : output; }
   }}
-write_text $out_dir/views/sg13g2_io_slow.lib [replace_group $text "cell (sg13g2_IOPadAnalog)" $passive]
+set text [replace_group $text "cell (sg13g2_IOPadAnalog)" $passive]
+
+# The data pads' pad pins are inout too, which again leaves the equivalence
+# check without stages, so synthesis reads them as plain inputs. Synthesis
+# then does not time the path from each data register through its pad, which
+# is a register straight into the pad, and sign-off times it with the pads'
+# own views.
+foreach cell {sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA} {
+    set offset [string first "cell ($cell)" $text]
+    set text [replace_group $text "pin (pad)" "pin (pad) { direction : input; is_pad : true; }" $offset]
+}
+write_text $out_dir/views/sg13g2_io_slow.lib $text
 read_liberty $out_dir/views/sg13g2_io_slow.lib
 
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
