@@ -97,7 +97,7 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # Pads would otherwise serve as buffers. The rest is what the platform bars,
-# less the scan clock gate, which the clock gates are built from.
+# less the scan clock gate that the RTL's clock gate wrappers hold.
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # SETTINGS
@@ -106,7 +106,6 @@ set_flatten_separator /
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells sg13g2_slgcp_1
 
 # DESIGN
 read_rtl -top fsr_chip -parameter SLOT_ENTRIES=$slot_entries -blackbox sdi_phy -ignore_assertions $sources
