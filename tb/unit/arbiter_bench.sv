@@ -374,6 +374,24 @@ module arbiter_bench;
     end
   end
 
+  // ROUNDS OF ANY LENGTH
+  // Time between first bursts of consecutive rounds with no refresh between.
+  int any_round_start = -1;
+  int any_round_refreshes = 0;
+  int any_round_max = 0;
+  bit any_round_open = 0;
+
+  always @(posedge clk_mem) begin
+    if (round_mark) begin
+      if (any_round_open && any_round_start >= 0 && refreshes == any_round_refreshes
+          && edge_count - any_round_start > any_round_max) begin
+        any_round_max = edge_count - any_round_start;
+      end
+      any_round_start = edge_count;
+      any_round_refreshes = refreshes;
+    end
+  end
+
   // SCENARIO
   task automatic wait_mem(int cycles);
     repeat (cycles) @(posedge clk_mem);
@@ -463,6 +481,18 @@ module arbiter_bench;
     output_period = FRAME_WORDS * RATE_WHOLE / 960 + 40;
     wait_mem(3 * output_period);
 
+    // one source on three outputs with lane 1 idle, so rounds lack a write
+    rate_step = RATE_STEP;
+    output_period = OUTPUT_PERIOD;
+    ingest_enabled[1] = 0;
+    output_source = {2'd0, 2'd0, 2'd0};
+    wait_mem(2 * output_period);
+    any_round_open = 1;
+    wait_mem(2 * output_period);
+    any_round_open = 0;
+    $display("one source on three outputs: longest round %0d cycles", any_round_max);
+    if (any_round_max > 56) fail("a round with one source on three outputs exceeds 56 cycles");
+
     $display("FIGURE round_cycles_max %0d", round_max);
     $display("rounds measured %0d, min %0d, mean %0.2f", rounds_measured, round_min,
              rounds_measured ? real'(round_sum) / rounds_measured : 0.0);
@@ -497,7 +527,7 @@ module arbiter_bench;
   end
 
   initial begin
-    #6ms;
+    #8ms;
     $display("FAIL arbiter bench: time-out");
     $finish;
   end
