@@ -20,12 +20,18 @@ CORE_PIN_DEPTH = 2.0
 CORE_ACCESS_DEPTH = 3.0
 
 # NORTH PINS
+# The serial pins are routed as signals, which stay at or below Metal5, so
+# they sit on Metal4 with centres on its 0.48 um track grid. The analog
+# supplies keep their wide TopMetal2 pins for their own top-metal wires.
 NORTH_PITCH = 50.0
-NORTH_PIN_LAYER = "TopMetal2"
-NORTH_PIN_DEPTH = 10.0
 NORTH_ACCESS_DEPTH = 13.0
-SERIAL_PIN_WIDTH = 10.0
+SERIAL_PIN_LAYER = "Metal4"
+SERIAL_PIN_WIDTH = 0.30
+SERIAL_PIN_DEPTH = 2.0
+SERIAL_TRACK = 0.48
+SUPPLY_PIN_LAYER = "TopMetal2"
 SUPPLY_PIN_WIDTH = 30.0
+SUPPLY_PIN_DEPTH = 10.0
 
 OBSTRUCTION_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -104,11 +110,17 @@ def pins():
     supply_use = dict(SUPPLIES)
     for index, name in enumerate(NORTH_ORDER):
         centre = NORTH_PITCH / 2 + index * NORTH_PITCH
-        use = supply_use.get(name, "analog")
-        half = (SUPPLY_PIN_WIDTH if name in supply_use else SERIAL_PIN_WIDTH) / 2
-        rectangle = (centre - half, HEIGHT - NORTH_PIN_DEPTH, centre + half, HEIGHT)
-        result.append({"name": name, "direction": "inout", "use": use,
-                       "layer": NORTH_PIN_LAYER, "rect": rectangle})
+        if name in supply_use:
+            half = SUPPLY_PIN_WIDTH / 2
+            rectangle = (centre - half, HEIGHT - SUPPLY_PIN_DEPTH, centre + half, HEIGHT)
+            result.append({"name": name, "direction": "inout", "use": supply_use[name],
+                           "layer": SUPPLY_PIN_LAYER, "rect": rectangle})
+        else:
+            centre = round(round(centre / SERIAL_TRACK) * SERIAL_TRACK, 3)
+            half = SERIAL_PIN_WIDTH / 2
+            rectangle = (centre - half, HEIGHT - SERIAL_PIN_DEPTH, centre + half, HEIGHT)
+            result.append({"name": name, "direction": "inout", "use": "analog",
+                           "layer": SERIAL_PIN_LAYER, "rect": rectangle})
     return result
 
 
