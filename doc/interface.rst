@@ -219,7 +219,8 @@ SPI write to a slot entry in the core       the arbiter reads the old entry in t
 cycle in which the arbiter reads it         new one from the next read on; a round already taken
                                             is not changed
 SPI write to OUTPUT_SRC during a frame      applied by each output's fetch at the next switch word
-change                                      it reaches, in the frame that the fetch is in then
+change                                      it reaches, in the frame that the fetch is in then;
+                                            to or from black (3), at the next frame decision
 two outputs on one source                   one frame decision per source and output frame; both
                                             read the same words
 refresh due while a burst is due            refresh goes first at the round boundary; the burst

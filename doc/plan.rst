@@ -194,7 +194,10 @@ active part of the switching line: 2,800 words (line 6, sample 320) for 625
 lines and 3,320 words (line 10, sample 328) for 525 lines. From the switch word
 on, the port fetches the new source's current decision for the same output
 frame (made then, if no other output has made it) at the same word offset.
-A switch never splits a sample or a burst.
+A switch never splits a sample or a burst. A switch to black (source 3),
+or from black to a source, is applied at the next frame decision instead,
+so that an output turns black, or starts to play, at an output frame start
+and never runs dry in mid-frame.
 
 Ring invariant
 --------------
@@ -233,7 +236,7 @@ grants each one that is ready:
 - a playout port is ready when its port is enabled and out of reset, a frame is
   chosen, and its buffer has room for 8 words beyond the words in flight.
 
-Refresh falls due 860 memory cycles after the previous AUTO REFRESH and is
+Refresh falls due 840 memory cycles after the previous AUTO REFRESH and is
 inserted at the next round boundary, before the round's bursts. A round lasts
 56 cycles at most and the refresh's own precharge a few more, so AUTO REFRESH
 commands stay within tREFI (937 cycles) of each other. Writes go first, then reads. The order of
@@ -282,7 +285,7 @@ tRRD     1       activate to activate, two banks
 tWR      2       last write data to precharge
 tRFC     5       refresh to any command
 tMRD     2       mode register set to any command
-tREFI    860     refresh falls due (937 allowed between commands)
+tREFI    840     refresh falls due (937 allowed between commands)
 =======  ======  ==========================================
 
 Initialization after reset: CKE high and NOP for 6,000 cycles (100 us),
