@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import sys
+from pathlib import Path
+
+from layout_data import LayoutError, Layout, read_library
+
+HEADER = ["node0 layer", "node0 x location", "node0 y location",
+          "node1 layer", "node1 x location", "node1 y location", "current"]
+EPSILON = 0.001
+
+
+def inside(x, y, box):
+    return box[0] - EPSILON <= x <= box[2] + EPSILON and box[1] - EPSILON <= y <= box[3] + EPSILON
+
+
+def wire_width(shapes, layer, start, end):
+    """Width across the widest wire of the net that holds the whole segment."""
+    widths = []
+    for shape_layer, box, *via in shapes:
+        if shape_layer != layer or via:
+            continue
+        if inside(*start, box) and inside(*end, box):
+            if abs(start[1] - end[1]) < EPSILON and abs(start[0] - end[0]) >= EPSILON:
+                widths.append(box[3] - box[1])
+            elif abs(start[0] - end[0]) < EPSILON and abs(start[1] - end[1]) >= EPSILON:
+                widths.append(box[2] - box[0])
+            else:
+                widths.append(min(box[2] - box[0], box[3] - box[1]))
+    return max(widths) if widths else None
+
+
+def cut_layer_between(library, lower, upper):
+    order = library.layer_order
+    if lower not in order or upper not in order:
+        return None
+    low, high = sorted((order.index(lower), order.index(upper)))
+    cuts = [name for name in order[low + 1:high] if library.layers[name]["type"] == "CUT"]
+    return cuts[0] if len(cuts) == 1 and high - low == 2 else None
+
+
+def via_at(layout, vias, cut, point):
+    """The via of the net with cuts on this layer whose cut array holds the point, nearest first."""
+    found = []
+    for name, x, y in vias:
+        cuts = [box for layer, box in layout.vias[name] if layer == cut]
+        if not cuts:
+            continue
+        array = (x + min(box[0] for box in cuts), y + min(box[1] for box in cuts),
+                 x + max(box[2] for box in cuts), y + max(box[3] for box in cuts))
+        if inside(*point, array):
+            found.append(((point[0] - x) ** 2 + (point[1] - y) ** 2, (name, x, y), len(cuts)))
+    return min(found) if found else None
+
+
+def check_net(layout, library, path, net, report):
+    if net not in layout.special and net not in layout.nets:
+        return [f"{path.name}: net {net} is not in the layout"]
+    shapes = layout.all_shapes(net)
+    vias = layout.special.get(net, {}).get("vias", []) + layout.nets.get(net, {}).get("vias", [])
+    faults = []
+    segments = []
+    through_vias = {}
+    rows = 0
+    with open(path) as stream:
+        for number, row in enumerate(csv.reader(stream), 1):
+            if not row or all(not value.strip() for value in row):
+                continue
+            if number == 1 and [value.strip().lower() for value in row] == HEADER:
+                continue
+            if len(row) != 7:
+                return faults + [f"{path.name} line {number}: {len(row)} fields, not 7"]
+            try:
+                start = (float(row[1]), float(row[2]))
+                end = (float(row[4]), float(row[5]))
+                current = abs(float(row[6]))
+            except ValueError:
+                return faults + [f"{path.name} line {number}: not understood: {','.join(row)}"]
+            rows += 1
+            lower, upper = row[0].strip(), row[3].strip()
+            if lower == upper:
+                layer = library.layers.get(lower)
+                if not layer or layer["current"] is None:
+                    return faults + [f"{path.name} line {number}: layer {lower} has no current limit"]
+                width = wire_width(shapes, lower, start, end)
+                if width is None:
+                    return faults + [f"{path.name} line {number}: segment on {lower} lies on no wire of {net}"]
+                limit = layer["current"] * width
+                segments.append((current * 1000 / limit, lower, start, end, current * 1000, limit))
+                continue
+            cut = cut_layer_between(library, lower, upper)
+            if cut is None or library.layers[cut]["current"] is None:
+                return faults + [f"{path.name} line {number}: no cut layer with a limit between {lower} and {upper}"]
+            via = via_at(layout, vias, cut, start) or via_at(layout, vias, cut, end)
+            if via is None:
+                return faults + [f"{path.name} line {number}: no via of {net} on {cut} at {start}"]
+            _, place, cuts = via
+            # Rows of one via array are summed, whether the solver reports the
+            # array once or each cut apart.
+            entry = through_vias.setdefault((cut, place), [0.0, cuts])
+            entry[0] += current
+    if rows == 0:
+        return [f"{path.name} holds no segments"]
+
+    for (cut, place), (current, cuts) in through_vias.items():
+        limit = library.layers[cut]["current"] * cuts
+        segments.append((current * 1000 / limit, cut, (place[1], place[2]), (place[1], place[2]),
+                         current * 1000, limit))
+    segments.sort(reverse=True)
+    over = [segment for segment in segments if segment[0] > 1.0]
+    worst = segments[0]
+    report.append(f"{net:8} {rows:8d} rows, {len(through_vias)} vias, worst {worst[4]:.3f} mA against "
+                  f"{worst[5]:.3f} mA on {worst[1]} at ({worst[2][0]:.2f} {worst[2][1]:.2f}), {worst[0]:.0%} of its limit")
+    for ratio, layer, start, end, milliamps, limit in over[:10]:
+        faults.append(f"{net} {layer} ({start[0]:.2f} {start[1]:.2f}) to ({end[0]:.2f} {end[1]:.2f}): "
+                      f"{milliamps:.3f} mA over its limit of {limit:.3f} mA")
+    if len(over) > 10:
+        faults.append(f"{net}: {len(over) - 10} more segments over their limits")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, with DCCURRENTDENSITY")
+    parser.add_argument("--currents", nargs="*", default=[], help="NET.current.csv files of the static IR analysis")
+    args = parser.parse_args()
+
+    if not args.currents:
+        print("FAIL no current tables given; they come from a sign-off run with the IR check")
+        return 1
+    try:
+        library = read_library(args.lef)
+        limited = [name for name, layer in library.layers.items() if layer["current"] is not None]
+        if not limited:
+            print("FAIL no layer of the LEFs has a DCCURRENTDENSITY limit")
+            return 1
+        layout = Layout(args.layout, library)
+    except LayoutError as error:
+        print(f"FAIL {error}")
+        return 1
+
+    faults = []
+    report = []
+    for name in args.currents:
+        path = Path(name)
+        if not path.is_file():
+            faults.append(f"current table {path} is missing")
+            continue
+        net = path.name.removesuffix(".current.csv")
+        faults.extend(check_net(layout, library, path, net, report))
+    print("\n".join(report))
+    if faults:
+        print("\n".join(f"FAIL {fault}" for fault in faults))
+        return 1
+    print(f"every segment and via within its DC current limit ({len(args.currents)} nets)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
