@@ -210,12 +210,12 @@ module fsr_tb;
       fail("STATUS.SDRAM_READY never rose");
   endtask
 
-  // Lanes start so that their first frame start comes after SDRAM initialization and an EAV with F = 1
-  task automatic start_lanes(input logic [2:0] lanes, input real frame_start_ns);
+  // Lanes start so that the line before their first frame start begins after SDRAM initialization
+  task automatic start_lanes(input logic [2:0] lanes, input real ready_ns);
     int total;
     for (int lane = 0; lane < 3; lane++)
       if (lanes[lane]) begin
-        total = int'(frame_start_ns / rx_period_ns[lane]);
+        total = int'(ready_ns / rx_period_ns[lane]) + geometry.samples;
         start_lane(lane, 0, geometry.lines - total / geometry.samples,
                    (geometry.samples - total % geometry.samples) % geometry.samples);
         rx_locked[lane] = 1'b1;
@@ -257,7 +257,7 @@ module fsr_tb;
     #(100ns);
     chip_reset();
     tx_locked = 1'b1;
-    start_lanes(lanes, 175000.0);
+    start_lanes(lanes, 110000.0);
     write_geometry();
     write_register(IRQ_ENABLE, IRQ_ALL);
     write_register(OFFSETS, 32'(offset_two));
