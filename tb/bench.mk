@@ -22,11 +22,11 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) design.json
 
 bench-build: $(BENCH_BINARY)
 
-# One log per run; a run passes when its last line is BENCH PASS
+# One log per run; a run passes when its last line, before the simulator's report, is BENCH PASS
 sim-%: $(BENCH_BINARY)
 	@set -o pipefail; timeout 300 $(BENCH_BINARY) +test=$* +period_ns=$(BENCH_PERIOD) \
 	  > $(BENCH_DIR)/$*.log 2>&1; status=$$?; \
-	  tail -1 $(BENCH_DIR)/$*.log | grep -q '^BENCH PASS$$' && [ $$status = 0 ] \
+	  grep -v '^- ' $(BENCH_DIR)/$*.log | tail -1 | grep -q '^BENCH PASS$$' && [ $$status = 0 ] \
 	  && echo "$*: pass" || (grep -m 8 -E 'Error|FAIL' $(BENCH_DIR)/$*.log; echo "$*: FAIL"; exit 1)
 
 sim: $(BENCH_BINARY)
