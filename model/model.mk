@@ -7,7 +7,7 @@ MODELS := frame_ownership round_scheduler
 $(MODEL_BUILD)/%.c: model/%.m
 	@mkdir -p $(MODEL_BUILD)
 	@command -v rumur >/dev/null || apt-get install -y rumur
-	rumur --threads $(MODEL_THREADS) --output $@ $<
+	rumur --threads $(MODEL_THREADS) --pack-state off --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	cc -std=gnu11 -O2 -mcx16 -o $@ $< -lpthread
