@@ -17,6 +17,18 @@ CHECK_CURRENTS = $(wildcard $(BUILD)/signoff/fsr_chip/ir/*.current.csv)
 CHECK_BENCH_LOGS = $(wildcard $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS))) \
   $(addprefix $(BENCH_DIR)/poppy/,$(addsuffix .log,$(BENCH_RUNS))))
 
+CHECK_DB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/3_place.odb))
+CHECK_CHAINS ?= $(FLOW_WORK)/scan_chains.tsv
+CHECK_RTL := $(filter-out rtl/sdi_phy.sv,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_GATE_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+include tools/check-sim.mk
+
 define need_layout
 	@test -n "$(CHECK_DEF)" || { echo "FAIL no placed or routed DEF in $(FLOW_RESULTS)"; exit 1; }
 	@echo "layout $(CHECK_DEF)"
@@ -39,12 +51,53 @@ check-em:
 	$(need_layout)
 	@python3 $(CHECK_SCRIPTS)/check_em.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --currents $(CHECK_CURRENTS)
 
+# SCAN SHIFT
+# The netlist is written from the router's database, so that it holds the
+# stitched chains, lockup latches and every buffer added after synthesis.
+SCAN_DIR = $(CHECKS_DIR)/scan
+
+check-scan:
+	@test -n "$(CHECK_DB)" || { echo "FAIL no placed or routed database in $(FLOW_RESULTS)"; exit 1; }
+	@echo "layout $(CHECK_DB)"
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/fsr_chip.v $(SCAN_DIR)/trace.txt
+	@CHECK_DB=$(CHECK_DB) CHECK_NETLIST=$(SCAN_DIR)/fsr_chip.v $(ROUTER_SCRIPT) $(CHECK_SCRIPTS)/write_netlist.tcl \
+	  > $(SCAN_DIR)/netlist.log 2>&1 || { tail -5 $(SCAN_DIR)/netlist.log; echo "FAIL netlist not written"; exit 1; }
+	@printf '%s\n' $(SCAN_DIR)/fsr_chip.v $(CHECK_GATE_MODELS) tb/checks/sdi_phy_unlocked.sv \
+	  tb/checks/bondpad_70x70.sv tb/checks/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@$(call check_simulation,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/sim.log,gates,+trace=$(SCAN_DIR)/trace.txt) \
+	  || { tail -20 $(SCAN_DIR)/sim.log; echo "FAIL scan shift simulation"; exit 1; }
+	@python3 $(CHECK_SCRIPTS)/check_scan.py --chains $(CHECK_CHAINS) --trace $(SCAN_DIR)/trace.txt
+
+# RESET
+# Four-state run on the RTL and on the synthesized netlist, each with the PHY
+# model. A run passes only on its bench's own pass line.
+RESET_DIR = $(CHECKS_DIR)/reset
+RESET_BENCH := tb/sdi_phy_pkg.sv phy/sdi_phy_model.sv tb/checks/reset_tb.sv
+
+define reset_run
+	@$(call check_simulation,reset_tb,$(RESET_DIR)/$(1)_files.f,$(RESET_DIR)/$(1).log,$(2),) \
+	  && grep -q '^RESET CHECK PASS' $(RESET_DIR)/$(1).log \
+	  && echo "$(1): $$(grep -h '^rst_n held\|^RESET CHECK' $(RESET_DIR)/$(1).log | tr '\n' ' ')" \
+	  || { grep -h 'ERROR' $(RESET_DIR)/$(1).log | head -8; echo "FAIL reset check on the $(1)"; touch $(RESET_DIR)/failed; }
+endef
+
+check-reset:
+	@mkdir -p $(RESET_DIR)
+	@rm -f $(RESET_DIR)/failed
+	@test -f $(CHECK_SYNTH_NETLIST) || { echo "FAIL synthesized netlist $(CHECK_SYNTH_NETLIST) is missing"; exit 1; }
+	@printf '%s\n' $(CHECK_RTL) $(wildcard tb/cells/*.sv) $(RESET_BENCH) > $(RESET_DIR)/rtl_files.f
+	@printf '%s\n' $(CHECK_SYNTH_NETLIST) $(CHECK_GATE_MODELS) $(RESET_BENCH) > $(RESET_DIR)/netlist_files.f
+	$(call reset_run,rtl,)
+	$(call reset_run,netlist,gates)
+	@test ! -f $(RESET_DIR)/failed
+
 # BENCH FIGURES
 check-figures:
 	@python3 $(CHECK_SCRIPTS)/check_figures.py $(or $(CHECK_BENCH_LOGS),$(BENCH_DIR)/workload.log)
 
 # ALL
-CHECKS := check-phy check-pads check-outline check-em check-figures
+CHECKS := check-scan check-reset check-phy check-pads check-outline check-em check-figures
 
 checks:
 	@failed=""; for check in $(CHECKS); do \
