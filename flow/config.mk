@@ -103,3 +103,30 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the leaves of every tree. CTS_ARGS
+# replaces the flow's own tree options, so the cluster size is given again
+# there, and the router's own tree options join from CTS_TOOL_ARGS.
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -repair_clock_nets -balance_levels $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_CONSTRAINTS = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Hold into the SRAMs' pins needs a margin after routing.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_route.tcl
+
+# DETAILED ROUTE
+# Antenna repair runs after global and after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FILL CELLS
+# Decap cells break rule M1.b of the kit's deck, so the rows get plain fill.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -4,15 +4,19 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/fsr_chip/base
 FLOW_NETLIST ?= $(BUILD)/synth/fsr_chip.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
 
 include tools/flow-tools.mk
 
 # The netlist comes from synthesis outside the flow, so the flow's own
-# synthesis targets are marked as made (-o) and never run.
+# synthesis targets are marked as made (-o) and never run. The platform
+# holds every repair to cells of the same footprint, which kept the SDRAM
+# output enables from being sized up; the setting is lifted here because
+# the platform's own value overrides the design's.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
-  $(FLOW_TOOLS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+  MATCH_CELL_FOOTPRINT=0 $(FLOW_TOOLS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(dir $@)
@@ -44,3 +48,44 @@ clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
 .PHONY: flow-inputs floorplan place check-floorplan clean-flow
+
+# CLOCK TREE AND ROUTING
+# Each stage starts from the saved database of the one before.
+cts: flow-inputs
+	$(ORFS) clean_cts
+	$(ORFS) cts
+
+route: FLOW_THREADS = $(ROUTE_THREADS)
+route: flow-inputs
+	$(ORFS) clean_route
+	$(ORFS) route
+
+.PHONY: cts route
+
+# FINISH
+# Extraction, the final database and DEF, and the GDS merge with the kit's
+# cells, pads, SRAM and the PHY's layout.
+finish: flow-inputs phy-gds
+	$(ORFS) clean_finish
+	$(ORFS) finish
+	$(ORFS) gds
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_init -exit flow/picture_final.tcl
+
+# SEAL RING AND FILL
+# The kit's seal ring and metal fill go into the merged layout's own top
+# cell. Active and poly fill is left out here, because the kit's script
+# takes far too long on a die of this size.
+CHIP_GDS := $(FLOW_RESULTS)/fsr_chip.gds
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+gds: finish
+	read -r width height < <(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' \
+	  $(FLOW_RESULTS)/6_final.def) && \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height \
+	  -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_RESULTS)/6_sealed.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ \
+	  $(FLOW_RESULTS)/6_sealed.gds
+
+.PHONY: finish gds

@@ -43,6 +43,8 @@ foreach net_name {VDD VSS} {
 }
 puts "Grid: $cut shapes cut back from the PHY keep-out"
 
+source [file join [file dirname [info script]] analog_supplies.tcl]
+
 # SUPPLIES CONNECTED
 # Every supply pin of a cell, macro or pad must be on a supply net, and every
 # core supply net must carry the grid's wires.
