@@ -41,22 +41,22 @@ def synthesized_cells(path):
 
 
 def pad_ring_die(layout, ring):
+    """Die that the pad ring needs: the longer of each pair of opposite edges, between corners as deep as the pads."""
     die = layout.die
     along = {"south": 0.0, "north": 0.0, "west": 0.0, "east": 0.0}
     depth = dict(along)
     for name in ring:
         box = layout.box(name)
-        distances = {"south": box[1] - die[1], "north": die[3] - box[3],
-                     "west": box[0] - die[0], "east": die[2] - box[2]}
-        edge = min(distances, key=distances.get)
+        edge = layout.pad_edge(name)
         if edge in ("south", "north"):
             along[edge] += box[2] - box[0]
             depth[edge] = max(depth[edge], box[3] - die[1] if edge == "south" else die[3] - box[1])
         else:
             along[edge] += box[3] - box[1]
             depth[edge] = max(depth[edge], box[2] - die[0] if edge == "west" else die[2] - box[0])
-    width = max(along["south"], along["north"]) + depth["west"] + depth["east"]
-    height = max(along["west"], along["east"]) + depth["south"] + depth["north"]
+    corner = min(depth.values())
+    width = max(along["south"], along["north"]) + 2 * corner
+    height = max(along["west"], along["east"]) + 2 * corner
     return width, height
 
 
@@ -129,8 +129,9 @@ def main():
         - (phy_box[2] - phy_box[0]) * (phy_box[3] - phy_box[1])
     needed_core = synthesized_area / STARTING_UTILIZATION + block_area + keep_out_full
     ring_width, ring_height = pad_ring_die(layout, ring)
-    margin_x = die_width - core_width
-    margin_y = die_height - core_height
+    # Core to die on the narrower side, twice
+    margin_x = 2 * min(core[0] - layout.die[0], layout.die[2] - core[2])
+    margin_y = 2 * min(core[1] - layout.die[1], layout.die[3] - core[3])
     ring_core = (ring_width - margin_x) * (ring_height - margin_y)
     scale = max(1.0, math.sqrt(needed_core / ring_core))
     rule_width = max(ring_width, (ring_width - margin_x) * scale + margin_x)

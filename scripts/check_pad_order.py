@@ -48,12 +48,6 @@ def expected_slots(edge):
     return slots
 
 
-def edge_of(box, die):
-    distances = {"south": box[1] - die[1], "north": die[3] - box[3],
-                 "west": box[0] - die[0], "east": die[2] - box[2]}
-    return min(distances, key=distances.get)
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
@@ -71,7 +65,7 @@ def main():
     found = {edge: [] for edge in EXPECTED}
     for name in signal_pads:
         box = layout.box(name)
-        edge = edge_of(box, layout.die)
+        edge = layout.pad_edge(name)
         along = box[0] if edge in ("south", "north") else box[1]
         found[edge].append((along, name))
 

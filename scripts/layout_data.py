@@ -377,6 +377,15 @@ class Layout:
                 max(start[0], end[0]) + half, max(start[1], end[1]) + half)
 
     # QUERIES
+    def pad_edge(self, name):
+        """Edge of a pad cell, from its long side, which points into the die."""
+        box = self.box(name)
+        middle_x = (self.die[0] + self.die[2]) / 2
+        middle_y = (self.die[1] + self.die[3]) / 2
+        if box[3] - box[1] >= box[2] - box[0]:
+            return "south" if (box[1] + box[3]) / 2 < middle_y else "north"
+        return "west" if (box[0] + box[2]) / 2 < middle_x else "east"
+
     def master(self, name):
         component = self.components[name]
         master = self.library.masters.get(component["master"])
