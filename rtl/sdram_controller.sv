@@ -449,8 +449,20 @@ module sdram_controller
   assign round_measure = round_measure_q;
   assign cmd_refresh_done = refresh_done_q;
 
-  // The ready flag rises with the first cycle of normal commands
-  assign sdram_ready = running;
+  // READY FLAG
+  // Three receive domains synchronize this level, so it leaves a register of
+  // its own rather than a decode of the phase, which could glitch.
+  logic ready_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= running;
+    end
+  end
+
+  assign sdram_ready = ready_q;
 
   // WRITE DATA FETCH AND DRIVE
   // rd_data follows rd_en by two cycles and is registered once more into

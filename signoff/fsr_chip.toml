@@ -116,7 +116,7 @@ reason = "levels that hold for many cycles of the reading clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_sdram.phase_q"]
+from = ["u_core.u_sdram.ready_q"]
 reason = "the SDRAM ready level rises once after initialization and holds"
 
 [[crossing]]
