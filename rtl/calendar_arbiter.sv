@@ -75,7 +75,7 @@ module calendar_arbiter
   localparam logic [1:0] KIND_REFRESH = 2'd2;
 
   localparam logic [1:0] SOURCE_BLACK = 2'd3;
-  localparam logic [9:0] REFRESH_INTERVAL = 10'd860;   // from one AUTO REFRESH to the next due
+  localparam logic [9:0] REFRESH_INTERVAL = 10'd840;   // from one AUTO REFRESH to the next due
 
   // Write orders tried by the round scheduler, first to last bank
   localparam logic [5:0] WRITE_ORDERS [6] = '{
