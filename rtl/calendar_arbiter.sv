@@ -862,7 +862,8 @@ module calendar_arbiter
             engine_port_q <= request_port;
             engine_kind_q <= request_kind;
             if (request_kind == REQUEST_END) begin
-              engine_source_q <= fetch_source_q[request_port];
+              engine_source_q <= (output_source[request_port] == SOURCE_BLACK) ? SOURCE_BLACK
+                                                                               : fetch_source_q[request_port];
               engine_parity_q <= !fetch_parity_q[request_port];
             end else if (request_kind == REQUEST_SWITCH) begin
               engine_source_q <= output_source[request_port];
@@ -949,8 +950,10 @@ module calendar_arbiter
     end else begin
       for (int p = 0; p < LANES; p++) begin
         end_flag_q[p] <= fetch_active_q[p] && fetch_offset_q[p] == frame_bursts;
+        // A switch to black waits for the end of the frame, so the playout
+        // port never runs dry in mid-frame.
         switch_flag_q[p] <= fetch_active_q[p] && fetch_offset_q[p] == switch_bursts
-                            && output_source[p] != fetch_source_q[p];
+                            && output_source[p] != fetch_source_q[p] && output_source[p] != SOURCE_BLACK;
 
         if (hold_q[LANES+p]) begin
           idle_request_q[p] <= 1'b0;

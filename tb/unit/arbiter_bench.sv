@@ -399,6 +399,8 @@ module arbiter_bench;
 
   int reads_before_lane2;
   int drain_start;
+  int black_before;
+  int played_before;
 
   initial begin
     geometry = '0;
@@ -451,6 +453,21 @@ module arbiter_bench;
     if (switches[0] != 1) fail($sformatf("output 0 switched %0d times", switches[0]));
     output_source[0] = 2'd0;
     wait_mem(2 * OUTPUT_PERIOD);
+
+    // output 0 turns black in mid frame and plays again from a frame start
+    black_before = black_frames[0];
+    played_before = frames_played[0];
+    wait (frame_timer == OUTPUT_PERIOD / 2);
+    output_source[0] = 2'd3;
+    wait_mem(3 * OUTPUT_PERIOD);
+    if (frames_played[0] != played_before) fail($sformatf("output 0 played %0d frames after black was chosen", frames_played[0] - played_before));
+    if (black_frames[0] < black_before + 2) fail("output 0 did not turn black at the next frame");
+    wait (frame_timer == OUTPUT_PERIOD / 2);
+    output_source[0] = 2'd0;
+    black_before = black_frames[0];
+    wait_mem(3 * OUTPUT_PERIOD);
+    if (black_frames[0] > black_before + 1) fail($sformatf("output 0 sent %0d black frames after source 0 was chosen", black_frames[0] - black_before));
+    $display("black switch: output 0 underflows %0d, switches %0d", underflows[0], switches[0]);
 
     // output 1 reset with a read burst of it in flight
     wait (cmd_valid && cmd_ready && cmd_kind == 2'd1 && cmd_lane == 2'd1);
