@@ -9,26 +9,64 @@ from layout_data import LayoutError, Layout, read_library
 HEADER = ["node0 layer", "node0 x location", "node0 y location",
           "node1 layer", "node1 x location", "node1 y location", "current"]
 EPSILON = 0.001
+TILE = 100.0
+
+
+class ShapeIndex:
+    """Shapes of one net by layer and 100 um tile, for lookups along a segment."""
+
+    def __init__(self, shapes):
+        self.tiles = {}
+        for shape in shapes:
+            layer, box = shape[0], shape[1]
+            for tile in self._tiles(layer, box):
+                self.tiles.setdefault(tile, []).append(shape)
+
+    def _tiles(self, layer, box):
+        for ix in range(int(box[0] // TILE), int(box[2] // TILE) + 1):
+            for iy in range(int(box[1] // TILE), int(box[3] // TILE) + 1):
+                yield (layer, ix, iy)
+
+    def near(self, layer, box):
+        found = {}
+        for tile in self._tiles(layer, box):
+            for shape in self.tiles.get(tile, []):
+                found[id(shape)] = shape
+        return list(found.values())
 
 
 def inside(x, y, box):
     return box[0] - EPSILON <= x <= box[2] + EPSILON and box[1] - EPSILON <= y <= box[3] + EPSILON
 
 
-def wire_width(shapes, layer, start, end):
-    """Width across the widest wire of the net that holds the whole segment."""
-    widths = []
+def wire_width(index, layer, start, end):
+    """Narrowest metal width along the segment, taking the widest wire at each point of it."""
+    shapes = index.near(layer, (min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1])))
+    horizontal = abs(start[1] - end[1]) < EPSILON
+    vertical = abs(start[0] - end[0]) < EPSILON
+    if horizontal == vertical:
+        if horizontal:
+            widths = [min(box[2] - box[0], box[3] - box[1]) for shape_layer, box, *via in shapes
+                      if shape_layer == layer and not via and inside(*start, box)]
+            return max(widths) if widths else None
+        return None
+    axis = 0 if horizontal else 1
+    low, high = sorted((start[axis], end[axis]))
+    line = start[1 - axis]
+    spans = []
     for shape_layer, box, *via in shapes:
         if shape_layer != layer or via:
             continue
-        if inside(*start, box) and inside(*end, box):
-            if abs(start[1] - end[1]) < EPSILON and abs(start[0] - end[0]) >= EPSILON:
-                widths.append(box[3] - box[1])
-            elif abs(start[0] - end[0]) < EPSILON and abs(start[1] - end[1]) >= EPSILON:
-                widths.append(box[2] - box[0])
-            else:
-                widths.append(min(box[2] - box[0], box[3] - box[1]))
-    return max(widths) if widths else None
+        if box[1 - axis] - EPSILON <= line <= box[3 - axis] + EPSILON and box[axis] < high and box[2 + axis] > low:
+            spans.append((box[axis], box[2 + axis], box[3 - axis] - box[1 - axis]))
+    points = sorted({low, high} | {edge for span in spans for edge in span[:2] if low < edge < high})
+    narrowest = None
+    for left, right in zip(points, points[1:]):
+        covering = [width for first, last, width in spans if first - EPSILON <= left and last + EPSILON >= right]
+        if not covering:
+            return None
+        narrowest = max(covering) if narrowest is None else min(narrowest, max(covering))
+    return narrowest
 
 
 def cut_layer_between(library, lower, upper):
@@ -43,7 +81,7 @@ def cut_layer_between(library, lower, upper):
 def via_at(layout, vias, cut, point):
     """The via of the net with cuts on this layer whose cut array holds the point, nearest first."""
     found = []
-    for name, x, y in vias:
+    for name, x, y in vias.get((int(point[0] // TILE), int(point[1] // TILE)), []):
         cuts = [box for layer, box in layout.vias[name] if layer == cut]
         if not cuts:
             continue
@@ -57,8 +95,14 @@ def via_at(layout, vias, cut, point):
 def check_net(layout, library, path, net, report):
     if net not in layout.special and net not in layout.nets:
         return [f"{path.name}: net {net} is not in the layout"]
-    shapes = layout.all_shapes(net)
-    vias = layout.special.get(net, {}).get("vias", []) + layout.nets.get(net, {}).get("vias", [])
+    index = ShapeIndex(layout.all_shapes(net))
+    # Vias are filed under every tile that their cut arrays reach
+    vias = {}
+    for name, x, y in layout.special.get(net, {}).get("vias", []) + layout.nets.get(net, {}).get("vias", []):
+        boxes = [box for _, box in layout.vias[name]]
+        for ix in range(int((x + min(box[0] for box in boxes)) // TILE), int((x + max(box[2] for box in boxes)) // TILE) + 1):
+            for iy in range(int((y + min(box[1] for box in boxes)) // TILE), int((y + max(box[3] for box in boxes)) // TILE) + 1):
+                vias.setdefault((ix, iy), []).append((name, x, y))
     faults = []
     segments = []
     through_vias = {}
@@ -83,7 +127,7 @@ def check_net(layout, library, path, net, report):
                 layer = library.layers.get(lower)
                 if not layer or layer["current"] is None:
                     return faults + [f"{path.name} line {number}: layer {lower} has no current limit"]
-                width = wire_width(shapes, lower, start, end)
+                width = wire_width(index, lower, start, end)
                 if width is None:
                     return faults + [f"{path.name} line {number}: segment on {lower} lies on no wire of {net}"]
                 limit = layer["current"] * width
