@@ -121,6 +121,7 @@ module fsr_core
   logic [LANES-1:0][9:0] pla_rd_level;
 
   // OUTPUT TIMING
+  output_geometry_t       output_geometry;
   logic [SAMPLE_BITS-1:0] sample;
   logic [LINE_BITS-1:0]  line;
   logic                  field;
@@ -382,7 +383,8 @@ module fsr_core
     .clk                 (clk_rx[0]),
     .rst_n               (ing_wr_rst_n[0]),
     .rx_data             (rx_data[0]),
-    .geometry            (geometry),
+    .standard_525        (geometry.standard_525),
+    .frame_words         (geometry.frame_words),
     .sdram_ready         (sdram_ready),
     .buf_ready           (ing_wr_ready[0]),
     .buf_wr_en           (ing_wr_en[0]),
@@ -400,7 +402,8 @@ module fsr_core
     .clk                 (clk_rx[1]),
     .rst_n               (ing_wr_rst_n[1]),
     .rx_data             (rx_data[1]),
-    .geometry            (geometry),
+    .standard_525        (geometry.standard_525),
+    .frame_words         (geometry.frame_words),
     .sdram_ready         (sdram_ready),
     .buf_ready           (ing_wr_ready[1]),
     .buf_wr_en           (ing_wr_en[1]),
@@ -418,7 +421,8 @@ module fsr_core
     .clk                 (clk_rx[2]),
     .rst_n               (ing_wr_rst_n[2]),
     .rx_data             (rx_data[2]),
-    .geometry            (geometry),
+    .standard_525        (geometry.standard_525),
+    .frame_words         (geometry.frame_words),
     .sdram_ready         (sdram_ready),
     .buf_ready           (ing_wr_ready[2]),
     .buf_wr_en           (ing_wr_en[2]),
@@ -621,21 +625,22 @@ module fsr_core
   );
 
   output_timing u_output_timing (
-    .clk          (clk_tx),
-    .rst_n        (rst_tx_n),
-    .geometry     (geometry),
-    .sample       (sample),
-    .line         (line),
-    .field        (field),
-    .vblank       (vblank),
-    .frame_start  (frame_start),
-    .frame_parity (frame_parity)
+    .clk             (clk_tx),
+    .rst_n           (rst_tx_n),
+    .geometry        (geometry),
+    .output_geometry (output_geometry),
+    .sample          (sample),
+    .line            (line),
+    .field           (field),
+    .vblank          (vblank),
+    .frame_start     (frame_start),
+    .frame_parity    (frame_parity)
   );
 
   playout_port u_playout_0 (
     .clk              (clk_tx),
     .rst_n            (pla_rd_rst_n[0]),
-    .geometry         (geometry),
+    .geometry         (output_geometry),
     .sample           (sample),
     .line             (line),
     .field            (field),
@@ -653,7 +658,7 @@ module fsr_core
   playout_port u_playout_1 (
     .clk              (clk_tx),
     .rst_n            (pla_rd_rst_n[1]),
-    .geometry         (geometry),
+    .geometry         (output_geometry),
     .sample           (sample),
     .line             (line),
     .field            (field),
@@ -671,7 +676,7 @@ module fsr_core
   playout_port u_playout_2 (
     .clk              (clk_tx),
     .rst_n            (pla_rd_rst_n[2]),
-    .geometry         (geometry),
+    .geometry         (output_geometry),
     .sample           (sample),
     .line             (line),
     .field            (field),

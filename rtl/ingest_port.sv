@@ -5,7 +5,8 @@ module ingest_port
   input  logic                       clk,    // clk_rx of the lane
   input  logic                       rst_n,  // write side reset of the lane's buffer
   input  logic [9:0]                 rx_data,
-  input  geometry_t                  geometry,        // static configuration
+  input  logic                       standard_525,    // clk_core, static configuration
+  input  logic [FRAME_WORD_BITS-1:0] frame_words,     // clk_core, static configuration
   input  logic                       sdram_ready,     // clk_mem level, synchronized here
 
   // BUFFER WRITE SIDE
@@ -22,6 +23,10 @@ module ingest_port
   output logic                       edh_ff_error_toggle,
   output logic                       overflow_toggle
 );
+
+  // CONFIGURATION COPY
+  logic                       standard_525_q;
+  logic [FRAME_WORD_BITS-1:0] frame_words_q;
 
   // INPUT AND LOOK-AHEAD
   logic [9:0]             rx_q;
@@ -82,6 +87,20 @@ module ingest_port
   logic                   received_ff_valid;
   logic                   packet_good;
 
+  // CONFIGURATION COPY
+  // The standard and frame length change only while the lane is disabled,
+  // which holds this port in reset, so one register stage takes them into
+  // the lane's clock without a synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      standard_525_q <= 1'b0;
+      frame_words_q <= '0;
+    end else begin
+      standard_525_q <= standard_525;
+      frame_words_q <= frame_words;
+    end
+  end
+
   // LOOK-AHEAD
   // The stream runs four samples behind the input, so that the first word of
   // a TRS or packet is known as such when it reaches the packer.
@@ -118,7 +137,7 @@ module ingest_port
   assign eav = trs_start && trs_eav;
   assign sav = trs_start && !trs_eav;
   assign in_trs = trs_start || (trs_left != 2'd0);
-  assign last_sample = geometry.standard_525 ? SAMPLES_525 - 11'd1 : SAMPLES_625 - 11'd1;
+  assign last_sample = standard_525_q ? SAMPLES_525 - 11'd1 : SAMPLES_625 - 11'd1;
   assign line_good = (position == last_sample);
   assign field_begins = eav && field_known && (trs_field != last_field);
   assign frame_begins = field_begins && !trs_field;
@@ -194,7 +213,7 @@ module ingest_port
     .clk (clk),
     .rst_n (rst_n),
     .clear (!buf_ready),
-    .frame_words (geometry.frame_words),
+    .frame_words (frame_words_q),
     .sample_valid (pack_valid),
     .sample (stream),
     .frame_end (pack_end),

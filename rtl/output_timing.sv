@@ -4,7 +4,8 @@ module output_timing
 (
   input  logic                   clk,        // clk_tx
   input  logic                   rst_n,
-  input  geometry_t              geometry,   // static configuration
+  input  geometry_t              geometry,   // clk_core, static configuration
+  output output_geometry_t       output_geometry,  // clk_tx copy for the playout ports
   output logic [SAMPLE_BITS-1:0] sample,     // 0 at the first word of EAV
   output logic [LINE_BITS-1:0]   line,       // standard's line number
   output logic                   field,      // F
@@ -13,6 +14,8 @@ module output_timing
   output logic                   frame_parity    // toggles at each frame start
 );
 
+  output_geometry_t       geometry_q;
+  logic                   loaded;
   logic                   started;
   logic [SAMPLE_BITS-1:0] last_sample;
   logic                   line_end;
@@ -22,30 +25,58 @@ module output_timing
   logic                   next_vblank;
   logic                   next_frame_start;
 
+  // GEOMETRY COPY
+  // The geometry changes only while every output is disabled, so it enters
+  // clk_tx through one register stage without a synchronizer. The copy is
+  // reset with the raster, so the raster waits one cycle for it to load.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      geometry_q <= '0;
+      loaded <= 1'b0;
+    end else begin
+      geometry_q.standard_525 <= geometry.standard_525;
+      geometry_q.lines <= geometry.lines;
+      geometry_q.first_line <= geometry.first_line;
+      geometry_q.field2_line <= geometry.field2_line;
+      geometry_q.act1_first <= geometry.act1_first;
+      geometry_q.act1_last <= geometry.act1_last;
+      geometry_q.act2_first <= geometry.act2_first;
+      geometry_q.act2_last <= geometry.act2_last;
+      geometry_q.edh1_line <= geometry.edh1_line;
+      geometry_q.edh2_line <= geometry.edh2_line;
+      geometry_q.frame_words <= geometry.frame_words;
+      loaded <= 1'b1;
+    end
+  end
+
+  assign output_geometry = geometry_q;
+
   // NEXT POSITION
-  assign last_sample = geometry.standard_525 ? SAMPLES_525 - 11'd1 : SAMPLES_625 - 11'd1;
+  assign last_sample = geometry_q.standard_525 ? SAMPLES_525 - 11'd1 : SAMPLES_625 - 11'd1;
   assign line_end = (sample == last_sample);
 
   always_comb begin
     next_sample = sample + 11'd1;
     next_line = line;
-    if (!started) begin
+    if (!loaded) begin
       next_sample = '0;
-      next_line = geometry.first_line;
+    end else if (!started) begin
+      next_sample = '0;
+      next_line = geometry_q.first_line;
     end else if (line_end) begin
       next_sample = '0;
-      next_line = (line == geometry.lines) ? 10'd1 : line + 10'd1;
+      next_line = (line == geometry_q.lines) ? 10'd1 : line + 10'd1;
     end
   end
 
   // FLAGS OF THE NEXT LINE
-  assign next_field = (next_line < geometry.first_line) || (next_line >= geometry.field2_line);
-  assign next_vblank = !(((next_line >= geometry.act1_first) && (next_line <= geometry.act1_last))
-                      || ((next_line >= geometry.act2_first) && (next_line <= geometry.act2_last)));
-  assign next_frame_start = (next_sample == '0) && (next_line == geometry.first_line);
+  assign next_field = (next_line < geometry_q.first_line) || (next_line >= geometry_q.field2_line);
+  assign next_vblank = !(((next_line >= geometry_q.act1_first) && (next_line <= geometry_q.act1_last))
+                      || ((next_line >= geometry_q.act2_first) && (next_line <= geometry_q.act2_last)));
+  assign next_frame_start = loaded && (next_sample == '0) && (next_line == geometry_q.first_line);
 
   // COUNTERS
-  // Line 0 marks the one cycle after reset before the raster starts.
+  // Line 0 marks the two cycles after reset before the raster starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
@@ -56,7 +87,7 @@ module output_timing
       frame_start <= 1'b0;
       frame_parity <= 1'b0;
     end else begin
-      started <= 1'b1;
+      started <= loaded;
       sample <= next_sample;
       line <= next_line;
       field <= next_field;

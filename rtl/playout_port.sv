@@ -4,7 +4,7 @@ module playout_port
 (
   input  logic                   clk,        // clk_tx
   input  logic                   rst_n,      // read side reset of the port's buffer
-  input  geometry_t              geometry,   // static configuration
+  input  output_geometry_t       geometry,   // the output timing's clk_tx copy
 
   // OUTPUT TIMING
   input  logic [SAMPLE_BITS-1:0] sample,

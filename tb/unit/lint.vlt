@@ -22,3 +22,9 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/fsr_core.sv"
 
 // The serial nets join analog pads to the PHY and carry no logic
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fsr_chip.sv" -match "*serial_*"
+
+// The switch word is the arbiter's alone, so the transmit copy leaves it out
+lint_off -rule UNUSEDSIGNAL -file "*rtl/output_timing.sv" -match "*'geometry'*"
+
+// The playout ports take their line numbers from the shared copy but leave the active lines to the output timing
+lint_off -rule UNUSEDSIGNAL -file "*rtl/playout_port.sv" -match "*'geometry'*"

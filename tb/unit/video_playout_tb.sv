@@ -20,6 +20,7 @@ module video_playout_tb;
 
   raster_t                raster;
   geometry_t              geometry;
+  output_geometry_t       output_geometry;
   logic                   rst_n;
   logic [SAMPLE_BITS-1:0] sample;
   logic [LINE_BITS-1:0]   line;
@@ -41,6 +42,7 @@ module video_playout_tb;
     .clk (clk),
     .rst_n (rst_n),
     .geometry (geometry),
+    .output_geometry (output_geometry),
     .sample (sample),
     .line (line),
     .field (field),
@@ -52,7 +54,7 @@ module video_playout_tb;
   playout_port dut (
     .clk (clk),
     .rst_n (rst_n),
-    .geometry (geometry),
+    .geometry (output_geometry),
     .sample (sample),
     .line (line),
     .field (field),
@@ -72,7 +74,8 @@ module video_playout_tb;
     .clk (clk),
     .rst_n (rst_n),
     .rx_data (tx_data ^ corruption),
-    .geometry (geometry),
+    .standard_525 (geometry.standard_525),
+    .frame_words (geometry.frame_words),
     .sdram_ready (1'b1),
     .buf_ready (1'b1),
     .buf_wr_en (),

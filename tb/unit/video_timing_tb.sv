@@ -13,6 +13,7 @@ module video_timing_tb;
 
   raster_t                raster;
   geometry_t              geometry;
+  output_geometry_t       output_geometry;
   logic                   rst_n;
   logic [SAMPLE_BITS-1:0] sample;
   logic [LINE_BITS-1:0]   line;
@@ -29,6 +30,7 @@ module video_timing_tb;
     .clk (clk),
     .rst_n (rst_n),
     .geometry (geometry),
+    .output_geometry (output_geometry),
     .sample (sample),
     .line (line),
     .field (field),
@@ -41,7 +43,7 @@ module video_timing_tb;
   playout_port u_playout (
     .clk (clk),
     .rst_n (rst_n),
-    .geometry (geometry),
+    .geometry (output_geometry),
     .sample (sample),
     .line (line),
     .field (field),
