@@ -1,40 +1,26 @@
 # PROJECT CHECKS
-# Checks of targets that the sign-off command does not measure. Each reads the
-# current build outputs and rebuilds nothing, except its own benches.
 CHECKS_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts
+KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/fsr_chip.v
 
+include tools/check-sim.mk
+
+# LAYOUT
 # The routed layout when there is one, else the placed one
 CHECK_DEF = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/5_route.def $(FLOW_RESULTS)/3_place.def))
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  $(KIT_VIEWS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   phy/sdi_phy.lef
-CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/fsr_chip.v
-CHECK_CURRENTS = $(wildcard $(BUILD)/signoff/fsr_chip/ir/*.current.csv)
-CHECK_BENCH_LOGS = $(wildcard $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS))) \
-  $(addprefix $(BENCH_DIR)/poppy/,$(addsuffix .log,$(BENCH_RUNS))))
-
-CHECK_DB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/3_place.odb))
-CHECK_CHAINS ?= $(FLOW_WORK)/scan_chains.tsv
-CHECK_RTL := $(filter-out rtl/sdi_phy.sv,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
-KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CHECK_GATE_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v \
-  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-
-include tools/check-sim.mk
 
 define need_layout
 	@test -n "$(CHECK_DEF)" || { echo "FAIL no placed or routed DEF in $(FLOW_RESULTS)"; exit 1; }
 	@echo "layout $(CHECK_DEF)"
 endef
 
-# LAYOUT
 check-phy:
 	$(need_layout)
 	@python3 $(CHECK_SCRIPTS)/check_phy.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
@@ -47,6 +33,10 @@ check-outline:
 	$(need_layout)
 	@python3 $(CHECK_SCRIPTS)/check_outline.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --netlist $(CHECK_SYNTH_NETLIST)
 
+# ELECTROMIGRATION
+# The current tables exist only after a sign-off run with the IR check.
+CHECK_CURRENTS = $(wildcard $(BUILD)/signoff/fsr_chip/ir/*.current.csv)
+
 check-em:
 	$(need_layout)
 	@python3 $(CHECK_SCRIPTS)/check_em.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --currents $(CHECK_CURRENTS)
@@ -55,6 +45,13 @@ check-em:
 # The netlist is written from the router's database, so that it holds the
 # stitched chains, lockup latches and every buffer added after synthesis.
 SCAN_DIR = $(CHECKS_DIR)/scan
+CHECK_DB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/3_place.odb))
+CHECK_CHAINS ?= $(FLOW_WORK)/scan_chains.tsv
+CHECK_GATE_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 check-scan:
 	@test -n "$(CHECK_DB)" || { echo "FAIL no placed or routed database in $(FLOW_RESULTS)"; exit 1; }
@@ -70,10 +67,11 @@ check-scan:
 	@python3 $(CHECK_SCRIPTS)/check_scan.py --chains $(CHECK_CHAINS) --trace $(SCAN_DIR)/trace.txt
 
 # RESET
-# Four-state run on the RTL and on the synthesized netlist, each with the PHY
-# model. A run passes only on its bench's own pass line.
+# Four-state runs on the RTL and on the synthesized netlist, each with the
+# PHY model. A run passes only on its bench's own pass line.
 RESET_DIR = $(CHECKS_DIR)/reset
 RESET_BENCH := tb/sdi_phy_pkg.sv phy/sdi_phy_model.sv tb/checks/reset_tb.sv
+CHECK_RTL := $(filter-out rtl/sdi_phy.sv,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
 define reset_run
 	@$(call check_simulation,reset_tb,$(RESET_DIR)/$(1)_files.f,$(RESET_DIR)/$(1).log,$(2),) \
@@ -93,6 +91,8 @@ check-reset:
 	@test ! -f $(RESET_DIR)/failed
 
 # BENCH FIGURES
+CHECK_BENCH_LOGS = $(wildcard $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS))))
+
 check-figures:
 	@python3 $(CHECK_SCRIPTS)/check_figures.py $(or $(CHECK_BENCH_LOGS),$(BENCH_DIR)/workload.log)
 

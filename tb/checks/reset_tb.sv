@@ -1,4 +1,3 @@
-// Four-state reset check: every control output of the chip is known after rst_n.
 `timescale 1ns/1ps
 module reset_tb;
 

@@ -1,4 +1,3 @@
-// Scan shift of the chip netlist through all 16 chains, traced cycle by cycle for the chain check.
 `timescale 1ns/1ps
 module scan_shift_tb;
 

@@ -1,4 +1,3 @@
-// PHY as a tester leaves it: no recovered or transmit clock, every lock flag low.
 module sdi_phy (
   output logic       RX0_CLK,
   output logic [9:0] RX0_DATA,
@@ -39,6 +38,8 @@ module sdi_phy (
   inout  wire        AVSS_TX
 );
 
+  // AS A TESTER LEAVES IT
+  // No recovered or transmit clock, and every lock flag low
   assign RX0_CLK = 1'b0;
   assign RX1_CLK = 1'b0;
   assign RX2_CLK = 1'b0;
