@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 TOP := fsr_chip
 BUILD := build
-SLOT_ENTRIES ?= 64
+SLOT_ENTRIES ?= 128
 THREADS ?= 8
 
 # TOOL BINDINGS

@@ -2,7 +2,7 @@
 module calendar_arbiter
   import fsr_pkg::*;
 #(
-  parameter int SLOT_ENTRIES = 64
+  parameter int SLOT_ENTRIES = 128
 ) (
   input  logic                     clk,              // clk_core
   input  logic                     rst_n,

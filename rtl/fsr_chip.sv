@@ -1,6 +1,6 @@
 // Chip top: pad ring, serial PHY macro and digital core.
 module fsr_chip #(
-  parameter int SLOT_ENTRIES = 64
+  parameter int SLOT_ENTRIES = 128
 ) (
   input  wire        clk_core,
   input  wire        rst_n,

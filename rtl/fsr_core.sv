@@ -2,7 +2,7 @@
 module fsr_core
   import fsr_pkg::*;
 #(
-  parameter int SLOT_ENTRIES = 64
+  parameter int SLOT_ENTRIES = 128
 ) (
   input  logic                    clk_core,
   input  logic                    rst_n,

@@ -11,6 +11,7 @@ module arbiter_bench;
   localparam int RATE_STEP = 844;            // words per cycle = 844 / 6000 (270 Mb/s)
   localparam int RATE_WHOLE = 6000;
   localparam int BUFFER_WORDS = 512;
+  localparam int SLOT_ENTRIES = 128;
 
   // CLOCKS
   logic clk_core = 1'b0;
@@ -96,7 +97,7 @@ module arbiter_bench;
   int                       refreshes;
   logic                     sdram_initialized;
 
-  calendar_arbiter #(.SLOT_ENTRIES(64)) u_arbiter (
+  calendar_arbiter #(.SLOT_ENTRIES(SLOT_ENTRIES)) u_arbiter (
     .clk               (clk_core),
     .rst_n             (rst_n),
     .mem_phase         (mem_phase),
@@ -397,6 +398,15 @@ module arbiter_bench;
     repeat (cycles) @(posedge clk_mem);
   endtask
 
+  task automatic write_slot(int index, logic [3:0] value);
+    @(negedge clk_core);
+    slot_index = 7'(index);
+    slot_wdata = value;
+    slot_write = 1'b1;
+    @(negedge clk_core);
+    slot_write = 1'b0;
+  endtask
+
   int reads_before_lane2;
   int drain_start;
   int black_before;
@@ -423,6 +433,23 @@ module arbiter_bench;
 
     repeat (5) @(posedge clk_core);
     rst_n = 1'b1;
+
+    // every slot entry holds what was written, beyond the reset round too
+    repeat (2) @(posedge clk_core);
+    for (int k = 7; k < SLOT_ENTRIES; k++) begin
+      write_slot(k, 4'(k * 7));
+    end
+    for (int k = 0; k < SLOT_ENTRIES; k++) begin
+      logic [3:0] expected;
+      expected = (k < 6) ? 4'(k < 3 ? k : k + 1) : (k == 6) ? SLOT_END : 4'(k * 7);
+      slot_index = 7'(k);
+      @(negedge clk_core);
+      if (slot_rdata !== expected) fail($sformatf("slot entry %0d reads %0d, expected %0d", k, slot_rdata, expected));
+    end
+    for (int k = 7; k < SLOT_ENTRIES; k++) begin
+      write_slot(k, SLOT_END);
+    end
+    slot_index = 7'd0;
 
     // initialization
     wait (sdram_ready);

@@ -2,13 +2,13 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/infra/unit
+out=build/rtlfix/unit
 mkdir -p "$out"
 cells=(tb/cells/*.sv)
 wrappers=(rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/clock_invert.sv rtl/sram_2p_512x32.sv)
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(elastic_buffer_marks elastic_buffer_plain spi_registers)
+  benches=(elastic_buffer_marks elastic_buffer_plain spi_registers arbiter)
 fi
 
 run() {
@@ -27,6 +27,19 @@ run() {
   done
 }
 
+# The arbiter bench checks its own figures over one fixed scenario
+arbiter() {
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module arbiter_bench -Mdir "$out/arbiter" \
+    rtl/fsr_pkg.sv rtl/sync_bit.sv rtl/clock_invert.sv tb/cells/sg13g2_inv_4.sv rtl/calendar_arbiter.sv \
+    rtl/sdram_controller.sv tb/unit/arbiter_*.sv > "$out/arbiter.build.log" 2>&1
+  if "$out/arbiter/Varbiter_bench" > "$out/arbiter.log" 2>&1 && grep -q "^PASS arbiter bench" "$out/arbiter.log"; then
+    grep -E "^FIGURE|^refreshes" "$out/arbiter.log" | sed "s/^/arbiter: /"
+  else
+    echo "arbiter: FAILED, see $out/arbiter.log"
+    status=1
+  fi
+}
+
 status=0
 for bench in "${benches[@]}"; do
   case $bench in
@@ -34,6 +47,8 @@ for bench in "${benches[@]}"; do
       run "$bench" elastic_buffer_tb -GMARKS=1 tb/unit/lint.vlt "${wrappers[@]}" rtl/elastic_buffer.sv "${cells[@]}" tb/unit/elastic_buffer_tb.sv ;;
     elastic_buffer_plain)
       run "$bench" elastic_buffer_tb -GMARKS=0 tb/unit/lint.vlt "${wrappers[@]}" rtl/elastic_buffer.sv "${cells[@]}" tb/unit/elastic_buffer_tb.sv ;;
+    arbiter)
+      arbiter ;;
     spi_registers)
       run "$bench" spi_registers_tb tb/unit/lint.vlt rtl/fsr_pkg.sv "${wrappers[@]}" rtl/spi_target.sv rtl/register_file.sv "${cells[@]}" tb/unit/spi_registers_tb.sv ;;
     *)

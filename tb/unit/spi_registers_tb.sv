@@ -5,7 +5,7 @@ module spi_registers_tb;
   timeprecision 1ps;
 
   parameter int SEED = 1;
-  localparam int SLOT_ENTRIES = 64;
+  localparam int SLOT_ENTRIES = 128;
 
   // CLOCKS AND PINS
   logic clk = 1'b0;
@@ -123,7 +123,7 @@ module spi_registers_tb;
     end
   end
 
-  assign slot_rdata = slot_table[slot_index[5:0]];
+  assign slot_rdata = slot_table[slot_index];
 
   // CHECKS
   int unsigned errors = 0;
@@ -319,7 +319,7 @@ module spi_registers_tb;
       end
     end
 
-    for (int k = 0; k < SLOT_ENTRIES; k += 9) begin
+    for (int k = 0; k < SLOT_ENTRIES; k++) begin
       value = $urandom();
       write_register(SLOT + k, value);
       expect_register(SLOT + k, value & 32'hf, "slot entry written");
