@@ -21,9 +21,16 @@ def keep_out(layout, phy, analog_nets, faults):
     cells = [name for name in layout.of_class("CORE") if overlaps(layout.box(name), zone)]
     if cells:
         faults.append(f"{len(cells)} standard cells within {KEEP_OUT:g} um of the PHY: {first(cells)}")
+    # The PHY's own wiring (serial lanes and analog supplies) may cross the keep-out
+    exempt = set(analog_nets)
+    for name, net in layout.special.items():
+        for component, pin in net["connections"]:
+            master = layout.components.get(component, {}).get("master")
+            if component == phy or (master == ANALOG_PAD_MASTER and pin in ("pad", "padres")):
+                exempt.add(name)
     straps = 0
     for name, net in layout.special.items():
-        if name in analog_nets:
+        if name in exempt:
             continue
         inside = [shape for shape in net["shapes"] if overlaps(shape[1], zone)]
         straps += len(net["shapes"])
