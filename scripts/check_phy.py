@@ -97,6 +97,7 @@ def separation(layout, phy, analog, faults):
              for layer, items in by_layer.items()}
 
     wires = 0
+    meetings = {}
     for nets in (layout.special, layout.nets):
         for name, net in nets.items():
             for layer, box, *_ in net["shapes"]:
@@ -104,10 +105,13 @@ def separation(layout, phy, analog, faults):
                     continue
                 for owner, analog_box in by_layer[layer]:
                     if owner != name and analog[owner] != analog.get(name) and touches(box, analog_box):
-                        faults.append(f"{name} meets analog net {owner} ({analog[owner]}) on {layer} at "
-                                      f"({box[0]:.2f} {box[1]:.2f}) ({box[2]:.2f} {box[3]:.2f})")
+                        meetings.setdefault((name, owner, layer), []).append(box)
                         break
             wires += len(net["shapes"])
+    for (name, owner, layer), boxes in meetings.items():
+        box = boxes[0]
+        faults.append(f"{name} meets analog net {owner} ({analog[owner]}) on {layer} in {len(boxes)} shapes, "
+                      f"first at ({box[0]:.2f} {box[1]:.2f}) ({box[2]:.2f} {box[3]:.2f})")
     routed = {pin: sum(1 for owner, *_ in shapes if analog.get(owner) == pin) for pin in ANALOG_PINS}
     print(f"separation {len(shapes)} analog shapes against {wires} wires and vias; "
           f"shapes per supply: {', '.join(f'{pin} {count}' for pin, count in routed.items())}")
