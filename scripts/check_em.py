@@ -12,9 +12,8 @@ EPSILON = 0.001
 TILE = 100.0
 
 
+# WIRES BY LAYER AND TILE
 class ShapeIndex:
-    """Shapes of one net by layer and 100 um tile, for lookups along a segment."""
-
     def __init__(self, shapes):
         self.tiles = {}
         for shape in shapes:
@@ -40,7 +39,8 @@ def inside(x, y, box):
 
 
 def wire_width(index, layer, start, end):
-    """Narrowest metal width along the segment, taking the widest wire at each point of it."""
+    # Where wires overlap, the widest one counts at each point, and the
+    # narrowest of those along the segment sets the limit.
     shapes = index.near(layer, (min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1])))
     horizontal = abs(start[1] - end[1]) < EPSILON
     vertical = abs(start[0] - end[0]) < EPSILON
@@ -79,7 +79,6 @@ def cut_layer_between(library, lower, upper):
 
 
 def via_at(layout, vias, cut, point):
-    """The via of the net with cuts on this layer whose cut array holds the point, nearest first."""
     found = []
     for name, x, y in vias.get((int(point[0] // TILE), int(point[1] // TILE)), []):
         cuts = [box for layer, box in layout.vias[name] if layer == cut]

@@ -5,7 +5,6 @@ import sys
 from pathlib import Path
 
 # TARGETS
-# Each port sustains 270 Mb/s, and a round of six bursts fits 56 memory cycles.
 TARGETS = {
     "port_mbps_min": ("at least", 270.0),
     "round_cycles_max": ("at most", 56.0),

@@ -41,7 +41,7 @@ def synthesized_cells(path):
 
 
 def pad_ring_die(layout, ring):
-    """Die that the pad ring needs: the longer of each pair of opposite edges, between corners as deep as the pads."""
+    # Pads end to end between square corners
     die = layout.die
     along = {"south": 0.0, "north": 0.0, "west": 0.0, "east": 0.0}
     depth = dict(along)

@@ -14,7 +14,6 @@ SAMPLE_AT = 0.875
 
 
 def expected_latency(rows):
-    """Cycles from a scan input bit to its sample at the scan output, stepped edge by edge."""
     time = INPUT_AT
     for row in rows[1:-1]:
         falling = row["edge"] == "fall"
@@ -64,7 +63,6 @@ def read_trace(path):
 
 
 def matches(inputs, outputs, chain, latency):
-    """Cycles in which the output differs from the input latency cycles before."""
     wrong = []
     for cycle in range(latency, len(outputs)):
         if outputs[cycle][chain] != inputs[cycle - latency][chain]:

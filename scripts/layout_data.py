@@ -120,7 +120,6 @@ def read_library(paths):
 
 # PLACEMENT
 def place_box(box, x, y, orient, width, height):
-    """A box of a master's own coordinates, placed at (x, y) with DEF orientation."""
     x0, y0, x1, y1 = box
     corners = []
     for px, py in ((x0, y0), (x1, y1)):
@@ -378,7 +377,7 @@ class Layout:
 
     # QUERIES
     def pad_edge(self, name):
-        """Edge of a pad cell, from its long side, which points into the die."""
+        # Long side into the die
         box = self.box(name)
         middle_x = (self.die[0] + self.die[2]) / 2
         middle_y = (self.die[1] + self.die[3]) / 2
