@@ -20,7 +20,7 @@ const
   QUEUE : 8;                        -- the last burst of a round, a refresh and a new round
   ROUND_TARGET : 56;
   ROUND_WORST : 56;                 -- longest round without refresh, found by the model
-  REFRESH_ROUND_WORST : 70;         -- longest round with a refresh before it
+  REFRESH_ROUND_WORST : 62;         -- longest round with a refresh after it, found by the model
 
   -- Refresh falls due this many cycles after the previous refresh command,
   -- and must be issued within 937.
