@@ -1,6 +1,6 @@
-======================
+=======================
 Models of the protocols
-======================
+=======================
 
 We model-check the two protocols that carry the frame store: the frame
 ownership protocol between the ingest writers, the arbiter's records and the
