@@ -76,6 +76,11 @@ def analog_nets_of(layout, phy, faults):
         if others:
             faults.append(f"net {outer[0]} of pad {pad} joins {first(sorted(others))}")
         analog[outer[0]] = pin
+    # A wildcard connection joins the pin of that name on every instance
+    for name, net in layout.special.items():
+        wildcards = sorted(pin for component, pin in net["connections"] if component == "*" and pin in ANALOG_PINS)
+        if wildcards:
+            faults.append(f"net {name} joins {first(wildcards)} of every instance")
     if len(set(analog.values())) != len(ANALOG_PINS):
         faults.append("the analog supplies do not each have their own nets")
     return analog
