@@ -177,7 +177,13 @@ when the input and output rates differ. The decision is made once per source
 and output frame and reused by every output on that source, so outputs on one
 source read the same words. The arbiter numbers output frames by a frame
 parity bit that the output timing sends across, so that the first port to
-reach the end of a frame makes the decision and later ones reuse it.
+reach the end of a frame makes the decision and later ones reuse it. At each
+output frame start the arbiter clears every decision made for an older frame,
+so a decision is never reused two frames later, when with offset 2 its frame
+may already be overwritten.
+
+A change of ``OFFSET_TWO`` takes effect at the source's next decision, so
+raising it repeats one frame and lowering it drops one.
 
 If the chosen record is not valid (no complete frame yet, or only one with
 offset 2), the port fetches nothing for that frame. Its playout port then finds
@@ -239,10 +245,19 @@ grants each one that is ready:
 Refresh falls due 840 memory cycles after the previous AUTO REFRESH and is
 inserted at the next round boundary, before the round's bursts. A round lasts
 56 cycles at most and the refresh's own precharge a few more, so AUTO REFRESH
-commands stay within tREFI (937 cycles) of each other. Writes go first, then reads. The order of
-the writes is chosen so that the first write's bank differs from the previous
-round's last read, and the last write's bank from this round's first read;
-reads of one source stand together. Rows are left open. The controller issues
+commands stay within tREFI (937 cycles) of each other.
+
+Writes go first, then reads. The bursts are ordered by these rules:
+
+- the first burst of a round (a write, or a read in a round without writes)
+  is to a bank other than that of the previous round's last burst, where any
+  order allows it;
+- the last write's bank differs from the first read's bank;
+- reads of one source stand together, and among them a read in the row of
+  that source's last read goes first, so a source changes row at most once a
+  round.
+
+Rows are left open. The controller issues
 the next burst's precharge and activate during the current burst when it is to
 another bank. When no order avoids two successive bursts to different rows of
 one bank, the controller waits out tWR, tRP and tRCD for the row change.
