@@ -16,6 +16,7 @@ include phy/phy.mk
 include flow/flow.mk
 include model/model.mk
 include signoff/signoff.mk
+include scripts/checks.mk
 
 help:
 	@echo "make sim | synth | floorplan | place | route | gds | signoff | model | ci"

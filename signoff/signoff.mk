@@ -2,15 +2,17 @@
 SIGNOFF_CONFIG := signoff/fsr_chip.toml
 EARLY_INPUT ?= $(BUILD)/synth/fsr_chip.v
 
-# Project checks that the sign-off command does not make; each area adds its own.
-SIGNOFF_OWN_CHECKS ?=
-
 early: $(EARLY_INPUT)
 	signoff validate $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-signoff: gds phy-gds $(SIGNOFF_OWN_CHECKS)
+# The project's own checks run after the sign-off command, since the current
+# check reads its drop analysis; both run even if the first fails.
+signoff: gds phy-gds
 	signoff validate $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 .PHONY: early signoff
