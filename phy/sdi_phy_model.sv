@@ -1,4 +1,3 @@
-// Behavioral model of the SD-SDI PHY, fed from the bench's sdi_phy_pkg without serializing.
 module sdi_phy (
   output logic       RX0_CLK,
   output logic [9:0] RX0_DATA,

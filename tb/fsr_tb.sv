@@ -26,6 +26,7 @@ module fsr_tb;
   localparam real LINE_NS = 1728 * 37.037;
   localparam real FRAME_NS = 6 * LINE_NS;
   localparam real POLL_NS = 500.0;           // polling, because waits on expressions slow the simulator
+  localparam real TX_LOCK_NS = 215000.0;
 
   // PINS
   logic        clk_core;
@@ -256,7 +257,6 @@ module fsr_tb;
     scan_en = 1'b0;
     #(100ns);
     chip_reset();
-    tx_locked = 1'b1;
     start_lanes(lanes, 110000.0);
     write_geometry();
     write_register(IRQ_ENABLE, IRQ_ALL);
@@ -264,6 +264,11 @@ module fsr_tb;
     write_register(OUTPUT_SRC, sources);
     write_register(SLOT_LEN, 32'd7);
     write_register(CONTROL, {24'h0, 1'b0, outputs, 1'b0, lanes});
+
+    // The transmit PLL locks late, so that an output frame starts soon after the first stored frame
+    if ($realtime < TX_LOCK_NS)
+      #((TX_LOCK_NS - $realtime) * 1ns);
+    tx_locked = 1'b1;
     wait_ready();
     wait_playing(playing, 4.0);
     write_register(IRQ_STATUS, 32'hffff_ffff);
@@ -710,20 +715,28 @@ module fsr_tb;
   task automatic run_resets();
     logic [31:0] value;
     real relock;
+    real enabled_again;
     bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0210, 3'b111);
     set_checking(1'b1);
     wait_frames(0.5);
 
-    // Lane 1 unlocks and lane 2 is disabled mid-frame
+    // Lane 1 unlocks mid-frame; the frames in progress at loss and at relock are lost
     break_frame(1);
     rx_locked[1] = 1'b0;
+    wait_lines(1.5);
+    break_frame(1);
+    rx_locked[1] = 1'b1;
+    relock = $realtime;
+    wait_frames(1.0);
+
+    // Lane 2 disabled mid-frame
     break_frame(2);
     write_register(CONTROL, 32'h0000_0073);
     wait_lines(1.5);
-    rx_locked[1] = 1'b1;
     write_register(CONTROL, 32'h0000_0077);
-    relock = $realtime;
-    wait_frames(2.0);
+    break_frame(2);
+    enabled_again = $realtime;
+    wait_frames(1.2);
     expect_register(IRQ_STATUS, 32'h0000_2000, 32'h0000_2000, "RX_LOCK_LOST of lane 1");
     expect_register(EDH_COUNT + 1, 32'h0, 32'hffff_ffff, "EDH count of lane 1 after relock");
     expect_register(EDH_COUNT + 2, 32'h0, 32'hffff_ffff, "EDH count of lane 2 after re-enable");
@@ -751,6 +764,8 @@ module fsr_tb;
     write_register(CONTROL, 32'h0000_0077);
     wait_frames(2.0);
     expect_register(STATUS, 32'h0070_0000, 32'h0070_0000, "OUTPUT_PLAYING after the resets");
+    if (newest_whole(2, $realtime) < 0 || frame_done_ns[frame_key(2, newest_whole(2, $realtime))] < enabled_again)
+      fail("no whole frame of lane 2 after it was enabled again");
     for (int j = 0; j < 3; j++)
       check_sequence(j, j, 3'b000, 3);
     check_buffers(0);

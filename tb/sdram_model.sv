@@ -27,7 +27,6 @@ module sdram_model (
   localparam real DATA_HOLD_NS = 2.5;        // read data held after the edge that samples it
   localparam real DATA_VALID_NS = 7.5;       // read data valid after the edge before
   localparam int NEVER = -1000000;
-  localparam int REPORT_LIMIT = 20;
 
   // COMMANDS
   typedef enum logic [2:0] {
@@ -105,8 +104,7 @@ module sdram_model (
 
   function automatic void violation(string message);
     violations++;
-    if (violations <= REPORT_LIMIT)
-      $error("sdram: cycle %0d: %s", cycle, message);
+    $error("sdram: cycle %0d: %s", cycle, message);
   endfunction
 
   function automatic int ring_address(int row, int column);
