@@ -99,7 +99,9 @@ export PDN_STRAP_PITCH = 100.0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/io_regions.tcl
 export IO_BAND = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PLACE_DENSITY = 0.45
+# The port logic between the buffer rows crowded Metal3 and Metal5 at 0.45,
+# where the east-west buses run, so the placer spreads it further.
+export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl

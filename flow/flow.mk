@@ -63,19 +63,22 @@ route: flow-inputs
 .PHONY: cts route
 
 # FINISH
-# Extraction, the final database and DEF, and the GDS merge with the kit's
-# cells, pads, SRAM and the PHY's layout.
+# The final database and DEF, and the GDS merge with the kit's cells, pads,
+# SRAM and the PHY's layout. The flow's own extraction is left out, since it
+# stops on the pad nets, whose port, pad and bond pad pins overlap without
+# any wire between them. Sign-off extracts the layout afresh.
 finish: flow-inputs phy-gds
 	$(ORFS) clean_finish
-	$(ORFS) finish
-	$(ORFS) gds
+	$(ORFS) RCX_RULES= finish
+	$(ORFS) RCX_RULES= gds
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -no_init -exit flow/picture_final.tcl
 
 # SEAL RING AND FILL
 # The kit's seal ring and metal fill go into the merged layout's own top
 # cell. Active and poly fill is left out here, because the kit's script
-# takes far too long on a die of this size.
+# takes far too long on a die of this size. The seal ring script lays its
+# width along y, so it is given the die's height as width.
 CHIP_GDS := $(FLOW_RESULTS)/fsr_chip.gds
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -83,7 +86,7 @@ KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 gds: finish
 	read -r width height < <(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' \
 	  $(FLOW_RESULTS)/6_final.def) && \
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
 	  -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_RESULTS)/6_sealed.gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ \
 	  $(FLOW_RESULTS)/6_sealed.gds
