@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/synth/fsr_chip.v"
 def = "build/flow/results/ihp-sg13g2/fsr_chip/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/fsr_chip/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/fsr_chip/base/fsr_chip.gds"
 
 # The pad ring's cells and bond pads join the kit's core cells.
 [platform]
