@@ -170,7 +170,10 @@ module fsr_tb;
   endtask
 
   // BRING-UP
+  // A falling edge on rst_n, because a two-state simulator sees no event in a pin that starts low
   task automatic chip_reset();
+    rst_n = 1'b1;
+    #(20ns);
     rst_n = 1'b0;
     u_sdram.expect_initialization();
     #(200ns);
@@ -252,10 +255,8 @@ module fsr_tb;
 
   task automatic bring_up(input logic [2:0] lanes, input logic [2:0] outputs, input logic [2:0] offset_two,
                           input logic [31:0] sources, input logic [2:0] playing);
-    rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
-    #(100ns);
     chip_reset();
     start_lanes(lanes, 110000.0);
     write_geometry();
@@ -383,7 +384,7 @@ module fsr_tb;
     end
 
     // Lines written by ingest reach the frame store within a few rounds
-    wait_lines(1.5);
+    wait_lines(1.0);
     for (int lane = 0; lane < 3; lane++) begin
       int total;
       int good;
@@ -682,7 +683,7 @@ module fsr_tb;
     corrupt_blanking_fields[1] = 1;
     while (!(corrupt_active_fields[1] == 0 && corrupt_blanking_fields[1] == 0))
       #(POLL_NS * 1ns);
-    wait_frames(1.0);
+    wait_frames(0.7);
     expect_register(EDH_COUNT + 0, 32'h0000_0000, 32'hffff_ffff, "EDH count of clean lane 0");
     expect_register(EDH_COUNT + 1, 32'h0003_0002, 32'hffff_ffff, "EDH count of lane 1 after 2 AP and 3 FF errors");
     expect_register(EDH_COUNT + 2, 32'h0000_0000, 32'hffff_ffff, "EDH count of clean lane 2");
@@ -703,7 +704,7 @@ module fsr_tb;
     corrupt_active_fields[1] = 1;
     while (!(corrupt_active_fields[1] == 0))
       #(POLL_NS * 1ns);
-    wait_frames(1.0);
+    wait_frames(0.7);
     expect_register(EDH_COUNT + 1, 32'h0, 32'hffff_ffff, "EDH count after a packet with its flags clear");
     read_register(IRQ_STATUS, value);
     if (value[1])
@@ -718,7 +719,7 @@ module fsr_tb;
     real enabled_again;
     bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0210, 3'b111);
     set_checking(1'b1);
-    wait_frames(0.5);
+    wait_frames(0.2);
 
     // Lane 1 unlocks mid-frame; the frames in progress at loss and at relock are lost
     break_frame(1);
@@ -727,7 +728,7 @@ module fsr_tb;
     break_frame(1);
     rx_locked[1] = 1'b1;
     relock = $realtime;
-    wait_frames(1.0);
+    wait_frames(0.6);
 
     // Lane 2 disabled mid-frame
     break_frame(2);
@@ -753,7 +754,7 @@ module fsr_tb;
     u_output_0.transmit_reset();
     u_output_1.transmit_reset();
     u_output_2.transmit_reset();
-    wait_frames(2.0);
+    wait_frames(1.6);
     expect_register(IRQ_STATUS, 32'h0001_0000, 32'h0001_0000, "TX_LOCK_LOST");
     if (u_output_0.clear_packets == 0)
       fail("no EDH packet with clear flags after the transmit reset");
@@ -762,7 +763,7 @@ module fsr_tb;
     write_register(CONTROL, 32'h0000_0067);
     wait_lines(2.0);
     write_register(CONTROL, 32'h0000_0077);
-    wait_frames(2.0);
+    wait_frames(1.6);
     expect_register(STATUS, 32'h0070_0000, 32'h0070_0000, "OUTPUT_PLAYING after the resets");
     if (newest_whole(2, $realtime) < 0 || frame_done_ns[frame_key(2, newest_whole(2, $realtime))] < enabled_again)
       fail("no whole frame of lane 2 after it was enabled again");
@@ -818,8 +819,6 @@ module fsr_tb;
   task automatic run_spi();
     logic [31:0] value;
     int unused [7] = '{'h000b, 'h001c, 'h001f, 'h002c, 'h0030, 'h00ff, 'h7fff};
-    rst_n = 1'b0;
-    #(100ns);
     chip_reset();
     expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID in the first transaction after reset");
     expect_register(IRQ_STATUS, 32'h0, 32'hffff_ffff, "IRQ_STATUS before the SDRAM is ready");
@@ -889,25 +888,6 @@ module fsr_tb;
     expect_reset_values();
   endtask
 
-  // Review finding 1: three reads of bank 0 with a write of bank 0 in every round
-  task automatic run_one_source();
-    bring_up(3'b101, 3'b111, 3'b000, 32'h0000_0000, 3'b111);
-    set_checking(1'b1);
-    measure_window(6, 3'b101);
-    $display("longest round %0d cycles, refresh share %.2f", u_monitor.window_longest_any,
-             u_monitor.window_rounds == 0 ? 0.0 : real'(u_monitor.window_refresh) / u_monitor.window_rounds);
-    if (u_monitor.window_rounds == 0)
-      fail("no round in the window");
-    else if (real'(u_monitor.window_longest_any)
-             + real'(u_monitor.window_refresh) / u_monitor.window_rounds > 56.0)
-      fail("a round with one source on three outputs exceeds 56 cycles");
-    for (int j = 0; j < 3; j++)
-      check_sequence(j, 0, 3'b000, 1);
-    check_identical(0, 1, 0.0, $realtime);
-    check_identical(0, 2, 0.0, $realtime);
-    check_buffers(0);
-  endtask
-
   // A frame one line short, then one line long
   task automatic run_short_frames();
     int last_whole;
@@ -923,7 +903,7 @@ module fsr_tb;
     line_adjust[1] = 1;
     while (!(generator_frame[1] == last_whole + 3))
       #(POLL_NS * 1ns);
-    wait_frames(2.0);
+    wait_frames(1.5);
     read_register(FRAME_CNT + 1, value);
     if (value[31:16] != 2)
       fail($sformatf("FRAME_CNT of source 1 counts %0d rejected frames, expected 2", value[31:16]));
@@ -938,14 +918,30 @@ module fsr_tb;
     check_buffers(0);
   endtask
 
-  // Slot table order, a port left out, and a lane whose data stops
+  // One source on three outputs with a lane idle, a lane whose data stops, the slot table reordered and cut short
   task automatic run_slots();
     logic [3:0] reordered [7] = '{4'd4, 4'd1, 4'd6, 4'd0, 4'd5, 4'd2, 4'd15};
     logic [3:0] partial [5] = '{4'd0, 4'd2, 4'd4, 4'd5, 4'd15};
     logic [31:0] flags;
-    bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0210, 3'b111);
-    set_checking(1'b1);
+    real share;
 
+    // Three reads of bank 0 and a write of bank 0 in every round, as in review finding 1
+    bring_up(3'b101, 3'b111, 3'b000, 32'h0000_0000, 3'b111);
+    set_checking(1'b1);
+    measure_window(6, 3'b101);
+    share = u_monitor.window_rounds == 0 ? 0.0 : real'(u_monitor.window_refresh) / u_monitor.window_rounds;
+    $display("one source on three outputs: longest round %0d cycles, refresh share %.2f",
+             u_monitor.window_longest_any, share);
+    if (u_monitor.window_rounds == 0 || real'(u_monitor.window_longest_any) + share > 56.0)
+      fail("a round with one source on three outputs and a lane idle exceeds 56 cycles");
+    check_identical(0, 1, 0.0, $realtime);
+    check_identical(0, 2, 0.0, $realtime);
+    check_buffers(0);
+
+    // Lane 1 joins while the data of lane 0 stops for two lines
+    start_lane(1, 0, geometry.lines - 1);
+    rx_locked[1] = 1'b1;
+    write_register(CONTROL, 32'h0000_0077);
     rx_running[0] = 1'b0;
     wait_lines(2.0);
     rx_running[0] = 1'b1;
@@ -953,7 +949,7 @@ module fsr_tb;
 
     for (int k = 0; k < 7; k++)
       write_register(SLOT + k, 32'(reordered[k]));
-    wait_lines(1.0);
+    wait_lines(0.5);
     write_register(IRQ_STATUS, 32'hffff_ffff);
     measure_window(6, 3'b111);
     $display("reordered table: longest six-burst round %0d cycles, figure %.2f", u_monitor.window_longest,
@@ -961,8 +957,9 @@ module fsr_tb;
     if (u_monitor.window_full_rounds == 0 || u_monitor.round_figure() > 56.0)
       fail("the reordered slot table misses the 56-cycle round");
     check_buffers(0);
+    for (int j = 0; j < 3; j++)
+      check_sequence(j, 0, 3'b000, 3);
 
-    u_output_1.checking = 1'b0;
     u_output_2.checking = 1'b0;
     for (int k = 0; k < 5; k++)
       write_register(SLOT + k, 32'(partial[k]));
@@ -993,7 +990,7 @@ module fsr_tb;
 
   initial begin
     bench_errors = 0;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
@@ -1006,7 +1003,6 @@ module fsr_tb;
       "edh": run_edh();
       "resets": run_resets();
       "spi": run_spi();
-      "one_source": run_one_source();
       "short_frames": run_short_frames();
       "slots": run_slots();
       default: fail($sformatf("no run named %s", test_name));
