@@ -340,8 +340,11 @@ module calendar_arbiter
   // ROUND ORDER
   // Stage one finds each write order's first and last bank, stage two tests
   // every pair of lead read source and write order, stage three picks the
-  // first pair that passes and stage four numbers the bursts.
+  // first pair that passes and stage four numbers the bursts. Within a
+  // source, a read that stays in the source's last row goes first, so the
+  // source changes row at most once a round.
   logic [1:0]       order_source_q [LANES];   // bank of each read port
+  logic [LANES-1:0] order_same_row_q;         // read port stays in its source's last row
   logic [1:0]       order_previous_bank_q;
   logic             order_previous_valid_q;
   logic [LANES-1:0] write_set_q;
@@ -393,7 +396,11 @@ module calendar_arbiter
     for (int r = 0; r < LANES; r++) begin
       lead_allowed = (read_set_q == '0) ? (r == 0) : read_set_q[r];
       for (int w = 0; w < 6; w++) begin
-        first_ok = (write_set_q == '0) || !order_previous_valid_q || first_bank_q[w] != order_previous_bank_q;
+        if (write_set_q == '0) begin
+          first_ok = (read_set_q == '0) || !order_previous_valid_q || 2'(r) != order_previous_bank_q;
+        end else begin
+          first_ok = !order_previous_valid_q || first_bank_q[w] != order_previous_bank_q;
+        end
         last_ok = (write_set_q == '0) || (read_set_q == '0) || last_bank_q[w] != 2'(r);
         combination_ok[6*r+w] = lead_allowed && first_ok && last_ok;
         combination_fallback[6*r+w] = lead_allowed && (first_ok || last_ok);
@@ -429,7 +436,7 @@ module calendar_arbiter
   logic [2:0] write_position [LANES];
   logic [2:0] write_count;
   logic [1:0] source_rank [LANES];
-  logic [1:0] read_rank_key [LANES];
+  logic [2:0] read_rank_key [LANES];
   logic [2:0] read_rank [LANES];
   logic [1:0] others_before;
   logic [5:0] chosen_order;
@@ -458,7 +465,7 @@ module calendar_arbiter
     end
 
     for (int p = 0; p < LANES; p++) begin
-      read_rank_key[p] = source_rank[order_source_q[p]];
+      read_rank_key[p] = {source_rank[order_source_q[p]], !order_same_row_q[p]};
     end
     for (int p = 0; p < LANES; p++) begin
       read_rank[p] = 3'd0;
@@ -574,6 +581,8 @@ module calendar_arbiter
   logic                  previous_bank_valid_q;
   logic                  slot_free;
   logic                  issue_slot;
+  logic [11:0]           last_read_row_q [LANES];  // per source
+  logic [11:0]           source_last_row [LANES];  // per read port
 
   assign slot_free = !cmd_valid_q || cmd_ready;
   assign issue_slot = mem_phase && round_state_q == ROUND_ISSUE && slot_free;
@@ -587,13 +596,26 @@ module calendar_arbiter
     end
   end
 
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      source_last_row[p] = '0;
+      for (int t = 0; t < LANES; t++) begin
+        if (fetch_source_q[p] == 2'(t)) begin
+          source_last_row[p] = last_read_row_q[t];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_state_q <= ROUND_WAIT;
       pending_q <= '0;
       for (int p = 0; p < LANES; p++) begin
         order_source_q[p] <= 2'd0;
+        last_read_row_q[p] <= '0;
       end
+      order_same_row_q <= '0;
       order_previous_bank_q <= 2'd0;
       order_previous_valid_q <= 1'b0;
       issue_position_q <= 3'd0;
@@ -640,6 +662,7 @@ module calendar_arbiter
             refresh_now_q <= refresh_due_q;
             for (int p = 0; p < LANES; p++) begin
               order_source_q[p] <= fetch_source_q[p];
+              order_same_row_q[p] <= fetch_address_q[p][BURST_BITS-1:5] == source_last_row[p];
             end
             order_previous_bank_q <= previous_bank_q;
             order_previous_valid_q <= previous_bank_valid_q && !refresh_due_q;
@@ -685,6 +708,9 @@ module calendar_arbiter
                 issued_count_q <= issued_count_q + 3'd1;
                 previous_bank_q <= next_bank_q;
                 previous_bank_valid_q <= 1'b1;
+                if (next_kind_q == KIND_READ) begin
+                  last_read_row_q[next_bank_q] <= next_address_q[BURST_BITS-1:5];
+                end
               end
             end else begin
               if (issued_count_q != 3'd0) begin

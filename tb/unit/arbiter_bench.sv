@@ -324,6 +324,72 @@ module arbiter_bench;
     end
   end
 
+  // ROUND ORDER RULES
+  // A round without writes starts outside the previous round's last bank
+  // where its reads allow it, and a source changes row at most once a round.
+  int        order_kinds [$];
+  int        order_banks [$];
+  int        order_rows [$];
+  int        order_last_bank = -1;
+  int        order_last_row [LANES] = '{-1, -1, -1};
+  int        reads_only_rounds = 0;
+  int        reads_only_choices = 0;
+  int        row_splits = 0;
+
+  function automatic void close_order_round();
+    bit has_write;
+    bit other_bank;
+    int first_read;
+    has_write = 0;
+    other_bank = 0;
+    first_read = -1;
+    foreach (order_kinds[i]) begin
+      if (order_kinds[i] == 0) has_write = 1;
+      if (order_kinds[i] == 1 && first_read < 0) first_read = i;
+      if (order_kinds[i] == 1 && order_banks[i] != order_last_bank) other_bank = 1;
+    end
+    if (!has_write && first_read >= 0 && order_last_bank >= 0) begin
+      reads_only_rounds++;
+      if (other_bank) reads_only_choices++;
+      if (other_bank && order_banks[first_read] == order_last_bank)
+        fail($sformatf("a round without writes starts in bank %0d of the previous round's last burst", order_last_bank));
+    end
+    for (int source = 0; source < LANES; source++) begin
+      int row;
+      int changes;
+      bit rows_differ;
+      row = order_last_row[source];
+      changes = 0;
+      rows_differ = 0;
+      foreach (order_kinds[i]) begin
+        if (order_kinds[i] != 1 || order_banks[i] != source) continue;
+        if (row >= 0 && order_rows[i] != row) changes++;
+        if (row >= 0 && order_rows[i] != order_last_row[source]) rows_differ = 1;
+        row = order_rows[i];
+      end
+      if (rows_differ && changes > 0) row_splits++;
+      if (changes > 1) fail($sformatf("source %0d changes row %0d times in one round", source, changes));
+      order_last_row[source] = row;
+    end
+    if (order_kinds.size() != 0) order_last_bank = order_banks[$];
+    order_kinds.delete();
+    order_banks.delete();
+    order_rows.delete();
+  endfunction
+
+  always @(posedge clk_mem) begin
+    if (cmd_valid && cmd_ready) begin
+      if (cmd_kind == 2'd2 || cmd_first) close_order_round();
+      if (cmd_kind == 2'd2) begin
+        order_last_bank = -1;
+      end else begin
+        order_kinds.push_back(int'(cmd_kind));
+        order_banks.push_back(int'(cmd_bank));
+        order_rows.push_back(int'(cmd_row));
+      end
+    end
+  end
+
   // READ LATENCY
   // Edges counted from the one that puts READ on the bus to the one that
   // writes the first word into the playout buffer.
@@ -542,6 +608,8 @@ module arbiter_bench;
              rounds_measured ? real'(round_sum) / rounds_measured : 0.0);
     $display("refreshes %0d, longest gap %0d cycles", refreshes, refresh_gap_max);
     $display("first read word in the buffer %0d to %0d cycles after READ", latency_min, latency_max);
+    $display("rounds without writes %0d, %0d of them with a read outside the last bank; rounds with a row change %0d",
+             reads_only_rounds, reads_only_choices, row_splits);
     if (latency_max > 7) fail("read latency above 7 cycles");
     if (rejects[1] != 1) fail($sformatf("lane 1 rejected %0d frames", rejects[1]));
     for (int p = 0; p < LANES; p++) begin
