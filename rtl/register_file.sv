@@ -501,64 +501,87 @@ module register_file
   end
 
   // READ DATA
-  logic [31:0] read_word;
+  // A read takes two core cycles. The first selects within each group of
+  // registers and the second joins the groups.
+  logic [31:0]                control_word;
+  logic [31:0]                counter_word;
+  logic [FRAME_WORD_BITS-1:0] geometry_word;
+  logic [31:0]                status_word_q;    // control and counter groups
+  logic [FRAME_WORD_BITS-1:0] geometry_word_q;
+  logic [3:0]                 slot_word_q;
+  logic        read_join_q;
   logic [31:0] rdata_q;
 
   always_comb begin
-    read_word = '0;
-    if (slot_hit) begin
-      read_word = {28'd0, slot_rdata};
-    end else begin
-      case (bus_addr)
-        ADDR_ID:         read_word = CHIP_ID;
-        ADDR_CONTROL:    read_word = {23'd0, standard_q, 1'b0, output_enable_q, 1'b0, ingest_enable_q};
-        ADDR_STATUS:     read_word = {9'd0, output_playing_seen, 1'b0, source_valid, 7'd0, sdram_ready,
-                                      3'd0, tx_locked_seen, 1'b0, rx_locked_seen};
-        ADDR_IRQ_STATUS: read_word = irq_unpack(irq_status_q);
-        ADDR_IRQ_ENABLE: read_word = irq_unpack(irq_enable_q);
-        ADDR_OFFSETS:    read_word = {29'd0, offset_two_q};
-        ADDR_OUTPUT_SRC: read_word = {22'd0, output_source_q[2], 2'd0, output_source_q[1], 2'd0, output_source_q[0]};
-        ADDR_SLOT_LEN:   read_word = {24'd0, slot_length_q};
-        ADDR_ROUND_MAX:  read_word = {16'd0, round_max_q};
-        default: begin
-          for (int i = 0; i < LANES; i++) begin
-            if (bus_addr == ADDR_EDH_COUNT + 15'(i)) begin
-              read_word = {edh_ff_count_q[i], edh_ap_count_q[i]};
-            end
-            if (bus_addr == ADDR_FRAME_CNT + 15'(i)) begin
-              read_word = {frames_rejected_q[i], frames_complete_q[i]};
-            end
-          end
-          for (int n = 0; n < GEOMETRY_LINES; n++) begin
-            if (bus_addr == ADDR_GEOM_625 + 15'(n)) begin
-              read_word = {22'd0, lines_625[n]};
-            end
-            if (bus_addr == ADDR_GEOM_525 + 15'(n)) begin
-              read_word = {22'd0, lines_525[n]};
-            end
-          end
-          if (bus_addr == ADDR_GEOM_625 + 15'd9) begin
-            read_word = {13'd0, switch_word_625_q};
-          end
-          if (bus_addr == ADDR_GEOM_625 + 15'd10) begin
-            read_word = {13'd0, frame_words_625_q};
-          end
-          if (bus_addr == ADDR_GEOM_525 + 15'd9) begin
-            read_word = {13'd0, switch_word_525_q};
-          end
-          if (bus_addr == ADDR_GEOM_525 + 15'd10) begin
-            read_word = {13'd0, frame_words_525_q};
-          end
-        end
-      endcase
+    control_word = '0;
+    case (bus_addr)
+      ADDR_ID:         control_word = CHIP_ID;
+      ADDR_CONTROL:    control_word = {23'd0, standard_q, 1'b0, output_enable_q, 1'b0, ingest_enable_q};
+      ADDR_STATUS:     control_word = {9'd0, output_playing_seen, 1'b0, source_valid, 7'd0, sdram_ready,
+                                       3'd0, tx_locked_seen, 1'b0, rx_locked_seen};
+      ADDR_IRQ_STATUS: control_word = irq_unpack(irq_status_q);
+      ADDR_IRQ_ENABLE: control_word = irq_unpack(irq_enable_q);
+      ADDR_OFFSETS:    control_word = {29'd0, offset_two_q};
+      ADDR_OUTPUT_SRC: control_word = {22'd0, output_source_q[2], 2'd0, output_source_q[1], 2'd0, output_source_q[0]};
+      ADDR_SLOT_LEN:   control_word = {24'd0, slot_length_q};
+      ADDR_ROUND_MAX:  control_word = {16'd0, round_max_q};
+      default:         control_word = '0;
+    endcase
+  end
+
+  always_comb begin
+    counter_word = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (bus_addr == ADDR_EDH_COUNT + 15'(i)) begin
+        counter_word = {edh_ff_count_q[i], edh_ap_count_q[i]};
+      end
+      if (bus_addr == ADDR_FRAME_CNT + 15'(i)) begin
+        counter_word = {frames_rejected_q[i], frames_complete_q[i]};
+      end
+    end
+  end
+
+  always_comb begin
+    geometry_word = '0;
+    for (int n = 0; n < GEOMETRY_LINES; n++) begin
+      if (bus_addr == ADDR_GEOM_625 + 15'(n)) begin
+        geometry_word = {9'd0, lines_625[n]};
+      end
+      if (bus_addr == ADDR_GEOM_525 + 15'(n)) begin
+        geometry_word = {9'd0, lines_525[n]};
+      end
+    end
+    if (bus_addr == ADDR_GEOM_625 + 15'd9) begin
+      geometry_word = switch_word_625_q;
+    end
+    if (bus_addr == ADDR_GEOM_625 + 15'd10) begin
+      geometry_word = frame_words_625_q;
+    end
+    if (bus_addr == ADDR_GEOM_525 + 15'd9) begin
+      geometry_word = switch_word_525_q;
+    end
+    if (bus_addr == ADDR_GEOM_525 + 15'd10) begin
+      geometry_word = frame_words_525_q;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      status_word_q <= '0;
+      geometry_word_q <= '0;
+      slot_word_q <= '0;
+      read_join_q <= 1'b0;
       rdata_q <= '0;
-    end else if (bus_valid && !bus_write) begin
-      rdata_q <= read_word;
+    end else begin
+      read_join_q <= bus_valid && !bus_write;
+      if (bus_valid && !bus_write) begin
+        status_word_q <= control_word | counter_word;
+        geometry_word_q <= geometry_word;
+        slot_word_q <= slot_hit ? slot_rdata : 4'd0;
+      end
+      if (read_join_q) begin
+        rdata_q <= status_word_q | {13'd0, geometry_word_q} | {28'd0, slot_word_q};
+      end
     end
   end
 

@@ -14,7 +14,7 @@ module spi_target (
   output logic        bus_write,
   output logic [14:0] bus_addr,
   output logic [31:0] bus_wdata,
-  input  logic [31:0] bus_rdata              // for bus_addr, the cycle after bus_valid
+  input  logic [31:0] bus_rdata              // for bus_addr, two cycles after bus_valid
 );
 
   localparam logic [5:0] LAST_COMMAND_BIT = 6'd15;
@@ -91,10 +91,14 @@ module spi_target (
   assign spi_miso = miso_q;
 
   // CORE CLOCK DOMAIN
-  logic request_seen;
-  logic request_seen_q;
-  logic bus_valid_q;
-  logic read_capture_q;
+  logic        request_seen;
+  logic        request_seen_q;
+  logic        command_take;
+  logic        bus_valid_q;
+  logic        bus_write_q;
+  logic [14:0] bus_addr_q;
+  logic        read_wait_q;
+  logic        read_capture_q;
 
   sync_bit u_request_sync (
     .clk   (clk),
@@ -103,17 +107,32 @@ module spi_target (
     .q     (request_seen)
   );
 
+  assign command_take = request_seen & ~request_seen_q;
+
+  // Command, address and write data are held in the SPI domain until the
+  // select rises, which the host keeps low for a period after the last bit.
+  // The command and address are taken into clk_core, so the deep register
+  // decode starts at a core register; write data goes straight to its
+  // registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen_q <= 1'b0;
       bus_valid_q <= 1'b0;
+      bus_write_q <= 1'b0;
+      bus_addr_q <= '0;
+      read_wait_q <= 1'b0;
       read_capture_q <= 1'b0;
       read_data_q <= '0;
       acknowledge_q <= 1'b0;
     end else begin
       request_seen_q <= request_seen;
-      bus_valid_q <= request_seen & ~request_seen_q;
-      read_capture_q <= bus_valid_q & ~write_q;
+      bus_valid_q <= command_take;
+      if (command_take) begin
+        bus_write_q <= write_q;
+        bus_addr_q <= address_q;
+      end
+      read_wait_q <= bus_valid_q & ~bus_write_q;
+      read_capture_q <= read_wait_q;
       if (read_capture_q) begin
         read_data_q <= bus_rdata;
       end
@@ -121,11 +140,9 @@ module spi_target (
     end
   end
 
-  // Command, address and write data are held in the SPI domain until the
-  // select rises, which the host keeps low for a period after the last bit.
   assign bus_valid = bus_valid_q;
-  assign bus_write = write_q;
-  assign bus_addr = address_q;
+  assign bus_write = bus_write_q;
+  assign bus_addr = bus_addr_q;
   assign bus_wdata = shift_q;
 
 endmodule
