@@ -103,7 +103,6 @@ module sdi_phy (
 
   // TRANSMIT CAPTURE
   always @(posedge TX_CLK) begin
-    sdi_phy_pkg::tx_edges++;
     sdi_phy_pkg::tx_capture(0, TX0_ENABLE, TX0_DATA);
     sdi_phy_pkg::tx_capture(1, TX1_ENABLE, TX1_DATA);
     sdi_phy_pkg::tx_capture(2, TX2_ENABLE, TX2_DATA);

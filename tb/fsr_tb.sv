@@ -558,10 +558,6 @@ module fsr_tb;
       check_sequence(j, j, 3'b000, 1);
   endtask
 
-  function automatic int generator_frame_of(int lane);
-    return generator_frame[lane];
-  endfunction
-
   task automatic wait_frames(input real frames);
     #((frames * FRAME_NS) * 1ns);
   endtask

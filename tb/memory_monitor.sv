@@ -30,8 +30,6 @@ module memory_monitor (
   int  window_refresh;
   int  window_longest;
   int  window_longest_any;
-  int  longest_any;
-  int  full_rounds_any;
 
   // READERS OF THE RINGS
   typedef struct {
@@ -44,8 +42,6 @@ module memory_monitor (
   int      open_row [4];
   int      writer_start [4];
   int      invariant_errors;
-  int      reads_seen;
-  int      writes_seen;
 
   initial begin
     cycle = 0;
@@ -53,8 +49,6 @@ module memory_monitor (
     refresh_pending = 1'b0;
     precharge_all_pending = 1'b0;
     window_open = 1'b0;
-    longest_any = 0;
-    full_rounds_any = 0;
     invariant_errors = 0;
   end
 
@@ -71,8 +65,7 @@ module memory_monitor (
     window_open = 1'b0;
   endfunction
 
-  // Longest six-burst round plus the window's refresh share per round. A round with no write cannot be told
-  // apart from the reads before it, so rounds of more than three reads or writes are left out of the maxima.
+  // Longest six-burst round plus the window's refresh share per round
   function automatic real round_figure();
     if (window_rounds == 0)
       return 0.0;
@@ -85,18 +78,14 @@ module memory_monitor (
     if (window_open) begin
       window_rounds++;
       window_refresh += round_refresh;
+      // A round with no write cannot be told apart from the reads before it, so merged rounds are left out
       if (length > window_longest_any && round_writes <= 3 && round_reads <= 3)
         window_longest_any = length;
     end
-    if (round_writes + round_reads == 6) begin
-      full_rounds_any++;
-      if (length > longest_any)
-        longest_any = length;
-      if (window_open) begin
-        window_full_rounds++;
-        if (length > window_longest)
-          window_longest = length;
-      end
+    if (round_writes + round_reads == 6 && window_open) begin
+      window_full_rounds++;
+      if (length > window_longest)
+        window_longest = length;
     end
   endfunction
 
@@ -147,7 +136,6 @@ module memory_monitor (
   function automatic void read_burst(int bank, int address);
     bit found;
     found = 1'b0;
-    reads_seen++;
     for (int i = 0; i < readers[bank].size(); i++) begin
       if (!found && readers[bank][i].next == address) begin
         readers[bank][i].next = address + BURST;
@@ -167,7 +155,6 @@ module memory_monitor (
   function automatic void write_burst(int bank, int address);
     int frame_words;
     frame_words = sdi_phy_pkg::geometry.frame_words;
-    writes_seen++;
     for (int i = 0; i < readers[bank].size(); i++) begin
       if (cycle - readers[bank][i].last_cycle > READER_IDLE_CYCLES)
         continue;

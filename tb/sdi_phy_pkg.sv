@@ -73,8 +73,6 @@ package sdi_phy_pkg;
 
   line_record_t line_log[$];
   realtime      line_start[3];
-  int  frames_started[3];
-  longint unsigned samples_sent[3];
 
   // Whole frames, and frames cut short or long, keyed by source and frame number
   bit  frame_whole[int];
@@ -97,7 +95,6 @@ package sdi_phy_pkg;
   logic [10:0] tx_ring [3][TX_RING];         // {TXi_ENABLE, TXi_DATA}
   int unsigned tx_written [3];
   int unsigned tx_read [3];
-  longint unsigned tx_edges;
 
   // PICTURE
   function automatic int frame_key(int source, int frame);
@@ -321,7 +318,6 @@ package sdi_phy_pkg;
       end else
         frame_broken[key] = 1'b1;
       generator_frame[lane]++;
-      frames_started[lane]++;
       line_counter[lane] = 0;
       frame_lines[lane] = geometry.lines + line_adjust[lane];
       line_adjust[lane] = 0;
@@ -376,7 +372,6 @@ package sdi_phy_pkg;
       corrupted[sample_key(lane, frame, line, sample)] = 1'b1;
     end
 
-    samples_sent[lane]++;
     generator_sample[lane]++;
     if (generator_sample[lane] == geometry.samples) begin
       line_log.push_back('{lane: lane, frame: frame, line: line, start: longint'(line_start[lane]),
