@@ -115,6 +115,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SI
   -repair_clock_nets -balance_levels $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_CONSTRAINTS = $(SDC_FILE)
+export SHIFT_CONSTRAINTS = $(PROJECT_DIR)/constraints/shift.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # Hold into the SRAMs' pins needs a margin after routing.

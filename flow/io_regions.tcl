@@ -110,4 +110,40 @@ foreach window $windows {
     incr held
   }
 }
-puts "I/O regions: $held cells held in front of [llength $windows] pads"
+# A cell next to several pads of one edge, such as a byte's output enable,
+# joins the window of the middle one, as long as they span no more than a
+# byte and its mask. Left to the placer, the four enable registers went with
+# their scan chain, up to 1.7 mm from their pads. Windows must not overlap,
+# so no region of their own is made for these cells.
+set group_span [expr {round(10 * 80 * $dbu)}]
+set window_of [dict create]
+foreach window $windows {
+  dict set window_of [lindex $window 0] [lindex $window 1]
+}
+set grouped 0
+dict for {inst pads} $owners {
+  if {[llength $pads] < 2} continue
+  set boxes [lmap pad $pads {dict get $window_of $pad}]
+  if {[llength [lsort -unique [lmap box $boxes {lindex $box 1}]]] != 1} continue
+  set centres [lmap box $boxes {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]
+  set low [tcl::mathfunc::min {*}$centres]
+  set high [tcl::mathfunc::max {*}$centres]
+  if {$high - $low > $group_span} continue
+  set middle [expr {($low + $high) / 2}]
+  set nearest ""
+  foreach pad $pads centre $centres {
+    if {$nearest eq "" || abs($centre - $middle) < $best} {
+      set nearest $pad
+      set best [expr {abs($centre - $middle)}]
+    }
+  }
+  set region [$block findRegion "io_[$nearest getName]"]
+  if {$region eq "NULL"} {
+    set region [odb::dbRegion_create $block "io_[$nearest getName]"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[dict get $window_of $nearest]
+  }
+  $region addInst $inst
+  incr grouped
+}
+puts "I/O regions: $held cells held in front of [llength $windows] pads, $grouped with the middle of several"
