@@ -4,7 +4,8 @@
 ROUTER := $(shell command -v laypnr)
 ROUTER_SCRIPT = $(ROUTER) -no_init -exit
 VIEWER := $(shell command -v openroad)
-FLOW_TOOLS = OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) 'CTS_TOOL_ARGS=$(CTS_TOOL_ARGS)'
+FLOW_TOOLS = OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) 'CTS_TOOL_ARGS=$(CTS_TOOL_ARGS)' \
+  PRE_CTS_TCL=$(CURDIR)/tools/repair_settings.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/repair_settings.tcl
 
 # The router's tree builder spends skew on data paths unless it is bounded.
 # Registers on port paths must stay within 300 ps of the mean arrival.
