@@ -40,6 +40,18 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off in functional mode, so the scan muxes pass functional data.
 set_case_analysis 0 [get_ports scan_en]
 
+# SCAN DATA
+# Flops become scan flops after the floorplan, so a synthesized netlist has
+# no scan data pins and takes no exception here.
+set scan_data_pins [get_pins -quiet */SCD]
+if {[llength $scan_data_pins] > 0} {
+    # Case analysis stops at the scan flops' inner muxes, so their scan data
+    # pins would still be timed, from the scan inputs and along the chains
+    # across clock domains that only test mode joins. A scan data pin is
+    # sampled only while scan_en is 1, so these paths are timed in shift mode.
+    set_false_path -to $scan_data_pins
+}
+
 # SDRAM
 # Address, command, masks and write data are launched by clk_mem and timed
 # against the forwarded clock at its own pin.
