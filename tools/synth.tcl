@@ -111,6 +111,10 @@ set_design_rules -same_polarity
 read_rtl -top fsr_chip -parameter SLOT_ENTRIES=$slot_entries -blackbox sdi_phy -ignore_assertions $sources
 read_sdc $sdc_file
 
+# The PHY's analog supplies keep their names from the RTL, since the sign-off
+# configuration gives their feed points by net.
+set_dont_touch [get_nets {phy_avdd_rx phy_avss_rx phy_avdd_tx phy_avss_tx}]
+
 # The sign-off timer does not follow a path out of a bidirectional pad and
 # back into the same pad, and the controller never captures read data while
 # it drives the data pads, so synthesis leaves that loop out too.
