@@ -62,16 +62,29 @@ route: flow-inputs
 
 .PHONY: cts route
 
+# ECO
+# The routed database is changed by script in a variant of its own, so that
+# the routing stage stays as the flow left it and can be started again.
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/fsr_chip/eco
+ECO = $(ORFS) FLOW_VARIANT=eco RCX_RULES=
+
+eco: FLOW_THREADS = $(ROUTE_THREADS)
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/3_place.lefs $(ECO_RESULTS)/
+	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_output_enables.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$(FLOW_RESULTS)/5_route.odb run
+
 # FINISH
 # The final database and DEF, and the GDS merge with the kit's cells, pads,
 # SRAM and the PHY's layout. The flow's own extraction is left out, since it
 # stops on the pad nets, whose port, pad and bond pad pins overlap without
 # any wire between them. Sign-off extracts the layout afresh.
-finish: flow-inputs phy-gds
-	$(ORFS) clean_finish
-	$(ORFS) RCX_RULES= finish
-	$(ORFS) RCX_RULES= gds
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
+finish: eco phy-gds
+	$(ECO) clean_finish
+	$(ECO) do-finish
+	$(ECO) do-gds
+	FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -no_init -exit flow/picture_final.tcl
 
 # SEAL RING AND FILL
@@ -79,16 +92,16 @@ finish: flow-inputs phy-gds
 # cell. Active and poly fill is left out here, because the kit's script
 # takes far too long on a die of this size. The seal ring script lays its
 # width along y, so it is given the die's height as width.
-CHIP_GDS := $(FLOW_RESULTS)/fsr_chip.gds
+CHIP_GDS := $(ECO_RESULTS)/fsr_chip.gds
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
 gds: finish
 	read -r width height < <(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' \
-	  $(FLOW_RESULTS)/6_final.def) && \
+	  $(ECO_RESULTS)/6_final.def) && \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
-	  -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_RESULTS)/6_sealed.gds
+	  -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_RESULTS)/6_sealed.gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ \
-	  $(FLOW_RESULTS)/6_sealed.gds
+	  $(ECO_RESULTS)/6_sealed.gds
 
-.PHONY: finish gds
+.PHONY: eco finish gds
