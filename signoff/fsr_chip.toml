@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/synth/fsr_chip.v"
-def = "build/flow/results/ihp-sg13g2/fsr_chip/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/fsr_chip/base/fsr_chip.gds"
+def = "build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/fsr_chip/eco/fsr_chip.gds"
 
 # The pad ring's cells and bond pads join the kit's core cells.
 [platform]
@@ -70,6 +70,23 @@ hold = { scan_en = 0 }
 ports = ["sdram_dq[16]", "sdram_dq[17]", "sdram_dq[18]", "sdram_dq[19]", "sdram_dq[20]", "sdram_dq[21]", "sdram_dq[22]", "sdram_dq[23]", "sdram_dq[24]", "sdram_dq[25]", "sdram_dq[26]", "sdram_dq[27]", "sdram_dq[28]", "sdram_dq[29]", "sdram_dq[30]", "sdram_dq[31]"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan, with outputs on the upper data pads"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join chain segments on different clock branches, so that shift data is held half a cycle at each change"
+
+# POWER
+# The PHY's analog supplies pass their analog pads to the macro and join no
+# core rail, so each is fed at its pad. A query of the routed layout of 13:56
+# gave the padres pins (Metal2, x 0.5 um wide, y 2245 to 2277.8 um) and the
+# via stack that drops each net to its pin, centred on the pin and 3 um
+# outside the pad ring. The feed points are on the stack's TopMetal2.
+[power]
+sources.phy_avdd_rx = [["TopMetal2", 1820.605, 2242.0]]
+sources.phy_avss_rx = [["TopMetal2", 1900.605, 2242.0]]
+sources.phy_avdd_tx = [["TopMetal2", 1980.605, 2242.0]]
+sources.phy_avss_tx = [["TopMetal2", 2060.605, 2242.0]]
 
 # CROSSINGS
 # The SPI target's registers are reset by rst_n or spi_cs_n straight, as the
