@@ -116,6 +116,51 @@ for {set byte 0} {$byte < 4} {incr byte} {
   }
 }
 
+# SCAN LOADS OF THE OUTPUT REGISTERS
+# A data output register also feeds the next flop of its scan chain, which
+# can stand far off. On the nets from the register to its pad, such scan
+# data loads go behind a small buffer of their own.
+set split 0
+foreach pad [$block getInsts] {
+  if {![string match u_pad_sdram_* [$pad getName]] || [$pad findITerm c2p] eq "NULL"} continue
+  set nets [list [[$pad findITerm c2p] getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [llength [$net getITerms]] > 9} continue
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      set scan_loads [lmap iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "SCD" || [$iterm getInst] eq $inst} continue
+        set iterm
+      }]
+      if {[llength $scan_loads] > 0} {
+        set name "eco_scan_[incr split]"
+        set branch [odb::dbInst_create $block $branch_master $name]
+        set branch_net [odb::dbNet_create $block $name]
+        [$branch findITerm A] connect $net
+        [$branch findITerm X] connect $branch_net
+        foreach iterm $scan_loads {
+          $iterm disconnect
+          $iterm connect $branch_net
+        }
+        $branch setLocation {*}[$inst getLocation]
+        $branch setPlacementStatus PLACED
+        lappend touched [$net getName] [$branch_net getName]
+      }
+      if {[$inst findITerm CLK] ne "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+}
+puts "ECO: scan loads split off $split nets of the SDRAM outputs"
+
 # Buffers and gates left without loads go, back to the registers.
 set removed 0
 set again 1
