@@ -1,0 +1,132 @@
+=====================
+001: the first routes
+=====================
+
+We took the synthesized chip from the placed database through clock trees,
+global and detailed routing, antenna repair, fill cells, the final merge
+with the seal ring and metal fill, and ran sign-off's timing, electrical and
+clock checks on each routed DEF::
+
+    make place cts route gds
+    signoff run signoff/fsr_chip.toml --only slack,electrical,clocks --out build/signoff/route
+
+Four layouts decided something. Runs 1 to 3 were built from an empty
+results folder, and run 4 repeats only the ECO stage on the routed database
+of run 3. The netlist of run 3 is a later synthesis than that of runs 1 and
+2, with the RTL changes that landed in between.
+
+What stood from the start
+=========================
+
+The router closed every layout with no violation of its own rules, in
+about ten seconds of detailed routing, and left no antenna fault. The clock
+trees passed every clock check. One tree from the clk_core pad reaches all
+6,289 clock pins through the test clock muxes. The SDRAM I/O registers
+arrive within 0.13 ns of their mean, and the forwarded clock's inverter
+among them (4.44 ns against 4.56 ns for the latest register at the slow
+corner, run 3). The worst clock slew is 63 ps against 150.
+
+The first routing run stopped on 468 markers of one rule, all on the via
+stacks that join the PHY's analog supplies to their pads::
+
+    Violations left: 144 Minimum Cut on Via2, 144 Minimum Cut on Via3, 144 Minimum Cut on Via4, 36 Minimum Cut on TopVia1.
+
+The kit wants two cuts under metal wider than 1.4 um, and the router counts
+the cuts of each via alone, so the arrays of single-cut vias failed. The
+stacks are now one via of many cuts on each layer, and the markers went.
+
+The flow's own extraction stops on the 86 pad nets, whose port, pad and
+bond pad pins overlap without a wire::
+
+    [ERROR RCX-0577] 86 faults of the layout; no parasitics are kept.
+
+A bond pad pushed 1 um into its pad changed nothing, so the final stage now
+runs without that extraction, and sign-off extracts the layout itself.
+
+Run 1 to run 2: spreading the port logic
+========================================
+
+Global routing of run 1 left 73 gcell edges over the derated capacity, all
+horizontal and all in the band between the buffer rows, where the packers,
+unpackers and the 32-bit buses meet. The placer had packed that logic to its
+target density of 0.45 while the core as a whole is 16% full. At 0.35 the
+count fell to 39, and the worst SDRAM output path gained 0.85 ns from
+shorter wires. Shift-mode recovery lost 1.1 ns, since the flow did not yet
+time shift at all.
+
+Run 2 to run 3: shift mode and the data output enables
+======================================================
+
+Three causes were left in run 2:
+
+- Each byte's output enable is one register and one gate driving eight pads
+  across 640 um, and the placer had put the four registers with their scan
+  chain, up to 1.7 mm from their bytes::
+
+      output_setup/func/slow_1p08V_125C: -0.99791 ns, u_core/u_sdram/dq_oe_q[3]$_DFF_PN0_/Q to sdram_dq[31]
+
+- The router's repair went by the worst end, the scan inputs into the first
+  flops of the chains, which the functional constraints timed across
+  asynchronous clocks, and stopped there.
+- Shift mode was never seen by the flow. Its scan_en tree and the reset's
+  test bypass reach every register::
+
+      recovery/shift/slow_1p08V_125C: -3.926 ns, rst_n to u_core/u_playout_buffer_0/u_rd_ready_sync/stage_q[1]$_DFF_PN0_/RESET_B
+
+The fixes were these. A cell that serves several pads of one byte now joins
+the window of the byte's middle pad. After the functional repair the shift
+constraints are read as a second mode and setup and recovery are repaired
+on both. The router's repair is told to close every end within reach. An
+ECO stage on the routed database gives every data pad its own copy of the
+byte's enable gate, fed by buffers at the byte's middle.
+
+Run 3 still missed three data outputs by up to 0.33 ns. Each output
+register also drove the next flop of its scan chain far off, through a
+buffer that the repair had added for slew. In run 4 the ECO stage moves such
+scan loads behind small buffers of their own, and every SDRAM output meets
+its budget at all three corners, the worst by 2 ps at the slow corner.
+
+Figures
+=======
+
+Sign-off figures at the slow corner, unless a row names another corner.
+
+======================================  =======  =======  =======  =======
+Check                                   Run 1    Run 2    Run 3    Run 4
+======================================  =======  =======  =======  =======
+functional setup, WNS (ns)              -17.672  -18.578  -0.751   -0.751
+functional setup, failing endpoints     533      794      640      639
+SDRAM outputs, WNS (ns)                 -1.845   -0.998   -0.332   +0.002
+SDRAM outputs, failing endpoints        27       31       3        0
+functional hold, fast (ns)              +0.056   +0.047   +0.035   +0.035
+shift setup (ns)                        -0.396   -0.873   +0.377   +0.379
+shift recovery (ns)                     -2.797   -3.926   +1.513   +1.484
+shift hold (ns)                         -2.476   -2.519   -2.130   -2.129
+DQ pad pins over 10 pF                  32       32       32       32
+clock latency, clk_mem (ns)             4.936    5.621    4.289    4.290
+largest skew between registers (ns)     0.800    0.862    0.823    0.813
+global-route overflow (edges)           73       39       59       59
+router violations                       0        0        0        0
+======================================  =======  =======  =======  =======
+
+The functional setup of runs 3 and 4 is read with constraints that no
+longer time the scan data pins in functional mode, a change that was still
+open in the working tree, so its endpoint count is not comparable with runs
+1 and 2.
+What fails there is the crossing from ``u_registers.standard_q`` into the
+playout unpackers, 0.75 ns over its 8.333 ns bound.
+
+Open
+====
+
+- Shift hold fails from the scan ports (sdram_dq, scan_en, spi_mosi), whose
+  minimum input delays in the shift constraints count from the clock edge
+  and not from the clock's arrival at the registers, about 2.4 ns later at
+  the slow corner. On the clock-tree database of run 1, every failing
+  path started at a port.
+- The 32 data pads see 10.39 pF at their pad pins, the board's 10 pF and the
+  pad's own input capacitance, over the 10 pF that their tables reach.
+- The functional crossing bound from ``standard_q`` misses by 0.75 ns.
+- The kit's DRC and LVS decks were not run on these layouts, nor
+  sign-off's routing, antenna and power checks. The GDS has no active or
+  poly fill, so the density rules will fail.
