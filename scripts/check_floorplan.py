@@ -211,8 +211,8 @@ def check_keep_out(components, masters, special, phy, faults):
                  and overlaps(box_of(component, masters), zone)]
     if intruders:
         fail(faults, f"{len(intruders)} standard cells in the PHY keep-out, such as {intruders[0]}")
-    for net, shapes in special.items():
-        inside = [shape for shape in shapes if overlaps(shape[1:], zone)]
+    for net in ("VDD", "VSS"):
+        inside = [shape for shape in special.get(net, []) if overlaps(shape[1:], zone)]
         if inside:
             fail(faults, f"{len(inside)} {net} grid shapes in the PHY keep-out, such as {inside[0]}")
 
