@@ -23,6 +23,14 @@ set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] $test_cloc
 create_generated_clock -name clk_mem -source [get_ports clk_core] -master_clock clk_core -divide_by 2 \
     [get_pins u_core/u_clock_reset/u_mem_clock_mux/u_mux/X]
 
+# The memory clock stops the scan clock at the mux output, so a second clock
+# carries the scan clock on from there. It is created only once the trees
+# stand, because two clocks on one mux output stop the tree builder.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_generated_clock -name clk_mem_scan -source [get_ports clk_core] -master_clock clk_scan -divide_by 1 -add \
+        [get_pins u_core/u_clock_reset/u_mem_clock_mux/u_mux/X]
+}
+
 # SDRAM CLOCK
 create_generated_clock -name clk_sdram -source [get_pins u_core/u_clock_reset/u_mem_clock_mux/u_mux/X] \
     -master_clock clk_mem -divide_by 1 -invert [get_ports sdram_clk]
@@ -42,7 +50,7 @@ create_clock -name clk_genlock -period 37.037 [get_ports genlock_clk]
 # TEST AND FUNCTIONAL CLOCKS
 # In test mode every register runs on the scan clock, and no functional
 # clock reaches a register.
-set_clock_groups -physically_exclusive -group [get_clocks clk_scan] \
+set_clock_groups -physically_exclusive -group [get_clocks -quiet {clk_scan clk_mem_scan}] \
     -group [get_clocks {clk_core clk_mem clk_sdram clk_rx0 clk_rx1 clk_rx2 clk_tx clk_spi clk_genlock}]
 
 # EVERY CLOCK
