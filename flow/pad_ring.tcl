@@ -69,4 +69,35 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list $bond_x $bond_y] $pads
 remove_io_rows
 
 # PORTS ON THE PAD PINS
-place_io_terminals [lmap pad $pads {string cat $pad /pad}]
+# Each port gets one pin, on the Metal5 shape of its pad's outer pin. Placed
+# by the flow's own command, a port took a pin on the bond pad and another
+# on the pad, both on TopMetal2, above the signal layers, and the router's
+# checker refuses a port of two pins.
+set block [ord::get_db_block]
+set port_layer [[$db getTech] findLayer Metal5]
+foreach name $pads {
+  set pad [$block findInst $name]
+  set iterm [$pad findITerm pad]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  set transform [$pad getTransform]
+  set shape ""
+  foreach mpin [[[$pad getMaster] findMTerm pad] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[$geometry getTechLayer] ne $port_layer} continue
+      set shape [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+      $transform apply $shape
+    }
+  }
+  if {$shape eq ""} {
+    error "pad $name has no Metal5 shape on its outer pin"
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $port_layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    $bpin setPlacementStatus FIRM
+  }
+}
