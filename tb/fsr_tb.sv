@@ -96,26 +96,28 @@ module fsr_tb;
 
   // BENCH PARTS
   sdram_model u_sdram (
-    .clk   (sdram_clk),
-    .cke   (sdram_cke),
-    .cs_n  (sdram_cs_n),
-    .ras_n (sdram_ras_n),
-    .cas_n (sdram_cas_n),
-    .we_n  (sdram_we_n),
-    .ba    (sdram_ba),
-    .a     (sdram_a),
-    .dqm   (sdram_dqm),
-    .dq    (sdram_dq)
+    .clk        (sdram_clk),
+    .chip_rst_n (rst_n),
+    .cke        (sdram_cke),
+    .cs_n       (sdram_cs_n),
+    .ras_n      (sdram_ras_n),
+    .cas_n      (sdram_cas_n),
+    .we_n       (sdram_we_n),
+    .ba         (sdram_ba),
+    .a          (sdram_a),
+    .dqm        (sdram_dqm),
+    .dq         (sdram_dq)
   );
 
   memory_monitor u_monitor (
-    .clk   (sdram_clk),
-    .cs_n  (sdram_cs_n),
-    .ras_n (sdram_ras_n),
-    .cas_n (sdram_cas_n),
-    .we_n  (sdram_we_n),
-    .ba    (sdram_ba),
-    .a     (sdram_a)
+    .clk        (sdram_clk),
+    .chip_rst_n (rst_n),
+    .cs_n       (sdram_cs_n),
+    .ras_n      (sdram_ras_n),
+    .cas_n      (sdram_cas_n),
+    .we_n       (sdram_we_n),
+    .ba         (sdram_ba),
+    .a          (sdram_a)
   );
 
   spi_host u_spi (
@@ -125,9 +127,9 @@ module fsr_tb;
     .miso (spi_miso)
   );
 
-  output_checker #(.OUTPUT(0)) u_output_0 (.clk(genlock_clk));
-  output_checker #(.OUTPUT(1)) u_output_1 (.clk(genlock_clk));
-  output_checker #(.OUTPUT(2)) u_output_2 (.clk(genlock_clk));
+  output_checker #(.OUTPUT(0)) u_output_0 (.clk(genlock_clk), .chip_rst_n(rst_n));
+  output_checker #(.OUTPUT(1)) u_output_1 (.clk(genlock_clk), .chip_rst_n(rst_n));
+  output_checker #(.OUTPUT(2)) u_output_2 (.clk(genlock_clk), .chip_rst_n(rst_n));
 
   // CLOCKS
   initial begin
@@ -175,7 +177,6 @@ module fsr_tb;
     rst_n = 1'b1;
     #(20ns);
     rst_n = 1'b0;
-    u_sdram.expect_initialization();
     #(200ns);
     rst_n = 1'b1;
   endtask
@@ -340,6 +341,7 @@ module fsr_tb;
   int      checked_at_start [3];
   int      good_at_start [3];
   real     port_mbps [6];
+  int      window_round_max;
 
   function automatic int lines_checked_of(int output_index);
     case (output_index)
@@ -359,6 +361,7 @@ module fsr_tb;
 
   task automatic measure_window(input int lines, input logic [2:0] lanes);
     int start_count;
+    logic [31:0] value;
     start_count = u_output_0.lines_checked;
     while (!(u_output_0.lines_checked != start_count))
       #(POLL_NS * 1ns);
@@ -374,6 +377,14 @@ module fsr_tb;
       #(POLL_NS * 1ns);
     window_end = $realtime;
     u_monitor.close_window();
+    read_register(ROUND_MAX, value);
+    window_round_max = int'(value[15:0]);
+    $display("window: ROUND_MAX %0d cycles, at least %0d rounds, %0d refresh cycles, share %.2f", window_round_max,
+             u_monitor.window_rounds(), u_monitor.window_refresh, u_monitor.refresh_share());
+    $display("window: %0d six-burst rounds with no idle cycle at the pins, the longest %0d cycles",
+             u_monitor.window_runs, u_monitor.window_longest_run);
+    $display("since reset: %0d six-burst rounds with no idle cycle at the pins, the longest %0d cycles",
+             u_monitor.runs, u_monitor.longest_run);
 
     for (int j = 0; j < 3; j++) begin
       int checked;
@@ -406,6 +417,12 @@ module fsr_tb;
     for (int j = 0; j < 3; j++)
       $display("playout %0d: %.3f Mb/s", j, port_mbps[3 + j]);
   endtask
+
+  // The longest six-burst round that the arbiter measured since reset or the last clear, which the window's
+  // rounds, mostly cut short by demand, seldom reach, plus the window's refresh cycles per round
+  function automatic real round_figure();
+    return real'(window_round_max) + u_monitor.refresh_share();
+  endfunction
 
   // FRAME SEQUENCE CHECKS
   int repeats [3];
@@ -535,7 +552,6 @@ module fsr_tb;
 
   // RUNS
   task automatic run_workload();
-    logic [31:0] value;
     real minimum;
     bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0210, 3'b111);
     set_checking(1'b1);
@@ -545,15 +561,13 @@ module fsr_tb;
       if (port_mbps[p] < minimum)
         minimum = port_mbps[p];
     $display("FIGURE port_mbps_min %.3f", minimum);
-    if (u_monitor.window_full_rounds == 0)
-      fail("no round with six bursts in the window");
-    $display("rounds in the window: %0d, with six bursts: %0d, refresh cycles: %0d", u_monitor.window_rounds,
-             u_monitor.window_full_rounds, u_monitor.window_refresh);
-    $display("FIGURE round_cycles_max %.2f", u_monitor.round_figure());
+    if (window_round_max == 0)
+      fail("ROUND_MAX measured no six-burst round");
+    if (u_monitor.runs == 0)
+      fail("no six-burst round with no idle cycle seen at the pins");
+    $display("FIGURE round_cycles_max %.2f", round_figure());
     check_buffers(0);
     expect_register(IRQ_STATUS, 0, 32'h0070_7777, "no EDH error, loss or rejection at full rate");
-    read_register(ROUND_MAX, value);
-    $display("ROUND_MAX register: %0d cycles", value[15:0]);
     for (int j = 0; j < 3; j++)
       check_sequence(j, j, 3'b000, 1);
   endtask
@@ -606,27 +620,61 @@ module fsr_tb;
     return count;
   endfunction
 
+  // A switch to or from black splits no frame and lands on the first output frame start after the next decision
+  task automatic check_black_turn(input int output_index, input int old_source, input int new_source,
+                                  input real write_ns, input real latest_frames);
+    frame_record_t record;
+    real turn_ns;
+    turn_ns = -1.0;
+    for (int i = 0; i < frame_count(output_index); i++) begin
+      record = frame_record(output_index, i);
+      if (record.start_ns < write_ns)
+        continue;
+      if (record.switched || !record.whole)
+        fail($sformatf("output %0d splits its frame at %0d ns on a switch from %0d to %0d", output_index,
+                       record.start_ns, old_source, new_source));
+      else if (turn_ns < 0.0 && record.first_source == new_source)
+        turn_ns = real'(record.start_ns);
+      else if (turn_ns < 0.0 && record.first_source != old_source)
+        fail($sformatf("output %0d plays source %0d at %0d ns, between sources %0d and %0d", output_index,
+                       record.first_source, record.start_ns, old_source, new_source));
+      else if (turn_ns >= 0.0 && record.first_source != new_source)
+        fail($sformatf("output %0d leaves source %0d again at %0d ns", output_index, new_source,
+                       record.start_ns));
+    end
+    if (turn_ns < 0.0 || turn_ns > write_ns + latest_frames * FRAME_NS)
+      show_frames(output_index);
+    if (turn_ns < 0.0)
+      fail($sformatf("output %0d never turned from source %0d to %0d", output_index, old_source, new_source));
+    else if (turn_ns > write_ns + latest_frames * FRAME_NS)
+      fail($sformatf("output %0d turned to source %0d %.0f ns after the write", output_index, new_source,
+                     turn_ns - write_ns));
+    else
+      $display("output %0d turned from source %0d to %0d %.0f ns after the write", output_index, old_source,
+               new_source, turn_ns - write_ns);
+  endtask
+
   task automatic run_switching();
     real switch_time;
+    real resume_time;
     frame_record_t record;
     frame_record_t other;
     bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0100, 3'b111);
     set_checking(1'b1);
     wait_frames(0.5);
-    switch_time = $realtime;
     u_output_1.allow_black = 1'b1;
     switch_sources(32'h0000_0232);
+    switch_time = $realtime;
     wait_frames(1.8);
 
     if (switched_frames(0, 0, 2) != 1)
       fail("output 0 did not switch exactly once from source 0 to 2");
-    if (switched_frames(1, 0, 3) != 1)
-      fail("output 1 did not switch exactly once from source 0 to black");
     if (switched_frames(2, 1, 2) != 1)
       fail("output 2 did not switch exactly once from source 1 to 2");
-    for (int j = 0; j < 3; j++)
-      show_frames(j);
+    // The fetch decides about a line before the output frame ends
+    check_black_turn(1, 0, 3, switch_time, 1.0 + 2.0 * LINE_NS / FRAME_NS);
     check_identical(0, 1, 0.0, switch_time - FRAME_NS);
+    expect_register(STATUS, 32'h0050_0000, 32'h0070_0000, "OUTPUT_PLAYING with output 1 black");
 
     // Outputs switching into one source take its one decision for that output frame
     for (int i = 0; i < frame_count(2); i++) begin
@@ -641,6 +689,17 @@ module fsr_tb;
                          record.second_frame));
       end
     end
+    check_buffers(0);
+
+    // From black back to a source
+    // A black output decides at the next output frame start, for the frame after it
+    switch_sources(32'h0000_0212);
+    resume_time = $realtime;
+    wait_frames(2.8);
+    check_black_turn(1, 3, 1, resume_time, 2.0);
+    expect_register(STATUS, 32'h0070_0000, 32'h0070_0000, "OUTPUT_PLAYING after output 1 left black");
+    for (int j = 0; j < 3; j++)
+      show_frames(j);
     check_buffers(0);
   endtask
 
@@ -778,7 +837,6 @@ module fsr_tb;
     u_output_1.checking = 1'b0;
     u_output_2.checking = 1'b0;
     rst_n = 1'b0;
-    u_sdram.expect_initialization();
     #(300ns);
     rst_n = 1'b1;
     expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID in the first transaction after reset");
@@ -919,16 +977,13 @@ module fsr_tb;
     logic [3:0] reordered [7] = '{4'd4, 4'd1, 4'd6, 4'd0, 4'd5, 4'd2, 4'd15};
     logic [3:0] partial [5] = '{4'd0, 4'd2, 4'd4, 4'd5, 4'd15};
     logic [31:0] flags;
-    real share;
 
     // Three reads of bank 0 and a write of bank 0 in every round, as in review finding 1
     bring_up(3'b101, 3'b111, 3'b000, 32'h0000_0000, 3'b111);
     set_checking(1'b1);
     measure_window(6, 3'b101);
-    share = u_monitor.window_rounds == 0 ? 0.0 : real'(u_monitor.window_refresh) / u_monitor.window_rounds;
-    $display("one source on three outputs: longest round %0d cycles, refresh share %.2f",
-             u_monitor.window_longest_any, share);
-    if (u_monitor.window_rounds == 0 || real'(u_monitor.window_longest_any) + share > 56.0)
+    $display("one source on three outputs, lane 1 idle: figure %.2f", round_figure());
+    if (round_figure() > 56.0)
       fail("a round with one source on three outputs and a lane idle exceeds 56 cycles");
     check_identical(0, 1, 0.0, $realtime);
     check_identical(0, 2, 0.0, $realtime);
@@ -945,12 +1000,14 @@ module fsr_tb;
 
     for (int k = 0; k < 7; k++)
       write_register(SLOT + k, 32'(reordered[k]));
+    write_register(ROUND_MAX, 32'h0);
     wait_lines(0.5);
     write_register(IRQ_STATUS, 32'hffff_ffff);
     measure_window(6, 3'b111);
-    $display("reordered table: longest six-burst round %0d cycles, figure %.2f", u_monitor.window_longest,
-             u_monitor.round_figure());
-    if (u_monitor.window_full_rounds == 0 || u_monitor.round_figure() > 56.0)
+    $display("reordered table: figure %.2f", round_figure());
+    if (window_round_max == 0 || u_monitor.window_runs == 0)
+      fail("no six-burst round measured with the reordered slot table");
+    if (round_figure() > 56.0)
       fail("the reordered slot table misses the 56-cycle round");
     check_buffers(0);
     for (int j = 0; j < 3; j++)
@@ -973,7 +1030,7 @@ module fsr_tb;
   // FINISH
   task automatic finish_run();
     int errors;
-    errors = bench_errors + u_sdram.violations + u_monitor.invariant_errors
+    errors = bench_errors + u_sdram.violations + u_monitor.invariant_errors + u_monitor.round_errors
            + u_output_0.errors + u_output_1.errors + u_output_2.errors;
     $display("checked lines: %0d %0d %0d, SDRAM reads %0d writes %0d", u_output_0.lines_checked,
              u_output_1.lines_checked, u_output_2.lines_checked, u_sdram.reads, u_sdram.writes);

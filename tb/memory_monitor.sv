@@ -1,5 +1,6 @@
 module memory_monitor (
   input  logic        clk,
+  input  logic        chip_rst_n,
   input  logic        cs_n,
   input  logic        ras_n,
   input  logic        cas_n,
@@ -11,25 +12,57 @@ module memory_monitor (
   localparam int BURST = 8;
   localparam int READER_IDLE_CYCLES = 8000;  // about two lines
   localparam int REPORT_LIMIT = 8;
+  localparam int ROUND_BURSTS = 6;
+  localparam int ROUND_LIMIT = 56;
+  localparam int HISTORY = 48;
 
-  // ROUNDS
+  // Command spacing that the SDRAM forces between two bursts
+  localparam int GAP_SAME_BUS = 8;           // burst length
+  localparam int GAP_READ_TO_WRITE = 11;     // read data, then one turnaround cycle
+  localparam int GAP_ROW_AFTER_READ = 12;    // end of burst, tRP and tRCD
+  localparam int GAP_ROW_AFTER_WRITE = 13;   // tWR, tRP and tRCD
+
+  // RESET
+  bit  reset_seen = 1'b0;
+  bit  armed = 1'b0;
+
+  always @(negedge chip_rst_n) begin
+    reset_seen = 1'b1;
+    armed = 1'b0;
+  end
+
+  always @(posedge chip_rst_n)
+    if (reset_seen)
+      armed = 1'b1;
+
+  // WINDOW COUNTS
   int  cycle;
-  int  round_start;
-  int  round_writes;
-  int  round_reads;
-  int  round_refresh;
-  bit  round_open;
+  bit  window_open;
+  int  window_bursts;
+  int  window_writes [4];
+  int  window_read_to_write;
+  int  window_refresh;
+  int  window_longest_run;
+  int  window_runs;
+  int  longest_run;
+  int  runs;
+  int  round_errors;
+
+  // REFRESH
   int  refresh_begin;
   bit  refresh_pending;
   bit  precharge_all_pending;
   int  precharge_all_cycle;
 
-  bit  window_open;
-  int  window_rounds;
-  int  window_full_rounds;
-  int  window_refresh;
-  int  window_longest;
-  int  window_longest_any;
+  // BACK-TO-BACK ROUNDS
+  bit  group_open;
+  int  group_start;
+  int  group_bursts;
+  bit  last_was_read;
+  int  last_burst_cycle;
+  int  last_burst_bank;
+  int  last_burst_row;
+  string history [$];
 
   // READERS OF THE RINGS
   typedef struct {
@@ -40,78 +73,127 @@ module memory_monitor (
 
   reader_t readers [4][$];
   int      open_row [4];
-  int      writer_start [4];
   int      invariant_errors;
 
   initial begin
     cycle = 0;
-    round_open = 1'b0;
     refresh_pending = 1'b0;
     precharge_all_pending = 1'b0;
     window_open = 1'b0;
+    group_open = 1'b0;
+    group_bursts = 0;
+    last_was_read = 1'b0;
+    last_burst_cycle = 0;
+    last_burst_bank = 0;
+    last_burst_row = 0;
     invariant_errors = 0;
+    round_errors = 0;
+    window_longest_run = 0;
+    window_runs = 0;
+    longest_run = 0;
+    runs = 0;
   end
 
   function automatic void open_window();
     window_open = 1'b1;
-    window_rounds = 0;
-    window_full_rounds = 0;
+    window_bursts = 0;
+    foreach (window_writes[b])
+      window_writes[b] = 0;
+    window_read_to_write = 0;
     window_refresh = 0;
-    window_longest = 0;
-    window_longest_any = 0;
+    window_longest_run = 0;
+    window_runs = 0;
   endfunction
 
   function automatic void close_window();
     window_open = 1'b0;
   endfunction
 
-  // Longest six-burst round plus the window's refresh share per round
-  function automatic real round_figure();
-    if (window_rounds == 0)
-      return 0.0;
-    return real'(window_longest) + real'(window_refresh) / real'(window_rounds);
+  // Every count below is a lower bound on the rounds: a round holds at most six bursts and one write per
+  // ingest port, and a write after a read always opens a round, so the refresh share is never understated
+  function automatic int window_rounds();
+    int rounds;
+    rounds = (window_bursts + ROUND_BURSTS - 1) / ROUND_BURSTS;
+    foreach (window_writes[b])
+      if (window_writes[b] > rounds)
+        rounds = window_writes[b];
+    if (window_read_to_write + 1 > rounds)
+      rounds = window_read_to_write + 1;
+    return window_bursts == 0 ? 0 : rounds;
   endfunction
 
-  function automatic void close_round(int now);
-    int length;
-    length = now - round_start - round_refresh;
+  function automatic real refresh_share();
+    return window_rounds() == 0 ? 0.0 : real'(window_refresh) / real'(window_rounds());
+  endfunction
+
+  function automatic int forced_gap(bit is_read, int bank, int row);
+    if (bank == last_burst_bank && row != last_burst_row)
+      return last_was_read ? GAP_ROW_AFTER_READ : GAP_ROW_AFTER_WRITE;
+    return (last_was_read && !is_read) ? GAP_READ_TO_WRITE : GAP_SAME_BUS;
+  endfunction
+
+  // Writes go first in a round, so a write after a read starts one. Six bursts from there to the next such
+  // write, each at the first cycle that the SDRAM allows after the one before and no refresh among them,
+  // are a round with no idle cycle, whose length the pins show.
+  function automatic void close_group();
+    int span;
+    span = cycle - group_start;
+    runs++;
+    if (span > longest_run)
+      longest_run = span;
     if (window_open) begin
-      window_rounds++;
-      window_refresh += round_refresh;
-      // A round with no write cannot be told apart from the reads before it, so merged rounds are left out
-      if (length > window_longest_any && round_writes <= 3 && round_reads <= 3)
-        window_longest_any = length;
+      window_runs++;
+      if (span > window_longest_run)
+        window_longest_run = span;
     end
-    if (round_writes + round_reads == 6 && window_open) begin
-      window_full_rounds++;
-      if (length > window_longest)
-        window_longest = length;
+    if (span > ROUND_LIMIT) begin
+      round_errors++;
+      if (round_errors <= REPORT_LIMIT) begin
+        foreach (history[i])
+          $display("%s", history[i]);
+        $error("rounds: six back-to-back bursts from cycle %0d take %0d cycles, over %0d", group_start, span,
+               ROUND_LIMIT);
+      end
     end
   endfunction
 
-  function automatic void burst(bit is_write);
-    if (!round_open || (is_write && round_reads > 0)) begin
-      if (round_open)
-        close_round(cycle);
-      round_open = 1'b1;
-      round_start = cycle;
-      round_writes = 0;
-      round_reads = 0;
-      round_refresh = 0;
+  function automatic void burst(bit is_read);
+    int row;
+    bit back_to_back;
+    row = open_row[ba];
+    if (window_open) begin
+      window_bursts++;
+      if (!is_read)
+        window_writes[ba]++;
+      if (!is_read && last_was_read)
+        window_read_to_write++;
     end
-    if (is_write)
-      round_writes++;
-    else
-      round_reads++;
-  endfunction
 
-  // Refresh time runs from its PRECHARGE ALL, if any, to the next command after the refresh
-  function automatic void refresh_accounting(logic [2:0] command);
-    if (refresh_pending && command != 3'b001) begin
+    back_to_back = cycle - last_burst_cycle <= forced_gap(is_read, int'(ba), row);
+    if (!back_to_back)
+      group_open = 1'b0;
+    if (!is_read && last_was_read) begin
+      if (group_open && group_bursts == ROUND_BURSTS)
+        close_group();
+      group_open = 1'b1;
+      group_start = cycle;
+      group_bursts = 0;
+    end
+    group_bursts++;
+
+    last_was_read = is_read;
+    last_burst_cycle = cycle;
+    last_burst_bank = int'(ba);
+    last_burst_row = row;
+    if (refresh_pending) begin
       refresh_pending = 1'b0;
-      if (round_open)
-        round_refresh += cycle - refresh_begin;
+      if (window_open)
+        window_refresh += cycle - refresh_begin;
     end
+  endfunction
+
+  // A refresh costs the cycles from its PRECHARGE ALL, if any, to the next READ or WRITE
+  function automatic void refresh_accounting(logic [2:0] command);
     if (command == 3'b010 && a[10]) begin
       precharge_all_pending = 1'b1;
       precharge_all_cycle = cycle;
@@ -120,6 +202,7 @@ module memory_monitor (
         refresh_begin = precharge_all_pending ? precharge_all_cycle : cycle;
       refresh_pending = 1'b1;
       precharge_all_pending = 1'b0;
+      group_open = 1'b0;
     end else if (command == 3'b100 || command == 3'b101) begin
       precharge_all_pending = 1'b0;
     end
@@ -172,16 +255,19 @@ module memory_monitor (
     logic [2:0] command;
     cycle++;
     command = {ras_n, cas_n, we_n};
-    if (!cs_n && command != 3'b111) begin
+    if (armed && !cs_n && command != 3'b111) begin
+      history.push_back($sformatf("sdram command at cycle %0d: %03b bank %0d address %03h", cycle, command, ba, a));
+      if (history.size() > HISTORY)
+        void'(history.pop_front());
       refresh_accounting(command);
       case (command)
         3'b011: open_row[ba] = int'(a);
         3'b100: begin
-          burst(1'b1);
+          burst(1'b0);
           write_burst(int'(ba), open_row[ba] * 256 + int'(a[7:0]));
         end
         3'b101: begin
-          burst(1'b0);
+          burst(1'b1);
           read_burst(int'(ba), open_row[ba] * 256 + int'(a[7:0]));
         end
         default: ;

@@ -1,7 +1,8 @@
 module output_checker #(
   parameter int OUTPUT = 0
 ) (
-  input logic clk
+  input logic clk,
+  input logic chip_rst_n
 );
   import sdi_phy_pkg::*;
 
@@ -51,6 +52,8 @@ module output_checker #(
   bit       allow_black;                     // black lines are no error while set
   bit       checking;                        // cleared where the bench expects a broken stream
   bit       line_error;
+  bit       reset_seen = 1'b0;
+  bit       armed = 1'b0;                    // outputs are judged from the first reset release on
 
   initial begin
     synced = 1'b0;
@@ -70,7 +73,16 @@ module output_checker #(
     allow_black = 1'b1;
     checking = 1'b1;
     enabled = 1'b0;
+    disabled_samples = 0;
+    line = 0;
   end
+
+  always @(negedge chip_rst_n)
+    reset_seen = 1'b1;
+
+  always @(posedge chip_rst_n)
+    if (reset_seen)
+      armed = 1'b1;
 
   function automatic void fail(string message);
     errors++;
@@ -341,7 +353,7 @@ module output_checker #(
 
   // SAMPLE STREAM
   function automatic void take(bit enable, bit [9:0] data);
-    if (!checking) begin
+    if (!checking || !armed) begin
       lose_sync();
       return;
     end

@@ -38,24 +38,25 @@ package sdi_phy_pkg;
   bit  tx_locked = 1'b0;
 
   // RECEIVE GENERATORS
-  bit  lane_started[3];
-  int  generator_line[3];
-  int  generator_sample[3];
-  int  generator_frame[3];
-  int  frame_lines[3];                       // lines of the frame being sent
-  int  line_adjust[3];                       // next frame: -1 one line short, +1 one line long
-  int  line_counter[3];                      // line within the frame being sent, from 0
-  bit  [15:0] crc_active[3];
-  bit  [15:0] crc_full[3];
-  bit  [15:0] last_active_crc[3];
-  bit  [15:0] last_full_crc[3];
-  bit  last_crc_valid[3];
-  bit  field_partial[3];
-  bit  send_invalid_flags[3];                // next packet goes out with its valid flags clear
-  int  corrupt_active_fields[3];             // fields still to get a bad active sample
-  int  corrupt_blanking_fields[3];           // fields still to get a bad sample in HANC of an active line
-  int  corrupted_fields_active[3];
-  int  corrupted_fields_blanking[3];
+  // Every variable starts from a stated value, because runs on netlists fill the others at random
+  bit  lane_started[3] = '{1'b0, 1'b0, 1'b0};
+  int  generator_line[3] = '{1, 1, 1};
+  int  generator_sample[3] = '{0, 0, 0};
+  int  generator_frame[3] = '{0, 0, 0};
+  int  frame_lines[3] = '{0, 0, 0};          // lines of the frame being sent
+  int  line_adjust[3] = '{0, 0, 0};          // next frame: -1 one line short, +1 one line long
+  int  line_counter[3] = '{0, 0, 0};         // line within the frame being sent, from 0
+  bit  [15:0] crc_active[3] = '{16'h0, 16'h0, 16'h0};
+  bit  [15:0] crc_full[3] = '{16'h0, 16'h0, 16'h0};
+  bit  [15:0] last_active_crc[3] = '{16'h0, 16'h0, 16'h0};
+  bit  [15:0] last_full_crc[3] = '{16'h0, 16'h0, 16'h0};
+  bit  last_crc_valid[3] = '{1'b0, 1'b0, 1'b0};
+  bit  field_partial[3] = '{1'b1, 1'b1, 1'b1};
+  bit  send_invalid_flags[3] = '{1'b0, 1'b0, 1'b0};  // next packet goes out with its valid flags clear
+  int  corrupt_active_fields[3] = '{0, 0, 0};        // fields still to get a bad active sample
+  int  corrupt_blanking_fields[3] = '{0, 0, 0};      // fields still to get a bad sample in HANC of an active line
+  int  corrupted_fields_active[3] = '{0, 0, 0};
+  int  corrupted_fields_blanking[3] = '{0, 0, 0};
   bit  [9:0] corruption_mask = 10'h004;
   bit  corrupted[longint];                   // key: source, frame, line, sample
   bit  [9:0] edh_sent[longint];              // received packets, as the frame store keeps them
@@ -72,7 +73,7 @@ package sdi_phy_pkg;
   } line_record_t;
 
   line_record_t line_log[$];
-  realtime      line_start[3];
+  realtime      line_start[3] = '{0.0, 0.0, 0.0};
 
   // Whole frames, and frames cut short or long, keyed by source and frame number
   bit  frame_whole[int];
@@ -93,8 +94,8 @@ package sdi_phy_pkg;
   // TRANSMIT CAPTURE
   localparam int TX_RING = 64;
   logic [10:0] tx_ring [3][TX_RING];         // {TXi_ENABLE, TXi_DATA}
-  int unsigned tx_written [3];
-  int unsigned tx_read [3];
+  int unsigned tx_written [3] = '{0, 0, 0};
+  int unsigned tx_read [3] = '{0, 0, 0};
 
   // PICTURE
   function automatic int frame_key(int source, int frame);
@@ -191,7 +192,7 @@ package sdi_phy_pkg;
 
   // Ten bits at once, since a sample fits the register
   bit [15:0] crc_table [1024];
-  bit        crc_table_ready;
+  bit        crc_table_ready = 1'b0;
 
   function automatic bit [15:0] crc_update(bit [15:0] crc, bit [9:0] value);
     if (!crc_table_ready) begin

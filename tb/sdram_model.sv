@@ -1,5 +1,6 @@
 module sdram_model (
   input  logic        clk,
+  input  logic        chip_rst_n,
   input  logic        cke,
   input  logic        cs_n,
   input  logic        ras_n,
@@ -62,6 +63,8 @@ module sdram_model (
   int          violations;
   int          writes;
   int          reads;
+  bit          reset_seen = 1'b0;
+  bit          armed = 1'b0;
 
   // Read data due on a given cycle, and the cycles on which the chip sends write data
   logic [31:0] read_due [int];
@@ -79,10 +82,29 @@ module sdram_model (
     dq_drive = 1'b0;
     dq_out = 32'h0;
     violations = 0;
+    writes = 0;
+    reads = 0;
+    for (int b = 0; b < 4; b++) begin
+      bank_open[b] = 1'b0;
+      open_row[b] = 0;
+    end
     expect_initialization();
   end
 
-  // Called by the bench when the chip is reset, because the chip then starts the power-up sequence again
+  // RESET
+  // Commands are judged only once the chip's reset has been asserted and released, and every release
+  // starts the power-up sequence again
+  always @(negedge chip_rst_n) begin
+    reset_seen = 1'b1;
+    armed = 1'b0;
+  end
+
+  always @(posedge chip_rst_n)
+    if (reset_seen) begin
+      expect_initialization();
+      armed = 1'b1;
+    end
+
   function automatic void expect_initialization();
     for (int b = 0; b < 4; b++) begin
       last_activate[b] = NEVER;
@@ -279,12 +301,11 @@ module sdram_model (
   // CLOCK EDGE
   always @(posedge clk) begin
     cycle++;
-    if (refresh_armed && cycle - refresh_interval_start == T_REFI_MAX + 1)
+    if (armed && refresh_armed && cycle - refresh_interval_start == T_REFI_MAX + 1)
       violation($sformatf("no refresh for %0d cycles", T_REFI_MAX + 1));
-    if (!cke) begin
-      if (mode_set_done)
-        violation("CKE low after initialization");
-    end else if (!cs_n)
+    if (armed && !cke && mode_set_done)
+      violation("CKE low after initialization");
+    else if (armed && cke && !cs_n)
       execute(command_t'({ras_n, cas_n, we_n}));
 
     // Write data sampled on its edge
