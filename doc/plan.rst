@@ -282,6 +282,23 @@ Mword/s). A row change between two reads of one source costs 4 cycles, which
 the 4.4 spare cycles cover. A 512-word buffer holds 60.7 us of one stream, far
 above the two rounds (2 us) that a port can wait.
 
+Round boundaries are not visible at the pins, so the bench's figure
+``round_cycles_max`` is taken from the arbiter's own measure. It is
+``ROUND_MAX`` read at the end of the six-line window, the longest six-burst
+round since reset, plus the refresh share seen at the pins over the window. At
+full rate most rounds of the window are cut short by demand into rounds of
+writes and rounds of reads, so ``ROUND_MAX`` is not cleared at the window's
+start. A refresh costs the cycles from its PRECHARGE ALL to the next READ or
+WRITE, and the share is their sum divided by the rounds in the window. The
+rounds are counted from below, as the largest of the window's bursts divided
+by six, the writes to any one bank and the writes that follow a read, so the
+share is never understated. The bench also checks rounds at the pins. Writes
+go first, so a write that follows a read starts a round. Where six bursts lie
+between two such writes, each burst comes at the first cycle that the SDRAM
+allows after the one before (8 cycles, 11 from a read to a write, 12 or 13 when
+their bank changes row) and no refresh lies between them, the round has no idle
+cycle and must span at most 56 cycles.
+
 SDRAM controller
 ================
 
