@@ -76,6 +76,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join chain segments on different clock branches, so that shift data is held half a cycle at each change"
 
+# Synthesis recodes the arbiter's next-burst kind and lane and its round
+# positions, and drops the low bits of the buffer levels and free counts that
+# only threshold compares read. The equivalence check proves the netlist
+# equal to the RTL; the rtl check cannot pair these registers by name.
+[[retimed]]
+registers = ["u_core.u_arbiter.next_kind_q", "u_core.u_arbiter.next_lane_q", "u_core.u_arbiter.position_q",
+             "u_core.u_arbiter.ing_level_q", "u_core.u_arbiter.pla_free_q"]
+reason = "synthesis recodes the arbiter's next-burst kind, lane and round positions and drops unread level bits; the equivalence check proves the netlist"
+
 # POWER
 # The PHY's analog supplies pass their analog pads to the macro and join no
 # core rail, so each is fed at its pad. A query of the routed layout of 13:56
