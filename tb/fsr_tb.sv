@@ -982,7 +982,11 @@ module fsr_tb;
     bring_up(3'b101, 3'b111, 3'b000, 32'h0000_0000, 3'b111);
     set_checking(1'b1);
     measure_window(6, 3'b101);
-    $display("one source on three outputs, lane 1 idle: figure %.2f", round_figure());
+    if (window_round_max == 0)
+      $display("one source on three outputs, lane 1 idle: no round holds six bursts, refresh share %.2f",
+               u_monitor.refresh_share());
+    else
+      $display("one source on three outputs, lane 1 idle: figure %.2f", round_figure());
     if (round_figure() > 56.0)
       fail("a round with one source on three outputs and a lane idle exceeds 56 cycles");
     check_identical(0, 1, 0.0, $realtime);
