@@ -41,16 +41,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # SCAN DATA
-# Flops become scan flops after the floorplan, so a synthesized netlist has
-# no scan data pins and takes no exception here.
-set scan_data_pins [get_pins -quiet */SCD]
-if {[llength $scan_data_pins] > 0} {
-    # Case analysis stops at the scan flops' inner muxes, so their scan data
-    # pins would still be timed, from the scan inputs and along the chains
-    # across clock domains that only test mode joins. A scan data pin is
-    # sampled only while scan_en is 1, so these paths are timed in shift mode.
-    set_false_path -to $scan_data_pins
-}
+# Case analysis stops at the scan flops' inner muxes, so the setup and hold
+# checks of their scan data pins would still be timed, from the scan inputs
+# and along the chains across clock domains that only test mode joins. A
+# scan data pin is sampled only while scan_en is 1, so those checks are
+# disabled here and timed in shift mode.
+set_disable_timing -from CLK -to SCD [get_lib_cells {*/sg13g2_sdfrbpq_1 */sg13g2_sdfrbpq_2 */sg13g2_sdfrbp_1 */sg13g2_sdfrbp_2}]
 
 # SDRAM
 # Address, command, masks and write data are launched by clk_mem and timed
