@@ -25,9 +25,11 @@ create_generated_clock -name clk_mem -source [get_ports clk_core] -master_clock 
 
 # The memory clock stops the scan clock at the mux output, so a second clock
 # carries the scan clock on from there. It is created only once the trees
-# stand, because two clocks on one mux output stop the tree builder.
+# stand, because two clocks on one mux output stop the tree builder. It is
+# combinational, so that its latency runs through the mux's test input and
+# not through the divider register, which added 3 ns to its hold checks.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    create_generated_clock -name clk_mem_scan -source [get_ports clk_core] -master_clock clk_scan -divide_by 1 -add \
+    create_generated_clock -name clk_mem_scan -source [get_ports clk_core] -master_clock clk_scan -divide_by 1 -combinational -add \
         [get_pins u_core/u_clock_reset/u_mem_clock_mux/u_mux/X]
 }
 
@@ -99,14 +101,16 @@ set_output_delay -clock clk_spi -max 50.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
 # SCAN AND TEST PINS
-# The tester sets test_mode ahead of the scan clock and holds it, and sign-off
-# holds it by case analysis in each mode. Here it is timed as a test input,
-# which also bounds the test enables of the clock gates.
-set test_inputs [get_ports {test_mode scan_en spi_cs_n spi_mosi sdram_dq[*]}]
+set test_inputs [get_ports {scan_en spi_cs_n spi_mosi sdram_dq[*]}]
 set_input_delay -clock clk_scan -max 16.0 -add_delay $test_inputs
 set_input_delay -clock clk_scan -min 0.0 -add_delay $test_inputs
-# test_mode never changes while a clock runs, so no hold or removal check
-# starts at it.
+
+# The tester sets test_mode before the scan clock starts and holds it, and
+# sign-off holds it by case analysis in each mode. Here it is taken as
+# settled at the scan clock's edge, which bounds its paths to the resets,
+# the clock gates' test enables and the pads.
+set_input_delay -clock clk_scan 0.0 [get_ports test_mode]
+# It never changes while a clock runs, so no hold or removal check starts at it.
 set_false_path -hold -from [get_ports test_mode]
 
 # irq keeps its bound from every clock (below), which is tighter than the
@@ -134,6 +138,10 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 8.333 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
+
+# In test mode every reset synchronizer passes the pad, so nothing that the
+# scan clock launches reaches a reset through a synchronizer's own flops.
+set_false_path -from [get_clocks -quiet {clk_scan clk_mem_scan}] -through [get_pins *_reset_sync/u_mux/A0]
 
 # CLOCK DOMAIN CROSSINGS
 # The receive, transmit and SPI clocks are asynchronous to the core family
