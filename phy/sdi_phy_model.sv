@@ -101,6 +101,13 @@ module sdi_phy (
 
   assign TX_LOCKED = sdi_phy_pkg::tx_locked && reference_seen;
 
+  // INPUT PINS
+  always @* begin
+    sdi_phy_pkg::rx_enable_pin = '{RX0_ENABLE, RX1_ENABLE, RX2_ENABLE};
+    sdi_phy_pkg::tx_enable_pin = '{TX0_ENABLE, TX1_ENABLE, TX2_ENABLE};
+    sdi_phy_pkg::tx_data_pin = '{TX0_DATA, TX1_DATA, TX2_DATA};
+  end
+
   // TRANSMIT CAPTURE
   always @(posedge TX_CLK) begin
     sdi_phy_pkg::tx_capture(0, TX0_ENABLE, TX0_DATA);

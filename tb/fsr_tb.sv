@@ -94,6 +94,10 @@ module fsr_tb;
     .AVSS_TX     (AVSS_TX)
   );
 
+  // Weak highs show which data pads the chip leaves undriven in test mode. In
+  // operation nothing reads the bus while no side drives it.
+  pullup u_dq_pull [31:0] (sdram_dq);
+
   // BENCH PARTS
   sdram_model u_sdram (
     .clk        (sdram_clk),
@@ -873,6 +877,7 @@ module fsr_tb;
   task automatic run_spi();
     logic [31:0] value;
     int unused [7] = '{'h000b, 'h001c, 'h001f, 'h002c, 'h0030, 'h00ff, 'h7fff};
+    int slot_aliases [7] = '{'h0180, 'h0300, 'h0500, 'h0901, 'h1102, 'h2103, 'h4104};
     chip_reset();
     expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID in the first transaction after reset");
     expect_register(IRQ_STATUS, 32'h0, 32'hffff_ffff, "IRQ_STATUS before the SDRAM is ready");
@@ -902,6 +907,14 @@ module fsr_tb;
       write_register(SLOT + k, 32'hffff_fff0 | 32'(k + 7));
     for (int k = 0; k < 8; k++)
       expect_register(SLOT + k, 32'(k + 7), 32'hffff_ffff, "slot entry written");
+
+    // Addresses that differ from the slot page in one high bit
+    foreach (slot_aliases[i]) begin
+      write_register(slot_aliases[i], 32'h0000_0003);
+      expect_register(slot_aliases[i], 32'h0, 32'hffff_ffff, "address beside the slot page");
+    end
+    for (int k = 0; k < 8; k++)
+      expect_register(SLOT + k, 32'(k + 7), 32'hffff_ffff, "slot entry after writes beside the slot page");
 
     // Read-only, counters and unused addresses
     write_register(ID, 32'h0);
@@ -935,6 +948,12 @@ module fsr_tb;
     // Counters clear on any write
     write_register(ROUND_MAX, 32'h1234);
     expect_register(ROUND_MAX, 32'h0, 32'hffff_ffff, "ROUND_MAX after a clear");
+    for (int n = 0; n < 3; n++) begin
+      write_register(EDH_COUNT + n, 32'hffff_ffff);
+      expect_register(EDH_COUNT + n, 32'h0, 32'hffff_ffff, "EDH_COUNT after a clear");
+      write_register(FRAME_CNT + n, 32'hffff_ffff);
+      expect_register(FRAME_CNT + n, 32'h0, 32'hffff_ffff, "FRAME_CNT after a clear");
+    end
 
     // Reset brings every register back
     chip_reset();
@@ -1031,6 +1050,53 @@ module fsr_tb;
       fail($sformatf("IRQ_STATUS 0x%08h flags ports that the table serves", flags));
   endtask
 
+  // TEST MODE
+  task automatic expect_phy_inputs(input logic [2:0] enables, input string what);
+    for (int lane = 0; lane < 3; lane++) begin
+      if (rx_enable_pin[lane] !== enables[lane] || tx_enable_pin[lane] !== enables[lane])
+        fail($sformatf("%s: PHY lane %0d sees RX_ENABLE %b and TX_ENABLE %b, expected %b", what, lane,
+                       rx_enable_pin[lane], tx_enable_pin[lane], enables[lane]));
+    end
+  endtask
+
+  task automatic run_test_mode();
+    chip_reset();
+    expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID before test mode");
+    rx_locked = '{1'b1, 1'b1, 1'b1};
+    tx_locked = 1'b1;
+    write_register(CONTROL, 32'h0000_0077);
+    expect_phy_inputs(3'b111, "lanes and outputs enabled");
+    if (sdram_dq[31:16] !== 16'hffff)
+      fail($sformatf("sdram_dq[31:16] driven to 0x%04h with the SDRAM idle", sdram_dq[31:16]));
+
+    // Scan configuration, capture and then shift
+    test_mode = 1'b1;
+    for (int shift = 0; shift < 2; shift++) begin
+      scan_en = 1'(shift);
+      #(1us);
+      expect_phy_inputs(3'b000, shift ? "scan shift" : "scan capture");
+      for (int lane = 0; lane < 3; lane++)
+        if (tx_data_pin[lane] !== 10'h000)
+          fail($sformatf("PHY lane %0d sees TX_DATA 0x%03h in test mode", lane, tx_data_pin[lane]));
+      if (sdram_dq[15:0] !== 16'hffff)
+        fail($sformatf("sdram_dq[15:0] driven to 0x%04h in test mode, where they are scan inputs",
+                       sdram_dq[15:0]));
+      if (sdram_dq[31:16] !== 16'h0000)
+        fail($sformatf("sdram_dq[31:16] read 0x%04h in test mode, expected the unstitched chain ends at 0",
+                       sdram_dq[31:16]));
+    end
+
+    // Back to operation
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    chip_reset();
+    expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID after test mode");
+    expect_register(CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after test mode and reset");
+    expect_phy_inputs(3'b000, "reset after test mode");
+    write_register(CONTROL, 32'h0000_0077);
+    expect_phy_inputs(3'b111, "lanes and outputs enabled after test mode");
+  endtask
+
   // FINISH
   task automatic finish_run();
     int errors;
@@ -1062,6 +1128,7 @@ module fsr_tb;
       "spi": run_spi();
       "short_frames": run_short_frames();
       "slots": run_slots();
+      "test_mode": run_test_mode();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -37,6 +37,11 @@ package sdi_phy_pkg;
   real tx_period_ns = 37.037;
   bit  tx_locked = 1'b0;
 
+  // PHY INPUTS, AS THE MACRO SEES THEM
+  bit       rx_enable_pin[3] = '{1'b0, 1'b0, 1'b0};
+  bit       tx_enable_pin[3] = '{1'b0, 1'b0, 1'b0};
+  bit [9:0] tx_data_pin[3] = '{10'h000, 10'h000, 10'h000};
+
   // RECEIVE GENERATORS
   // Every variable starts from a stated value, because runs on netlists fill the others at random
   bit  lane_started[3] = '{1'b0, 1'b0, 1'b0};
