@@ -10,10 +10,10 @@ clock checks on each routed DEF::
     make place cts route gds
     signoff run signoff/fsr_chip.toml --only slack,electrical,clocks --out build/signoff/route
 
-Four layouts decided something. Runs 1 to 3 were built from an empty
-results folder, and run 4 repeats only the ECO stage on the routed database
-of run 3. The netlist of run 3 is a later synthesis than that of runs 1 and
-2, with the RTL changes that landed in between.
+Five layouts decided something. Runs 1, 2, 3 and 5 were built from an
+empty results folder, and run 4 repeats only the ECO stage on the routed
+database of run 3. Runs 3 and 5 take later syntheses than runs 1 and 2, with
+the RTL changes that landed in between.
 
 What stood from the start
 =========================
@@ -86,35 +86,52 @@ buffer that the repair had added for slew. In run 4 the ECO stage moves such
 scan loads behind small buffers of their own, and every SDRAM output meets
 its budget at all three corners, the worst by 2 ps at the slow corner.
 
+Run 5: one pin for each port
+============================
+
+A layout check of run 4 (``--only routing,antenna,placement,macros,grid``)
+stopped on the ports::
+
+    error rules: openroad exited with 1: [ERROR DRT-0302] Unsupported multiple pins on bterm AVDD_RX
+    fail top_layer: 82 nets above Metal5: AVDD_RX on TopMetal2 at 1803.000 2460.000 um, ...
+
+The pad ring's terminal command had given each port one pin on its bond
+pad and another on its pad, both on TopMetal2. The pad ring now gives each
+port a single pin on the Metal5 shape of its pad's outer pin. In run 5 the
+routing check passes every item: no opens among 39,402 signal nets, no
+shorts, no rule violations, nothing above Metal5.
+
 Figures
 =======
 
 Sign-off figures at the slow corner, unless a row names another corner.
 
-======================================  =======  =======  =======  =======
-Check                                   Run 1    Run 2    Run 3    Run 4
-======================================  =======  =======  =======  =======
-functional setup, WNS (ns)              -17.672  -18.578  -0.751   -0.751
-functional setup, failing endpoints     533      794      640      639
-SDRAM outputs, WNS (ns)                 -1.845   -0.998   -0.332   +0.002
-SDRAM outputs, failing endpoints        27       31       3        0
-functional hold, fast (ns)              +0.056   +0.047   +0.035   +0.035
-shift setup (ns)                        -0.396   -0.873   +0.377   +0.379
-shift recovery (ns)                     -2.797   -3.926   +1.513   +1.484
-shift hold (ns)                         -2.476   -2.519   -2.130   -2.129
-DQ pad pins over 10 pF                  32       32       32       32
-clock latency, clk_mem (ns)             4.936    5.621    4.289    4.290
-largest skew between registers (ns)     0.800    0.862    0.823    0.813
-global-route overflow (edges)           73       39       59       59
-router violations                       0        0        0        0
-======================================  =======  =======  =======  =======
+======================================  =======  =======  =======  =======  =======
+Check                                   Run 1    Run 2    Run 3    Run 4    Run 5
+======================================  =======  =======  =======  =======  =======
+functional setup, WNS (ns)              -17.672  -18.578  -0.751   -0.751   -0.519
+functional setup, failing endpoints     533      794      640      639      700
+SDRAM outputs, WNS (ns)                 -1.845   -0.998   -0.332   +0.002   -0.098
+SDRAM outputs, failing endpoints        27       31       3        0        1
+functional hold, fast (ns)              +0.056   +0.047   +0.035   +0.035   -0.001
+shift setup (ns)                        -0.396   -0.873   +0.377   +0.379   +0.691
+shift recovery (ns)                     -2.797   -3.926   +1.513   +1.484   -0.091
+shift hold (ns)                         -2.476   -2.519   -2.130   -2.129   -2.124
+DQ pad pins over 10 pF                  32       32       32       32       32
+clock latency, clk_mem (ns)             4.936    5.621    4.289    4.290    4.178
+largest skew between registers (ns)     0.800    0.862    0.823    0.813    0.814
+global-route overflow (edges)           73       39       59       59       49
+router violations                       0        0        0        0        0
+======================================  =======  =======  =======  =======  =======
 
-The functional setup of runs 3 and 4 is read with constraints that no
+The functional setup of runs 3 to 5 is read with constraints that no
 longer time the scan data pins in functional mode, a change that was still
-open in the working tree, so its endpoint count is not comparable with runs
-1 and 2.
-What fails there is the crossing from ``u_registers.standard_q`` into the
-playout unpackers, 0.75 ns over its 8.333 ns bound.
+open in the working tree at run 3, so its endpoint count is not comparable
+with runs 1 and 2. What fails there is the crossing from
+``u_registers.standard_q`` into the playout unpackers, 0.52 ns over its
+8.333 ns bound in run 5. Run 5 also misses by under 0.1 ns at three single
+endpoints: one data output (``sdram_dq[22]``), the hold of one SRAM address
+pin at the fast corner, and the recovery of one register in shift.
 
 Open
 ====
@@ -126,7 +143,19 @@ Open
   path started at a port.
 - The 32 data pads see 10.39 pF at their pad pins, the board's 10 pF and the
   pad's own input capacitance, over the 10 pF that their tables reach.
-- The functional crossing bound from ``standard_q`` misses by 0.75 ns.
-- The kit's DRC and LVS decks were not run on these layouts, nor
-  sign-off's routing, antenna and power checks. The GDS has no active or
-  poly fill, so the density rules will fail.
+- The functional crossing bound from ``standard_q`` misses by 0.52 ns.
+- Run 5 names the PHY's analog supply nets as the synthesis before it did
+  (``_00841_`` and so on), so sign-off's grid check finds none of the feed
+  points, which carry the names that synthesis keeps now.
+- We did not run the kit's DRC and LVS decks ourselves. A full sign-off
+  run in the workspace read the GDS of run 2: its back-end rules found only
+  the 1,372 Pad.fR markers of the kit's bond pads against their pads, which
+  sign-off does not count, and its front-end rules nothing. The density
+  rules failed: global Activ, Metal1 and Metal2 under 35% (AFil.g, M1.j,
+  M2.j) and 4 to 11 windows of 800 um under 25% on each of Metal1 to Metal5
+  (MxFil.h). The extra rules found 84 TM1Fil.b and 84 TM2Fil.b markers,
+  all along the PHY's east edge, where the PHY's own top-metal fill and the
+  chip's come within 3 um.
+- The GDS has no active or poly fill. The kit's script for it was stopped
+  after 17 minutes at 21 GB on this die.
+- Power and IR drop were not run.

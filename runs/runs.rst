@@ -3,8 +3,8 @@ Runs
 ====
 
 Each row is a routed layout judged by sign-off's timing and electrical
-checks (``--only slack,electrical,clocks``). Runs 1 to 3 were built from an
-empty results folder, and run 4 is the ECO stage of its commit on the
+checks (``--only slack,electrical,clocks``). Runs 1, 2, 3 and 5 were built from
+an empty results folder, and run 4 is the ECO stage of its commit on the
 routed database of run 3. WNS and TNS are functional setup at
 the slow corner, hold is functional hold at the fast corner. Overflow counts
 the global-route gcell edges over the derated capacity (none exceeded the
@@ -19,4 +19,5 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 2    c3e7a3a  sealed GDS      -18.578    -452.2      +0.047    39        0    665,224      001-first-route.rst
 3    f71c1d7  sealed GDS      -0.751     -271.5      +0.035    59        0    665,123      001-first-route.rst
 4    9cb54b6  sealed GDS      -0.751     -271.5      +0.035    59        0    665,123      001-first-route.rst
+5    0f6436f  sealed GDS      -0.519     -172.0      -0.001    49        0    665,123      001-first-route.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
