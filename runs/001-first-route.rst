@@ -46,9 +46,10 @@ runs without that extraction, and sign-off extracts the layout itself.
 Run 1 to run 2: spreading the port logic
 ========================================
 
-Global routing of run 1 left 73 gcell edges over the derated capacity, all
-horizontal and all in the band between the buffer rows, where the packers,
-unpackers and the 32-bit buses meet. The placer had packed that logic to its
+Global routing of run 1 left 73 gcell edges over the derated capacity,
+mostly horizontal (65 of its 85 congestion markers) and all in the band
+between the buffer rows, where the packers, unpackers and the 32-bit buses
+meet. The placer had packed that logic to its
 target density of 0.45 while the core as a whole is 16% full. At 0.35 the
 count fell to 39, and the worst SDRAM output path gained 0.85 ns from
 shorter wires. Shift-mode recovery lost 1.1 ns, since the flow did not yet
