@@ -10,9 +10,8 @@ include tools/flow-tools.mk
 
 # The netlist comes from synthesis outside the flow, so the flow's own
 # synthesis targets are marked as made (-o) and never run. The platform
-# holds every repair to cells of the same footprint, which kept the SDRAM
-# output enables from being sized up; the setting is lifted here because
-# the platform's own value overrides the design's.
+# holds every repair to cells of the same footprint. That is lifted here,
+# on the command line, because the platform's value overrides the design's.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
