@@ -21,3 +21,29 @@ include scripts/checks.mk
 help:
 	@echo "make sim | synth | floorplan | place | route | gds | signoff | model | ci"
 .PHONY: help
+
+# CONTINUOUS INTEGRATION
+# Bench and mutants, synthesis, the flow through placement with its own stop
+# checks, equivalence of the placed netlist with the RTL, early sign-off on
+# the placed layout, and the floorplan and scan targets.
+CI_DIR = $(BUILD)/ci
+CI_THREADS ?= 8
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/bench
+
+ci-place: synth
+	$(MAKE) place check-floorplan
+
+ci-equiv:
+	mkdir -p $(CI_DIR)
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_NETLIST=$(CI_DIR)/placed.v $(ROUTER_SCRIPT) scripts/write_netlist.tcl \
+	  > $(CI_DIR)/netlist.log 2>&1 || { tail -5 $(CI_DIR)/netlist.log; exit 1; }
+	$(MAKE) equiv EQUIV_NETLIST=$(CI_DIR)/placed.v EQUIV_DIR=$(realpath $(BUILD))/ci/equiv
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
+
+ci: ci-bench ci-place ci-equiv ci-early
+
+.PHONY: ci ci-bench ci-place ci-equiv ci-early
