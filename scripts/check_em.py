@@ -105,6 +105,7 @@ def check_net(layout, library, path, net, report):
     faults = []
     segments = []
     through_vias = {}
+    pin_links = 0
     rows = 0
     with open(path) as stream:
         for number, row in enumerate(csv.reader(stream), 1):
@@ -126,6 +127,11 @@ def check_net(layout, library, path, net, report):
                 layer = library.layers.get(lower)
                 if not layer or layer["current"] is None:
                     return faults + [f"{path.name} line {number}: layer {lower} has no current limit"]
+                # A slanted segment is the solver's link from a grid node to a
+                # cell's supply pin, not drawn metal, so it has no width to judge.
+                if start[0] != end[0] and start[1] != end[1]:
+                    pin_links += 1
+                    continue
                 width = wire_width(index, lower, start, end)
                 if width is None:
                     return faults + [f"{path.name} line {number}: segment on {lower} lies on no wire of {net}"]
@@ -153,7 +159,7 @@ def check_net(layout, library, path, net, report):
     segments.sort(reverse=True)
     over = [segment for segment in segments if segment[0] > 1.0]
     worst = segments[0]
-    report.append(f"{net:8} {rows:8d} rows, {len(through_vias)} vias, worst {worst[4]:.3f} mA against "
+    report.append(f"{net:8} {rows:8d} rows, {pin_links} links to cell pins not judged, {len(through_vias)} vias, worst {worst[4]:.3f} mA against "
                   f"{worst[5]:.3f} mA on {worst[1]} at ({worst[2][0]:.2f} {worst[2][1]:.2f}), {worst[0]:.0%} of its limit")
     for ratio, layer, start, end, milliamps, limit in over[:10]:
         faults.append(f"{net} {layer} ({start[0]:.2f} {start[1]:.2f}) to ({end[0]:.2f} {end[1]:.2f}): "
