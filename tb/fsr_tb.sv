@@ -1089,8 +1089,13 @@ module fsr_tb;
     if (sdram_dq[31:16] !== 16'hffff)
       fail($sformatf("sdram_dq[31:16] driven to 0x%04h with the SDRAM idle", sdram_dq[31:16]));
 
-    // Scan configuration, capture and then shift
+    // Scan configuration, capture and then shift. The clock gates open in test
+    // mode, so CONTROL loads the SPI shift data on every clk_core edge. Select
+    // low and MOSI high fill it with ones, so that every lane and output enable
+    // reaches the PHY wrappers.
     test_mode = 1'b1;
+    u_spi.cs_n = 1'b0;
+    u_spi.mosi = 1'b1;
     for (int shift = 0; shift < 2; shift++) begin
       scan_en = 1'(shift);
       #(1us);
@@ -1107,6 +1112,8 @@ module fsr_tb;
     end
 
     // Back to operation
+    u_spi.cs_n = 1'b1;
+    u_spi.mosi = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     chip_reset();
