@@ -77,9 +77,17 @@ module memory_monitor (
 
   initial begin
     cycle = 0;
+    refresh_begin = 0;
     refresh_pending = 1'b0;
     precharge_all_pending = 1'b0;
+    precharge_all_cycle = 0;
     window_open = 1'b0;
+    window_bursts = 0;
+    window_writes = '{0, 0, 0, 0};
+    window_read_to_write = 0;
+    window_refresh = 0;
+    group_start = 0;
+    open_row = '{0, 0, 0, 0};
     group_open = 1'b0;
     group_bursts = 0;
     last_was_read = 1'b0;

@@ -75,6 +75,19 @@ module output_checker #(
     enabled = 1'b0;
     disabled_samples = 0;
     line = 0;
+    line_error = 1'b0;
+    frame_from_start = 1'b0;
+    frame_start_ns = 0.0;
+    segments = 0;
+    segment_source = '{0, 0};
+    segment_frame = '{0, 0};
+    segment_switched = 1'b0;
+    active_crc = 16'h0;
+    full_crc = 16'h0;
+    last_active_crc = 16'h0;
+    last_full_crc = 16'h0;
+    field_seen_whole = 1'b0;
+    last_field_whole = 1'b0;
   end
 
   always @(negedge chip_rst_n)
