@@ -29,7 +29,10 @@ flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Settings live in scripts and variables that the flow does not track, so
 # each call builds its stages anew.
+# The netlist's database is marked as made from a copy that the flow takes
+# to be old, so it is removed here, or a new netlist would never reach it.
 floorplan: flow-inputs
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) clean_floorplan clean_place
 	$(ORFS) floorplan
 
