@@ -12,8 +12,10 @@ clock checks on each routed DEF::
 
 Five layouts decided something. Runs 1, 2, 3 and 5 were built from an
 empty results folder, and run 4 repeats only the ECO stage on the routed
-database of run 3. Runs 3 and 5 take later syntheses than runs 1 and 2, with
-the RTL changes that landed in between.
+database of run 3. All five lay out the same netlist, the synthesis of
+13:07, although synthesis ran again several times during these runs. The
+flow marks its copy of the netlist as made, so the database built from it
+was never rebuilt (see Open).
 
 What stood from the start
 =========================
@@ -145,9 +147,13 @@ Open
 - The 32 data pads see 10.39 pF at their pad pins, the board's 10 pF and the
   pad's own input capacitance, over the 10 pF that their tables reach.
 - The functional crossing bound from ``standard_q`` misses by 0.52 ns.
-- Run 5 names the PHY's analog supply nets as the synthesis before it did
-  (``_00841_`` and so on), so sign-off's grid check finds none of the feed
-  points, which carry the names that synthesis keeps now.
+- Every run laid out the netlist of 13:07, because the flow kept the
+  database that it had first built from its netlist copy. The floorplan
+  stage now removes that database on every call. A layout of the current
+  netlist was started at the end of this work and is not in this record.
+  The stale netlist is also why run 5 names the PHY's analog supply nets
+  ``_00841_`` and so on, so that sign-off's grid check finds none of its
+  feed points, which carry the names that synthesis keeps now.
 - We did not run the kit's DRC and LVS decks ourselves. A full sign-off
   run in the workspace read the GDS of run 2: its back-end rules found only
   the 1,372 Pad.fR markers of the kit's bond pads against their pads, which
