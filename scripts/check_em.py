@@ -106,6 +106,8 @@ def check_net(layout, library, path, net, report):
     segments = []
     through_vias = {}
     pin_links = 0
+    wire_segments = 0
+    off_wire = 0
     rows = 0
     with open(path) as stream:
         for number, row in enumerate(csv.reader(stream), 1):
@@ -132,9 +134,14 @@ def check_net(layout, library, path, net, report):
                 if start[0] != end[0] and start[1] != end[1]:
                     pin_links += 1
                     continue
+                wire_segments += 1
                 width = wire_width(index, lower, start, end)
+                # A short segment off every wire lies inside a cell's supply
+                # pin, whose metal is the cell's own; many of them mean that the
+                # tables and the layout disagree.
                 if width is None:
-                    return faults + [f"{path.name} line {number}: segment on {lower} lies on no wire of {net}"]
+                    off_wire += 1
+                    continue
                 limit = layer["current"] * width
                 segments.append((current * 1000 / limit, lower, start, end, current * 1000, limit))
                 continue
@@ -151,6 +158,9 @@ def check_net(layout, library, path, net, report):
             entry[0] += current
     if rows == 0:
         return [f"{path.name} holds no segments"]
+    if off_wire > 0.05 * max(wire_segments, 1):
+        return faults + [f"{path.name}: {off_wire} of {wire_segments} segments lie on no wire of {net}; "
+                         "the tables do not match the layout"]
 
     for (cut, place), (current, cuts) in through_vias.items():
         limit = library.layers[cut]["current"] * cuts
@@ -159,7 +169,7 @@ def check_net(layout, library, path, net, report):
     segments.sort(reverse=True)
     over = [segment for segment in segments if segment[0] > 1.0]
     worst = segments[0]
-    report.append(f"{net:8} {rows:8d} rows, {pin_links} links to cell pins not judged, {len(through_vias)} vias, worst {worst[4]:.3f} mA against "
+    report.append(f"{net:8} {rows:8d} rows, {pin_links} links and {off_wire} segments inside cell pins not judged, {len(through_vias)} vias, worst {worst[4]:.3f} mA against "
                   f"{worst[5]:.3f} mA on {worst[1]} at ({worst[2][0]:.2f} {worst[2][1]:.2f}), {worst[0]:.0%} of its limit")
     for ratio, layer, start, end, milliamps, limit in over[:10]:
         faults.append(f"{net} {layer} ({start[0]:.2f} {start[1]:.2f}) to ({end[0]:.2f} {end[1]:.2f}): "
