@@ -10,9 +10,8 @@ files. Nothing was run. Every finding was confirmed and the plan was changed.
 A second reading of the plan and the requirements later raised six more cases
 (R1 to R6), which are kept here in the same form.
 
-The last column names the bench run (``+test=NAME``), model or sign-off check
-that covers the case. Where it says "planned", the run is not yet in the bench,
-and ``tb/pending`` or ``signoff/pending`` lists it.
+The last column names the bench run (``+test=NAME``), model, project check or
+sign-off check that covers the case. Misses stand in ``signoff/pending``.
 
 First review
 ============
@@ -33,7 +32,7 @@ First review
      - serious
      - The controller waits out tWR, tRP and tRCD for the row change in one
        bank. The missing burst frees 8 cycles against about 5.
-     - round scheduler model; ``shared_source`` run
+     - round scheduler model; ``slots`` run (one source on three outputs, lane 1 idle)
    * - 2
      - Input slightly slow, offset 2. At output frame start the rule repeats
        frame k-2, but the playout buffer already holds about 512 words of the
@@ -74,14 +73,15 @@ First review
      - serious
      - In test mode each domain's reset is the rst_n pad alone, lock terms
        masked.
-     - scan shift simulation with every LOCKED low (planned)
+     - scan shift simulation with every LOCKED low (``make check-scan``)
    * - 7
      - The 10 pF board load is above every kit output pad's Liberty
        max_capacitance at the slow corner, though the delay tables reach it.
      - serious
      - Pads are chosen by their tables and the output budget; their outside
        pins are listed for the board load as sign-off provides.
-     - sign-off electrical check (planned, after routing)
+     - sign-off electrical check; open at 10.39 pF against the pads'
+       10 pF tables (``signoff/pending``)
    * - 8
      - SPI mode 0 launching MISO on the falling edge gets 50 ns against a
        50 ns output delay.
@@ -101,7 +101,7 @@ First review
        half-written frame and show a torn frame with good EDH.
      - minor
      - A frame is complete only when its word count matches the standard.
-     - ``rejected_frames`` run
+     - ``short_frames`` run
    * - 11
      - Lanes locked at reset release fill their buffers in 60.7 us, before
        SDRAM initialization ends.
@@ -123,7 +123,8 @@ First review
      - minor
      - sdram_clk leaves from a cell placed with the address registers and
        balanced as a clk_mem sink.
-     - sign-off timing of the SDRAM ports (planned, after routing)
+     - sign-off timing of the SDRAM ports; met at slow after the output
+       enable ECO (run 4 of ``runs/runs.rst``)
 
 Second review
 =============
@@ -146,7 +147,7 @@ Second review
      - A rejected or abandoned frame is written over by the next one, from
        the same start address. Words beyond the standard's length are
        dropped.
-     - frame ownership model; ``rejected_frames`` run
+     - frame ownership model; ``short_frames`` run
    * - R2
      - TX_LOCKED drops for 100 ns during a round's reads. The buffer and the
        port state are reset, but a read burst already with the controller
@@ -187,4 +188,4 @@ Second review
      - Entries select the ports and the round boundary; the arbiter alone
        orders the bursts. Format, wrap, reset contents and repeated ports are
        specified.
-     - ``limits`` run with a reordered table
+     - ``slots`` run with a reordered table
