@@ -408,4 +408,55 @@ Size
 
 Cell counts are estimates. ``SLOT_ENTRIES`` is set after the first synthesis
 to bring the logic cells (with scan flops and clock gates, without synthesis
-buffers) nearest 31,000.
+buffers) nearest 31,000. Each entry costs 22 to 24 cells:
+
+==============  ===========
+SLOT_ENTRIES    Logic cells
+==============  ===========
+32              27,017
+64              27,682
+96              28,406
+128             29,157
+==============  ===========
+
+These are the first synthesis of the full RTL. We set 128, the largest
+accepted, and the design is still below the plan, so the planned size is
+corrected to about 29,600 logic cells: the synthesis of the current RTL at
+128 entries gives 29,578 logic cells with 6,807 registers and 33 clock gates,
+plus 1,564 synthesis buffers. Neither padding nor cutting was done.
+
+Pin budgets
+===========
+
+The SDRAM outputs are launched by I/O registers on clk_mem and sampled by the
+SDRAM on the rising edge of ``sdram_clk``, which is clk_mem inverted, half a
+cycle (8.33 ns) later. Less the SDRAM's 6.0 ns setup, 2.33 ns are left for the
+clock-to-output of the register and the difference of the two pad delays.
+The forwarded clock and the I/O registers share the clk_mem tree, so the pad
+delays cancel except for their load and OCV, which leaves about 1.3 ns for
+address and command and 1.0 ns for DQ at the slow corner. The data pads'
+enable arc alone takes 4.64 ns at 10 pF, so each pad's enable comes from its
+own gate beside the pad. Hold is met by half a cycle against the 1.0 ns
+required.
+
+Read data is valid at the pins from 7.5 ns after one SDRAM edge to 2.5 ns
+after the next, about 20.8 to 30 ns after the launching clk_mem edge with pad
+delays, and is captured on the clk_mem falling edge at 25 ns.
+
+The PHY's receive data is valid 15 ns after ``RXi_CLK``, which leaves about
+20 ns of the 37 ns period for the capture register; transmit data is
+required 18.5 ns before ``TX_CLK``, which leaves about 17 ns after the
+launching edge. SPI inputs arrive within 45% of the ``spi_sclk`` period and
+MISO must be valid 50% before the sampling edge; MISO is launched on the
+rising edge, one full period ahead of the host's sampling edge.
+
+Outline
+=======
+
+The pad ring sets the die. 40 pads of 80 um with their fillers on the south
+edge and 24 on the west, between corner cells, give a die of 3,846 x 2,565 um
+(9.87 mm2, aspect 1.50) with bond pads and seal ring, and a core of 3,156 x
+1,871 um (5.90 mm2). At 52% starting utilization the standard cells (about
+0.66 mm2 placed) and the six SRAMs and the PHY with its keep-out would need
+a core of about 2.5 mm2, so the pad ring governs by far. RTL freeze, at which
+the outline joins the limits, has not been declared yet.
