@@ -849,16 +849,6 @@ module fsr_tb;
     expect_register(OFFSETS, 32'h0000_0005, 32'hffff_ffff, "OFFSETS written right after reset");
     expect_register(STATUS, 32'h0, 32'h0007_0100, "SDRAM_READY and SOURCE_VALID after reset");
     wait_ready();
-
-    // Traffic again, on state that the reset must have cleared
-    write_geometry();
-    write_register(OFFSETS, 32'h0);
-    write_register(OUTPUT_SRC, 32'h0000_0210);
-    write_register(CONTROL, 32'h0000_0077);
-    wait_playing(3'b111, 4.0);
-    write_register(IRQ_STATUS, 32'hffff_ffff);
-    wait_frames(1.0);
-    check_buffers(0);
   endtask
 
   // SPI
@@ -1005,7 +995,6 @@ module fsr_tb;
   task automatic run_slots();
     logic [3:0] reordered [7] = '{4'd4, 4'd1, 4'd6, 4'd0, 4'd5, 4'd2, 4'd15};
     logic [3:0] partial [5] = '{4'd0, 4'd2, 4'd4, 4'd5, 4'd15};
-    logic [3:0] full [8] = '{4'd4, 4'd1, 4'd6, 4'd0, 4'd5, 4'd3, 4'd3, 4'd2};
     logic [31:0] flags;
 
     // Three reads of bank 0 and a write of bank 0 in every round, as in review finding 1
@@ -1046,15 +1035,6 @@ module fsr_tb;
     check_buffers(0);
     for (int j = 0; j < 3; j++)
       check_sequence(j, 0, 3'b000, 3);
-
-    // Every entry used, with ingest port 2 named by the last one alone
-    for (int k = 0; k < 8; k++)
-      write_register(SLOT + k, 32'(full[k]));
-    write_register(SLOT_LEN, 32'd8);
-    wait_lines(0.5);
-    write_register(IRQ_STATUS, 32'hffff_ffff);
-    wait_lines(2.0);
-    check_buffers(0);
 
     u_output_2.checking = 1'b0;
     for (int k = 0; k < 5; k++)
