@@ -104,28 +104,40 @@ port a single pin on the Metal5 shape of its pad's outer pin. In run 5 the
 routing check passes every item: no opens among 39,402 signal nets, no
 shorts, no rule violations, nothing above Metal5.
 
+Run 6: the current netlist
+==========================
+
+Run 6 lays out the synthesis of 15:47, the first since the netlist's
+database is rebuilt on every floorplan. Functional setup now passes at
+every corner (+1.047 ns at slow), since the static configuration is
+registered in each clock domain, and the grid check passes 19 of its 19
+items with the PHY's analog supplies under their own names. Seven data
+outputs miss at the slow corner (``dq_out_q[17]`` to ``sdram_dq[17]``,
+-0.408 ns), which the ECO stage did not reach; we have not yet found why.
+Its GDS was not finished with seal ring and fill before this record.
+
 Figures
 =======
 
 Sign-off figures at the slow corner, unless a row names another corner.
 
-======================================  =======  =======  =======  =======  =======
-Check                                   Run 1    Run 2    Run 3    Run 4    Run 5
-======================================  =======  =======  =======  =======  =======
-functional setup, WNS (ns)              -17.672  -18.578  -0.751   -0.751   -0.519
-functional setup, failing endpoints     533      794      640      639      700
-SDRAM outputs, WNS (ns)                 -1.845   -0.998   -0.332   +0.002   -0.098
-SDRAM outputs, failing endpoints        27       31       3        0        1
-functional hold, fast (ns)              +0.056   +0.047   +0.035   +0.035   -0.001
-shift setup (ns)                        -0.396   -0.873   +0.377   +0.379   +0.691
-shift recovery (ns)                     -2.797   -3.926   +1.513   +1.484   -0.091
-shift hold (ns)                         -2.476   -2.519   -2.130   -2.129   -2.124
-DQ pad pins over 10 pF                  32       32       32       32       32
-clock latency, clk_mem (ns)             4.936    5.621    4.289    4.290    4.178
-largest skew between registers (ns)     0.800    0.862    0.823    0.813    0.814
-global-route overflow (edges)           73       39       59       59       49
-router violations                       0        0        0        0        0
-======================================  =======  =======  =======  =======  =======
+======================================  =======  =======  =======  =======  =======  =======
+Check                                   Run 1    Run 2    Run 3    Run 4    Run 5    Run 6
+======================================  =======  =======  =======  =======  =======  =======
+functional setup, WNS (ns)              -17.672  -18.578  -0.751   -0.751   -0.519   +1.047
+functional setup, failing endpoints     533      794      640      639      700      0
+SDRAM outputs, WNS (ns)                 -1.845   -0.998   -0.332   +0.002   -0.098   -0.408
+SDRAM outputs, failing endpoints        27       31       3        0        1        7
+functional hold, fast (ns)              +0.056   +0.047   +0.035   +0.035   -0.001   +0.046
+shift setup (ns)                        -0.396   -0.873   +0.377   +0.379   +0.691   +0.985
+shift recovery (ns)                     -2.797   -3.926   +1.513   +1.484   -0.091   +3.366
+shift hold (ns)                         -2.476   -2.519   -2.130   -2.129   -2.124   -2.072
+DQ pad pins over 10 pF                  32       32       32       32       32       32
+clock latency, clk_mem (ns)             4.936    5.621    4.289    4.290    4.178    3.983
+largest skew between registers (ns)     0.800    0.862    0.823    0.813    0.814    0.768
+global-route overflow (edges)           73       39       59       59       49       33
+router violations                       0        0        0        0        0        0
+======================================  =======  =======  =======  =======  =======  =======
 
 The functional setup of runs 3 to 5 is read with constraints that no
 longer time the scan data pins in functional mode, a change that was still
@@ -146,14 +158,13 @@ Open
   path started at a port.
 - The 32 data pads see 10.39 pF at their pad pins, the board's 10 pF and the
   pad's own input capacitance, over the 10 pF that their tables reach.
-- The functional crossing bound from ``standard_q`` misses by 0.52 ns.
-- Every run laid out the netlist of 13:07, because the flow kept the
+- Seven SDRAM data outputs of run 6 miss by up to 0.41 ns at the slow
+  corner.
+- Runs 1 to 5 laid out the netlist of 13:07, because the flow kept the
   database that it had first built from its netlist copy. The floorplan
-  stage now removes that database on every call. A layout of the current
-  netlist was started at the end of this work and is not in this record.
-  The stale netlist is also why run 5 names the PHY's analog supply nets
-  ``_00841_`` and so on, so that sign-off's grid check finds none of its
-  feed points, which carry the names that synthesis keeps now.
+  stage now removes that database on every call. The stale netlist is also
+  why run 5 names the PHY's analog supply nets ``_00841_`` and so on, so
+  that sign-off's grid check finds none of its feed points.
 - We did not run the kit's DRC and LVS decks ourselves. A full sign-off
   run in the workspace read the GDS of run 2: its back-end rules found only
   the 1,372 Pad.fR markers of the kit's bond pads against their pads, which

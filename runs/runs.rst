@@ -3,9 +3,10 @@ Runs
 ====
 
 Each row is a routed layout judged by sign-off's timing and electrical
-checks (``--only slack,electrical,clocks``). Runs 1, 2, 3 and 5 were built from
-an empty results folder, and run 4 is the ECO stage of its commit on the
-routed database of run 3. WNS and TNS are functional setup at
+checks (``--only slack,electrical,clocks``). Runs 1, 2, 3, 5 and 6 were built
+from an empty results folder, and run 4 is the ECO stage of its commit on
+the routed database of run 3. Runs 1 to 5 lay out the first synthesis,
+run 6 the current one. WNS and TNS are functional setup at
 the slow corner, hold is functional hold at the fast corner. Overflow counts
 the global-route gcell edges over the derated capacity (none exceeded the
 real track count). DRC is the router's own count after detailed routing;
@@ -20,4 +21,5 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 3    f71c1d7  sealed GDS      -0.751     -271.5      +0.035    59        0    665,123      001-first-route.rst
 4    9cb54b6  sealed GDS      -0.751     -271.5      +0.035    59        0    665,123      001-first-route.rst
 5    0f6436f  sealed GDS      -0.519     -172.0      -0.001    49        0    665,123      001-first-route.rst
+6    ad64006  routed DEF      -0.408     -1.6        +0.046    33        0    714,436      001-first-route.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
