@@ -114,7 +114,7 @@ registered in each clock domain, and the grid check passes 19 of its 19
 items with the PHY's analog supplies under their own names. Seven data
 outputs miss at the slow corner (``dq_out_q[17]`` to ``sdram_dq[17]``,
 -0.408 ns), which the ECO stage did not reach; we have not yet found why.
-Its GDS was not finished with seal ring and fill before this record.
+Its GDS carries the seal ring and metal fill like the others.
 
 Figures
 =======

@@ -21,5 +21,5 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 3    f71c1d7  sealed GDS      -0.751     -271.5      +0.035    59        0    665,123      001-first-route.rst
 4    9cb54b6  sealed GDS      -0.751     -271.5      +0.035    59        0    665,123      001-first-route.rst
 5    0f6436f  sealed GDS      -0.519     -172.0      -0.001    49        0    665,123      001-first-route.rst
-6    ad64006  routed DEF      -0.408     -1.6        +0.046    33        0    714,436      001-first-route.rst
+6    ad64006  sealed GDS      -0.408     -1.6        +0.046    33        0    714,436      001-first-route.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
