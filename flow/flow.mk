@@ -107,3 +107,26 @@ gds: finish
 	  $(ECO_RESULTS)/6_sealed.gds
 
 .PHONY: eco finish gds
+
+# HAND-OFF VIEWS
+# The GDS with seal ring and fill, the final netlist and DEF, the SDC of each
+# mode, and the chip's abstract. The abstract is written by OpenROAD from the
+# DEF, because the router stopped with an internal error when asked for it.
+# Liberty timing models and SPEF of the chip are not written yet.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  phy/sdi_phy.lef
+
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	cp $(CHIP_GDS) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(HANDOFF_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(ECO_RESULTS)/6_final.def HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(VIEWER) -no_init -exit flow/handoff.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/abstract.log; exit 1; }
+
+.PHONY: handoff
