@@ -23,3 +23,6 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 5    0f6436f  sealed GDS      -0.519     -172.0      -0.001    49        0    665,123      001-first-route.rst
 6    ad64006  sealed GDS      -0.408     -1.6        +0.046    33        0    714,436      001-first-route.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
+
+The first full sign-off run, on the layout of run 2, is recorded in
+``002-first-signoff.rst``. No full sign-off run has been made on run 6.
