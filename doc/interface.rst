@@ -14,21 +14,33 @@ Pad ring
 94 pads. The pad order along each edge is fixed by the previous part's
 package.
 
-=======  ==============================================================================  =====
-Edge     Pads, in order                                                                   Count
-=======  ==============================================================================  =====
-south    west to east: ``sdram_dq[0..7]``, ``sdram_dqm[0]``, I/O pair, ``sdram_dq[8..15]``,  40
-         ``sdram_dqm[1]``, ``sdram_dq[16..23]``, ``sdram_dqm[2]``, I/O pair,
-         ``sdram_dq[24..31]``, ``sdram_dqm[3]``
-west     south to north: ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``,      24
-         ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba[0..1]``, ``sdram_a[0..11]``, I/O
-         pair, core pair
-north    west to east: core pair, ``phy_rx_p/n[0]``, ``phy_rx_p/n[1]``, ``phy_rx_p/n[2]``,     18
-         ``AVDD_RX``, ``AVSS_RX``, ``AVDD_TX``, ``AVSS_TX``, ``phy_tx_p/n[0..2]``
-east     south to north: ``clk_core``, ``genlock_clk``, ``spi_sclk``, ``spi_cs_n``,          12
-         ``spi_mosi``, ``spi_miso``, ``rst_n``, ``irq``, ``test_mode``, ``scan_en``,
-         core pair
-=======  ==============================================================================  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 10 80 10
+
+   * - Edge
+     - Pads, in order
+     - Count
+   * - south
+     - west to east: ``sdram_dq[0..7]``, ``sdram_dqm[0]``, I/O pair,
+       ``sdram_dq[8..15]``, ``sdram_dqm[1]``, ``sdram_dq[16..23]``,
+       ``sdram_dqm[2]``, I/O pair, ``sdram_dq[24..31]``, ``sdram_dqm[3]``
+     - 40
+   * - west
+     - south to north: ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``,
+       ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba[0..1]``,
+       ``sdram_a[0..11]``, I/O pair, core pair
+     - 24
+   * - north
+     - west to east: core pair, ``phy_rx_p/n[0]``, ``phy_rx_p/n[1]``,
+       ``phy_rx_p/n[2]``, ``AVDD_RX``, ``AVSS_RX``, ``AVDD_TX``, ``AVSS_TX``,
+       ``phy_tx_p/n[0..2]``
+     - 18
+   * - east
+     - south to north: ``clk_core``, ``genlock_clk``, ``spi_sclk``,
+       ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n``, ``irq``,
+       ``test_mode``, ``scan_en``, core pair
+     - 12
 
 The serial and analog supply pads are the kit's analog pad cell, which joins
 the pad to the PHY and to no core rail.

@@ -96,16 +96,16 @@ Both SD raster standards are supported. The standard in use is chosen by
 ``CONTROL.STANDARD`` and applies to all inputs and outputs. Line numbers are
 those of the standard. A line begins with its EAV.
 
-==============================  ============  ============
-Quantity                        625 lines     525 lines
-==============================  ============  ============
-samples per line                1728          1716
-EAV                             samples 0-3   samples 0-3
-SAV                             284-287       272-275
-active samples                  288-1727      276-1715
-first line of the frame (F 1 to 0)  1         4
-words per frame, padded         337,504       281,536
-==============================  ============  ============
+===================================  ============  ============
+Quantity                             625 lines     525 lines
+===================================  ============  ============
+samples per line                     1728          1716
+EAV                                  samples 0-3   samples 0-3
+SAV                                  284-287       272-275
+active samples                       288-1727      276-1715
+first line of the frame (F 1 to 0)   1             4
+words per frame, padded              337,504       281,536
+===================================  ============  ============
 
 Samples per line are fixed by the standard. Lines per frame, field and
 blanking boundaries, the EDH lines, the switching word and the frame length in
