@@ -142,33 +142,33 @@ Registers
 
 All registers are 32 bits. Unnamed bits read 0.
 
-===============  =========  ===  =============  ==================================================================
-Address          Name       Acc  Reset          Fields
-===============  =========  ===  =============  ==================================================================
-0x0000           ID         RO   0x46535201     chip identification
-0x0001           CONTROL    RW   0x00000000     [2:0] ``INGEST_EN`` per lane; [6:4] ``OUTPUT_EN`` per output;
-                                                [8] ``STANDARD`` (0: 625 lines, 1: 525 lines)
-0x0002           STATUS     RO   --             [2:0] ``RX_LOCKED``; [4] ``TX_LOCKED``; [8] ``SDRAM_READY``;
-                                                [18:16] ``SOURCE_VALID`` (a complete frame is recorded);
-                                                [22:20] ``OUTPUT_PLAYING`` (not sending black)
-0x0003           IRQ_STATUS RW1C 0              [2:0] ``EDH_ERROR`` per lane; [6:4] ``INGEST_OVERFLOW``;
-                                                [10:8] ``PLAYOUT_UNDERFLOW``; [14:12] ``RX_LOCK_LOST``;
-                                                [16] ``TX_LOCK_LOST``; [22:20] ``FRAME_REJECTED`` per source;
-                                                [24] ``SDRAM_READY`` (set when it rises)
-0x0004           IRQ_ENABLE RW   0              same bits as IRQ_STATUS
-0x0005           OFFSETS    RW   0              [2:0] ``OFFSET_TWO`` per source (0: offset 1 frame, 1: 2 frames)
-0x0006           OUTPUT_SRC RW   0x00000210     [1:0], [5:4], [9:8]: source of outputs 0, 1, 2 (3: black)
-0x0007           SLOT_LEN   RW   7              [7:0] ``SLOT_LENGTH``, 1 to ``SLOT_ENTRIES``
-0x0008-0x000A    EDH_COUNT  RO   0              per lane: [15:0] AP errors, [31:16] FF errors, saturating;
-                                                a write of any value clears
-0x000C-0x000E    FRAME_CNT  RO   0              per source: [15:0] complete frames, [31:16] rejected frames,
-                                                wrapping; a write clears
-0x000F           ROUND_MAX  RO   0              [15:0] longest round with six bursts, in memory cycles, refresh
-                                                excluded; a write clears
-0x0010-0x001B    GEOM_625   RW   see below      geometry of the 625-line standard
-0x0020-0x002B    GEOM_525   RW   see below      geometry of the 525-line standard
-0x0100-          SLOT       RW   see plan       slot table entry k at 0x0100 + k, [3:0]
-===============  =========  ===  =============  ==================================================================
+===============  ==========  ====  =============  ==================================================================
+Address          Name        Acc   Reset          Fields
+===============  ==========  ====  =============  ==================================================================
+0x0000           ID          RO    0x46535201     chip identification
+0x0001           CONTROL     RW    0x00000000     [2:0] ``INGEST_EN`` per lane; [6:4] ``OUTPUT_EN`` per output;
+                                                  [8] ``STANDARD`` (0: 625 lines, 1: 525 lines)
+0x0002           STATUS      RO    --             [2:0] ``RX_LOCKED``; [4] ``TX_LOCKED``; [8] ``SDRAM_READY``;
+                                                  [18:16] ``SOURCE_VALID`` (a complete frame is recorded);
+                                                  [22:20] ``OUTPUT_PLAYING`` (not sending black)
+0x0003           IRQ_STATUS  RW1C  0              [2:0] ``EDH_ERROR`` per lane; [6:4] ``INGEST_OVERFLOW``;
+                                                  [10:8] ``PLAYOUT_UNDERFLOW``; [14:12] ``RX_LOCK_LOST``;
+                                                  [16] ``TX_LOCK_LOST``; [22:20] ``FRAME_REJECTED`` per source;
+                                                  [24] ``SDRAM_READY`` (set when it rises)
+0x0004           IRQ_ENABLE  RW    0              same bits as IRQ_STATUS
+0x0005           OFFSETS     RW    0              [2:0] ``OFFSET_TWO`` per source (0: offset 1 frame, 1: 2 frames)
+0x0006           OUTPUT_SRC  RW    0x00000210     [1:0], [5:4], [9:8]: source of outputs 0, 1, 2 (3: black)
+0x0007           SLOT_LEN    RW    7              [7:0] ``SLOT_LENGTH``, 1 to ``SLOT_ENTRIES``
+0x0008-0x000A    EDH_COUNT   RO    0              per lane: [15:0] AP errors, [31:16] FF errors, saturating;
+                                                  a write of any value clears
+0x000C-0x000E    FRAME_CNT   RO    0              per source: [15:0] complete frames, [31:16] rejected frames,
+                                                  wrapping; a write clears
+0x000F           ROUND_MAX   RO    0              [15:0] longest round with six bursts, in memory cycles, refresh
+                                                  excluded; a write clears
+0x0010-0x001B    GEOM_625    RW    see below      geometry of the 625-line standard
+0x0020-0x002B    GEOM_525    RW    see below      geometry of the 525-line standard
+0x0100-          SLOT        RW    see plan       slot table entry k at 0x0100 + k, [3:0]
+===============  ==========  ====  =============  ==================================================================
 
 Geometry registers, at offset n from the block's base:
 

@@ -339,23 +339,23 @@ assertion, release after two edges of the domain's clock). In test mode each
 domain's reset is the ``rst_n`` pad alone, and the lock and enable terms are
 masked.
 
-=============================  =========================================================
-Reset                          What it does
-=============================  =========================================================
-``rst_n``                      every domain; the SDRAM is initialized again and all
-                               frame records are cleared
-receive lane i (``RXi_LOCKED``  ingest port i and both sides of ingest buffer i; the
-low or ``INGEST_EN[i]`` 0)     arbiter abandons the frame being written and rewinds to
-                               its start, and keeps the records. Outputs playing source
-                               i repeat its last complete frame. Ingest restarts at the
-                               next frame start.
-transmit (``TX_LOCKED`` low)   output timing, all playout ports and both sides of the
-                               three playout buffers, and the arbiter's fetch state.
-                               Playout restarts at the next output frame start.
-output j (``OUTPUT_EN[j]`` 0)  playout port j and both sides of playout buffer j, and
-                               port j's fetch state
-SPI (``spi_cs_n`` high)        the SPI target's bit counter and shift register only
-=============================  =========================================================
+=================================  =========================================================
+Reset                              What it does
+=================================  =========================================================
+``rst_n``                          every domain; the SDRAM is initialized again and all
+                                   frame records are cleared
+receive lane i (``RXi_LOCKED``     ingest port i and both sides of ingest buffer i; the
+low or ``INGEST_EN[i]`` 0)         arbiter abandons the frame being written and rewinds to
+                                   its start, and keeps the records. Outputs playing source
+                                   i repeat its last complete frame. Ingest restarts at the
+                                   next frame start.
+transmit (``TX_LOCKED`` low)       output timing, all playout ports and both sides of the
+                                   three playout buffers, and the arbiter's fetch state.
+                                   Playout restarts at the next output frame start.
+output j (``OUTPUT_EN[j]`` 0)      playout port j and both sides of playout buffer j, and
+                                   port j's fetch state
+SPI (``spi_cs_n`` high)            the SPI target's bit counter and shift register only
+=================================  =========================================================
 
 A port reset reaches the arbiter through a synchronizer into clk_core. The
 arbiter stops granting the port at once and waits until the controller reports
