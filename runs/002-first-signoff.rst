@@ -38,7 +38,7 @@ routing                 4 of 6    ports on the bond pads' TopMetal2; the checker
 equiv, rtl              fail      the layout's netlist is older than files.synth and the RTL
 bench, gatesim          fail      switching and round runs of the then bench; gate runs from a
                                   random start tripped the SDRAM model before reset
-drc                     running   see below
+drc                     stopped   see below
 ======================  ========  ==============================================================
 
 The slack lines that decided the next work::
@@ -73,8 +73,9 @@ Diagnosis and fixes
 DRC
 ===
 
-At the time of writing the DRC of this run had been running for over two
-hours. Its finished decks found: the 1,372 Pad.fR markers of the kit's bond
+The DRC of this run was stopped after two and three quarter hours, still
+in its extra rules, so the run wrote no report.json and no verdict. The
+decks that had finished found: the 1,372 Pad.fR markers of the kit's bond
 pads against their pads (noted by sign-off and not counted), nothing in the
 front-end and well rules, density misses (global Activ, Metal1 and Metal2
 under their minimum, AFil.g, M1.j, M2.j, and 4 to 11 windows under 25% on
