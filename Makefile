@@ -23,7 +23,7 @@ help:
 .PHONY: help
 
 # CONTINUOUS INTEGRATION
-# Bench and mutants, synthesis, the flow through placement with its own stop
+# Bench, coverage and mutants, synthesis, the flow through placement with its own stop
 # checks, equivalence of the placed netlist with the RTL, early sign-off on
 # the placed layout, and the floorplan and scan targets. The bond pads carry
 # no logic and have no Liberty view, so they are left out of the netlist that
@@ -32,7 +32,7 @@ CI_DIR = $(BUILD)/ci
 CI_THREADS ?= 8
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_DIR)/bench
 
 ci-place: synth
 	$(MAKE) place check-floorplan
