@@ -15,6 +15,12 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/pla
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
+# DECKS
+# The deck's extra rules take over two hours on this die and are left out of
+# a release over 10,000 cells, so the runs here leave them out as well.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
