@@ -30,11 +30,16 @@ synth-sweep:
 
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
-# in the real build folder with its inputs one level below. The reference
-# joins flat names with dots where the netlist has slashes, so the netlist's
-# copy takes dots too, and registers pair by name.
+# in the real build folder with its inputs one level below. The netlist is
+# read from a copy whose names take dots where the netlist has slashes, as the
+# reference does, so that registers pair by name.
+# eqcheck compares pad cells at their pins as boxes, which leaves the core
+# side of scan_en free whatever the job holds at the port. The input pad is
+# read as the buffer that the kit's Liberty makes it, so that scan_en 0
+# reaches the scan flops.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_NETLIST ?= $(SYNTH_DIR)/fsr_chip.v
+EQUIV_NETLIST_OPTIONS ?=
 EQUIV_VIEWS := $(SYNTH_DIR)/views
 EQUIV_RTL := $(filter-out rtl/sdi_phy.sv,$(SYNTH_RTL)) $(EQUIV_VIEWS)/sdi_phy.sv
 
@@ -43,9 +48,11 @@ equiv: $(EQUIV_NETLIST)
 	mkdir -p $(EQUIV_DIR)/inputs
 	cp $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIV_DIR)/inputs/stdcell.lib
 	cp $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(EQUIV_DIR)/inputs/sram.lib
-	cp $(EQUIV_VIEWS)/sg13g2_io_boxes.lib $(EQUIV_DIR)/inputs/io.lib
+	awk '/^ *cell \(/ {input_pad = ($$0 ~ /cell \(sg13g2_IOPadIn\)/)} input_pad && /pad_cell :/ {next} {print} \
+	  input_pad && /pin \(p2c\)/ {print "      function : \"pad\";"}' $(EQUIV_VIEWS)/sg13g2_io_boxes.lib > $(EQUIV_DIR)/inputs/io.lib
 	cp $(EQUIV_VIEWS)/sdi_phy_slow.lib $(EQUIV_DIR)/inputs/phy.lib
-	sed -E ':a; s/(\\[^ /]*)\//\1./; ta' $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
+	python3 tools/equiv_netlist.py $(EQUIV_NETLIST_OPTIONS) $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v \
+	  > $(EQUIV_DIR)/netlist.log || { cat $(EQUIV_DIR)/netlist.log; exit 1; }
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
 	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR)/inputs && timeout 1800 gatesyn ref --top fsr_chip -G SLOT_ENTRIES=$$(cat $(CURDIR)/$(SYNTH_DIR)/slot_entries.txt) \
@@ -55,4 +62,25 @@ equiv: $(EQUIV_NETLIST)
 	cd $(EQUIV_DIR) && timeout 2400 eqcheck --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -3 equiv.log; exit $$status
 
-.PHONY: synth synth-sweep equiv
+# EQUIVALENCE OF THE LAYOUT
+# The flow's final netlist, or else one written from the placed database, with
+# the layout beside it. The copy that the check reads drops the bond pads,
+# ties each chain end low again at the kept scan output buffer as the RTL has
+# it, and puts back the PHY's supply pins, which the netlist writer leaves out
+# and the layout joins to the analog supply pads.
+EQUIV_PLACED_WORK = $(BUILD)/equiv-placed
+EQUIV_PLACED_NETLIST ?= $(or $(wildcard $(ECO_RESULTS)/6_final.v),$(EQUIV_PLACED_WORK)/3_place.v)
+EQUIV_PLACED_DEF ?= $(if $(filter $(EQUIV_PLACED_WORK)/3_place.v,$(EQUIV_PLACED_NETLIST)),$(FLOW_RESULTS)/3_place.def,$(EQUIV_PLACED_NETLIST:.v=.def))
+EQUIV_PLACED_OPTIONS = --drop-cell 'bondpad_*' --scan-output 'u_core.u_scan_out_*:A' \
+  --def $(EQUIV_PLACED_DEF) --supply-instance u_phy
+
+equiv-placed: $(EQUIV_PLACED_NETLIST) $(EQUIV_PLACED_DEF)
+	$(MAKE) equiv EQUIV_NETLIST=$(EQUIV_PLACED_NETLIST) EQUIV_DIR=$(realpath $(BUILD))/equiv-placed/check \
+	  EQUIV_NETLIST_OPTIONS="$(EQUIV_PLACED_OPTIONS)"
+
+$(EQUIV_PLACED_WORK)/3_place.v: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(dir $@)
+	CHECK_DB=$< CHECK_NETLIST=$@ $(ROUTER_SCRIPT) scripts/write_netlist.tcl > $(EQUIV_PLACED_WORK)/netlist.log 2>&1 \
+	  || { tail -5 $(EQUIV_PLACED_WORK)/netlist.log; exit 1; }
+
+.PHONY: synth synth-sweep equiv equiv-placed
