@@ -109,24 +109,79 @@ gds: finish
 .PHONY: eco finish gds
 
 # HAND-OFF VIEWS
-# The GDS with seal ring and fill, the final netlist and DEF, the SDC of each
-# mode, and the chip's abstract. The abstract is written by OpenROAD from the
-# DEF, because the router stopped with an internal error when asked for it.
-# Liberty timing models and SPEF of the chip are not written yet.
+# The GDS with seal ring and fill, the SDC of each mode, and the netlist, DEF,
+# SPEF and Liberty model of the chip at each corner. The netlist and DEF are
+# written anew with the nets that the ECO stage named like instances renamed.
+# The abstract is written by OpenROAD from the DEF, because the router stopped
+# with an internal error when asked for it. OpenROAD reads each SPEF back and
+# OpenSTA each model, and both fail on a net without parasitics or an arc
+# that strays from the flat design.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
-  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
-  phy/sdi_phy.lef
+HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF_THREADS ?= 4
+PLATFORM_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+HANDOFF_LEFS = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_VIEWS)/lef/sg13g2_io.lef $(PLATFORM_VIEWS)/lef/bondpad_70x70.lef \
+  $(KIT_REFS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef phy/sdi_phy.lef
 
-handoff:
-	mkdir -p $(HANDOFF_DIR)
-	cp $(CHIP_GDS) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(HANDOFF_DIR)/
+# Corners, each with its libraries. The SRAM's fast view is the kit's -55 C.
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_LIBS_slow_1p08V_125C = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REFS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib phy/sdi_phy_slow_1p08V_125C.lib
+HANDOFF_LIBS_typ_1p20V_25C = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_REFS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib phy/sdi_phy_typ_1p20V_25C.lib
+HANDOFF_LIBS_fast_1p32V_m40C = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_REFS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib phy/sdi_phy_fast_1p32V_m40C.lib
+
+# Extraction rules. The typical corner takes the kit's reference rules, and
+# the slow and fast corners the spread of its max and min rule sets.
+KIT_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+HANDOFF_RULES = $(PLATFORM_VIEWS)/rcx_patterns.rules
+HANDOFF_SPREAD_RULES = nom $(KIT_RCX)/ihp-sg13g2.nom.magic.rules \
+  min $(KIT_RCX)/ihp-sg13g2.min.magic.rules max $(KIT_RCX)/ihp-sg13g2.max.magic.rules
+HANDOFF_SPREAD_CORNERS = slow_1p08V_125C max fast_1p32V_m40C min
+
+# Output arcs are read at the board's 10 pF between table points of 6 and
+# 14 pF, which puts the model up to some 40 ps off the flat design.
+HANDOFF_MODEL_TOLERANCE = 0.05
+
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  HANDOFF_LEFS="$(HANDOFF_LEFS)"
+TIMER := $(shell command -v sta) -no_init -no_splash -exit
+
+handoff: $(addprefix handoff-check-,$(HANDOFF_CORNERS))
+
+handoff-views:
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(CHIP_GDS) $(HANDOFF_DIR)/fsr_chip.gds
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(ECO_RESULTS)/6_final.def HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $(VIEWER) -no_init -exit flow/handoff.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
-	  || { tail -5 $(HANDOFF_DIR)/abstract.log; exit 1; }
+	$(HANDOFF_ENV) HANDOFF_DEF=$(ECO_RESULTS)/6_final.def HANDOFF_RULES=$(HANDOFF_RULES) \
+	  HANDOFF_TYPICAL=typ_1p20V_25C HANDOFF_SPREAD_RULES="$(HANDOFF_SPREAD_RULES)" \
+	  HANDOFF_SPREAD_CORNERS="$(HANDOFF_SPREAD_CORNERS)" \
+	  $(ROUTER_SCRIPT) flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/extract.log; exit 1; }
+	grep '^Hand-off' $(HANDOFF_WORK)/extract.log
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DIR)/fsr_chip.def HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(VIEWER) -no_init -exit flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
-.PHONY: handoff
+handoff-model-%: handoff-views
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=constraints/func.sdc \
+	  $(ROUTER_SCRIPT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+
+handoff-check-%: handoff-model-%
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
+	  $(VIEWER) -no_init -exit flow/handoff_check_spef.tcl > $(HANDOFF_WORK)/check_spef_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/check_spef_$*.log; exit 1; }
+	grep '^Hand-off' $(HANDOFF_WORK)/check_spef_$*.log
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
+	  $(TIMER) flow/handoff_check_model.tcl > $(HANDOFF_WORK)/check_model_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/check_model_$*.log; exit 1; }
+	grep '^Hand-off' $(HANDOFF_WORK)/check_model_$*.log
+
+.PHONY: handoff handoff-views
