@@ -58,7 +58,10 @@ class Library:
             elif words[:1] == ["WIDTH"] and len(words) == 2:
                 layer["width"] = float(words[1])
             elif words[:2] == ["DCCURRENTDENSITY", "AVERAGE"] and len(words) >= 3:
-                layer["current"] = float(words[2])
+                try:
+                    layer["current"] = float(words[2])
+                except ValueError:
+                    raise LayoutError(f"the DC current limit of {name} is a table, which is not read") from None
             index += 1
         if layer["type"] in ("ROUTING", "CUT") and name not in self.layers:
             self.layers[name] = layer
@@ -136,13 +139,21 @@ def place_box(box, x, y, orient, width, height):
         elif orient == "W":
             corners.append((height - py, px))
         elif orient == "FE":
-            corners.append((py, px))
-        elif orient == "FW":
             corners.append((height - py, width - px))
+        elif orient == "FW":
+            corners.append((py, px))
         else:
             raise LayoutError(f"orientation {orient} is not known")
     (ax, ay), (bx, by) = corners
     return (x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by))
+
+
+def pin_point(x, y, orient):
+    turns = {"N": (x, y), "W": (-y, x), "S": (-x, -y), "E": (y, -x),
+             "FN": (-x, y), "FW": (y, x), "FS": (x, -y), "FE": (-y, -x)}
+    if orient not in turns:
+        raise LayoutError(f"orientation {orient} is not known")
+    return turns[orient]
 
 
 # DEF
@@ -169,9 +180,11 @@ class Layout:
         for statement in self._section(text, "SPECIALNETS"):
             name, connections, shapes, vias = self._net(statement, True, wires)
             self.special[name] = {"connections": connections, "shapes": shapes, "vias": vias}
+        self.pins = {}
+        self._read_pins(self._section(text, "PINS"))
         self.nets = {}
         for statement in self._section(text, "NETS"):
-            name, connections, shapes, vias = self._net(statement, False, wires)
+            name, connections, shapes, vias = self._net(statement, False, wires is True)
             self.nets[name] = {"connections": connections, "shapes": shapes, "vias": vias}
         if not self.components:
             raise LayoutError(f"{path} has no components")
@@ -237,6 +250,39 @@ class Layout:
                 "y": int(place.group(3)) / self.units if place else None,
                 "orient": place.group(4) if place else None,
             }
+
+    def _read_pins(self, statements):
+        for statement in statements:
+            words = tokens(statement)
+            name = words[1].replace("\\", "")
+            net = words[words.index("NET") + 1].replace("\\", "") if "NET" in words else name
+            shapes = []
+            port = []
+            for index, word in enumerate(words):
+                if word == "PORT" and words[index - 1] == "+":
+                    shapes.extend(self._pin_port(port))
+                    port = []
+                elif word == "LAYER" and words[index - 1] == "+":
+                    at = words.index("(", index)
+                    x0, y0, x1, y1 = (int(words[at + k]) for k in (1, 2, 5, 6))
+                    port.append(("box", words[index + 1], (x0, y0, x1, y1)))
+                elif word in ("PLACED", "FIXED", "COVER") and words[index - 1] == "+":
+                    port.append(("place", int(words[index + 2]), int(words[index + 3]), words[index + 5]))
+            shapes.extend(self._pin_port(port))
+            self.pins[name] = {"net": net, "shapes": shapes}
+
+    def _pin_port(self, items):
+        places = [item for item in items if item[0] == "place"]
+        if not places:
+            return []
+        _, x, y, orient = places[-1]
+        shapes = []
+        for _, layer, box in (item for item in items if item[0] == "box"):
+            corners = [pin_point(px, py, orient) for px, py in ((box[0], box[1]), (box[2], box[3]))]
+            (ax, ay), (bx, by) = corners
+            shapes.append((layer, ((x + min(ax, bx)) / self.units, (y + min(ay, by)) / self.units,
+                                   (x + max(ax, bx)) / self.units, (y + max(ay, by)) / self.units)))
+        return shapes
 
     def _net(self, statement, special, wires):
         words = tokens(statement)
