@@ -34,12 +34,15 @@ check-outline:
 	@python3 $(CHECK_SCRIPTS)/check_outline.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --netlist $(CHECK_SYNTH_NETLIST)
 
 # ELECTROMIGRATION
-# The current tables exist only after a sign-off run with the IR check.
-CHECK_CURRENTS = $(wildcard $(BUILD)/signoff/fsr_chip/ir/*.current.csv)
+# The current tables and the DEF that they were solved on come from one
+# sign-off run with the IR check, not from the flow's results.
+EM_RUN ?= $(BUILD)/signoff/fsr_chip
+EM_DEF = $(EM_RUN)/layout/final.def
+EM_CURRENTS = $(wildcard $(EM_RUN)/ir/*.current.csv)
 
 check-em:
-	$(need_layout)
-	@python3 $(CHECK_SCRIPTS)/check_em.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --currents $(CHECK_CURRENTS)
+	@echo "layout $(EM_DEF)"
+	@python3 $(CHECK_SCRIPTS)/check_em.py --def $(EM_DEF) --lef $(CHECK_LEFS) --currents $(EM_CURRENTS)
 
 # SCAN SHIFT
 # The netlist is written from the router's database, so that it holds the
