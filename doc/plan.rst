@@ -453,10 +453,29 @@ rising edge, one full period ahead of the host's sampling edge.
 Outline
 =======
 
-The pad ring sets the die. 40 pads of 80 um with their fillers on the south
-edge and 24 on the west, between corner cells, give a die of 3,846 x 2,565 um
-(9.87 mm2, aspect 1.50) with bond pads and seal ring, and a core of 3,156 x
-1,871 um (5.90 mm2). At 52% starting utilization the standard cells (about
-0.66 mm2 placed) and the six SRAMs and the PHY with its keep-out would need
-a core of about 2.5 mm2, so the pad ring governs by far. RTL freeze, at which
-the outline joins the limits, has not been declared yet.
+The die is the larger of two outlines, each with bond pads and seal ring:
+
+- The pad ring. The south edge holds 40 pads of 80 um (32 data, 4 masks and
+  two I/O supply pairs) and 6 um of 1 um fillers beside the supply pads,
+  3,206 um in all. The west edge holds 24 pads and 5 um of fillers, 1,925 um.
+  Each edge adds a 180 um corner cell, the 70 um bond pad and the 70 um seal
+  ring offset at both ends, 640 um. This gives 3,846 x 2,565 um.
+- The core that 52% starting utilization needs. Synthesis with scan flops
+  gives 0.659 mm2 of standard cells, which need 1.267 mm2 at 52%. The six
+  SRAMs and the PHY take 1.264 mm2 and the PHY's 40 um keep-out 0.071 mm2, so
+  the core needs 2.602 mm2. At the pad ring's aspect that is a core of about
+  1,976 x 1,317 um, and with the 25 um core margin and the pad ring about
+  2,666 x 2,007 um.
+
+The pad ring governs. The die is 3,846 x 2,565 um, 9,864,990 um2, with an
+aspect of 1.50 (at most 1.8 allowed). Its core is 3,156 x 1,871 um
+(5.90 mm2). ``make check-outline`` recomputes both outlines from the placed
+layout and the synthesized netlist.
+
+RTL freeze
+==========
+
+RTL freeze is declared on the RTL of commit 0c7652f, the last change to
+``rtl/``. Synthesis (commit 3c00e25) and the layout runs from run 6 onward
+use it. After freeze an RTL change needs a reason from a report, a review or
+a failing test, named in its commit.
