@@ -187,6 +187,7 @@ def check_net(layout, library, cells, path, net, results):
     unmatched = []
     carried = {}
     worst = {}
+    over = []
 
     def judge(layer, ratio, milliamps, limit, where):
         if layer not in worst or ratio > worst[layer][0]:
@@ -194,7 +195,6 @@ def check_net(layout, library, cells, path, net, results):
         if ratio > 1.0:
             over.append((ratio, layer, milliamps, limit, where))
 
-    over = []
     for number, lower, x0, y0, upper, x1, y1, current in read_rows(path):
         counts["rows"] += 1
         if lower != upper:
@@ -270,7 +270,9 @@ def check_net(layout, library, cells, path, net, results):
                 judge(layer, total * 1000 / limit, total * 1000, limit,
                       ((segment[0], segment[1]), (segment[2], segment[3])))
 
-    # Vias: each row of the solver stands for the cuts nearest to it
+    # Vias: each row of the solver stands for the cuts nearest to it.
+    # The kit's LEF gives cut limits in mA per cut, as its process
+    # specification does, although LEF defines them per square micron.
     arrays = 0
     for array in grid.arrays:
         if not array["rows"]:
@@ -290,7 +292,7 @@ def check_net(layout, library, cells, path, net, results):
     if counts["rows"] == 0:
         return [f"{path.name} holds no segments"]
     results.append((net, counts, arrays, worst, unmatched))
-    unmatched.sort(reverse=True, key=lambda entry: entry[0] / entry[2])
+    unmatched.sort(reverse=True, key=lambda entry: entry[0] * 1000 - entry[2])
     if counts["unmatched"] > UNMATCHED_SHARE * counts["rows"]:
         faults.append(f"{net}: {counts['unmatched']} of {counts['rows']} rows match no wire, via or cell pin of the "
                       f"layout (at most {UNMATCHED_SHARE:.1%} allowed)")
@@ -350,7 +352,8 @@ def main():
         return 1
 
     # REPORT
-    print("DC average limits of the technology LEF: routing layers in mA per um of width, cut layers in mA per cut")
+    print("DC average limits of the technology LEF, which names no temperature: "
+          "routing layers in mA per um of width, cut layers in mA per cut")
     for net, counts, arrays, worst, unmatched in results:
         print(f"{net}: {counts['rows']} rows, {counts['wires']} wire segments, {counts['vias']} via rows in {arrays} arrays, "
               f"{counts['cells']} in cell pins (not judged), {counts['unmatched']} unmatched")
