@@ -5,8 +5,8 @@ proc spef_totals {file} {
   set resistance 0.0
   while {[gets $in line] >= 0} {
     switch -glob -- $line {
-      "\*D_NET *" { set capacitance [expr {$capacitance + [lindex $line 2]}] }
-      "\*CONN" - "\*CAP" - "\*RES" - "\*END" { set section $line }
+      {\*D_NET *} { set capacitance [expr {$capacitance + [lindex $line 2]}] }
+      {\*CONN} - {\*CAP} - {\*RES} - {\*END} { set section $line }
       default {
         if {$section eq "*RES" && [llength $line] == 4} {
           set resistance [expr {$resistance + [lindex $line 3]}]
@@ -18,25 +18,49 @@ proc spef_totals {file} {
   return [list $resistance $capacitance]
 }
 
-proc scale_spef {from to resistance_factor capacitance_factor} {
+# Writes a corner's SPEF from the extracted one, scaled. Each bond pad's
+# node becomes the node of the port that lies on it, and the resistor between
+# the two goes.
+proc write_corner_spef {from to resistance_factor capacitance_factor bond_ports} {
   set in [open $from]
   set out [open $to w]
   set section ""
+  set bond_nodes [dict create]
   while {[gets $in line] >= 0} {
     switch -glob -- $line {
-      "\*D_NET *" {
+      {\*NAME_MAP} - {\*PORTS} - {\*CONN} - {\*CAP} - {\*RES} - {\*END} {
+        set section $line
+      }
+      {\*D_NET *} {
         lassign $line keyword net total
         set line [format "%s %s %.6g" $keyword $net [expr {$total * $capacitance_factor}]]
       }
-      "\*CONN" - "\*CAP" - "\*RES" - "\*END" { set section $line }
       default {
         set fields [split $line]
-        if {$section eq "*CAP" && [llength $fields] in {3 4}} {
-          lset fields end [format %.6g [expr {[lindex $fields end] * $capacitance_factor}]]
-          set line [join $fields]
-        } elseif {$section eq "*RES" && [llength $fields] == 4} {
-          lset fields end [format %.6g [expr {[lindex $fields end] * $resistance_factor}]]
-          set line [join $fields]
+        if {[string first :pad $line] >= 0} {
+          set fields [lmap field $fields {
+            set node [lindex [split $field :] 0]
+            expr {[dict exists $bond_nodes $node] ? [dict get $bond_nodes $node] : $field}
+          }]
+        }
+        switch -- $section {
+          *NAME_MAP {
+            if {[dict exists $bond_ports [lindex $fields 1]]} {
+              dict set bond_nodes [lindex $fields 0] [dict get $bond_ports [lindex $fields 1]]
+            }
+          }
+          *CONN {
+            if {[string match "*bondpad*" $line]} continue
+          }
+          *CAP {
+            lset fields end [format %.6g [expr {[lindex $fields end] * $capacitance_factor}]]
+            set line [join $fields]
+          }
+          *RES {
+            if {[lindex $fields 1] eq [lindex $fields 2]} continue
+            lset fields end [format %.6g [expr {[lindex $fields end] * $resistance_factor}]]
+            set line [join $fields]
+          }
         }
       }
     }
@@ -75,10 +99,12 @@ foreach net [$block getNets] {
 puts "Hand-off: $renamed nets renamed apart from instances"
 
 # NETLIST AND DEF
+# Fill, pad fillers, corners and bond pads are left out of the netlist. The
+# antenna diodes stay, because they load their nets as any cell input does.
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP PAD_SPACER COVER}} {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP PAD_SPACER COVER}} {
       lappend physical_only [$master getName]
     }
   }
@@ -104,11 +130,27 @@ foreach net [$block getNets] {
 }
 puts "Hand-off: $detached signal pins taken off supply nets"
 
+# BOND PADS
+# Each port's pin lies on its bond pad, and the bond pad's pin joins it to
+# the pad cell. The bond pads have no timing view and no place in the
+# netlist, so their nodes are merged into the ports' in the SPEF.
+set bond_ports [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "COVER"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 1} {
+      dict set bond_ports [$inst getName] [[lindex [$net getBTerms] 0] getName]
+    }
+  }
+}
+
 # TYPICAL PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-set typical $out/fsr_chip_$::env(HANDOFF_TYPICAL).spef
-write_spef $typical
+set extracted $work/extracted.spef
+write_spef $extracted
+write_corner_spef $extracted $out/fsr_chip_$::env(HANDOFF_TYPICAL).spef 1.0 1.0 $bond_ports
 
 # CORNER SPREAD
 # The kit's reference rules are nominal only. Its min, nom and max rule sets
@@ -137,5 +179,6 @@ foreach {corner spread} $::env(HANDOFF_SPREAD_CORNERS) {
   set capacitance_factor [expr {[lindex $totals($spread) 1] / [lindex $totals(nom) 1]}]
   puts [format "Hand-off: %s takes the %s spread, resistance x %.4f, capacitance x %.4f" \
     $corner $spread $resistance_factor $capacitance_factor]
-  scale_spef $typical $out/fsr_chip_$corner.spef $resistance_factor $capacitance_factor
+  write_corner_spef $extracted $out/fsr_chip_$corner.spef $resistance_factor $capacitance_factor $bond_ports
 }
+file delete $extracted
