@@ -67,20 +67,23 @@ equiv: $(EQUIV_NETLIST)
 # the layout beside it. The copy that the check reads drops the bond pads,
 # ties each chain end low again at the kept scan output buffer as the RTL has
 # it, and puts back the PHY's supply pins, which the netlist writer leaves out
-# and the layout joins to the analog supply pads.
+# and the layout joins to the analog supply pads. The flow's paths are only
+# known once its make include is read, so they are used in recipes alone.
 EQUIV_PLACED_WORK = $(BUILD)/equiv-placed
 EQUIV_PLACED_NETLIST ?= $(or $(wildcard $(ECO_RESULTS)/6_final.v),$(EQUIV_PLACED_WORK)/3_place.v)
 EQUIV_PLACED_DEF ?= $(if $(filter $(EQUIV_PLACED_WORK)/3_place.v,$(EQUIV_PLACED_NETLIST)),$(FLOW_RESULTS)/3_place.def,$(EQUIV_PLACED_NETLIST:.v=.def))
 EQUIV_PLACED_OPTIONS = --drop-cell 'bondpad_*' --scan-output 'u_core.u_scan_out_*:A' \
   --def $(EQUIV_PLACED_DEF) --supply-instance u_phy
 
-equiv-placed: $(EQUIV_PLACED_NETLIST) $(EQUIV_PLACED_DEF)
+equiv-placed:
+	if [ $(EQUIV_PLACED_NETLIST) = $(EQUIV_PLACED_WORK)/3_place.v ]; then \
+	  mkdir -p $(EQUIV_PLACED_WORK) && \
+	  CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_NETLIST=$(EQUIV_PLACED_WORK)/3_place.v \
+	    $(ROUTER_SCRIPT) scripts/write_netlist.tcl > $(EQUIV_PLACED_WORK)/netlist.log 2>&1 \
+	    || { tail -5 $(EQUIV_PLACED_WORK)/netlist.log; exit 1; }; \
+	fi
+	test -f $(EQUIV_PLACED_DEF)
 	$(MAKE) equiv EQUIV_NETLIST=$(EQUIV_PLACED_NETLIST) EQUIV_DIR=$(realpath $(BUILD))/equiv-placed/check \
 	  EQUIV_NETLIST_OPTIONS="$(EQUIV_PLACED_OPTIONS)"
-
-$(EQUIV_PLACED_WORK)/3_place.v: $(FLOW_RESULTS)/3_place.odb
-	mkdir -p $(dir $@)
-	CHECK_DB=$< CHECK_NETLIST=$@ $(ROUTER_SCRIPT) scripts/write_netlist.tcl > $(EQUIV_PLACED_WORK)/netlist.log 2>&1 \
-	  || { tail -5 $(EQUIV_PLACED_WORK)/netlist.log; exit 1; }
 
 .PHONY: synth synth-sweep equiv equiv-placed
