@@ -37,18 +37,13 @@ ci-bench:
 ci-place: synth
 	$(MAKE) place check-floorplan
 
-# The placed netlist (scan chains, analog supply nets made special) is not yet
-# proved equal to the RTL; signoff/pending lists it. CI proves the netlist that
-# enters the flow.
+# CI proves the netlist that enters the flow. The placed netlist, with its scan
+# chains, has a target of its own.
 ci-equiv: synth
 	$(MAKE) equiv EQUIV_DIR=$(realpath $(BUILD))/ci/equiv
 
 ci-equiv-placed:
-	mkdir -p $(CI_DIR)
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_NETLIST=$(CI_DIR)/placed.v $(ROUTER_SCRIPT) scripts/write_netlist.tcl \
-	  > $(CI_DIR)/netlist.log 2>&1 || { tail -5 $(CI_DIR)/netlist.log; exit 1; }
-	grep -v '^ *bondpad_70x70 ' $(CI_DIR)/placed.v > $(CI_DIR)/placed_logic.v
-	$(MAKE) equiv EQUIV_NETLIST=$(CI_DIR)/placed_logic.v EQUIV_DIR=$(realpath $(BUILD))/ci/equiv-placed
+	$(MAKE) equiv-placed EQUIV_PLACED_NETLIST=$(BUILD)/equiv-placed/3_place.v
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
