@@ -6,6 +6,8 @@ import sys
 
 INSTANCE = re.compile(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(")
+CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+OUTPUTS = {"X", "Y", "Q", "Q_N", "L_LO", "L_HI"}
 KEYWORDS = {"module", "endmodule", "wire", "input", "output", "inout", "assign", "supply0", "supply1"}
 
 
@@ -17,6 +19,8 @@ def parse_arguments():
                         help="cells with no logic view, such as bond pads (glob)")
     parser.add_argument("--scan-output", action="append", default=[],
                         help="instance whose input takes a chain end, INSTANCE:PIN (glob)")
+    parser.add_argument("--through", action="append", default=["sg13g2_buf_*", "sg13g2_dlygate*"],
+                        help="cells that pass a chain end on unchanged (glob)")
     parser.add_argument("--tie-cell", default="sg13g2_tielo:L_LO",
                         help="tie-low cell and its output pin")
     parser.add_argument("--def", dest="def_file",
@@ -58,6 +62,34 @@ def supply_connections(def_file, instances):
     return found
 
 
+def drivers_of(statements):
+    """Net to (cell, instance, connections) for every cell output."""
+    drivers = {}
+    for statement in statements:
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) in KEYWORDS:
+            continue
+        cell, name, body = match.groups()
+        connections = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        for pin in OUTPUTS & connections.keys():
+            drivers[connections[pin]] = (cell, name.lstrip("\\"), connections)
+    return drivers
+
+
+def chain_end(net, drivers, through):
+    """The register behind a net, through buffers and delay cells, or None."""
+    for _ in range(16):
+        if net not in drivers:
+            return None
+        cell, name, connections = drivers[net]
+        if "CLK" in connections:
+            return name
+        if not any(fnmatch.fnmatchcase(cell, pattern) for pattern in through):
+            return None
+        net = connections.get("A")
+    return None
+
+
 def main():
     arguments = parse_arguments()
     with open(arguments.netlist) as stream:
@@ -77,6 +109,7 @@ def main():
     tie_cell, tie_pin = arguments.tie_cell.split(":")
     scan_patterns = [pattern.split(":") for pattern in arguments.scan_output]
     statements = text.split(";")
+    drivers = drivers_of(statements) if scan_patterns else {}
     declared = set(re.findall(r"^\s*wire\s+(\S+?)\s*;", text, re.M))
     new_wires = []
     new_cells = []
@@ -100,19 +133,23 @@ def main():
         # CHAIN ENDS
         # The stitcher joins the last flop of each chain to a kept buffer
         # whose input the RTL ties low. The copy ties it low again, so the
-        # test-mode mux onto the data pads is still compared.
+        # test-mode mux onto the data pads is still compared. Only a register
+        # may be cut off here, or a functional net would go unchecked.
         for pattern, pin in scan_patterns:
             if not fnmatch.fnmatchcase(bare, pattern):
                 continue
             connection = re.search(r"\.%s\s*\(([^()]*)\)" % pin, body)
             if not connection:
                 sys.exit(f"equiv_netlist: {bare} has no pin {pin}")
+            register = chain_end(connection.group(1).strip(), drivers, arguments.through)
+            if register is None:
+                sys.exit(f"equiv_netlist: {bare}.{pin} is not driven by a register")
             tie_net = "equiv_tie_" + re.sub(r"\W", "_", bare)
             new_wires.append(tie_net)
             new_cells.append(f" {tie_cell} {tie_net}_cell (.{tie_pin}({tie_net}))")
             body = body[:connection.start(1)] + tie_net + body[connection.end(1):]
             statements[index] = statement[:match.start(3)] + body + statement[match.end(3):]
-            tied.append((bare, connection.group(1).strip()))
+            tied.append((bare, register))
 
         # SUPPLY PINS
         # The netlist writer leaves out pins on power and ground nets, which
@@ -153,8 +190,9 @@ def main():
 
     print(f"cells without logic dropped: {dropped}")
     print(f"chain ends tied low: {len(tied)}")
-    for name, net in tied:
-        print(f"  {name} was {net}")
+    for name, net in sorted(tied, key=lambda entry: [int(part) if part.isdigit() else part
+                                                     for part in re.split(r"(\d+)", entry[0])]):
+        print(f"  {name} from {net}")
     print(f"supply pins put back: {len(restored)}")
     for entry in restored:
         print(f"  {entry}")
