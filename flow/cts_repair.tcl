@@ -21,8 +21,10 @@ check_placement -verbose
 # SHIFT MODE
 # In shift, scan_en and rst_n reach every register, paths that the
 # functional constraints hold constant. Setup and recovery of shift are
-# repaired on top. Hold is not, because its misses start at the scan ports,
-# whose minimum delays do not yet count from the clock's arrival.
+# repaired on top, then hold. The tester may change a scan input right at
+# the clock edge at the pins, while the first flop of each chain sees that
+# edge some 2.5 ns later behind the tree, so the scan inputs and spi_mosi
+# need delay cells on their way to those flops.
 read_sdc -mode shift $::env(SHIFT_CONSTRAINTS)
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
@@ -31,6 +33,7 @@ set_propagated_clock [all_clocks]
 set_mode func
 estimate_parasitics -placement
 repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
@@ -38,4 +41,5 @@ estimate_parasitics -placement
 write_timing_summary $::env(REPORTS_DIR)/4_cts_summary.txt "clock trees built, after repair" slow fast
 set_mode shift
 write_timing_summary $::env(REPORTS_DIR)/4_cts_shift_summary.txt "shift mode, after repair" shift_slow shift_fast
+write_timing_summary $::env(REPORTS_DIR)/4_cts_shift_slow_hold.txt "shift mode, hold at the slow corner" shift_slow shift_slow
 set_mode func

@@ -81,7 +81,7 @@ for {set byte 0} {$byte < 4} {incr byte} {
     # the enable buffer alone.
     if {$driver ne "" && [[$driver getInst] findITerm CLK] ne "NULL" && [llength $others] > 0} {
       set branch [odb::dbInst_create $block $branch_master "eco_oe_${byte}_${pin}_branch"]
-      set branch_net [odb::dbNet_create $block "eco_oe_${byte}_${pin}_branch"]
+      set branch_net [odb::dbNet_create $block "eco_oe_${byte}_${pin}_branch_net"]
       [$branch findITerm A] connect $net
       [$branch findITerm X] connect $branch_net
       foreach iterm $others {
@@ -101,7 +101,7 @@ for {set byte 0} {$byte < 4} {incr byte} {
     foreach {pin fanout_net} $fanout_nets {
       [$copy findITerm $pin] connect $fanout_net
     }
-    set new_net [odb::dbNet_create $block "eco_oe_[$pad getName]"]
+    set new_net [odb::dbNet_create $block "eco_oe_[$pad getName]_net"]
     [$copy findITerm X] connect $new_net
     $enable disconnect
     $enable connect $new_net
@@ -116,32 +116,40 @@ for {set byte 0} {$byte < 4} {incr byte} {
   }
 }
 
-# SCAN LOADS OF THE OUTPUT REGISTERS
-# A data output register also feeds the next flop of its scan chain, which
-# can stand far off. On the nets from the register to its pad, such scan
-# data loads go behind a small buffer of their own.
+# SIDE LOADS OF THE OUTPUT PATHS
+# On the way from an output register to its pad, every load that is not the
+# next cell toward the pad goes behind a small buffer of its own. Such loads
+# are the next flop of a scan chain, or the register's own hold term when
+# synthesis builds its enable as a mux at the SRAM row, 600 um away. The
+# last flop of a chain, which reaches a data pad through the scan output
+# mux, keeps its own loads.
+set side_master [$db findMaster sg13g2_buf_4]
 set split 0
 foreach pad [$block getInsts] {
   if {![string match u_pad_sdram_* [$pad getName]] || [$pad findITerm c2p] eq "NULL"} continue
-  set nets [list [[$pad findITerm c2p] getNet]]
+  set toward [list [$pad findITerm c2p]]
   for {set depth 0} {$depth < 3} {incr depth} {
     set next {}
-    foreach net $nets {
+    foreach keep $toward {
+      set net [$keep getNet]
       if {$net eq "NULL" || [llength [$net getITerms]] > 9} continue
       set driver [driver_of $net]
       if {$driver eq ""} continue
       set inst [$driver getInst]
-      set scan_loads [lmap iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] ne "SCD" || [$iterm getInst] eq $inst} continue
+      if {[$net getSigType] eq "CLOCK" || [string match *clock* [$inst getName]]} continue
+      set register [expr {[$inst findITerm CLK] ne "NULL"}]
+      if {$register && ![string match *u_sdram* [$inst getName]]} continue
+      set side_loads [lmap iterm [$net getITerms] {
+        if {$iterm eq $driver || $iterm eq $keep} continue
         set iterm
       }]
-      if {[llength $scan_loads] > 0} {
-        set name "eco_scan_[incr split]"
-        set branch [odb::dbInst_create $block $branch_master $name]
-        set branch_net [odb::dbNet_create $block $name]
+      if {[llength $side_loads] > 0} {
+        set name "eco_side_[incr split]"
+        set branch [odb::dbInst_create $block $side_master $name]
+        set branch_net [odb::dbNet_create $block "${name}_net"]
         [$branch findITerm A] connect $net
         [$branch findITerm X] connect $branch_net
-        foreach iterm $scan_loads {
+        foreach iterm $side_loads {
           $iterm disconnect
           $iterm connect $branch_net
         }
@@ -149,17 +157,62 @@ foreach pad [$block getInsts] {
         $branch setPlacementStatus PLACED
         lappend touched [$net getName] [$branch_net getName]
       }
-      if {[$inst findITerm CLK] ne "NULL"} continue
+      if {$register} continue
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend next [$iterm getNet]
+          lappend next $iterm
+        }
+      }
+    }
+    set toward $next
+  }
+}
+puts "ECO: side loads split off $split nets of the SDRAM outputs"
+
+# SCAN INPUT HOLD
+# The first flop of each chain takes its scan data from a data pad, with
+# clk_core some 2.5 ns late behind the tree, and later still behind a
+# receive clock's test mux. The flow's hold repair left up to 0.34 ns at
+# the slow corner after routing, and one more delay cell left 0.07 ns at the
+# fast one, so each of these scan data pins gets two more delay cells in
+# front of it. Shift runs at 40 ns, so setup is not at risk, and the
+# functional read data keeps its own load on the pad.
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
+set delayed 0
+for {set bit 0} {$bit < 16} {incr bit} {
+  set nets [list [[[$block findInst u_pad_sdram_dq_$bit] findITerm p2c] getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          incr delayed
+          set source $net
+          foreach stage {a b} {
+            set name "eco_scan_in_${delayed}_$stage"
+            set delay [odb::dbInst_create $block $delay_master $name]
+            set delay_net [odb::dbNet_create $block "${name}_net"]
+            [$delay findITerm A] connect $source
+            [$delay findITerm X] connect $delay_net
+            $delay setLocation {*}[$inst getLocation]
+            $delay setPlacementStatus PLACED
+            lappend touched [$source getName] [$delay_net getName]
+            set source $delay_net
+          }
+          $iterm disconnect
+          $iterm connect $source
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+          lappend next [[$inst findITerm X] getNet]
         }
       }
     }
     set nets $next
   }
 }
-puts "ECO: scan loads split off $split nets of the SDRAM outputs"
+puts "ECO: $delayed scan data pins behind two more delay cells"
 
 # Buffers and gates left without loads go, back to the registers.
 set removed 0
