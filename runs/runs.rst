@@ -3,15 +3,17 @@ Runs
 ====
 
 Each row is a routed layout judged by sign-off's timing and electrical
-checks (``--only slack,electrical,clocks``). Runs 1, 2, 3, 5 and 6 were built
-from an empty results folder, and run 4 is the ECO stage of its commit on
-the routed database of run 3. Runs 1 to 5 lay out the first synthesis,
-run 6 the current one. WNS and TNS are functional setup at
-the slow corner, hold is functional hold at the fast corner. Overflow counts
-the global-route gcell edges over the derated capacity (none exceeded the
-real track count). DRC is the router's own count after detailed routing;
-the kit's deck was not run. Area is the standard cell area after placement
-on a die of 3.846 x 2.565 mm.
+checks (``--only slack,electrical,clocks``). Runs 1, 2, 3, 5 and 6 were
+built from an empty results folder, and run 4 is the ECO stage of its commit
+on the routed database of run 3. Runs 1 to 5 lay out the first synthesis,
+runs 6 to 9 the current one. Runs 7 to 9 rebuild the trees, routing and ECO
+stage on the placement of run 6; runs 7 and 8 ran earlier versions of the
+ECO script of commit 0c6b3e7 (no scan data delay, then one delay cell). WNS
+and TNS are functional setup at the slow corner, hold is functional hold at
+the fast corner. Overflow counts the global-route gcell edges over the
+derated capacity (none exceeded the real track count). DRC is the router's
+own count after detailed routing; the kit's deck was not run. Area is the
+standard cell area after placement on a die of 3.846 x 2.565 mm.
 
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Cells (um2)  Record
@@ -22,7 +24,10 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 4    9cb54b6  sealed GDS      -0.751     -271.5      +0.035    59        0    665,123      001-first-route.rst
 5    0f6436f  sealed GDS      -0.519     -172.0      -0.001    49        0    665,123      001-first-route.rst
 6    ad64006  sealed GDS      -0.408     -1.6        +0.046    33        0    714,436      001-first-route.rst
+7    0c6b3e7  routed, ECO     +0.539     0.0         +0.005    43        0    714,436      003-output-and-shift-hold.rst
+8    0c6b3e7  routed, ECO     +0.535     0.0         +0.007    43        0    714,436      003-output-and-shift-hold.rst
+9    0c6b3e7  routed, ECO     +0.535     0.0         +0.008    43        0    714,436      003-output-and-shift-hold.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
-``002-first-signoff.rst``. No full sign-off run has been made on run 6.
+``002-first-signoff.rst``. No full sign-off run has been made on runs 6 to 9.
