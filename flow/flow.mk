@@ -80,8 +80,9 @@ eco:
 # FINISH
 # The final database and DEF, and the GDS merge with the kit's cells, pads,
 # SRAM and the PHY's layout. The flow's own extraction is left out, since it
-# stops on the pad nets, whose port, pad and bond pad pins overlap without
-# any wire between them. Sign-off extracts the layout afresh.
+# stops on the PHY's analog supply nets, which carry the analog pads' signal
+# pins. Sign-off extracts the layout afresh, and the hand-off target writes
+# its own SPEF with those pins taken off.
 finish: eco phy-gds
 	$(ECO) clean_finish
 	$(ECO) do-finish
