@@ -70,8 +70,14 @@ route: flow-inputs
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/fsr_chip/eco
 ECO = $(ORFS) FLOW_VARIANT=eco RCX_RULES=
 
+# A clean checkout, or a new netlist or constraint set, builds the routed
+# database first.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_NETLIST) $(FLOW_SDC)
+	$(MAKE) place
+	$(MAKE) cts route
+
 eco: FLOW_THREADS = $(ROUTE_THREADS)
-eco:
+eco: $(FLOW_RESULTS)/5_route.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/3_place.lefs $(ECO_RESULTS)/
 	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_output_enables.tcl RUN_LOG_NAME_STEM=5_4_eco \
