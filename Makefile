@@ -37,17 +37,17 @@ ci-bench:
 ci-place: synth
 	$(MAKE) place check-floorplan
 
-# CI proves the netlist that enters the flow. The placed netlist, with its scan
-# chains, has a target of its own.
+# CI proves the netlist that enters the flow and the placed netlist with its
+# scan chains.
 ci-equiv: synth
 	$(MAKE) equiv EQUIV_DIR=$(realpath $(BUILD))/ci/equiv
 
-ci-equiv-placed:
+ci-equiv-placed: ci-place
 	$(MAKE) equiv-placed EQUIV_PLACED_NETLIST=$(BUILD)/equiv-placed/3_place.v
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
-ci: ci-bench ci-place ci-equiv ci-early
+ci: ci-bench ci-place ci-equiv ci-equiv-placed ci-early
 
 .PHONY: ci ci-bench ci-place ci-equiv ci-equiv-placed ci-early
