@@ -100,7 +100,8 @@ check-figures:
 	@python3 $(CHECK_SCRIPTS)/check_figures.py $(or $(CHECK_BENCH_LOGS),$(BENCH_DIR)/workload.log)
 
 # ALL
-CHECKS := check-scan check-reset check-phy check-pads check-outline check-em check-figures
+# The routed netlist's proof against the RTL joins the checks.
+CHECKS := check-scan check-reset check-phy check-pads check-outline check-em check-figures equiv-placed
 
 checks:
 	@failed=""; for check in $(CHECKS); do \
