@@ -57,6 +57,6 @@ routing items                   6 of 6       6 of 6       6 of 6       not run
 
 The worst functional setup path of run 9 is a data pad's output enable
 (sdram_dq[26] from u_core/u_sdram/dq_oe_q[3], +0.535 ns). Functional hold at
-the fast corner is thin, +0.008 ns from a PHY lock flag into its reset
-synchronizer. Clocks passed 13 of 13 items on runs 7 and 8. The data pads'
+the fast corner is thin, +0.008 ns from u_core/u_sdram/retime_q[16] into
+the write data pin A_DIN[16] of a playout buffer's SRAM. Clocks passed 13 of 13 items on runs 7 and 8. The data pads'
 10.39 pF against their 10 pF tables stays open (``signoff/pending``).
