@@ -603,36 +603,22 @@ module fsr_tb;
 
   // Switch while lines 3 to 4 play, away from the switch line
   task automatic switch_sources(input logic [31:0] sources);
+    while (u_output_0.line == 3)
+      #(POLL_NS * 1ns);
     while (!(u_output_0.line == 3))
       #(POLL_NS * 1ns);
     write_register(OUTPUT_SRC, sources);
   endtask
 
-  function automatic int switched_frames(int output_index, int old_source, int new_source);
-    frame_record_t record;
-    int count;
-    count = 0;
-    for (int i = 0; i < frame_count(output_index); i++) begin
-      record = frame_record(output_index, i);
-      if (!record.switched)
-        continue;
-      count++;
-      if (record.first_source != old_source || record.second_source != new_source)
-        fail($sformatf("output %0d switches from source %0d to %0d, expected %0d to %0d", output_index,
-                       record.first_source, record.second_source, old_source, new_source));
-    end
-    return count;
-  endfunction
-
   // A switch to or from black splits no frame and lands on the first output frame start after the next decision
   task automatic check_black_turn(input int output_index, input int old_source, input int new_source,
-                                  input real write_ns, input real latest_frames);
+                                  input real write_ns, input real latest_frames, input real until_ns);
     frame_record_t record;
     real turn_ns;
     turn_ns = -1.0;
     for (int i = 0; i < frame_count(output_index); i++) begin
       record = frame_record(output_index, i);
-      if (record.start_ns < write_ns)
+      if (record.start_ns < write_ns || record.start_ns > until_ns)
         continue;
       if (record.switched || !record.whole)
         fail($sformatf("output %0d splits its frame at %0d ns on a switch from %0d to %0d", output_index,
@@ -658,53 +644,114 @@ module fsr_tb;
                new_source, turn_ns - write_ns);
   endtask
 
+  // Outputs join sources at the switch point in three frames running, and one comes back from black
   task automatic run_switching();
     real switch_time;
     real resume_time;
-    frame_record_t record;
-    frame_record_t other;
     bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0100, 3'b111);
     set_checking(1'b1);
     wait_frames(0.5);
     u_output_1.allow_black = 1'b1;
-    switch_sources(32'h0000_0232);
+
+    // Output 0 to source 2, output 1 to black, and output 2 to source 0, which outputs 0 and 1 play
+    switch_sources(32'h0000_0032);
     switch_time = $realtime;
-    wait_frames(1.8);
 
-    if (switched_frames(0, 0, 2) != 1)
-      fail("output 0 did not switch exactly once from source 0 to 2");
-    if (switched_frames(2, 1, 2) != 1)
-      fail("output 2 did not switch exactly once from source 1 to 2");
-    // The fetch decides about a line before the output frame ends
-    check_black_turn(1, 0, 3, switch_time, 1.0 + 2.0 * LINE_NS / FRAME_NS);
-    check_identical(0, 1, 0.0, switch_time - FRAME_NS);
-    expect_register(STATUS, 32'h0050_0000, 32'h0070_0000, "OUTPUT_PLAYING with output 1 black");
+    // Output 0 back to source 0 in the next frame, where output 2 plays it
+    switch_sources(32'h0000_0030);
 
-    // Outputs switching into one source take its one decision for that output frame
-    for (int i = 0; i < frame_count(2); i++) begin
-      record = frame_record(2, i);
-      if (!record.switched)
-        continue;
-      for (int k = 0; k < frame_count(0); k++) begin
-        other = frame_record(0, k);
-        if (other.start_ns > record.start_ns - 1000 && other.start_ns < record.start_ns + 1000
-            && (!other.switched || other.second_frame != record.second_frame))
-          fail($sformatf("outputs 0 and 2 switch into source 2 frames %0d and %0d", other.second_frame,
-                         record.second_frame));
-      end
-    end
-    check_buffers(0);
-
-    // From black back to a source
-    // A black output decides at the next output frame start, for the frame after it
-    switch_sources(32'h0000_0212);
+    // Output 2 to source 2, and output 1 back from black to source 2. A black output decides at the next
+    // output frame start, for the frame after it. Source 2 then takes offset 2, which must not change the
+    // frame that output 2 takes for that frame at the end of this one.
+    switch_sources(32'h0000_0220);
     resume_time = $realtime;
-    wait_frames(2.8);
-    check_black_turn(1, 3, 1, resume_time, 2.0);
-    expect_register(STATUS, 32'h0070_0000, 32'h0070_0000, "OUTPUT_PLAYING after output 1 left black");
+    expect_register(STATUS, 32'h0050_0000, 32'h0070_0000, "OUTPUT_PLAYING with output 1 black");
+    while (!(u_output_0.line == geometry.first_line))
+      #(POLL_NS * 1ns);
+    write_register(OFFSETS, 32'h0000_0004);
+    wait_frames(2.05);
+
+    if (switched_frames(0) != 2 || switched_frames(2) != 2)
+      fail("outputs 0 and 2 did not switch exactly twice each");
+    // The fetch decides about a line before the output frame ends
+    check_black_turn(1, 0, 3, switch_time, 1.0 + 2.0 * LINE_NS / FRAME_NS, resume_time);
+    check_black_turn(1, 3, 2, resume_time, 2.0, $realtime);
     for (int j = 0; j < 3; j++)
       show_frames(j);
+    check_one_decision();
+    expect_register(STATUS, 32'h0070_0000, 32'h0070_0000, "OUTPUT_PLAYING after output 1 left black");
     check_buffers(0);
+  endtask
+
+  function automatic int switched_frames(int output_index);
+    int count;
+    count = 0;
+    for (int i = 0; i < frame_count(output_index); i++)
+      if (frame_record(output_index, i).switched)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit same_decision(int source_a, int frame_a, int source_b, int frame_b);
+    return source_a != source_b || source_a == 3 || frame_a == frame_b;
+  endfunction
+
+  // An output switches at the switch point to a source that another output shows in the same frame
+  function automatic bit joins(frame_record_t switching, frame_record_t other);
+    return switching.switched && switching.second_source != 3
+           && (switching.second_source == other.first_source || switching.second_source == other.second_source);
+  endfunction
+
+  // Outputs that show one source in one output frame show the same frame of it, before and after the
+  // switch point, whether they played it from the frame start, joined it at the switch point or came back
+  // from black to it, and a switch takes a recent frame
+  task automatic check_one_decision();
+    frame_record_t a;
+    frame_record_t b;
+    int joined;
+    int returned;
+    joined = 0;
+    returned = 0;
+    for (int first = 0; first < 3; first++)
+      for (int second = first + 1; second < 3; second++)
+        for (int i = 0; i < frame_count(first); i++) begin
+          a = frame_record(first, i);
+          if (!a.whole)
+            continue;
+          for (int k = 0; k < frame_count(second); k++) begin
+            b = frame_record(second, k);
+            if (!b.whole || b.start_ns < a.start_ns - 1000 || b.start_ns > a.start_ns + 1000)
+              continue;
+            if (!same_decision(a.first_source, a.first_frame, b.first_source, b.first_frame)
+                || !same_decision(a.first_source, a.first_frame, b.second_source, b.second_frame)
+                || !same_decision(a.second_source, a.second_frame, b.first_source, b.first_frame)
+                || !same_decision(a.second_source, a.second_frame, b.second_source, b.second_frame))
+              fail($sformatf("outputs %0d and %0d at %0d ns: source and frame %0d %0d, then %0d %0d, against %s",
+                             first, second, a.start_ns, a.first_source, a.first_frame, a.second_source,
+                             a.second_frame, $sformatf("%0d %0d, then %0d %0d", b.first_source, b.first_frame,
+                                                       b.second_source, b.second_frame)));
+            if (joins(a, b) || joins(b, a))
+              joined++;
+            if (first == 1 && a.first_source == 2 && b.first_source == 2)
+              returned++;
+          end
+        end
+    // A switch takes the frame chosen for this output frame, at the latest when the fetch reaches the switch
+    // word, by an offset of one or two frames
+    for (int j = 0; j < 3; j++)
+      for (int i = 0; i < frame_count(j); i++) begin
+        a = frame_record(j, i);
+        if (!a.switched)
+          continue;
+        if (a.second_frame < newest_whole(a.second_source, a.start_ns - LINE_NS) - 1
+            || a.second_frame > newest_whole(a.second_source, a.start_ns + LINE_NS))
+          fail($sformatf("output %0d switches at %0d ns to source %0d frame %0d, which had completed frame %0d",
+                         j, a.start_ns, a.second_source, a.second_frame,
+                         newest_whole(a.second_source, a.start_ns + LINE_NS)));
+      end
+    if (joined < 2 || returned == 0)
+      fail($sformatf("%0d frames where an output joins a source that another plays, %0d with output 1 back",
+                     joined, returned));
   endtask
 
   // EDH
@@ -991,11 +1038,14 @@ module fsr_tb;
     check_buffers(0);
   endtask
 
-  // One source on three outputs with a lane idle, a lane whose data stops, the slot table reordered and cut short
+  // One source on three outputs with a lane idle, a lane whose data stops, the slot table reordered, cut short
+  // and lengthened
   task automatic run_slots();
-    logic [3:0] reordered [7] = '{4'd4, 4'd1, 4'd6, 4'd0, 4'd5, 4'd2, 4'd15};
-    logic [3:0] partial [5] = '{4'd0, 4'd2, 4'd4, 4'd5, 4'd15};
+    logic [3:0] reordered [7] = '{4'd4, 4'd5, 4'd1, 4'd6, 4'd0, 4'd2, 4'd15};
+    logic [3:0] tail [6] = '{4'd3, 4'd7, 4'd8, 4'd9, 4'd10, 4'd2};
     logic [31:0] flags;
+    int frame_before;
+    real cut_start;
 
     // Three reads of bank 0 and a write of bank 0 in every round, as in review finding 1
     bring_up(3'b101, 3'b111, 3'b000, 32'h0000_0000, 3'b111);
@@ -1036,18 +1086,41 @@ module fsr_tb;
     for (int j = 0; j < 3; j++)
       check_sequence(j, 0, 3'b000, 3);
 
+    // Eleven entries, of which the last alone names ingest port 2. The end code goes before the
+    // table grows, and entry 5 gives up port 2 last, so that no port misses a round on the way.
+    for (int k = 7; k < 11; k++)
+      write_register(SLOT + k, 32'(tail[k - 5]));
+    write_register(SLOT + 6, 32'(tail[1]));
+    write_register(SLOT_LEN, 32'd11);
+    write_register(SLOT + 5, 32'(tail[0]));
+    write_register(IRQ_STATUS, 32'hffff_ffff);
+    wait_lines(1.2);
+    check_buffers(0);
+
+    // Ingest ports 0 and 2 and output 2 left out from the middle of lane 2's last line. Buffer 2 overflows
+    // early in the next frame while it still holds the end of the frame before, which is complete.
+    while (!(generator_line[2] == geometry.lines && generator_sample[2] >= geometry.samples / 2))
+      #(POLL_NS * 1ns);
+    frame_before = generator_frame[2];
+    cut_start = $realtime;
     u_output_2.checking = 1'b0;
-    for (int k = 0; k < 5; k++)
-      write_register(SLOT + k, 32'(partial[k]));
-    write_register(SLOT_LEN, 32'd5);
-    wait_lines(2.5);
+    write_register(SLOT_LEN, 32'd3);
+    write_register(IRQ_STATUS, 32'hffff_ffff);
+
+    // Output 2 is turned off before the table serves it again, because its fetch now lags the other outputs
+    // on source 0 and a third row of bank 0 in every round would overrun the budget
+    #((cut_start + 1.25 * LINE_NS - $realtime) * 1ns);
+    write_register(CONTROL, 32'h0000_0037);
+    write_register(SLOT_LEN, 32'd11);
     read_register(IRQ_STATUS, flags);
-    if (!flags[5])
-      fail("no INGEST_OVERFLOW of port 1, which the table leaves out");
-    if (!flags[10])
-      fail("no PLAYOUT_UNDERFLOW of output 2, which the table leaves out");
-    if ((flags & 32'h0000_0350) != 0)
-      fail($sformatf("IRQ_STATUS 0x%08h flags ports that the table serves", flags));
+    if ((flags & 32'h0000_0770) != 32'h0000_0450)
+      fail($sformatf("IRQ_STATUS 0x%08h with ingest 0 and 2 and output 2 left out, expected buffer flags 0x450",
+                     flags));
+    wait_lines(0.3);
+    for (int line_index = 0; line_index < geometry.lines; line_index++)
+      if (!line_stored(2, frame_before, line_index))
+        fail($sformatf("lane 2 frame %0d, complete before its buffer overflowed, has line %0d damaged",
+                       frame_before, frame_line(line_index)));
   endtask
 
   // TEST MODE
