@@ -644,25 +644,24 @@ module fsr_tb;
                new_source, turn_ns - write_ns);
   endtask
 
-  // Outputs join sources at the switch point in three frames running, and one comes back from black
+  // Outputs join sources at the switch point in two frames running, and one comes back from black
   task automatic run_switching();
     real switch_time;
     real resume_time;
     bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0100, 3'b111);
     set_checking(1'b1);
-    wait_frames(0.5);
     u_output_1.allow_black = 1'b1;
 
     // Output 0 to source 2, output 1 to black, and output 2 to source 0, which outputs 0 and 1 play
     switch_sources(32'h0000_0032);
     switch_time = $realtime;
 
-    // Output 0 back to source 0 in the next frame, where output 2 plays it
-    switch_sources(32'h0000_0030);
+    // Outputs 0 and 2 swap sources in the next frame, each joining the source that the other plays
+    switch_sources(32'h0000_0230);
 
-    // Output 2 to source 2, and output 1 back from black to source 2. A black output decides at the next
-    // output frame start, for the frame after it. Source 2 then takes offset 2, which must not change the
-    // frame that output 2 takes for that frame at the end of this one.
+    // Output 1 back from black to source 2. A black output decides at the next output frame start, for the
+    // frame after it. Source 2 then takes offset 2, which must not change the frame that output 2 takes
+    // for that frame at the end of this one.
     switch_sources(32'h0000_0220);
     resume_time = $realtime;
     expect_register(STATUS, 32'h0050_0000, 32'h0070_0000, "OUTPUT_PLAYING with output 1 black");
