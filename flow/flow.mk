@@ -97,21 +97,23 @@ finish: eco phy-gds
 	  $(VIEWER) -no_init -exit flow/picture_final.tcl
 
 # SEAL RING AND FILL
-# The kit's seal ring and metal fill go into the merged layout's own top
-# cell. Active and poly fill is left out here, because the kit's script
-# takes far too long on a die of this size. The seal ring script lays its
+# The kit's seal ring, then the project's own fill of active, poly and every
+# metal, both in the merged layout's own top cell. The kit's fill script is
+# not used, because its active fill took far too long on a die of this size
+# and its metal fill entered the PHY outline. The seal ring script lays its
 # width along y, so it is given the die's height as width.
 CHIP_GDS := $(ECO_RESULTS)/fsr_chip.gds
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+FILL_THREADS ?= 4
 
 gds: finish
 	read -r width height < <(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' \
 	  $(ECO_RESULTS)/6_final.def) && \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
 	  -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_RESULTS)/6_sealed.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ \
-	  $(ECO_RESULTS)/6_sealed.gds
+	$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(ECO_RESULTS)/6_sealed.gds -rd output=$(CHIP_GDS) \
+	  -rd threads=$(FILL_THREADS)
 
 .PHONY: eco finish gds
 
