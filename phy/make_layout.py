@@ -21,8 +21,11 @@ GATE_POLY = 5
 # FILL PATTERNS
 # Metal squares of 4 um on a 6 um pitch give 44% and top metal squares of
 # 8 um on 11.5 um give 48%, inside the kit's global and windowed density limits.
+# Each array stays more than its layer's fill-to-fill space (3 um on top metal)
+# inside the outline, so the chip's fill, which keeps the same space outside
+# the outline, can never come too close.
 METAL_FILL = {"pitch": 6.0, "size": 4.0, "inset": 1.0}
-TOP_METAL_FILL = {"pitch": 11.5, "size": 8.0, "inset": 3.0}
+TOP_METAL_FILL = {"pitch": 11.5, "size": 8.0, "inset": 3.5}
 FRONT_END_PITCH = 6.0
 FRONT_END_INSET = 2.0
 
