@@ -1043,7 +1043,10 @@ module fsr_tb;
     logic [3:0] reordered [7] = '{4'd4, 4'd5, 4'd1, 4'd6, 4'd0, 4'd2, 4'd15};
     logic [3:0] tail [6] = '{4'd3, 4'd7, 4'd8, 4'd9, 4'd10, 4'd2};
     logic [31:0] flags;
+    logic [31:0] counts;
     int frame_before;
+    int rejected_before [3];
+    int complete_after_cut [3];
     real cut_start;
 
     // Three reads of bank 0 and a write of bank 0 in every round, as in review finding 1
@@ -1101,6 +1104,10 @@ module fsr_tb;
     while (!(generator_line[2] == geometry.lines && generator_sample[2] >= geometry.samples / 2))
       #(POLL_NS * 1ns);
     frame_before = generator_frame[2];
+    foreach (rejected_before[n]) begin
+      read_register(FRAME_CNT + n, counts);
+      rejected_before[n] = counts[31:16];
+    end
     cut_start = $realtime;
     u_output_2.checking = 1'b0;
     write_register(SLOT_LEN, 32'd3);
@@ -1120,6 +1127,22 @@ module fsr_tb;
       if (!line_stored(2, frame_before, line_index))
         fail($sformatf("lane 2 frame %0d, complete before its buffer overflowed, has line %0d damaged",
                        frame_before, frame_line(line_index)));
+
+    // Both overflowed sources go on recording frames: the frame that overflowed is rejected, and a frame
+    // that starts after the table serves them again completes within two frames
+    foreach (complete_after_cut[n]) begin
+      read_register(FRAME_CNT + n, counts);
+      complete_after_cut[n] = counts[15:0];
+    end
+    wait_lines(2.0 * geometry.lines + 1.0);
+    for (int n = 0; n < 3; n += 2) begin
+      read_register(FRAME_CNT + n, counts);
+      if (counts[31:16] <= rejected_before[n])
+        fail($sformatf("FRAME_CNT of source %0d counts %0d rejected frames after its buffer overflowed, %0d before",
+                       n, counts[31:16], rejected_before[n]));
+      if (counts[15:0] <= complete_after_cut[n])
+        fail($sformatf("source %0d records no complete frame in the two frames after its buffer overflowed", n));
+    end
   endtask
 
   // TEST MODE
