@@ -60,6 +60,8 @@ module sample_packer
   logic [FRAME_WORD_BITS-1:0]   written;
   logic                         frame_long;
   logic                         frame_overflow;
+  logic [2:0]                   dropped;          // words of this frame the full buffer refused, modulo a burst
+  logic [2:0]                   kept_phase;
   logic                         frame_cut;
   logic                         mark_pending;
   logic                         offer;
@@ -164,8 +166,12 @@ module sample_packer
   end
 
   // WRITE SIDE
-  assign room = (written < frame_words);
-  assign pad_due = (written[2:0] != 3'd0) && !frame_long;
+  // The buffer must end a frame on a whole burst before its mark, or the arbiter never drains the words
+  // ahead of the mark. Padding therefore counts the words the buffer kept, which the overflow pulse of
+  // the current write already settles, and may run past the frame's length once a write was refused.
+  assign kept_phase = written[2:0] - dropped - {2'b0, buf_overflow};
+  assign room = (written < frame_words) || ((write_state == TAIL) && (frame_overflow || buf_overflow));
+  assign pad_due = (kept_phase != 3'd0) && !frame_long;
   assign pop = (write_state == STREAM) && (queue_count != 3'd0) && !clear;
 
   always_comb begin
@@ -192,6 +198,7 @@ module sample_packer
       written <= '0;
       frame_long <= 1'b0;
       frame_overflow <= 1'b0;
+      dropped <= '0;
       frame_cut <= 1'b0;
       mark_pending <= 1'b0;
       buf_wr_en <= 1'b0;
@@ -204,6 +211,7 @@ module sample_packer
       written <= '0;
       frame_long <= 1'b0;
       frame_overflow <= 1'b0;
+      dropped <= '0;
       frame_cut <= 1'b0;
       mark_pending <= 1'b0;
       buf_wr_en <= 1'b0;
@@ -223,6 +231,7 @@ module sample_packer
       end
       if (buf_overflow) begin
         frame_overflow <= 1'b1;
+        dropped <= dropped + 3'd1;
       end
 
       if (mark_pending && !buf_mark_busy) begin
@@ -250,6 +259,7 @@ module sample_packer
             written <= '0;
             frame_long <= 1'b0;
             frame_overflow <= 1'b0;
+            dropped <= '0;
             frame_cut <= buf_mark_busy;
             if (buf_mark_busy) begin
               mark_pending <= 1'b1;
