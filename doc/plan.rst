@@ -475,7 +475,14 @@ layout and the synthesized netlist.
 RTL freeze
 ==========
 
-RTL freeze is declared on the RTL of commit 0c7652f, the last change to
-``rtl/``. Synthesis (commit 3c00e25) and the layout runs from run 6 onward
-use it. After freeze an RTL change needs a reason from a report, a review or
-a failing test, named in its commit.
+RTL freeze is declared on the RTL of commit 0c7652f. After freeze an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit. One has been made:
+
+=======  ===============================================  ==========================
+Commit   Change                                           Reason
+=======  ===============================================  ==========================
+5d5bbca  the packer pads an overflowed frame to a whole   the slots run of 7b0fc04
+         burst of the words the buffer kept               fails: a source stops for
+                                                          good after one overflow
+=======  ===============================================  ==========================
