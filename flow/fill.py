@@ -16,10 +16,10 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "
 # FILL PATTERNS
 # Each pass repeats one tile of boxes (layer, x1, y1, x2, y2) with the given
 # gap between tiles, in what the passes before it left open. The first front-end
-# tile pairs an active square with a poly bar 0.5 um beside it, so that the
-# two never overlap. Metal1 gets a flat tile that fits between the rails of a
-# filler cell. Spaces to the layout follow the kit's fill rules (AFil, GFil,
-# MxFil, TMxFil), a little wider than the rule values.
+# tile pairs an active square with a poly bar 0.5 um beside it, so that the two
+# never overlap. The flat Metal1 tile fits between the rails of a filler cell.
+# Metal3 to Metal5 come out denser than Metal2 under the same tiles, so their
+# first tile is sparser, which keeps them clear of the global density maximum.
 FRONT_END_PASSES = [
     ([(ACTIV, 0.0, 0.0, 4.6, 4.6), (GATE_POLY, 5.1, 0.2, 5.9, 4.4)], 0.5),
     ([(ACTIV, 0.0, 0.0, 2.4, 2.4)], 0.5),
@@ -27,14 +27,20 @@ FRONT_END_PASSES = [
 ]
 METAL1_PASSES = [((0.0, 0.0, 4.0, 4.0), 1.0), ((0.0, 0.0, 4.4, 2.2), 0.5), ((0.0, 0.0, 2.0, 2.0), 0.5),
                  ((0.0, 0.0, 1.0, 1.0), 0.5)]
+METAL2_PASSES = [((0.0, 0.0, 4.0, 4.0), 1.0), ((0.0, 0.0, 2.0, 2.0), 0.5), ((0.0, 0.0, 1.0, 1.0), 0.5)]
 METAL_PASSES = [((0.0, 0.0, 4.0, 4.0), 1.4), ((0.0, 0.0, 2.0, 2.0), 0.5), ((0.0, 0.0, 1.0, 1.0), 0.5)]
 TOP_METAL_PASSES = [((0.0, 0.0, 7.0, 7.0), 3.2), ((0.0, 0.0, 5.0, 5.0), 3.2)]
 SMALLEST_GAP = {"front": 0.5, "metal": 0.5, "top_metal": 3.2}
+
+# SPACES
+# Spaces of the fill to the layout, a little wider than the kit's fill rules
+# (AFil, GFil, MxFil and TMxFil). Active fill takes the poly fill's wider
+# spaces, since the two are placed together.
 SPACES = {
     "macro": 1.0, "top_macro": 3.5,
-    "activ": 0.5, "activ_gate": 1.15, "activ_well": 1.05, "activ_transistor": 1.05, "activ_pwell_block": 1.55,
-    "poly": 1.15, "poly_fill": 0.85, "poly_well": 1.15,
-    "metal1": 0.5, "metal": 0.6, "metal_transistor": 1.05, "top_metal": 3.5, "top_metal_transistor": 4.95,
+    "activ": 0.5, "pwell_block": 1.55,
+    "poly": 1.15, "poly_fill": 0.85, "well": 1.15,
+    "lower_metal": 0.5, "metal": 0.6, "metal_transistor": 1.05, "top_metal": 3.5, "top_metal_transistor": 4.95,
 }
 STANDARD_CELL_HEIGHT = 3.78
 SEAL_MARGIN = 5.0
@@ -159,11 +165,10 @@ def nearby(number, datatype=DRAWING):
 
 
 front_end = region_of(
-    "open_area - (activ + activ_mask + activ_fill).sized(space_activ) - contact.sized(space_activ_gate)"
-    " - (activ + poly + contact + psd + nsd_block + salicide_block).sized(space_poly)"
-    " - poly_fill.sized(space_poly_fill)"
-    " - (wells.sized(space_poly_well) - wells.sized(-space_poly_well))"
-    " - transistor.sized(space_poly) - pwell_block.sized(space_activ_pwell_block) - nofill",
+    "open_area - (activ_mask + activ_fill).sized(space_activ)"
+    " - (activ + poly + contact + psd + nsd_block + salicide_block + transistor).sized(space_poly)"
+    " - poly_fill.sized(space_poly_fill) - (wells.sized(space_well) - wells.sized(-space_well))"
+    " - pwell_block.sized(space_pwell_block) - nofill",
     SMALLEST_GAP["front"],
     open_area=open_area, activ=nearby(ACTIV), activ_mask=nearby(ACTIV, MASK), activ_fill=nearby(ACTIV, FILL),
     contact=nearby(CONTACT), poly=nearby(GATE_POLY), poly_fill=nearby(GATE_POLY, FILL),
@@ -179,7 +184,7 @@ fill("front_end", front_end, FRONT_END_PASSES)
 # PHY's own layout a full fill space away from the chip's.
 for name, number in METALS.items():
     kind = "top_metal" if name.startswith("Top") else "metal"
-    space = "metal1" if name == "Metal1" else kind
+    space = "lower_metal" if name in ("Metal1", "Metal2") else kind
     region = region_of(
         f"inside - macros.sized(space_{'top_macro' if kind == 'top_metal' else 'macro'})"
         f" - (drawn + pins + filled).sized(space_{space}) - transistor.sized(space_{kind}_transistor)"
@@ -187,7 +192,8 @@ for name, number in METALS.items():
         SMALLEST_GAP[kind],
         inside=inside, macros=macros, drawn=shapes(number), pins=shapes(number, PIN), filled=shapes(number, FILL),
         transistor=shapes(*TRANSISTOR), nofill=shapes(number, NOFILL), no_metal_fill=shapes(*NO_METAL_FILL))
-    passes = TOP_METAL_PASSES if kind == "top_metal" else METAL1_PASSES if name == "Metal1" else METAL_PASSES
+    passes = {"Metal1": METAL1_PASSES, "Metal2": METAL2_PASSES, "TopMetal1": TOP_METAL_PASSES,
+              "TopMetal2": TOP_METAL_PASSES}.get(name, METAL_PASSES)
     fill(name, region, [([(number, *box)], gap) for box, gap in passes])
 
 # REPORT
