@@ -5,6 +5,53 @@ set dbu [$block getDbUnitsPerMicron]
 set_thread_count $::env(NUM_CORES)
 source $::env(FASTROUTE_TCL)
 
+# SHIFT HOLD ON THE ROUTED LAYOUT
+# Scan enable and scan data pins whose shift hold is thin after routing are
+# found on the extracted layout, before any edit. Estimated parasitics put
+# them up to 0.44 ns off sign-off's figure; the extraction came within
+# 0.06 ns. The PHY's analog supply nets carry the analog pads' signal pins,
+# which the extraction refuses, so those pins are off the nets while it runs.
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set detached {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      lappend detached $iterm $net
+      $iterm disconnect
+    }
+  }
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set hold_spef $::env(RESULTS_DIR)/5_4_eco_hold.spef
+write_spef $hold_spef
+foreach {iterm net} $detached {
+  $iterm connect $net
+}
+
+read_sdc $::env(SHIFT_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $hold_spef
+read_spef -corner fast $hold_spef
+set thin_scan_pins {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.1] {
+  set pin [get_property $path endpoint]
+  if {![string match */SC? [get_full_name $pin]]} continue
+  set setup [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
+  lappend thin_scan_pins [lindex [sta::sta_to_db_pin $pin] 0] [get_property $path slack] [get_property $setup slack]
+}
+file delete $hold_spef
+puts "ECO: [expr {[llength $thin_scan_pins] / 3}] scan pins under 0.1 ns of shift hold at the fast corner"
+
 # DATA OUTPUT ENABLES
 # One register and gate per byte drive the enables of eight data pads
 # spread over 640 um, which misses the SDRAM output budget at the slow
@@ -213,6 +260,35 @@ for {set bit 0} {$bit < 16} {incr bit} {
   }
 }
 puts "ECO: $delayed scan data pins behind two more delay cells"
+
+# SCAN PIN HOLD
+# Each thin scan pin found above goes behind a delay cell, one cell for the
+# thin pins of one net. The longer cell serves where setup leaves room for it.
+set short_delay [$db findMaster sg13g2_dlygate4sd1_1]
+set long_delay [$db findMaster sg13g2_dlygate4sd3_1]
+set thin_by_net [dict create]
+foreach {iterm hold setup} $thin_scan_pins {
+  dict lappend thin_by_net [[$iterm getNet] getName] $iterm $setup
+}
+set hold_cells 0
+dict for {net_name entries} $thin_by_net {
+  set net [$block findNet $net_name]
+  set least_setup [tcl::mathfunc::min {*}[lmap {iterm setup} $entries {set setup}]]
+  set master [expr {$least_setup > 2.0 ? $long_delay : $short_delay}]
+  set name "eco_scan_hold_[incr hold_cells]"
+  set delay [odb::dbInst_create $block $master $name]
+  set delay_net [odb::dbNet_create $block "${name}_net"]
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delay_net
+  foreach {iterm setup} $entries {
+    $iterm disconnect
+    $iterm connect $delay_net
+  }
+  $delay setLocation {*}[[[lindex $entries 0] getInst] getLocation]
+  $delay setPlacementStatus PLACED
+  lappend touched $net_name [$delay_net getName]
+}
+puts "ECO: $hold_cells delay cells for the thin scan pins"
 
 # Buffers and gates left without loads go, back to the registers.
 set removed 0
