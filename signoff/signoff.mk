@@ -1,6 +1,7 @@
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/fsr_chip.toml
 EARLY_INPUT ?= $(BUILD)/synth/fsr_chip.v
+SIGNOFF_JOBS ?= 6
 
 early: $(EARLY_INPUT)
 	signoff validate $(SIGNOFF_CONFIG)
@@ -11,7 +12,7 @@ early: $(EARLY_INPUT)
 signoff: gds phy-gds
 	signoff validate $(SIGNOFF_CONFIG)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
