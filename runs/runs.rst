@@ -6,14 +6,15 @@ Each row is a routed layout judged by sign-off's timing and electrical
 checks (``--only slack,electrical,clocks``). Runs 1, 2, 3, 5 and 6 were
 built from an empty results folder, and run 4 is the ECO stage of its commit
 on the routed database of run 3. Runs 1 to 5 lay out the first synthesis,
-runs 6 to 9 the current one. Runs 7 to 9 rebuild the trees, routing and ECO
-stage on the placement of run 6; runs 7 and 8 ran earlier versions of the
-ECO script of commit 0c6b3e7 (no scan data delay, then one delay cell). WNS
-and TNS are functional setup at the slow corner, hold is functional hold at
-the fast corner. Overflow counts the global-route gcell edges over the
-derated capacity (none exceeded the real track count). DRC is the router's
-own count after detailed routing; the kit's deck was not run. Area is the
-standard cell area after placement on a die of 3.846 x 2.565 mm.
+runs 6 to 10 the frozen RTL, and runs 11 and 12 the RTL with the packer fix
+of 5d5bbca. Runs 7 to 9 rebuild the trees, routing and ECO stage on the
+placement of run 6; runs 7 and 8 ran earlier versions of the ECO script of
+commit 0c6b3e7 (no scan data delay, then one delay cell). WNS and TNS are
+functional setup at the slow corner, hold is functional hold at the fast
+corner. Overflow counts the global-route gcell edges over the derated
+capacity (none exceeded the real track count). DRC is the router's own count
+after detailed routing; the kit's deck was not run. Area is the standard
+cell area after placement on a die of 3.846 x 2.565 mm.
 
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Cells (um2)  Record
@@ -27,7 +28,10 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 7    0c6b3e7  routed, ECO     +0.539     0.0         +0.005    43        0    714,436      003-output-and-shift-hold.rst
 8    0c6b3e7  routed, ECO     +0.535     0.0         +0.007    43        0    714,436      003-output-and-shift-hold.rst
 9    0c6b3e7  routed, ECO     +0.535     0.0         +0.008    43        0    714,436      003-output-and-shift-hold.rst
+10   0c6b3e7  routed, ECO     +0.535     0.0         +0.008    43        0    714,436      004-packer-fix-and-scan-hold.rst
+11   5d5bbca  routed, ECO     +0.434     0.0         +0.039    56        0    713,547      004-packer-fix-and-scan-hold.rst
+12   9a92653  routed, ECO     +0.464     0.0         +0.038    56        0    713,547      004-packer-fix-and-scan-hold.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
-``002-first-signoff.rst``. No full sign-off run has been made on runs 6 to 9.
+``002-first-signoff.rst``. No full sign-off run has been made on runs 6 to 11.
