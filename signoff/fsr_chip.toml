@@ -71,8 +71,11 @@ name = ["AVDD_RX", "AVSS_RX", "AVDD_TX", "AVSS_TX"]
 reason = "the PHY's analog supplies pass the analog pad to the macro and join no core rail"
 
 # SCAN
+# Functional mode holds test_mode low too. In test mode the upper data pads
+# carry the chain ends, which the synthesized netlist ties low, and the read
+# capture registers behind those pads see them.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["sdram_dq[16]", "sdram_dq[17]", "sdram_dq[18]", "sdram_dq[19]", "sdram_dq[20]", "sdram_dq[21]", "sdram_dq[22]", "sdram_dq[23]", "sdram_dq[24]", "sdram_dq[25]", "sdram_dq[26]", "sdram_dq[27]", "sdram_dq[28]", "sdram_dq[29]", "sdram_dq[30]", "sdram_dq[31]"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan, with outputs on the upper data pads"
