@@ -27,6 +27,7 @@ module fsr_tb;
   localparam real FRAME_NS = 6 * LINE_NS;
   localparam real POLL_NS = 500.0;           // polling, because waits on expressions slow the simulator
   localparam real TX_LOCK_NS = 215000.0;
+  localparam int CHAIN_FLUSH_CYCLES = 600;   // above the longest of the 16 chains (6,800 flops)
 
   // PINS
   logic        clk_core;
@@ -1155,6 +1156,7 @@ module fsr_tb;
   endtask
 
   task automatic run_test_mode();
+    logic [15:0] chain_ends;
     chip_reset();
     expect_register(ID, CHIP_ID, 32'hffff_ffff, "ID before test mode");
     rx_locked = '{1'b1, 1'b1, 1'b1};
@@ -1171,6 +1173,7 @@ module fsr_tb;
     test_mode = 1'b1;
     u_spi.cs_n = 1'b0;
     u_spi.mosi = 1'b1;
+    chain_ends = '0;
     for (int shift = 0; shift < 2; shift++) begin
       scan_en = 1'(shift);
       #(1us);
@@ -1181,10 +1184,18 @@ module fsr_tb;
       if (sdram_dq[15:0] !== 16'hffff)
         fail($sformatf("sdram_dq[15:0] driven to 0x%04h in test mode, where they are scan inputs",
                        sdram_dq[15:0]));
-      if (sdram_dq[31:16] !== 16'h0000)
-        fail($sformatf("sdram_dq[31:16] read 0x%04h in test mode, expected the unstitched chain ends at 0",
-                       sdram_dq[31:16]));
+      chain_ends |= sdram_dq[31:16];
     end
+
+    // The chain ends read 0 where the chains are not stitched (RTL and the synthesized netlist). Stitched
+    // chains shift in the pulled-up scan inputs, so after more cycles than the longest chain has flops their
+    // ends read all ones.
+    #((CHAIN_FLUSH_CYCLES * core_period_ns) * 1ns);
+    if (sdram_dq[31:16] === 16'hffff)
+      $display("test mode: stitched chains, ends 0x%04h in capture and all ones after the flush", chain_ends);
+    else if (sdram_dq[31:16] !== 16'h0000 || chain_ends !== 16'h0000)
+      fail($sformatf("sdram_dq[31:16] read 0x%04h in capture and shift and 0x%04h after the flush, expected 0 throughout (chain ends tied) or all ones after it (chains stitched)",
+                     chain_ends, sdram_dq[31:16]));
 
     // Back to operation
     u_spi.cs_n = 1'b1;
