@@ -87,12 +87,17 @@ reason = "lockup latches join chain segments on different clock branches, so tha
 
 # Synthesis recodes the arbiter's next-burst kind and lane and its round
 # positions, and drops the low bits of the buffer levels and free counts that
-# only threshold compares read. The equivalence check proves the netlist
-# equal to the RTL; the rtl check cannot pair these registers by name.
+# only threshold compares read. Since the packer fix the rtl check also
+# finds no partner for the look-ahead burst's address, bank, port and flags,
+# the command lane and the read order's row flags. The equivalence check
+# proves the netlist equal to the RTL; the rtl check cannot pair these
+# registers by name.
 [[retimed]]
 registers = ["u_core.u_arbiter.next_kind_q", "u_core.u_arbiter.next_lane_q", "u_core.u_arbiter.position_q",
-             "u_core.u_arbiter.ing_level_q", "u_core.u_arbiter.pla_free_q"]
-reason = "synthesis recodes the arbiter's next-burst kind, lane and round positions and drops unread level bits; the equivalence check proves the netlist"
+             "u_core.u_arbiter.ing_level_q", "u_core.u_arbiter.pla_free_q", "u_core.u_arbiter.next_address_q",
+             "u_core.u_arbiter.next_bank_q", "u_core.u_arbiter.next_port_q", "u_core.u_arbiter.next_skip_q",
+             "u_core.u_arbiter.next_valid_q", "u_core.u_arbiter.cmd_lane_q", "u_core.u_arbiter.order_same_row_q"]
+reason = "synthesis recodes the arbiter's next-burst kind, lane, round positions and look-ahead burst and drops unread level bits, so the rtl check finds no partner by name; the equivalence check proves the netlist"
 
 # POWER
 # The PHY's analog supplies pass their analog pads to the macro and join no
