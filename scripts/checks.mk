@@ -8,7 +8,10 @@ include tools/check-sim.mk
 
 # LAYOUT
 # The routed layout when there is one, else the placed one
-CHECK_DEF = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/5_route.def $(FLOW_RESULTS)/3_place.def))
+# The newest of the ECO stage's final layout and the flow's own stages, so
+# that a layout left over from an earlier run is never judged.
+CHECK_DEF = $(firstword $(shell ls -t $(wildcard $(ECO_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.def \
+  $(FLOW_RESULTS)/5_route.def $(FLOW_RESULTS)/3_place.def) 2>/dev/null))
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
@@ -48,7 +51,8 @@ check-em:
 # The netlist is written from the router's database, so that it holds the
 # stitched chains, lockup latches and every buffer added after synthesis.
 SCAN_DIR = $(CHECKS_DIR)/scan
-CHECK_DB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/3_place.odb))
+CHECK_DB = $(firstword $(shell ls -t $(wildcard $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.odb \
+  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/3_place.odb) 2>/dev/null))
 CHECK_CHAINS ?= $(FLOW_WORK)/scan_chains.tsv
 CHECK_GATE_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
