@@ -2,6 +2,8 @@
 SIGNOFF_CONFIG := signoff/fsr_chip.toml
 EARLY_INPUT ?= $(BUILD)/synth/fsr_chip.v
 SIGNOFF_JOBS ?= 6
+# --record renews runs/signoff.csv, the figures later runs are held to
+SIGNOFF_FLAGS ?=
 
 early: $(EARLY_INPUT)
 	signoff validate $(SIGNOFF_CONFIG)
@@ -12,7 +14,7 @@ early: $(EARLY_INPUT)
 signoff: gds phy-gds
 	signoff validate $(SIGNOFF_CONFIG)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
