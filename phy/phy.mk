@@ -10,6 +10,12 @@ $(PHY_VIEWS) &: phy/make_views.py
 
 phy-views: $(PHY_VIEWS)
 
+# The views written afresh beside the committed ones, which sign-off's
+# rebuilt check compares.
+phy-rebuilt: phy/make_views.py
+	mkdir -p $(PHY_BUILD)/views
+	python3 phy/make_views.py $(PHY_BUILD)/views
+
 # PLACEHOLDER LAYOUT
 $(PHY_BUILD)/sdi_phy.gds: phy/make_layout.py phy/make_views.py
 	mkdir -p $(PHY_BUILD)
@@ -27,4 +33,4 @@ phy-check: $(PHY_VIEWS)
 	$(PHY_PYTHON) phy/check_views.py --lef phy/sdi_phy.lef --liberty $(PHY_LIBERTY) --stub rtl/sdi_phy.sv \
 	  $(if $(wildcard $(PHY_BUILD)/sdi_phy.gds),--gds $(PHY_BUILD)/sdi_phy.gds)
 
-.PHONY: phy-views phy-gds phy-drc phy-check
+.PHONY: phy-views phy-rebuilt phy-gds phy-drc phy-check

@@ -103,6 +103,12 @@ CHECK_BENCH_LOGS = $(wildcard $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH
 check-figures:
 	@python3 $(CHECK_SCRIPTS)/check_figures.py $(or $(CHECK_BENCH_LOGS),$(BENCH_DIR)/workload.log)
 
+# PLANTED FAULTS
+# A build step of a fault that sign-off plants in a copy of the project
+# (tests/faults): it cuts one scan chain in the newest database.
+fault-break-chain:
+	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) $(ROUTER_SCRIPT) tests/faults/break_chain.tcl
+
 # ALL
 # The routed netlist's proof against the RTL joins the checks.
 CHECKS := check-scan check-reset check-phy check-pads check-outline check-em check-figures equiv-placed
@@ -112,4 +118,4 @@ checks:
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "all project checks pass"
 
-.PHONY: checks $(CHECKS)
+.PHONY: checks $(CHECKS) fault-break-chain

@@ -181,3 +181,47 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers and resets every register from the pad"
+
+# GENERATED VIEWS
+# The PHY's LEF and Liberty are committed with their generator, which the
+# sign-off target runs again into the build folder.
+[[rebuilt]]
+committed = "phy/sdi_phy*.l*"
+built = "build/phy/views/sdi_phy*.l*"
+
+# PLANTED FAULTS
+# Each of the project's own checks is seen to fail on one bad input, planted
+# in a copy of the project (tests/faults).
+[[fault]]
+name = "pads_swapped"
+build = "python3 tests/faults/def_edit.py build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def swap u_pad_sdram_a_0 u_pad_sdram_a_1"
+command = "make check-pads"
+says = "FAIL west edge position 8"
+needs = ["build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def"]
+
+[[fault]]
+name = "cell_in_phy_keep_out"
+build = "python3 tests/faults/def_edit.py build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def near-phy sg13g2_sdfrbpq_1"
+command = "make check-phy"
+says = "standard cells within 40 um of the PHY"
+needs = ["build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def"]
+
+[[fault]]
+name = "die_too_wide"
+build = "python3 tests/faults/def_edit.py build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def widen-die 1000"
+command = "make check-outline"
+says = "FAIL aspect"
+needs = ["build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def", "build/synth/fsr_chip.v"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "make fault-break-chain"
+command = "make check-scan"
+says = "FAIL chain 5"
+needs = ["build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.odb", "build/flow/scan_chains.tsv"]
+
+[[fault]]
+patch = "tests/faults/irq_without_reset.patch"
+command = "make check-reset"
+says = "FAIL reset check on the rtl"
+needs = ["build/synth/fsr_chip.v"]

@@ -11,7 +11,7 @@ early: $(EARLY_INPUT)
 
 # The project's own checks run after the sign-off command, since the current
 # check reads its drop analysis; both run even if the first fails.
-signoff: gds phy-gds
+signoff: gds phy-gds phy-rebuilt
 	signoff validate $(SIGNOFF_CONFIG)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
