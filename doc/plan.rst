@@ -400,6 +400,10 @@ for every register clock, bypasses the reset synchronizers, turns the data pads
 to scan, holds the SRAM enables low while ``scan_en`` is high, and wraps the
 PHY: the PHY's outputs into the core are replaced by wrapper registers and its
 inputs are held at safe values. No chain ends on a synchronizer's first stage.
+The SDRAM command, address and mask pins follow the scan flops that drive
+them, so the SDRAM sees no valid command sequence in test mode; it is out of
+use from the start of test mode until the chip's next reset, whose release
+starts its initialization afresh.
 The shift mode is timed with ``scan_en`` free, so capture paths between the
 former clock domains are timed on the one test clock.
 

@@ -103,6 +103,7 @@ module fsr_tb;
   sdram_model u_sdram (
     .clk        (sdram_clk),
     .chip_rst_n (rst_n),
+    .test_mode  (test_mode),
     .cke        (sdram_cke),
     .cs_n       (sdram_cs_n),
     .ras_n      (sdram_ras_n),

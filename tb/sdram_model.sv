@@ -1,6 +1,7 @@
 module sdram_model (
   input  logic        clk,
   input  logic        chip_rst_n,
+  input  logic        test_mode,
   input  logic        cke,
   input  logic        cs_n,
   input  logic        ras_n,
@@ -104,6 +105,15 @@ module sdram_model (
       expect_initialization();
       armed = 1'b1;
     end
+
+  // TEST MODE
+  // In test mode the command and address pins follow the scan flops that
+  // drive them, so no command is judged from its start until the release of
+  // the chip's next reset, which starts the power-up sequence again.
+  always @(posedge test_mode) begin
+    reset_seen = 1'b1;
+    armed = 1'b0;
+  end
 
   function automatic void expect_initialization();
     for (int b = 0; b < 4; b++) begin
