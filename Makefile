@@ -7,6 +7,22 @@ BUILD := build
 SLOT_ENTRIES ?= 128
 THREADS ?= 8
 
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates.
+# A stamp holds the hash of its inputs' contents, not their names or places
+# (and of any settings given as a second argument), and is rewritten only
+# when that hash changes, so that a stage that depends on it runs only then.
+# Stamps are remade on every call, and a missing input stops the build.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(2)"; for file in $(1); do sha256sum < $$file || exit 1; done; } > $@.list
+	@sha256sum < $@.list > $@.new && rm $@.list
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
 # TOOL BINDINGS
 include tools/tools.mk
 

@@ -70,11 +70,28 @@ route: flow-inputs
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/fsr_chip/eco
 ECO = $(ORFS) FLOW_VARIANT=eco RCX_RULES=
 
-# A clean checkout, or a new netlist or constraint set, builds the routed
-# database first.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_NETLIST) $(FLOW_SDC)
+# A clean checkout, or a change in the content of the netlist, the
+# constraints, the PHY's views or the scripts and settings of the stages up
+# to routing, builds the routed database first.
+LATE_FLOW_FILES := flow/eco_output_enables.tcl flow/fill.py flow/handoff%.tcl flow/picture_final.tcl
+ROUTE_INPUTS = $(FLOW_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk tools/flow-tools.mk \
+  tools/repair_settings.tcl $(filter-out $(LATE_FLOW_FILES),$(wildcard flow/*.tcl flow/*.py)) \
+  phy/sdi_phy.lef $(PHY_LIBERTY)
+
+$(FLOW_WORK)/route.sha: FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(ROUTE_THREADS) $(FLOW_THREADS))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/route.sha
 	$(MAKE) place
 	$(MAKE) cts route
+
+# The ECO stage and the finish run again when the routed database, the ECO's
+# script or the PHY's layout change in content.
+FINISH_INPUTS = $(FLOW_RESULTS)/5_route.odb flow/eco_output_enables.tcl flow/picture_final.tcl \
+  tools/flow-tools.mk $(PHY_BUILD)/sdi_phy.gds
+
+$(ECO_RESULTS)/finish.sha: $(FLOW_RESULTS)/5_route.odb $(PHY_BUILD)/sdi_phy.gds FORCE
+	$(call content_stamp,$(FINISH_INPUTS),$(ROUTE_THREADS))
 
 eco: FLOW_THREADS = $(ROUTE_THREADS)
 eco: $(FLOW_RESULTS)/5_route.odb
@@ -89,12 +106,15 @@ eco: $(FLOW_RESULTS)/5_route.odb
 # stops on the PHY's analog supply nets, which carry the analog pads' signal
 # pins. Sign-off extracts the layout afresh, and the hand-off target writes
 # its own SPEF with those pins taken off.
-finish: eco phy-gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/finish.sha
+	$(MAKE) eco
 	$(ECO) clean_finish
 	$(ECO) do-finish
 	$(ECO) do-gds
 	FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -no_init -exit flow/picture_final.tcl
+
+finish: $(ECO_RESULTS)/6_final.gds
 
 # SEAL RING AND FILL
 # The kit's seal ring, then the project's own fill of active, poly and every
@@ -107,13 +127,18 @@ KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 FILL_THREADS ?= 4
 
-gds: finish
+$(ECO_RESULTS)/fill.sha: $(ECO_RESULTS)/6_final.gds FORCE
+	$(call content_stamp,$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def flow/fill.py,$(FILL_THREADS))
+
+$(CHIP_GDS): $(ECO_RESULTS)/fill.sha
 	read -r width height < <(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' \
 	  $(ECO_RESULTS)/6_final.def) && \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
 	  -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_RESULTS)/6_sealed.gds
 	$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(ECO_RESULTS)/6_sealed.gds -rd output=$(CHIP_GDS) \
 	  -rd threads=$(FILL_THREADS)
+
+gds: $(CHIP_GDS)
 
 .PHONY: eco finish gds
 
