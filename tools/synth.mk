@@ -8,7 +8,11 @@ KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 synth: $(SYNTH_DIR)/fsr_chip.v
 
-$(SYNTH_DIR)/fsr_chip.v: tools/synth.tcl tools/synth.mk $(SYNTH_SDC) $(PHY_SLOW_LIB) design.json $(SYNTH_RTL)
+# Synthesis runs again when its inputs or the slot table's size change in content.
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call content_stamp,tools/synth.tcl tools/synth.mk $(SYNTH_SDC) $(PHY_SLOW_LIB) design.json $(SYNTH_RTL),$(SLOT_ENTRIES))
+
+$(SYNTH_DIR)/fsr_chip.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/views
 	mkdir -p $(SYNTH_DIR)
 	echo $(SLOT_ENTRIES) > $(SYNTH_DIR)/slot_entries.txt
