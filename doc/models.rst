@@ -2,7 +2,7 @@
 Models of the protocols
 =======================
 
-We model-check the two protocols that carry the frame store: the frame
+Two protocols that carry the frame store are model-checked: the frame
 ownership protocol between the ingest writers, the arbiter's records and the
 playout fetches, and the round scheduler of the arbiter and the SDRAM
 controller. Both are Murphi models checked with rumur (``make model``, outside
@@ -117,12 +117,12 @@ decision takes ``complete[1]``, which is older than the frame just played.
 - Specification change (Frame selection, or the register table): either
   ``OFFSETS`` is static configuration while an output plays the source, as the
   geometry is, or the first decision after a raise repeats the last frame
-  instead. We prefer the first, which costs no logic.
+  instead. The first is chosen, since it costs no logic.
 - Bench scenario: source 0 on output 0 at offset 1, ``OFFSET_TWO[0]`` set
   between two output frame starts with no input frame completing between
   them. The output shows the previous frame once under the present wording.
 
-Decisions we made where the specification is silent:
+Decisions taken where the specification is silent:
 
 - A port that starts (after a transmit reset or ``OUTPUT_EN``) chooses its
   first frame when its fetch reaches the first word of the next output frame,
@@ -175,8 +175,8 @@ of a refresh period took the longest time found, the average would be
 (15 x 56 + 62) / 16 = 56.4 cycles, just above the 56-cycle target. The long
 rounds need a row change that no order avoids. That happens only while the
 outputs of one source straddle a row boundary (a few rounds in every 32), or
-when the next round lacks bursts (a port with nothing to move). So we expect
-the sustained average to stay near the specification's 51.6 cycles. The
+when the next round lacks bursts (a port with nothing to move). The
+sustained average is therefore expected to stay near the specification's 51.6 cycles. The
 full-rate bench run measures it (``ROUND_MAX`` and the port rate), and that
 run is the check of the average.
 
@@ -203,8 +203,8 @@ Findings
 outputs on source 0, two a row behind the third, an order of reads that
 puts the lagging row first in one round and then starts the next round in it
 again changes row inside the round and again at the boundary. The model found
-a 56-cycle round of this kind with a reads-only round after it. By our count
-a full round in this state reaches 59 cycles, above the 56 that keep every
+a 56-cycle round of this kind with a reads-only round after it. Counted by
+hand, a full round in this state reaches 59 cycles, above the 56 that keep every
 port fed.
 
 - Specification change (Rounds): within a source, reads of the row that the
@@ -241,7 +241,7 @@ Review finding 1 (no write in a round and one source on three outputs) is
 among the cases the model covers. The forced row change stays within the
 56-cycle round.
 
-Decisions we made: the two ordering rules above, and that the model accepts
+Decisions taken: the two ordering rules above, and that the model accepts
 any order meeting them, so the arbiter may use any such choice.
 
 Reference model
@@ -256,7 +256,7 @@ source and output frame, unpacking, TRS and EDH regeneration and black frames.
 ``make model-test`` runs 25 self-tests in under a second. With the bits of
 each sample packed in reverse order, four of them fail.
 
-Decisions we made where the specification is silent:
+Decisions taken where the specification is silent:
 
 - The EDH CRC is the usual right-shifting form of x^16 + x^12 + x^5 + 1: each
   sample bit, least significant first, is XORed with bit 0 of the register,

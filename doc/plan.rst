@@ -423,7 +423,7 @@ SLOT_ENTRIES    Logic cells
 128             29,157
 ==============  ===========
 
-These are the first synthesis of the full RTL. We set 128, the largest
+These are the first synthesis of the full RTL. The setting is 128, the largest
 accepted, and the design is still below the plan, so the planned size is
 corrected to about 29,600 logic cells: the synthesis of the current RTL at
 128 entries gives 29,578 logic cells with 6,807 registers and 33 clock gates,

@@ -2,10 +2,10 @@
 001: the first routes
 =====================
 
-We took the synthesized chip from the placed database through clock trees,
+The synthesized chip was taken from the placed database through clock trees,
 global and detailed routing, antenna repair, fill cells, the final merge
-with the seal ring and metal fill, and ran sign-off's timing, electrical and
-clock checks on each routed DEF::
+with the seal ring and metal fill, and sign-off's timing, electrical and
+clock checks were run on each routed DEF::
 
     make place cts route gds
     signoff run signoff/fsr_chip.toml --only slack,electrical,clocks --out build/signoff/route
@@ -113,7 +113,7 @@ every corner (+1.047 ns at slow), since the static configuration is
 registered in each clock domain, and the grid check passes 19 of its 19
 items with the PHY's analog supplies under their own names. Seven data
 outputs miss at the slow corner (``dq_out_q[17]`` to ``sdram_dq[17]``,
--0.408 ns), which the ECO stage did not reach; we have not yet found why.
+-0.408 ns), which the ECO stage did not reach, for a cause not found in this run.
 Its GDS carries the seal ring and metal fill like the others.
 
 Figures
@@ -165,7 +165,7 @@ Open
   stage now removes that database on every call. The stale netlist is also
   why run 5 names the PHY's analog supply nets ``_00841_`` and so on, so
   that sign-off's grid check finds none of its feed points.
-- We did not run the kit's DRC and LVS decks ourselves. A full sign-off
+- The kit's DRC and LVS decks were not run outside sign-off. A full sign-off
   run in the workspace read the GDS of run 2: its back-end rules found only
   the 1,372 Pad.fR markers of the kit's bond pads against their pads, which
   sign-off does not count, and its front-end rules nothing. The density

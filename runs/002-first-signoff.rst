@@ -2,7 +2,7 @@
 002: the first sign-off
 =========================
 
-We ran the whole sign-off once on the routed, filled and sealed layout of run
+The whole sign-off was run once on the routed, filled and sealed layout of run
 2 (``runs/runs.rst``), to see every check on a first layout::
 
     signoff run signoff/fsr_chip.toml -j 6 --out build/signoff/trial1
