@@ -361,7 +361,8 @@ def main():
         for layer in library.layer_order:
             if layer in worst:
                 ratio, milliamps, limit, where = worst[layer]
-                margin = f"{1 / ratio:.1f}x" if ratio > 0 else "-"
+                # A current that rounds to nothing in the table has no margin worth printing
+                margin = f"{1 / ratio:.1f}x" if milliamps >= 5e-5 else "-"
                 print(f"  {layer:10} {milliamps:10.4f} {limit:10.4f} {ratio:7.1%} {margin:>8}  {place(where)}")
     if args.unmatched:
         with open(args.unmatched, "w") as stream:
