@@ -78,8 +78,11 @@ ROUTE_INPUTS = $(FLOW_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk tool
   tools/repair_settings.tcl $(filter-out $(LATE_FLOW_FILES),$(wildcard flow/*.tcl flow/*.py)) \
   phy/sdi_phy.lef $(PHY_LIBERTY)
 
-$(FLOW_WORK)/route.sha: FORCE
-	$(call content_stamp,$(ROUTE_INPUTS),$(ROUTE_THREADS) $(FLOW_THREADS))
+# The netlist is made before its hash is taken. The thread counts are the
+# flow's fixed ones, left out of the hash, since a target's own count (the
+# ECO stage's) would otherwise reach this stamp as a change.
+$(FLOW_WORK)/route.sha: $(FLOW_NETLIST) FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/route.sha
 	$(MAKE) place
@@ -91,7 +94,7 @@ FINISH_INPUTS = $(FLOW_RESULTS)/5_route.odb flow/eco_output_enables.tcl flow/pic
   tools/flow-tools.mk $(PHY_BUILD)/sdi_phy.gds
 
 $(ECO_RESULTS)/finish.sha: $(FLOW_RESULTS)/5_route.odb $(PHY_BUILD)/sdi_phy.gds FORCE
-	$(call content_stamp,$(FINISH_INPUTS),$(ROUTE_THREADS))
+	$(call content_stamp,$(FINISH_INPUTS))
 
 eco: FLOW_THREADS = $(ROUTE_THREADS)
 eco: $(FLOW_RESULTS)/5_route.odb
