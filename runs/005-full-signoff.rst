@@ -1,6 +1,6 @@
-===================================
-005: the full sign-off of run 13
-===================================
+==============================================
+005: the full sign-off of runs 13 and 14
+==============================================
 
 Run 13 is the layout of run 12, rebuilt by ``make signoff`` from an empty
 build folder on a new machine, on commit e783bc2. The make call synthesized,
@@ -116,7 +116,12 @@ Core transmit data into the PHY            +14.701  +0.945
 The SDRAM outputs' hold is smallest at slow (+5.807 ns); every other
 interface has its least hold at fast. In shift mode, the scan inputs on
 ``sdram_dq[15:0]`` have +3.320 ns of setup and +0.614 ns of hold at fast,
-and the scan outputs +14.5 ns of setup and +2.5 ns of hold.
+and the scan outputs +14.5 ns of setup and +2.5 ns of hold. The PHY's
+data pins are wrapped in test mode (its outputs replaced by wrapper
+registers, its inputs held), so the one PHY path timed in shift mode is
+``TX_LOCKED`` under its maximum-delay bound, with +6.813 ns at slow. No
+interface misses in either mode; the least margins are the data pads'
+output enable (setup) and the PHY receive data (hold at fast, +0.160 ns).
 
 Project checks
 ==============
@@ -150,3 +155,29 @@ The nine bench runs took 47 s together in this run, against the 40 s that
 the bench was to stay under; run alone one after another they took 57 s
 (slots 10.9 s, repeat_drop 9.2 s, switching 8.4 s). This is listed in
 ``signoff/pending``.
+
+Run 14: the repeat on the final configuration
+=============================================
+
+Two planted faults were added after run 13 (for the current-density and
+throughput checks, on small fixtures), and ``make signoff`` was run again,
+without ``--record``, on commit 448a3a7. The make stages' content stamps
+had changed form, so the make call synthesized and laid out the chip again
+(twice, from a fault in the stamp's order that commit 35aba2a mends); the
+ECO stage's edits, the placed area and every sign-off figure came out as
+in run 13::
+
+    SIGNOFF OPEN fsr_chip (not signed off): 31 passed; open: electrical; not applicable: frozen, levels
+
+``record`` now compared the run with ``runs/signoff.csv`` and passed 17 of
+17 items, every figure equal to the one recorded; ``faults`` passed 7 of 7.
+The bench runs took 50 s together. All project checks passed again.
+
+One figure differs in kind from run 13. The ``rtl`` check proved 6,009 of
+6,241 registers' next states and 1,947 of 1,953 macro inputs, and let the
+rest (the arbiter's look-ahead registers listed as retimed, and the playout
+SRAMs' enables behind them, 238 of 20,654 compare points) rest on 64 random
+runs of 20,000 cycles with no difference; in run 13 the same check ended
+with a full proof, in about three quarters of the time. The project's own
+equivalence of the routed netlist with the RTL (``make equiv-placed``)
+ended EQUIVALENT after both runs.

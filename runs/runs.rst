@@ -7,7 +7,7 @@ checks (``--only slack,electrical,clocks``). Runs 1, 2, 3, 5 and 6 were
 built from an empty results folder, and run 4 is the ECO stage of its commit
 on the routed database of run 3. Runs 1 to 5 lay out the first synthesis,
 runs 6 to 10 the frozen RTL, and runs 11 and 12 the RTL with the packer fix
-of 5d5bbca (run 13 too). Runs 7 to 9 rebuild the trees, routing and ECO stage on the
+of 5d5bbca (runs 13 and 14 too). Runs 7 to 9 rebuild the trees, routing and ECO stage on the
 placement of run 6; runs 7 and 8 ran earlier versions of the ECO script of
 commit 0c6b3e7 (no scan data delay, then one delay cell). WNS and TNS are
 functional setup at the slow corner, hold is functional hold at the fast
@@ -32,6 +32,7 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 11   5d5bbca  routed, ECO     +0.434     0.0         +0.039    56        0    713,547      004-packer-fix-and-scan-hold.rst
 12   9a92653  routed, ECO     +0.464     0.0         +0.038    56        0    713,547      004-packer-fix-and-scan-hold.rst
 13   e783bc2  full sign-off   +0.464     0.0         +0.038    56        0    713,547      005-full-signoff.rst
+14   448a3a7  full sign-off   +0.464     0.0         +0.038    56        0    713,547      005-full-signoff.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -42,4 +43,5 @@ same figures, and the whole sign-off on it is recorded in
 found nothing. One earlier full run, on the layout of run 12, ended in
 SIGNOFF FAIL on the equivalence settings for the inserted scan and on
 pending rows that no longer failed; commits f4c69fd, 9aa9e6a and ec4dd23
-fixed those, and run 13 shows them passing.
+fixed those, and run 13 shows them passing. Run 14 rebuilt the same
+layout from synthesis on commit 448a3a7 and repeated every figure.
