@@ -229,11 +229,11 @@ needs = ["build/synth/fsr_chip.v"]
 [[fault]]
 name = "em_over_limit"
 build = "python3 tests/faults/scale_currents.py tests/faults/em/ir/VDD.current.csv 100"
-command = "make check-em EM_RUN=tests/faults/em"
+command = "make check-em EM_RUN=tests/faults/em EM_DEF=tests/faults/em/one_strap_layout.txt"
 says = "over its limit"
 
 [[fault]]
 name = "round_over_budget"
-build = "sed -i 's/^FIGURE round_cycles_max .*/FIGURE round_cycles_max 57.00/' tests/faults/figures/workload.log"
-command = "make check-figures CHECK_BENCH_LOGS=tests/faults/figures/workload.log"
+build = "sed -i 's/^FIGURE round_cycles_max .*/FIGURE round_cycles_max 57.00/' tests/faults/figures/workload_figures.txt"
+command = "make check-figures CHECK_BENCH_LOGS=tests/faults/figures/workload_figures.txt"
 says = "round_cycles_max is 57"
