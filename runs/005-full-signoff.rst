@@ -181,3 +181,8 @@ runs of 20,000 cycles with no difference; in run 13 the same check ended
 with a full proof, in about three quarters of the time. The project's own
 equivalence of the routed netlist with the RTL (``make equiv-placed``)
 ended EQUIVALENT after both runs.
+
+After run 14 the two fault fixtures were renamed as text files
+(``tests/faults/figures/workload_figures.txt``,
+``tests/faults/em/one_strap_layout.txt``, commit 7b9c37f); the faults
+check, run alone on that commit, passed 7 of 7 again.
