@@ -650,6 +650,7 @@ module fsr_tb;
   task automatic run_switching();
     real switch_time;
     real resume_time;
+    logic [31:0] value;
     bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0100, 3'b111);
     set_checking(1'b1);
     u_output_1.allow_black = 1'b1;
@@ -661,10 +662,11 @@ module fsr_tb;
     // Outputs 0 and 2 swap sources in the next frame, each joining the source that the other plays
     switch_sources(32'h0000_0230);
 
-    // Output 1 back from black to source 2. A black output decides at the next output frame start, for the
-    // frame after it. Source 2 then takes offset 2, which must not change the frame that output 2 takes
-    // for that frame at the end of this one.
-    switch_sources(32'h0000_0220);
+    // Output 1 back from black to source 2, and output 0 to source 2 at the switch word, so that all three
+    // outputs read source 2. A black output decides at the next output frame start, for the frame after it,
+    // and so fetches another frame than the two outputs that play source 2 already. Source 2 then takes
+    // offset 2, which must not change the frame that output 2 takes for that frame at the end of this one.
+    switch_sources(32'h0000_0222);
     resume_time = $realtime;
     expect_register(STATUS, 32'h0050_0000, 32'h0070_0000, "OUTPUT_PLAYING with output 1 black");
     while (!(u_output_0.line == geometry.first_line))
@@ -672,8 +674,9 @@ module fsr_tb;
     write_register(OFFSETS, 32'h0000_0004);
     wait_frames(2.05);
 
-    if (switched_frames(0) != 2 || switched_frames(2) != 2)
-      fail("outputs 0 and 2 did not switch exactly twice each");
+    if (switched_frames(0) != 3 || switched_frames(2) != 2)
+      fail($sformatf("outputs 0 and 2 switched %0d and %0d times, expected 3 and 2", switched_frames(0),
+                     switched_frames(2)));
     // The fetch decides about a line before the output frame ends
     check_black_turn(1, 0, 3, switch_time, 1.0 + 2.0 * LINE_NS / FRAME_NS, resume_time);
     check_black_turn(1, 3, 2, resume_time, 2.0, $realtime);
@@ -682,6 +685,13 @@ module fsr_tb;
     check_one_decision();
     expect_register(STATUS, 32'h0070_0000, 32'h0070_0000, "OUTPUT_PLAYING after output 1 left black");
     check_buffers(0);
+
+    // Three outputs on source 2 fetch in up to three rows of bank 2, while output 1 fills its buffer from
+    // the frame after the one that outputs 0 and 2 fetch; rounds stay within the budget
+    read_register(ROUND_MAX, value);
+    $display("switching: ROUND_MAX %0d cycles", value[15:0]);
+    if (value[15:0] > 16'd56)
+      fail($sformatf("ROUND_MAX %0d cycles with three outputs on one source, above 56", value[15:0]));
   endtask
 
   function automatic int switched_frames(int output_index);
