@@ -235,6 +235,8 @@ change                                      it reaches, in the frame that the fe
                                             to or from black (3), at the next frame decision
 two outputs on one source                   one frame decision per source and output frame; both
                                             read the same words
+three outputs on one source, in three       the read of the output whose buffer holds the most
+SDRAM rows                                  words waits for the next round
 refresh due while a burst is due            refresh goes first at the round boundary; the burst
                                             waits for the next round boundary at most
 reset of one side of a buffer               both sides are held in reset until the other side and

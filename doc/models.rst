@@ -182,11 +182,11 @@ run is the check of the average.
 
 What it leaves out:
 
-- Rows are symbols. A write is never in a row that a read uses, and the reads
-  of one source fall in at most two rows, because the outputs of one source
-  fetch within a buffer of each other. A writer crossing a row boundary is not
-  modeled, and the look-ahead hides it in the same way as a read's row
-  change.
+- Rows are symbols. A write is never in a row that a read uses, and the
+  granted reads of one source fall in at most two rows, because the arbiter
+  holds back one of three reads of one source in three rows (Rounds, in the
+  specification). A writer crossing a row boundary is not modeled, and the
+  look-ahead hides it in the same way as a read's row change.
 - The slot table is its reset content. A port named twice is granted once, and
   the order of entries has no effect, so only the set of ready ports matters.
 - Refresh falls due right after a round is planned, where it waits longest.
@@ -236,6 +236,21 @@ a refresh due 900 cycles after the previous one and accepts one due after
   870.
 - Bench scenario: the full-rate run measures the interval between AUTO
   REFRESH commands at the SDRAM model and fails above 937 cycles.
+
+**Reads of one source can fall in three rows.** The model's two rows per
+source held for outputs that play one frame, but not for an output that comes
+back from black onto a source that two others play. It fills its buffer from
+the start of the next frame while the other two fetch the current one, and
+when those two straddle a row boundary the round holds reads in three rows of
+one bank. The switching run, with all three outputs on source 2, measured a
+round of six back-to-back bursts at 59 cycles.
+
+- Specification change (Rounds): when all three reads of a round are of one
+  source and in three rows, the read of the port whose buffer holds the most
+  words waits for the next round. The switching run then reads a
+  ``ROUND_MAX`` of 55 cycles.
+- Bench scenario: the switching run, which checks ``ROUND_MAX`` at its end
+  and every six-burst round at the pins.
 
 Review finding 1 (no write in a round and one source on three outputs) is
 among the cases the model covers. The forced row change stays within the

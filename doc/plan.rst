@@ -242,6 +242,13 @@ grants each one that is ready:
 - a playout port is ready when its port is enabled and out of reset, a frame is
   chosen, and its buffer has room for 8 words beyond the words in flight.
 
+When all three reads of a round are of one source and fall in three different
+rows, the read of the port whose buffer holds the most words (the least room
+less the bursts in flight, the higher port on a tie) is not granted and waits
+for the next round. Reads of one source that share a frame are ahead by as
+many words as their buffers hold, so the port held back is the one furthest
+ahead, and the others reach its row before its buffer runs dry.
+
 Refresh falls due 840 memory cycles after the previous AUTO REFRESH and is
 inserted at the next round boundary, before the round's bursts. A round lasts
 56 cycles at most and the refresh's own precharge a few more, so AUTO REFRESH
@@ -279,7 +286,8 @@ At 51.6 cycles a port is offered 8 words per 860 ns, 9.3 Mword/s, against the
 8.44 Mword/s of 270 Mb/s (27 Msample/s x 10 bits / 32). 56 cycles is the
 longest round at which every port still keeps up (8 words per 933 ns is 8.57
 Mword/s). A row change between two reads of one source costs 4 cycles, which
-the 4.4 spare cycles cover. A 512-word buffer holds 60.7 us of one stream, far
+the 4.4 spare cycles cover. A second one would not fit, so a round never
+grants reads of one source in three rows. A 512-word buffer holds 60.7 us of one stream, far
 above the two rounds (2 us) that a port can wait.
 
 Round boundaries are not visible at the pins, so the bench's figure

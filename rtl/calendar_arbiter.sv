@@ -337,6 +337,38 @@ module calendar_arbiter
     end
   end
 
+  // THIRD ROW
+  // Reads of one source share its bank, and the round budget covers one row
+  // change between them. When all three reads are of one source and in three
+  // rows, the read whose buffer holds the most words waits for the next round.
+  logic [11:0]      fetch_row [LANES];
+  logic [9:0]       read_room [LANES];
+  logic             three_rows;
+  logic [PORTS-1:0] read_defer;
+
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      fetch_row[p] = fetch_address_q[p][BURST_BITS-1:5];
+      read_room[p] = pla_free_q[p] - {5'd0, in_flight_q[LANES+p], 3'd0};
+    end
+    three_rows = (walk_named_q[PORTS-1:LANES] & ready_q[PORTS-1:LANES]) == '1
+                 && fetch_source_q[0] == fetch_source_q[1]
+                 && fetch_source_q[1] == fetch_source_q[2]
+                 && fetch_row[0] != fetch_row[1]
+                 && fetch_row[1] != fetch_row[2]
+                 && fetch_row[0] != fetch_row[2];
+    read_defer = '0;
+    if (three_rows) begin
+      if (read_room[2] <= read_room[0] && read_room[2] <= read_room[1]) begin
+        read_defer[LANES+2] = 1'b1;
+      end else if (read_room[1] <= read_room[0]) begin
+        read_defer[LANES+1] = 1'b1;
+      end else begin
+        read_defer[LANES] = 1'b1;
+      end
+    end
+  end
+
   // ROUND ORDER
   // Stage one finds each write order's first and last bank, stage two tests
   // every pair of lead read source and write order, stage three picks the
@@ -658,7 +690,7 @@ module calendar_arbiter
 
         ROUND_BUILD: begin
           if (walk_done_q) begin
-            pending_q <= walk_named_q & ready_q;
+            pending_q <= walk_named_q & ready_q & ~read_defer;
             refresh_now_q <= refresh_due_q;
             for (int p = 0; p < LANES; p++) begin
               order_source_q[p] <= fetch_source_q[p];
