@@ -489,7 +489,7 @@ RTL freeze
 
 RTL freeze is declared on the RTL of commit 0c7652f. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. One has been made:
+its commit. Two have been made:
 
 =======  ===============================================  ==========================
 Commit   Change                                           Reason
@@ -497,4 +497,7 @@ Commit   Change                                           Reason
 5d5bbca  the packer pads an overflowed frame to a whole   the slots run of 7b0fc04
          burst of the words the buffer kept               fails: a source stops for
                                                           good after one overflow
+47e9631  the arbiter holds back one of three reads of     the switching run of
+         one source in three rows                         64b7cca fails: a round of
+                                                          59 cycles
 =======  ===============================================  ==========================

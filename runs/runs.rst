@@ -33,6 +33,7 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 12   9a92653  routed, ECO     +0.464     0.0         +0.038    56        0    713,547      004-packer-fix-and-scan-hold.rst
 13   e783bc2  full sign-off   +0.464     0.0         +0.038    56        0    713,547      005-full-signoff.rst
 14   448a3a7  full sign-off   +0.464     0.0         +0.038    56        0    713,547      005-full-signoff.rst
+15   47e9631  full sign-off   +0.260     0.0         +0.036    42        0    715,677      006-three-rows.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -45,3 +46,7 @@ SIGNOFF FAIL on the equivalence settings for the inserted scan and on
 pending rows that no longer failed; commits f4c69fd, 9aa9e6a and ec4dd23
 fixed those, and run 13 shows them passing. Run 14 rebuilt the same
 layout from synthesis on commit 448a3a7 and repeated every figure.
+
+Run 15 is the layout of the arbiter that holds back one of three reads of
+one source in three rows, made and signed off by ``make signoff`` on commit
+47e9631.
