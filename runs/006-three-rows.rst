@@ -55,7 +55,7 @@ func setup, slow                   +0.464 ns       +0.260 ns
 func hold, fast                    +0.038 ns       +0.036 ns
 shift setup, slow                  +0.319 ns       +0.651 ns
 shift hold, fast                   +0.023 ns       +0.035 ns
-IR drop, VDD                       0.248%          0.256%
+IR drop, VDD and VSS               0.248%, 0.171%  0.256%, 0.181%
 current density, worst             14.0% (Metal1)  10.8% (Metal1)
 power, bench workload              113.5 mW        113.9 mW
 coverage, lines and branches       99.0%, 98.1%    98.8%, 97.8%
