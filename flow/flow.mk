@@ -190,7 +190,7 @@ HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TH
   HANDOFF_LEFS="$(HANDOFF_LEFS)"
 TIMER := $(shell command -v sta) -no_init -no_splash -exit
 
-handoff: $(addprefix handoff-check-,$(HANDOFF_CORNERS))
+handoff: $(addprefix handoff-check-,$(HANDOFF_CORNERS)) $(addprefix handoff-check-shift-,$(HANDOFF_CORNERS))
 
 handoff-views:
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -206,19 +206,36 @@ handoff-views:
 	  $(VIEWER) -no_init -exit flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
+# One model a mode and corner, each in a session of its own: fsr_chip_CORNER
+# for the functional mode and fsr_chip_shift_CORNER for scan shift.
 handoff-model-%: handoff-views
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=constraints/func.sdc \
+	  HANDOFF_MODE=func HANDOFF_MODEL=fsr_chip_$* \
 	  $(ROUTER_SCRIPT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+
+handoff-model-shift-%: handoff-views
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=constraints/shift.sdc \
+	  HANDOFF_MODE=shift HANDOFF_MODEL=fsr_chip_shift_$* \
+	  $(ROUTER_SCRIPT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_shift_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/model_shift_$*.log; exit 1; }
 
 handoff-check-%: handoff-model-%
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
 	  $(VIEWER) -no_init -exit flow/handoff_check_spef.tcl > $(HANDOFF_WORK)/check_spef_$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/check_spef_$*.log; exit 1; }
 	grep '^Hand-off' $(HANDOFF_WORK)/check_spef_$*.log
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_MODEL=fsr_chip_$* \
+	  HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
 	  $(TIMER) flow/handoff_check_model.tcl > $(HANDOFF_WORK)/check_model_$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/check_model_$*.log; exit 1; }
 	grep '^Hand-off' $(HANDOFF_WORK)/check_model_$*.log
+
+handoff-check-shift-%: handoff-model-shift-%
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_MODEL=fsr_chip_shift_$* \
+	  HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
+	  $(TIMER) flow/handoff_check_model.tcl > $(HANDOFF_WORK)/check_model_shift_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/check_model_shift_$*.log; exit 1; }
+	grep '^Hand-off' $(HANDOFF_WORK)/check_model_shift_$*.log
 
 .PHONY: handoff handoff-views

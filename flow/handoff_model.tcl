@@ -1,5 +1,7 @@
 set_thread_count $::env(HANDOFF_THREADS)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set model_name $::env(HANDOFF_MODEL)
 set out $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 
@@ -14,11 +16,11 @@ foreach lef $::env(HANDOFF_LEFS) {
 }
 read_def $out/fsr_chip.def
 
-# FUNCTIONAL CONSTRAINTS
+# CONSTRAINTS OF THE MODE
 # The driving cells of the input ports are left out, because a model counts
 # them into every arc from its inputs and the board drives those pins.
 set in [open $::env(HANDOFF_SDC)]
-set model_sdc [open $work/func_$corner.sdc w]
+set model_sdc [open $work/${mode}_$corner.sdc w]
 foreach line [split [read $in] \n] {
   if {![string match "set_driving_cell *" $line]} {
     puts $model_sdc $line
@@ -26,7 +28,7 @@ foreach line [split [read $in] \n] {
 }
 close $in
 close $model_sdc
-read_sdc $work/func_$corner.sdc
+read_sdc $work/${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $out/fsr_chip_$corner.spef
 report_parasitic_annotation
@@ -36,20 +38,28 @@ report_parasitic_annotation
 # user applies to its arcs as to any cell. Left in, it entered the setup and
 # hold arcs of the inputs but not the arcs to the outputs.
 unset_timing_derate
-write_timing_model -library_name fsr_chip_$corner $out/fsr_chip_$corner.lib
+write_timing_model -library_name $model_name $out/$model_name.lib
 
 # FLAT REFERENCE
 # Arrivals at some outputs, counted from the launching clock edge, and slacks
-# at some inputs, for the check of the model.
-set reference [open $work/flat_$corner.tcl w]
-foreach port {sdram_a[0] sdram_dq[0] sdram_we_n spi_miso} {
+# at some inputs, for the check of the model. In shift mode these are a scan
+# output, a scan input and the scan enable.
+if {$mode eq "shift"} {
+  set reference_outputs {sdram_dq[16] spi_miso}
+  set reference_inputs {sdram_dq[0] scan_en}
+} else {
+  set reference_outputs {sdram_a[0] sdram_dq[0] sdram_we_n spi_miso}
+  set reference_inputs {spi_mosi spi_cs_n}
+}
+set reference [open $work/flat_$model_name.tcl w]
+foreach port $reference_outputs {
   foreach delay {max min} {
     set path [find_timing_paths -to [get_ports $port] -path_delay $delay]
     set arrival [[lindex [$path points] end] arrival]
     puts $reference [list set flat(arrival,$port,$delay) [expr {$arrival * 1e9}]]
   }
 }
-foreach port {spi_mosi spi_cs_n} {
+foreach port $reference_inputs {
   foreach delay {max min} {
     set path [find_timing_paths -from [get_ports $port] -path_delay $delay]
     puts $reference [list set flat(slack,$port,$delay) [expr {[$path slack] * 1e9}]]
