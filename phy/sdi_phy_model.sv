@@ -38,9 +38,6 @@ module sdi_phy (
   inout  wire        AVSS_TX
 );
 
-  // Data changes this long after the recovered clock rises, well inside the 15 ns of the pin budget
-  localparam real DATA_DELAY_NS = 3.0;
-
   logic       rx_clock [3];
   logic [9:0] rx_data [3];
   logic       reference_seen;
@@ -54,9 +51,7 @@ module sdi_phy (
       forever begin
         if (sdi_phy_pkg::rx_running[lane]) begin
           rx_clock[lane] = 1'b1;
-          #(DATA_DELAY_NS * 1ns);
-          rx_data[lane] = sdi_phy_pkg::rx_next(lane);
-          #((sdi_phy_pkg::rx_period_ns[lane] / 2.0 - DATA_DELAY_NS) * 1ns);
+          #((sdi_phy_pkg::rx_period_ns[lane] / 2.0) * 1ns);
           rx_clock[lane] = 1'b0;
           #((sdi_phy_pkg::rx_period_ns[lane] / 2.0) * 1ns);
         end else begin
@@ -64,6 +59,14 @@ module sdi_phy (
         end
       end
     end
+  end
+
+  // Data changes by a nonblocking assignment on the rising edge, 0 ns being the earliest change that the
+  // receive timing allows, so that a sample costs no time slot of its own. Assigned in the clock loop
+  // above instead, it raced the chip's capture registers in Verilator, whose clock passes a mux.
+  for (genvar lane = 0; lane < 3; lane++) begin : g_data
+    always @(posedge rx_clock[lane])
+      rx_data[lane] <= sdi_phy_pkg::rx_next(lane);
   end
 
   assign RX0_CLK = rx_clock[0];
