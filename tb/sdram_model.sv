@@ -67,11 +67,14 @@ module sdram_model (
   bit          reset_seen = 1'b0;
   bit          armed = 1'b0;
 
-  // Read data due on a given cycle, and the cycles on which the chip sends write data
-  logic [31:0] read_due [int];
-  bit          write_due [int];
-  int          write_address [int];
-  int          write_bank [int];
+  // Read data due on a given cycle, and the cycles on which the chip sends write data. Each ring entry
+  // is tagged with its cycle, since no entry lies more than CAS latency and a burst ahead.
+  localparam int DUE_RING = 16;
+  int          read_due_cycle [DUE_RING];
+  logic [31:0] read_due_word [DUE_RING];
+  int          write_due_cycle [DUE_RING];
+  int          write_address [DUE_RING];
+  int          write_bank [DUE_RING];
 
   logic [31:0] dq_out;
   logic        dq_drive;
@@ -88,6 +91,10 @@ module sdram_model (
     for (int b = 0; b < 4; b++) begin
       bank_open[b] = 1'b0;
       open_row[b] = 0;
+    end
+    for (int k = 0; k < DUE_RING; k++) begin
+      read_due_cycle[k] = NEVER;
+      write_due_cycle[k] = NEVER;
     end
     expect_initialization();
   end
@@ -137,6 +144,14 @@ module sdram_model (
   function automatic void violation(string message);
     violations++;
     $error("sdram: cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic bit read_due(int at);
+    return read_due_cycle[at % DUE_RING] == at;
+  endfunction
+
+  function automatic bit write_due(int at);
+    return write_due_cycle[at % DUE_RING] == at;
   endfunction
 
   function automatic int ring_address(int row, int column);
@@ -236,9 +251,11 @@ module sdram_model (
         burst_check("READ", bank);
         burst_overlap("READ");
         for (int i = 0; i < BURST; i++) begin
-          if (write_due.exists(cycle + CAS_LATENCY + i))
+          if (write_due(cycle + CAS_LATENCY + i))
             violation("READ data would meet write data on the bus");
-          read_due[cycle + CAS_LATENCY + i] = read_word(bank, ring_address(open_row[bank], column + i));
+          read_due_cycle[(cycle + CAS_LATENCY + i) % DUE_RING] = cycle + CAS_LATENCY + i;
+          read_due_word[(cycle + CAS_LATENCY + i) % DUE_RING] = read_word(bank, ring_address(open_row[bank],
+                                                                                             column + i));
         end
         last_read[bank] = cycle;
         reads++;
@@ -248,11 +265,11 @@ module sdram_model (
         burst_check("WRITE", bank);
         burst_overlap("WRITE");
         for (int i = 0; i < BURST; i++) begin
-          if (read_due.exists(cycle + i))
+          if (read_due(cycle + i))
             violation("WRITE data meets read data on the bus");
-          write_due[cycle + i] = 1'b1;
-          write_bank[cycle + i] = bank;
-          write_address[cycle + i] = ring_address(open_row[bank], column + i);
+          write_due_cycle[(cycle + i) % DUE_RING] = cycle + i;
+          write_bank[(cycle + i) % DUE_RING] = bank;
+          write_address[(cycle + i) % DUE_RING] = ring_address(open_row[bank], column + i);
         end
         last_write_data[bank] = cycle + BURST - 1;
         writes++;
@@ -319,22 +336,21 @@ module sdram_model (
       execute(command_t'({ras_n, cas_n, we_n}));
 
     // Write data sampled on its edge
-    if (write_due.exists(cycle)) begin
-      for (int k = 0; k < 4; k++) begin
-        int key;
-        logic [31:0] word;
-        key = write_bank[cycle] * (1 << 20) + write_address[cycle];
-        word = read_word(write_bank[cycle], write_address[cycle]);
+    if (write_due(cycle)) begin
+      int bank;
+      int address;
+      logic [31:0] word;
+      bank = write_bank[cycle % DUE_RING];
+      address = write_address[cycle % DUE_RING];
+      word = read_word(bank, address);
+      for (int k = 0; k < 4; k++)
         if (!dqm[k])
           word[8 * k +: 8] = dq[8 * k +: 8];
-        memory[key] = word;
-      end
-      write_due.delete(cycle);
-      write_bank.delete(cycle);
-      write_address.delete(cycle);
+      memory[bank * (1 << 20) + address] = word;
+      write_due_cycle[cycle % DUE_RING] = NEVER;
     end
-    if (read_due.exists(cycle))
-      read_due.delete(cycle);
+    if (read_due(cycle))
+      read_due_cycle[cycle % DUE_RING] = NEVER;
     drive_data();
   end
 
@@ -342,18 +358,18 @@ module sdram_model (
   task automatic drive_data();
     int next;
     next = cycle + 1;
-    if (!dq_drive && !read_due.exists(next))
+    if (!dq_drive && !read_due(next))
       return;
     #(DATA_HOLD_NS * 1ns);
-    if (read_due.exists(next)) begin
+    if (read_due(next)) begin
       dq_out = 32'hxxxx_xxxx;
       dq_drive = 1'b1;
     end else begin
       dq_drive = 1'b0;
     end
     #((DATA_VALID_NS - DATA_HOLD_NS) * 1ns);
-    if (read_due.exists(next)) begin
-      dq_out = read_due[next];
+    if (read_due(next)) begin
+      dq_out = read_due_word[next % DUE_RING];
       dq_drive = 1'b1;
     end
   endtask
