@@ -26,8 +26,6 @@ module sdram_model (
   localparam int T_MRD = 2;
   localparam int T_REFI_MAX = 937;
   localparam real POWER_UP_NS = 100000.0;
-  localparam real DATA_HOLD_NS = 2.5;        // read data held after the edge that samples it
-  localparam real DATA_VALID_NS = 7.5;       // read data valid after the edge before
   localparam int NEVER = -1000000;
 
   // COMMANDS
@@ -354,24 +352,20 @@ module sdram_model (
     drive_data();
   end
 
-  // Read data is valid from 7.5 ns after one edge to 2.5 ns after the next, and unknown in between
+  // Read data turns unknown at the rising edge and valid at the falling edge, by nonblocking assignments
+  // on edges that exist anyway. At every clk_core edge but the falling one, which now sees unknown data,
+  // the chip samples what the part's 2.5 ns hold and 7.5 ns access time would give.
   task automatic drive_data();
-    int next;
-    next = cycle + 1;
-    if (!dq_drive && !read_due(next))
-      return;
-    #(DATA_HOLD_NS * 1ns);
-    if (read_due(next)) begin
-      dq_out = 32'hxxxx_xxxx;
-      dq_drive = 1'b1;
-    end else begin
-      dq_drive = 1'b0;
-    end
-    #((DATA_VALID_NS - DATA_HOLD_NS) * 1ns);
-    if (read_due(next)) begin
-      dq_out = read_due_word[next % DUE_RING];
-      dq_drive = 1'b1;
+    if (read_due(cycle + 1)) begin
+      dq_out <= 32'hxxxx_xxxx;
+      dq_drive <= 1'b1;
+    end else if (dq_drive) begin
+      dq_drive <= 1'b0;
     end
   endtask
+
+  always @(negedge clk)
+    if (read_due(cycle + 1))
+      dq_out <= read_due_word[(cycle + 1) % DUE_RING];
 
 endmodule
