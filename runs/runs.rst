@@ -34,6 +34,7 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 13   e783bc2  full sign-off   +0.464     0.0         +0.038    56        0    713,547      005-full-signoff.rst
 14   448a3a7  full sign-off   +0.464     0.0         +0.038    56        0    713,547      005-full-signoff.rst
 15   47e9631  full sign-off   +0.260     0.0         +0.036    42        0    715,677      006-three-rows.rst
+16   4a3a7af  full sign-off   +0.260     0.0         +0.036    42        0    715,677      007-bench-time.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -50,3 +51,5 @@ layout from synthesis on commit 448a3a7 and repeated every figure.
 Run 15 is the layout of the arbiter that holds back one of three reads of
 one source in three rows, made and signed off by ``make signoff`` on commit
 47e9631.
+Run 16 is the same layout, signed off with the bench's faster models on
+commit 4a3a7af; no stage of the layout was redone.
