@@ -33,7 +33,12 @@ instructions, repeat_drop run                21.52 G   17.26 G
 sign-off's figure, full run                  39.4 s    32.75 s
 ===========================================  ========  ========
 
-The last row is the bench check's own figure, ``rtl_simulation_s``, in run
+The continuous-integration test (``.ci/run``) from a clean clone of
+88f9ab7, with an empty home folder, passed in 11.4 minutes, and its bench
+check gave 25.8 s (44 s in an earlier run of the test on the bench
+before).
+
+The last row of the table is the bench check's own figure, ``rtl_simulation_s``, in run
 15 (bench before) and run 16 (bench after), each a full ``make signoff``
 with the other checks running beside the bench. The machine's speed varied
 over the day: the same measure of the old bench alone gave 46 to 50 s early
