@@ -57,6 +57,43 @@ those written by run 15.
 
     SIGNOFF OPEN fsr_chip (not signed off): 31 passed; open: electrical; not applicable: frozen, levels
 
+The checks, in the order they ended (from the run's log)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  placement    3 of 3 items passed, 122 s
+    PASS  antenna      1 of 1 items passed, 152 s
+    PASS  crossings    15 of 15 items passed, 163 s
+    PASS  parasitics   3 of 3 items passed, 310 s
+    OPEN  electrical   13 of 19 items passed, 312 s
+    PASS  slack        39 of 39 items passed, 315 s
+    PASS  corners      12 of 12 items passed, 317 s
+    PASS  equiv        6 of 6 items passed, 335 s
+    PASS  bench        14 of 14 items passed, 479 s
+    PASS  clocks       13 of 13 items passed, 534 s
+    PASS  constrained  19 of 19 items passed, 534 s
+    PASS  exceptions   3 of 3 items passed, 536 s
+    PASS  sdc          24 of 24 items passed, 536 s
+    PASS  routing      6 of 6 items passed, 644 s
+    PASS  power        5 of 5 items passed, 780 s
+    PASS  coverage     3 of 3 items passed, 860 s
+    PASS  grid         19 of 19 items passed, 1662 s
+    PASS  macros       11 of 11 items passed, 1911 s
+    PASS  drc          3 of 3 items passed, 1964 s
+    PASS  ir           6 of 6 items passed, 1977 s
+    PASS  gatesim      18 of 18 items passed, 2016 s
+    PASS  mutants      2 of 2 items passed, 2366 s
+    PASS  lvs          27 of 27 items passed, 2855 s
+    PASS  rtl          7 of 7 items passed, 3194 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 104 s
+    PASS  record       17 of 17 items passed, 0 s
+
 Bench 14 of 14, coverage 98.8% of lines and 97.8% of branches, mutants 26
 of 30 and 14 of 20 with the same draw and verdicts as run 15, gatesim 18 of
 18 on the synthesized and final netlists, power 113.9 mW, record 17 of 17.

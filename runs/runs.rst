@@ -51,5 +51,6 @@ layout from synthesis on commit 448a3a7 and repeated every figure.
 Run 15 is the layout of the arbiter that holds back one of three reads of
 one source in three rows, made and signed off by ``make signoff`` on commit
 47e9631.
+
 Run 16 is the same layout, signed off with the bench's faster models on
 commit 4a3a7af; no stage of the layout was redone.
