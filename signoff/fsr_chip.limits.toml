@@ -1,5 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# Ceiling on synthesized cells: twice the planned size of about 31,000, since
+# synthesis settings alone move the count by half. The planned size itself is
+# the specification's.
 cells = 62000
 
 [limits]
@@ -113,3 +116,9 @@ min = 270.0
 [[goal]]
 figure = "bench_round_cycles_max"
 max = 56.0
+
+# Outline set at RTL freeze: the pad ring governs (3,846 x 2,565 um), since
+# 52% starting utilization needs a smaller core.
+[[goal]]
+figure = "die_area_um2"
+max = 9865000.0
