@@ -47,6 +47,24 @@ check-em:
 	@echo "layout $(EM_DEF)"
 	@python3 $(CHECK_SCRIPTS)/check_em.py --def $(EM_DEF) --lef $(CHECK_LEFS) --currents $(EM_CURRENTS)
 
+# DATA PAD PATHS
+# The data and enable slack of each sdram_dq pad, on the database and
+# parasitics of one sign-off run, with the pad libraries of each corner.
+DQ_RUN ?= $(BUILD)/signoff/fsr_chip
+DQ_DIR = $(CHECKS_DIR)/dq
+
+report-dq-%:
+	@mkdir -p $(DQ_DIR)
+	DQ_LIBS="$(HANDOFF_LIBS_$*)" DQ_LAYOUT=$(DQ_RUN)/layout/final.odb DQ_SPEF=$(DQ_RUN)/parasitics/$*.spef \
+	  DQ_SDC=constraints/func.sdc DQ_OUT=$(DQ_DIR)/$*.tsv \
+	  $(VIEWER) -no_init -no_splash -exit $(CHECK_SCRIPTS)/report_dq_paths.tcl > $(DQ_DIR)/$*.log 2>&1
+	@echo "data pad paths $(DQ_DIR)/$*.tsv"
+
+report-dq: $(addprefix report-dq-,$(HANDOFF_CORNERS))
+
+pad-tables:
+	@python3 $(CHECK_SCRIPTS)/pad_tables.py --lib-dir $(KIT_VIEWS)/sg13g2_io/lib > runs/008-pad-tables.txt
+
 # SCAN SHIFT
 # The netlist is written from the router's database, so that it holds the
 # stitched chains, lockup latches and every buffer added after synthesis.
@@ -118,4 +136,4 @@ checks:
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "all project checks pass"
 
-.PHONY: checks $(CHECKS) fault-break-chain
+.PHONY: checks $(CHECKS) fault-break-chain report-dq pad-tables
