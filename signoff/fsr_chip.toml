@@ -60,7 +60,7 @@ model = ["phy/sdi_phy_model.sv"]
 # TIMING
 [[timing.macro_pin]]
 name = ["u_pad_sdram_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
-reason = "the board's 10 pF lies above every output pad's Liberty max_capacitance, though inside its delay tables"
+reason = "the board's 10 pF lies above every output pad's Liberty max_capacitance; it is inside the delay tables of every pad but the data pads, whose bidirectional tables end at 10 pF, 3.9% below their load with the pad pin (run record 008)"
 
 [[timing.analog_port]]
 name = ["phy_rx_p", "phy_rx_n", "phy_tx_p", "phy_tx_n"]
