@@ -18,4 +18,10 @@ signoff: gds phy-gds phy-rebuilt
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-.PHONY: early signoff
+# DRC with the kit's extra rules runs on one core for over an hour, so it has
+# a target and a folder of its own.
+drc-extra: gds phy-gds
+	signoff validate signoff/fsr_chip_extra_rules.toml
+	signoff run signoff/fsr_chip_extra_rules.toml --only drc --out $(BUILD)/signoff_extra_rules
+
+.PHONY: early signoff drc-extra
