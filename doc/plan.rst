@@ -484,6 +484,454 @@ aspect of 1.50 (at most 1.8 allowed). Its core is 3,156 x 1,871 um
 (5.90 mm2). ``make check-outline`` recomputes both outlines from the placed
 layout and the synthesized netlist.
 
+Floorplan
+=========
+
+The floorplan is laid out by script on the core that the pad ring leaves,
+3,155.5 x 1,871.1 um. Positions here are in um from the core's south-west
+corner, which lies at (345.12, 347.76) on the die. Measured figures are from
+the layout of run 15 (commit 47e9631, ``runs/006-three-rows.rst``) and its
+sign-off in run 16 (``runs/007-bench-time.rst``), rows 15 and 16 of
+``runs/runs.rst``. The placed picture is ``doc/layout.png``.
+
+======================================  =========================  ======================  ==================
+Block                                   x                          y                       Orientation
+======================================  =========================  ======================  ==================
+playout buffers 0, 1, 2                 189.6, 1,235.0, 2,280.5    249.5 to 469.3          MX, pins north
+ingest buffers 0, 1, 2                  189.6, 1,235.0, 2,280.5    1,001.7 to 1,221.5      R0, pins south
+PHY ``u_phy``                           1,177.9 to 1,977.9         1,421.1 to 1,871.1      R0, pins south
+PHY keep-out                            1,137.9 to 2,017.9         1,381.1 to 1,871.1
+DQ and DQM I/O registers                38 to 3,101                64 to 94
+address and command I/O registers       69 to 104                  in front of their pads
+======================================  =========================  ======================  ==================
+
+The x column of the buffers gives each one's west edge. The buffers are
+685.49 um wide, so the rows end at 2,966.0 um and leave 189.6 um at each end.
+
+Macro rows
+----------
+
+Each elastic buffer is one two-port SRAM of 685.49 x 219.77 um. All 376 of
+its signal pins, both ports with both clocks, lie along one long edge on
+Metal2, and Metal1 to Metal4 are blocked over the whole macro. The two ports
+belong to different units. Port A of an ingest buffer is written by ingest
+port i on clk_rx i, and port B is read by the SDRAM controller on clk_mem. A
+playout buffer is written on port A by the controller and read on port B by
+its playout port on clk_tx. In front of every buffer's pins we therefore
+need the same mix of logic: the controller's core side and the arbiter on
+clk_mem, and one port.
+
+We face both rows onto one band between them. The ingest row stands upright
+with its pins south, and the playout row is mirrored about the x axis so that
+its pins face north. All twelve buffer ports and the clk_mem logic that
+serves them then lie in one band of 532 um, and no buffer pin faces the PHY
+or the pads. Six buffers in one row would need 4,113 um of the core's
+3,156 um, so each row holds three, 2,056.5 um of macros. Buffer i of both
+rows stands in one column, so that the three lanes see the same distances.
+
+The ingest row is the one next to the PHY. Each receive lane brings its own
+recovered clock from the PHY's south edge, and its domain (ingest port i and
+port A of ingest buffer i) should stay compact, while the three playout ports
+share clk_tx with the output timing. In run 16 the receive trees reach their
+port registers at 0.91 to 1.03 ns at the slow corner, and clk_tx at 1.31 ns.
+
+The heights of the rows follow from the bands that they leave:
+
+- The south band, 0 to 249.5 um, holds the I/O register windows of the data
+  pads (100 um deep, see `I/O register columns`_), the capture and retiming
+  registers, and the fan-out of the DQ bus along 3,206 um of pads. The 40 um
+  below the playout row is macro halo without rows.
+- The middle band, 469.3 to 1,001.7 um, holds the arbiter, the controller,
+  the register file and most of the port logic.
+- The band under the PHY, 1,221.5 to 1,381.1 um, holds the 34 PHY wrapper
+  registers and the receive side of the ingest ports.
+
+===============  ========  =======  ===============  ===========
+Band (run 15)    Height    Cells    Cell area (um2)  Row use
+===============  ========  =======  ===============  ===========
+south            249.5     4,230    79,217           11.5%
+playout row      219.8     2,507    43,275           22.6%
+middle           532.5     24,524   441,244          29.7%
+ingest row       219.8     2,378    47,238           24.7%
+under the PHY    159.6     4,516    94,922           23.1%
+beside the PHY   490.0     2,242    42,132           3.8%
+===============  ========  =======  ===============  ===========
+
+The cells are counted by their placed origin in the final DEF of run 15, and
+row use is their area over the rows that lie in the band. The middle band
+stays under the placer's target density of 0.35 (``PLACE_DENSITY``), which
+run 2 lowered from 0.45 for the congestion between the rows
+(``runs/001-first-route.rst``).
+
+The placer does not keep every port at its own buffer's pins. It pulls the
+registers of ingest ports 1 and 2 north of the ingest row, into the band under
+the PHY and beside it. About half of the registers of playout ports 0 and 1
+lie south of the playout row, and most of the rest in the channels beside it. Their buffer data then crosses the rows
+through the channels. Timing closes with it in run 16, so we leave the placer
+free there.
+
+The rows are placed by ``flow/macros.tcl``, which finds the buffers by their
+instance names, centres each row on the core and snaps it to the site grid.
+Row heights and the channel width are settings of ``flow/config.mk``
+(``PLAYOUT_ROW_Y``, ``INGEST_ROW_Y``, ``BUFFER_CHANNEL``).
+``flow/check_macros.tcl`` stops the flow on a macro outside the core, off the
+site grid, in another orientation or overlapping another, and
+``scripts/check_floorplan.py`` holds the rows, columns, channels and
+orientations to this section in continuous integration. The macros check of
+run 16 passed 11 of 11 items.
+
+Channels
+--------
+
+Metal2 and Metal4, the vertical layers, are blocked over the SRAMs, so every
+north-south net crosses a buffer row in one of the two channels or in the
+189.6 um strips at the row's ends. Metal5 is free over the SRAMs apart from
+their supply stripes, so east-west buses pass over the buffers.
+
+The data flow fixes what must cross:
+
+- the playout row: the 32-bit write data from the ingest buffers' port B down
+  to the DQ output registers, the 32-bit read data from the retiming registers
+  up to the playout buffers' port A, four byte enables, four masks and the
+  16 scan chains;
+- the ingest row: the PHY's 75 core pins, which are per lane a receive
+  clock, 10 receive bits, lock and enable, 10 transmit bits and enable, and
+  the shared ``TX_CLK``, ``TX_LOCKED`` and ``REF_CLK``.
+
+That is 88 nets for the playout row and 75 for the ingest row. A channel of
+100 um has 208 tracks on each vertical layer, and the router keeps 35% of
+Metal2 and 85% of Metal4 (``flow/fastroute.tcl``), about 250 nets in all, so
+the routing of a whole row would fit in under 40 um. The width is set by what
+else a channel and the row's ends must hold. The rows leave 1,099 um of the
+core's width. Each end needs the 100 um I/O band of the west or east edge and
+the 40 um macro halo. We give the ends 189.6 um and the two channels 360 um
+each (``BUFFER_CHANNEL``), which holds the 40 um halo on both sides, where no
+rows are made, and 280 um of rows for the ports' cells.
+
+We counted the nets that cross each row in run 15, as the distinct nets with
+a Metal2 or Metal4 wire across the row's middle line in the final DEF:
+
+==========================  ==========  =========  =========  ==========
+Row                         West strip  Channel 1  Channel 2  East strip
+==========================  ==========  =========  =========  ==========
+playout row (y 359.4)       22          276        264        19
+ingest row (y 1,111.6)      19          172        302        23
+==========================  ==========  =========  =========  ==========
+
+The counts are three times those of the data flow, because port logic lies
+on both sides of each row and repair buffers split the long nets. The busiest
+channel uses 76 of its 262 usable Metal2 tracks and 229 of its 637 usable
+Metal4 tracks. Of the 39 congestion markers of run 15's global route, 31 lie
+in the middle band, where the port logic meets the buses, and one lies in the
+playout row.
+
+I/O register columns
+--------------------
+
+Every digital pad has a window of the core's edge band in front of it, as
+wide as the pad (80 um) and 100 um deep (``IO_BAND``), and the registers and
+gates that drive or take its signal are held in it (``flow/io_regions.tcl``).
+The window takes the cells within three levels of fan-in of the pad's data
+and enable pins and two levels of fan-out of its input. Side windows begin
+above the south band, so that no two windows meet. A cell that serves several
+pads of one byte, such as the byte's output enable, joins the window of the
+middle pad. Clock cells stay with their trees.
+
+The windows come from the SDRAM output budget. At the slow corner the data
+pad's enable arc alone takes 4.48 ns at the board load, and 8.33 ns less the
+SDRAM's 6.0 ns setup leave 2.33 ns for the register, its gate, the wire and
+the difference between the data and clock pads. Run 2 missed it by 1.0 ns
+with the enable registers left to the placer, up to 1.7 mm from their bytes
+(``runs/001-first-route.rst``). The ECO stage (``flow/eco_output_enables.tcl``)
+now also gives each data pad its own enable gate 10 um inside the core in
+front of it, fed by a buffer at the byte's middle, and moves every load that
+is not on the way to the pad behind a buffer of its own.
+
+In run 15, 146 cells are held in front of 65 pads, 8 of them at the middle of
+several. The ECO stage added the 32 enable gates and split side loads off 76
+nets. The DQ output and capture registers sit 87 to 94 um from the core's
+south edge, the masks at 64 to 68 um. The address registers stand 80 to 83 um
+from the west edge at the height of their pads, and the command and clock
+enable registers 69 to 104 um. The SPI output and the interrupt registers sit
+100 um from the east edge. The worst output path of run 16 spends 0.99 ns from
+the register's clock pin to the pad's input at the slow corner, and the 91
+port registers of clk_mem arrive within 0.170 ns of each other (limit 0.5 ns).
+``scripts/check_floorplan.py`` holds every SDRAM output register within
+250 um of its pad.
+
+PHY keep-out and supplies
+-------------------------
+
+The PHY (800 x 450 um) stands flush with the core's north edge, in R0 with
+its core pins south, centred under the span of the pads that its north pins
+reach (``flow/macros.tcl``). That centre is at 1,577.9 um, over the middle
+buffer column.
+
+The keep-out is made three ways, all 40 um (``PHY_KEEP_OUT``):
+
+- a hard placement blockage from 40 um outside the PHY up to the core's north
+  edge, so nothing is placed between the PHY and its pads either
+  (``flow/macros.tcl``);
+- no rows within 40 um of any macro, so no Metal1 rail enters the keep-out
+  (``flow/macros.tcl``);
+- every VDD and VSS shape cut back from the zone after the grid is built
+  (``flow/pdn_finish.tcl``, 470 shapes in run 15), see `Power grid`_.
+
+The four analog supplies run from the PHY's TopMetal2 pins straight to their
+analog pads on TopMetal2 alone, 10 um wide, inside the grid's opening. A via
+stack just outside each pad drops to the pad's Metal2 pin
+(``flow/analog_supplies.tcl``). Each via of the stack is one via of many cuts,
+because the kit wants two cuts under metal wider than 1.4 um and the router
+judges each via alone. Single-cut arrays gave 468 markers in run 1
+(``runs/001-first-route.rst``). The supply nets keep their own names and
+join no core rail.
+
+``make check-phy`` (``scripts/check_phy.py``) passed on run 16: the keep-out
+from (1,483.04, 1,728.86) to (2,363.04, 2,258.86) on the die holds none of
+296,734 cells and 3,158,951 grid shapes, and the 604 analog supply shapes meet
+none of 4,516,448 other wires and vias. The PHY and its keep-out take
+0.431 mm2, the keep-out alone 0.071 mm2.
+
+Power grid
+==========
+
+The core grid is built by ``flow/pdn.tcl``, cut back at the PHY and checked
+by ``flow/pdn_finish.tcl``. The static drop budget is 3% of 1.2 V, 36 mV on
+each rail. The chip is flat, so the whole budget belongs to this level.
+
+=======================  ====================  ========  =============  ===============
+Element                  Layer                 Width     Pitch per net  Resistance
+=======================  ====================  ========  =============  ===============
+core ring                TopMetal1, TopMetal2  8 um      one ring       1.07 mOhm/um
+straps, north-south      TopMetal1             20 um     100 um         1.05 mOhm/um
+straps, east-west        TopMetal2             20 um     100 um         0.73 mOhm/um
+rails                    Metal1                0.44 um   7.56 um        0.31 Ohm/um
+SRAM stripes             Metal5                4 um      20 um          26 mOhm/um
+=======================  ====================  ========  =============  ===============
+
+The resistances follow from the kit's sheet resistances (0.021, 0.0145, 0.135
+and 0.103 Ohm per square); the ring's is its two layers together. The ring
+(3 um offset, 8 um, 2 um, 8 um) fits the 25 um between core and pads. It joins
+the pads' own supply rails on the top metals only, since stubs on lower
+layers short the pads' signal pins.
+
+Current
+-------
+
+The workload draws 25.5 mW from the core rails at the typical corner, of
+113.9 mW in all (power check of run 16, 88.3 mW in the pads), so 21.3 mA flows
+in each rail. All six core supply pads stand in the north half of the die
+(west edge top, north edge west of the PHY pads, east edge top), because the
+south edge is full with the data pads and their I/O supplies. In run 16 the
+drop solver fed VDD with 11.1 mA from the west pad, 9.3 mA from the east pad
+and 0.9 mA from the north pad. We summed these from its current table at the
+edges of each bond pad.
+
+Sizing
+------
+
+We size from the cell outward:
+
+- Rails. A rail has a via stack to each TopMetal1 strap of its net, so no
+  point of it is more than 50 um from a tap. The largest rail current of run
+  16 is 47 uA at a tap (``make check-em``). With the current falling to zero
+  halfway, the rail adds at most 47 uA x 0.31 Ohm/um x 50 um / 2 = 0.36 mV. The
+  same pitch holds the rails' electromigration use at 10.8% of their 0.44 mA
+  limit, and the pitch is chosen for that, since the rail's current grows with
+  the distance between taps.
+- Straps. The 31 TopMetal1 straps of a net carry the current from the north
+  to the southern rows. Over the core's height they have 0.021 x 1,871 /
+  (31 x 20) = 0.063 Ohm together, and with the current taken off evenly along
+  them the drop to the south edge is 21.3 mA x 0.063 Ohm / 2 = 0.67 mV. The
+  TopMetal2 straps spread the current east and west from the ring.
+- Ring. The rest is the way from three pads around the ring. The solver puts
+  2.5 mV of VDD's drop already at the pads' own supply pins in the south-west
+  corner, so the ring and the pads' rails carry most of it.
+
+The IR check of run 16 measures 3.07 mV on VDD and 2.18 mV on VSS (0.256% and
+0.181%), worst at clock buffers in the middle of the core. Static drop scales
+with current, so the grid holds the 3% up to about 11 times the workload's
+current. Halving the straps would add about 0.7 mV. The current check of run 16
+finds every wire and via within its DC limit, at worst 10.8% on Metal1, 4.8% on
+Via4 and 4.7% on TopVia2.
+
+SRAM grid
+---------
+
+The SRAMs take their supplies on Metal4 stripes that run the macro's height
+(40 ``VDD!``, 40 ``VSS!`` and 32 ``VDDARRAY!``). A grid of its own
+(``sram`` in ``flow/pdn.tcl``) lays Metal5 stripes of 4 um every 20 um per
+net over each SRAM, which cross every Metal4 stripe at 11 points and join the
+TopMetal1 straps above within 100 um. The macros draw 0.60 mW on the workload
+(the PHY's views state no power), and the worst SRAM supply pin drops 2.78 mV
+on VDD in run 16, close to the cells around it. The stripes take 8 um of
+every 20 um of Metal5 over the buffers, which leaves 60% of it to the buses
+that pass over them.
+
+Opening at the PHY
+------------------
+
+After the grid is built, ``flow/pdn_finish.tcl`` cuts every VDD and VSS shape
+back from a zone reaching from 40 um around the PHY to the die's north edge.
+Rails, straps and the ring keep their parts outside the zone, and vias and
+via patches in it go whole. The ring is therefore open across the PHY's north
+side, and the straps below the PHY end 40 um from it. We cut after building,
+because straps stopped by an obstruction overran it and left rails at its
+edge without vias. The cells east and west of the PHY are fed by the
+TopMetal2 straps below the keep-out and by the ring's ends. The script then
+stops the flow on any supply pin not on a supply net and checks that every
+grid shape joins its net. The grid check of run 16 passed 19 of 19 items.
+
+Clock trees
+===========
+
+Each clock has its own tree from its root, built with the sink clustering
+size of 8 that the kit's fanout limit sets, balanced levels and repaired
+clock nets (``flow/config.mk``). ``flow/cts_repair.tcl`` then reads the
+constraints again with every clock propagated and repairs the functional and
+the shift mode, and ``flow/report_clocks.tcl`` reports the sinks that this
+plan places.
+
+============  ===========================================  ==========  ================
+Clock         Root                                         Tree cells  Arrival, slow
+============  ===========================================  ==========  ================
+clk_core      pad ``u_pad_clk_core``                       397         2.33 ns
+clk_mem       ``u_mem_clock_mux`` after the divider        265         5.01 ns
+clk_rx0..2    ``u_rx_clock_mux_0..2`` from ``RXi_CLK``     115, 105,   1.03, 0.91,
+                                                           117         0.95 ns
+clk_tx        ``u_tx_clock_mux`` from ``TX_CLK``           368         1.31 ns
+clk_spi       ``u_spi_clock_mux`` from the ``spi_sclk``    18          1.31 ns
+              pad
+============  ===========================================  ==========  ================
+
+Tree cells are counted by the root net in their names in run 15's DEF. The
+arrivals are the clocks check's means over each clock's port registers in
+run 16. The trunks of clk_core, clk_mem and clk_tx, 22 nets, are routed at
+double spacing by the tree builder's rule. The worst clock slew is 55.7 ps at the typical corner
+(limit 150 ps).
+
+clk_mem starts at the memory clock mux, whose input is the divider register,
+a leaf of the clk_core tree. Its latency adds the clk_core tree (2.46 ns at
+slow), the register (1.01 ns), the mux (0.55 ns) and its own tree (1.34 ns),
+about 5.4 ns at the SDRAM registers. Every SDRAM path is timed with it, and
+the forwarded clock shares it.
+
+Forwarded clock
+---------------
+
+The SDRAM samples on the rising edge of ``sdram_clk``, half a memory cycle
+after the I/O registers launch on clk_mem. The budget holds only if the
+forwarded clock leaves the chip with the data's insertion delay, so it is
+made from clk_mem by an inverter behind a wrapper (``clock_invert``, instance
+``u_core/u_sdram/u_sdram_clock_out``) that the tree builder balances as one
+more sink of clk_mem, and it leaves through the same 30 mA output pad as the
+address and commands. ``flow/io_regions.tcl`` leaves the inverter to its
+tree, and the placer puts it at (104.6, 102.1), in the south-west corner
+beside the command registers and the ``sdram_clk`` pad.
+
+==========  ==================  ====================  ====================
+Corner      Inverter input      SDRAM I/O registers   ``sdram_clk`` at pin
+==========  ==================  ====================  ====================
+slow        5.16 ns             5.13 to 5.38 ns       9.05 ns
+typical     3.24 ns             3.21 to 3.37 ns       5.62 ns
+fast        2.14 ns             2.13 to 2.23 ns       3.88 ns
+==========  ==================  ====================  ====================
+
+The first two columns are late arrivals with the 5% derate, from a timing
+session on run 16's netlist and parasitics that reproduces sign-off's
+slacks. The last is sign-off's own clock arrival at the port, from the clk_core
+edge at its pin. The inverter sits inside the spread of the 59 output
+registers at every corner. Because launch and forwarded clock share the path
+through the divider and most of the clk_mem tree, the timer gives back 0.45 ns
+of reconvergence pessimism on the worst output path at slow. The SDRAM
+budget itself is in the integration notes (section SDRAM interface).
+
+Test mode
+---------
+
+In test mode every register clock is clk_core through the clock muxes, so
+the whole core is one tree from the clk_core pad. In shift at slow it reaches
+the 6,825 port registers at 2.32 ns on average, within 0.734 ns of each other
+(limit 1.2 ns, run 16).
+
+Scan chains
+===========
+
+Every register becomes its scan twin before the grid is built
+(``flow/scan_replace.tcl``), 6,825 scan flops in run 15, with the scan
+enable pins on the ``scan_en`` pad's net. The 16 scan output buffers
+``u_core/u_scan_out_k`` are the chains' fixed ends, and ``flow/keep_cells.tcl``
+marks them so that no optimization removes them.
+
+The chains are stitched by location after the first global placement
+(``flow/scan_stitch.tcl``):
+
+- the flops are grouped by active edge, falling first, and by clock branch,
+  the clock mux, pad or port that a flop's clock traces back to;
+- each group is walked in bands of 100 um from south to north, in alternate
+  directions, so that neighbours in a chain are neighbours on the die;
+- the ordered list is cut into 16 chains of equal length, 426 or 427 flops;
+- where a chain passes from one branch to another on the same edge, a lockup
+  latch on the earlier flop's clock holds the data for half a cycle (6 in
+  run 15);
+- a chain that would end on a synchronizer's first stage swaps that flop with
+  the nearest member before it that is not one.
+
+Chain k runs from ``sdram_dq[k]`` to ``sdram_dq[k+16]``, so one load takes 427
+shift cycles, 17.1 us at 25 MHz.
+
+The tester may change a scan input right at the clock edge at the pins, while
+the first flop of a chain sees that edge about 2.3 ns later behind the tree.
+The flow repairs shift hold with the shift scenes loaded
+(``flow/cts_repair.tcl``), and the ECO stage puts two delay cells in front of
+each of the 16 scan data pins fed from the data pads, and one delay cell in
+front of every scan enable or scan data pin under 0.1 ns of hold on the
+extracted layout (``flow/eco_output_enables.tcl``). Run 15 has 19 such cells
+for 22 pins. These were found in runs 7 to 9 and 11 to 12
+(``runs/003-output-and-shift-hold.rst``, ``runs/004-packer-fix-and-scan-hold.rst``).
+In run 16 shift setup has +0.651 ns at slow (``scan_en`` into the read capture
+flops, which sample on the falling edge) and shift hold +0.035 ns at fast.
+
+``scripts/check_floorplan.py`` holds the chains in continuous integration:
+16 chains between their pads, every scan flop in a chain, a lockup wherever a
+chain changes branch on one edge, lengths within one flop of each other, and a
+buffered ``scan_en``. ``make check-scan`` shifts a pattern through every chain
+of the routed netlist in simulation. In run 16 all 16 chains shifted with
+their expected length.
+
+Routing layers
+==============
+
+Signals use Metal2 to Metal5 and the top metals carry power only
+(``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` in ``flow/config.mk``, clock
+nets too in ``flow/fastroute.tcl``). Tracks lie on the cells' own grid, 0.48 um
+sites and 0.42 um tracks (``flow/tracks.tcl``), because the kit's stock tracks
+miss it on every other layer and slowed detailed routing.
+
+=========  ==========  =======  ==========================================  =======  ==========  ==============
+Layer      Direction   Pitch    Use                                         Kept     Used, GRT   Wire, run 16
+=========  ==========  =======  ==========================================  =======  ==========  ==============
+Metal1     horizontal  0.42 um  cell pins, rails                            none     0           0
+Metal2     vertical    0.48 um  signals, pin access, SRAM pins              35%      15.9%       567,222 um
+Metal3     horizontal  0.42 um  signals, pin access                         50%      13.5%       1,081,940 um
+Metal4     vertical    0.48 um  signals, SRAM supply pins                   85%      10.4%       706,191 um
+Metal5     horizontal  0.42 um  signals, SRAM stripes, port pins            85%      7.75%       749,574 um
+TopMetal1  vertical    2.28 um  ring, straps                                --       --          0
+TopMetal2  horizontal  4.0 um   ring, straps, PHY analog supplies           --       --          0
+=========  ==========  =======  ==========================================  =======  ==========  ==============
+
+"Kept" is the share of each layer's tracks that global routing may use
+(``flow/fastroute.tcl``). Metal2 and Metal3 carry the cells' pin access, so
+they are derated most. "Used" is global routing's demand over that capacity in
+run 15. Each port has one pin, on the Metal5 shape of its pad's outer pin
+(``flow/pad_ring.tcl``), since the router's checker refused the port of two
+pins on TopMetal2 that the flow's own command made (run 5,
+``runs/001-first-route.rst``).
+
+The routing check of run 16 finds no net above Metal5, no supply wire above
+TopMetal2, no open among 40,937 signal nets and no rule violation, with
+3,104,927 um of wire and 330,289 vias.
+
 RTL freeze
 ==========
 
