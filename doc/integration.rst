@@ -3,50 +3,383 @@ Integration notes
 =================
 
 The chip is delivered as one flat level, ``fsr_chip``, with its pad ring, the
-PHY macro and the digital core. These notes are for the board and for the
-team that places the PHY's real views.
+PHY macro and the digital core. These notes are for the board designer and
+for the integrator who places the PHY's real views. Figures are from the
+sign-off of run 16 (commit 4a3a7af) on the layout of run 15 (commit 47e9631),
+recorded in ``runs/007-bench-time.rst`` and ``runs/006-three-rows.rst``,
+unless a row names another run. Pins and registers are in the interface
+specification (``doc/interface.rst``), and the floorplan, grid and clocks
+behind these figures in the specification (``doc/plan.rst``).
 
 Board
 =====
 
 - The SDRAM is one x32 SDR part of 4M x 32 (4 banks, 4096 rows, 256
   columns) that runs CAS latency 2 and burst length 8 at 60 MHz. Its clock is
-  ``sdram_clk``, forwarded from the chip. The pin budgets assume 10 pF on
-  every SDRAM line and a part whose read data is valid from 7.5 ns after one
-  clock edge to 2.5 ns after the next.
-- ``clk_core`` is 120 MHz in operation. ``genlock_clk`` goes only to the
-  PHY's transmit PLL. ``spi_sclk`` runs at 10 MHz or less.
+  ``sdram_clk``, forwarded from the chip.
+- Every SDRAM line is timed with 10 pF at the chip's pin. The budgets below
+  are at the chip's pins and include the board's flight times.
+- ``clk_core`` is 120 MHz in operation and at most 25 MHz in scan shift.
+  ``genlock_clk`` (27 MHz) goes only to the PHY's transmit PLL. ``spi_sclk``
+  runs at 10 MHz or less.
 - ``test_mode`` and ``scan_en`` are tied low on the board.
 - The analog supply pads of the PHY (``AVDD_RX``, ``AVSS_RX``, ``AVDD_TX``,
   ``AVSS_TX``) join no core rail and need their own supplies.
 
-Start-up
-========
+SDRAM interface
+===============
 
-1. Release ``rst_n``. The SDRAM is initialized in about 110 us, after which
-   ``STATUS.SDRAM_READY`` reads 1.
-2. Write ``STANDARD`` and, if needed, the geometry registers while every port
-   is disabled. They are static configuration.
-3. Write ``OFFSETS``, ``OUTPUT_SRC`` and the slot table if the defaults do not
-   serve.
-4. Set ``INGEST_EN`` and ``OUTPUT_EN``. Each output sends black until its
-   source has a complete frame.
+The I/O registers launch address, commands, masks and write data on the
+rising edge of clk_mem. ``sdram_clk`` is clk_mem inverted, so the SDRAM
+samples them half a memory cycle (8.33 ns) later. Read data launched by a
+rising ``sdram_clk`` edge is captured on the falling edge of clk_mem a full
+memory cycle after that edge. The SDRAM's figures enter as the constraints
+state them at the chip's pins:
 
-Resets of single domains, switching and the order of colliding requests are
-in the interface specification.
+==============================================  =========  ===========================================
+SDRAM and board, at the chip's pins             Figure     Meaning
+==============================================  =========  ===========================================
+output setup (address, command, masks, data)    6.0 ns     the SDRAM's setup plus the board's skew of
+                                                           the line against ``sdram_clk``
+output hold                                     1.0 ns     the SDRAM's hold plus that skew
+read access                                     7.5 ns     the SDRAM's access time plus the clock's
+                                                           flight out and the data's flight back
+read output hold                                2.5 ns     the SDRAM's output hold plus both flights
+read data edge                                  1.0 ns     transition at the data pins, that of an SDR
+                                                           SDRAM's own driver
+==============================================  =========  ===========================================
+
+Output budget
+-------------
+
+The worst output path is a data pad's output enable, from
+``u_core/u_sdram/dq_oe_q[3]`` to ``sdram_dq[31]``. Its budget, in ns from the
+clk_mem edge at the ``clk_core`` pin, with 5% derating:
+
+==============================================  =======  ========  =======
+Item                                            Slow     Typical   Fast
+==============================================  =======  ========  =======
+clock tree to the I/O register                  5.36     3.35      2.21
+register, fan-out buffer and enable gate        0.99     0.62      0.40
+pad enable arc at the board load                4.48     2.80      2.00
+data at the pin                                 10.83    6.76      4.61
+``sdram_clk`` edge at the pin                   16.89    13.65     12.00
+uncertainty and reconvergence                   +0.20    +0.03     -0.07
+output setup                                    -6.00    -6.00     -6.00
+required                                        11.09    7.67      5.93
+margin                                          0.26     0.91      1.33
+==============================================  =======  ========  =======
+
+The ``sdram_clk`` edge is the half cycle of 8.33 ns plus the forwarded
+clock's own path, through the same tree, an inverter and a 30 mA output pad
+at 10 pF (3.93 ns of pad at slow). The data pad's arcs are read at 10.39 pF,
+see `Pads and board load`_.
+
+Margins of every SDRAM path, in ns:
+
+============================  ======  ========  ======  ======  ========  ======
+Path                          Setup,  Setup,    Setup,  Hold,   Hold,     Hold,
+                              slow    typical   fast    slow    typical   fast
+============================  ======  ========  ======  ======  ========  ======
+address, bank, commands, CKE  0.815   1.287     1.571   7.062   6.950     6.903
+masks                         0.832   1.281     1.559   7.090   6.960     6.906
+write data                    0.493   1.089     1.431   5.839   6.339     6.562
+data output enables           0.260   0.912     1.325
+read data into capture        2.426   4.650     5.745   6.605   5.000     4.267
+============================  ======  ========  ======  ======  ========  ======
+
+The hold figures of the write data row hold for the data and the enables
+together. The margins are from sign-off's timing tables. A timing session of
+our own on run 16's netlist and parasitics with the functional constraints
+gave the same worst paths to the picosecond, and the breakdown above comes
+from it.
+
+Read capture window
+-------------------
+
+The capture registers sample on the falling edge of clk_mem. Times are in ns
+from the clk_mem rising edge at the ``clk_core`` pin. ``sdram_clk`` rises
+8.33 ns later plus its path to the pin, and the word that this edge launches
+is captured by the clk_mem falling edge at 25 ns plus the tree:
+
+=========  =============  =============  ===============  =============  ============
+Corner     Data settles   Data changes   Capture edge     Setup margin   Hold margin
+=========  =============  =============  ===============  =============  ============
+slow       26.93          36.17          29.61 to 30.21   2.43           6.60
+typical    22.97          32.88          27.89 to 28.26   4.65           5.00
+fast       20.94          31.21          26.93 to 27.18   5.75           4.27
+=========  =============  =============  ===============  =============  ============
+
+The data settles 7.5 ns after ``sdram_clk`` reaches the pin, plus the data
+pad's input arc (1.52 ns at slow). It changes no sooner than 2.5 ns after the
+next edge. The capture edge runs from its earliest (setup) to its latest
+(hold) arrival. The margins are after uncertainty, reconvergence and the
+register's own setup or hold. The capture edge follows the same tree as the
+forwarded clock, so the window moves with the corner and the margin stays
+above 2.4 ns.
+
+Pads and board load
+-------------------
+
+=====================================  ===========================  =============  ============
+Pins                                   Kit pad cell                 Delay tables   Load at slow
+=====================================  ===========================  =============  ============
+``sdram_dq[31:0]``                     ``sg13g2_IOPadInOut30mA``    1 to 10 pF     10.39 pF
+``sdram_clk``, commands, bank,         ``sg13g2_IOPadOut30mA``      2 to 30 pF     10 pF
+address and masks
+``spi_miso``, ``irq``                  ``sg13g2_IOPadOut16mA``      1 to 15 pF     10 pF
+digital inputs                         ``sg13g2_IOPadIn``
+serial lines and PHY supplies          ``sg13g2_IOPadAnalog``
+=====================================  ===========================  =============  ============
+
+The constraints put 10 pF on every output. At the data pads the timer adds
+the pad pin's own capacitance, 0.366 pF at slow and up to 0.388 pF in its rise
+and fall ranges. The output and enable arcs of the data pads are therefore
+read at 10.37 to 10.39 pF, about 3.7% beyond the last point of their tables
+(10 pF). Sign-off's electrical check holds each board-facing pin to its
+tables' range and reports all 32 data pads at 10.39 pF at slow (10.37 pF
+typical, 10.36 pF fast) against 10 pF. No bidirectional pad of the kit has
+tables beyond 10 pF, so this check stays open (`Open items`_). A board whose
+data lines load each pin with at most 9.61 pF keeps the pins within the
+tables. The 30 mA output pads reach 10 pF inside their tables.
+
+The kit's Liberty ``max_capacitance`` of these pads is far below any board
+load (0.67 pF for the data pad and 2.63 pF for the 30 mA output pad at slow).
+Sign-off judges board-facing pins by their tables instead, and their slew is
+not judged.
+
+Forwarded clock
+===============
+
+``sdram_clk`` is made in the core from clk_mem by an inverter at a leaf of
+the clk_mem tree, balanced with the I/O registers, and leaves through the
+first pad of the west edge, a 30 mA output pad, at 60 MHz. It reaches the pin
+9.05 ns after the ``clk_core`` edge at its pin at slow, 5.62 ns at typical
+and 3.88 ns at fast (clock arrivals of sign-off's timing check). The inverter
+input arrives within the spread of the 59 output registers' clocks at every
+corner (section Forwarded clock of the specification).
+
+For the board:
+
+- Route ``sdram_clk`` and the SDRAM lines with matched flight times. The
+  budgets take the skew of a line against the clock from the SDRAM's setup
+  and hold, and the worst output path keeps 0.26 ns at slow.
+- The read figures (7.5 and 2.5 ns) include the clock's flight to the SDRAM
+  and the data's flight back, both at the chip's pins.
+- The hand-off timing models do not carry the forwarded clock (section
+  Hand-off views). A board-level timing of this interface should use the
+  netlist with its SPEF and the functional constraints, or the figures above.
+
+PHY
+===
+
+The PHY ``u_phy`` (module ``sdi_phy``) is 800 x 450 um. It stands at die
+position (1,523.04, 1,768.86) um in R0, flush with the core's north edge and
+centred under its 16 pads. Its core pins are on Metal4 along its south side,
+lane 0 to the west, and its serial and supply pins on its north side.
+
+=======================  ====  =====  =====  ===================================================
+Pins                     Dir   Count  Side   Timing
+=======================  ====  =====  =====  ===================================================
+``RXi_CLK``              out   3      south  recovered 27 MHz clock, root of clk_rx i
+``RXi_DATA[9:0]``        out   30     south  valid 15 ns after ``RXi_CLK`` rises
+``RXi_LOCKED``           out   3      south  level, taken through synchronizers
+``RXi_ENABLE``           in    3      south  static, ``CONTROL.INGEST_EN[i]``
+``TXi_DATA[9:0]``        in    30     south  required 18.5 ns before ``TX_CLK`` rises
+``TXi_ENABLE``           in    3      south  static, ``CONTROL.OUTPUT_EN[i]``
+``TX_CLK``               out   1      south  27 MHz, locked to ``REF_CLK``, root of clk_tx
+``TX_LOCKED``            out   1      south  level, taken through a synchronizer
+``REF_CLK``              in    1      south  ``genlock_clk``
+serial ``rx/tx_p/n``     io    12     north  to the analog pads
+``AVDD/AVSS_RX/TX``      pwr   4      north  on TopMetal2, to the analog pads
+=======================  ====  =====  =====  ===================================================
+
+Timing contract
+---------------
+
+The two timing figures and the pin names and sides are the contract with the
+analog team. The lock flags are levels. Their clock arcs are cut and they are
+bounded to one core period (8.333 ns) from the PHY's pins instead, since a
+receive clock may stop while its lane is unlocked. Margins in the functional
+mode, in ns:
+
+===============================  ======  ========  ======  ======  ========  ======
+Path                             Setup,  Setup,    Setup,  Hold,   Hold,     Hold,
+                                 slow    typical   fast    slow    typical   fast
+===============================  ======  ========  ======  ======  ========  ======
+receive data into ingest ports   18.88   19.48     19.80   0.433   0.235     0.135
+transmit data into the PHY       14.59   16.04     16.85   2.471   1.505     0.983
+lock flags to synchronizers      6.52    7.30      7.71
+===============================  ======  ========  ======  ======  ========  ======
+
+These rest on the PHY's Liberty, which the project writes from the two
+figures, so they are estimates. The constraints derate the PHY's arcs by 10%
+for that reason. In test mode the PHY's data pins are wrapped (see `Test`_),
+and in run 13 the only PHY path timed in shift mode was ``TX_LOCKED``.
+
+Keep-out and analog supplies
+----------------------------
+
+No standard cell, Metal1 rail or core grid shape lies within 40 um of the
+PHY, and the keep-out reaches up to the core's north edge. The core ring is
+open across the PHY's north side. Each analog supply runs from its PHY pin on
+TopMetal2 alone to its analog pad on the north edge, where a via stack outside
+the pad drops to the pad's pin. The narrowest piece is 4 um of TopMetal2,
+whose DC limit is 64 mA (``make check-em``). ``make check-phy`` finds the
+keep-out clear and the 604 analog supply shapes apart from every other wire.
+
+The pads of the north edge are, west to east: the core pair, ``phy_rx_p/n``
+of lanes 0 to 2, ``AVDD_RX``, ``AVSS_RX``, ``AVDD_TX``, ``AVSS_TX`` and
+``phy_tx_p/n`` of lanes 0 to 2. The supply nets join no core rail. The PHY's
+views state no current, so the drop of its supplies (0.001 mV at most in run
+16) says nothing about the real PHY. Its real currents must be checked against
+the 64 mA.
 
 PHY views
-=========
+---------
 
 The PHY's abstract, Liberty (three corners) and placeholder layout are
 generated by ``phy/make_views.py`` and ``phy/make_layout.py`` from the
 figures of the specification. Its behavioral model for the testbench
 (``phy/sdi_phy_model.sv``) is written by hand to the same figures, with
-receive data changing at the rising edge of ``RXi_CLK``, the earliest
-that its timing allows. They must be
-replaced by the analog team's views before tape-out. The pin names, the pin
-sides and the two timing figures (receive data valid 15 ns after ``RXi_CLK``,
-transmit data required 18.5 ns before ``TX_CLK``) are the contract.
+receive data changing at the rising edge of ``RXi_CLK``, the earliest that its
+timing allows. They must be replaced by the analog team's views before
+tape-out. A new view with other pin positions, blockages or timing needs the
+layout rebuilt (``make gds``) and signed off again.
+
+Power
+=====
+
+====================  ========================================================  ========================
+Supply                Pads                                                      Feeds
+====================  ========================================================  ========================
+core ``VDD/VSS``      ``vdd/vss_w0`` (west edge, north end), ``vdd/vss_n0``     core ring and grid
+                      (north edge, west of the PHY pads), ``vdd/vss_e0``
+                      (east edge, north end)
+I/O ``IOVDD/IOVSS``   ``iovdd/iovss_s0`` (south, after byte 0),                 the pad ring's I/O rail
+                      ``iovdd/iovss_s1`` (south, after byte 2),
+                      ``iovdd/iovss_w0`` (west, after ``sdram_a[11]``)
+PHY receive           ``AVDD_RX``, ``AVSS_RX`` (north)                          the PHY only
+PHY transmit          ``AVDD_TX``, ``AVSS_TX`` (north)                          the PHY only
+====================  ========================================================  ========================
+
+Each supply pad has a 1 um filler against its neighbours, because the kit's
+rules break where an ``IOVDD`` pad abuts an ``IOVSS`` pad.
+
+Measured on the workload
+------------------------
+
+The power check of run 16 takes the activity of the bench's workload run
+(1.51 ms with all six ports at full rate) at the typical corner:
+
+==================================  ========
+Part                                mW
+==================================  ========
+pads                                88.3
+sequential cells                    15.6
+clock trees                         6.2
+combinational cells                 3.1
+SRAMs                               0.60
+leakage                             0.011
+total                               113.9
+==================================  ========
+
+The core rails carry 25.5 mW, 21.3 mA at 1.2 V. If all of the pads' power is
+drawn from the 3.3 V I/O supply, the I/O pairs carry about 27 mA together.
+The activity comes from a run without cell delays, so glitch power is left
+out, and the PHY's views state no power. Both figures are estimates for the
+board's supplies.
+
+====================================  ==========================================================
+Check                                 Run 16
+====================================  ==========================================================
+static drop, VDD                      3.07 mV, 0.256% (limit 3%), at a clock buffer near the
+                                      core's centre
+static drop, VSS                      2.18 mV, 0.181%
+current by pad, VDD                   11.1 mA west, 9.3 mA east, 0.9 mA north
+current by pad, VSS                   9.6 mA west, 11.4 mA east, 0.2 mA north
+DC current limits                     all met, at worst 10.8% on a Metal1 rail, 4.8% on Via4,
+                                      4.7% on TopVia2, 3.1% on TopMetal1
+====================================  ==========================================================
+
+The current by pad is summed from the drop solver's current table at the
+edges of each bond pad. The drop check leaves the pads' own current out and
+does not analyse ``IOVDD`` and ``IOVSS``, which feed no logic cell.
+
+Reset and start-up
+==================
+
+``rst_n`` is asserted asynchronously and released in each clock domain by
+its own synchronizer, two edges of that domain's clock later. ``clk_core``
+must run while ``rst_n`` is released. A receive domain stays in reset while
+its lane is unlocked or disabled, and the transmit domain while the PLL is
+unlocked. What each domain's reset alone does is in the specification
+(section Resets). The reset check of run 16 holds ``rst_n`` low for 1,000 ns
+(120 core clock edges) and finds no control output unknown for 5,000 ns after,
+on the RTL and on the synthesized netlist.
+
+While ``rst_n`` is low, ``sdram_cke`` is low, the command pins and
+``sdram_dqm`` are high, the data pads do not drive, and ``spi_miso`` and
+``irq`` are low. Start-up:
+
+1. Release ``rst_n``. The controller raises CKE and sends NOP for 6,000
+   memory cycles (100 us), then PRECHARGE ALL, eight AUTO REFRESH and MODE
+   REGISTER SET, 6,046 memory cycles (101 us) in all by the controller's
+   counters. ``STATUS.SDRAM_READY`` then reads 1, and ``IRQ_STATUS`` bit 24
+   is set.
+2. Write ``STANDARD`` and, if needed, the geometry registers while every port
+   is disabled. They are static configuration.
+3. Write ``OFFSETS``, ``OUTPUT_SRC`` and the slot table if the defaults do not
+   serve.
+4. Set ``INGEST_EN`` and ``OUTPUT_EN``. Ingest ports begin at their next frame
+   start, and each output sends black until its source has a complete frame.
+
+Resets of single domains, switching and the order of colliding requests are
+in the interface specification.
+
+Test
+====
+
+======================  ========================================================
+Pin                     In test
+======================  ========================================================
+``test_mode``           1 selects the scan configuration
+``scan_en``             1 shifts, 0 captures
+``clk_core``            the one test clock, 25 MHz or less
+``rst_n``               the register resets directly, synchronizers bypassed
+``sdram_dq[15:0]``      scan inputs of chains 0 to 15
+``sdram_dq[31:16]``     scan outputs of chains 0 to 15
+======================  ========================================================
+
+=======  =============  ===========  ========================
+Mode     ``test_mode``  ``scan_en``  ``clk_core``
+=======  =============  ===========  ========================
+func     0              0            8.333 ns
+shift    1              1            40 ns
+=======  =============  ===========  ========================
+
+The shift mode is timed with ``scan_en`` free, so that capture at 40 ns is
+timed too. The 16 chains hold 426 or 427 flops each, 6,825 in all, with 6
+lockup latches, so a load takes 427 shift cycles. In run 16 shift setup has
++0.651 ns at slow and shift hold +0.035 ns at fast, and ``make check-scan``
+shifted a pattern through all 16 chains of the routed netlist with their
+expected length. The scan inputs and outputs are timed at 40% of the period
+(limits of sign-off).
+
+Test mode does this to the rest of the chip:
+
+- Every register takes ``clk_core`` through its clock mux, and
+  ``sdram_clk`` is ``clk_core`` inverted.
+- Every domain's reset is the ``rst_n`` pad alone, with the lock and enable
+  terms masked.
+- The SRAM enables are held low while ``scan_en`` is high.
+- The PHY is wrapped. Its outputs into the core are replaced by wrapper
+  registers on ``clk_core``, its transmit data is held at 0 and its receive
+  and transmit enables low, so every lane and transmitter is off.
+- The SDRAM's command, address and mask pins follow the scan flops that drive
+  them, so the SDRAM sees no valid command sequence. It is out of use from the
+  start of test mode until the chip's next reset, whose release starts its
+  initialization afresh.
 
 Hand-off views
 ==============
@@ -65,3 +398,52 @@ board-level timing of the SDRAM interface needs: ``sdram_clk`` has no arc
 from ``clk_core``, and the read capture is stated against the wrong
 ``clk_core`` edge. The pad list is ``doc/interface.rst`` (pad ring table) and is
 checked against the layout by ``make check-pads``.
+
+Hand-off checks
+===============
+
+The files and how each is written are in section Hand-off views. The last
+hand-off was made by ``make handoff`` on the layout of run 15, with the
+hand-off target of commit f9a3eb3:
+
+===================================  ====================================================================
+File                                 Checked
+===================================  ====================================================================
+``fsr_chip.gds``                     DRC with density 0 markers in 591 rules, LVS 27 of 27 items (run 16)
+``fsr_chip.v``, ``fsr_chip.def``     written with 0 nets renamed, the routed netlist proved equal to the
+                                     RTL with ``scan_en`` at 0 (``make equiv-placed``, run 16)
+``fsr_chip_<corner>.spef``           16 signal pins taken off the supply nets; read back with no
+                                     loaded net unannotated and 198 drivers without loads; slow takes
+                                     resistance x 1.170 and capacitance x 1.113 of the extracted
+                                     values, fast x 0.830 and x 0.885
+``fsr_chip_<corner>.lib``            largest difference from the flat design 0.035 ns at slow, 0.019 ns
+                                     typical, 0.014 ns fast (tolerance 0.05 ns)
+``fsr_chip_shift_<corner>.lib``      0.011 ns at slow, 0.009 ns typical, 0.008 ns fast
+``func.sdc``, ``shift.sdc``          copies of the constraints, which sign-off's sdc, constrained and
+                                     exceptions checks pass (24, 19 and 3 items, run 16)
+``fsr_chip.lef``                     not checked beyond being written
+===================================  ====================================================================
+
+Open items
+==========
+
+Sign-off ends OPEN on run 16. ``signoff/pending`` lists two items:
+
+- The 32 ``sdram_dq`` pads carry 10.39 pF at slow against the 10 pF where
+  their tables end (`Pads and board load`_). The board's 10 pF is the target,
+  and no bidirectional pad of the kit reaches it with the pad's own pin.
+- The functional hand-off models give ``sdram_clk`` no arc from ``clk_core``
+  and state the read capture against the wrong ``clk_core`` edge, so a
+  board-level timing cannot use them as written.
+
+These figures rest on models and stay estimates until replaced:
+
+- every PHY figure (timing, keep-out contents, supply current), from the
+  project's own views;
+- power and the pads' current, from a zero-delay workload run at the typical
+  corner, with the PHY's power left out.
+
+Run 16 also left these unchecked. The kit's extra DRC rules did not run,
+since the design has over 10,000 cells. The antenna check could not judge the
+inputs of the pads and bond pads, whose LEF has no gate area. The ``rtl``
+equivalence check left 210 of 20,678 compare points to 20,000 random cycles.
