@@ -527,7 +527,8 @@ its pins face north. All twelve buffer ports and the clk_mem logic that
 serves them then lie in one band of 532 um, and no buffer pin faces the PHY
 or the pads. Six buffers in one row would need 4,113 um of the core's
 3,156 um, so each row holds three, 2,056.5 um of macros. Buffer i of both
-rows stands in one column, so that the three lanes see the same distances.
+rows stands in one column, so that ingest buffer i and playout buffer i face
+each other across the band.
 
 The ingest row is the one next to the PHY. Each receive lane brings its own
 recovered clock from the PHY's south edge, and its domain (ingest port i and
@@ -566,9 +567,9 @@ run 2 lowered from 0.45 for the congestion between the rows
 The placer does not keep every port at its own buffer's pins. It pulls the
 registers of ingest ports 1 and 2 north of the ingest row, into the band under
 the PHY and beside it. About half of the registers of playout ports 0 and 1
-lie south of the playout row, and most of the rest in the channels beside it. Their buffer data then crosses the rows
-through the channels. Timing closes with it in run 16, so we leave the placer
-free there.
+lie south of the playout row, and most of the rest in the channels beside it.
+Their buffer data then crosses the rows through the channels. Timing closes
+with it in run 16, so we leave the placer free there.
 
 The rows are placed by ``flow/macros.tcl``, which finds the buffers by their
 instance names, centres each row on the core and snaps it to the site grid.
@@ -759,14 +760,14 @@ SRAM grid
 ---------
 
 The SRAMs take their supplies on Metal4 stripes that run the macro's height
-(40 ``VDD!``, 40 ``VSS!`` and 32 ``VDDARRAY!``). A grid of its own
-(``sram`` in ``flow/pdn.tcl``) lays Metal5 stripes of 4 um every 20 um per
-net over each SRAM, which cross every Metal4 stripe at 11 points and join the
-TopMetal1 straps above within 100 um. The macros draw 0.60 mW on the workload
-(the PHY's views state no power), and the worst SRAM supply pin drops 2.78 mV
-on VDD in run 16, close to the cells around it. The stripes take 8 um of
-every 20 um of Metal5 over the buffers, which leaves 60% of it to the buses
-that pass over them.
+(40 ``VDD!``, 40 ``VSS!`` and 32 ``VDDARRAY!``). A grid of its own (``sram``
+in ``flow/pdn.tcl``) lays Metal5 stripes of 4 um every 20 um per net over each
+SRAM, which cross every Metal4 stripe at 11 points and reach a TopMetal1 strap
+of their net within 50 um. The macros draw 0.60 mW on the workload (the PHY's
+views state no power), and the worst SRAM supply pin drops 2.78 mV on VDD in
+run 16, close to the cells around it. The stripes take 8 um of every 20 um of
+Metal5 over the buffers, which leaves 60% of it to the buses that pass over
+them.
 
 Opening at the PHY
 ------------------
@@ -805,10 +806,10 @@ clk_spi       ``u_spi_clock_mux`` from the ``spi_sclk``    18          1.31 ns
 ============  ===========================================  ==========  ================
 
 Tree cells are counted by the root net in their names in run 15's DEF. The
-arrivals are the clocks check's means over each clock's port registers in
-run 16. The trunks of clk_core, clk_mem and clk_tx, 22 nets, are routed at
-double spacing by the tree builder's rule. The worst clock slew is 55.7 ps at the typical corner
-(limit 150 ps).
+arrivals are the clocks check's means over each clock's port registers in run
+16. The trunks of clk_core, clk_mem and clk_tx, 22 nets, are routed at double
+spacing by the tree builder's rule. The worst clock slew is 55.7 ps at the
+typical corner (limit 150 ps).
 
 clk_mem starts at the memory clock mux, whose input is the divider register,
 a leaf of the clk_core tree. Its latency adds the clk_core tree (2.46 ns at
@@ -888,9 +889,10 @@ each of the 16 scan data pins fed from the data pads, and one delay cell in
 front of every scan enable or scan data pin under 0.1 ns of hold on the
 extracted layout (``flow/eco_output_enables.tcl``). Run 15 has 19 such cells
 for 22 pins. These were found in runs 7 to 9 and 11 to 12
-(``runs/003-output-and-shift-hold.rst``, ``runs/004-packer-fix-and-scan-hold.rst``).
-In run 16 shift setup has +0.651 ns at slow (``scan_en`` into the read capture
-flops, which sample on the falling edge) and shift hold +0.035 ns at fast.
+(``runs/003-output-and-shift-hold.rst``,
+``runs/004-packer-fix-and-scan-hold.rst``). In run 16 shift setup has +0.651
+ns at slow (``scan_en`` into the read capture flops, which sample on the
+falling edge) and shift hold +0.035 ns at fast.
 
 ``scripts/check_floorplan.py`` holds the chains in continuous integration:
 16 chains between their pads, every scan flop in a chain, a lockup wherever a
