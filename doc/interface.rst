@@ -232,7 +232,12 @@ cycle in which the arbiter reads it         new one from the next read on; a rou
                                             is not changed
 SPI write to OUTPUT_SRC during a frame      applied by each output's fetch at the next switch word
 change                                      it reaches, in the frame that the fetch is in then;
-                                            to or from black (3), at the next frame decision
+                                            to or from black (3), or to a source with no frame
+                                            for that output frame, at the next frame decision
+output enabled, or switched from black,     the output decides in the closing line of the output
+in mid-frame                                frame and plays from the next frame start
+SPI write to OFFSETS                        used from the source's next complete frame on; no
+                                            output goes back to an older frame
 two outputs on one source                   one frame decision per source and output frame; both
                                             read the same words
 three outputs on one source, in three       the read of the output whose buffer holds the most

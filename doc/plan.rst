@@ -171,19 +171,34 @@ Frame selection
 
 Each output port fetches frames in sequence into its playout buffer. When its
 fetch address reaches the end of a frame, the next frame is chosen for the
-port's source: ``complete[offset - 1]`` of that source as it is at that moment,
-where the offset is ``OFFSET_TWO[s] ? 2 : 1``. This repeats or drops a frame
-when the input and output rates differ. The decision is made once per source
-and output frame and reused by every output on that source, so outputs on one
-source read the same words. The arbiter numbers output frames by a frame
-parity bit that the output timing sends across, so that the first port to
-reach the end of a frame makes the decision and later ones reuse it. At each
-output frame start the arbiter clears every decision made for an older frame,
-so a decision is never reused two frames later, when with offset 2 its frame
-may already be overwritten.
+port's source: ``complete[offset - 1]`` of that source as it is at that moment.
+This repeats or drops a frame when the input and output rates differ. The
+decision is made once per source and output frame and reused by every output
+on that source, so outputs on one source read the same words. The arbiter
+numbers output frames by a frame parity bit that the output timing sends
+across, so that the first port to reach the end of a frame makes the decision
+and later ones reuse it. At each output frame start the arbiter clears every
+decision made for an older frame, so a decision is never reused two frames
+later, when with offset 2 its frame may already be overwritten.
 
-A change of ``OFFSET_TWO`` takes effect at the source's next decision, so
-raising it repeats one frame and lowering it drops one.
+Decisions for the next output frame are made only in the closing line, the
+last line of the output frame (the line before ``FIRST_LINE``), which the
+output timing also sends across. A fetch reaches the end of its frame in that
+line anyway, since it runs at most a buffer (512 words) ahead of playout and a
+line holds 540 words (536 for 525 lines). A port with no fetch under way (just
+enabled, out of reset, or after a black frame) asks for its decision when the
+closing line begins, and starts to play at the next output frame start. Asked
+any earlier, its choice would be older than the rule intends, and another
+output on the source would reuse it at its own frame end: with real frames and
+offset 2 the writer would then overrun the frame being read (see Ring
+invariant).
+
+The offset is ``OFFSET_TWO[s] ? 2 : 1`` frames, and the offset in use for
+source s is taken from ``OFFSET_TWO[s]`` at each complete frame mark of s (1
+after reset). A change therefore counts from the source's next complete frame.
+Raising it repeats one frame and lowering it drops one, and while the source
+records no new frame (its lane in receive reset, for example) its outputs go
+on repeating their frame, never an older one.
 
 If the chosen record is not valid (no complete frame yet, or only one with
 offset 2), the port fetches nothing for that frame. Its playout port then finds
@@ -203,7 +218,10 @@ frame (made then, if no other output has made it) at the same word offset.
 A switch never splits a sample or a burst. A switch to black (source 3),
 or from black to a source, is applied at the next frame decision instead,
 so that an output turns black, or starts to play, at an output frame start
-and never runs dry in mid-frame.
+and never runs dry in mid-frame. So is a switch to a source whose decision
+for the frame finds no valid record: the port plays its old source to the end
+of the frame and takes the new source at the next decision, which gives a
+black frame if that source still has no complete frame.
 
 Ring invariant
 --------------
@@ -250,9 +268,12 @@ many words as their buffers hold, so the port held back is the one furthest
 ahead, and the others reach its row before its buffer runs dry.
 
 Refresh falls due 840 memory cycles after the previous AUTO REFRESH and is
-inserted at the next round boundary, before the round's bursts. A round lasts
-56 cycles at most and the refresh's own precharge a few more, so AUTO REFRESH
-commands stay within tREFI (937 cycles) of each other.
+inserted at the next round boundary, before the round's bursts. The SDRAM
+allows 64 ms for 4096 rows, 15.625 us or 937 cycles between AUTO REFRESH
+commands. The longest wait from due to AUTO REFRESH is a round of 56 cycles
+and the refresh's precharge of all banks, 64 cycles in the round model, so the
+refresh may fall due at most 873 cycles after the last one. We take 840,
+leaving 33 cycles, and the bench fails any interval over 937 cycles.
 
 Writes go first, then reads. The bursts are ordered by these rules:
 
@@ -260,6 +281,9 @@ Writes go first, then reads. The bursts are ordered by these rules:
   is to a bank other than that of the previous round's last burst, where any
   order allows it;
 - the last write's bank differs from the first read's bank;
+- in a round without reads, the last write is to a bank that no output's fetch
+  reads, where the round's writes allow it (after the first rule), so that the
+  next round's reads can change row behind that write;
 - reads of one source stand together, and among them a read in the row of
   that source's last read goes first, so a source changes row at most once a
   round.
@@ -293,7 +317,10 @@ above the two rounds (2 us) that a port can wait.
 Round boundaries are not visible at the pins, so the bench's figure
 ``round_cycles_max`` is taken from the arbiter's own measure. It is
 ``ROUND_MAX`` read at the end of the six-line window, the longest six-burst
-round since reset, plus the refresh share seen at the pins over the window. At
+round since reset, plus the refresh share seen at the pins over the window.
+A round cut short by demand is not measured, so a writes-only round followed
+by a reads-only one is bounded by the ordering rule above and checked at the
+pins instead. At
 full rate most rounds of the window are cut short by demand into rounds of
 writes and rounds of reads, so ``ROUND_MAX`` is not cleared at the window's
 start. A refresh costs the cycles from its PRECHARGE ALL to the next READ or
@@ -489,7 +516,7 @@ RTL freeze
 
 RTL freeze is declared on the RTL of commit 0c7652f. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Two have been made:
+its commit. Three have been made:
 
 =======  ===============================================  ==========================
 Commit   Change                                           Reason
@@ -500,4 +527,9 @@ Commit   Change                                           Reason
 47e9631  the arbiter holds back one of three reads of     the switching run of
          one source in three rows                         64b7cca fails: a round of
                                                           59 cycles
+next     decisions only in the closing line; a switch     review of the frame
+         to a source without a frame waits for the next   selection and the round
+         decision; the offset in use is taken at a        (design review, second
+         complete mark; a writes-only round ends on a     round); the failing runs
+         bank that no output reads                        are named in its table
 =======  ===============================================  ==========================

@@ -40,6 +40,7 @@ module calendar_arbiter
 
   // OUTPUT TIMING (clk_tx, synchronized here)
   input  logic                     frame_parity,
+  input  logic                     frame_closing,    // last line of the output frame
 
   // SDRAM CONTROLLER (clk_mem)
   input  logic                     sdram_ready,
@@ -146,6 +147,7 @@ module calendar_arbiter
   logic [BURST_BITS-1:0]          frame_start_q [LANES];
   logic [BURST_BITS-1:0]          complete_start_q [LANES][2];
   logic [1:0]                     complete_valid_q [LANES];
+  logic [LANES-1:0]               offset_use_q;     // OFFSET_TWO as of the last complete frame
 
   logic [LANES-1:0]               fetch_active_q;
   logic [1:0]                     fetch_source_q [LANES];
@@ -154,6 +156,7 @@ module calendar_arbiter
   logic [OFFSET_BITS-1:0]         fetch_offset_q [LANES];
   logic [LANES-1:0]               end_flag_q;
   logic [LANES-1:0]               switch_flag_q;
+  logic [LANES-1:0]               switch_refused_q; // new source had no frame at the switch word
   logic [LANES-1:0]               idle_request_q;
   logic [LANES-1:0]               fetch_go;
 
@@ -379,6 +382,7 @@ module calendar_arbiter
   logic [LANES-1:0] order_same_row_q;         // read port stays in its source's last row
   logic [1:0]       order_previous_bank_q;
   logic             order_previous_valid_q;
+  logic [LANES-1:0] order_read_banks_q;       // banks that an output's fetch reads
   logic [LANES-1:0] write_set_q;
   logic [LANES-1:0] read_set_q;
   logic [1:0]       first_bank_q [6];
@@ -433,9 +437,19 @@ module calendar_arbiter
         end else begin
           first_ok = !order_previous_valid_q || first_bank_q[w] != order_previous_bank_q;
         end
-        last_ok = (write_set_q == '0) || (read_set_q == '0) || last_bank_q[w] != 2'(r);
+        // A round of writes alone ends on a bank that no output reads, so
+        // that the next round's reads can change row behind that write.
+        if (read_set_q == '0) begin
+          last_ok = (write_set_q == '0) || !order_read_banks_q[last_bank_q[w]];
+        end else begin
+          last_ok = (write_set_q == '0) || last_bank_q[w] != 2'(r);
+        end
         combination_ok[6*r+w] = lead_allowed && first_ok && last_ok;
-        combination_fallback[6*r+w] = lead_allowed && (first_ok || last_ok);
+        if (read_set_q == '0 && write_set_q != '0) begin
+          combination_fallback[6*r+w] = lead_allowed && first_ok;
+        end else begin
+          combination_fallback[6*r+w] = lead_allowed && (first_ok || last_ok);
+        end
       end
     end
   end
@@ -650,6 +664,7 @@ module calendar_arbiter
       order_same_row_q <= '0;
       order_previous_bank_q <= 2'd0;
       order_previous_valid_q <= 1'b0;
+      order_read_banks_q <= '0;
       issue_position_q <= 3'd0;
       cmd_valid_q <= 1'b0;
       cmd_kind_q <= KIND_WRITE;
@@ -692,9 +707,13 @@ module calendar_arbiter
           if (walk_done_q) begin
             pending_q <= walk_named_q & ready_q & ~read_defer;
             refresh_now_q <= refresh_due_q;
+            order_read_banks_q <= '0;
             for (int p = 0; p < LANES; p++) begin
               order_source_q[p] <= fetch_source_q[p];
               order_same_row_q[p] <= fetch_address_q[p][BURST_BITS-1:5] == source_last_row[p];
+              if (fetch_active_q[p] && fetch_source_q[p] != SOURCE_BLACK) begin
+                order_read_banks_q[fetch_source_q[p]] <= 1'b1;
+              end
             end
             order_previous_bank_q <= previous_bank_q;
             order_previous_valid_q <= previous_bank_valid_q && !refresh_due_q;
@@ -795,6 +814,7 @@ module calendar_arbiter
         complete_start_q[i][1] <= '0;
         complete_valid_q[i] <= 2'b00;
       end
+      offset_use_q <= '0;
     end else begin
       frame_complete_q <= take_now & ing_mark_complete;
       frame_rejected_q <= take_now & ~ing_mark_complete;
@@ -808,6 +828,7 @@ module calendar_arbiter
           complete_start_q[i][1] <= complete_start_q[i][0];
           complete_start_q[i][0] <= frame_start_q[i];
           complete_valid_q[i] <= {complete_valid_q[i][0], 1'b1};
+          offset_use_q[i] <= offset_two[i];
           frame_start_q[i] <= write_address_q[i];
         end else if (take_now[i]) begin
           write_address_q[i] <= frame_start_q[i];
@@ -839,6 +860,21 @@ module calendar_arbiter
     .q     (parity_sync)
   );
 
+  // CLOSING LINE
+  // Decisions for the next output frame are made only in the frame's last
+  // line. A port with no fetch asks for one when that line begins; asked at
+  // the frame start, its choice would be a whole frame older than the rule
+  // intends, and other outputs on the source would reuse it.
+  logic closing_sync;
+  logic closing_seen_q;
+
+  sync_bit #(.STAGES(2)) u_frame_closing_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (frame_closing),
+    .q     (closing_sync)
+  );
+
   // FRAME DECISIONS
   // One decision per source and output frame parity. The entries of the
   // other parity are cleared when the output starts a frame, so an entry
@@ -861,11 +897,13 @@ module calendar_arbiter
   logic [BURST_BITS-1:0] target_q;
 
   logic                  parity_event;
+  logic                  closing_event;
   logic                  request_found;
   logic [1:0]            request_port;
   request_t              request_kind;
 
   assign parity_event = (engine_state_q == ENGINE_IDLE) && (parity_sync != parity_seen_q);
+  assign closing_event = (engine_state_q == ENGINE_IDLE) && (closing_sync != closing_seen_q);
 
   always_comb begin
     request_found = 1'b0;
@@ -892,6 +930,7 @@ module calendar_arbiter
       engine_source_q <= 2'd0;
       engine_parity_q <= 1'b0;
       parity_seen_q <= 1'b0;
+      closing_seen_q <= 1'b0;
       found_made_q <= 1'b0;
       found_black_q <= 1'b0;
       found_start_q <= '0;
@@ -916,12 +955,14 @@ module calendar_arbiter
             for (int s = 0; s < LANES; s++) begin
               decision_made_q[s][!parity_sync] <= 1'b0;
             end
+          end else if (closing_event) begin
+            closing_seen_q <= closing_sync;
           end else if (request_found) begin
             engine_port_q <= request_port;
             engine_kind_q <= request_kind;
             if (request_kind == REQUEST_END) begin
-              engine_source_q <= (output_source[request_port] == SOURCE_BLACK) ? SOURCE_BLACK
-                                                                               : fetch_source_q[request_port];
+              engine_source_q <= (output_source[request_port] == SOURCE_BLACK || switch_refused_q[request_port])
+                                 ? output_source[request_port] : fetch_source_q[request_port];
               engine_parity_q <= !fetch_parity_q[request_port];
             end else if (request_kind == REQUEST_SWITCH) begin
               engine_source_q <= output_source[request_port];
@@ -945,8 +986,8 @@ module calendar_arbiter
             found_made_q <= decision_made_q[engine_source_q][engine_parity_q];
             found_black_q <= decision_black_q[engine_source_q][engine_parity_q];
             found_start_q <= decision_start_q[engine_source_q][engine_parity_q];
-            record_valid_q <= complete_valid_q[engine_source_q][offset_two[engine_source_q]];
-            record_start_q <= complete_start_q[engine_source_q][offset_two[engine_source_q]];
+            record_valid_q <= complete_valid_q[engine_source_q][offset_use_q[engine_source_q]];
+            record_start_q <= complete_start_q[engine_source_q][offset_use_q[engine_source_q]];
           end
           engine_state_q <= ENGINE_CHOOSE;
         end
@@ -999,6 +1040,7 @@ module calendar_arbiter
       fetch_parity_q <= '0;
       end_flag_q <= '0;
       switch_flag_q <= '0;
+      switch_refused_q <= '0;
       idle_request_q <= '0;
       for (int p = 0; p < LANES; p++) begin
         fetch_source_q[p] <= 2'd0;
@@ -1009,21 +1051,32 @@ module calendar_arbiter
       for (int p = 0; p < LANES; p++) begin
         end_flag_q[p] <= fetch_active_q[p] && fetch_offset_q[p] == frame_bursts;
         // A switch to black waits for the end of the frame, so the playout
-        // port never runs dry in mid-frame.
+        // port never runs dry in mid-frame. So does a switch refused for want
+        // of a frame of the new source.
         switch_flag_q[p] <= fetch_active_q[p] && fetch_offset_q[p] == switch_bursts
-                            && output_source[p] != fetch_source_q[p] && output_source[p] != SOURCE_BLACK;
+                            && output_source[p] != fetch_source_q[p] && output_source[p] != SOURCE_BLACK
+                            && !switch_refused_q[p];
 
         if (hold_q[LANES+p]) begin
           idle_request_q[p] <= 1'b0;
         end else if (parity_event) begin
+          idle_request_q[p] <= 1'b0;
+        end else if (closing_event && closing_sync) begin
           idle_request_q[p] <= !fetch_active_q[p];
         end else if (engine_state_q == ENGINE_WRITE && engine_port_q == 2'(p)) begin
           idle_request_q[p] <= 1'b0;
         end
 
         if (hold_q[LANES+p]) begin
-          fetch_active_q[p] <= 1'b0;
+          switch_refused_q[p] <= 1'b0;
         end else if (engine_state_q == ENGINE_WRITE && engine_port_q == 2'(p)) begin
+          switch_refused_q[p] <= engine_kind_q == REQUEST_SWITCH && chosen_black_q;
+        end
+
+        if (hold_q[LANES+p]) begin
+          fetch_active_q[p] <= 1'b0;
+        end else if (engine_state_q == ENGINE_WRITE && engine_port_q == 2'(p)
+                     && !(engine_kind_q == REQUEST_SWITCH && chosen_black_q)) begin
           fetch_active_q[p] <= !chosen_black_q;
           fetch_source_q[p] <= engine_source_q;
           fetch_parity_q[p] <= engine_parity_q;

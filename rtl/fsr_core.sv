@@ -128,6 +128,7 @@ module fsr_core
   logic                  vblank;
   logic                  frame_start;
   logic                  frame_parity;
+  logic                  frame_closing;
 
   // MEMORY COMMANDS
   logic                  sdram_ready;
@@ -319,6 +320,7 @@ module fsr_core
     .pla_free          (pla_free),
     .pla_hold          (pla_hold),
     .frame_parity      (frame_parity),
+    .frame_closing     (frame_closing),
     .sdram_ready       (sdram_ready),
     .cmd_valid         (cmd_valid),
     .cmd_kind          (cmd_kind),
@@ -634,7 +636,8 @@ module fsr_core
     .field           (field),
     .vblank          (vblank),
     .frame_start     (frame_start),
-    .frame_parity    (frame_parity)
+    .frame_parity    (frame_parity),
+    .frame_closing   (frame_closing)
   );
 
   playout_port u_playout_0 (

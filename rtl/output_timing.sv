@@ -11,7 +11,8 @@ module output_timing
   output logic                   field,      // F
   output logic                   vblank,     // V
   output logic                   frame_start,    // sample 0 of FIRST_LINE
-  output logic                   frame_parity    // toggles at each frame start
+  output logic                   frame_parity,   // toggles at each frame start
+  output logic                   frame_closing   // last line before FIRST_LINE
 );
 
   output_geometry_t       geometry_q;
@@ -24,6 +25,8 @@ module output_timing
   logic                   next_field;
   logic                   next_vblank;
   logic                   next_frame_start;
+  logic [LINE_BITS-1:0]   closing_line;
+  logic                   next_closing;
 
   // GEOMETRY COPY
   // The geometry changes only while every output is disabled, so it enters
@@ -74,6 +77,8 @@ module output_timing
   assign next_vblank = !(((next_line >= geometry_q.act1_first) && (next_line <= geometry_q.act1_last))
                       || ((next_line >= geometry_q.act2_first) && (next_line <= geometry_q.act2_last)));
   assign next_frame_start = loaded && (next_sample == '0) && (next_line == geometry_q.first_line);
+  assign closing_line = (geometry_q.first_line == 10'd1) ? geometry_q.lines : geometry_q.first_line - 10'd1;
+  assign next_closing = loaded && started && (next_line == closing_line);
 
   // COUNTERS
   // Line 0 marks the two cycles after reset before the raster starts.
@@ -86,6 +91,7 @@ module output_timing
       vblank <= 1'b1;
       frame_start <= 1'b0;
       frame_parity <= 1'b0;
+      frame_closing <= 1'b0;
     end else begin
       started <= loaded;
       sample <= next_sample;
@@ -93,6 +99,7 @@ module output_timing
       field <= next_field;
       vblank <= next_vblank;
       frame_start <= next_frame_start;
+      frame_closing <= next_closing;
       if (next_frame_start) begin
         frame_parity <= !frame_parity;
       end
