@@ -151,7 +151,7 @@ reason = "toggles that flip once per mark, event or SPI transfer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_playout_*.playing", "u_core.u_output_timing.frame_parity"]
+from = ["u_core.u_playout_*.playing", "u_core.u_output_timing.frame_parity", "u_core.u_output_timing.frame_closing"]
 reason = "levels that hold for many cycles of the reading clock"
 
 [[crossing]]
