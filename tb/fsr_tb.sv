@@ -62,6 +62,7 @@ module fsr_tb;
   real   core_period_ns;
   string test_name;
   int    bench_errors;
+  int    bring_up_reads;                     // extra SPI reads before the lanes start
 
   // DESIGN
   fsr_chip dut (
@@ -262,9 +263,14 @@ module fsr_tb;
 
   task automatic bring_up(input logic [2:0] lanes, input logic [2:0] outputs, input logic [2:0] offset_two,
                           input logic [31:0] sources, input logic [2:0] playing);
+    logic [31:0] value;
     test_mode = 1'b0;
     scan_en = 1'b0;
     chip_reset();
+
+    // Reads before the lanes start shift the input frames against the output timing
+    for (int n = 0; n < bring_up_reads; n++)
+      read_register(ID, value);
     start_lanes(lanes, 110000.0);
     write_geometry();
     write_register(IRQ_ENABLE, IRQ_ALL);
@@ -1125,11 +1131,12 @@ module fsr_tb;
     write_register(SLOT_LEN, 32'd3);
     write_register(IRQ_STATUS, 32'hffff_ffff);
 
-    // Output 2 is turned off before the table serves it again, because its fetch now lags the other outputs
-    // on source 0 and a third row of bank 0 in every round would overrun the budget
+    // Output 2 plays on when the table serves it again, with its fetch now behind the other outputs on
+    // source 0, so that reads of bank 0 fall in more rows than in any other run
     #((cut_start + 1.25 * LINE_NS - $realtime) * 1ns);
-    write_register(CONTROL, 32'h0000_0037);
     write_register(SLOT_LEN, 32'd11);
+    write_register(ROUND_MAX, 32'h0);
+    u_monitor.open_window();
     read_register(IRQ_STATUS, flags);
     if ((flags & 32'h0000_0770) != 32'h0000_0450)
       fail($sformatf("IRQ_STATUS 0x%08h with ingest 0 and 2 and output 2 left out, expected buffer flags 0x450",
@@ -1147,6 +1154,8 @@ module fsr_tb;
       complete_after_cut[n] = counts[15:0];
     end
     wait_lines(2.0 * geometry.lines + 1.0);
+    u_monitor.close_window();
+    show_rounds("output 2 behind");
     for (int n = 0; n < 3; n += 2) begin
       read_register(FRAME_CNT + n, counts);
       if (counts[31:16] <= rejected_before[n])
@@ -1155,6 +1164,44 @@ module fsr_tb;
       if (counts[15:0] <= complete_after_cut[n])
         fail($sformatf("source %0d records no complete frame in the two frames after its buffer overflowed", n));
     end
+  endtask
+
+  // ROUND_MAX and the spans at the pins since the monitor's window opened, with the longest span's commands
+  task automatic show_rounds(input string what);
+    logic [31:0] value;
+    read_register(ROUND_MAX, value);
+    $display("%s: ROUND_MAX %0d cycles; %0d spans of six back-to-back bursts checked at the pins, the longest %0d cycles",
+             what, value[15:0], u_monitor.window_runs, u_monitor.window_longest_run);
+    u_monitor.show_window_trace();
+    $display("%s: six bursts from a write after a read to the next burst, idle cycles included, %0d cycles at most",
+             what, u_monitor.window_longest_six);
+    u_monitor.show_six_trace();
+    if (value[15:0] > 16'd56)
+      fail($sformatf("%s: ROUND_MAX %0d cycles, above 56", what, value[15:0]));
+    if (u_monitor.window_runs == 0)
+      fail($sformatf("%s: no span of six back-to-back bursts to check at the pins", what));
+  endtask
+
+  // Writes and reads in rounds of their own, every output on source 2. Output 2 joins a frame after the
+  // others, so its fetch trails theirs by up to two rows of bank 2 while it fills its buffer. Source 2
+  // because a round of three writes without reads that follows a read of bank 2 ends in a write to bank 2
+  // if the first-burst rule alone orders it.
+  task automatic run_rounds();
+    logic [3:0] split [8] = '{4'd0, 4'd1, 4'd2, 4'd15, 4'd4, 4'd5, 4'd6, 4'd15};
+    bring_up(3'b111, 3'b011, 3'b000, 32'h0000_0222, 3'b011);
+    set_checking(1'b1);
+    u_output_2.allow_black = 1'b1;
+    for (int k = 0; k < 8; k++)
+      write_register(SLOT + k, 32'(split[k]));
+    write_register(SLOT_LEN, 32'd8);
+    write_register(ROUND_MAX, 32'h0);
+    u_monitor.open_window();
+    write_register(CONTROL, 32'h0000_0077);
+    wait_playing(3'b111, 2.0);
+    wait_lines(6.0);
+    u_monitor.close_window();
+    show_rounds("writes and reads in rounds of their own");
+    check_buffers(0);
   endtask
 
   // TEST MODE
@@ -1228,6 +1275,7 @@ module fsr_tb;
            + u_output_0.errors + u_output_1.errors + u_output_2.errors;
     $display("checked lines: %0d %0d %0d, SDRAM reads %0d writes %0d", u_output_0.lines_checked,
              u_output_1.lines_checked, u_output_2.lines_checked, u_sdram.reads, u_sdram.writes);
+    $display("longest AUTO REFRESH interval after initialization: %0d cycles", u_sdram.longest_refresh_interval);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1237,6 +1285,8 @@ module fsr_tb;
 
   initial begin
     bench_errors = 0;
+    bring_up_reads = 0;
+    void'($value$plusargs("bring_up_reads=%d", bring_up_reads));
     rst_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -1252,6 +1302,11 @@ module fsr_tb;
       "spi": run_spi();
       "short_frames": run_short_frames();
       "slots": run_slots();
+      "rounds": run_rounds();
+      "switching_shifted": begin
+        bring_up_reads = 1;
+        run_switching();
+      end
       "test_mode": run_test_mode();
       default: fail($sformatf("no run named %s", test_name));
     endcase

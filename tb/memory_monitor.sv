@@ -63,6 +63,13 @@ module memory_monitor (
   int  last_burst_bank;
   int  last_burst_row;
   string history [$];
+  int  history_cycle [$];
+  string window_trace [$];                   // commands of the window's longest span
+  bit  six_open;
+  int  six_start;
+  int  six_bursts;
+  int  window_longest_six;                   // six bursts from a write after a read, idle cycles included
+  string window_six_trace [$];
 
   // READERS OF THE RINGS
   typedef struct {
@@ -90,6 +97,10 @@ module memory_monitor (
     open_row = '{0, 0, 0, 0};
     group_open = 1'b0;
     group_bursts = 0;
+    six_open = 1'b0;
+    six_start = 0;
+    six_bursts = 0;
+    window_longest_six = 0;
     last_was_read = 1'b0;
     last_burst_cycle = 0;
     last_burst_bank = 0;
@@ -111,6 +122,26 @@ module memory_monitor (
     window_refresh = 0;
     window_longest_run = 0;
     window_runs = 0;
+    window_trace.delete();
+    window_longest_six = 0;
+    window_six_trace.delete();
+  endfunction
+
+  function automatic void show_window_trace();
+    foreach (window_trace[i])
+      $display("%s", window_trace[i]);
+  endfunction
+
+  function automatic void show_six_trace();
+    foreach (window_six_trace[i])
+      $display("%s", window_six_trace[i]);
+  endfunction
+
+  function automatic void copy_trace(int from_cycle, ref string trace [$]);
+    trace.delete();
+    foreach (history[i])
+      if (history_cycle[i] >= from_cycle)
+        trace.push_back(history[i]);
   endfunction
 
   function automatic void close_window();
@@ -151,8 +182,10 @@ module memory_monitor (
       longest_run = span;
     if (window_open) begin
       window_runs++;
-      if (span > window_longest_run)
+      if (span > window_longest_run) begin
         window_longest_run = span;
+        copy_trace(group_start - 4, window_trace);
+      end
     end
     if (span > ROUND_LIMIT) begin
       round_errors++;
@@ -176,6 +209,19 @@ module memory_monitor (
       if (!is_read && last_was_read)
         window_read_to_write++;
     end
+
+    // The arbiter measures a round from its first burst to the next round's first, idle cycles included.
+    // The pins show it where a write after a read opens a round of six bursts.
+    if (six_open && six_bursts == ROUND_BURSTS && window_open && cycle - six_start > window_longest_six) begin
+      window_longest_six = cycle - six_start;
+      copy_trace(six_start - 4, window_six_trace);
+    end
+    if (!is_read && last_was_read) begin
+      six_open = 1'b1;
+      six_start = cycle;
+      six_bursts = 0;
+    end
+    six_bursts++;
 
     back_to_back = cycle - last_burst_cycle <= forced_gap(is_read, int'(ba), row);
     if (!back_to_back)
@@ -211,6 +257,7 @@ module memory_monitor (
       refresh_pending = 1'b1;
       precharge_all_pending = 1'b0;
       group_open = 1'b0;
+      six_open = 1'b0;
     end else if (command == 3'b100 || command == 3'b101) begin
       precharge_all_pending = 1'b0;
     end
@@ -259,14 +306,30 @@ module memory_monitor (
   endfunction
 
   // COMMAND STREAM
+  function automatic string command_name(logic [2:0] command);
+    case (command)
+      3'b000: return "MODE";
+      3'b001: return "REFRESH";
+      3'b010: return a[10] ? "PRECHARGE ALL" : "PRECHARGE";
+      3'b011: return "ACTIVATE";
+      3'b100: return "WRITE";
+      3'b101: return "READ";
+      default: return $sformatf("%03b", command);
+    endcase
+  endfunction
+
   always @(posedge clk) begin
     logic [2:0] command;
     cycle++;
     command = {ras_n, cas_n, we_n};
     if (armed && !cs_n && command != 3'b111) begin
-      history.push_back($sformatf("sdram command at cycle %0d: %03b bank %0d address %03h", cycle, command, ba, a));
-      if (history.size() > HISTORY)
+      history.push_back($sformatf("sdram command at cycle %0d: %s bank %0d address %03h", cycle,
+                                  command_name(command), ba, a));
+      history_cycle.push_back(cycle);
+      if (history.size() > HISTORY) begin
         void'(history.pop_front());
+        void'(history_cycle.pop_front());
+      end
       refresh_accounting(command);
       case (command)
         3'b011: open_row[ba] = int'(a);

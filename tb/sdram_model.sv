@@ -55,6 +55,7 @@ module sdram_model (
   int          last_mode_set;
   int          last_command;
   int          refresh_count;
+  int          longest_refresh_interval;
   bit          mode_set_done;
   bit          refresh_armed;
   bit          precharge_all_seen;
@@ -133,6 +134,7 @@ module sdram_model (
     last_mode_set = NEVER;
     last_command = NEVER;
     refresh_count = 0;
+    longest_refresh_interval = 0;
     mode_set_done = 1'b0;
     refresh_armed = 1'b0;
     precharge_all_seen = 1'b0;
@@ -296,6 +298,8 @@ module sdram_model (
           violation("REFRESH before the first PRECHARGE ALL");
         if (refresh_armed && cycle - refresh_interval_start > T_REFI_MAX)
           $display("sdram: cycle %0d: refresh after %0d cycles", cycle, cycle - refresh_interval_start);
+        if (refresh_armed && refresh_count > 8 && cycle - refresh_interval_start > longest_refresh_interval)
+          longest_refresh_interval = cycle - refresh_interval_start;
         last_refresh = cycle;
         refresh_interval_start = cycle;
         refresh_count++;
