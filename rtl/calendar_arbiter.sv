@@ -376,10 +376,10 @@ module calendar_arbiter
   // Stage one finds each write order's first and last bank, stage two tests
   // every pair of lead read source and write order, stage three picks the
   // first pair that passes and stage four numbers the bursts. Within a
-  // source, a read that stays in the source's last row goes first, so the
-  // source changes row at most once a round.
+  // source, reads in its lead row go first, so the source changes row at
+  // most once between its reads.
   logic [1:0]       order_source_q [LANES];   // bank of each read port
-  logic [LANES-1:0] order_same_row_q;         // read port stays in its source's last row
+  logic [LANES-1:0] order_same_row_q;         // read port is in its source's lead row
   logic [1:0]       order_previous_bank_q;
   logic             order_previous_valid_q;
   logic [LANES-1:0] order_read_banks_q;       // banks that an output's fetch reads
@@ -424,6 +424,8 @@ module calendar_arbiter
   logic [17:0] combination_fallback;
   logic [17:0] combination_ok_q;
   logic [17:0] combination_fallback_q;
+  logic [17:0] combination_any;
+  logic [17:0] combination_any_q;
   logic        lead_allowed;
   logic        first_ok;
   logic        last_ok;
@@ -444,12 +446,12 @@ module calendar_arbiter
         end else begin
           last_ok = (write_set_q == '0) || last_bank_q[w] != 2'(r);
         end
+        // The rules conflict only in a round of fewer than three writes.
+        // The first rule then wins, since the second one's row change stays
+        // inside this shorter round and not in the full round before it.
         combination_ok[6*r+w] = lead_allowed && first_ok && last_ok;
-        if (read_set_q == '0 && write_set_q != '0) begin
-          combination_fallback[6*r+w] = lead_allowed && first_ok;
-        end else begin
-          combination_fallback[6*r+w] = lead_allowed && (first_ok || last_ok);
-        end
+        combination_fallback[6*r+w] = lead_allowed && first_ok;
+        combination_any[6*r+w] = lead_allowed;
       end
     end
   end
@@ -457,15 +459,21 @@ module calendar_arbiter
   logic       choice_found;
   logic [1:0] choice_source;
   logic [2:0] choice_order;
+  logic       fallback_found;
   logic [1:0] fallback_source;
   logic [2:0] fallback_order;
+  logic [1:0] any_source;
+  logic [2:0] any_order;
 
   always_comb begin
     choice_found = 1'b0;
     choice_source = 2'd0;
     choice_order = 3'd0;
+    fallback_found = 1'b0;
     fallback_source = 2'd0;
     fallback_order = 3'd0;
+    any_source = 2'd0;
+    any_order = 3'd0;
     for (int c = 17; c >= 0; c--) begin
       if (combination_ok_q[c]) begin
         choice_found = 1'b1;
@@ -473,8 +481,13 @@ module calendar_arbiter
         choice_order = 3'(c % 6);
       end
       if (combination_fallback_q[c]) begin
+        fallback_found = 1'b1;
         fallback_source = 2'(c / 6);
         fallback_order = 3'(c % 6);
+      end
+      if (combination_any_q[c]) begin
+        any_source = 2'(c / 6);
+        any_order = 3'(c % 6);
       end
     end
   end
@@ -534,6 +547,7 @@ module calendar_arbiter
       end
       combination_ok_q <= '0;
       combination_fallback_q <= '0;
+      combination_any_q <= '0;
       lead_source_q <= 2'd0;
       write_order_q <= 3'd0;
       for (int p = 0; p < PORTS; p++) begin
@@ -546,8 +560,9 @@ module calendar_arbiter
       last_bank_q <= last_bank;
       combination_ok_q <= combination_ok;
       combination_fallback_q <= combination_fallback;
-      lead_source_q <= choice_found ? choice_source : fallback_source;
-      write_order_q <= choice_found ? choice_order : fallback_order;
+      combination_any_q <= combination_any;
+      lead_source_q <= choice_found ? choice_source : fallback_found ? fallback_source : any_source;
+      write_order_q <= choice_found ? choice_order : fallback_found ? fallback_order : any_order;
       for (int i = 0; i < LANES; i++) begin
         position_q[i] <= write_position[i];
       end
@@ -629,6 +644,9 @@ module calendar_arbiter
   logic                  issue_slot;
   logic [11:0]           last_read_row_q [LANES];  // per source
   logic [11:0]           source_last_row [LANES];  // per read port
+  logic [LANES-1:0]      round_read;               // read port named and ready
+  logic [LANES-1:0]      in_last_row;
+  logic [11:0]           lead_row [LANES];         // row that a port's source reads first
 
   assign slot_free = !cmd_valid_q || cmd_ready;
   assign issue_slot = mem_phase && round_state_q == ROUND_ISSUE && slot_free;
@@ -648,6 +666,30 @@ module calendar_arbiter
       for (int t = 0; t < LANES; t++) begin
         if (fetch_source_q[p] == 2'(t)) begin
           source_last_row[p] = last_read_row_q[t];
+        end
+      end
+    end
+  end
+
+  // LEAD ROW
+  // Reads of one source are grouped by row. The source's last row goes
+  // first when a read is in it, else the row of its lowest read port, so
+  // that two reads in one row never stand apart and cost a second change.
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      round_read[p] = walk_named_q[LANES+p] && ready_q[LANES+p];
+      in_last_row[p] = fetch_row[p] == source_last_row[p];
+    end
+    for (int p = 0; p < LANES; p++) begin
+      lead_row[p] = source_last_row[p];
+      for (int q = LANES - 1; q >= 0; q--) begin
+        if (round_read[q] && fetch_source_q[q] == fetch_source_q[p]) begin
+          lead_row[p] = fetch_row[q];
+        end
+      end
+      for (int q = 0; q < LANES; q++) begin
+        if (round_read[q] && fetch_source_q[q] == fetch_source_q[p] && in_last_row[q]) begin
+          lead_row[p] = source_last_row[p];
         end
       end
     end
@@ -710,7 +752,7 @@ module calendar_arbiter
             order_read_banks_q <= '0;
             for (int p = 0; p < LANES; p++) begin
               order_source_q[p] <= fetch_source_q[p];
-              order_same_row_q[p] <= fetch_address_q[p][BURST_BITS-1:5] == source_last_row[p];
+              order_same_row_q[p] <= fetch_row[p] == lead_row[p];
               if (fetch_active_q[p] && fetch_source_q[p] != SOURCE_BLACK) begin
                 order_read_banks_q[fetch_source_q[p]] <= 1'b1;
               end
