@@ -1228,6 +1228,8 @@ module fsr_tb;
            + u_output_0.errors + u_output_1.errors + u_output_2.errors;
     $display("checked lines: %0d %0d %0d, SDRAM reads %0d writes %0d", u_output_0.lines_checked,
              u_output_1.lines_checked, u_output_2.lines_checked, u_sdram.reads, u_sdram.writes);
+    $display("sdram: %0d AUTO REFRESH intervals checked, the longest %0d cycles", u_sdram.refresh_intervals,
+             u_sdram.longest_refresh_interval);
     if (errors == 0)
       $display("BENCH PASS");
     else

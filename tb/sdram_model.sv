@@ -51,7 +51,6 @@ module sdram_model (
   int          last_write_data [4];
   int          last_activate_any;
   int          last_refresh;
-  int          refresh_interval_start;
   int          last_mode_set;
   int          last_command;
   int          refresh_count;
@@ -60,6 +59,8 @@ module sdram_model (
   bit          precharge_all_seen;
   realtime     power_up_time;
   int          violations;
+  int          refresh_intervals;
+  int          longest_refresh_interval;
   int          writes;
   int          reads;
   bit          reset_seen = 1'b0;
@@ -84,6 +85,8 @@ module sdram_model (
     dq_drive = 1'b0;
     dq_out = 32'h0;
     violations = 0;
+    refresh_intervals = 0;
+    longest_refresh_interval = 0;
     writes = 0;
     reads = 0;
     for (int b = 0; b < 4; b++) begin
@@ -129,7 +132,6 @@ module sdram_model (
     end
     last_activate_any = NEVER;
     last_refresh = NEVER;
-    refresh_interval_start = NEVER;
     last_mode_set = NEVER;
     last_command = NEVER;
     refresh_count = 0;
@@ -294,10 +296,13 @@ module sdram_model (
         end
         if (!precharge_all_seen)
           violation("REFRESH before the first PRECHARGE ALL");
-        if (refresh_armed && cycle - refresh_interval_start > T_REFI_MAX)
-          $display("sdram: cycle %0d: refresh after %0d cycles", cycle, cycle - refresh_interval_start);
+        if (refresh_armed) begin
+          refresh_intervals++;
+          if (cycle - last_refresh > longest_refresh_interval)
+            longest_refresh_interval = cycle - last_refresh;
+        end
+        refresh_armed = 1'b1;
         last_refresh = cycle;
-        refresh_interval_start = cycle;
         refresh_count++;
       end
 
@@ -310,9 +315,7 @@ module sdram_model (
         if (a[2:0] != 3'd3 || a[3] != 1'b0 || a[6:4] != 3'd2 || a[9] != 1'b0 || ba != 2'd0)
           violation($sformatf("MODE SET with A = 0x%03h, BA = %0d (burst 8, sequential, CL 2 expected)", a, ba));
         mode_set_done = 1'b1;
-        refresh_armed = 1'b1;
         last_mode_set = cycle;
-        refresh_interval_start = cycle;
       end
 
       TERMINATE: violation("BURST TERMINATE, which the frame store never uses");
@@ -326,8 +329,9 @@ module sdram_model (
   // CLOCK EDGE
   always @(posedge clk) begin
     cycle++;
-    if (armed && refresh_armed && cycle - refresh_interval_start == T_REFI_MAX + 1)
-      violation($sformatf("no refresh for %0d cycles", T_REFI_MAX + 1));
+    // The interval runs from one AUTO REFRESH to the next, those of initialization included
+    if (armed && refresh_armed && cycle - last_refresh == T_REFI_MAX + 1)
+      violation($sformatf("no AUTO REFRESH for %0d cycles since the one at cycle %0d", T_REFI_MAX + 1, last_refresh));
     if (armed && !cke && mode_set_done)
       violation("CKE low after initialization");
     else if (armed && cke && !cs_n)
