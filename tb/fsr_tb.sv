@@ -1157,6 +1157,272 @@ module fsr_tb;
     end
   endtask
 
+  // FRAME CHOICE
+  // The lanes end their frames 184 us into an output frame, far from the closing line in which every decision
+  // falls, so that the frame that the rule chooses is known from the wire alone
+  localparam real MARK_LATENCY_NS = 20000.0;   // end of a frame on the wire to its mark, at most
+  localparam real CHOICE_TX_LOCK_NS = 374000.0;
+
+  realtime    offsets_time [$];
+  logic [2:0] offsets_value [$];
+  realtime    raster_base;                      // start of output frame 1, the first one seen whole
+
+  task automatic write_offsets(input logic [2:0] offset_two);
+    write_register(OFFSETS, 32'(offset_two));
+    offsets_time.push_back($realtime);
+    offsets_value.push_back(offset_two);
+  endtask
+
+  function automatic bit offset_two_at(int source, real time_ns);
+    bit value;
+    value = 1'b0;
+    foreach (offsets_time[i])
+      if (offsets_time[i] <= time_ns)
+        value = offsets_value[i][source];
+    return value;
+  endfunction
+
+  // Frame that a decision between two times takes for a source: complete[0], or complete[1] where the
+  // offset loaded at the last complete mark is 2, and -1 (black) where that record is not valid
+  function automatic int chosen_frame(int source, real from_ns, real to_ns);
+    int newest;
+    int previous;
+    real newest_done;
+    newest = -1;
+    previous = -1;
+    newest_done = 0.0;
+    for (int n = 0; n <= generator_frame[source]; n++) begin
+      real done;
+      if (!frame_whole.exists(frame_key(source, n)))
+        continue;
+      done = frame_done_ns[frame_key(source, n)];
+      if (done > to_ns)
+        continue;
+      if (done + MARK_LATENCY_NS > from_ns)
+        fail($sformatf("source %0d frame %0d ends at %0d ns, too close to a decision from %0d to %0d ns", source, n,
+                       longint'(done), longint'(from_ns), longint'(to_ns)));
+      previous = newest;
+      newest = n;
+      newest_done = done;
+    end
+    if (newest < 0)
+      return -1;
+    foreach (offsets_time[i])
+      if (offsets_time[i] >= newest_done && offsets_time[i] <= newest_done + MARK_LATENCY_NS)
+        fail($sformatf("OFFSETS written at %0d ns, too close to the mark of source %0d frame %0d",
+                       longint'(offsets_time[i]), source, newest));
+    return offset_two_at(source, newest_done) ? previous : newest;
+  endfunction
+
+  function automatic real output_frame_start(int k);
+    return raster_base + real'(k - 1) * FRAME_NS;
+  endfunction
+
+  // The rule in the closing line before output frame k
+  function automatic int rule_frame(int source, int k);
+    return chosen_frame(source, output_frame_start(k) - LINE_NS - 2000.0, output_frame_start(k) + 2000.0);
+  endfunction
+
+  function automatic bit record_at(int output_index, int k, output frame_record_t record);
+    bit open;
+    for (int i = 0; i < frame_count(output_index); i++) begin
+      record = frame_record(output_index, i);
+      if (real'(record.start_ns) > output_frame_start(k) - 5000.0
+          && real'(record.start_ns) < output_frame_start(k) + 5000.0)
+        return 1'b1;
+    end
+    case (output_index)
+      0: begin record = u_output_0.open_record(); open = u_output_0.frame_open; end
+      1: begin record = u_output_1.open_record(); open = u_output_1.frame_open; end
+      default: begin record = u_output_2.open_record(); open = u_output_2.frame_open; end
+    endcase
+    return open && real'(record.start_ns) > output_frame_start(k) - 5000.0
+           && real'(record.start_ns) < output_frame_start(k) + 5000.0;
+  endfunction
+
+  // Output j shows in output frame k the frame that the rule gives for a source, or black where it gives
+  // none. A second source, where given, is due from the switch point, and is chosen by the rule at the
+  // switch word unless another output has chosen for it in the closing line.
+  task automatic expect_choice(input string label, input int output_index, input int k, input int source,
+                               input int second_source);
+    frame_record_t record;
+    int expected;
+    int second;
+    expected = rule_frame(source, k);
+    if (!record_at(output_index, k, record)) begin
+      fail($sformatf("%s: output %0d shows nothing in output frame %0d", label, output_index, k));
+      return;
+    end
+    if (!record.whole)
+      fail($sformatf("%s: output %0d is not seen from the start of output frame %0d", label, output_index, k));
+    if (expected < 0 && record.first_source != 3)
+      fail($sformatf("%s: output %0d shows source %0d frame %0d in output frame %0d, where the rule gives black",
+                     label, output_index, record.first_source, record.first_frame, k));
+    if (expected >= 0 && (record.first_source != source || record.first_frame != expected))
+      fail($sformatf("%s: output %0d shows %s in output frame %0d, where the rule gives source %0d frame %0d",
+                     label, output_index, record.first_source == 3 ? "black" :
+                     $sformatf("source %0d frame %0d", record.first_source, record.first_frame), k, source, expected));
+    if (second_source < 0 && record.switched)
+      fail($sformatf("%s: output %0d switches to source %0d frame %0d in output frame %0d, where no switch is due",
+                     label, output_index, record.second_source, record.second_frame, k));
+    if (second_source >= 0) begin
+      second = chosen_frame(second_source, output_frame_start(k) - LINE_NS - 2000.0,
+                            output_frame_start(k) + 2.0 * LINE_NS);
+      if (!record.switched || record.second_source != second_source || record.second_frame != second)
+        fail($sformatf("%s: output %0d shows source %0d frame %0d from the switch point of output frame %0d, where the rule gives source %0d frame %0d",
+                       label, output_index, record.second_source, record.second_frame, k, second_source, second));
+    end
+  endtask
+
+  // Outputs on one source show one frame of it in each output frame, and no source goes back in time
+  task automatic check_choice_order(input int last_k);
+    frame_record_t record;
+    int shown [3];
+    int newest [3];
+    int part_source [2];
+    int part_frame [2];
+    newest = '{-1, -1, -1};
+    for (int k = 1; k <= last_k; k++) begin
+      shown = '{-1, -1, -1};
+      for (int j = 0; j < 3; j++) begin
+        if (!record_at(j, k, record))
+          continue;
+        part_source = '{record.first_source, record.second_source};
+        part_frame = '{record.first_frame, record.second_frame};
+        for (int part = 0; part < (record.switched ? 2 : 1); part++) begin
+          if (part_source[part] < 0 || part_source[part] > 2)
+            continue;
+          if (shown[part_source[part]] >= 0 && shown[part_source[part]] != part_frame[part])
+            fail($sformatf("outputs show frames %0d and %0d of source %0d in output frame %0d",
+                           shown[part_source[part]], part_frame[part], part_source[part], k));
+          if (part_frame[part] < newest[part_source[part]])
+            fail($sformatf("output %0d goes back to frame %0d of source %0d in output frame %0d, after frame %0d",
+                           j, part_frame[part], part_source[part], k, newest[part_source[part]]));
+          shown[part_source[part]] = part_frame[part];
+        end
+      end
+      foreach (shown[s])
+        if (shown[s] > newest[s])
+          newest[s] = shown[s];
+    end
+  endtask
+
+  task automatic expect_no_underflow(input string label);
+    logic [31:0] flags;
+    read_register(IRQ_STATUS, flags);
+    if ((flags & IRQ_BUFFERS) != 0)
+      fail($sformatf("%s: IRQ_STATUS 0x%08h shows buffer overflow or underflow", label, flags));
+    write_register(IRQ_STATUS, flags);
+  endtask
+
+  task automatic wait_until(input real time_ns);
+    if ($realtime > time_ns)
+      fail($sformatf("bench late by %0d ns for a timed step", longint'($realtime - time_ns)));
+    else
+      #((time_ns - $realtime) * 1ns);
+  endtask
+
+  // Output 1 joins source 0 out of reset (offset 1), output 2 joins source 1 from black (offset 2), lane 0
+  // stays in receive reset while OFFSET_TWO[0] rises, and outputs 2 and 1 are switched to source 2 before it
+  // locks and while it holds one frame at offset 2
+  task automatic run_frame_choice();
+    // Source 0 repeats frame 3 in receive reset, source 1 runs at offset 2, source 2 holds one frame in
+    // output frame 5 (-1 is black)
+    int planned [6][3] = '{'{1, -1, -1}, '{2, 1, -1}, '{3, 2, -1}, '{3, 3, -1}, '{3, 4, -1}, '{3, 5, 1}};
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    chip_reset();
+    start_lanes(3'b011, 110000.0);
+    write_geometry();
+    write_register(IRQ_ENABLE, IRQ_ALL);
+    write_offsets(3'b110);
+    write_register(OUTPUT_SRC, 32'h0000_0100);
+    write_register(SLOT_LEN, 32'd7);
+    write_register(CONTROL, 32'h0000_0057);
+    wait_until(CHOICE_TX_LOCK_NS);
+    tx_locked = 1'b1;
+    wait_ready();
+    set_checking(1'b0);
+
+    // Output frame 1 follows the first field change that the checkers see
+    while (!(u_output_0.line_known && u_output_0.line == geometry.first_line))
+      #(POLL_NS * 1ns);
+    raster_base = u_output_0.frame_start_ns;
+    write_register(IRQ_STATUS, 32'hffff_ffff);
+
+    // Output 1 out of reset in the middle of frame 1
+    wait_until(output_frame_start(1) + 100000.0);
+    write_register(CONTROL, 32'h0000_0077);
+
+    // Output 1 to source 1 and output 2 to source 2, whose lane never locked, at the switch word of frame 3
+    wait_until(output_frame_start(2) + 160000.0);
+    write_register(OUTPUT_SRC, 32'h0000_0210);
+
+    // Lane 0 into receive reset before its frame ends, and lane 2 locks in step with the other lanes
+    wait_until(output_frame_start(3) + 100000.0);
+    start_lane(2, 0, generator_line[0], generator_sample[0]);
+    rx_locked[2] = 1'b1;
+    break_frame(0);
+    rx_locked[0] = 1'b0;
+
+    wait_until(output_frame_start(4) + 10000.0);
+    expect_no_underflow("switch to a source that never locked");
+
+    // Source 0 repeats its frame, OFFSET_TWO[0] rises and lane 0 comes back before its next frame starts
+    wait_until(output_frame_start(4) + 40000.0);
+    write_offsets(3'b111);
+    wait_until(output_frame_start(4) + 70000.0);
+    break_frame(0);
+    rx_locked[0] = 1'b1;
+
+    // Output 1 to source 2 at the switch word of frame 5, and output 2 from black to source 1
+    wait_until(output_frame_start(4) + 150000.0);
+    write_register(OUTPUT_SRC, 32'h0000_0120);
+
+    wait_until(output_frame_start(6) + 10000.0);
+    expect_no_underflow("switch to a source with one frame at offset 2");
+
+    // Frame 6 is judged on its first active line
+    wait_until(output_frame_start(6) + 2.2 * LINE_NS);
+    for (int j = 0; j < 3; j++)
+      show_frames(j);
+
+    // The rule's choices follow from the bench's own stimulus, so they must be those of the plan
+    for (int k = 1; k <= 6; k++) begin
+      $display("output frame %0d at %0d ns: the rule gives frames %0d %0d %0d of sources 0 1 2", k,
+               longint'(output_frame_start(k)), rule_frame(0, k), rule_frame(1, k), rule_frame(2, k));
+      for (int source = 0; source < 3; source++)
+        if (rule_frame(source, k) != planned[k - 1][source])
+          fail($sformatf("the rule gives frame %0d of source %0d in output frame %0d, the plan of this run %0d",
+                         rule_frame(source, k), source, k, planned[k - 1][source]));
+    end
+
+    // Joins: output 1 out of reset at offset 1, output 2 from black at offset 2
+    expect_choice("join at offset 1", 0, 1, 0, -1);
+    expect_choice("join at offset 1", 0, 2, 0, -1);
+    expect_choice("join at offset 1", 1, 2, 0, -1);
+    expect_choice("join at offset 1", 0, 3, 0, -1);
+    expect_choice("join at offset 1", 1, 3, 0, 1);
+    expect_choice("join at offset 2", 1, 4, 1, -1);
+    expect_choice("join at offset 2", 2, 5, 1, -1);
+    expect_choice("join at offset 2", 2, 6, 1, -1);
+
+    // Switches to a source without a frame: the old source to the frame end, then the rule's choice
+    expect_choice("source 1 at offset 2", 2, 1, 1, -1);
+    expect_choice("source 1 at offset 2", 2, 2, 1, -1);
+    expect_choice("switch to a source that never locked", 2, 3, 1, -1);
+    expect_choice("switch to a source that never locked", 2, 4, 2, -1);
+    expect_choice("switch to a source with one frame at offset 2", 1, 5, 1, -1);
+    expect_choice("switch to a source with one frame at offset 2", 1, 6, 2, -1);
+
+    // OFFSET_TWO raised in receive reset
+    for (int k = 4; k <= 6; k++)
+      expect_choice("OFFSET_TWO[0] raised in receive reset", 0, k, 0, -1);
+
+    check_choice_order(6);
+    check_buffers(0);
+  endtask
+
   // TEST MODE
   task automatic expect_phy_inputs(input logic [2:0] enables, input string what);
     for (int lane = 0; lane < 3; lane++) begin
@@ -1255,6 +1521,7 @@ module fsr_tb;
       "short_frames": run_short_frames();
       "slots": run_slots();
       "test_mode": run_test_mode();
+      "frame_choice": run_frame_choice();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -246,10 +246,9 @@ module output_checker #(
     expect_clear_flags = 1'b0;
   endfunction
 
-  function automatic void close_frame();
+  // Frame being received, as far as it has come
+  function automatic frame_record_t open_record();
     frame_record_t record;
-    if (!frame_open)
-      return;
     record.first_source = segments > 0 ? segment_source[0] : UNKNOWN;
     record.first_frame = segments > 0 ? segment_frame[0] : UNKNOWN;
     record.second_source = segments > 1 ? segment_source[1] : record.first_source;
@@ -257,7 +256,13 @@ module output_checker #(
     record.switched = segment_switched;
     record.whole = frame_from_start && segments > 0;
     record.start_ns = longint'(frame_start_ns);
-    frames.push_back(record);
+    return record;
+  endfunction
+
+  function automatic void close_frame();
+    if (!frame_open)
+      return;
+    frames.push_back(open_record());
   endfunction
 
   function automatic void open_frame(bit from_start);
