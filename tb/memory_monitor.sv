@@ -58,6 +58,9 @@ module memory_monitor (
   bit  group_open;
   int  group_start;
   int  group_bursts;
+  logic [3:0] group_write_banks;
+  int  group_writes;
+  int  split_runs;                           // spans with the reads of more than one round
   bit  last_was_read;
   int  last_burst_cycle;
   int  last_burst_bank;
@@ -97,6 +100,9 @@ module memory_monitor (
     open_row = '{0, 0, 0, 0};
     group_open = 1'b0;
     group_bursts = 0;
+    group_write_banks = '0;
+    group_writes = 0;
+    split_runs = 0;
     six_open = 1'b0;
     six_start = 0;
     six_bursts = 0;
@@ -173,10 +179,16 @@ module memory_monitor (
 
   // Writes go first in a round, so a write after a read starts one. Six bursts from there to the next such
   // write, each at the first cycle that the SDRAM allows after the one before and no refresh among them,
-  // are a round with no idle cycle, whose length the pins show.
+  // are a round with no idle cycle, whose length the pins show, or a round of writes and one of reads.
+  // Such a span holds three writes to three banks. With fewer writes it holds more than three reads, so
+  // it spans the reads of more than one round (a round reads once for each output), and is only counted.
   function automatic void close_group();
     int span;
     span = cycle - group_start;
+    if (group_writes != 3 || group_write_banks[2:0] != 3'b111) begin
+      split_runs++;
+      return;
+    end
     runs++;
     if (span > longest_run)
       longest_run = span;
@@ -232,8 +244,14 @@ module memory_monitor (
       group_open = 1'b1;
       group_start = cycle;
       group_bursts = 0;
+      group_write_banks = '0;
+      group_writes = 0;
     end
     group_bursts++;
+    if (!is_read) begin
+      group_writes++;
+      group_write_banks[ba] = 1'b1;
+    end
 
     last_was_read = is_read;
     last_burst_cycle = cycle;
