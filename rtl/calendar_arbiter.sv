@@ -40,6 +40,7 @@ module calendar_arbiter
 
   // OUTPUT TIMING (clk_tx, synchronized here)
   input  logic                     frame_parity,
+  input  logic                     frame_closing,    // last line of the output frame
 
   // SDRAM CONTROLLER (clk_mem)
   input  logic                     sdram_ready,
@@ -146,6 +147,7 @@ module calendar_arbiter
   logic [BURST_BITS-1:0]          frame_start_q [LANES];
   logic [BURST_BITS-1:0]          complete_start_q [LANES][2];
   logic [1:0]                     complete_valid_q [LANES];
+  logic [LANES-1:0]               offset_use_q;     // OFFSET_TWO as of the last complete frame
 
   logic [LANES-1:0]               fetch_active_q;
   logic [1:0]                     fetch_source_q [LANES];
@@ -154,6 +156,7 @@ module calendar_arbiter
   logic [OFFSET_BITS-1:0]         fetch_offset_q [LANES];
   logic [LANES-1:0]               end_flag_q;
   logic [LANES-1:0]               switch_flag_q;
+  logic [LANES-1:0]               switch_refused_q; // new source had no frame at the switch word
   logic [LANES-1:0]               idle_request_q;
   logic [LANES-1:0]               fetch_go;
 
@@ -373,12 +376,13 @@ module calendar_arbiter
   // Stage one finds each write order's first and last bank, stage two tests
   // every pair of lead read source and write order, stage three picks the
   // first pair that passes and stage four numbers the bursts. Within a
-  // source, a read that stays in the source's last row goes first, so the
-  // source changes row at most once a round.
+  // source, reads in its lead row go first, so the source changes row at
+  // most once between its reads.
   logic [1:0]       order_source_q [LANES];   // bank of each read port
-  logic [LANES-1:0] order_same_row_q;         // read port stays in its source's last row
+  logic [LANES-1:0] order_same_row_q;         // read port is in its source's lead row
   logic [1:0]       order_previous_bank_q;
   logic             order_previous_valid_q;
+  logic [LANES-1:0] order_read_banks_q;       // banks that an output's fetch reads
   logic [LANES-1:0] write_set_q;
   logic [LANES-1:0] read_set_q;
   logic [1:0]       first_bank_q [6];
@@ -420,6 +424,8 @@ module calendar_arbiter
   logic [17:0] combination_fallback;
   logic [17:0] combination_ok_q;
   logic [17:0] combination_fallback_q;
+  logic [17:0] combination_any;
+  logic [17:0] combination_any_q;
   logic        lead_allowed;
   logic        first_ok;
   logic        last_ok;
@@ -433,9 +439,19 @@ module calendar_arbiter
         end else begin
           first_ok = !order_previous_valid_q || first_bank_q[w] != order_previous_bank_q;
         end
-        last_ok = (write_set_q == '0) || (read_set_q == '0) || last_bank_q[w] != 2'(r);
+        // A round of writes alone ends on a bank that no output reads, so
+        // that the next round's reads can change row behind that write.
+        if (read_set_q == '0) begin
+          last_ok = (write_set_q == '0) || !order_read_banks_q[last_bank_q[w]];
+        end else begin
+          last_ok = (write_set_q == '0) || last_bank_q[w] != 2'(r);
+        end
+        // The rules conflict only in a round of fewer than three writes.
+        // The first rule then wins, since the second one's row change stays
+        // inside this shorter round and not in the full round before it.
         combination_ok[6*r+w] = lead_allowed && first_ok && last_ok;
-        combination_fallback[6*r+w] = lead_allowed && (first_ok || last_ok);
+        combination_fallback[6*r+w] = lead_allowed && first_ok;
+        combination_any[6*r+w] = lead_allowed;
       end
     end
   end
@@ -443,15 +459,21 @@ module calendar_arbiter
   logic       choice_found;
   logic [1:0] choice_source;
   logic [2:0] choice_order;
+  logic       fallback_found;
   logic [1:0] fallback_source;
   logic [2:0] fallback_order;
+  logic [1:0] any_source;
+  logic [2:0] any_order;
 
   always_comb begin
     choice_found = 1'b0;
     choice_source = 2'd0;
     choice_order = 3'd0;
+    fallback_found = 1'b0;
     fallback_source = 2'd0;
     fallback_order = 3'd0;
+    any_source = 2'd0;
+    any_order = 3'd0;
     for (int c = 17; c >= 0; c--) begin
       if (combination_ok_q[c]) begin
         choice_found = 1'b1;
@@ -459,8 +481,13 @@ module calendar_arbiter
         choice_order = 3'(c % 6);
       end
       if (combination_fallback_q[c]) begin
+        fallback_found = 1'b1;
         fallback_source = 2'(c / 6);
         fallback_order = 3'(c % 6);
+      end
+      if (combination_any_q[c]) begin
+        any_source = 2'(c / 6);
+        any_order = 3'(c % 6);
       end
     end
   end
@@ -520,6 +547,7 @@ module calendar_arbiter
       end
       combination_ok_q <= '0;
       combination_fallback_q <= '0;
+      combination_any_q <= '0;
       lead_source_q <= 2'd0;
       write_order_q <= 3'd0;
       for (int p = 0; p < PORTS; p++) begin
@@ -532,8 +560,9 @@ module calendar_arbiter
       last_bank_q <= last_bank;
       combination_ok_q <= combination_ok;
       combination_fallback_q <= combination_fallback;
-      lead_source_q <= choice_found ? choice_source : fallback_source;
-      write_order_q <= choice_found ? choice_order : fallback_order;
+      combination_any_q <= combination_any;
+      lead_source_q <= choice_found ? choice_source : fallback_found ? fallback_source : any_source;
+      write_order_q <= choice_found ? choice_order : fallback_found ? fallback_order : any_order;
       for (int i = 0; i < LANES; i++) begin
         position_q[i] <= write_position[i];
       end
@@ -615,6 +644,9 @@ module calendar_arbiter
   logic                  issue_slot;
   logic [11:0]           last_read_row_q [LANES];  // per source
   logic [11:0]           source_last_row [LANES];  // per read port
+  logic [LANES-1:0]      round_read;               // read port named and ready
+  logic [LANES-1:0]      in_last_row;
+  logic [11:0]           lead_row [LANES];         // row that a port's source reads first
 
   assign slot_free = !cmd_valid_q || cmd_ready;
   assign issue_slot = mem_phase && round_state_q == ROUND_ISSUE && slot_free;
@@ -639,6 +671,30 @@ module calendar_arbiter
     end
   end
 
+  // LEAD ROW
+  // Reads of one source are grouped by row. The source's last row goes
+  // first when a read is in it, else the row of its lowest read port, so
+  // that two reads in one row never stand apart and cost a second change.
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      round_read[p] = walk_named_q[LANES+p] && ready_q[LANES+p];
+      in_last_row[p] = fetch_row[p] == source_last_row[p];
+    end
+    for (int p = 0; p < LANES; p++) begin
+      lead_row[p] = source_last_row[p];
+      for (int q = LANES - 1; q >= 0; q--) begin
+        if (round_read[q] && fetch_source_q[q] == fetch_source_q[p]) begin
+          lead_row[p] = fetch_row[q];
+        end
+      end
+      for (int q = 0; q < LANES; q++) begin
+        if (round_read[q] && fetch_source_q[q] == fetch_source_q[p] && in_last_row[q]) begin
+          lead_row[p] = source_last_row[p];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_state_q <= ROUND_WAIT;
@@ -650,6 +706,7 @@ module calendar_arbiter
       order_same_row_q <= '0;
       order_previous_bank_q <= 2'd0;
       order_previous_valid_q <= 1'b0;
+      order_read_banks_q <= '0;
       issue_position_q <= 3'd0;
       cmd_valid_q <= 1'b0;
       cmd_kind_q <= KIND_WRITE;
@@ -692,9 +749,13 @@ module calendar_arbiter
           if (walk_done_q) begin
             pending_q <= walk_named_q & ready_q & ~read_defer;
             refresh_now_q <= refresh_due_q;
+            order_read_banks_q <= '0;
             for (int p = 0; p < LANES; p++) begin
               order_source_q[p] <= fetch_source_q[p];
-              order_same_row_q[p] <= fetch_address_q[p][BURST_BITS-1:5] == source_last_row[p];
+              order_same_row_q[p] <= fetch_row[p] == lead_row[p];
+              if (fetch_active_q[p] && fetch_source_q[p] != SOURCE_BLACK) begin
+                order_read_banks_q[fetch_source_q[p]] <= 1'b1;
+              end
             end
             order_previous_bank_q <= previous_bank_q;
             order_previous_valid_q <= previous_bank_valid_q && !refresh_due_q;
@@ -795,6 +856,7 @@ module calendar_arbiter
         complete_start_q[i][1] <= '0;
         complete_valid_q[i] <= 2'b00;
       end
+      offset_use_q <= '0;
     end else begin
       frame_complete_q <= take_now & ing_mark_complete;
       frame_rejected_q <= take_now & ~ing_mark_complete;
@@ -808,6 +870,7 @@ module calendar_arbiter
           complete_start_q[i][1] <= complete_start_q[i][0];
           complete_start_q[i][0] <= frame_start_q[i];
           complete_valid_q[i] <= {complete_valid_q[i][0], 1'b1};
+          offset_use_q[i] <= offset_two[i];
           frame_start_q[i] <= write_address_q[i];
         end else if (take_now[i]) begin
           write_address_q[i] <= frame_start_q[i];
@@ -839,6 +902,21 @@ module calendar_arbiter
     .q     (parity_sync)
   );
 
+  // CLOSING LINE
+  // Decisions for the next output frame are made only in the frame's last
+  // line. A port with no fetch asks for one when that line begins; asked at
+  // the frame start, its choice would be a whole frame older than the rule
+  // intends, and other outputs on the source would reuse it.
+  logic closing_sync;
+  logic closing_seen_q;
+
+  sync_bit #(.STAGES(2)) u_frame_closing_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (frame_closing),
+    .q     (closing_sync)
+  );
+
   // FRAME DECISIONS
   // One decision per source and output frame parity. The entries of the
   // other parity are cleared when the output starts a frame, so an entry
@@ -861,11 +939,13 @@ module calendar_arbiter
   logic [BURST_BITS-1:0] target_q;
 
   logic                  parity_event;
+  logic                  closing_event;
   logic                  request_found;
   logic [1:0]            request_port;
   request_t              request_kind;
 
   assign parity_event = (engine_state_q == ENGINE_IDLE) && (parity_sync != parity_seen_q);
+  assign closing_event = (engine_state_q == ENGINE_IDLE) && (closing_sync != closing_seen_q);
 
   always_comb begin
     request_found = 1'b0;
@@ -892,6 +972,7 @@ module calendar_arbiter
       engine_source_q <= 2'd0;
       engine_parity_q <= 1'b0;
       parity_seen_q <= 1'b0;
+      closing_seen_q <= 1'b0;
       found_made_q <= 1'b0;
       found_black_q <= 1'b0;
       found_start_q <= '0;
@@ -916,12 +997,14 @@ module calendar_arbiter
             for (int s = 0; s < LANES; s++) begin
               decision_made_q[s][!parity_sync] <= 1'b0;
             end
+          end else if (closing_event) begin
+            closing_seen_q <= closing_sync;
           end else if (request_found) begin
             engine_port_q <= request_port;
             engine_kind_q <= request_kind;
             if (request_kind == REQUEST_END) begin
-              engine_source_q <= (output_source[request_port] == SOURCE_BLACK) ? SOURCE_BLACK
-                                                                               : fetch_source_q[request_port];
+              engine_source_q <= (output_source[request_port] == SOURCE_BLACK || switch_refused_q[request_port])
+                                 ? output_source[request_port] : fetch_source_q[request_port];
               engine_parity_q <= !fetch_parity_q[request_port];
             end else if (request_kind == REQUEST_SWITCH) begin
               engine_source_q <= output_source[request_port];
@@ -945,8 +1028,8 @@ module calendar_arbiter
             found_made_q <= decision_made_q[engine_source_q][engine_parity_q];
             found_black_q <= decision_black_q[engine_source_q][engine_parity_q];
             found_start_q <= decision_start_q[engine_source_q][engine_parity_q];
-            record_valid_q <= complete_valid_q[engine_source_q][offset_two[engine_source_q]];
-            record_start_q <= complete_start_q[engine_source_q][offset_two[engine_source_q]];
+            record_valid_q <= complete_valid_q[engine_source_q][offset_use_q[engine_source_q]];
+            record_start_q <= complete_start_q[engine_source_q][offset_use_q[engine_source_q]];
           end
           engine_state_q <= ENGINE_CHOOSE;
         end
@@ -999,6 +1082,7 @@ module calendar_arbiter
       fetch_parity_q <= '0;
       end_flag_q <= '0;
       switch_flag_q <= '0;
+      switch_refused_q <= '0;
       idle_request_q <= '0;
       for (int p = 0; p < LANES; p++) begin
         fetch_source_q[p] <= 2'd0;
@@ -1009,21 +1093,32 @@ module calendar_arbiter
       for (int p = 0; p < LANES; p++) begin
         end_flag_q[p] <= fetch_active_q[p] && fetch_offset_q[p] == frame_bursts;
         // A switch to black waits for the end of the frame, so the playout
-        // port never runs dry in mid-frame.
+        // port never runs dry in mid-frame. So does a switch refused for want
+        // of a frame of the new source.
         switch_flag_q[p] <= fetch_active_q[p] && fetch_offset_q[p] == switch_bursts
-                            && output_source[p] != fetch_source_q[p] && output_source[p] != SOURCE_BLACK;
+                            && output_source[p] != fetch_source_q[p] && output_source[p] != SOURCE_BLACK
+                            && !switch_refused_q[p];
 
         if (hold_q[LANES+p]) begin
           idle_request_q[p] <= 1'b0;
         end else if (parity_event) begin
+          idle_request_q[p] <= 1'b0;
+        end else if (closing_event && closing_sync) begin
           idle_request_q[p] <= !fetch_active_q[p];
         end else if (engine_state_q == ENGINE_WRITE && engine_port_q == 2'(p)) begin
           idle_request_q[p] <= 1'b0;
         end
 
         if (hold_q[LANES+p]) begin
-          fetch_active_q[p] <= 1'b0;
+          switch_refused_q[p] <= 1'b0;
         end else if (engine_state_q == ENGINE_WRITE && engine_port_q == 2'(p)) begin
+          switch_refused_q[p] <= engine_kind_q == REQUEST_SWITCH && chosen_black_q;
+        end
+
+        if (hold_q[LANES+p]) begin
+          fetch_active_q[p] <= 1'b0;
+        end else if (engine_state_q == ENGINE_WRITE && engine_port_q == 2'(p)
+                     && !(engine_kind_q == REQUEST_SWITCH && chosen_black_q)) begin
           fetch_active_q[p] <= !chosen_black_q;
           fetch_source_q[p] <= engine_source_q;
           fetch_parity_q[p] <= engine_parity_q;

@@ -58,11 +58,21 @@ module memory_monitor (
   bit  group_open;
   int  group_start;
   int  group_bursts;
+  logic [3:0] group_write_banks;
+  int  group_writes;
+  int  split_runs;                           // spans with the reads of more than one round
   bit  last_was_read;
   int  last_burst_cycle;
   int  last_burst_bank;
   int  last_burst_row;
   string history [$];
+  int  history_cycle [$];
+  string window_trace [$];                   // commands of the window's longest span
+  bit  six_open;
+  int  six_start;
+  int  six_bursts;
+  int  window_longest_six;                   // six bursts from a write after a read, idle cycles included
+  string window_six_trace [$];
 
   // READERS OF THE RINGS
   typedef struct {
@@ -90,6 +100,13 @@ module memory_monitor (
     open_row = '{0, 0, 0, 0};
     group_open = 1'b0;
     group_bursts = 0;
+    group_write_banks = '0;
+    group_writes = 0;
+    split_runs = 0;
+    six_open = 1'b0;
+    six_start = 0;
+    six_bursts = 0;
+    window_longest_six = 0;
     last_was_read = 1'b0;
     last_burst_cycle = 0;
     last_burst_bank = 0;
@@ -111,6 +128,26 @@ module memory_monitor (
     window_refresh = 0;
     window_longest_run = 0;
     window_runs = 0;
+    window_trace.delete();
+    window_longest_six = 0;
+    window_six_trace.delete();
+  endfunction
+
+  function automatic void show_window_trace();
+    foreach (window_trace[i])
+      $display("%s", window_trace[i]);
+  endfunction
+
+  function automatic void show_six_trace();
+    foreach (window_six_trace[i])
+      $display("%s", window_six_trace[i]);
+  endfunction
+
+  function automatic void copy_trace(int from_cycle, ref string trace [$]);
+    trace.delete();
+    foreach (history[i])
+      if (history_cycle[i] >= from_cycle)
+        trace.push_back(history[i]);
   endfunction
 
   function automatic void close_window();
@@ -142,17 +179,25 @@ module memory_monitor (
 
   // Writes go first in a round, so a write after a read starts one. Six bursts from there to the next such
   // write, each at the first cycle that the SDRAM allows after the one before and no refresh among them,
-  // are a round with no idle cycle, whose length the pins show.
+  // are a round with no idle cycle, whose length the pins show, or a round of writes and one of reads.
+  // Such a span holds three writes to three banks. With fewer writes it holds more than three reads, so
+  // it spans the reads of more than one round (a round reads once for each output), and is only counted.
   function automatic void close_group();
     int span;
     span = cycle - group_start;
+    if (group_writes != 3 || group_write_banks[2:0] != 3'b111) begin
+      split_runs++;
+      return;
+    end
     runs++;
     if (span > longest_run)
       longest_run = span;
     if (window_open) begin
       window_runs++;
-      if (span > window_longest_run)
+      if (span > window_longest_run) begin
         window_longest_run = span;
+        copy_trace(group_start - 4, window_trace);
+      end
     end
     if (span > ROUND_LIMIT) begin
       round_errors++;
@@ -177,6 +222,19 @@ module memory_monitor (
         window_read_to_write++;
     end
 
+    // The arbiter measures a round from its first burst to the next round's first, idle cycles included.
+    // The pins show it where a write after a read opens a round of six bursts.
+    if (six_open && six_bursts == ROUND_BURSTS && window_open && cycle - six_start > window_longest_six) begin
+      window_longest_six = cycle - six_start;
+      copy_trace(six_start - 4, window_six_trace);
+    end
+    if (!is_read && last_was_read) begin
+      six_open = 1'b1;
+      six_start = cycle;
+      six_bursts = 0;
+    end
+    six_bursts++;
+
     back_to_back = cycle - last_burst_cycle <= forced_gap(is_read, int'(ba), row);
     if (!back_to_back)
       group_open = 1'b0;
@@ -186,8 +244,14 @@ module memory_monitor (
       group_open = 1'b1;
       group_start = cycle;
       group_bursts = 0;
+      group_write_banks = '0;
+      group_writes = 0;
     end
     group_bursts++;
+    if (!is_read) begin
+      group_writes++;
+      group_write_banks[ba] = 1'b1;
+    end
 
     last_was_read = is_read;
     last_burst_cycle = cycle;
@@ -211,6 +275,7 @@ module memory_monitor (
       refresh_pending = 1'b1;
       precharge_all_pending = 1'b0;
       group_open = 1'b0;
+      six_open = 1'b0;
     end else if (command == 3'b100 || command == 3'b101) begin
       precharge_all_pending = 1'b0;
     end
@@ -259,14 +324,30 @@ module memory_monitor (
   endfunction
 
   // COMMAND STREAM
+  function automatic string command_name(logic [2:0] command);
+    case (command)
+      3'b000: return "MODE";
+      3'b001: return "REFRESH";
+      3'b010: return a[10] ? "PRECHARGE ALL" : "PRECHARGE";
+      3'b011: return "ACTIVATE";
+      3'b100: return "WRITE";
+      3'b101: return "READ";
+      default: return $sformatf("%03b", command);
+    endcase
+  endfunction
+
   always @(posedge clk) begin
     logic [2:0] command;
     cycle++;
     command = {ras_n, cas_n, we_n};
     if (armed && !cs_n && command != 3'b111) begin
-      history.push_back($sformatf("sdram command at cycle %0d: %03b bank %0d address %03h", cycle, command, ba, a));
-      if (history.size() > HISTORY)
+      history.push_back($sformatf("sdram command at cycle %0d: %s bank %0d address %03h", cycle,
+                                  command_name(command), ba, a));
+      history_cycle.push_back(cycle);
+      if (history.size() > HISTORY) begin
         void'(history.pop_front());
+        void'(history_cycle.pop_front());
+      end
       refresh_accounting(command);
       case (command)
         3'b011: open_row[ba] = int'(a);
