@@ -1,5 +1,5 @@
 =====================================
-008: bench runs for the round budget
+009: bench runs for the round budget
 =====================================
 
 We ran three bench cases against the 56-cycle round on the RTL of 665278c,
