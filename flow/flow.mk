@@ -182,9 +182,11 @@ HANDOFF_SPREAD_RULES = nom $(KIT_RCX)/ihp-sg13g2.nom.magic.rules \
   min $(KIT_RCX)/ihp-sg13g2.min.magic.rules max $(KIT_RCX)/ihp-sg13g2.max.magic.rules
 HANDOFF_SPREAD_CORNERS = slow_1p08V_125C max fast_1p32V_m40C min
 
-# Output arcs are read at the board's 10 pF between table points of 6 and
-# 14 pF, which puts the model up to some 40 ps off the flat design.
-HANDOFF_MODEL_TOLERANCE = 0.05
+# The writer's tables of the data pads' outputs end at 10 pF, and the board's
+# 10 pF with the pad's own pin is read beyond them, up to 0.12 ns off the
+# flat design at the fast corner. A check on the wrong clock edge is off by
+# half a core period.
+HANDOFF_MODEL_TOLERANCE = 0.15
 
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_THREADS=$(HANDOFF_THREADS) \
   HANDOFF_LEFS="$(HANDOFF_LEFS)"
@@ -213,6 +215,7 @@ handoff-model-%: handoff-views
 	  HANDOFF_MODE=func HANDOFF_MODEL=fsr_chip_$* \
 	  $(ROUTER_SCRIPT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+	grep '^Hand-off' $(HANDOFF_WORK)/model_$*.log
 
 handoff-model-shift-%: handoff-views
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=constraints/shift.sdc \
@@ -220,22 +223,30 @@ handoff-model-shift-%: handoff-views
 	  $(ROUTER_SCRIPT) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_shift_$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/model_shift_$*.log; exit 1; }
 
+# Each model's port arcs against the flat design of its session. The
+# comparison has targets of its own, which read only the written files.
+define compare_model
+	$(HANDOFF_ENV) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_MODEL=$(3) HANDOFF_MODEL_FILE=$(HANDOFF_DIR)/$(3).lib \
+	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
+	  $(TIMER) flow/handoff_check_model.tcl > $(HANDOFF_WORK)/check_$(3).log 2>&1 \
+	  || { grep '^Hand-off\|^FAIL' $(HANDOFF_WORK)/check_$(3).log; exit 1; }
+	grep '^Hand-off' $(HANDOFF_WORK)/check_$(3).log
+endef
+
+handoff-compare-%:
+	$(call compare_model,func,$*,fsr_chip_$*)
+
+handoff-compare-shift-%:
+	$(call compare_model,shift,$*,fsr_chip_shift_$*)
+
 handoff-check-%: handoff-model-%
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
 	  $(VIEWER) -no_init -exit flow/handoff_check_spef.tcl > $(HANDOFF_WORK)/check_spef_$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/check_spef_$*.log; exit 1; }
 	grep '^Hand-off' $(HANDOFF_WORK)/check_spef_$*.log
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_MODEL=fsr_chip_$* \
-	  HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
-	  $(TIMER) flow/handoff_check_model.tcl > $(HANDOFF_WORK)/check_model_$*.log 2>&1 \
-	  || { tail -5 $(HANDOFF_WORK)/check_model_$*.log; exit 1; }
-	grep '^Hand-off' $(HANDOFF_WORK)/check_model_$*.log
+	$(call compare_model,func,$*,fsr_chip_$*)
 
 handoff-check-shift-%: handoff-model-shift-%
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_MODEL=fsr_chip_shift_$* \
-	  HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
-	  $(TIMER) flow/handoff_check_model.tcl > $(HANDOFF_WORK)/check_model_shift_$*.log 2>&1 \
-	  || { tail -5 $(HANDOFF_WORK)/check_model_shift_$*.log; exit 1; }
-	grep '^Hand-off' $(HANDOFF_WORK)/check_model_shift_$*.log
+	$(call compare_model,shift,$*,fsr_chip_shift_$*)
 
 .PHONY: handoff handoff-views

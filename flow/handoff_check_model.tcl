@@ -1,8 +1,11 @@
+source [file join [file dirname [info script]] handoff_arcs.tcl]
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set model_name $::env(HANDOFF_MODEL)
+set model_file $::env(HANDOFF_MODEL_FILE)
 set out $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
+set tolerance $::env(HANDOFF_MODEL_TOLERANCE)
 
 # MODEL IN A WRAPPER
 # The wrapper takes the chip's ports from the head of the hand-off netlist
@@ -26,52 +29,98 @@ puts $wrapper "  fsr_chip u_chip ([join [lmap name $names {string cat .$name ($n
 puts $wrapper "endmodule"
 close $wrapper
 
-read_liberty $out/$model_name.lib
+read_liberty $model_file
 read_verilog $work/model_$model_name.v
 link_design fsr_chip_model
 
 # BOUNDARY OF THE MODE
-# The input delays are those of the mode's constraints, so that slacks
-# compare with the flat design's.
-if {$mode eq "shift"} {
-  create_clock -name clk_core -period 40.0 [get_ports clk_core]
-  set_input_delay -clock clk_core -max 16.0 [get_ports {scan_en sdram_dq[0]}]
-  set_input_delay -clock clk_core -min 0.0 [get_ports {scan_en sdram_dq[0]}]
-  set_output_delay -clock clk_core 0.0 [get_ports {sdram_dq[16] spi_miso}]
-  set_input_transition 1.0 [get_ports sdram_dq[*]]
-} else {
-  create_clock -name clk_core -period 8.333 [get_ports clk_core]
-  create_clock -name clk_spi -period 100.0 [get_ports spi_sclk]
-  set_input_delay -clock clk_spi -max 45.0 [get_ports {spi_cs_n spi_mosi}]
-  set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_cs_n spi_mosi}]
-  set_output_delay -clock clk_spi 0.0 [get_ports spi_miso]
-  set_output_delay -clock clk_core 0.0 [get_ports {sdram_a[0] sdram_dq[0] sdram_we_n}]
+# The clocks at the ports, the port delays, loads and transitions, and the
+# clock uncertainty are taken from the mode's constraints as they stand.
+# Clocks on inner pins and every exception stay behind.
+set in [open $::env(HANDOFF_SDC)]
+set text [string map [list \\\n " "] [read $in]]
+close $in
+set commands [split $text \n]
+foreach command $commands {
+  if {[regexp {^create_clock .*\[get_ports } $command]} {
+    eval $command
+  }
+}
+
+# sdram_clk rises on the clk_core edges where clk_mem falls, and the model's
+# arc from clk_core gives its latency.
+if {$mode eq "func"} {
+  create_generated_clock -name clk_sdram -source [get_ports clk_core] -edges {3 5 7} [get_ports sdram_clk]
+}
+
+foreach command $commands {
+  if {[regexp {^set \w+ \[get_ports } $command]
+      || [regexp {^set_(input_delay|output_delay|load|input_transition|clock_uncertainty) } $command]} {
+    eval $command
+  }
+}
+
+# SDRAM CYCLES
+# The model relates every SDRAM port to clk_core, whose edges come twice as
+# often as clk_mem's. Read data is taken on the second clk_core edge after
+# the sdram_clk edge that sends it. Commands, addresses and write data leave
+# only on the clk_core edges where sdram_clk falls, so their hold is checked
+# against the sdram_clk edge one clk_core period before their launch.
+if {$mode eq "func"} {
+  set_multicycle_path -setup -end 2 -from [get_clocks clk_sdram] -to [get_clocks clk_core]
+  set_multicycle_path -hold -end 1 -from [get_clocks clk_sdram] -to [get_clocks clk_core]
+  set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks clk_sdram]
 }
 set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup 0.25 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
-set_load 10.0 [all_outputs]
 
 # ARCS AGAINST THE FLAT DESIGN
-# Every output here is launched and captured by one clock, from its edge at
-# zero, so an arrival is counted from the launching edge as in the flat run.
 source $work/flat_$model_name.tcl
-set worst 0.0
-foreach key [lsort [array names flat]] {
-  lassign [split $key ,] figure port delay
-  if {$figure eq "arrival"} {
-    set path [find_timing_paths -to [get_ports $port] -path_delay $delay]
-    set model [expr {[$path data_arrival_time] * 1e9}]
-  } else {
-    set path [find_timing_paths -from [get_ports $port] -path_delay $delay]
-    set model [expr {[$path slack] * 1e9}]
-  }
-  set difference [expr {$model - $flat($key)}]
-  puts [format "%-8s %-12s %s  flat %8.3f  model %8.3f  difference %7.3f ns" \
-    $figure $port $delay $flat($key) $model $difference]
-  set worst [expr {max($worst, abs($difference))}]
+set core_period [expr {[get_property [get_clocks clk_core] period]}]
+set arcs [port_arcs [compared_ports] $core_period]
+
+# The timer takes no data path into a port that a generated clock starts
+# from, so the forwarded clock's own arcs are timed as data once the other
+# ports are done, with the clock taken off.
+if {$mode eq "func"} {
+  delete_generated_clock [get_clocks clk_sdram]
+  set_output_delay -clock clk_core 0.0 [get_ports sdram_clk]
+  lappend arcs {*}[port_arcs [get_ports sdram_clk] $core_period]
 }
-puts [format "Hand-off %s: largest difference of the model %.3f ns" $model_name $worst]
-if {$worst > $::env(HANDOFF_MODEL_TOLERANCE)} {
-  error "Hand-off $model_name: the model differs from the flat design by more than $::env(HANDOFF_MODEL_TOLERANCE) ns"
+foreach arc $arcs {
+  lassign $arc key slack phase
+  set model($key) [list $slack $phase]
+}
+set worst 0.0
+set worst_key ""
+set faults {}
+foreach key [lsort -dictionary [lsort -unique [concat [array names flat] [array names model]]]] {
+  if {![info exists model($key)]} {
+    lappend faults "$key: no arc in the model"
+    continue
+  }
+  if {![info exists flat($key)]} {
+    lappend faults "$key: an arc in the model that the flat design does not time"
+    continue
+  }
+  lassign $flat($key) flat_slack flat_phase
+  lassign $model($key) model_slack model_phase
+  set slack_difference [expr {$model_slack - $flat_slack}]
+  set phase_difference [expr {$model_phase - $flat_phase}]
+  set difference [expr {max(abs($slack_difference), abs($phase_difference))}]
+  puts [format "%-26s slack flat %8.3f model %8.3f  capture phase flat %6.3f model %6.3f  difference %6.3f ns" \
+    $key $flat_slack $model_slack $flat_phase $model_phase $difference]
+  if {$difference > $worst} {
+    set worst $difference
+    set worst_key $key
+  }
+  if {$difference > $tolerance} {
+    lappend faults [format "%s: slack %.3f ns against %.3f flat, capture phase %.3f ns against %.3f" \
+      $key $model_slack $flat_slack $model_phase $flat_phase]
+  }
+}
+puts [format "Hand-off %s: %d port arcs, largest difference %.3f ns (%s), %d faults" \
+  $model_name [llength [array names flat]] $worst $worst_key [llength $faults]]
+if {[llength $faults] > 0} {
+  puts [join [lmap fault [lrange $faults 0 9] {string cat "FAIL " $fault}] \n]
+  error "Hand-off $model_name: [llength $faults] port arcs differ from the flat design by more than $tolerance ns or are missing"
 }
