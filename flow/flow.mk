@@ -192,7 +192,8 @@ HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TH
   HANDOFF_LEFS="$(HANDOFF_LEFS)"
 TIMER := $(shell command -v sta) -no_init -no_splash -exit
 
-handoff: $(addprefix handoff-check-,$(HANDOFF_CORNERS)) $(addprefix handoff-check-shift-,$(HANDOFF_CORNERS))
+handoff: $(addprefix handoff-check-,$(HANDOFF_CORNERS)) $(addprefix handoff-check-shift-,$(HANDOFF_CORNERS)) \
+  handoff-scan handoff-phy
 
 handoff-views:
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -249,4 +250,26 @@ handoff-check-%: handoff-model-%
 handoff-check-shift-%: handoff-model-shift-%
 	$(call compare_model,shift,$*,fsr_chip_shift_$*)
 
-.PHONY: handoff handoff-views
+# PAD LIST AND SCAN DESCRIPTION
+# Both are written from the final layout. The pad list is held to the pad
+# ring and pin tables of the interface specification, and every scan chain
+# is traced in the layout from its scan input pad to its scan output pad.
+HANDOFF_PADS = $(HANDOFF_DIR)/fsr_chip_pads.tsv
+
+handoff-pads:
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/pad_list.py --def $(ECO_RESULTS)/6_final.def --lef $(HANDOFF_LEFS) --out $(HANDOFF_PADS)
+	python3 scripts/check_pad_list.py --pads $(HANDOFF_PADS) --interface doc/interface.rst
+
+handoff-scan: handoff-pads
+	python3 scripts/scan_description.py --chains $(FLOW_WORK)/scan_chains.tsv --def $(ECO_RESULTS)/6_final.def \
+	  --lef $(HANDOFF_LEFS) --pads $(HANDOFF_PADS) --shift-sdc constraints/shift.sdc \
+	  --out $(HANDOFF_DIR)/fsr_chip_scan.txt
+
+# PHY VIEWS
+# The views and the placeholder layout that the chip's GDS merged.
+handoff-phy:
+	mkdir -p $(HANDOFF_DIR)/phy
+	cp $(PHY_VIEWS) phy/sdi_phy_model.sv $(PHY_BUILD)/sdi_phy.gds $(HANDOFF_DIR)/phy/
+
+.PHONY: handoff handoff-views handoff-pads handoff-scan handoff-phy

@@ -98,9 +98,10 @@ foreach net [$block getNets] {
 }
 puts "Hand-off: $renamed nets renamed apart from instances"
 
-# NETLIST AND DEF
-# Fill, pad fillers, corners and bond pads are left out of the netlist. The
-# antenna diodes stay, because they load their nets as any cell input does.
+# NETLISTS AND DEF
+# Fill, pad fillers, corners and bond pads are left out of both netlists,
+# with and without supply pins. The antenna diodes stay, because they load
+# their nets as any cell input does.
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -110,6 +111,7 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_only $out/fsr_chip.v
+write_verilog -include_pwr_gnd -remove_cells $physical_only $out/fsr_chip_pg.v
 write_def $out/fsr_chip.def
 
 # ANALOG SUPPLIES

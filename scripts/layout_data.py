@@ -86,7 +86,7 @@ class Library:
         return index + 1
 
     def _macro(self, lines, index, name):
-        master = {"class": None, "size": (0.0, 0.0), "pins": defaultdict(list)}
+        master = {"class": None, "size": (0.0, 0.0), "pins": defaultdict(list), "directions": {}}
         pin = None
         layer = None
         index += 1
@@ -100,6 +100,8 @@ class Library:
                 master["size"] = (float(words[1]), float(words[3]))
             elif words[:1] == ["PIN"]:
                 pin = words[1]
+            elif words[:1] == ["DIRECTION"] and pin:
+                master["directions"][pin] = words[1]
             elif words[:1] == ["END"] and pin and words[1:2] == [pin]:
                 pin = None
             elif words[:1] == ["LAYER"] and pin:
@@ -269,7 +271,9 @@ class Layout:
                 elif word in ("PLACED", "FIXED", "COVER") and words[index - 1] == "+":
                     port.append(("place", int(words[index + 2]), int(words[index + 3]), words[index + 5]))
             shapes.extend(self._pin_port(port))
-            self.pins[name] = {"net": net, "shapes": shapes}
+            direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
+            use = words[words.index("USE") + 1] if "USE" in words else None
+            self.pins[name] = {"net": net, "shapes": shapes, "direction": direction, "use": use}
 
     def _pin_port(self, items):
         places = [item for item in items if item[0] == "place"]

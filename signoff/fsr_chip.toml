@@ -227,6 +227,28 @@ says = "FAIL reset check on the rtl"
 needs = ["build/synth/fsr_chip.v"]
 
 [[fault]]
+name = "pad_table_differs"
+build = "sed -i 's/``spi_mosi``, ``spi_miso``/``spi_miso``, ``spi_mosi``/' doc/interface.rst"
+command = "make handoff-pads"
+says = "FAIL east edge position 5: spi_mosi"
+needs = ["build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def"]
+
+[[fault]]
+name = "scan_chain_out_of_order"
+build = "sed -i 's/capture_q.10./SWAP/; s/capture_q.11./capture_q[10]/; s/SWAP/capture_q[11]/' build/flow/scan_chains.tsv"
+command = "make handoff-scan"
+says = "FAIL chain 0 position 2"
+needs = ["build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def", "build/flow/scan_chains.tsv"]
+
+[[fault]]
+name = "read_capture_on_falling_edge"
+build = "sed -i '/pin(.sdram_dq/,/^    }$/ s/_rising;/_falling;/' build/handoff/fsr_chip_slow_1p08V_125C.lib"
+command = "make handoff-compare-slow_1p08V_125C"
+says = "capture phase 4.167 ns against 0.000"
+needs = ["build/handoff/fsr_chip_slow_1p08V_125C.lib", "build/handoff/fsr_chip.v",
+         "build/handoff-work/flat_fsr_chip_slow_1p08V_125C.tcl"]
+
+[[fault]]
 name = "em_over_limit"
 build = "python3 tests/faults/scale_currents.py tests/faults/em/ir/VDD.current.csv 100"
 command = "make check-em EM_RUN=tests/faults/em EM_DEF=tests/faults/em/one_strap_layout.txt"
