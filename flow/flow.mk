@@ -182,10 +182,10 @@ HANDOFF_SPREAD_RULES = nom $(KIT_RCX)/ihp-sg13g2.nom.magic.rules \
   min $(KIT_RCX)/ihp-sg13g2.min.magic.rules max $(KIT_RCX)/ihp-sg13g2.max.magic.rules
 HANDOFF_SPREAD_CORNERS = slow_1p08V_125C max fast_1p32V_m40C min
 
-# The writer's tables of the data pads' outputs end at 10 pF, and the board's
-# 10 pF with the pad's own pin is read beyond them, up to 0.12 ns off the
-# flat design at the fast corner. A check on the wrong clock edge is off by
-# half a core period.
+# The kit's bidirectional pad has tables up to 10 pF, and so has the model's
+# arc through it. The board's 10 pF and the pad's own pin lie beyond both,
+# and the two readings differ by up to 0.12 ns (fast corner). A check on the
+# wrong clock edge is off by half a core period.
 HANDOFF_MODEL_TOLERANCE = 0.15
 
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_THREADS=$(HANDOFF_THREADS) \
