@@ -225,8 +225,11 @@ handoff-model-shift-%: handoff-views
 	  || { tail -5 $(HANDOFF_WORK)/model_shift_$*.log; exit 1; }
 
 # Each model's port arcs against the flat design of its session. The
-# comparison has targets of its own, which read only the written files.
+# comparison has targets of its own, which read the written files and write
+# them first only where they are missing.
 define compare_model
+	test -f $(HANDOFF_DIR)/$(3).lib -a -f $(HANDOFF_DIR)/fsr_chip.v -a -f $(HANDOFF_WORK)/flat_$(3).tcl \
+	  || $(MAKE) --no-print-directory handoff-model-$(if $(filter shift,$(1)),shift-)$(2)
 	$(HANDOFF_ENV) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_MODEL=$(3) HANDOFF_MODEL_FILE=$(HANDOFF_DIR)/$(3).lib \
 	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
 	  $(TIMER) flow/handoff_check_model.tcl > $(HANDOFF_WORK)/check_$(3).log 2>&1 \

@@ -104,10 +104,17 @@ check-figures:
 	@python3 $(CHECK_SCRIPTS)/check_figures.py $(or $(CHECK_BENCH_LOGS),$(BENCH_DIR)/workload.log)
 
 # PLANTED FAULTS
-# A build step of a fault that sign-off plants in a copy of the project
-# (tests/faults): it cuts one scan chain in the newest database.
+# Build steps of faults that sign-off plants in a copy of the project
+# (tests/faults). This one cuts one scan chain in the newest database.
 fault-break-chain:
 	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) $(ROUTER_SCRIPT) tests/faults/break_chain.tcl
+
+# It moves the read checks of the slow functional model to the falling
+# clk_core edge, writing the model first where there is none.
+fault-falling-read-capture:
+	test -f $(HANDOFF_DIR)/fsr_chip_slow_1p08V_125C.lib -a -f $(HANDOFF_DIR)/fsr_chip.v \
+	  -a -f $(HANDOFF_WORK)/flat_fsr_chip_slow_1p08V_125C.tcl || $(MAKE) --no-print-directory handoff-model-slow_1p08V_125C
+	sed -i '/pin(.sdram_dq/,/^    }$$/ s/_rising;/_falling;/' $(HANDOFF_DIR)/fsr_chip_slow_1p08V_125C.lib
 
 # ALL
 # The routed netlist's proof against the RTL joins the checks.
@@ -118,4 +125,4 @@ checks:
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "all project checks pass"
 
-.PHONY: checks $(CHECKS) fault-break-chain
+.PHONY: checks $(CHECKS) fault-break-chain fault-falling-read-capture

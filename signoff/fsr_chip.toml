@@ -242,11 +242,10 @@ needs = ["build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def", "build/flow/s
 
 [[fault]]
 name = "read_capture_on_falling_edge"
-build = "sed -i '/pin(.sdram_dq/,/^    }$/ s/_rising;/_falling;/' build/handoff/fsr_chip_slow_1p08V_125C.lib"
+build = "make fault-falling-read-capture"
 command = "make handoff-compare-slow_1p08V_125C"
 says = "capture phase 4.167 ns against 0.000"
-needs = ["build/handoff/fsr_chip_slow_1p08V_125C.lib", "build/handoff/fsr_chip.v",
-         "build/handoff-work/flat_fsr_chip_slow_1p08V_125C.tcl"]
+needs = ["build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def", "build/flow/results/ihp-sg13g2/fsr_chip/eco/fsr_chip.gds"]
 
 [[fault]]
 name = "em_over_limit"
