@@ -384,20 +384,206 @@ Test mode does this to the rest of the chip:
 Hand-off views
 ==============
 
-``make handoff`` writes, into ``build/handoff``, the GDS with seal ring and
-fill (``fsr_chip.gds``), the final netlist and DEF, the chip's LEF abstract,
-the SDC of each mode, a SPEF for each corner (``fsr_chip_<corner>.spef``),
-and a Liberty timing model for each mode and corner (``fsr_chip_<corner>.lib``
-for the functional mode, ``fsr_chip_shift_<corner>.lib`` for scan shift). Each
-model is written in a session of its own, from its mode's constraints without
-OCV. Each SPEF is read back against the netlist, and each model is compared
-with the flat timing on a few port arcs (within 0.05 ns): the SDRAM and SPI
-ports in the functional mode, a scan input and output, the scan enable and
-``spi_miso`` in shift. The functional models leave out two things a
-board-level timing of the SDRAM interface needs: ``sdram_clk`` has no arc
-from ``clk_core``, and the read capture is stated against the wrong
-``clk_core`` edge. The pad list is ``doc/interface.rst`` (pad ring table) and is
-checked against the layout by ``make check-pads``.
+``make handoff`` writes the views of the final layout into ``build/handoff``
+from that layout and committed files only. It rebuilds no stage of the
+layout. The figures below are from our run on the layout of run 15 (commit
+47e9631), which took 3 min 10 s with four threads from empty hand-off
+folders.
+
+============================================  ==========================================================
+File                                          Content
+============================================  ==========================================================
+``fsr_chip.gds``                              the merged layout with the kit's seal ring and our fill,
+                                              as ``make gds`` leaves it
+``fsr_chip.v``, ``fsr_chip_pg.v``             final netlist without and with supply pins
+``fsr_chip.def``                              final DEF
+``fsr_chip.lef``                              the chip's LEF abstract
+``func.sdc``, ``shift.sdc``                   the constraints of each mode
+``fsr_chip_<corner>.spef``                    parasitics at each corner
+``fsr_chip_<corner>.lib``                     functional timing model at each corner
+``fsr_chip_shift_<corner>.lib``               scan shift timing model at each corner
+``fsr_chip_pads.tsv``                         pad list
+``fsr_chip_scan.txt``                         scan description
+``phy/``                                      the PHY's LEF, Liberty at three corners, behavioral model
+                                              and placeholder GDS, the views that the chip merged
+============================================  ==========================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``.
+
+How each file is made and checked
+---------------------------------
+
+- The router reads the final DEF and writes both netlists and the DEF. Nets
+  that the ECO stage named like instances get a suffix (none in run 15).
+  Fill, pad fillers, corners and bond pads are left out of the netlists, and
+  the antenna diodes stay, because they load their nets.
+- OpenROAD writes the abstract from the DEF.
+- The router extracts the typical SPEF with the kit's reference rules. The
+  slow and fast SPEF scale it by the spread of the kit's max and min rule
+  sets over the nom set (resistance x1.170 and capacitance x1.113 at slow,
+  x0.830 and x0.885 at fast). Each SPEF is read back against the netlist:
+  every net with a load is annotated, and 198 drivers without loads are not.
+- Each timing model is written in a session of its own, one corner loaded,
+  from its mode's constraints without the input driving cells and without
+  OCV derating, which the model's user applies.
+- The pad list and the scan description are written from the final DEF, and
+  their checks are described below.
+
+Functional timing models
+------------------------
+
+The router's model writer gives ``sdram_clk`` no arc and relates the read
+capture on the falling edge of clk_mem to the falling edge of ``clk_core``,
+which never clocks it. We measure both on the flat design in the model's
+session and write them into the model in place of the writer's:
+
+- ``clk_core`` to ``sdram_clk``, a ``rising_edge`` arc with both output
+  edges, since each edge of ``sdram_clk`` follows a rising edge of
+  ``clk_core``. Its tables span a ``clk_core`` transition of 0 to 2 ns and a
+  load of 2 to 30 pF.
+- Setup and hold of every ``sdram_dq`` input against the rising edge of
+  ``clk_core``. Their tables span a ``clk_core`` transition of 0 to 2 ns and
+  a data transition of 0 to 2 ns.
+
+The address, command, mask and write-data arcs are the writer's, from the
+rising edge of ``clk_core``.
+
+=====================  ==============================  ========================  ======================
+Corner                 ``clk_core`` to ``sdram_clk``   read setup                read hold
+                       at 10 pF, rise / fall (ns)      (ns)                      (ns)
+=====================  ==============================  ========================  ======================
+slow_1p08V_125C        9.09 / 9.05                     -4.26 to -2.67            2.79 to 4.35
+typ_1p20V_25C          5.66 / 5.46                     -2.65 to -1.39            1.47 to 2.70
+fast_1p32V_m40C        3.90 / 3.63                     -1.72 to -0.70            0.74 to 1.76
+=====================  ==============================  ========================  ======================
+
+The arc delays are the late values with an ideal ``clk_core`` edge, and the
+early values lie within 0.01 ns of them. The checks are the range over the
+32 data pins and both data edges, with an ideal ``clk_core`` edge and a 1 ns
+data transition. A negative setup lets the data settle after the edge.
+
+Read data is captured on the falling edge of clk_mem, which is the rising
+edge of ``clk_core`` at which ``sdram_clk`` rises. The phase of clk_mem
+after reset follows from the divider and the core reset synchronizer. We
+count the rising edges of ``clk_core`` from the first one at which the
+synchronizer samples ``rst_n`` high:
+
+- In reset and up to edge 2, clk_mem is low and ``sdram_clk`` is high.
+- The core reset is released at edge 2.
+- clk_mem rises at edge 3 and every odd edge after it, and falls at edge 4
+  and every even edge.
+- Commands, addresses and write data leave on the odd edges, and read data
+  is captured on the even edges.
+
+A board timing with these models needs the following, because the model
+relates every SDRAM port to ``clk_core``, whose edges come twice as often
+as clk_mem's:
+
+- ``clk_core`` as a clock at the chip's pin.
+- ``sdram_clk`` as a clock generated from ``clk_core`` that rises with the
+  second rising edge of the ``clk_core`` waveform and falls with the third
+  (``-edges {3 5 7}``). The model's arc gives its latency.
+- The SDRAM's output and input delays against that clock.
+- A setup multicycle of 2 and a hold multicycle of 1, both counted at the
+  capturing clock (``-end``), from ``sdram_clk`` to ``clk_core``, because
+  read data is taken on the second ``clk_core`` edge after the
+  ``sdram_clk`` edge that sends it.
+- A hold multicycle of 1 counted at the launching clock (``-start``) from
+  ``clk_core`` to ``sdram_clk``, because commands and write data leave only
+  on the ``clk_core`` edges at which ``sdram_clk`` falls.
+
+Model check
+-----------
+
+OpenSTA reads each model in a wrapper of the chip's ports and times it with
+the clocks at the ports, the port delays, loads, transitions and clock
+uncertainty of the mode's constraints, and, in the functional mode, the
+clock and multicycles above. For every SDRAM, SPI and PHY port and
+``scan_en`` it finds the worst setup and hold path for each data edge,
+inputs and outputs apart, and compares its slack and the phase of its
+capturing clock edge within a ``clk_core`` period with the same path of
+the flat design at the same corner. ``sdram_clk`` is timed as data from
+``clk_core`` on both sides. A difference over 0.15 ns fails, as does an arc
+on one side only. The PHY's serial ports have no arc on either side.
+``rst_n`` and ``irq`` are bounded by max-delay exceptions, which a model
+cannot carry, and are left out.
+
+=====================================  ====  ==================  =============================
+Model                                  Arcs  Largest difference  Where
+=====================================  ====  ==================  =============================
+``fsr_chip_slow_1p08V_125C``           362   0.071 ns            ``sdram_dq`` output hold, fall
+``fsr_chip_typ_1p20V_25C``             362   0.116 ns            ``sdram_dq`` output setup, fall
+``fsr_chip_fast_1p32V_m40C``           362   0.122 ns            ``sdram_dq`` output setup, fall
+``fsr_chip_shift_slow_1p08V_125C``     296   0.043 ns            ``sdram_a`` output hold, rise
+``fsr_chip_shift_typ_1p20V_25C``       296   0.019 ns            ``sdram_a`` output hold, rise
+``fsr_chip_shift_fast_1p32V_m40C``     296   0.008 ns            ``sdram_a`` output hold, rise
+=====================================  ====  ==================  =============================
+
+The tolerance is set by the data pads. The kit's bidirectional pad has
+tables up to 10 pF, and so has the model's arc through it, while the
+board's 10 pF and the pad's own pin lie beyond both. Every arc that does
+not pass a data pad's output agrees within 0.05 ns.
+
+We saw the check fail on two bad models at the slow corner. The model as
+the writer leaves it fails 352 of 362 arcs: the SDRAM outputs are up to
+9.15 ns off because the forwarded clock has no latency, and the read checks
+are 4.9 ns off with a capture phase of 4.167 ns against 0. A model whose
+read checks alone are moved to the falling edge fails 128 arcs, each by
+4.17 ns. That model is a planted fault of sign-off
+(``read_capture_on_falling_edge``).
+
+Pad list
+--------
+
+``fsr_chip_pads.tsv`` has a row for each of the 94 pads, numbered
+counter-clockwise as seen from above from the west end of the south edge:
+
+=================  ==================================================================
+Column             Content
+=================  ==================================================================
+``number``         pad number, 1 to 94
+``edge``           south, east, north or west
+``order``          position along the edge, west to east or south to north
+``instance``       pad cell instance
+``cell``           pad cell
+``signal``         the chip's port or supply net on the pad
+``direction``      input, output or inout from the port; power or ground for supplies
+``supply``         the supply pair of the pad: ``IOVDD/IOVSS`` for digital pads,
+                   ``VDD/VSS`` for core supply pads, ``AVDD_RX/AVSS_RX`` or
+                   ``AVDD_TX/AVSS_TX`` for the analog pads by the PHY pin they reach
+``bond_x_um``,     centre of the bond pad in um, in the die's coordinates
+``bond_y_um``
+=================  ==================================================================
+
+The list is written from the final DEF, and each bond pad must be centred
+on its pad. It is then held to the pad ring table and the digital pins
+table of the interface specification, which the check reads from
+``doc/interface.rst`` itself: the order of every edge, the supply pairs in
+either order, the counts, the numbering and the direction of the 66 digital
+pads. The check fails on a planted swap of ``spi_mosi`` and ``spi_miso`` in
+the table (``pad_table_differs``). Swapping the two pads in the DEF fails it
+too, on the bond pads left behind, and with their bond pads swapped as well
+on the order of the east edge.
+
+Scan description
+----------------
+
+``fsr_chip_scan.txt`` gives the settings of the test pins, the test clock,
+a table of the 16 chains, the lockup latches, the shift sequence and every
+chain's elements in order. Run 15 has chains of 426 and 427 flops, 6825
+flops and 6 lockup latches in all, and the longest chain takes 427 shift
+cycles. No chain inverts. The test clock and pin timing come from
+``constraints/shift.sdc``, and the pad numbers from the pad list.
+
+The description is written from the chain list of scan stitching
+(``build/flow/scan_chains.tsv``), and each chain is traced in the final DEF
+through buffers, inverters and delay cells. Every element must take its
+scan data from the one before it, the first from its scan input pad, and
+the last must reach its scan output pad through the kept output buffer and
+the pad's test mux. The trace fails when two flops of chain 0 are swapped
+in the chain list (``scan_chain_out_of_order``). The shift itself is
+simulated by ``make check-scan``.
 
 Hand-off checks
 ===============
@@ -416,9 +602,8 @@ File                                 Checked
                                      loaded net unannotated and 198 drivers without loads; slow takes
                                      resistance x 1.170 and capacitance x 1.113 of the extracted
                                      values, fast x 0.830 and x 0.885
-``fsr_chip_<corner>.lib``            largest difference from the flat design 0.035 ns at slow, 0.019 ns
-                                     typical, 0.014 ns fast (tolerance 0.05 ns)
-``fsr_chip_shift_<corner>.lib``      0.011 ns at slow, 0.009 ns typical, 0.008 ns fast
+``fsr_chip_<corner>.lib``,           compared with flat timing on every SDRAM, SPI and PHY-side
+``fsr_chip_shift_<corner>.lib``      port arc (Model check above)
 ``func.sdc``, ``shift.sdc``          copies of the constraints, which sign-off's sdc, constrained and
                                      exceptions checks pass (24, 19 and 3 items, run 16)
 ``fsr_chip.lef``                     not checked beyond being written
@@ -427,14 +612,11 @@ File                                 Checked
 Open items
 ==========
 
-Sign-off ends OPEN on run 16. ``signoff/pending`` lists two items:
+Sign-off ends OPEN on run 16. ``signoff/pending`` lists one item:
 
 - The 32 ``sdram_dq`` pads carry 10.39 pF at slow against the 10 pF where
   their tables end (`Pads and board load`_). The board's 10 pF is the target,
   and no bidirectional pad of the kit reaches it with the pad's own pin.
-- The functional hand-off models give ``sdram_clk`` no arc from ``clk_core``
-  and state the read capture against the wrong ``clk_core`` edge, so a
-  board-level timing cannot use them as written.
 
 These figures rest on models and stay estimates until replaced:
 
