@@ -1,47 +1,54 @@
 -- SIZES
 
 const
-  SOURCES : 1;                      -- switching is between this source and black
+  FRAME_UNITS : 10;                 -- a unit is a tenth of a frame
+  RING_UNITS : 31;                  -- 2^20 words hold 3.1 frames of 337,504 words
+  SWITCH_UNIT : 1;                  -- unit that holds the switch word
+  CLOSING_UNIT : FRAME_UNITS - 1;   -- holds the closing line
   READERS : 2;
-  FRAME_SLOTS : 2;                  -- slots of a frame; a slot stands for many bursts
-  SWITCH_SLOT : 1;                  -- first slot from the switch word on
-  RING_SLOTS : 9;                   -- three frames and the model's own timing jitter
-  BUFFER_DEPTH : 1;                 -- messages in an ingest buffer
+  SOURCES : 2;                      -- source 0 has a ring, source 1 only a record flag
   BLACK : SOURCES;                  -- output source code for black
-  OLDEST : 3;                       -- frame age saturates here
+  OLDEST : 4;                       -- a frame this many marks old is overwritten
+
+  -- A port with no fetch under way asks for its decision in the closing
+  -- line. With 0 it asks at the output frame start, one frame early.
+  CLOSING_LINE_DECISIONS : 1;
+
+  -- The offset in use is loaded from OFFSET_TWO at each complete mark.
+  -- With 0 a write to OFFSET_TWO applies at the next decision.
+  OFFSET_AT_MARK : 1;
+
+  -- A switch at the switch word is applied only when the new source has a
+  -- frame. With 0 the fetch stops there and playout underflows.
+  SWITCH_NEEDS_FRAME : 1;
+
+  -- A port that sends a black frame for want of a record takes a new source
+  -- at the next frame decision. With 0 it fetches data from the switch word
+  -- on while playout sends black.
+  SWITCH_NEEDS_DATA : 1;
 
   -- Clear a source's decision at the output frame start that makes it stale.
-  -- With 0 the model follows the parity rule alone and fails.
   CLEAR_STALE_DECISIONS : 1;
 
-  -- Allow OFFSET_TWO writes while outputs play. With 1 the order check fails.
-  OFFSET_WRITES : 0;
-
 type
-  source_t : 0..SOURCES-1;
   selection_t : 0..SOURCES;
   reader_t : 0..READERS-1;
-  address_t : 0..RING_SLOTS-1;
-  slot_t : 0..FRAME_SLOTS-1;
-  count_t : 0..FRAME_SLOTS;
-  age_t : 0..OLDEST;
-  ahead_t : -1..1;                  -- output frames ahead of the output timing, -1 for older, ghost
+  address_t : 0..RING_UNITS-1;
+  unit_t : 0..FRAME_UNITS-1;
+  count_t : 0..FRAME_UNITS;
+  age_t : 0..OLDEST;                -- complete marks since the frame was recorded
+  ahead_t : -1..1;                  -- output frames ahead of the output timing, ghost
 
-  frame_t : record
-    valid : boolean;
-    start : address_t;
-    written : array [slot_t] of boolean;   -- slot written since the frame was recorded, ghost
-  end;
-
-  message_t : record
-    is_mark : boolean;
-    complete : boolean;
-  end;
-
+  -- Every complete frame is FRAME_UNITS long and rejected frames are written
+  -- over, so a frame's ring place follows from its age. The writer's frame
+  -- starts at address 0.
   decision_t : record
     valid : boolean;
     parity : boolean;
-    frame : frame_t;
+    has_frame : boolean;
+    age : age_t;
+    written : boolean;              -- a unit written since the choice, ghost
+    written_late : boolean;         -- the same from the switch unit on, ghost
     ahead : ahead_t;
   end;
 
@@ -49,104 +56,119 @@ type
 
   source_state_t : record
     ingest : ingest_state_t;
-    sent : count_t;                 -- slots of the frame put into the buffer
+    sent : count_t;                 -- units of the frame put into the buffer
     bad : boolean;                  -- words beyond the frame
-    lead : -1..1;                   -- input slots minus output slots
+    lead : 0..1;                    -- input units minus output units
 
-    buffer : array [0..BUFFER_DEPTH-1] of message_t;
-    buffered : 0..BUFFER_DEPTH;
+    buffered : boolean;             -- one message in the ingest buffer
+    is_mark : boolean;
+    complete : boolean;
 
     draining : boolean;             -- receive reset seen by the arbiter
-    write_address : address_t;
-    frame_start : address_t;
-    written : count_t;
-    complete : array [0..1] of frame_t;
-    offset_two : boolean;
+    written : count_t;              -- write address from the frame start
+    records : 0..2;                 -- valid entries of complete[0..1]
+    offset_in_use : boolean;
     decision : decision_t;
-
-    newest_age : age_t;             -- complete frames since the newest choice, ghost
   end;
 
-  reader_state_t : enum { READER_OFF, READER_WAIT, READER_FETCH };
+  other_state_t : record
+    recorded : boolean;             -- a valid record for the output's offset
+    decision : decision_t;
+  end;
 
-  reader_t_state : record
+  reader_state_t : enum { READER_OFF, READER_WAIT, READER_PRIMED, READER_FETCH };
+
+  reader_record_t : record
     state : reader_state_t;
     source : selection_t;
     parity : boolean;
-    fetched : 0..2;                 -- slots fetched from the output's own slot on
-    frame : frame_t;
+    fetched : boolean;              -- the unit of the output timing is fetched
+    has_frame : boolean;
+    age : age_t;
+    played_age : age_t;             -- age of the newest frame played from source 0, ghost
   end;
 
 var
-  sources : array [source_t] of source_state_t;
-  readers : array [reader_t] of reader_t_state;
-  output_source : array [reader_t] of selection_t;
-  out_slot : slot_t;
+  source : source_state_t;
+  other : other_state_t;
+  readers : array [reader_t] of reader_record_t;
+  out_unit : unit_t;
   out_parity : boolean;
   tx_reset : boolean;
 
--- HELPERS
+-- RING PLACES
 
-function slot_address(frame : frame_t; slot : slot_t) : address_t;
+function frame_unit(age : age_t; address : address_t) : 0..RING_UNITS-1;
+var
+  start : address_t;
 begin
-  return (frame.start + slot) % RING_SLOTS;
+  start := (RING_UNITS * OLDEST - FRAME_UNITS * (age + 1)) % RING_UNITS;
+  return (address - start + RING_UNITS) % RING_UNITS;
 end;
 
-procedure mark_written(var frame : frame_t; address : address_t);
+procedure check_write(address : address_t);
+var
+  unit : 0..RING_UNITS-1;
 begin
-  if !isundefined(frame.valid) then
-    if frame.valid then
-      for slot : slot_t do
-        if slot_address(frame, slot) = address then
-          frame.written[slot] := true;
+  for r : reader_t do
+    alias rd : readers[r] do
+      if (rd.state = READER_PRIMED | rd.state = READER_FETCH) & rd.source = 0 then
+        if rd.has_frame & rd.age < OLDEST then
+          unit := frame_unit(rd.age, address);
+          if unit < FRAME_UNITS then
+            assert rd.state = READER_FETCH & (unit < out_unit | (unit = out_unit & rd.fetched))
+              "unit written since its frame was chosen";
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  alias d : source.decision do
+    if d.valid then
+      if d.has_frame & d.age < OLDEST then
+        unit := frame_unit(d.age, address);
+        if unit < FRAME_UNITS then
+          d.written := true;
+          if unit >= SWITCH_UNIT then
+            d.written_late := true;
+          end;
         end;
       end;
     end;
   end;
 end;
 
--- The ring has no special address, so every address of a source is kept
--- relative to its frame start. This removes RING_SLOTS copies of each state.
-procedure rotate(s : source_t; distance : address_t);
+function older(age : age_t) : age_t;
 begin
-  alias src : sources[s] do
-    src.write_address := (src.write_address - distance + RING_SLOTS) % RING_SLOTS;
-    src.frame_start := (src.frame_start - distance + RING_SLOTS) % RING_SLOTS;
-    for k : 0..1 do
-      if src.complete[k].valid then
-        src.complete[k].start := (src.complete[k].start - distance + RING_SLOTS) % RING_SLOTS;
+  return age < OLDEST ? age + 1 : OLDEST;
+end;
+
+procedure age_frames();
+begin
+  alias d : source.decision do
+    if d.valid then
+      if d.has_frame then
+        d.age := older(d.age);
       end;
     end;
-    if src.decision.valid then
-      if src.decision.frame.valid then
-        src.decision.frame.start := (src.decision.frame.start - distance + RING_SLOTS) % RING_SLOTS;
-      end;
-    end;
-    for r : reader_t do
-      if readers[r].state = READER_FETCH & readers[r].source = s then
-        if readers[r].frame.valid then
-          readers[r].frame.start := (readers[r].frame.start - distance + RING_SLOTS) % RING_SLOTS;
+  end;
+  for r : reader_t do
+    alias rd : readers[r] do
+      if rd.state != READER_OFF then
+        rd.played_age := older(rd.played_age);
+        if (rd.state = READER_PRIMED | rd.state = READER_FETCH) & rd.source = 0 & rd.has_frame then
+          rd.age := older(rd.age);
         end;
       end;
     end;
   end;
 end;
 
-function reader_ahead(r : reader_t) : ahead_t;
+procedure clear_decision(var d : decision_t);
 begin
-  return readers[r].parity != out_parity ? 1 : 0;
-end;
-
-procedure push(s : source_t; is_mark : boolean; complete : boolean);
-begin
-  alias src : sources[s] do
-    assert src.buffered < BUFFER_DEPTH "ingest buffer overflow";
-    src.buffer[src.buffered].is_mark := is_mark;
-    if is_mark then
-      src.buffer[src.buffered].complete := complete;
-    end;
-    src.buffered := src.buffered + 1;
-  end;
+  undefine d;
+  d.valid := false;
 end;
 
 procedure clear_reader(r : reader_t; state : reader_state_t);
@@ -154,256 +176,299 @@ begin
   alias rd : readers[r] do
     undefine rd;
     rd.state := state;
+    if state != READER_OFF then
+      rd.played_age := OLDEST;
+    end;
   end;
 end;
 
 -- FRAME SELECTION
 
-procedure adopt(r : reader_t; s : selection_t);
+-- The source's decision for the output frame of the given parity, made now
+-- if no output has made it. The unit is where the reader joins the frame.
+procedure decide(var d : decision_t; s : selection_t; parity : boolean; ahead : ahead_t; unit : unit_t;
+                 offset_two : boolean);
 var
-  record_index : 0..1;
+  second : boolean;
+begin
+  if d.valid & d.parity = parity then
+    assert d.ahead = ahead "decision reused from another output frame";
+    if s = 0 & d.has_frame then
+      assert unit = 0 ? !d.written : !d.written_late "chosen frame is no longer whole";
+    end;
+  else
+    undefine d;
+    d.valid := true;
+    d.parity := parity;
+    d.ahead := ahead;
+    if s = 0 then
+      second := OFFSET_AT_MARK = 1 ? source.offset_in_use : offset_two;
+      d.has_frame := source.records > (second ? 1 : 0);
+      if d.has_frame then
+        d.age := second ? 1 : 0;
+        d.written := false;
+        d.written_late := false;
+      end;
+    else
+      d.has_frame := other.recorded;
+    end;
+  end;
+end;
+
+procedure adopt(r : reader_t; s : selection_t; parity : boolean; ahead : ahead_t; unit : unit_t;
+                offset_two : boolean);
 begin
   alias rd : readers[r] do
+    if isundefined(rd.source) | s != rd.source then
+      rd.played_age := OLDEST;
+    end;
     rd.source := s;
+    rd.parity := parity;
+    undefine rd.age;
     if s = BLACK then
-      undefine rd.frame;
-      rd.frame.valid := false;
-    else
-      alias src : sources[s] do
-        alias d : src.decision do
-          if d.valid & d.parity = rd.parity then
-            assert d.ahead = reader_ahead(r) "decision reused from another output frame";
-          else
-            record_index := src.offset_two ? 1 : 0;
-            undefine d;
-            d.valid := true;
-            d.parity := rd.parity;
-            d.ahead := reader_ahead(r);
-            d.frame := src.complete[record_index];
-            if d.frame.valid then
-              assert record_index <= src.newest_age "frame order went backwards";
-              src.newest_age := record_index;
-              for slot : slot_t do
-                assert !d.frame.written[slot] "chosen frame is no longer whole";
-              end;
-            end;
-          end;
-          rd.frame := d.frame;
-        end;
+      rd.has_frame := false;
+    elsif s = 0 then
+      decide(source.decision, s, parity, ahead, unit, offset_two);
+      rd.has_frame := source.decision.has_frame;
+      if rd.has_frame then
+        rd.age := source.decision.age;
+        assert rd.age <= rd.played_age "frame order went backwards";
+        rd.played_age := rd.age;
       end;
+    else
+      decide(other.decision, s, parity, ahead, unit, offset_two);
+      rd.has_frame := other.decision.has_frame;
     end;
   end;
 end;
 
 -- INPUT AND INGEST PORT
 
-ruleset s : source_t do
-  rule "input slot"
-    sources[s].lead < 1 &
-    !(sources[s].ingest = INGEST_FRAME & sources[s].sent < FRAME_SLOTS & sources[s].buffered = BUFFER_DEPTH)
-  ==>
-  begin
-    alias src : sources[s] do
-      if !tx_reset then
-        src.lead := src.lead + 1;
-      end;
-      if src.ingest = INGEST_FRAME then
-        if src.sent < FRAME_SLOTS then
-          push(s, false, false);
-          src.sent := src.sent + 1;
-        else
-          -- words beyond FRAME_WORDS are not written
-          src.bad := true;
-        end;
-      end;
+rule "input unit"
+  source.lead = 0 &
+  !(source.ingest = INGEST_FRAME & source.sent < FRAME_UNITS & source.buffered)
+==>
+begin
+  if !tx_reset then
+    source.lead := 1;
+  end;
+  if source.ingest = INGEST_FRAME then
+    if source.sent < FRAME_UNITS then
+      source.buffered := true;
+      source.is_mark := false;
+      source.sent := source.sent + 1;
+    else
+      -- words beyond FRAME_WORDS are not written
+      source.bad := true;
     end;
   end;
 end;
 
-ruleset s : source_t do
-  rule "input frame start"
-    sources[s].ingest = INGEST_WAIT |
-    (sources[s].ingest = INGEST_FRAME & (sources[s].sent > 0 | sources[s].bad) &
-     sources[s].buffered < BUFFER_DEPTH)
-  ==>
-  begin
-    alias src : sources[s] do
-      if src.ingest = INGEST_FRAME then
-        push(s, true, src.sent = FRAME_SLOTS & !src.bad);
-      end;
-      src.ingest := INGEST_FRAME;
-      src.sent := 0;
-      src.bad := false;
-    end;
+rule "input frame start"
+  source.ingest = INGEST_WAIT |
+  (source.ingest = INGEST_FRAME & (source.sent > 0 | source.bad) & !source.buffered)
+==>
+begin
+  if source.ingest = INGEST_FRAME then
+    source.buffered := true;
+    source.is_mark := true;
+    source.complete := source.sent = FRAME_UNITS & !source.bad;
   end;
+  source.ingest := INGEST_FRAME;
+  source.sent := 0;
+  source.bad := false;
 end;
 
 -- ARBITER RECORDS
 
-ruleset s : source_t do
+-- The offset in use takes OFFSET_TWO as it is at the mark. The register may
+-- be written at any time, so each mark may find either value.
+ruleset offset_two : boolean do
   rule "arbiter takes a buffer message"
-    sources[s].buffered > 0 & !sources[s].draining
+    source.buffered & !source.draining &
+    (!offset_two | (source.is_mark & source.complete & OFFSET_AT_MARK = 1))
   ==>
-  var
-    message : message_t;
   begin
-    alias src : sources[s] do
-      message := src.buffer[0];
-      for i : 0..BUFFER_DEPTH-1 do
-        if i < BUFFER_DEPTH - 1 then
-          src.buffer[i] := src.buffer[i + 1];
-        end;
-      end;
-      undefine src.buffer[BUFFER_DEPTH - 1];
-      src.buffered := src.buffered - 1;
-
-      if !message.is_mark then
-        assert src.written < FRAME_SLOTS "data beyond the frame length";
-        for k : 0..1 do
-          mark_written(src.complete[k], src.write_address);
-        end;
-        mark_written(src.decision.frame, src.write_address);
-        for r : reader_t do
-          if readers[r].state = READER_FETCH & readers[r].source = s then
-            mark_written(readers[r].frame, src.write_address);
-          end;
-        end;
-        src.write_address := (src.write_address + 1) % RING_SLOTS;
+    alias src : source do
+      if !src.is_mark then
+        assert src.written < FRAME_UNITS "data beyond the frame length";
+        check_write(src.written);
         src.written := src.written + 1;
-      elsif message.complete then
-        assert src.written = FRAME_SLOTS "complete mark after a frame of wrong length";
-        src.complete[1] := src.complete[0];
-        src.complete[0].valid := true;
-        src.complete[0].start := src.frame_start;
-        for slot : slot_t do
-          src.complete[0].written[slot] := false;
+      elsif src.complete then
+        assert src.written = FRAME_UNITS "complete mark after a frame of wrong length";
+        if src.records < 2 then
+          src.records := src.records + 1;
         end;
-        src.frame_start := src.write_address;
         src.written := 0;
-        rotate(s, src.frame_start);
-        if src.newest_age < OLDEST then
-          src.newest_age := src.newest_age + 1;
+        if OFFSET_AT_MARK = 1 then
+          src.offset_in_use := offset_two;
         end;
+        age_frames();
       else
-        src.write_address := src.frame_start;
         src.written := 0;
       end;
+      src.buffered := false;
+      undefine src.is_mark;
+      undefine src.complete;
     end;
   end;
+end;
+
+rule "source 1 records a frame"
+  !other.recorded
+==>
+begin
+  other.recorded := true;
 end;
 
 -- RECEIVE RESET
 
-ruleset s : source_t do
-  rule "receive reset asserted"
-    sources[s].ingest != INGEST_RESET
-  ==>
-  begin
-    sources[s].ingest := INGEST_RESET;
-    undefine sources[s].sent;
-    undefine sources[s].bad;
-  end;
+rule "receive reset asserted"
+  source.ingest != INGEST_RESET
+==>
+begin
+  source.ingest := INGEST_RESET;
+  undefine source.sent;
+  undefine source.bad;
+end;
 
-  -- The buffer's core side is reset only after the port's bursts have ended,
-  -- so messages may still be taken before this rule.
-  rule "arbiter abandons the frame"
-    sources[s].ingest = INGEST_RESET & !sources[s].draining
-  ==>
-  begin
-    alias src : sources[s] do
-      src.draining := true;
-      src.write_address := src.frame_start;
-      src.written := 0;
-      undefine src.buffer;
-      src.buffered := 0;
-    end;
-  end;
+-- The buffer's core side is reset only after the port's bursts have ended,
+-- so a message may still be taken before this rule.
+rule "arbiter abandons the frame"
+  source.ingest = INGEST_RESET & !source.draining
+==>
+begin
+  source.draining := true;
+  source.written := 0;
+  source.buffered := false;
+  undefine source.is_mark;
+  undefine source.complete;
+end;
 
-  rule "receive reset released"
-    sources[s].ingest = INGEST_RESET & sources[s].draining
-  ==>
-  begin
-    sources[s].draining := false;
-    sources[s].ingest := INGEST_WAIT;
-  end;
+rule "receive reset released"
+  source.ingest = INGEST_RESET & source.draining
+==>
+begin
+  source.draining := false;
+  source.ingest := INGEST_WAIT;
 end;
 
 -- OUTPUT TIMING
 
-rule "output slot"
-  !tx_reset &
-  forall r : reader_t do readers[r].state != READER_FETCH | readers[r].fetched > 0 endforall &
-  forall s : source_t do sources[s].lead > -1 endforall
+rule "output unit"
+  !tx_reset & source.lead = 1 &
+  forall r : reader_t do readers[r].state != READER_FETCH | readers[r].fetched endforall
 ==>
 begin
-  for s : source_t do
-    sources[s].lead := sources[s].lead - 1;
-  end;
+  source.lead := 0;
 
-  if out_slot < FRAME_SLOTS - 1 then
-    out_slot := out_slot + 1;
+  if out_unit < FRAME_UNITS - 1 then
+    out_unit := out_unit + 1;
+    for r : reader_t do
+      if readers[r].state = READER_FETCH then
+        readers[r].fetched := false;
+      end;
+    end;
   else
-    out_slot := 0;
+    out_unit := 0;
     out_parity := !out_parity;
-    for s : source_t do
-      alias d : sources[s].decision do
-        if d.valid then
-          if d.ahead > -1 then
-            d.ahead := d.ahead - 1;
+    for d_index : 0..1 do
+      if d_index = 0 then
+        if source.decision.valid then
+          if source.decision.ahead > -1 then
+            source.decision.ahead := source.decision.ahead - 1;
           end;
-          if CLEAR_STALE_DECISIONS = 1 & d.parity != out_parity then
-            undefine d;
-            d.valid := false;
+          if CLEAR_STALE_DECISIONS = 1 & source.decision.parity != out_parity then
+            clear_decision(source.decision);
+          end;
+        end;
+      else
+        if other.decision.valid then
+          if other.decision.ahead > -1 then
+            other.decision.ahead := other.decision.ahead - 1;
+          end;
+          if CLEAR_STALE_DECISIONS = 1 & other.decision.parity != out_parity then
+            clear_decision(other.decision);
           end;
         end;
       end;
     end;
-  end;
-
-  for r : reader_t do
-    if readers[r].state = READER_FETCH then
-      readers[r].fetched := readers[r].fetched - 1;
+    for r : reader_t do
+      if readers[r].state = READER_PRIMED then
+        readers[r].state := READER_FETCH;
+        readers[r].fetched := false;
+      end;
     end;
   end;
 end;
 
 -- FETCH
 
-ruleset r : reader_t do
-  rule "fetch starts after reset"
-    readers[r].state = READER_WAIT & !tx_reset & out_slot = FRAME_SLOTS - 1
+-- OUTPUT_SRC and OFFSET_TWO may be written at any time, so each rule that
+-- reads them takes their values as parameters.
+
+-- The closing line ends the closing unit, so a decision there comes after
+-- the unit's input and after the arbiter has taken what it buffered. A
+-- decision earlier in the unit would see the writer up to a tenth of a
+-- frame further on than the chip ever does.
+function decision_time() : boolean;
+begin
+  return source.lead = 1 & !source.buffered;
+end;
+
+ruleset r : reader_t; selected : selection_t; offset_two : boolean do
+  rule "port asks for its first frame"
+    readers[r].state = READER_WAIT & !tx_reset &
+    out_unit = (CLOSING_LINE_DECISIONS = 1 ? CLOSING_UNIT : 0) & decision_time() &
+    (!offset_two | OFFSET_AT_MARK = 0)
   ==>
   begin
-    readers[r].state := READER_FETCH;
-    readers[r].source := output_source[r];
-    readers[r].fetched := 1;
-    readers[r].frame.valid := false;
+    readers[r].state := READER_PRIMED;
+    adopt(r, selected, !out_parity, 1, 0, offset_two);
   end;
 
-  -- The next frame is chosen as the fetch reaches the end of a frame, that is
-  -- right before the first slot of the next one is fetched.
-  rule "fetch slot"
-    readers[r].state = READER_FETCH & readers[r].fetched < 2
+  -- The fetch runs less than a line ahead of playout, so a unit is fetched
+  -- in its own output unit and the end of a frame is reached in the closing
+  -- line.
+  rule "fetch unit"
+    readers[r].state = READER_FETCH & !readers[r].fetched &
+    (selected = 0 | out_unit = SWITCH_UNIT | out_unit = CLOSING_UNIT) &
+    (out_unit != CLOSING_UNIT | decision_time()) &
+    (!offset_two | OFFSET_AT_MARK = 0)
   ==>
   var
-    slot : slot_t;
+    was_data : boolean;
   begin
     alias rd : readers[r] do
-      slot := (out_slot + rd.fetched) % FRAME_SLOTS;
-      if slot = 0 then
-        rd.parity := rd.fetched = 0 ? out_parity : !out_parity;
-        adopt(r, rd.source);
-      elsif slot = SWITCH_SLOT & output_source[r] != rd.source then
-        adopt(r, output_source[r]);
+      if out_unit = SWITCH_UNIT & selected != rd.source & selected != BLACK & rd.source != BLACK then
+        was_data := rd.has_frame;
+        if SWITCH_NEEDS_DATA = 0 | was_data then
+          if selected = 0 then
+            decide(source.decision, 0, out_parity, 0, SWITCH_UNIT, offset_two);
+            if SWITCH_NEEDS_FRAME = 0 | source.decision.has_frame then
+              adopt(r, 0, out_parity, 0, SWITCH_UNIT, offset_two);
+            end;
+          else
+            decide(other.decision, 1, out_parity, 0, SWITCH_UNIT, offset_two);
+            if SWITCH_NEEDS_FRAME = 0 | other.decision.has_frame then
+              adopt(r, 1, out_parity, 0, SWITCH_UNIT, offset_two);
+            end;
+          end;
+          assert !was_data | rd.has_frame "fetch stopped in mid-frame";
+          assert was_data | !rd.has_frame "data fetched in a black frame";
+        end;
       end;
 
-      if rd.frame.valid then
-        assert !rd.frame.written[slot] "slot written since its frame was chosen";
+      rd.fetched := true;
+      if out_unit = CLOSING_UNIT then
+        rd.state := READER_PRIMED;
+        adopt(r, selected, !out_parity, 1, 0, offset_two);
       end;
-      rd.fetched := rd.fetched + 1;
     end;
   end;
+end;
 
+ruleset r : reader_t do
   rule "output disabled"
     readers[r].state != READER_OFF
   ==>
@@ -431,12 +496,10 @@ begin
       clear_reader(r, READER_WAIT);
     end;
   end;
-  for s : source_t do
-    undefine sources[s].decision;
-    sources[s].decision.valid := false;
-    sources[s].lead := 0;
-  end;
-  undefine out_slot;
+  clear_decision(source.decision);
+  clear_decision(other.decision);
+  source.lead := 0;
+  undefine out_unit;
   undefine out_parity;
 end;
 
@@ -445,58 +508,29 @@ rule "transmit reset released"
 ==>
 begin
   tx_reset := false;
-  out_slot := FRAME_SLOTS - 1;
+  out_unit := CLOSING_UNIT;
   out_parity := false;
-end;
-
--- REGISTER WRITES
-
-ruleset r : reader_t; v : selection_t do
-  rule "OUTPUT_SRC written"
-    output_source[r] != v
-  ==>
-  begin
-    output_source[r] := v;
-  end;
-end;
-
-ruleset s : source_t do
-  rule "OFFSET_TWO written"
-    OFFSET_WRITES = 1
-  ==>
-  begin
-    sources[s].offset_two := !sources[s].offset_two;
-  end;
 end;
 
 -- RESET STATE
 
-ruleset offset_two : boolean do
-  startstate "rst_n released"
-  begin
-    for s : source_t do
-      alias src : sources[s] do
-        undefine src;
-        src.ingest := INGEST_WAIT;
-        src.lead := 0;
-        src.buffered := 0;
-        src.draining := false;
-        src.write_address := 0;
-        src.frame_start := 0;
-        src.written := 0;
-        src.complete[0].valid := false;
-        src.complete[1].valid := false;
-        src.offset_two := offset_two;
-        src.decision.valid := false;
-        src.newest_age := OLDEST;
-      end;
-    end;
-    for r : reader_t do
-      clear_reader(r, READER_WAIT);
-      output_source[r] := r % (SOURCES + 1);
-    end;
-    out_slot := FRAME_SLOTS - 1;
-    out_parity := false;
-    tx_reset := false;
+startstate "rst_n released"
+begin
+  undefine source;
+  source.ingest := INGEST_WAIT;
+  source.lead := 0;
+  source.buffered := false;
+  source.draining := false;
+  source.written := 0;
+  source.records := 0;
+  source.offset_in_use := false;
+  clear_decision(source.decision);
+  other.recorded := false;
+  clear_decision(other.decision);
+  for r : reader_t do
+    clear_reader(r, READER_WAIT);
   end;
+  out_unit := CLOSING_UNIT;
+  out_parity := false;
+  tx_reset := false;
 end;
