@@ -13,123 +13,139 @@ Frame ownership
 ===============
 
 The model (``model/frame_ownership.m``) follows the specification's sections
-Frames and records, Frame selection, Switching and Resets. A frame is two
-abstract slots and the ring is nine slots, and the switch word is the start of
-the second slot. One ingest writer feeds the ring through its elastic buffer,
-and two playout readers fetch from it. Switching is between the source and
-black.
+Frames and records, Frame selection, Switching and Resets. Time and ring
+space are counted in units of a tenth of a frame. A frame is 10 units and the
+ring is 31 units, so the ring holds 3.1 frames as it does in the chip (2^20
+words against 337,504). One ingest writer feeds source 0 through its elastic
+buffer, and two playout readers fetch from it. Source 1 is kept as a record
+flag and a decision only, so that a switch between two sources can be made
+without a second ring.
 
-- The input delivers normal frames, short frames (a frame start before the
-  last slot) and long frames (slots beyond the frame, not written). Any number
-  of bad frames may follow each other.
-- Data and frame marks cross the ingest buffer as messages in order, so the
-  arbiter sees every word of a frame before its mark.
-- The arbiter keeps ``write_address``, ``frame_start`` and ``complete[0..1]``,
-  records complete marks and rewinds on incomplete ones.
-- A receive reset stops the ingest port at once. The arbiter may still take
-  buffered messages until it sees the reset, then rewinds the abandoned frame
-  and flushes the buffer, and the port restarts at the next frame start.
-- A transmit reset clears every fetch and every frame decision. A port reset
-  (``OUTPUT_EN`` low) clears its own fetch.
-- Each source has one decision with the frame parity of the output frame it
-  was made for. A reader reuses it when the parity matches and makes it
-  otherwise, at the end of a frame or at the switch word.
-- Input and output slots alternate with at most one slot of lead either way.
-  Frame rates therefore drift only through short and long frames and this
-  jitter, which is enough to give repeat and drop.
-
-The model checks these properties. A message that a state does not expect
-fails an assertion in the arbiter, and rumur reports deadlock.
+- Complete frames are exactly 10 units long and rejected or abandoned frames
+  are written over, so the ring place of a recorded frame follows from its
+  age in complete marks. The model keeps ages, not addresses.
+- The input delivers normal, short and long frames, and receive resets at any
+  time. Input and output advance a unit in turn, and the phase between them
+  changes through short and long frames and transmit resets.
+- A reader fetches each unit in its own output unit and reaches the end of a
+  frame in the closing unit. Decisions in the closing unit are taken after
+  the unit's input and after the arbiter has taken the buffered message,
+  because the closing line is the last line of that unit.
+- A port with no fetch under way asks for its decision in the closing unit.
+- The switch word lies in unit 1.
+- ``OUTPUT_SRC`` and ``OFFSET_TWO`` may be written at any time, so each rule
+  that reads them takes any value. The offset in use is loaded at each
+  complete mark.
 
 =======================================  ==================================================
 Property                                 Assertion
 =======================================  ==================================================
-ownership                                a slot read was not written since its frame was
-                                         chosen
-complete frames                          a chosen frame was not written since its mark
-order                                    a new decision never picks a frame older than the
-                                         last one (an equal one is a repeat)
+ownership                                no unit of a chosen frame is written before the
+                                         reader has fetched it
+complete frames                          a reused decision's frame is not written since it
+                                         was chosen (from the switch unit on, for a switch)
+order                                    no reader plays a frame of a source older than one
+                                         it already played from that source
 one decision per output frame            a reused decision was made for the reader's own
                                          output frame (ghost frame counter)
-messages                                 no data word beyond the frame length, and no
+no underflow at a switch                 a fetch with data keeps data after the switch word
+no data in a black frame                 a reader that sends a black frame fetches nothing
+messages                                 no data unit beyond the frame length, and no
                                          complete mark after a frame of the wrong length
 =======================================  ==================================================
 
-Results:
+Each old rule is kept behind a constant, and ``make model`` runs the rules of
+the specification. Results, with four threads:
 
-==========================================  ============  ========  ==============================
+==========================================  ============  ========  ==================================
 Configuration                               States        Time      Result
-==========================================  ============  ========  ==============================
-as committed                                2,891,568     9 s       no error
-parity rule alone (no stale clear)          88,706        0.4 s     decision reused from another
+==========================================  ============  ========  ==================================
+as committed                                8,227,696     22 s      no error
+``CLOSING_LINE_DECISIONS`` 0 (old rule)     12,101,767    31 s      unit written since its frame was
+                                                                    chosen
+``OFFSET_AT_MARK`` 0 (old rule)             3,699,536     10 s      frame order went backwards
+``SWITCH_NEEDS_FRAME`` 0 (old rule)         1,836         0 s       fetch stopped in mid-frame
+``SWITCH_NEEDS_DATA`` 0                     1,217         0 s       data fetched in a black frame
+``CLEAR_STALE_DECISIONS`` 0                 900,859       2 s       decision reused from another
                                                                     output frame
-``OFFSET_TWO`` written while playing        778,719       3 s       frame order went backwards
-no rewind on an incomplete mark (mutant)    7,851,648     26 s      chosen frame no longer whole
-no rewind on a receive reset (mutant)       16,375,023    55 s      chosen frame no longer whole
-==========================================  ============  ========  ==============================
+``RING_UNITS`` 30 (3.0 frames)              --            5 s       unit written since its frame was
+                                                                    chosen
+no stale clear and no frame-counter check   --            47 s      chosen frame is no longer whole
+==========================================  ============  ========  ==================================
+
+The ring of 3.0 frames fails and the ring of 3.1 passes, so the model has the
+chip's margin of a tenth of a frame and no more.
 
 What it leaves out:
 
-- One source. Two sources with all faults took more than 64 million states in
-  five minutes without finishing. Sources share nothing but the decision rule,
-  which is per source, and a reader switching from black to the source meets
-  the same decision as one switching from another source.
-- The ring has three frames and three slots, against 3.1 frames in the chip.
-  At slot granularity the jitter (a slot of input lead, a buffered message, a
-  slot of skew between readers) is half a frame, and with seven or eight slots
-  the model overruns a chosen frame for that reason alone. In the chip the
-  margin is 36,064 words against about 1,000 words of buffered data, so the
-  specification's invariant holds with room. The model checks the protocol,
-  and the testbench checks the margin.
-- Words, bursts, padding and the memory round are abstracted to slots.
-- The offset changes only at reset (see the finding below).
+- Source 1 has no ring. Its ownership is that of source 0.
+- A unit is 62 lines, so the model cannot place a decision inside the
+  closing line. It places it at the end of the closing unit. The buffers'
+  jitter (about 1,000 words) is not modeled, against a margin of 36,064
+  words that the testbench's ring assertion checks.
+- The input never drifts inside a frame. Frame rates differ only through
+  short and long frames and resets.
 - A reset pulse shorter than the synchronizer into clk_core is not modeled.
-  The arbiter always sees a receive reset.
 
 Findings
 --------
 
-**A stale decision is reused after a frame without it.** The frame parity
-only tells two successive output frames apart. When no output fetches a source
-for one output frame, its decision from the frame before still carries the
-current parity, and the next output to reach the source reuses a choice two
-frames old. The shortest trace: output 1 on source 0 makes the decision for
-frame k, output 1 is disabled, output 0 is off for frame k+1 and is enabled
-again for frame k+2, and it reuses the decision of frame k. With offset 2 the
-frame chosen then is four frames behind the writer, and the ring holds 3.1.
+**A starting port decides one frame early (case A).** With the old rule a
+port that starts asks at the output frame start. Shortest trace: offset 2,
+two complete frames recorded, a transmit reset released just before an
+output frame start, with an input frame completing right after it. Output 0
+asks at the frame start and takes ``complete[1]``. The next mark makes that
+frame three marks old, and the writer enters it 0.2 frame later, a whole
+frame before output 0 fetches it. Other outputs reuse the decision at the
+end of the frame, so they read it too. With decisions in the closing line the
+model passes.
 
-- Specification change (Frame selection): at each output frame start the
-  arbiter clears every source's decision whose parity is not the new frame's.
-  A decision for the next frame can only be made during the last fetch
-  before that frame starts, so none is lost. The committed model does this
-  and passes.
-- Bench scenario: output 0 plays source 0 alone. At the switch word of output
-  frame k it is switched to source 1, and at the switch word of frame k+2 back
-  to source 0, with a new input frame completed in between. From the switch
-  word of frame k+2 on, the output must show the frame that
-  ``complete[offset - 1]`` names at that moment. A second run disables output
-  0 for exactly one frame instead of switching it.
+- Bench scenario: full-length frames are not needed. Source 0 at offset 2,
+  output 0 enabled in mid-frame while output 1 plays source 0, and an input
+  frame completes between the output frame start and the closing line. Both
+  outputs must play the frame that ``complete[1]`` names in the closing line,
+  not the one it named at the frame start. With 625-line frames the ring
+  assertion also fails on the old rule.
 
-**Raising the offset while a source plays steps back one frame.** If no frame
-completes between two decisions and ``OFFSET_TWO`` rises in between, the new
-decision takes ``complete[1]``, which is older than the frame just played.
+**Raising the offset during a receive reset steps back (case C).** Shortest
+trace: lane 0 records two frames and enters receive reset, output 1 switches
+to source 0 and plays ``complete[0]`` (frame j), and ``OFFSET_TWO[0]`` is set.
+At the next closing line the old rule takes ``complete[1]``, frame j-1. With
+the offset loaded at the complete mark the reader keeps repeating frame j.
 
-- Specification change (Frame selection, or the register table): either
-  ``OFFSETS`` is static configuration while an output plays the source, as the
-  geometry is, or the first decision after a raise repeats the last frame
-  instead. The first is chosen, since it costs no logic.
-- Bench scenario: source 0 on output 0 at offset 1, ``OFFSET_TWO[0]`` set
-  between two output frame starts with no input frame completing between
-  them. The output shows the previous frame once under the present wording.
+- Bench scenario: lane 0 in receive reset with output 0 repeating frame j at
+  offset 1. Set ``OFFSET_TWO[0]`` and check that frame j is still played. Then
+  release the lane and check that the first new frame is repeated once.
+
+**A switch to a source with no frame stops the fetch (case B).** Shortest
+trace: output 0 plays source 1, source 0 has no complete frame, and
+``OUTPUT_SRC`` selects source 0. At the switch word the old rule adopts the
+empty decision and the fetch stops in mid-frame. With rule B the fetch stays
+on source 1 to the end of the frame.
+
+- Bench scenario: output 0 on source 1, lane 0 never locked, ``OUTPUT_SRC``
+  set to 0 during a frame. No ``PLAYOUT_UNDERFLOW`` may be raised. The output
+  plays source 1 to the frame end and black from the next frame start.
+
+**A port in a black frame may switch into data.** A port whose source has no
+record sends a black frame. If ``OUTPUT_SRC`` selects a source with a frame,
+the switch word would start data in the middle of that black frame. The
+specification does not say what happens. The model takes the new source at
+the next frame decision, as for a switch from black.
+
+- Bench scenario: output 0 on source 0 with lane 0 never locked (black),
+  ``OUTPUT_SRC`` set to source 1 during a frame. The frame stays black and
+  source 1 starts at the next output frame start.
 
 Decisions taken where the specification is silent:
 
-- A port that starts (after a transmit reset or ``OUTPUT_EN``) chooses its
-  first frame when its fetch reaches the first word of the next output frame,
-  with ``OUTPUT_SRC`` as it stands then.
+- A port that becomes ready in the closing line may still ask in it, or wait
+  for the next one. The model allows both.
 - A decision that finds no valid record is shared like any other, so every
   output on the source sends black for that frame.
-- The input keeps running during a transmit reset.
+- The input keeps running during a transmit reset, and after its release the
+  output timing starts in the closing line.
+- The black-frame switch above.
 
 Round scheduler
 ===============
@@ -154,46 +170,52 @@ assertions checks every command against the SDRAM rules (tRCD, tRP, tRAS,
 tRC, tWR, tRFC, read bursts not cut by a precharge, no overlap on the data bus
 and one idle cycle from read data to write data).
 
+Reads now take any of three rows, beside the write row of their bank. When
+all three reads of a round are of one source in three rows, one of them waits
+a round. The model lets any of the three wait, because it keeps no buffer
+levels. A round without reads ends with a write to a bank that no output
+reads, where the other ordering rules allow it (``UNREAD_BANK_LAST``). A round
+of writes alone and the round of reads after it are checked as one round at
+the pins: with six bursts and no refresh between them they must fit 56
+cycles. Refresh falls due 840 cycles after the previous AUTO REFRESH, and the
+model asserts that AUTO REFRESH commands stay within 937 cycles.
+
 ============================================  ===================================
 Check                                         Result
 ============================================  ===================================
 SDRAM timing on every command                 holds
-longest round without refresh                 56 cycles (55 fails)
-longest round with a refresh after it         59 to 62 cycles (62 holds, 58 fails)
-wait from refresh due to AUTO REFRESH         61 to 64 cycles (due after 873 holds,
-                                              after 877 and 900 fail)
+longest round without refresh                 56 cycles
+longest round with a refresh after it         62 cycles
+writes round and reads round, six bursts      at most 56 cycles
+AUTO REFRESH interval (840 plus the wait)     at most 937 cycles
 no deadlock, every ready port granted         holds
-states, time, memory                          50,478,027, 244 s, 4.3 GB
+states, time, memory                          11,364,628, 48 s, 0.76 GB
 ============================================  ===================================
+
+With ``UNREAD_BANK_LAST`` 0 the model fails after 11,157,942 states (47 s):
+a writes-only round that ends with W0 (29 cycles) and a reads-only round of
+three reads of bank 0 in another row together exceed 56 cycles. The bounds
+of 56 and 62 cycles were not lowered again in this model, and the refresh
+limit was not run with a longer interval.
 
 A round is measured from its first column command to the next round's first
 column command, so a row change at the boundary and a refresh count against
-the round before them. Refresh falls due at most once in 16 rounds.
-
-The model bounds every round. It does not check the average. If every round
-of a refresh period took the longest time found, the average would be
-(15 x 56 + 62) / 16 = 56.4 cycles, just above the 56-cycle target. The long
-rounds need a row change that no order avoids. That happens only while the
-outputs of one source straddle a row boundary (a few rounds in every 32), or
-when the next round lacks bursts (a port with nothing to move). The
-sustained average is therefore expected to stay near the specification's 51.6 cycles. The
-full-rate bench run measures it (``ROUND_MAX`` and the port rate), and that
-run is the check of the average.
+the round before them. The first round after reset is measured from its
+first column command.
 
 What it leaves out:
 
-- Rows are symbols. A write is never in a row that a read uses, and the
-  granted reads of one source fall in at most two rows, because the arbiter
-  holds back one of three reads of one source in three rows (Rounds, in the
-  specification). A writer crossing a row boundary is not modeled, and the
-  look-ahead hides it in the same way as a read's row change.
-- The slot table is its reset content. A port named twice is granted once, and
-  the order of entries has no effect, so only the set of ready ports matters.
+- One source on every output. With two outputs on one source as well, the
+  model passed 59 million states in five minutes without finishing, so
+  that assignment and the one of three sources are not checked by this
+  version. They have fewer reads of one bank than the assignment kept.
+- Rows are symbols and each round takes any rows, so the model allows row
+  sequences that the fetches cannot make. A writer crossing a row boundary
+  is not modeled.
+- The slot table is its reset content. Only the set of ready ports matters.
 - Refresh falls due right after a round is planned, where it waits longest.
-  Its frequency does not change any round's length, so the 900-cycle timer is
-  not counted, and the average over a refresh period is not checked.
-- The bounds were found by rerunning the model with one bound lowered. The
-  committed model holds the tight ones.
+  The 840-cycle timer is not counted, and the average over a refresh period
+  is not checked.
 - Initialization and the clk_core to clk_mem crossing are not modeled.
 
 Findings
@@ -251,6 +273,23 @@ round of six back-to-back bursts at 59 cycles.
   ``ROUND_MAX`` of 55 cycles.
 - Bench scenario: the switching run, which checks ``ROUND_MAX`` at its end
   and every six-burst round at the pins.
+
+**A writes-only round may end in the bank that the next reads use (case E).**
+Without ``UNREAD_BANK_LAST`` the model takes W1 W2 W0 for a round without
+reads, and the reads-only round after it starts with a row change in bank 0.
+The pair then exceeds 56 cycles, and ``ROUND_MAX`` does not see it, because
+neither round has six bursts.
+
+- Bench scenario: all outputs on source 0, lanes 0 to 2 ready in one round
+  while no output is, then three reads of source 0 with the outputs
+  straddling a row. The bench checks six bursts between two writes that
+  follow reads at the pins, at most 56 cycles.
+
+**Refresh at 840 cycles.** The longest wait from refresh due to AUTO REFRESH
+stays within 97 cycles, so the interval stays within 937.
+
+- Bench scenario: every run measures the interval between AUTO REFRESH
+  commands at the SDRAM model and fails above 937 cycles.
 
 Review finding 1 (no write in a round and one source on three outputs) is
 among the cases the model covers. The forced row change stays within the

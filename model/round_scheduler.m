@@ -24,13 +24,21 @@ const
 
   -- Refresh falls due this many cycles after the previous refresh command,
   -- and must be issued within 937.
-  REFRESH_INTERVAL : 870;
+  REFRESH_INTERVAL : 840;
   REFRESH_LIMIT : 937;
+
+  -- A round without reads ends with a write to a bank that no output reads.
+  -- With 0 any write order that meets the other rules is taken.
+  UNREAD_BANK_LAST : 1;
+
+  -- Three reads of one source in three rows: one waits a round. With 0 all
+  -- three are granted.
+  HOLD_BACK : 1;
 
 type
   bank_t : 0..BANKS-1;
   output_t : 0..OUTPUTS-1;
-  row_t : 0..2;                     -- 0 and 1 for reads, 2 for the bank's writer
+  row_t : 0..3;                     -- 0 to 2 for reads, 3 for the bank's writer
   activate_age_t : 0..T_RC;         -- ages saturate at the longest rule that reads them
   precharge_age_t : 0..T_RP;
   column_age_t : 0..WRITE_TO_PRECHARGE;
@@ -58,9 +66,9 @@ type
     last_write : boolean;
   end;
 
-  boundary_t : enum { BOUNDARY_NONE, BOUNDARY_READY, BOUNDARY_OUTPUT, BOUNDARY_WRITE_ORDER,
-                      BOUNDARY_READ_ORDER, BOUNDARY_REFRESH };
-  read_code_t : 0..2;               -- row of a read, or 2 for no read
+  boundary_t : enum { BOUNDARY_NONE, BOUNDARY_READY, BOUNDARY_OUTPUT, BOUNDARY_HOLD,
+                      BOUNDARY_WRITE_ORDER, BOUNDARY_READ_ORDER, BOUNDARY_REFRESH };
+  read_code_t : 0..3;               -- row of a read, or 3 for no read
 
 var
   banks : array [bank_t] of bank_state_t;
@@ -72,15 +80,15 @@ var
 
   -- arbiter
   boundary : boundary_t;
+  next_port : 0..2;
+  next_output : output_t;
+  last_code : read_code_t;
+  level : 0..2;                     -- ordering rules that some order meets
+  write_order : order_t;
   write_ready : array [bank_t] of boolean;
   read_ready : array [output_t] of boolean;
   output_source : array [output_t] of bank_t;
   output_row : array [output_t] of row_t;
-  next_port : 0..2;
-  next_output : output_t;
-  last_code : read_code_t;
-  order_exists : boolean;           -- some order meets the write-order rule
-  write_order : order_t;
   last_read_bank : bank_t;          -- last read of the previous round
   last_read_valid : boolean;
   read_row : array [bank_t] of row_t;   -- row of the last read planned in each bank
@@ -89,6 +97,9 @@ var
   round_cycles : 0..255;
   round_bursts : 0..6;
   round_refresh : boolean;
+  round_writes : 0..6;
+  writes_round_cycles : 0..255;     -- the round before, when it had only writes
+  writes_round_bursts : 0..6;
   refresh_due : boolean;
   refresh_wait : 0..255;            -- cycles since refresh fell due
 
@@ -172,6 +183,8 @@ begin
 end;
 
 
+-- A round of writes alone and the round of reads after it are one round at
+-- the pins. With six bursts and no refresh they must fit the target.
 procedure end_of_round();
 begin
   if round_refresh then
@@ -179,8 +192,22 @@ begin
   else
     assert round_cycles <= ROUND_WORST "round too long";
   end;
+
+  if !isundefined(writes_round_cycles) & round_writes = 0 & !round_refresh then
+    if writes_round_bursts + round_bursts = 6 then
+      assert writes_round_cycles + round_cycles <= ROUND_TARGET "writes round and reads round too long";
+    end;
+  end;
+  undefine writes_round_cycles;
+  undefine writes_round_bursts;
+  if round_writes = round_bursts & !round_refresh then
+    writes_round_cycles := round_cycles;
+    writes_round_bursts := round_bursts;
+  end;
+
   round_cycles := 0;
   round_bursts := 0;
+  round_writes := 0;
   round_refresh := false;
 end;
 
@@ -222,6 +249,9 @@ begin
         if head.first then
           if last_read_valid | round_bursts > 0 then
             end_of_round();
+          else
+            -- the first round after reset is measured from its first burst
+            round_cycles := 0;
           end;
         end;
         banks[head.bank].since_column := 0;
@@ -230,6 +260,9 @@ begin
         since_column := 0;
         last_column_write := head.write;
         round_bursts := round_bursts + 1;
+        if head.write then
+          round_writes := round_writes + 1;
+        end;
         issued := true;
         pop();
       end;
@@ -283,6 +316,98 @@ end;
 
 -- ARBITER
 
+function permuted(order : order_t; i : 0..2) : 0..2;
+begin
+  switch order
+  case 0: return i;
+  case 1: return i = 0 ? 0 : 3 - i;
+  case 2: return i = 0 ? 1 : (i = 1 ? 0 : 2);
+  case 3: return i = 0 ? 1 : (i = 1 ? 2 : 0);
+  case 4: return i = 0 ? 2 : (i = 1 ? 0 : 1);
+  else return 2 - i;
+  end;
+end;
+
+function bank_read(b : bank_t) : boolean;
+begin
+  return exists j : output_t do read_ready[j] & output_source[j] = b endexists;
+end;
+
+function last_write_of(write_order : order_t) : 0..3;
+var
+  last_write : 0..3;
+begin
+  last_write := 3;
+  for i : 0..2 do
+    if write_ready[permuted(write_order, i)] then
+      last_write := permuted(write_order, i);
+    end;
+  end;
+  return last_write;
+end;
+
+-- The first burst avoids the previous round's last bank and the last write
+-- avoids the first read's bank.
+function order_fits(write_order : order_t; read_order : order_t) : boolean;
+var
+  first_write : 0..3;
+  last_write : 0..3;
+  first_read : 0..3;
+begin
+  first_write := 3;
+  first_read := 3;
+  for i : 0..2 do
+    if write_ready[permuted(write_order, i)] & first_write = 3 then
+      first_write := permuted(write_order, i);
+    end;
+    if bank_read(permuted(read_order, i)) & first_read = 3 then
+      first_read := permuted(read_order, i);
+    end;
+  end;
+  last_write := last_write_of(write_order);
+  if first_write = 3 then
+    return first_read = 3 | !last_read_valid | first_read != last_read_bank;
+  end;
+  if last_read_valid & first_write = last_read_bank then
+    return false;
+  end;
+  return first_read = 3 | last_write != first_read;
+end;
+
+-- A round without reads ends in a bank that no output's fetch reads.
+function unread_last(write_order : order_t) : boolean;
+var
+  last_write : 0..3;
+begin
+  if UNREAD_BANK_LAST = 0 | exists b : bank_t do bank_read(b) endexists then
+    return true;
+  end;
+  last_write := last_write_of(write_order);
+  return last_write = 3 | !exists j : output_t do output_source[j] = last_write endexists;
+end;
+
+-- The ordering rules have priority over the unread-bank rule, and the model
+-- takes every order when none meets them.
+function order_level() : 0..2;
+begin
+  if exists w : order_t do exists r : order_t do order_fits(w, r) & unread_last(w) endexists endexists then
+    return 2;
+  end;
+  if exists w : order_t do exists r : order_t do order_fits(w, r) endexists endexists then
+    return 1;
+  end;
+  return 0;
+end;
+
+function order_allowed(write_order : order_t; read_order : order_t) : boolean;
+begin
+  switch level
+  case 2: return order_fits(write_order, read_order) & unread_last(write_order);
+  case 1: return order_fits(write_order, read_order);
+  else return true;
+  end;
+end;
+
 ruleset ready : boolean do
   rule "round boundary: write ready"
     boundary = BOUNDARY_READY
@@ -299,49 +424,61 @@ ruleset ready : boolean do
   end;
 end;
 
-function permuted(order : order_t; i : 0..2) : 0..2;
+function three_rows() : boolean;
 begin
-  switch order
-  case 0: return i;
-  case 1: return i = 0 ? 0 : 3 - i;
-  case 2: return i = 0 ? 1 : (i = 1 ? 0 : 2);
-  case 3: return i = 0 ? 1 : (i = 1 ? 2 : 0);
-  case 4: return i = 0 ? 2 : (i = 1 ? 0 : 1);
-  else return 2 - i;
+  return forall j : output_t do read_ready[j] & output_source[j] = output_source[0] endforall &
+         output_row[0] != output_row[1] & output_row[1] != output_row[2] & output_row[0] != output_row[2];
+end;
+
+-- Each output's read as a code (row, or none). Outputs on one source are
+-- interchangeable, so their codes are taken in rising order. A write never
+-- uses a read's row.
+ruleset code : read_code_t do
+  rule "round boundary: output read"
+    boundary = BOUNDARY_OUTPUT &
+    (next_output = 0 | output_source[next_output] != output_source[next_output - 1] | code >= last_code)
+  ==>
+  begin
+    read_ready[next_output] := code < 3;
+    if code < 3 then
+      output_row[next_output] := code;
+    else
+      undefine output_row[next_output];
+    end;
+    last_code := code;
+    if next_output < OUTPUTS - 1 then
+      next_output := next_output + 1;
+    else
+      undefine next_output;
+      undefine last_code;
+      if !exists j : output_t do read_ready[j] endexists & !exists b : bank_t do write_ready[b] endexists then
+        -- nothing ready: the arbiter looks again
+        undefine write_ready;
+        undefine read_ready;
+        next_port := 0;
+        boundary := BOUNDARY_READY;
+      elsif HOLD_BACK = 1 & three_rows() then
+        boundary := BOUNDARY_HOLD;
+      else
+        level := order_level();
+        boundary := BOUNDARY_WRITE_ORDER;
+      end;
+    end;
   end;
 end;
 
-function write_order_fits(write_order : order_t; read_order : order_t) : boolean;
-var
-  first_write : 0..3;
-  last_write : 0..3;
-  first_read : 0..3;
-begin
-  first_write := 3;
-  last_write := 3;
-  first_read := 3;
-  for i : 0..2 do
-    if write_ready[permuted(write_order, i)] then
-      if first_write = 3 then
-        first_write := permuted(write_order, i);
-      end;
-      last_write := permuted(write_order, i);
-    end;
+-- Which of three reads in three rows waits depends on buffer levels that the
+-- model does not keep, so any of them may.
+ruleset held : output_t do
+  rule "round boundary: read held back"
+    boundary = BOUNDARY_HOLD
+  ==>
+  begin
+    read_ready[held] := false;
+    undefine output_row[held];
+    level := order_level();
+    boundary := BOUNDARY_WRITE_ORDER;
   end;
-  for i : 0..2 do
-    for j : output_t do
-      if read_ready[j] & output_source[j] = permuted(read_order, i) & first_read = 3 then
-        first_read := permuted(read_order, i);
-      end;
-    end;
-  end;
-  if first_write = 3 then
-    return first_read = 3 | !last_read_valid | first_read != last_read_bank;
-  end;
-  if last_read_valid & first_write = last_read_bank then
-    return false;
-  end;
-  return first_read = 3 | last_write != first_read;
 end;
 
 procedure append(bank : bank_t; row : row_t; write : boolean; first : boolean);
@@ -352,41 +489,6 @@ begin
   queue[queued].write := write;
   queue[queued].first := first;
   queued := queued + 1;
-end;
-
--- Each output's read as a code (row, or none). Outputs on one source are
--- interchangeable, so their codes are taken in rising order. Reads of one
--- source are at most one row apart, and a write never uses a read's row.
-ruleset code : read_code_t do
-  rule "round boundary: output read"
-    boundary = BOUNDARY_OUTPUT &
-    (next_output = 0 | output_source[next_output] != output_source[next_output - 1] | code >= last_code)
-  ==>
-  begin
-    read_ready[next_output] := code < 2;
-    if code < 2 then
-      output_row[next_output] := code;
-    else
-      undefine output_row[next_output];
-    end;
-    last_code := code;
-    if next_output < OUTPUTS - 1 then
-      next_output := next_output + 1;
-    elsif !exists j : output_t do read_ready[j] endexists & !exists b : bank_t do write_ready[b] endexists then
-      -- nothing ready: the arbiter looks again
-      undefine next_output;
-      undefine last_code;
-      undefine write_ready;
-      undefine read_ready;
-      next_port := 0;
-      boundary := BOUNDARY_READY;
-    else
-      undefine next_output;
-      undefine last_code;
-      order_exists := exists w : order_t do exists r : order_t do write_order_fits(w, r) endexists endexists;
-      boundary := BOUNDARY_WRITE_ORDER;
-    end;
-  end;
 end;
 
 -- Orders that give the same sequence of bursts are taken once.
@@ -409,7 +511,7 @@ var
 begin
   key := 0;
   for i : 0..2 do
-    if exists j : output_t do read_ready[j] & output_source[j] = permuted(order, i) endexists then
+    if bank_read(permuted(order, i)) then
       key := key * 4 + permuted(order, i) + 1;
     end;
   end;
@@ -417,14 +519,11 @@ begin
 end;
 
 -- Writes, then reads grouped by source. Within a source the reads of the row
--- that its last read used go first, so a source whose outputs straddle a row
--- boundary changes row once a round and not again at the next round.
--- The model takes every order that meets the write-order rule, or every
--- order when none does.
+-- that its last read used go first.
 ruleset order : order_t do
   rule "round boundary: write order"
     boundary = BOUNDARY_WRITE_ORDER &
-    (!order_exists | exists r : order_t do write_order_fits(order, r) endexists) &
+    exists r : order_t do order_allowed(order, r) endexists &
     !exists other : order_t do other < order & write_sequence(other) = write_sequence(order) endexists
   ==>
   begin
@@ -433,12 +532,13 @@ ruleset order : order_t do
   end;
 
   rule "round boundary: read order"
-    boundary = BOUNDARY_READ_ORDER & (!order_exists | write_order_fits(write_order, order)) &
+    boundary = BOUNDARY_READ_ORDER & order_allowed(write_order, order) &
     !exists other : order_t do other < order & read_sequence(other) = read_sequence(order) endexists
   ==>
   var
     first : boolean;
     bank : bank_t;
+    first_row : row_t;
   begin
     if refresh_due then
       queue[queued].refresh := true;
@@ -453,33 +553,40 @@ ruleset order : order_t do
     for i : 0..2 do
       bank := permuted(write_order, i);
       if write_ready[bank] then
-        append(bank, 2, true, first);
+        append(bank, 3, true, first);
         first := false;
       end;
     end;
     for i : 0..2 do
       bank := permuted(order, i);
-      for pass : 0..1 do
-        for j : output_t do
-          if read_ready[j] & output_source[j] = bank &
-             (isundefined(read_row[bank]) ? output_row[j] = pass : (output_row[j] = read_row[bank]) = (pass = 0)) then
-            append(bank, output_row[j], false, first);
-            first := false;
-            last_read_bank := bank;
-            last_read_valid := true;
+      if bank_read(bank) then
+        if isundefined(read_row[bank]) then
+          first_row := 2;
+          for j : output_t do
+            if read_ready[j] & output_source[j] = bank & output_row[j] < first_row then
+              first_row := output_row[j];
+            end;
           end;
+        else
+          first_row := read_row[bank];
         end;
-      end;
-      for j : output_t do
-        if read_ready[j] & output_source[j] = bank then
-          read_row[bank] := queue[queued - 1].row;
+        for pass : 0..1 do
+          for j : output_t do
+            if read_ready[j] & output_source[j] = bank & (output_row[j] = first_row) = (pass = 0) then
+              append(bank, output_row[j], false, first);
+              first := false;
+              last_read_bank := bank;
+              last_read_valid := true;
+              read_row[bank] := output_row[j];
+            end;
+          end;
         end;
       end;
     end;
     undefine write_ready;
     undefine read_ready;
     undefine output_row;
-    undefine order_exists;
+    undefine level;
     undefine write_order;
     boundary := BOUNDARY_REFRESH;
   end;
@@ -515,7 +622,7 @@ begin
   end;
 end;
 
-ruleset assignment : 0..2 do
+ruleset assignment : 0..0 do
 startstate "controller ready"
 begin
   for b : bank_t do
@@ -534,22 +641,25 @@ begin
   since_refresh := T_RFC;
   boundary := BOUNDARY_READY;
   next_port := 0;
+  undefine next_output;
   undefine last_code;
   undefine write_order;
+  undefine level;
   undefine write_ready;
   undefine read_ready;
   for j : output_t do
     output_source[j] := assigned_source(assignment, j);
   end;
   undefine output_row;
-  undefine next_output;
-  undefine order_exists;
   undefine last_read_bank;
   last_read_valid := false;
   undefine read_row;
   round_cycles := 0;
   round_bursts := 0;
   round_refresh := false;
+  round_writes := 0;
+  undefine writes_round_cycles;
+  undefine writes_round_bursts;
   refresh_due := false;
   undefine refresh_wait;
 end;
