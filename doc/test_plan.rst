@@ -224,3 +224,19 @@ are the tied chain ends, ``spi_miso`` stays low after the first 56 cycles and
 the PHY's inputs are held. The ``test_mode`` run checks what test mode does
 show at the pins. These terms can be seen only through stitched scan chains,
 which the RTL does not have.
+
+Mutant check
+------------
+
+The sign-off mutant check on the bench and RTL of commit 665278c, with three
+jobs, took 884 s and drew the same mutants as the last full run.
+
+=============================  ========  ======  ========
+Draw                           Mutants   Caught  Required
+=============================  ========  ======  ========
+all modules                    30        26      26
+control logic                  20        14      14
+=============================  ========  ======  ========
+
+Its survivors are the ten in the table above. Two more mutants of the draw
+over all modules were replaced as proved equivalent.
