@@ -218,12 +218,13 @@ Test mode
 In test mode every register clock is ``clk_core`` and the data pads carry
 scan data, whose chain ends the RTL ties low. Mutants 16, 18 and 106 change
 only test mode: the clock edge of lane 0's registers, or the SRAM enables of
-one buffer in scan shift or capture. What they change is held in registers
-and SRAM words that no pin shows in test mode, since the SDRAM data outputs
-are the tied chain ends, ``spi_miso`` stays low after the first 56 cycles and
-the PHY's inputs are held. The ``test_mode`` run checks what test mode does
-show at the pins. These terms can be seen only through stitched scan chains,
-which the RTL does not have.
+one buffer in scan shift or capture. What they change stays in registers and
+SRAM words of the lanes and buffers. In test mode the SDRAM is out of use
+(specification, section Test), the data outputs carry the tied chain ends,
+``spi_miso`` stays low after the first 56 cycles and the PHY's inputs are
+held, so no pin of the RTL shows these registers. The ``test_mode`` run
+checks what test mode does show at the pins. The terms can be seen only
+through stitched scan chains, which the RTL does not have.
 
 Mutant check
 ------------
