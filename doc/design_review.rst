@@ -8,7 +8,13 @@ failure (ordinary operation; limits, errors and mode changes; budgets), worked
 concrete cases and recomputed the budgets against the kit's Liberty and LEF
 files. Nothing was run. Every finding was confirmed and the plan was changed.
 A second reading of the plan and the requirements later raised six more cases
-(R1 to R6), which are kept here in the same form.
+(R1 to R6), which are kept here in the same form. The three-row rule changed
+the memory round after RTL freeze, so the specification was read once more by
+a reader who had no part in it (requirements, specification, interface and
+model notes only; nothing run). Its five cases (S1 to S5) were each turned
+into a run or model check and run on the design as it stood; S1 to S4 failed
+there and the design was fixed at the cause. Runs written for S3 found two
+more cases (S6, S7).
 
 The last column names the bench run (``+test=NAME``), model, project check or
 sign-off check that covers the case. Misses stand in ``signoff/pending``.
@@ -189,3 +195,90 @@ Second review
        orders the bursts. Format, wrap, reset contents and repeated ports are
        specified.
      - ``slots`` run with a reordered table
+
+Review of the three-row change
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - Output 1 is enabled on source 0 4 ms into output frame k (625 lines,
+       offset 2). It decides at once and takes ``complete[1]`` = j-2 while
+       the writer is 60% into frame j, and output 0 reuses that decision at
+       its own next frame. While both play it, the writer runs 132,688 words
+       inside that frame's region, 36,064 words displaced, so every sample
+       unpacks wrongly. The ownership model's ring held 4.5 frames, not the
+       chip's 3.1, so it could not show this.
+     - serious
+     - Decisions for the next frame are made only in the output frame's
+       closing line; a port with no fetch asks when that line begins. The
+       ownership model now has the chip's ring of 3.1 frames and fails with
+       the old rule.
+     - ``frame_choice`` run (failed on 665278c: outputs one frame stale);
+       frame ownership model
+   * - S2
+     - Output 0 on source 0 is switched to source 1, whose lane never locked
+       (or offset 2 with one complete frame). At the switch word the fetch
+       takes an invalid decision and fetches nothing more: underflow at
+       line 6.
+     - serious
+     - A switch whose new source has no frame for the output frame is
+       applied at the next frame decision, as for black. The port plays the
+       old source to the frame end.
+     - ``frame_choice`` run (failed on 665278c: PLAYOUT_UNDERFLOW); frame
+       ownership model
+   * - S3
+     - A writes-only round ordered W1 W2 W0 is followed by three reads of
+       bank 0 in another row: the next write comes at cycle 56, and at 60
+       with the reads straddling a row. The round model bounded each round
+       alone and ROUND_MAX counts only six-burst rounds.
+     - serious
+     - A round without reads ends on a bank that no output reads, where its
+       writes allow it. The round model checks a writes round and the reads
+       round after it together.
+     - ``rounds`` run (failed on 665278c: 60 cycles at the pins, on source
+       2, since a round of three writes after reads of bank 0 already ends
+       elsewhere); round scheduler model
+   * - S4
+     - Lane 0 is in receive reset and the output repeats frame j at offset
+       1. The host raises ``OFFSET_TWO[0]``; the next decision takes
+       ``complete[1]`` = j-1, so frames go out j, j-1.
+     - moderate
+     - The offset in use is taken from ``OFFSET_TWO`` at each complete mark,
+       so a change counts from the next recorded frame and never goes back.
+     - ``frame_choice`` run (failed on 665278c: frame 2 after frame 3); frame
+       ownership model
+   * - S5
+     - Refresh is due after 840 cycles in the specification and the RTL, 870
+       in the model notes, and a 900-cycle timer is mentioned.
+     - minor
+     - 840 everywhere, derived in the specification from the 937 cycles
+       allowed and the longest wait of 64; the model runs at 840.
+     - AUTO REFRESH interval check in every run (longest seen 904 cycles);
+       round scheduler model
+   * - S6
+     - Three reads of source 2 in rows 029, 034 and 029, none in the
+       source's last row, are ranked by port and change row twice: six
+       bursts in 59 cycles (the switching run with the lanes one SPI read
+       later).
+     - serious
+     - Reads of one source are grouped by row, the lead row first.
+     - ``switching_shifted`` run (failed on 665278c at 59 cycles)
+   * - S7
+     - Output 2 plays on while its fetch trails outputs 0 and 1 on source 0.
+       A round of two writes {W0, W1} after a read of bank 0 takes W0 first
+       to satisfy the last-write rule, and bank 0's row change lands in the
+       full round before it: ROUND_MAX 58.
+     - serious
+     - Where the first-burst rule and a later rule conflict (only with fewer
+       than three writes), the first wins and the short round takes the
+       cost.
+     - ``slots`` run with output 2 left on (failed on 665278c at ROUND_MAX
+       58)

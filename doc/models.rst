@@ -252,10 +252,10 @@ boundary and the precharge of all banks, 61 to 64 cycles. The model rejects
 a refresh due 900 cycles after the previous one and accepts one due after
 873.
 
-- Specification change (SDRAM controller): the refresh timer runs 870 cycles
-  from the previous AUTO REFRESH command. The budget's refresh share grows by
-  about 3%, which is less than 0.03 cycles a round. The committed model uses
-  870.
+- Specification change (SDRAM controller): refresh falls due 840 cycles after
+  the previous AUTO REFRESH command, 33 cycles inside the 873 that the model
+  accepts. The specification derives it, and the RTL and the committed model
+  use it.
 - Bench scenario: the full-rate run measures the interval between AUTO
   REFRESH commands at the SDRAM model and fails above 937 cycles.
 

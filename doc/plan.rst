@@ -221,7 +221,9 @@ so that an output turns black, or starts to play, at an output frame start
 and never runs dry in mid-frame. So is a switch to a source whose decision
 for the frame finds no valid record: the port plays its old source to the end
 of the frame and takes the new source at the next decision, which gives a
-black frame if that source still has no complete frame.
+black frame if that source still has no complete frame. An output that sends
+a black frame has no fetch, so a switch written during that frame also waits
+for the next decision.
 
 Ring invariant
 --------------
@@ -282,11 +284,16 @@ Writes go first, then reads. The bursts are ordered by these rules:
   order allows it;
 - the last write's bank differs from the first read's bank;
 - in a round without reads, the last write is to a bank that no output's fetch
-  reads, where the round's writes allow it (after the first rule), so that the
-  next round's reads can change row behind that write;
-- reads of one source stand together, and among them a read in the row of
-  that source's last read goes first, so a source changes row at most once a
-  round.
+  reads, where the round's writes allow it, so that the next round's reads can
+  change row behind that write;
+- reads of one source stand together and are grouped by row. The source's lead
+  row goes first: the row of its last read if a read of the round is in it,
+  else the row of its lowest read port. So two reads in one row never stand
+  apart, and a source changes row at most once between its reads.
+
+Where the first rule and a later one conflict, the first wins. This happens
+only in a round of fewer than three writes, whose spare cycles then take the
+row change, while the round before it may be a full one.
 
 Rows are left open. The controller issues
 the next burst's precharge and activate during the current burst when it is to
@@ -329,10 +336,14 @@ rounds are counted from below, as the largest of the window's bursts divided
 by six, the writes to any one bank and the writes that follow a read, so the
 share is never understated. The bench also checks rounds at the pins. Writes
 go first, so a write that follows a read starts a round. Where six bursts lie
-between two such writes, each burst comes at the first cycle that the SDRAM
-allows after the one before (8 cycles, 11 from a read to a write, 12 or 13 when
-their bank changes row) and no refresh lies between them, the round has no idle
-cycle and must span at most 56 cycles.
+between two such writes, three of them writes to the three banks, each burst
+comes at the first cycle that the SDRAM allows after the one before (8 cycles,
+11 from a read to a write, 12 or 13 when their bank changes row) and no
+refresh lies between them, the six bursts are a round, or a round of writes
+and the round of reads after it, with no idle cycle, and must span at most 56
+cycles. Six such bursts with fewer writes hold more than three reads, so they
+span the reads of more than one round (a round reads once for each output),
+and are not judged.
 
 SDRAM controller
 ================
@@ -966,7 +977,7 @@ RTL freeze
 
 RTL freeze is declared on the RTL of commit 0c7652f. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Three have been made:
+its commit. Four have been made:
 
 =======  ===============================================  ==========================
 Commit   Change                                           Reason
@@ -977,9 +988,13 @@ Commit   Change                                           Reason
 47e9631  the arbiter holds back one of three reads of     the switching run of
          one source in three rows                         64b7cca fails: a round of
                                                           59 cycles
-next     decisions only in the closing line; a switch     review of the frame
-         to a source without a frame waits for the next   selection and the round
-         decision; the offset in use is taken at a        (design review, second
-         complete mark; a writes-only round ends on a     round); the failing runs
-         bank that no output reads                        are named in its table
+ca0b826  decisions only in the closing line; a switch     review of the three-row
+         to a source without a frame waits for the next   change, cases S1 to S4
+         decision; the offset in use is taken at a        (design review); the
+         complete mark; a writes-only round ends on a     frame_choice and rounds
+         bank that no output reads                        runs fail on 665278c
+8b105f5  reads of one source grouped by row; the first-   cases S6 and S7: the
+         burst rule wins where the rules conflict         switching_shifted run
+                                                          fails at 59 cycles, the
+                                                          slots run at ROUND_MAX 58
 =======  ===============================================  ==========================
