@@ -291,6 +291,11 @@ Writes go first, then reads. The bursts are ordered by these rules:
   else the row of its lowest read port. So two reads in one row never stand
   apart, and a source changes row at most once between its reads.
 
+A round whose only write is to the bank of the previous round's last burst, a
+read in another row, would start with that row change, which counts against
+the round before. Its write waits one round, never two in a row, and then
+joins the next round's writes.
+
 Where the first rule and a later one conflict, the first wins. This happens
 only in a round of fewer than three writes, whose spare cycles then take the
 row change, while the round before it may be a full one.
@@ -349,7 +354,12 @@ SDRAM controller
 ================
 
 The controller runs on clk_mem and executes the arbiter's burst commands in
-order. It uses these timings, in memory cycles of 16.667 ns:
+order. clk_mem rises at the core edge that ends a ``mem_phase`` cycle, where
+a clk_mem register takes the old value of a core register in the layout but
+the new one in a zero-delay simulation. The arbiter's command and mark take
+are therefore copied at the core edge between two clk_mem rising edges, so
+that the controller and the ingest buffers take them one memory cycle after
+they are set in both. It uses these timings, in memory cycles of 16.667 ns:
 
 =======  ======  ==========================================
 Name     Cycles  Meaning

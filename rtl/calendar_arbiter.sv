@@ -148,6 +148,7 @@ module calendar_arbiter
   logic [BURST_BITS-1:0]          complete_start_q [LANES][2];
   logic [1:0]                     complete_valid_q [LANES];
   logic [LANES-1:0]               offset_use_q;     // OFFSET_TWO as of the last complete frame
+  logic [LANES-1:0]               take_q;           // mark taken, one memory cycle
 
   logic [LANES-1:0]               fetch_active_q;
   logic [1:0]                     fetch_source_q [LANES];
@@ -640,6 +641,8 @@ module calendar_arbiter
   logic [2:0]            issued_count_q;
   logic [1:0]            previous_bank_q;
   logic                  previous_bank_valid_q;
+  logic                  previous_read_q;          // the last burst was a read
+  logic                  write_held_q;             // the last round held back its lone write
   logic                  slot_free;
   logic                  issue_slot;
   logic [11:0]           last_read_row_q [LANES];  // per source
@@ -695,6 +698,26 @@ module calendar_arbiter
     end
   end
 
+  // LONE WRITE
+  // A round whose only write is to the bank of the last read, in another row,
+  // must start with that row change, which then counts against the round
+  // before. The write waits one round instead, never two in a row; the
+  // next round's other writes let the order put it elsewhere.
+  logic [LANES-1:0] round_write;
+  logic [PORTS-1:0] write_defer;
+
+  always_comb begin
+    round_write = walk_named_q[LANES-1:0] & ready_q[LANES-1:0];
+    write_defer = '0;
+    for (int w = 0; w < LANES; w++) begin
+      if (round_write == LANES'(1 << w) && 2'(w) == previous_bank_q && previous_bank_valid_q
+          && previous_read_q && !refresh_due_q && !write_held_q
+          && write_address_q[w][BURST_BITS-1:5] != last_read_row_q[w]) begin
+        write_defer[w] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_state_q <= ROUND_WAIT;
@@ -724,6 +747,8 @@ module calendar_arbiter
       issued_count_q <= 3'd0;
       previous_bank_q <= 2'd0;
       previous_bank_valid_q <= 1'b0;
+      previous_read_q <= 1'b0;
+      write_held_q <= 1'b0;
     end else if (mem_phase) begin
       if (cmd_refresh_done) begin
         refresh_timer_q <= REFRESH_INTERVAL - 10'd1;
@@ -747,7 +772,8 @@ module calendar_arbiter
 
         ROUND_BUILD: begin
           if (walk_done_q) begin
-            pending_q <= walk_named_q & ready_q & ~read_defer;
+            pending_q <= walk_named_q & ready_q & ~read_defer & ~write_defer;
+            write_held_q <= write_defer != '0;
             refresh_now_q <= refresh_due_q;
             order_read_banks_q <= '0;
             for (int p = 0; p < LANES; p++) begin
@@ -801,6 +827,7 @@ module calendar_arbiter
                 issued_count_q <= issued_count_q + 3'd1;
                 previous_bank_q <= next_bank_q;
                 previous_bank_valid_q <= 1'b1;
+                previous_read_q <= next_kind_q == KIND_READ;
                 if (next_kind_q == KIND_READ) begin
                   last_read_row_q[next_bank_q] <= next_address_q[BURST_BITS-1:5];
                 end
@@ -821,17 +848,53 @@ module calendar_arbiter
     end
   end
 
-  assign cmd_valid = cmd_valid_q;
-  assign cmd_kind = cmd_kind_q;
-  assign cmd_lane = cmd_lane_q;
-  assign cmd_bank = cmd_bank_q;
-  assign cmd_row = cmd_address_q[BURST_BITS-1:5];
-  assign cmd_column = {cmd_address_q[4:0], 3'b000};
-  assign cmd_first = cmd_first_q;
-  assign cmd_measure = cmd_measure_q;
+  // MEMORY CLOCK STAGE
+  // clk_mem rises at the core edge that ends a mem_phase cycle. A clk_mem
+  // register takes the old value of a register that changes at that edge in
+  // the layout, but the new one in a zero-delay simulation. The command and
+  // the mark take are therefore copied at the edge between, which both read
+  // alike, and the controller sees them one memory cycle after they are set.
+  logic                  cmd_valid_m;
+  logic [1:0]            cmd_kind_m;
+  logic [1:0]            cmd_lane_m;
+  logic [1:0]            cmd_bank_m;
+  logic [BURST_BITS-1:0] cmd_address_m;
+  logic                  cmd_first_m;
+  logic                  cmd_measure_m;
+  logic [LANES-1:0]      take_m;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_valid_m <= 1'b0;
+      cmd_kind_m <= KIND_WRITE;
+      cmd_lane_m <= 2'd0;
+      cmd_bank_m <= 2'd0;
+      cmd_address_m <= '0;
+      cmd_first_m <= 1'b0;
+      cmd_measure_m <= 1'b0;
+      take_m <= '0;
+    end else if (!mem_phase) begin
+      cmd_valid_m <= cmd_valid_q;
+      cmd_kind_m <= cmd_kind_q;
+      cmd_lane_m <= cmd_lane_q;
+      cmd_bank_m <= cmd_bank_q;
+      cmd_address_m <= cmd_address_q;
+      cmd_first_m <= cmd_first_q;
+      cmd_measure_m <= cmd_measure_q;
+      take_m <= take_q;
+    end
+  end
+
+  assign cmd_valid = cmd_valid_m;
+  assign cmd_kind = cmd_kind_m;
+  assign cmd_lane = cmd_lane_m;
+  assign cmd_bank = cmd_bank_m;
+  assign cmd_row = cmd_address_m[BURST_BITS-1:5];
+  assign cmd_column = {cmd_address_m[4:0], 3'b000};
+  assign cmd_first = cmd_first_m;
+  assign cmd_measure = cmd_measure_m;
 
   // FRAME RECORDS AND MARKS
-  logic [LANES-1:0] take_q;
   logic [LANES-1:0] take_now;
   logic [LANES-1:0] frame_complete_q;
   logic [LANES-1:0] frame_rejected_q;
@@ -881,7 +944,7 @@ module calendar_arbiter
     end
   end
 
-  assign ing_mark_take = take_q;
+  assign ing_mark_take = take_m;
   assign frame_complete = frame_complete_q;
   assign frame_rejected = frame_rejected_q;
 
