@@ -14,7 +14,7 @@ a reader who had no part in it (requirements, specification, interface and
 model notes only; nothing run). Its five cases (S1 to S5) were each turned
 into a run or model check and run on the design as it stood; S1 to S4 failed
 there and the design was fixed at the cause. Runs written for S3 found two
-more cases (S6, S7).
+more cases (S6, S7), and a probe of the surviving mutants two more (S8, S9).
 
 The last column names the bench run (``+test=NAME``), model, project check or
 sign-off check that covers the case. Misses stand in ``signoff/pending``.
@@ -282,3 +282,24 @@ Review of the three-row change
        cost.
      - ``slots`` run with output 2 left on (failed on 665278c at ROUND_MAX
        58)
+   * - S8
+     - clk_mem is a divider register's output. At the core edge that it
+       shares with clk_mem, a clk_mem register takes the old value of a
+       core register in the layout but the new one in a zero-delay
+       simulation, so every run saw the arbiter's command one memory cycle
+       earlier than the chip will.
+     - serious
+     - The command and the mark take are copied at the core edge between two
+       clk_mem edges. A scratch bench whose clk_mem edges come in clk_core's
+       own step, as in the layout, then gave logs identical to the RTL runs
+       (workload, switching, slots, frame_choice).
+     - every run; the scratch comparison is recorded in run record 010
+   * - S9
+     - Timed as in S8, a round whose only write goes to the bank of the round
+       before's last read, in another row, starts with that row change, and
+       the full round before it measures 58 cycles.
+     - serious
+     - Such a write waits one round, never two in a row.
+     - ``switching`` run (failed at ROUND_MAX 58 with the copied command and
+       without the rule)
+

@@ -987,7 +987,7 @@ RTL freeze
 
 RTL freeze is declared on the RTL of commit 0c7652f. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Four have been made:
+its commit. Five have been made:
 
 =======  ===============================================  ==========================
 Commit   Change                                           Reason
@@ -1007,4 +1007,8 @@ ca0b826  decisions only in the closing line; a switch     review of the three-ro
          burst rule wins where the rules conflict         switching_shifted run
                                                           fails at 59 cycles, the
                                                           slots run at ROUND_MAX 58
+d286cea  the command and mark take are copied at the      cases S8 and S9: runs saw
+         core edge between clk_mem edges; a lone write    commands a memory cycle
+         to the last read's bank waits one round          early; the switching run
+                                                          then fails at 58
 =======  ===============================================  ==========================
