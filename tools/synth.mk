@@ -8,9 +8,13 @@ KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 synth: $(SYNTH_DIR)/fsr_chip.v
 
-# Synthesis runs again when its inputs or the slot table's size change in content.
+# Synthesis runs again when its inputs or the slot table's size change in
+# content. Of design.json only what is not the bench's counts, so that a change
+# of the bench's runs leaves the layout standing.
+SYNTH_DESIGN_SHA := $(shell python3 -c 'import json, hashlib; d = json.load(open("design.json")); d.pop("bench"); \
+  print(hashlib.sha256(json.dumps(d, sort_keys=True).encode()).hexdigest())')
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call content_stamp,tools/synth.tcl tools/synth.mk $(SYNTH_SDC) $(PHY_SLOW_LIB) design.json $(SYNTH_RTL),$(SLOT_ENTRIES))
+	$(call content_stamp,tools/synth.tcl tools/synth.mk $(SYNTH_SDC) $(PHY_SLOW_LIB) $(SYNTH_RTL),$(SLOT_ENTRIES) $(SYNTH_DESIGN_SHA))
 
 $(SYNTH_DIR)/fsr_chip.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/views
