@@ -9,6 +9,7 @@ BENCH_FILES := tb/sdi_phy_pkg.sv phy/sdi_phy_model.sv tb/sdram_model.sv tb/memor
                tb/spi_host.sv tb/output_checker.sv tb/fsr_tb.sv
 BENCH_RUNS := $(shell $(BENCH_JSON) "' '.join(p.split()[0].split('=')[1] for p in d['bench']['plusargs'])" 2>/dev/null)
 BENCH_PERIOD := $(shell $(BENCH_JSON) "d['clocks'][0]['period_ns']")
+bench_args = $(shell $(BENCH_JSON) "next(p for p in d['bench']['plusargs'] if p.split()[0] == '+test=$(1)')")
 BENCH_THREADS ?= 4
 
 BENCH_BINARY := $(BENCH_DIR)/verilator/Vfsr_tb
@@ -24,7 +25,7 @@ bench-build: $(BENCH_BINARY)
 
 # One log per run; a run passes when its last line, before the simulator's report, is BENCH PASS
 sim-%: $(BENCH_BINARY)
-	@set -o pipefail; timeout 300 $(BENCH_BINARY) +test=$* +period_ns=$(BENCH_PERIOD) \
+	@set -o pipefail; timeout 300 $(BENCH_BINARY) $(call bench_args,$*) +period_ns=$(BENCH_PERIOD) \
 	  > $(BENCH_DIR)/$*.log 2>&1; status=$$?; \
 	  grep -v '^- ' $(BENCH_DIR)/$*.log | tail -1 | grep -q '^BENCH PASS$$' && [ $$status = 0 ] \
 	  && echo "$*: pass" || (grep -m 8 -E 'Error|FAIL' $(BENCH_DIR)/$*.log; echo "$*: FAIL"; exit 1)

@@ -1571,10 +1571,6 @@ module fsr_tb;
       "short_frames": run_short_frames();
       "slots": run_slots();
       "rounds": run_rounds();
-      "switching_shifted": begin
-        bring_up_reads = 1;
-        run_switching();
-      end
       "test_mode": run_test_mode();
       "frame_choice": run_frame_choice();
       default: fail($sformatf("no run named %s", test_name));
