@@ -9,7 +9,7 @@ $(BENCH_DIR)/poppy/files.f: design.json tb/bench.mk
 
 poppy-%: $(BENCH_DIR)/poppy/files.f
 	@timeout 900 poppy sim -f $< --top fsr_tb --timescale 1ns/1ps --threads $(BENCH_THREADS) \
-	  --seed $(POPPY_SEED) +test=$* +period_ns=$(BENCH_PERIOD) > $(POPPY_DIR)/$*.log 2>&1; status=$$?; \
+	  --seed $(POPPY_SEED) $(call bench_args,$*) +period_ns=$(BENCH_PERIOD) > $(POPPY_DIR)/$*.log 2>&1; status=$$?; \
 	  grep -v '^- ' $(POPPY_DIR)/$*.log | tail -1 | grep -q '^BENCH PASS$$' && [ $$status = 0 ] \
 	  && echo "$*: pass" || (grep -m 8 -E 'ERROR|FAIL' $(POPPY_DIR)/$*.log; echo "$*: FAIL"; exit 1)
 
