@@ -26,7 +26,7 @@ module fsr_tb;
   localparam real LINE_NS = 1728 * 37.037;
   localparam real FRAME_NS = 6 * LINE_NS;
   localparam real POLL_NS = 500.0;           // polling, because waits on expressions slow the simulator
-  localparam real TX_LOCK_NS = 215000.0;
+  localparam real TX_LOCK_NS = 270000.0;
   localparam int CHAIN_FLUSH_CYCLES = 600;   // above the longest of the 16 chains (6,800 flops)
 
   // PINS
@@ -279,7 +279,9 @@ module fsr_tb;
     write_register(SLOT_LEN, 32'd7);
     write_register(CONTROL, {24'h0, 1'b0, outputs, 1'b0, lanes});
 
-    // The transmit PLL locks late, so that an output frame starts soon after the first stored frame
+    // The transmit PLL locks late, so that the closing line of the second output frame (from about 590 us)
+    // follows the mark of the first whole input frame (about 560 us), and outputs play from about 654 us.
+    // Locked at 215 us, that line began before the mark and every output stayed black for one frame more.
     if ($realtime < TX_LOCK_NS)
       #((TX_LOCK_NS - $realtime) * 1ns);
     tx_locked = 1'b1;
