@@ -33,7 +33,7 @@
     {"port": "genlock_clk", "period_ns": 37.037, "target_ns": 37.037}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "fsr_tb", "files": ["tb/sdi_phy_pkg.sv", "tb/sdram_model.sv", "tb/memory_monitor.sv", "tb/spi_host.sv", "tb/output_checker.sv", "tb/fsr_tb.sv"], "inc": [], "data": ["tests/cases/edh_packets.hex"], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=repeat_drop", "+test=switching +bring_up_reads=1", "+test=edh", "+test=resets", "+test=spi", "+test=short_frames", "+test=slots", "+test=rounds", "+test=test_mode", "+test=frame_choice"]},
+  "bench": {"top": "fsr_tb", "files": ["tb/sdi_phy_pkg.sv", "tb/sdram_model.sv", "tb/memory_monitor.sv", "tb/spi_host.sv", "tb/output_checker.sv", "tb/fsr_tb.sv"], "inc": [], "data": ["tests/cases/edh_packets.hex"], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=repeat_drop", "+test=switching +bring_up_reads=1", "+test=edh", "+test=resets", "+test=spi", "+test=short_frames", "+test=slots +tx_lock_ns=290000", "+test=slots_partner +tx_lock_ns=260000", "+test=rounds", "+test=test_mode", "+test=frame_choice"]},
   "spec": "doc/plan.rst",
   "model": "model/fsr_model.py",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "sdi_phy"],

@@ -26,7 +26,7 @@ module fsr_tb;
   localparam real LINE_NS = 1728 * 37.037;
   localparam real FRAME_NS = 6 * LINE_NS;
   localparam real POLL_NS = 500.0;           // polling, because waits on expressions slow the simulator
-  localparam real TX_LOCK_NS = 270000.0;
+  localparam real TX_LOCK_NS = 270000.0;     // the default; +tx_lock_ns moves the output timing against the inputs
   localparam int CHAIN_FLUSH_CYCLES = 600;   // above the longest of the 16 chains (6,800 flops)
 
   // PINS
@@ -63,6 +63,7 @@ module fsr_tb;
   string test_name;
   int    bench_errors;
   int    bring_up_reads;                     // extra SPI reads before the lanes start
+  real   tx_lock_ns;                         // when the transmit PLL reports lock
 
   // DESIGN
   fsr_chip dut (
@@ -282,8 +283,8 @@ module fsr_tb;
     // The transmit PLL locks late, so that the closing line of the second output frame (from about 590 us)
     // follows the mark of the first whole input frame (about 560 us), and outputs play from about 654 us.
     // Locked at 215 us, that line began before the mark and every output stayed black for one frame more.
-    if ($realtime < TX_LOCK_NS)
-      #((TX_LOCK_NS - $realtime) * 1ns);
+    if ($realtime < tx_lock_ns)
+      #((tx_lock_ns - $realtime) * 1ns);
     tx_locked = 1'b1;
     wait_ready();
     wait_playing(playing, 4.0);
@@ -1557,6 +1558,8 @@ module fsr_tb;
     bench_errors = 0;
     bring_up_reads = 0;
     void'($value$plusargs("bring_up_reads=%d", bring_up_reads));
+    tx_lock_ns = TX_LOCK_NS;
+    void'($value$plusargs("tx_lock_ns=%f", tx_lock_ns));
     rst_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -1571,7 +1574,10 @@ module fsr_tb;
       "resets": run_resets();
       "spi": run_spi();
       "short_frames": run_short_frames();
-      "slots": run_slots();
+      // design.json gives the slots runs two alignments of the output timing (+tx_lock_ns): one at which a
+      // six-burst round is followed by a round that grants nothing, and one at which output 2 reads in
+      // another row than its partners on the same source
+      "slots", "slots_partner": run_slots();
       "rounds": run_rounds();
       "test_mode": run_test_mode();
       "frame_choice": run_frame_choice();
