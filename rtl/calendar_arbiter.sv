@@ -330,13 +330,19 @@ module calendar_arbiter
     end
   end
 
+  // A playout port that would be ready but for the room in its buffer is
+  // ahead of its stream, and is ready again within a round or two.
+  logic [LANES-1:0] room_wait_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= '0;
+      room_wait_q <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
         ready_q[i] <= ing_ready_q[i] && !hold_q[i] && level_ok[i];
         ready_q[LANES+i] <= pla_ready_q[i] && !hold_q[LANES+i] && free_ok[i] && fetch_go[i];
+        room_wait_q[i] <= pla_ready_q[i] && !hold_q[LANES+i] && !free_ok[i] && fetch_go[i];
       end
     end
   end
@@ -698,6 +704,28 @@ module calendar_arbiter
     end
   end
 
+  // ROW PARTNER
+  // A read outside its source's lead row, while a port of that source whose
+  // fetch is in the lead row waits only for room, waits one round too, never
+  // two in a row. Granted alone, it would end the round in its own row, and
+  // the partner's read in the lead row would change row again at the start of
+  // the next round: two row changes of one bank within six bursts.
+  logic [PORTS-1:0] partner_defer;
+  logic             read_held_q;               // the last round held back a read for its partner
+
+  always_comb begin
+    partner_defer = '0;
+    for (int p = 0; p < LANES; p++) begin
+      for (int q = 0; q < LANES; q++) begin
+        if (q != p && round_read[p] && !read_held_q && fetch_row[p] != lead_row[p]
+            && walk_named_q[LANES+q] && room_wait_q[q] && fetch_source_q[q] == fetch_source_q[p]
+            && fetch_row[q] == lead_row[p]) begin
+          partner_defer[LANES+p] = 1'b1;
+        end
+      end
+    end
+  end
+
   // LONE WRITE
   // A round whose only write is to the bank of the last read, in another row,
   // must start with that row change, which then counts against the round
@@ -749,6 +777,7 @@ module calendar_arbiter
       previous_bank_valid_q <= 1'b0;
       previous_read_q <= 1'b0;
       write_held_q <= 1'b0;
+      read_held_q <= 1'b0;
     end else if (mem_phase) begin
       if (cmd_refresh_done) begin
         refresh_timer_q <= REFRESH_INTERVAL - 10'd1;
@@ -772,8 +801,9 @@ module calendar_arbiter
 
         ROUND_BUILD: begin
           if (walk_done_q) begin
-            pending_q <= walk_named_q & ready_q & ~read_defer & ~write_defer;
+            pending_q <= walk_named_q & ready_q & ~read_defer & ~partner_defer & ~write_defer;
             write_held_q <= write_defer != '0;
+            read_held_q <= partner_defer != '0;
             refresh_now_q <= refresh_due_q;
             order_read_banks_q <= '0;
             for (int p = 0; p < LANES; p++) begin
@@ -833,9 +863,9 @@ module calendar_arbiter
                 end
               end
             end else begin
-              if (issued_count_q != 3'd0) begin
-                six_previous_q <= (issued_count_q == 3'(PORTS));
-              end
+              // A round that grants nothing means the ports waited for
+              // demand, so the six-burst round before it is not measured.
+              six_previous_q <= (issued_count_q == 3'(PORTS));
               round_state_q <= ROUND_SETTLE;
             end
           end
