@@ -222,7 +222,9 @@ puts "ECO: side loads split off $split nets of the SDRAM outputs"
 # receive clock's test mux. The flow's hold repair left up to 0.34 ns at
 # the slow corner after routing, and one more delay cell left 0.07 ns at the
 # fast one, so each of these scan data pins gets two more delay cells in
-# front of it. Shift runs at 40 ns, so setup is not at risk, and the
+# front of it. The search follows the repair's buffers, delay cells and
+# inverter pairs from the pad: a pin behind two inverters alone missed shift
+# hold by 0.086 ns at the fast corner in the layout of d286cea. Shift runs at 40 ns, so setup is not at risk, and the
 # functional read data keeps its own load on the pad.
 set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
 set delayed 0
@@ -251,8 +253,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
           }
           $iterm disconnect
           $iterm connect $source
-        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-          lappend next [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                   || [string match sg13g2_dlygate* $master]} {
+          lappend next [[$inst getFirstOutput] getNet]
         }
       }
     }
