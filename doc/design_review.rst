@@ -14,7 +14,9 @@ a reader who had no part in it (requirements, specification, interface and
 model notes only; nothing run). Its five cases (S1 to S5) were each turned
 into a run or model check and run on the design as it stood; S1 to S4 failed
 there and the design was fixed at the cause. Runs written for S3 found two
-more cases (S6, S7), and a probe of the surviving mutants two more (S8, S9).
+more cases (S6, S7), a probe of the surviving mutants two more (S8, S9), and
+a sweep of the transmit lock time, which moves the output timing against the
+inputs, two more (S10, S11).
 
 The last column names the bench run (``+test=NAME``), model, project check or
 sign-off check that covers the case. Misses stand in ``signoff/pending``.
@@ -270,7 +272,8 @@ Review of the three-row change
        later).
      - serious
      - Reads of one source are grouped by row, the lead row first.
-     - ``switching_shifted`` run (failed on 665278c at 59 cycles)
+     - ``switching`` run with ``+bring_up_reads=1`` (as the run
+       switching_shifted, failed on 665278c at 59 cycles)
    * - S7
      - Output 2 plays on while its fetch trails outputs 0 and 1 on source 0.
        A round of two writes {W0, W1} after a read of bank 0 takes W0 first
@@ -302,4 +305,25 @@ Review of the three-row change
      - Such a write waits one round, never two in a row.
      - ``switching`` run (failed at ROUND_MAX 58 with the copied command and
        without the rule)
-
+   * - S10
+     - Outputs 0 and 1 read source 0 in row 034, output 2 in row 027. Output
+       1 waits for room in one round, which reads 034 and then 027, and is
+       granted alone in the next, back in 034: W2 W0 W1 R R R in 59 cycles
+       at the pins (slots run with the transmit lock at 260 or 280 us).
+     - serious
+     - A read outside its source's lead row waits one round, never two in a
+       row, while a partner in the lead row waits only for room.
+     - ``slots_partner`` run (transmit lock 260 us; failed on d286cea at 59
+       cycles)
+   * - S11
+     - A six-burst round is followed by three rounds that grant nothing,
+       since no port is ready, and the next round's first write changes row
+       after the wait. Its six bursts stood 8 cycles apart (the last READ
+       40 cycles after the first WRITE), but ``ROUND_MAX`` read 58, up to
+       the next round's first WRITE (slots run with the transmit lock at 290
+       or 310 us).
+     - moderate
+     - A round that grants nothing leaves the six-burst round before it
+       unmeasured; the pins still judge its bursts if they lie back to back.
+     - ``slots`` run (transmit lock 290 us; failed on d286cea at
+       ``ROUND_MAX`` 58)

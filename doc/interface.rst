@@ -164,7 +164,8 @@ Address          Name        Acc   Reset          Fields
 0x000C-0x000E    FRAME_CNT   RO    0              per source: [15:0] complete frames, [31:16] rejected frames,
                                                   wrapping; a write clears
 0x000F           ROUND_MAX   RO    0              [15:0] longest round with six bursts, in memory cycles, refresh
-                                                  excluded; a write clears
+                                                  excluded, and a round followed by one that grants nothing;
+                                                  a write clears
 0x0010-0x001B    GEOM_625    RW    see below      geometry of the 625-line standard
 0x0020-0x002B    GEOM_525    RW    see below      geometry of the 525-line standard
 0x0100-          SLOT        RW    see plan       slot table entry k at 0x0100 + k, [3:0]

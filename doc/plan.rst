@@ -274,7 +274,7 @@ inserted at the next round boundary, before the round's bursts. The SDRAM
 allows 64 ms for 4096 rows, 15.625 us or 937 cycles between AUTO REFRESH
 commands. The longest wait from due to AUTO REFRESH is a round of 56 cycles
 and the refresh's precharge of all banks, 64 cycles in the round model, so the
-refresh may fall due at most 873 cycles after the last one. We take 840,
+refresh may fall due at most 873 cycles after the last one. The arbiter takes 840,
 leaving 33 cycles, and the bench fails any interval over 937 cycles.
 
 Writes go first, then reads. The bursts are ordered by these rules:
@@ -290,6 +290,16 @@ Writes go first, then reads. The bursts are ordered by these rules:
   row goes first: the row of its last read if a read of the round is in it,
   else the row of its lowest read port. So two reads in one row never stand
   apart, and a source changes row at most once between its reads.
+
+A read outside its source's lead row waits one round, never two in a row,
+while another output of that source, whose fetch is in the lead row, is
+named by the round but waits only for room in its buffer. Granted alone, it
+would end the round in its own row, and the partner's read, granted in the
+next round, would change row back: two row changes of one bank within six
+bursts. Held back, it joins the partner's read in the next round, behind it.
+The partner waits for room only while its buffer is ahead of its stream, so
+it is ready again within a round or two, and the read held back loses one
+round (1 us) of a buffer that holds 60 us.
 
 A round whose only write is to the bank of the previous round's last burst, a
 read in another row, would start with that row change, which counts against
@@ -330,7 +340,9 @@ Round boundaries are not visible at the pins, so the bench's figure
 ``round_cycles_max`` is taken from the arbiter's own measure. It is
 ``ROUND_MAX`` read at the end of the six-line window, the longest six-burst
 round since reset, plus the refresh share seen at the pins over the window.
-A round cut short by demand is not measured, so a writes-only round followed
+A round cut short by demand is not measured, nor a six-burst round followed
+by a round that grants nothing, since the cycles up to the next grant are
+then spent waiting for demand. So a writes-only round followed
 by a reads-only one is bounded by the ordering rule above and checked at the
 pins instead. At
 full rate most rounds of the window are cut short by demand into rounds of
@@ -346,7 +358,8 @@ comes at the first cycle that the SDRAM allows after the one before (8 cycles,
 11 from a read to a write, 12 or 13 when their bank changes row) and no
 refresh lies between them, the six bursts are a round, or a round of writes
 and the round of reads after it, with no idle cycle, and must span at most 56
-cycles. Six such bursts with fewer writes hold more than three reads, so they
+cycles, whether or not a round boundary lies among them (six such bursts may
+also be a round of five and a round of one read). Six such bursts with fewer writes hold more than three reads, so they
 span the reads of more than one round (a round reads once for each output),
 and are not judged.
 
@@ -987,7 +1000,7 @@ RTL freeze
 
 RTL freeze is declared on the RTL of commit 0c7652f. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Five have been made:
+its commit. Six have been made:
 
 =======  ===============================================  ==========================
 Commit   Change                                           Reason
@@ -1011,4 +1024,9 @@ d286cea  the command and mark take are copied at the      cases S8 and S9: runs 
          core edge between clk_mem edges; a lone write    commands a memory cycle
          to the last read's bank waits one round          early; the switching run
                                                           then fails at 58
+f92ce77  a read outside its source's lead row waits one   cases S10 and S11: the
+         round for a partner that waits for room; a       slots_partner run fails
+         round that grants nothing leaves the round       on d286cea at 59 cycles,
+         before it unmeasured                             the slots run at
+                                                          ROUND_MAX 58
 =======  ===============================================  ==========================

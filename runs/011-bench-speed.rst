@@ -1,5 +1,5 @@
 =====================================
-009: the bench's twelve runs, again
+011: the bench's twelve runs, again
 =====================================
 
 With the frame choice and round runs the bench had twelve runs, 35.2 s
@@ -86,7 +86,7 @@ On the RTL of 665278c with the new bench, as before:
     rounds        rounds: six back-to-back bursts from cycle 85490 take 60 cycles, over 56
     frame_choice  switch to a source that never locked: IRQ_STATUS 0x00001400 shows buffer overflow or underflow
 
-We swept the lock time from 215 us to 300 us. At 250 and 260 us the
+A sweep of the lock time from 215 us to 300 us followed. At 250 and 260 us the
 switching run passed on 665278c, so 270 us is the earliest lock that keeps
 that case.
 
@@ -105,3 +105,19 @@ behind outputs 0 and 1 on source 0. The committed alignment (270 us) does
 not reach it, nor did the old one (215 us). The arbiter still needs a fix
 and the bench a run at such an alignment, since the bench only finds it at
 these lock times.
+
+Outcome
+=======
+
+The fix is in f92ce77 (design review, cases S10 and S11). ``+tx_lock_ns``
+sets the lock time of a run, and design.json gives the slots run 290 us and
+a new run, slots_partner, 260 us; on the arbiter of d286cea they fail at
+``ROUND_MAX`` 58 and at 59 cycles at the pins. On f92ce77 the slots run
+passes at every lock time from 230 us to 330 us in steps of 10 us, and at
+215 us, with figures from 51.66 to 55.86 cycles. The bench stays at twelve
+runs, the most that the sign-off bench allows. On the machine of that
+session the twelve runs took 47 s in sign-off's bench check, which notes
+that over 40 s slows its gate-level and mutant checks; the same runs took
+20.93 s (eleven runs) on the machine of the session above. The repeat_drop
+run, unchanged between the two, took 5.23 s alone on the later machine
+against 3.11 s, so most of the rise is the machine's.
