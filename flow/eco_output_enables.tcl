@@ -38,19 +38,22 @@ foreach {iterm net} $detached {
   $iterm connect $net
 }
 
+# Pins under 0.15 ns count as thin: at 0.1 ns a scan enable pin passed
+# here and had 0.007 ns at sign-off (layout of f92ce77).
+set thin_hold 0.15
 read_sdc $::env(SHIFT_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $hold_spef
 read_spef -corner fast $hold_spef
 set thin_scan_pins {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.1] {
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $thin_hold] {
   set pin [get_property $path endpoint]
   if {![string match */SC? [get_full_name $pin]]} continue
   set setup [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
   lappend thin_scan_pins [lindex [sta::sta_to_db_pin $pin] 0] [get_property $path slack] [get_property $setup slack]
 }
 file delete $hold_spef
-puts "ECO: [expr {[llength $thin_scan_pins] / 3}] scan pins under 0.1 ns of shift hold at the fast corner"
+puts "ECO: [expr {[llength $thin_scan_pins] / 3}] scan pins under $thin_hold ns of shift hold at the fast corner"
 
 # DATA OUTPUT ENABLES
 # One register and gate per byte drive the enables of eight data pads
