@@ -1373,7 +1373,7 @@ module fsr_tb;
 
   // Output 1 joins source 0 out of reset (offset 1), output 2 joins source 1 from black (offset 2), lane 0
   // stays in receive reset while OFFSET_TWO[0] rises, and outputs 2 and 1 are switched to source 2 before it
-  // locks and while it holds one frame at offset 2
+  // locks, and outputs 1 and 0 while it holds one frame at offset 2
   task automatic run_frame_choice();
     // Source 0 repeats frame 3 in receive reset, source 1 runs at offset 2, source 2 holds one frame in
     // output frame 5 (-1 is black)
@@ -1424,9 +1424,9 @@ module fsr_tb;
     break_frame(0);
     rx_locked[0] = 1'b1;
 
-    // Output 1 to source 2 at the switch word of frame 5, and output 2 from black to source 1
+    // Outputs 0 and 1 to source 2 at the switch word of frame 5, and output 2 from black to source 1
     wait_until(output_frame_start(4) + 150000.0);
-    write_register(OUTPUT_SRC, 32'h0000_0120);
+    write_register(OUTPUT_SRC, 32'h0000_0122);
 
     wait_until(output_frame_start(6) + 10000.0);
     expect_no_underflow("switch to a source with one frame at offset 2");
@@ -1463,9 +1463,11 @@ module fsr_tb;
     expect_choice("switch to a source that never locked", 2, 4, 2, -1);
     expect_choice("switch to a source with one frame at offset 2", 1, 5, 1, -1);
     expect_choice("switch to a source with one frame at offset 2", 1, 6, 2, -1);
+    expect_choice("switch of output 0 to a source with one frame at offset 2", 0, 5, 0, -1);
+    expect_choice("switch of output 0 to a source with one frame at offset 2", 0, 6, 2, -1);
 
-    // OFFSET_TWO raised in receive reset
-    for (int k = 4; k <= 6; k++)
+    // OFFSET_TWO raised in receive reset; output 0 leaves source 0 after frame 5
+    for (int k = 4; k <= 5; k++)
       expect_choice("OFFSET_TWO[0] raised in receive reset", 0, k, 0, -1);
 
     check_choice_order(6);
