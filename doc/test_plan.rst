@@ -5,8 +5,8 @@ Test plan
 The chip testbench (``tb/fsr_tb.sv``) drives ``fsr_chip`` at its pins only.
 The PHY's behavioral model stands in for the macro, with a video generator on
 each receive lane and a capture of each transmit lane. An SDRAM model, an SPI
-host and three output checkers complete it. The bench has nine runs, each
-chosen by ``+test=NAME`` and listed in ``design.json``. A run passes when it
+host and three output checkers complete it. The bench has twelve runs, each
+chosen by ``+test=NAME`` with its plusargs as listed in ``design.json``. A run passes when it
 ends with ``BENCH PASS``.
 
 Checks in every run
@@ -32,46 +32,73 @@ output checkers        every line of each output against the source frame that i
 Runs
 ====
 
-The time is that of each run alone, one after another on the project
-machine, at commit 665278c. The nine runs took 30.4 s together.
+design.json lists twelve runs, the most that the sign-off bench takes. The
+time is that of each run alone, one after another, at commit 3f4c460, on a
+machine that also ran a layout and a sign-off (load average 4 to 5). The
+twelve runs took 37.4 s together; sign-off's bench check, on the same
+machine with less load, reported 47 s for its own runs of f92ce77, and notes
+that over 40 s slows its gate-level and mutant checks.
 
-================  ===========================================================================  ======
-Run               Set-up and checks                                                            Time
-================  ===========================================================================  ======
-``workload``      all six ports at full rate over a window of six lines: the slowest port's    2.3 s
-                  rate, ``ROUND_MAX`` with the refresh share, lines intact in the frame
-                  store, buffer flags, frame sequence
-``repeat_drop``   source 0 40% slow, source 1 9% fast, sources 1 and 2 at offset 2: repeats    5.5 s
-                  and drops fall only where the rates call for them
-``switching``     switches at the switch word, to black and back, three outputs on one         4.5 s
-                  source: one frame decision per source and output frame, ``ROUND_MAX``
-                  within 56 cycles
-``edh``           reference packets from the model, active and blanking errors counted per     2.1 s
-                  lane, the interrupt and its clear, packets with clear flags not compared
-``resets``        lane unlock, lane disable, transmit unlock, output disable, an aborted SPI   5.5 s
-                  transaction, a chip reset in mid-traffic with a transaction right after it
-``spi``           reset values, field masks, slot page decode, unused addresses, short and     1.8 s
-                  long transactions, ``SDRAM_READY`` interrupt, counter clears, second reset
-``short_frames``  one frame a line short and one a line long: both rejected and counted,       3.9 s
-                  the next frame written over them
-``slots``         one source on three outputs, a lane that stops, the table reordered,         4.8 s
-                  lengthened and cut until two buffers overflow, and recovery
-``test_mode``     PHY inputs held, transmit data low and scan inputs undriven in capture and   0.04 s
-                  shift, chain ends, and operation again after a reset
-================  ===========================================================================  ======
+================================  ===========================================================  ======
+Run                               Set-up and checks                                            Time
+================================  ===========================================================  ======
+``workload``                      all six ports at full rate over a window of six lines: the   1.8 s
+                                  slowest port's rate, ``ROUND_MAX`` with the refresh share,
+                                  lines intact in the frame store, buffer flags, frame
+                                  sequence
+``repeat_drop``                   source 0 40% slow, source 1 9% fast, sources 1 and 2 at      5.5 s
+                                  offset 2: repeats and drops fall only where the rates call
+                                  for them
+``switching +bring_up_reads=1``   switches at the switch word, to black and back, three        3.9 s
+                                  outputs on one source, the lanes started one SPI read
+                                  later: one frame decision per source and output frame,
+                                  ``ROUND_MAX`` within 56 cycles, reads grouped by row
+``edh``                           reference packets from the model, active and blanking        2.9 s
+                                  errors counted per lane, the interrupt and its clear,
+                                  packets with clear flags not compared
+``resets``                        lane unlock, lane disable, transmit unlock, output           5.0 s
+                                  disable, an aborted SPI transaction, a chip reset in
+                                  mid-traffic with a transaction right after it
+``spi``                           reset values, field masks, slot page decode, unused          1.7 s
+                                  addresses, short and long transactions, ``SDRAM_READY``
+                                  interrupt, counter clears, second reset
+``short_frames``                  one frame a line short and one a line long: both rejected    3.4 s
+                                  and counted, the next frame written over them
+``slots +tx_lock_ns=290000``      one source on three outputs with output 2 behind, a lane     3.5 s
+                                  that stops, the table reordered, lengthened and cut until
+                                  two buffers overflow, and recovery; at this alignment a
+                                  six-burst round is followed by rounds that grant nothing
+                                  (design review, S11)
+``slots_partner                   the slots run at another alignment, at which output 2        3.9 s
++tx_lock_ns=260000``              reads in another row than outputs 0 and 1 while output 1
+                                  waits for room (design review, S10)
+``rounds``                        a writes-only round followed by reads of one bank in         2.1 s
+                                  another row, on each source in turn (design review, S3)
+``test_mode``                     PHY inputs held, transmit data low and scan inputs           0.06 s
+                                  undriven in capture and shift, chain ends, and operation
+                                  again after a reset
+``frame_choice``                  joins at offsets 1 and 2, switches to a source that never    3.8 s
+                                  locked and to one with a single frame at offset 2 (outputs
+                                  0, 1 and 2), ``OFFSET_TWO`` raised in receive reset: each
+                                  output frame against the rule's frame (design review, S1,
+                                  S2, S4)
+================================  ===========================================================  ======
 
 Mutant survivors
 ================
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic, of which the bench must catch 26 and 14. The last full run caught
-exactly 26 and 14. None of its ten survivors could be given a test that
-kills it. Each is equivalent, changes nothing that a pin of the RTL shows, or
-needs two events to meet in one cycle, which no run can aim at.
-The reasons follow the table. For each one we ran all nine runs on the
-sign-off's mutated design with that mutant selected, and every run printed
-the same log as the unmutated design, apart from the simulator's wall time.
-Mutant 90 was also applied by hand to a copy of the RTL and traced.
+logic, of which the bench must catch 26 and 14. On the RTL and bench of
+f92ce77 it caught 24 and 14: the draw moved with the arbiter's changes, and
+two of its new mutants (30 and 31) survived. Survivor 30 then got a test: the
+``frame_choice`` run of 3f4c460 switches output 0 too onto a source that has
+no frame for it, and fails on a copy of the RTL with the mutant applied by
+hand (buffer underflow at the refused switch). The draw over all modules
+stays below its bar, and signoff/pending lists it. The release run's figures
+are in the README.
+
+Where an answer below says that no run shows a mutant, the mutant was not
+traced again on f92ce77 unless stated; the arguments rest on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -93,33 +120,41 @@ Mutant 90 was also applied by hand to a copy of the RTL and traced.
        playout buffer 2
      - test mode only (see `Test mode`_)
    * - 23
-     - ``calendar_arbiter.sv`` 432: ``!order_previous_valid_q`` stuck at 1 in
-       ``combination_fallback``
-     - equivalent (see `Round order fallback`_)
+     - ``calendar_arbiter.sv`` 445: ``!order_previous_valid_q`` stuck at 1 in
+       the first-burst term of a round without writes
+     - not caught; a missing test (see `First burst of a reads-only round`_)
+   * - 30
+     - ``calendar_arbiter.sv`` 1207: the engine's write for port 0 never
+       updates ``switch_refused_q[0]``
+     - caught by hand by ``frame_choice`` of 3f4c460 (see above)
+   * - 31
+     - ``decision_made_q[0][0]`` inverted where a parity event clears the
+       other parity's flags
+     - not caught; a missing test (see `Decision flags`_)
    * - 90
-     - ``calendar_arbiter.sv`` 717: ``slot_free`` stuck at 1 for
-       ``cmd_measure_q``
+     - ``calendar_arbiter.sv`` 906: the memory clock stage copies
+       ``cmd_measure_q`` in the wrong core cycle
      - no run of the RTL shows it (see `Round measure`_)
-   * - 91
+   * - 92
      - ``sdram_controller.sv`` 263: ``act_wait_q[b] != 3'd0`` stuck at 0 in
        ``banks_rested``
      - equivalent (see `Refresh after PRECHARGE ALL`_)
-   * - 93
+   * - 94
      - ``elastic_buffer.sv`` 107: ``rd_running_q`` of playout buffer 1 never
        reset
      - no pin shows it (see `Read side of a playout buffer`_)
-   * - 102
+   * - 99
+     - ``calendar_arbiter.sv`` 1088: ``parity_event`` stuck at 1 where the
+       engine clears the decision flags
+     - not caught; a missing test (see `Decision flags`_)
+   * - 103
      - ``sample_packer.sv`` 265: ``mark_pending && !buf_mark_busy`` stuck at 1
        for ``buf_mark`` of ingest port 1
      - no check can reach it (see `Late frame mark`_)
-   * - 106
+   * - 107
      - ``sram_2p_512x32.sv`` 22: ``scan_en`` stuck at 1 in the shift term of
        ingest buffer 2
      - test mode only (see `Test mode`_)
-   * - 109
-     - ``elastic_buffer.sv`` 297: ``mark_complete_q`` of ingest buffer 2 never
-       reset
-     - equivalent (see `Mark status`_)
 
 Port busy
 ---------
@@ -134,33 +169,53 @@ port. At every edge where the arbiter samples them, the OR of the two is
 unchanged. Nothing else reads ``port_busy[3]``, because the mark take reads
 only the write ports' bits.
 
-Round order fallback
---------------------
+First burst of a reads-only round
+---------------------------------
 
-The fallback order is taken only when no combination meets every rule. Its
-term is ``lead_allowed && (first_ok || last_ok)``. The mutated term lies in
-the branch for rounds without writes, where ``last_ok`` is always true, so
-the fallback equals ``lead_allowed`` with or without the mutant.
+In a round without writes, the first read should go to a bank other than that
+of the round before's last burst, where the round reads more than one source.
+The mutant drops that rule, so the lowest source with a read goes first. It
+costs a row change only where that read's row differs from the open row of
+that bank. The writes-only round before it ends on a bank that no output
+reads where its writes allow it (design review, S3), so the case needs three
+sources read and a writes-only round ending on a read bank, with that bank's
+next read in another row. The mutant, applied by hand to a copy of the RTL of
+3f4c460, passed workload, switching, rounds, repeat_drop, short_frames and
+slots at transmit lock times of 215, 250, 260 and 290 us. No run aims at
+the case; it is listed as a missing test.
+
+Decision flags
+--------------
+
+``decision_made_q[s][f]`` tells a port that asks for source s at parity f
+that another port has already decided it, so that both play one frame. Both
+mutants change when the flag is cleared: 99 clears the next parity's flags
+in every idle cycle of the engine, and 31 inverts source 0's flag of parity 0
+at each parity event that clears parity 1. Where the flag is lost, the second
+port decides again, which gives the same frame unless a complete mark falls
+between the two decisions. Where 31 sets the flag falsely, a port switched
+onto source 0 within a frame of parity 0, with no port deciding source 0 for
+that parity, reuses the decision of two frames before; that shows only once
+source 0 has moved on by a frame. No run switches a port onto an otherwise
+unused source 0 in such a frame, nor aims a complete mark between two
+decisions of one closing line. Both are listed as missing tests.
 
 Round measure
 -------------
 
-The mutant lets the arbiter rewrite ``cmd_measure_q`` while it waits for
-``cmd_ready``, which clears the flag of the first command of a round while
-that command waits in the arbiter's command register. In the RTL simulation
-the command has already been queued by then. The controller's clock comes
-from the divider register, so its registers load in the same time step as
-the arbiter's, after them, and take a command in the cycle in which the
-arbiter loads it. The arbiter sees ``cmd_ready`` fall only afterwards. A
-trace of the ``workload`` run on a hand-mutated copy shows it for the first
-command of a measured round::
-
-    controller takes first command, measure 1 at 600585543 ps
-    mutant drops measure at 600602211 ps
-    round measured, 51 cycles at 600827229 ps
-
-Every run measured the same rounds, and printed the same log, with and
-without the mutant.
+The memory clock stage copies the arbiter's command and its measure flag at
+the core edge between two clk_mem edges (design review, S8). The mutant
+copies ``cmd_measure_q`` at the other core edge, the one at which clk_mem
+rises and at which the arbiter sets ``cmd_measure_q``. There the copy takes
+the value from before that edge, and takes the new one only at the next
+clk_mem edge. In a zero-delay simulation clk_mem rises after every core
+register has taken its new value, so the controller then loads the new
+copy, as it does in the unmutated design one core cycle after the copy. The
+controller therefore sees the same flag with the same command in every run,
+and ``ROUND_MAX`` is the same. In the layout the controller would take the
+stale copy; a simulation with clk_mem's edge before the core registers'
+updates (the scratch bench of run record 010) would show it. The mutant was
+not traced on f92ce77.
 
 Refresh after PRECHARGE ALL
 ---------------------------
@@ -216,7 +271,7 @@ Test mode
 ---------
 
 In test mode every register clock is ``clk_core`` and the data pads carry
-scan data, whose chain ends the RTL ties low. Mutants 16, 18 and 106 change
+scan data, whose chain ends the RTL ties low. Mutants 16, 18 and 107 change
 only test mode: the clock edge of lane 0's registers, or the SRAM enables of
 one buffer in scan shift or capture. What they change stays in registers and
 SRAM words of the lanes and buffers. In test mode the SDRAM is out of use
@@ -229,15 +284,15 @@ through stitched scan chains, which the RTL does not have.
 Mutant check
 ------------
 
-The sign-off mutant check on the bench and RTL of commit 665278c, with three
-jobs, took 884 s and drew the same mutants as the last full run.
+The sign-off mutant check on the bench and RTL of commit f92ce77, with six
+jobs, took 671 s (coverage 158 s before it).
 
 =============================  ========  ======  ========
 Draw                           Mutants   Caught  Required
 =============================  ========  ======  ========
-all modules                    30        26      26
+all modules                    30        24      26
 control logic                  20        14      14
 =============================  ========  ======  ========
 
-Its survivors are the ten in the table above. Two more mutants of the draw
-over all modules were replaced as proved equivalent.
+Its survivors are the twelve in the table above. Two more mutants of the
+draw over all modules were replaced as proved equivalent.
