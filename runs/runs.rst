@@ -35,6 +35,9 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 14   448a3a7  full sign-off   +0.464     0.0         +0.038    56        0    713,547      005-full-signoff.rst
 15   47e9631  full sign-off   +0.260     0.0         +0.036    42        0    715,677      006-three-rows.rst
 16   4a3a7af  full sign-off   +0.260     0.0         +0.036    42        0    715,677      007-bench-time.rst
+17   e7e1ae1  slack only      +0.537     0.0         -0.086                                010-clock-stage-and-partner-rows.rst
+18   20a8c7f  slack only      +0.384     0.0         +0.007    47        0    725,105      010-clock-stage-and-partner-rows.rst
+19   f6cacf5  ECO, slack      +0.381     0.0         +0.026    47        0    725,105      010-clock-stage-and-partner-rows.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -54,3 +57,11 @@ one source in three rows, made and signed off by ``make signoff`` on commit
 
 Run 16 is the same layout, signed off with the bench's faster models on
 commit 4a3a7af; no stage of the layout was redone.
+
+From run 17 on, WNS and Hold are sign-off's ``setup_slack_ns`` and
+``hold_slack_ns``, the worst over modes and corners; the hold of runs 17 to
+19 is shift hold at the fast corner (functional hold at the fast corner was
++0.202 ns in run 19). Runs 17 and 18 were built from an empty build folder by
+``make gds`` and judged by ``--only slack``; run 17's overflow and cell area
+were not kept. Run 19 is the ECO stage of its commit on the routed database
+of run 18.
