@@ -89,8 +89,8 @@ read data into capture        2.426   4.650     5.745   6.605   5.000     4.267
 ============================  ======  ========  ======  ======  ========  ======
 
 The hold figures of the write data row hold for the data and the enables
-together. The margins are from sign-off's timing tables. A timing session of
-our own on run 16's netlist and parasitics with the functional constraints
+together. The margins are from sign-off's timing tables. A separate timing
+session on run 16's netlist and parasitics with the functional constraints
 gave the same worst paths to the picosecond, and the breakdown above comes
 from it.
 
@@ -386,14 +386,14 @@ Hand-off views
 
 ``make handoff`` writes the views of the final layout into ``build/handoff``
 from that layout and committed files only. It rebuilds no stage of the
-layout. The figures below are from our run on the layout of run 15 (commit
+layout. The figures below are from a run of it on the layout of run 15 (commit
 47e9631), which took 3 min 10 s with four threads from empty hand-off
 folders.
 
 ============================================  ==========================================================
 File                                          Content
 ============================================  ==========================================================
-``fsr_chip.gds``                              the merged layout with the kit's seal ring and our fill,
+``fsr_chip.gds``                              the merged layout with the kit's seal ring and the project's fill,
                                               as ``make gds`` leaves it
 ``fsr_chip.v``, ``fsr_chip_pg.v``             final netlist without and with supply pins
 ``fsr_chip.def``                              final DEF
@@ -435,8 +435,8 @@ Functional timing models
 
 The router's model writer gives ``sdram_clk`` no arc and relates the read
 capture on the falling edge of clk_mem to the falling edge of ``clk_core``,
-which never clocks it. We measure both on the flat design in the model's
-session and write them into the model in place of the writer's:
+which never clocks it. Both are measured on the flat design in the model's
+session and written into the model in place of the writer's:
 
 - ``clk_core`` to ``sdram_clk``, a ``rising_edge`` arc with both output
   edges, since each edge of ``sdram_clk`` follows a rising edge of
@@ -465,8 +465,8 @@ data transition. A negative setup lets the data settle after the edge.
 
 Read data is captured on the falling edge of clk_mem, which is the rising
 edge of ``clk_core`` at which ``sdram_clk`` rises. The phase of clk_mem
-after reset follows from the divider and the core reset synchronizer. We
-count the rising edges of ``clk_core`` from the first one at which the
+after reset follows from the divider and the core reset synchronizer,
+counting the rising edges of ``clk_core`` from the first one at which the
 synchronizer samples ``rst_n`` high:
 
 - In reset and up to edge 2, clk_mem is low and ``sdram_clk`` is high.
@@ -525,7 +525,7 @@ tables up to 10 pF, and so has the model's arc through it, while the
 board's 10 pF and the pad's own pin lie beyond both. Every arc that does
 not pass a data pad's output agrees within 0.05 ns.
 
-We saw the check fail on two bad models at the slow corner. The model as
+The check was seen to fail on two bad models at the slow corner. The model as
 the writer leaves it fails 352 of 362 arcs: the SDRAM outputs are up to
 9.15 ns off because the forwarded clock has no latency, and the read checks
 are 4.9 ns off with a capture phase of 4.167 ns against 0. A model whose

@@ -578,11 +578,11 @@ Metal2, and Metal1 to Metal4 are blocked over the whole macro. The two ports
 belong to different units. Port A of an ingest buffer is written by ingest
 port i on clk_rx i, and port B is read by the SDRAM controller on clk_mem. A
 playout buffer is written on port A by the controller and read on port B by
-its playout port on clk_tx. In front of every buffer's pins we therefore
-need the same mix of logic: the controller's core side and the arbiter on
+its playout port on clk_tx. In front of every buffer's pins the layout therefore
+needs the same mix of logic: the controller's core side and the arbiter on
 clk_mem, and one port.
 
-We face both rows onto one band between them. The ingest row stands upright
+Both rows face one band between them. The ingest row stands upright
 with its pins south, and the playout row is mirrored about the x axis so that
 its pins face north. All twelve buffer ports and the clk_mem logic that
 serves them then lie in one band of 532 um, and no buffer pin faces the PHY
@@ -630,7 +630,7 @@ registers of ingest ports 1 and 2 north of the ingest row, into the band under
 the PHY and beside it. About half of the registers of playout ports 0 and 1
 lie south of the playout row, and most of the rest in the channels beside it.
 Their buffer data then crosses the rows through the channels. Timing closes
-with it in run 16, so we leave the placer free there.
+with it in run 16, so the placer is left free there.
 
 The rows are placed by ``flow/macros.tcl``, which finds the buffers by their
 instance names, centres each row on the core and snaps it to the site grid.
@@ -666,11 +666,11 @@ Metal2 and 85% of Metal4 (``flow/fastroute.tcl``), about 250 nets in all, so
 the routing of a whole row would fit in under 40 um. The width is set by what
 else a channel and the row's ends must hold. The rows leave 1,099 um of the
 core's width. Each end needs the 100 um I/O band of the west or east edge and
-the 40 um macro halo. We give the ends 189.6 um and the two channels 360 um
+the 40 um macro halo. The ends get 189.6 um and the two channels 360 um
 each (``BUFFER_CHANNEL``), which holds the 40 um halo on both sides, where no
 rows are made, and 280 um of rows for the ports' cells.
 
-We counted the nets that cross each row in run 15, as the distinct nets with
+The nets that cross each row in run 15 were counted as the distinct nets with
 a Metal2 or Metal4 wire across the row's middle line in the final DEF:
 
 ==========================  ==========  =========  =========  ==========
@@ -786,13 +786,13 @@ in each rail. All six core supply pads stand in the north half of the die
 (west edge top, north edge west of the PHY pads, east edge top), because the
 south edge is full with the data pads and their I/O supplies. In run 16 the
 drop solver fed VDD with 11.1 mA from the west pad, 9.3 mA from the east pad
-and 0.9 mA from the north pad. We summed these from its current table at the
-edges of each bond pad.
+and 0.9 mA from the north pad, summed from its current table at the edges
+of each bond pad.
 
 Sizing
 ------
 
-We size from the cell outward:
+The grid is sized from the cell outward:
 
 - Rails. A rail has a via stack to each TopMetal1 strap of its net, so no
   point of it is more than 50 um from a tap. The largest rail current of run
@@ -837,7 +837,7 @@ After the grid is built, ``flow/pdn_finish.tcl`` cuts every VDD and VSS shape
 back from a zone reaching from 40 um around the PHY to the die's north edge.
 Rails, straps and the ring keep their parts outside the zone, and vias and
 via patches in it go whole. The ring is therefore open across the PHY's north
-side, and the straps below the PHY end 40 um from it. We cut after building,
+side, and the straps below the PHY end 40 um from it. The cut comes after building,
 because straps stopped by an obstruction overran it and left rails at its
 edge without vias. The cells east and west of the PHY are fed by the
 TopMetal2 straps below the keep-out and by the ring's ends. The script then

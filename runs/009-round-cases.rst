@@ -2,7 +2,7 @@
 009: bench runs for the round budget
 =====================================
 
-We ran three bench cases against the 56-cycle round on the RTL of 665278c,
+Three bench cases ran against the 56-cycle round on the RTL of 665278c,
 with the bench of e7694fe. Every case is a committed run, and all three fail
 on this RTL. The other nine runs pass.
 
