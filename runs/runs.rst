@@ -38,6 +38,7 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 17   e7e1ae1  slack only      +0.537     0.0         -0.086                                010-clock-stage-and-partner-rows.rst
 18   20a8c7f  slack only      +0.384     0.0         +0.007    47        0    725,105      010-clock-stage-and-partner-rows.rst
 19   f6cacf5  ECO, slack      +0.381     0.0         +0.026    47        0    725,105      010-clock-stage-and-partner-rows.rst
+20   0d5166b  full sign-off   +0.381     0.0         +0.026    47        0    725,105      012-release-run.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -65,3 +66,6 @@ From run 17 on, WNS and Hold are sign-off's ``setup_slack_ns`` and
 ``make gds`` and judged by ``--only slack``; run 17's overflow and cell area
 were not kept. Run 19 is the ECO stage of its commit on the routed database
 of run 18.
+
+Run 20 is the release run: ``make signoff`` from a clean clone of 0d5166b
+with an empty build folder, whose layout equals run 19's.
