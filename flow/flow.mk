@@ -12,6 +12,8 @@ include tools/flow-tools.mk
 # synthesis targets are marked as made (-o) and never run. The platform
 # holds every repair to cells of the same footprint. That is lifted here,
 # on the command line, because the platform's value overrides the design's.
+# The flow scripts' folder, where the machine's environment does not give it.
+FLOW_HOME ?= /opt/orfs/flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
