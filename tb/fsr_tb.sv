@@ -1470,7 +1470,32 @@ module fsr_tb;
     for (int k = 4; k <= 5; k++)
       expect_choice("OFFSET_TWO[0] raised in receive reset", 0, k, 0, -1);
 
-    check_choice_order(6);
+    // Switches onto a source that no output plays. From frame 6 no output reads source 0, whose lane runs
+    // on, so the decisions kept for its two output frame parities grow older. Output 2 switches onto it at
+    // the switch word of frame 7, back to source 1 at that of frame 8, and onto it again at that of frame
+    // 10, so that one switch falls in a frame of each parity. Each must take the rule's frame at the switch
+    // word, never a decision kept from an earlier frame.
+    wait_until(output_frame_start(6) + 150000.0);
+    write_register(OUTPUT_SRC, 32'h0000_0022);
+    wait_until(output_frame_start(7) + 150000.0);
+    write_register(OUTPUT_SRC, 32'h0000_0122);
+    wait_until(output_frame_start(9) + 150000.0);
+    write_register(OUTPUT_SRC, 32'h0000_0022);
+
+    // Frame 11 is judged on its first active line
+    wait_until(output_frame_start(11) + 2.2 * LINE_NS);
+    show_frames(2);
+    expect_choice("switch onto source 0, which no output plays", 2, 7, 1, 0);
+    expect_choice("switch back to source 1", 2, 8, 0, 1);
+    expect_choice("source 1 after the switch back", 2, 9, 1, -1);
+    expect_choice("switch onto source 0, which no output plays", 2, 10, 1, 0);
+    expect_choice("source 0 after the second switch", 2, 11, 0, -1);
+    for (int k = 7; k <= 11; k++) begin
+      expect_choice("outputs 0 and 1 stay on source 2", 0, k, 2, -1);
+      expect_choice("outputs 0 and 1 stay on source 2", 1, k, 2, -1);
+    end
+
+    check_choice_order(11);
     check_buffers(0);
   endtask
 
