@@ -116,10 +116,21 @@ check-reset:
 	@test ! -f $(RESET_DIR)/failed
 
 # BENCH FIGURES
-CHECK_BENCH_LOGS = $(wildcard $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS))))
+# The logs of the sign-off run's bench where it has run (make signoff runs the
+# checks after it), else those of make sim. With neither, the check runs the
+# bench first, so that it never reads a missing log as a pass.
+SIGNOFF_BENCH_LOGS = $(wildcard $(BUILD)/signoff/fsr_chip/bench/run.test=*.log)
+SIM_BENCH_LOGS = $(wildcard $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS))))
+CHECK_BENCH_LOGS = $(or $(SIGNOFF_BENCH_LOGS),$(SIM_BENCH_LOGS))
 
 check-figures:
-	@python3 $(CHECK_SCRIPTS)/check_figures.py $(or $(CHECK_BENCH_LOGS),$(BENCH_DIR)/workload.log)
+	@logs="$(CHECK_BENCH_LOGS)"; \
+	if [ -z "$$logs" ]; then \
+	  echo "no bench logs: running the bench"; $(MAKE) --no-print-directory sim >/dev/null; \
+	  logs="$(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))"; \
+	fi; \
+	echo "bench logs read: $$(echo $$logs | wc -w), $$(dirname $$(echo $$logs | cut -d' ' -f1))"; \
+	python3 $(CHECK_SCRIPTS)/check_figures.py $$logs
 
 # PLANTED FAULTS
 # Build steps of faults that sign-off plants in a copy of the project
