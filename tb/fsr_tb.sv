@@ -1470,32 +1470,34 @@ module fsr_tb;
     for (int k = 4; k <= 5; k++)
       expect_choice("OFFSET_TWO[0] raised in receive reset", 0, k, 0, -1);
 
-    // Switches onto a source that no output plays. From frame 6 no output reads source 0, whose lane runs
-    // on, so the decisions kept for its two output frame parities grow older. Output 2 switches onto it at
-    // the switch word of frame 7, back to source 1 at that of frame 8, and onto it again at that of frame
-    // 10, so that one switch falls in a frame of each parity. Each must take the rule's frame at the switch
-    // word, never a decision kept from an earlier frame.
-    wait_until(output_frame_start(6) + 150000.0);
-    write_register(OUTPUT_SRC, 32'h0000_0022);
-    wait_until(output_frame_start(7) + 150000.0);
-    write_register(OUTPUT_SRC, 32'h0000_0122);
-    wait_until(output_frame_start(9) + 150000.0);
-    write_register(OUTPUT_SRC, 32'h0000_0022);
+    // Switches onto a source that no output plays. A switch takes its frame after the output frame has
+    // started, where the decisions kept for that frame's parity may be older than the frame: each must take
+    // the rule's frame at the switch word. Source 0 is left at frame 6 and source 2 at frame 7, and each is
+    // switched onto while unused in two frames, one of each parity: source 0 in frames 7 and 10, source 2
+    // in frames 8 and 11.
+    begin
+      int second [7:12][3];
+      int first [7:12][3];
+      logic [31:0] routes [6:10] = '{32'h0000_0011, 32'h0000_0121, 32'h0000_0111, 32'h0000_0011, 32'h0000_0021};
+      // Sources of outputs 0, 1 and 2 from the frame start and from the switch point (-1: no switch)
+      first = '{'{2, 2, 1}, '{1, 1, 0}, '{1, 2, 1}, '{1, 1, 1}, '{1, 1, 0}, '{1, 2, 0}};
+      second = '{'{1, 1, 0}, '{-1, 2, 1}, '{-1, 1, -1}, '{-1, -1, 0}, '{-1, 2, -1}, '{-1, -1, -1}};
+      for (int k = 6; k <= 10; k++) begin
+        wait_until(output_frame_start(k) + 150000.0);
+        write_register(OUTPUT_SRC, routes[k]);
+      end
 
-    // Frame 11 is judged on its first active line
-    wait_until(output_frame_start(11) + 2.2 * LINE_NS);
-    show_frames(2);
-    expect_choice("switch onto source 0, which no output plays", 2, 7, 1, 0);
-    expect_choice("switch back to source 1", 2, 8, 0, 1);
-    expect_choice("source 1 after the switch back", 2, 9, 1, -1);
-    expect_choice("switch onto source 0, which no output plays", 2, 10, 1, 0);
-    expect_choice("source 0 after the second switch", 2, 11, 0, -1);
-    for (int k = 7; k <= 11; k++) begin
-      expect_choice("outputs 0 and 1 stay on source 2", 0, k, 2, -1);
-      expect_choice("outputs 0 and 1 stay on source 2", 1, k, 2, -1);
+      // Frame 12 is judged on its first active line
+      wait_until(output_frame_start(12) + 2.2 * LINE_NS);
+      for (int j = 0; j < 3; j++)
+        show_frames(j);
+      for (int k = 7; k <= 12; k++)
+        for (int j = 0; j < 3; j++)
+          expect_choice(second[k][j] == 0 || second[k][j] == 2 ? "switch onto a source that no output plays" : "switches among played sources",
+                        j, k, first[k][j], second[k][j]);
     end
 
-    check_choice_order(11);
+    check_choice_order(12);
     check_buffers(0);
   endtask
 
