@@ -37,7 +37,11 @@ time is that of each run alone, one after another, at commit 3f4c460, on a
 machine that also ran a layout and a sign-off (load average 4 to 5). The
 twelve runs took 37.4 s together; sign-off's bench check, on the same
 machine with less load, reported 47 s for its own runs of f92ce77, and notes
-that over 40 s slows its gate-level and mutant checks.
+that over 40 s slows its gate-level and mutant checks. On the machine of the
+release run (15 cores), with frames 7 to 12 added to ``frame_choice``, the
+runs of sign-off's bench check simulated for 26.1 s together (`Mutant
+check`_); the time in the ``frame_choice`` row's brackets is that run alone
+on that machine.
 
 ================================  ===========================================================  ======
 Run                               Set-up and checks                                            Time
@@ -79,9 +83,10 @@ Run                               Set-up and checks                             
                                   again after a reset
 ``frame_choice``                  joins at offsets 1 and 2, switches to a source that never    3.8 s
                                   locked and to one with a single frame at offset 2 (outputs
-                                  0, 1 and 2), ``OFFSET_TWO`` raised in receive reset: each
-                                  output frame against the rule's frame (design review, S1,
-                                  S2, S4)
+                                  0, 1 and 2), ``OFFSET_TWO`` raised in receive reset, then    (3.6 s
+                                  switches onto sources 0 and 2 while no output plays them,    with
+                                  in frames of both parities: each output frame against the    frames
+                                  rule's frame (design review, S1, S2, S4)                     7-12)
 ================================  ===========================================================  ======
 
 Mutant survivors
@@ -93,9 +98,10 @@ f92ce77 it caught 24 and 14: the draw moved with the arbiter's changes, and
 two of its new mutants (30 and 31) survived. Survivor 30 then got a test: the
 ``frame_choice`` run of 3f4c460 switches output 0 too onto a source that has
 no frame for it, and fails on a copy of the RTL with the mutant applied by
-hand (buffer underflow at the refused switch). The draw over all modules
-stays below its bar, and signoff/pending lists it. The release run's figures
-are in the README.
+hand (buffer underflow at the refused switch). Survivor 31 got one next (see
+`Decision flags`_): ``frame_choice`` now switches outputs onto sources that
+no output plays, in frames of both parities, and the sign-off mutant check on
+the bench of that commit catches 26 of 30 and 14 of 20 (`Mutant check`_).
 
 Where an answer below says that no run shows a mutant, the mutant was not
 traced again on f92ce77 unless stated; the arguments rest on the RTL.
@@ -128,9 +134,10 @@ traced again on f92ce77 unless stated; the arguments rest on the RTL.
        updates ``switch_refused_q[0]``
      - caught by hand by ``frame_choice`` of 3f4c460 (see above)
    * - 31
-     - ``decision_made_q[0][0]`` inverted where a parity event clears the
-       other parity's flags
-     - not caught; a missing test (see `Decision flags`_)
+     - ``decision_made_q[0]`` of the netlist that the check reads (source 2
+       of the RTL), its parity 1 flag inverted where a parity event clears
+       the other parity's flags
+     - caught by ``frame_choice`` (see `Decision flags`_)
    * - 90
      - ``calendar_arbiter.sv`` 906: the memory clock stage copies
        ``cmd_measure_q`` in the wrong core cycle
@@ -189,16 +196,33 @@ Decision flags
 
 ``decision_made_q[s][f]`` tells a port that asks for source s at parity f
 that another port has already decided it, so that both play one frame. Both
-mutants change when the flag is cleared: 99 clears the next parity's flags
-in every idle cycle of the engine, and 31 inverts source 0's flag of parity 0
-at each parity event that clears parity 1. Where the flag is lost, the second
-port decides again, which gives the same frame unless a complete mark falls
-between the two decisions. Where 31 sets the flag falsely, a port switched
-onto source 0 within a frame of parity 0, with no port deciding source 0 for
-that parity, reuses the decision of two frames before; that shows only once
-source 0 has moved on by a frame. No run switches a port onto an otherwise
-unused source 0 in such a frame, nor aims a complete mark between two
-decisions of one closing line. Both are listed as missing tests.
+mutants change when the flag is cleared. 99 clears the next parity's flags
+in every idle cycle of the engine. 31 inverts one source's parity 1 flag at
+each parity event that clears parity 0. The check names it
+``decision_made_q[0]``, bit 0 of 2: in the netlist that it reads, that is
+the flag of RTL source 2 at parity 1, found by printing the netlist's flag
+registers against the engine's decisions in a debug copy of the bench (not
+committed). A first test, written for source 0, did not catch it.
+
+Where 31 sets the flag falsely, a port that switches onto source 2 in a
+frame of parity 1 that no port plays from source 2 reuses the decision kept
+from two frames before. A switch takes its frame after the output frame has
+started: the fetch reaches the switch word about 14 us after the frame start
+in the bench's geometry, after the engine has seen the new parity. The
+``frame_choice`` run therefore leaves source 0 at frame 6 and source 2 at
+frame 7, and switches onto each while unused in two frames, one of each
+parity (source 0 in frames 7 and 10, source 2 in frames 8 and 11), checking
+the frame each switch takes against the rule at the switch word. The draw's
+mutant 31 fails it at frame 8 (output 1 shows source 2 frame 1 from the
+switch point, where the rule gives frame 3). The same run failed on copies of
+the RTL with source 0's flag of either parity inverted by hand.
+
+Where the flag is lost, as under 99, the second port decides again, which
+gives the same frame unless a complete mark falls between the two decisions.
+The end-of-frame decisions of the outputs on one source came within 100 ns
+of each other in the run traced, and no run aims a complete mark between
+them. 99 is listed as a missing test; the control draw is at its bar
+without it.
 
 Round measure
 -------------
@@ -284,15 +308,19 @@ through stitched scan chains, which the RTL does not have.
 Mutant check
 ------------
 
-The sign-off mutant check on the bench and RTL of commit f92ce77, with six
-jobs, took 671 s (coverage 158 s before it).
+The sign-off mutant check (``signoff run --only bench,coverage,mutants``,
+eight jobs) on the bench of the commit that added the switches onto unused
+sources, with the RTL of f92ce77 unchanged, took 377 s (coverage 93 s before
+it); its runs together simulated for 26.1 s on this machine.
 
 =============================  ========  ======  ========
 Draw                           Mutants   Caught  Required
 =============================  ========  ======  ========
-all modules                    30        24      26
+all modules                    30        26      26
 control logic                  20        14      14
 =============================  ========  ======  ========
 
-Its survivors are the twelve in the table above. Two more mutants of the
-draw over all modules were replaced as proved equivalent.
+Its survivors are the ten in the table above other than 30 and 31. Two more
+mutants of the draw over all modules were replaced as proved equivalent.
+Both draws stand at their bars, so one further survivor in either fails the
+check.
