@@ -553,7 +553,13 @@ The floorplan is laid out by script on the core that the pad ring leaves,
 corner, which lies at (345.12, 347.76) on the die. Measured figures are from
 the layout of run 15 (commit 47e9631, ``runs/006-three-rows.rst``) and its
 sign-off in run 16 (``runs/007-bench-time.rst``), rows 15 and 16 of
-``runs/runs.rst``. The placed picture is ``doc/layout.png``.
+``runs/runs.rst``. The release layout of 1.0 (run 21,
+``runs/013-release-1.0.rst``) keeps this floorplan, grid, pad ring and
+routing set-up; its RTL adds the arbiter's partner-row rule (f92ce77) and its
+ECO stage the scan data delays of f6cacf5, so its cell counts, clock trees
+and slacks differ from the figures of runs 15 and 16 given below. Run 21's
+own figures (cell area, slacks, IR drop, current, power) are in its record
+and in the README. The placed picture, ``doc/layout.png``, is run 21's.
 
 ======================================  =========================  ======================  ==================
 Block                                   x                          y                       Orientation

@@ -73,8 +73,8 @@ Run                               Set-up and checks                             
                                   two buffers overflow, and recovery; at this alignment a
                                   six-burst round is followed by rounds that grant nothing
                                   (design review, S11)
-``slots_partner                   the slots run at another alignment, at which output 2        3.9 s
-+tx_lock_ns=260000``              reads in another row than outputs 0 and 1 while output 1
+``slots_partner``                 the slots run at another alignment, at which output 2        3.9 s
+``+tx_lock_ns=260000``            reads in another row than outputs 0 and 1 while output 1
                                   waits for room (design review, S10)
 ``rounds``                        a writes-only round followed by reads of one bank in         2.1 s
                                   another row, on each source in turn (design review, S3)

@@ -39,6 +39,7 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 18   20a8c7f  slack only      +0.384     0.0         +0.007    47        0    725,105      010-clock-stage-and-partner-rows.rst
 19   f6cacf5  ECO, slack      +0.381     0.0         +0.026    47        0    725,105      010-clock-stage-and-partner-rows.rst
 20   0d5166b  full sign-off   +0.381     0.0         +0.026    47        0    725,105      012-release-run.rst
+21   fde6ccc  full sign-off   +0.381     0.0         +0.026    47        0    725,105      013-release-1.0.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -60,12 +61,22 @@ Run 16 is the same layout, signed off with the bench's faster models on
 commit 4a3a7af; no stage of the layout was redone.
 
 From run 17 on, WNS and Hold are sign-off's ``setup_slack_ns`` and
-``hold_slack_ns``, the worst over modes and corners; the hold of runs 17 to
-19 is shift hold at the fast corner (functional hold at the fast corner was
-+0.202 ns in run 19). Runs 17 and 18 were built from an empty build folder by
+``hold_slack_ns``, the worst over modes and corners. From run 19 on, the
+worst hold is at the fast corner in both modes, at ``A_DIN[14]`` of ingest
+buffer 0's SRAM (+0.026 ns in shift mode, +0.026 ns functional, read from
+sign-off's timing facts in run 21). The +0.202 ns given for run 19's
+functional hold at the fast corner was the first path of the hold report,
+which holds register endpoints only and leaves out the SRAMs' pin checks;
+it is not the functional worst. Runs 17 and 18 were built from an empty build folder by
 ``make gds`` and judged by ``--only slack``; run 17's overflow and cell area
 were not kept. Run 19 is the ECO stage of its commit on the routed database
 of run 18.
 
 Run 20 is the release run: ``make signoff`` from a clean clone of 0d5166b
 with an empty build folder, whose layout equals run 19's.
+
+Run 21 is the release run of 1.0: ``make signoff`` from a clean clone of
+fde6ccc with an empty build folder, on another machine (15 cores). The RTL
+and every layout input are those of run 20; the 15 figures that
+``runs/signoff.csv`` records equal run 20's,
+and its layout picture is the same file byte for byte.
