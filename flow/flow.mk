@@ -13,7 +13,10 @@ include tools/flow-tools.mk
 # holds every repair to cells of the same footprint. That is lifted here,
 # on the command line, because the platform's value overrides the design's.
 # The flow scripts' folder, where the machine's environment does not give it.
+# It is exported, since the design's configuration, which the flow's own
+# Makefile reads before it sets the folder, names the platform's views by it.
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
