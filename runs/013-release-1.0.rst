@@ -93,4 +93,17 @@ the rest.
 Release bars
 ============
 
-RELEASE_BARS_RESULT
+``signoff run signoff/fsr_chip.toml --release -j 6`` ran after it on the
+same build, with an output folder of its own, while other work shared the
+machine (its longest check, rtl, ended 2,482 s in; faults took 69 s more).
+Verdict::
+
+    SIGNOFF FAIL fsr_chip (not signed off): 31 passed; failed: electrical; not applicable: frozen, levels
+
+At a release nothing may stay open, so the pending row of the data pads'
+load counts as a failure: the same three capacitance items (10.39, 10.37 and
+10.36 pF against 10 pF) and their shift-mode twins. Every other check
+passed, ``record`` too (17 of 17 items, against the figures that the release
+run had written to ``runs/signoff.csv``). It notes that the kit's extra DRC
+rules were not run, as for any release of over 10,000 cells; they passed on
+this layout in run 19 (run record 012).
