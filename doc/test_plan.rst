@@ -128,7 +128,7 @@ traced again on f92ce77 unless stated; the arguments rest on the RTL.
    * - 23
      - ``calendar_arbiter.sv`` 445: ``!order_previous_valid_q`` stuck at 1 in
        the first-burst term of a round without writes
-     - not caught; a missing test (see `First burst of a reads-only round`_)
+     - equivalent (see `First burst of a reads-only round`_)
    * - 30
      - ``calendar_arbiter.sv`` 1207: the engine's write for port 0 never
        updates ``switch_refused_q[0]``
@@ -181,15 +181,21 @@ First burst of a reads-only round
 
 In a round without writes, the first read should go to a bank other than that
 of the round before's last burst, where the round reads more than one source.
-The mutant drops that rule, so the lowest source with a read goes first. It
-costs a row change only where that read's row differs from the open row of
-that bank. The writes-only round before it ends on a bank that no output
-reads where its writes allow it (design review, S3), so the case needs three
-sources read and a writes-only round ending on a read bank, with that bank's
-next read in another row. The mutant, applied by hand to a copy of the RTL of
-3f4c460, passed workload, switching, rounds, repeat_drop, short_frames and
-slots at transmit lock times of 215, 250, 260 and 290 us. No run aims at
-the case; it is listed as a missing test.
+The mutant changes that term only in ``combination_fallback``, the set that
+the arbiter uses where ``combination_ok`` is empty; ``combination_ok`` keeps
+the term. In a round without writes the last-burst term is 1, so
+``combination_fallback`` equals ``combination_ok`` entry for entry: it is
+used only where both are empty, and then the arbiter takes the lowest entry
+of ``combination_any``. Under the mutant ``combination_fallback`` becomes
+``combination_any`` itself in such a round, so where ``combination_ok`` is
+empty its lowest entry is the one the arbiter takes anyway, and where it is
+not, neither is used. The lead source and write order are the same in every
+case, so the mutant is equivalent. This argument was read from the RTL
+(``calendar_arbiter.sv``, the combination sets and the choice of the lead
+source); the sign-off check's prover did not settle it. Earlier, the mutant,
+applied by hand to a copy of the RTL of 3f4c460, passed workload, switching,
+rounds, repeat_drop, short_frames and slots at four transmit lock times,
+which agrees with it.
 
 Decision flags
 --------------
@@ -320,7 +326,8 @@ all modules                    30        26      26
 control logic                  20        14      14
 =============================  ========  ======  ========
 
-Its survivors are the ten in the table above other than 30 and 31. Two more
+Its survivors are the ten in the table above other than 30 and 31; of
+them, 7, 23 and 92 are argued equivalent. Two more
 mutants of the draw over all modules were replaced as proved equivalent.
 Both draws stand at their bars, so one further survivor in either fails the
 check.
