@@ -110,8 +110,9 @@ from the clk_mem rising edge at the ``clk_core`` pin. ``sdram_clk`` rises
 8.33 ns later plus its path to the pin, and the word that this edge launches
 is captured by the clk_mem falling edge at 25 ns plus the tree. The figures
 are those of run 21, from sign-off's setup reports and, for the hold side,
-from a timing session on run 21's sign-off database and parasitics with the
-functional constraints, whose margins equal sign-off's:
+from ``make report-read-window`` (``scripts/report_read_window.tcl``) on run
+21's sign-off database and parasitics with the functional constraints, whose
+setup margins equal sign-off's:
 
 =========  =============  =============  ===============  =============  ============
 Corner     Data settles   Data changes   Capture edge     Setup margin   Hold margin

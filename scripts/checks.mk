@@ -62,6 +62,16 @@ report-dq-%:
 
 report-dq: $(addprefix report-dq-,$(HANDOFF_CORNERS))
 
+# The read capture window's earliest and latest paths, one report a corner.
+report-read-window-%:
+	@mkdir -p $(DQ_DIR)
+	DQ_LIBS="$(HANDOFF_LIBS_$*)" DQ_LAYOUT=$(DQ_RUN)/layout/final.odb DQ_SPEF=$(DQ_RUN)/parasitics/$*.spef \
+	  DQ_SDC=constraints/func.sdc \
+	  $(VIEWER) -no_init -no_splash -exit $(CHECK_SCRIPTS)/report_read_window.tcl > $(DQ_DIR)/read_window_$*.log 2>&1
+	@grep -E 'slack' $(DQ_DIR)/read_window_$*.log || { echo "FAIL no read window paths in $(DQ_DIR)/read_window_$*.log"; exit 1; }
+
+report-read-window: $(addprefix report-read-window-,$(HANDOFF_CORNERS))
+
 pad-tables:
 	@python3 $(CHECK_SCRIPTS)/pad_tables.py --lib-dir $(KIT_VIEWS)/sg13g2_io/lib > runs/008-pad-tables.txt
 
@@ -154,4 +164,4 @@ checks:
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "all project checks pass"
 
-.PHONY: checks $(CHECKS) fault-break-chain fault-falling-read-capture report-dq pad-tables
+.PHONY: checks $(CHECKS) fault-break-chain fault-falling-read-capture report-dq report-read-window pad-tables
