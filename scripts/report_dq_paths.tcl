@@ -1,10 +1,4 @@
-foreach library $::env(DQ_LIBS) {
-  read_liberty $library
-}
-read_db $::env(DQ_LAYOUT)
-read_spef $::env(DQ_SPEF)
-read_sdc $::env(DQ_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_signoff_run.tcl]
 
 # EACH DATA PAD
 # The pad's data input and its enable are reported apart, since the worst

@@ -2,13 +2,7 @@
 # from the sdram_dq pads into the capture registers, at one corner, on the
 # database and parasitics of a sign-off run. The integration notes' read
 # window table takes its hold and setup margins from these two reports.
-foreach library $::env(DQ_LIBS) {
-  read_liberty $library
-}
-read_db $::env(DQ_LAYOUT)
-read_spef $::env(DQ_SPEF)
-read_sdc $::env(DQ_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_signoff_run.tcl]
 set capture [get_pins -hierarchical u_core/u_sdram/capture_q*/D]
 report_checks -path_delay min -from [get_ports sdram_dq*] -to $capture -group_path_count 1 -digits 4
 report_checks -path_delay max -from [get_ports sdram_dq*] -to $capture -group_path_count 1 -digits 4
