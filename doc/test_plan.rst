@@ -41,7 +41,8 @@ that over 40 s slows its gate-level and mutant checks. On the machine of the
 release run (15 cores), with frames 7 to 12 added to ``frame_choice``, the
 runs of sign-off's bench check simulated for 26.1 s together (`Mutant
 check`_); the time in the ``frame_choice`` row's brackets is that run alone
-on that machine.
+on that machine, at 6ff9f60. The release run (run 21, fde6ccc) measured
+25.0 s for the twelve runs in its bench check.
 
 ================================  ===========================================================  ======
 Run                               Set-up and checks                                            Time
@@ -315,7 +316,7 @@ Mutant check
 ------------
 
 The sign-off mutant check (``signoff run --only bench,coverage,mutants``,
-eight jobs) on the bench of the commit that added the switches onto unused
+eight jobs) on the bench of 6ff9f60, which added the switches onto unused
 sources, with the RTL of f92ce77 unchanged, took 377 s (coverage 93 s before
 it); its runs together simulated for 26.1 s on this machine.
 
