@@ -1173,8 +1173,9 @@ module fsr_tb;
   task automatic show_rounds(input string what);
     logic [31:0] value;
     read_register(ROUND_MAX, value);
-    $display("%s: ROUND_MAX %0d cycles; %0d spans of six back-to-back bursts checked at the pins, the longest %0d cycles",
-             what, value[15:0], u_monitor.window_runs, u_monitor.window_longest_run);
+    $display("%s: ROUND_MAX %0d cycles; %0d spans of six back-to-back bursts checked at the pins, %s",
+             what, value[15:0], u_monitor.window_runs,
+             $sformatf("the longest %0d cycles", u_monitor.window_longest_run));
     u_monitor.show_window_trace();
     $display("%s: six bursts from a write after a read to the next burst, idle cycles included, %0d cycles at most",
              what, u_monitor.window_longest_six);
@@ -1211,6 +1212,10 @@ module fsr_tb;
   // falls, so that the frame that the rule chooses is known from the wire alone
   localparam real MARK_LATENCY_NS = 20000.0;   // end of a frame on the wire to its mark, at most
   localparam real CHOICE_TX_LOCK_NS = 374000.0;
+  // A frame that ends this long after the start of a closing line has its mark in that line after the
+  // first decision (a join, in the closing line's first cycles) and before the decision at the end of an
+  // active output's fetch (over 2 us into the line)
+  localparam real JOIN_MARK_NS = 200.0;
 
   realtime    offsets_time [$];
   logic [2:0] offsets_value [$];
@@ -1318,8 +1323,9 @@ module fsr_tb;
       second = chosen_frame(second_source, output_frame_start(k) - LINE_NS - 2000.0,
                             output_frame_start(k) + 2.0 * LINE_NS);
       if (!record.switched || record.second_source != second_source || record.second_frame != second)
-        fail($sformatf("%s: output %0d shows source %0d frame %0d from the switch point of output frame %0d, where the rule gives source %0d frame %0d",
-                       label, output_index, record.second_source, record.second_frame, k, second_source, second));
+        fail($sformatf("%s: output %0d shows source %0d frame %0d from the switch point of output frame %0d, %s",
+                       label, output_index, record.second_source, record.second_frame, k,
+                       $sformatf("where the rule gives source %0d frame %0d", second_source, second)));
     end
   endtask
 
@@ -1493,11 +1499,71 @@ module fsr_tb;
         show_frames(j);
       for (int k = 7; k <= 12; k++)
         for (int j = 0; j < 3; j++)
-          expect_choice(second[k][j] == 0 || second[k][j] == 2 ? "switch onto a source that no output plays" : "switches among played sources",
+          expect_choice(second[k][j] == 0 || second[k][j] == 2 ? "switch onto a source that no output plays"
+                                                               : "switches among played sources",
                         j, k, first[k][j], second[k][j]);
     end
 
-    check_choice_order(12);
+    // A join decides first in the closing line, and its decision binds an output that already plays the
+    // source and decides at the end of its fetch, later in that line, even where the source's mark falls
+    // between the two (design review, S10). Output 2 goes to black after frame 12 and onto source 1 in
+    // frame 13, so that it joins source 1 in the closing line before frame 14, where output 0 plays
+    // source 1 on. Lane 1 relocks in a phase that ends its next whole frame just after that line starts.
+    begin
+      frame_record_t record;
+      real closing_ns;
+      int samples_left;
+      int partial;
+      int lines_left;
+      int late_frame;
+      int kept;
+      wait_until(output_frame_start(12) + 150000.0);
+      write_register(OUTPUT_SRC, 32'h0000_0321);
+      break_frame(1);
+      rx_locked[1] = 1'b0;
+      wait_until(output_frame_start(12) + 170000.0);
+      closing_ns = output_frame_start(14) - LINE_NS;
+      samples_left = int'((closing_ns + JOIN_MARK_NS - $realtime) / rx_period_ns[1]);
+      partial = samples_left - geometry.lines * geometry.samples;
+      lines_left = (partial + geometry.samples - 1) / geometry.samples;
+      late_frame = generator_frame[1] + 2;
+      start_lane(1, generator_frame[1] + 1, frame_line(geometry.lines - lines_left),
+                 lines_left * geometry.samples - partial);
+      rx_locked[1] = 1'b1;
+      wait_until(output_frame_start(13) + 150000.0);
+      write_register(OUTPUT_SRC, 32'h0000_0121);
+
+      wait_until(output_frame_start(14) + 10000.0);
+      expect_no_underflow("join in the closing line");
+      wait_until(output_frame_start(14) + 2.2 * LINE_NS);
+      for (int j = 0; j < 3; j++)
+        show_frames(j);
+      if (!frame_whole.exists(frame_key(1, late_frame))
+          || frame_done_ns[frame_key(1, late_frame)] < closing_ns + 0.5 * JOIN_MARK_NS
+          || frame_done_ns[frame_key(1, late_frame)] > closing_ns + 1.5 * JOIN_MARK_NS)
+        fail($sformatf("source 1 frame %0d does not end %0d ns into the closing line at %0d ns", late_frame,
+                       longint'(JOIN_MARK_NS), longint'(closing_ns)));
+      expect_choice("output on source 2 beside the join", 1, 13, 2, -1);
+      expect_choice("output on source 2 beside the join", 1, 14, 2, -1);
+      expect_choice("output 0 on source 1 before the join", 0, 13, 1, -1);
+      if (!record_at(2, 13, record) || record.first_source != 3 || record.switched)
+        fail("output 2 is not black in output frame 13");
+      // The frame chosen at the start of the closing line, before the late frame's mark
+      kept = chosen_frame(1, closing_ns - 1000.0, closing_ns - 1000.0);
+      for (int output_index = 0; output_index < 3; output_index += 2) begin
+        if (!record_at(output_index, 14, record)) begin
+          fail($sformatf("join in the closing line: output %0d shows nothing in output frame 14", output_index));
+          continue;
+        end
+        if (!record.whole || record.switched || record.first_source != 1 || record.first_frame != kept)
+          fail($sformatf("join in the closing line: output %0d shows %s in output frame 14, where the join chose %s",
+                         output_index, record.first_source == 3 ? "black" :
+                         $sformatf("source %0d frame %0d", record.first_source, record.first_frame),
+                         $sformatf("source 1 frame %0d before the mark of frame %0d", kept, late_frame)));
+      end
+    end
+
+    check_choice_order(14);
     check_buffers(0);
   endtask
 
@@ -1549,8 +1615,9 @@ module fsr_tb;
     if (sdram_dq[31:16] === 16'hffff)
       $display("test mode: stitched chains, ends 0x%04h in capture and all ones after the flush", chain_ends);
     else if (sdram_dq[31:16] !== 16'h0000 || chain_ends !== 16'h0000)
-      fail($sformatf("sdram_dq[31:16] read 0x%04h in capture and shift and 0x%04h after the flush, expected 0 throughout (chain ends tied) or all ones after it (chains stitched)",
-                     chain_ends, sdram_dq[31:16]));
+      fail($sformatf("sdram_dq[31:16] read 0x%04h in capture and shift and 0x%04h after the flush, %s",
+                     chain_ends, sdram_dq[31:16],
+                     "expected 0 throughout (chain ends tied) or all ones after it (chains stitched)"));
 
     // Back to operation
     u_spi.cs_n = 1'b1;
