@@ -38,11 +38,12 @@ machine that also ran a layout and a sign-off (load average 4 to 5). The
 twelve runs took 37.4 s together; sign-off's bench check, on the same
 machine with less load, reported 47 s for its own runs of f92ce77, and notes
 that over 40 s slows its gate-level and mutant checks. On the machine of the
-release run (15 cores), with frames 7 to 12 added to ``frame_choice``, the
-runs of sign-off's bench check simulated for 26.1 s together (`Mutant
-check`_); the time in the ``frame_choice`` row's brackets is that run alone
-on that machine, at 6ff9f60. The release run (run 21, fde6ccc) measured
-25.0 s for the twelve runs in its bench check.
+release run (15 cores), sign-off's bench check simulated the runs of
+6ff9f60 (frames 7 to 12 added to ``frame_choice``) for 26.1 s together, and
+those of 54f1831 (frames 13 and 14 added) for 25.3 s (`Mutant check`_). The
+time in the ``frame_choice`` row's brackets is that run alone on that
+machine at 54f1831; it was 3.6 s at 6ff9f60. The release run (run 21,
+fde6ccc) measured 25.0 s for the twelve runs in its bench check.
 
 ================================  ===========================================================  ======
 Run                               Set-up and checks                                            Time
@@ -84,10 +85,13 @@ Run                               Set-up and checks                             
                                   again after a reset
 ``frame_choice``                  joins at offsets 1 and 2, switches to a source that never    3.8 s
                                   locked and to one with a single frame at offset 2 (outputs
-                                  0, 1 and 2), ``OFFSET_TWO`` raised in receive reset, then    (3.6 s
+                                  0, 1 and 2), ``OFFSET_TWO`` raised in receive reset, then    (3.9 s
                                   switches onto sources 0 and 2 while no output plays them,    with
                                   in frames of both parities: each output frame against the    frames
-                                  rule's frame (design review, S1, S2, S4)                     7-12)
+                                  rule's frame (design review, S1, S2, S4); last, a join in    7-14)
+                                  the closing line whose decision binds the output already
+                                  on the source, with the source's mark between the two
+                                  decisions (`Decision flags`_)
 ================================  ===========================================================  ======
 
 Mutant survivors
@@ -100,9 +104,12 @@ two of its new mutants (30 and 31) survived. Survivor 30 then got a test: the
 ``frame_choice`` run of 3f4c460 switches output 0 too onto a source that has
 no frame for it, and fails on a copy of the RTL with the mutant applied by
 hand (buffer underflow at the refused switch). Survivor 31 got one next (see
-`Decision flags`_): ``frame_choice`` now switches outputs onto sources that
-no output plays, in frames of both parities, and the sign-off mutant check on
-the bench of that commit catches 26 of 30 and 14 of 20 (`Mutant check`_).
+`Decision flags`_): ``frame_choice`` switches outputs onto sources that no
+output plays, in frames of both parities, and the sign-off mutant check on
+the bench of 6ff9f60 caught 26 of 30 and 14 of 20. Survivor 99 got one last:
+``frame_choice`` of 54f1831 ends with a join whose source's mark falls
+between two decisions for one frame, and the check catches 26 of 30 and 15
+of 20 (`Mutant check`_).
 
 Where an answer below says that no run shows a mutant, the mutant was not
 traced again on f92ce77 unless stated; the arguments rest on the RTL.
@@ -154,7 +161,7 @@ traced again on f92ce77 unless stated; the arguments rest on the RTL.
    * - 99
      - ``calendar_arbiter.sv`` 1088: ``parity_event`` stuck at 1 where the
        engine clears the decision flags
-     - not caught; a missing test (see `Decision flags`_)
+     - caught by ``frame_choice`` (see `Decision flags`_)
    * - 103
      - ``sample_packer.sv`` 265: ``mark_pending && !buf_mark_busy`` stuck at 1
        for ``buf_mark`` of ingest port 1
@@ -226,10 +233,28 @@ the RTL with source 0's flag of either parity inverted by hand.
 
 Where the flag is lost, as under 99, the second port decides again, which
 gives the same frame unless a complete mark falls between the two decisions.
-The end-of-frame decisions of the outputs on one source came within 100 ns
-of each other in the run traced, and no run aims a complete mark between
-them. 99 is listed as a missing test; the control draw is at its bar
-without it.
+The end-of-frame decisions of two active outputs on one source came within
+100 ns of each other in the runs traced, but a port with no fetch asks at
+the start of the closing line, and an active port only when its fetch ends,
+which was 2.5 to 3.6 us into that line in a debug copy of the bench and RTL
+(not committed) that printed the engine's decisions and the marks. A mark
+came 0.7 to 1.7 us after the frame's last sample on the wire.
+
+The ``frame_choice`` run therefore ends with a join aimed at that gap.
+Output 2 goes to black after frame 12 and onto source 1 in frame 13, while
+output 0 plays source 1 on. Lane 1 relocks in a phase whose next whole frame
+ends 200 ns into the closing line before frame 14 (the run fails if it does
+not). Output 2's join decides at the start of that line, before the frame's
+mark, and output 0 must reuse that decision: both show in frame 14 the frame
+chosen before the mark. In the debug copy the mark came 1.95 us into the
+line, between the join's decision (0.03 us) and output 0's (3.57 us). The
+run fails on a copy of the RTL with mutant 99 applied by hand (output 0
+shows source 1 frame 12, where the join chose frame 11), and the sign-off
+mutant check catches 99 with it. The aim rests on the mark's latency,
+which the pins do not show: a change that moves the mark past output 0's
+decision would leave the run passing without testing the case, so the
+window is to be measured again after any change to the arbiter or the
+packer.
 
 Round measure
 -------------
@@ -316,19 +341,21 @@ Mutant check
 ------------
 
 The sign-off mutant check (``signoff run --only bench,coverage,mutants``,
-eight jobs) on the bench of 6ff9f60, which added the switches onto unused
-sources, with the RTL of f92ce77 unchanged, took 377 s (coverage 93 s before
-it); its runs together simulated for 26.1 s on this machine.
+eight jobs) on the bench of 54f1831, which added the join in the closing
+line, with the RTL of f92ce77 unchanged, took 375 s (coverage 93 s before
+it, 98.8% of lines and 97.9% of branches); its runs together simulated for
+25.3 s on this machine. On the bench of 6ff9f60 it had caught 26 and 14.
 
 =============================  ========  ======  ========
 Draw                           Mutants   Caught  Required
 =============================  ========  ======  ========
 all modules                    30        26      26
-control logic                  20        14      14
+control logic                  20        15      14
 =============================  ========  ======  ========
 
-Its survivors are the ten in the table above other than 30 and 31; of
-them, 7, 23 and 92 are argued equivalent. Two more
-mutants of the draw over all modules were replaced as proved equivalent.
-Both draws stand at their bars, so one further survivor in either fails the
-check.
+Its survivors are the nine in the table above other than 30, 31 and 99; of
+them, 7, 23 and 92 are argued equivalent. Two more mutants of the draw over
+all modules were replaced as proved equivalent. The draw over all modules
+stands at its bar, so one further survivor there fails the check; its two
+survivors that are not argued equivalent (16 and 18) change test mode only,
+which the RTL's tied chain ends do not show.
