@@ -12,6 +12,7 @@ module arbiter_bench;
   localparam int RATE_WHOLE = 6000;
   localparam int BUFFER_WORDS = 512;
   localparam int SLOT_ENTRIES = 128;
+  localparam int LINE_WORDS = 536;           // one line of 525 lines at the output rate
 
   // CLOCKS
   logic clk_core = 1'b0;
@@ -56,6 +57,7 @@ module arbiter_bench;
   logic [LANES-1:0][9:0]    pla_free;
   logic [LANES-1:0]         pla_hold;
   logic                     frame_parity;
+  logic                     frame_closing = 1'b0;
   logic                     sdram_ready;
   logic                     cmd_valid;
   logic [1:0]               cmd_kind;
@@ -122,6 +124,7 @@ module arbiter_bench;
     .pla_free          (pla_free),
     .pla_hold          (pla_hold),
     .frame_parity      (frame_parity),
+    .frame_closing     (frame_closing),
     .sdram_ready       (sdram_ready),
     .cmd_valid         (cmd_valid),
     .cmd_kind          (cmd_kind),
@@ -287,6 +290,8 @@ module arbiter_bench;
 
   // OUTPUT FRAMES
   // Outputs on one source must play the same frame in one output frame.
+  // The closing line keeps a real line's length, so that a fetch reaches
+  // its frame end inside it as in the chip, and falls at the frame start.
   int output_frame = 0;
   int frame_timer = 0;
   int played_frame_of [int];
@@ -303,6 +308,7 @@ module arbiter_bench;
         frame_parity <= !frame_parity;
       end
     end
+    frame_closing <= frame_timer > 0 && frame_timer >= output_period - LINE_WORDS * RATE_WHOLE / rate_step;
     for (int p = 0; p < LANES; p++) begin
       if (segment[p]) begin
         int key;
@@ -559,7 +565,7 @@ module arbiter_bench;
     output_source[0] = 2'd0;
     black_before = black_frames[0];
     wait_mem(3 * OUTPUT_PERIOD);
-    if (black_frames[0] > black_before + 1) fail($sformatf("output 0 sent %0d black frames after source 0 was chosen", black_frames[0] - black_before));
+    if (black_frames[0] != black_before) fail($sformatf("output 0 sent %0d black frames after source 0 was chosen", black_frames[0] - black_before));
     $display("black switch: output 0 underflows %0d, switches %0d", underflows[0], switches[0]);
 
     // output 1 reset with a read burst of it in flight
