@@ -21,6 +21,7 @@ module video_timing_tb;
   logic                   vblank;
   logic                   frame_start;
   logic                   frame_parity;
+  logic                   frame_closing;
   logic                   buf_rd_en;
   logic [9:0]             tx_data;
   logic                   playing;
@@ -36,7 +37,8 @@ module video_timing_tb;
     .field (field),
     .vblank (vblank),
     .frame_start (frame_start),
-    .frame_parity (frame_parity)
+    .frame_parity (frame_parity),
+    .frame_closing (frame_closing)
   );
 
   // An empty buffer gives black frames, which carry every TRS and packet
@@ -94,6 +96,7 @@ module video_timing_tb;
       #1ns;
       // Raster position
       if (!started) begin
+        check(!frame_closing, "frame closing before the raster starts");
         if (line != 0) begin
           check(sample == 0 && line == raster.first_line,
                 $sformatf("first position %0d/%0d, expected 0/%0d", line, sample, raster.first_line));
@@ -118,6 +121,8 @@ module video_timing_tb;
               $sformatf("line %0d: F %0d V %0d", line, field, vblank));
         check(frame_start == (sample == 0 && line == raster.first_line), $sformatf("frame start at %0d/%0d", line, sample));
         check(frame_parity == expected_parity, "frame parity");
+        check(frame_closing == (next_line(raster, line) == raster.first_line),
+              $sformatf("frame closing %0d at line %0d", frame_closing, line));
         if (frame_start)
           frames_seen++;
       end
