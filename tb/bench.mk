@@ -37,4 +37,16 @@ sim: $(BENCH_BINARY)
 
 .PHONY: sim bench-build
 
+# UNIT BENCHES
+# Each script runs all its benches and fails if any of them fails.
+UNIT_DIR := $(BUILD)/unit
+
+unit:
+	@failed=0; \
+	  UNIT_DIR=$(UNIT_DIR) bash tb/unit/run.sh || failed=1; \
+	  UNIT_DIR=$(UNIT_DIR) bash tb/unit/video_run.sh || failed=1; \
+	  [ $$failed = 0 ]
+
+.PHONY: unit
+
 include tools/sim.mk

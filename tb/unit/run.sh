@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/rtlfix/unit
+out=${UNIT_DIR:-build/unit}
 mkdir -p "$out"
 cells=(tb/cells/*.sv)
 wrappers=(rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/clock_invert.sv rtl/sram_2p_512x32.sv)

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/rtlfix/video
+out=${UNIT_DIR:-build/unit}
 mkdir -p "$out"
 units=(rtl/fsr_pkg.sv rtl/sync_bit.sv rtl/edh_crc.sv rtl/edh_packet.sv rtl/sample_packer.sv rtl/sample_unpacker.sv
        rtl/ingest_port.sv rtl/playout_port.sv rtl/output_timing.sv tb/unit/video_bench_pkg.sv)
