@@ -19,3 +19,9 @@ sim-poppy: $(BENCH_DIR)/poppy/files.f
 	  echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; [ $$failed = 0 ]
 
 .PHONY: sim-poppy
+
+# UNIT BENCHES IN FOUR STATES
+unit-poppy:
+	@UNIT_DIR=$(UNIT_DIR)/poppy UNIT_THREADS=$(BENCH_THREADS) bash tools/unit_sim.sh
+
+.PHONY: unit-poppy
