@@ -35,7 +35,7 @@ include signoff/signoff.mk
 include scripts/checks.mk
 
 help:
-	@echo "make sim | synth | floorplan | place | route | gds | signoff | model | ci"
+	@echo "make sim | unit | synth | floorplan | place | route | gds | signoff | model | ci"
 .PHONY: help
 
 # CONTINUOUS INTEGRATION
