@@ -8,7 +8,7 @@ cells=(tb/cells/*.sv)
 wrappers=(rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/clock_invert.sv rtl/sram_2p_512x32.sv)
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(elastic_buffer_marks elastic_buffer_plain spi_registers arbiter)
+  benches=(elastic_buffer_marks elastic_buffer_plain spi_registers test_mode arbiter)
 fi
 
 run() {
@@ -51,6 +51,8 @@ for bench in "${benches[@]}"; do
       arbiter ;;
     spi_registers)
       run "$bench" spi_registers_tb tb/unit/lint.vlt rtl/fsr_pkg.sv "${wrappers[@]}" rtl/spi_target.sv rtl/register_file.sv "${cells[@]}" tb/unit/spi_registers_tb.sv ;;
+    test_mode)
+      run "$bench" test_mode_tb tb/unit/lint.vlt rtl/fsr_pkg.sv "${wrappers[@]}" rtl/clock_reset.sv "${cells[@]}" tb/unit/test_mode_tb.sv ;;
     *)
       echo "unknown bench $bench"
       status=1 ;;
