@@ -35,6 +35,8 @@ for seed in 1 2 3; do
   done
   run "spi_registers.$seed" "^spi_registers seed $seed: .* 0 errors" spi_registers_tb "$seed" -GSEED=$seed \
     rtl/fsr_pkg.sv "${wrappers[@]}" rtl/spi_target.sv rtl/register_file.sv "${cells[@]}" tb/unit/spi_registers_tb.sv
+  run "test_mode.$seed" "^1 passed, 0 failed" test_mode_tb "$seed" -GSEED=$seed \
+    rtl/fsr_pkg.sv "${wrappers[@]}" rtl/clock_reset.sv "${cells[@]}" tb/unit/test_mode_tb.sv
 done
 run arbiter "^PASS arbiter bench" arbiter_bench 1 \
   rtl/fsr_pkg.sv rtl/sync_bit.sv rtl/clock_invert.sv tb/cells/sg13g2_inv_4.sv rtl/calendar_arbiter.sv \
