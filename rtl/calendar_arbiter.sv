@@ -138,7 +138,7 @@ module calendar_arbiter
   round_state_t                   round_state_q;
   logic [PORTS-1:0]               pending_q;        // granted, not yet issued
   logic [PORTS-1:0]               hold_q;
-  logic [1:0]                     in_flight_q [PORTS];
+  logic [2:0]                     in_flight_q [PORTS];  // issued, not yet done
   logic [PORTS-1:0]               ready_q;
   logic                           issue_load;
   logic [PORTS-1:0]               issue_port;
@@ -177,7 +177,7 @@ module calendar_arbiter
       hold_q <= '0;
     end else if (mem_phase) begin
       for (int p = 0; p < PORTS; p++) begin
-        hold_q[p] <= peer_reset[p] || (hold_q[p] && (port_busy[p] || in_flight_q[p] != 2'd0));
+        hold_q[p] <= peer_reset[p] || (hold_q[p] && (port_busy[p] || in_flight_q[p] != 3'd0));
       end
     end
   end
@@ -189,11 +189,11 @@ module calendar_arbiter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < PORTS; p++) begin
-        in_flight_q[p] <= 2'd0;
+        in_flight_q[p] <= 3'd0;
       end
     end else if (mem_phase) begin
       for (int p = 0; p < PORTS; p++) begin
-        in_flight_q[p] <= in_flight_q[p] + {1'b0, issue_port[p]} - {1'b0, cmd_done[p]};
+        in_flight_q[p] <= in_flight_q[p] + {2'b0, issue_port[p]} - {2'b0, cmd_done[p]};
       end
     end
   end
@@ -315,16 +315,8 @@ module calendar_arbiter
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      unique case (in_flight_q[i])
-        2'd0:    level_ok[i] = ing_level_q[i] >= 10'd8;
-        2'd1:    level_ok[i] = ing_level_q[i] >= 10'd16;
-        default: level_ok[i] = ing_level_q[i] >= 10'd24;
-      endcase
-      unique case (in_flight_q[LANES+i])
-        2'd0:    free_ok[i] = pla_free_q[i] >= 10'd8;
-        2'd1:    free_ok[i] = pla_free_q[i] >= 10'd16;
-        default: free_ok[i] = pla_free_q[i] >= 10'd24;
-      endcase
+      level_ok[i] = ing_level_q[i] >= {4'd0, in_flight_q[i], 3'd0} + 10'd8;
+      free_ok[i] = pla_free_q[i] >= {4'd0, in_flight_q[LANES+i], 3'd0} + 10'd8;
       engine_on_port[i] = (engine_state_q != ENGINE_IDLE) && (engine_port_q == 2'(i));
       fetch_go[i] = fetch_active_q[i] && !end_flag_q[i] && !switch_flag_q[i] && !engine_on_port[i];
     end
@@ -359,7 +351,7 @@ module calendar_arbiter
   always_comb begin
     for (int p = 0; p < LANES; p++) begin
       fetch_row[p] = fetch_address_q[p][BURST_BITS-1:5];
-      read_room[p] = pla_free_q[p] - {5'd0, in_flight_q[LANES+p], 3'd0};
+      read_room[p] = pla_free_q[p] - {4'd0, in_flight_q[LANES+p], 3'd0};
     end
     three_rows = (walk_named_q[PORTS-1:LANES] & ready_q[PORTS-1:LANES]) == '1
                  && fetch_source_q[0] == fetch_source_q[1]
@@ -932,7 +924,7 @@ module calendar_arbiter
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       take_now[i] = mem_phase && !take_q[i] && !hold_q[i] && !peer_reset[i] && ing_ready[i]
-                    && ing_mark_valid[i] && ing_level[i] == 10'd0 && in_flight_q[i] == 2'd0
+                    && ing_mark_valid[i] && ing_level[i] == 10'd0 && in_flight_q[i] == 3'd0
                     && !port_busy[i] && !pending_q[i];
     end
   end

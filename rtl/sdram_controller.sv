@@ -570,7 +570,7 @@ module sdram_controller
   logic [PORTS-1:0] push_port;
   logic [PORTS-1:0] done_port;
   logic [PORTS-1:0] done_q;
-  logic [1:0]       port_count_q [PORTS];
+  logic [2:0]       port_count_q [PORTS];
   logic [PORTS-1:0] port_busy_q;
 
   always_comb begin
@@ -593,14 +593,14 @@ module sdram_controller
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < PORTS; p++) begin
-        port_count_q[p] <= 2'd0;
+        port_count_q[p] <= 3'd0;
       end
       port_busy_q <= '0;
       done_q <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        port_count_q[p] <= port_count_q[p] + {1'b0, push_port[p]} - {1'b0, done_port[p]};
-        port_busy_q[p] <= (port_count_q[p] + {1'b0, push_port[p]} - {1'b0, done_port[p]}) != 2'd0;
+        port_count_q[p] <= port_count_q[p] + {2'b0, push_port[p]} - {2'b0, done_port[p]};
+        port_busy_q[p] <= (port_count_q[p] + {2'b0, push_port[p]} - {2'b0, done_port[p]}) != 3'd0;
       end
       done_q <= done_port;
     end
