@@ -16,7 +16,8 @@ into a run or model check and run on the design as it stood; S1 to S4 failed
 there and the design was fixed at the cause. Runs written for S3 found two
 more cases (S6, S7), a probe of the surviving mutants two more (S8, S9), and
 a sweep of the transmit lock time, which moves the output timing against the
-inputs, two more (S10, S11).
+inputs, two more (S10, S11), and the arbiter unit bench, once it drove the
+closing line, one more (S12).
 
 The last column names the bench run (``+test=NAME``), model, project check or
 sign-off check that covers the case. Misses stand in ``signoff/pending``.
@@ -327,3 +328,19 @@ Review of the three-row change
        unmeasured; the pins still judge its bursts if they lie back to back.
      - ``slots`` run (transmit lock 290 us; failed on d286cea at
        ``ROUND_MAX`` 58)
+   * - S12
+     - A port that takes successive short rounds (few ports granted, or a
+       fetch that starts on an empty buffer) has four bursts in flight; a
+       debug copy of the chip bench saw four in the resets, slots and
+       frame_choice runs. The arbiter and the controller counted them in
+       two bits, so the count read 0 at four, and the readiness threshold
+       stopped at three bursts (24 words) from two in flight on. A port
+       could be granted without a burst's words or room, and the hold and
+       the mark take could act with bursts still in flight. The arbiter
+       unit bench read ingest 2 with no word ahead of a mark and measured a
+       62-cycle round.
+     - serious
+     - Both counts have three bits, and the threshold is one burst more
+       than the bursts in flight.
+     - ``arbiter`` unit bench (failed on 771982c); the chip bench passes,
+       with the counts traced in a debug copy (four at most)

@@ -40,7 +40,8 @@ machine with less load, reported 47 s for its own runs of f92ce77, and notes
 that over 40 s slows its gate-level and mutant checks. On the machine of the
 release run (15 cores), sign-off's bench check simulated the runs of
 6ff9f60 (frames 7 to 12 added to ``frame_choice``) for 26.1 s together, and
-those of 54f1831 (frames 13 and 14 added) for 25.3 s (`Mutant check`_). The
+those of 54f1831 (frames 13 and 14 added) for 25.3 s, and with the RTL of
+8a9d503 for 24.0 s (`Mutant check`_). The
 time in the ``frame_choice`` row's brackets is that run alone on that
 machine at 54f1831; it was 3.6 s at 6ff9f60. The release run (run 21,
 fde6ccc) measured 25.0 s for the twelve runs in its bench check.
@@ -94,6 +95,47 @@ Run                               Set-up and checks                             
                                   decisions (`Decision flags`_)
 ================================  ===========================================================  ======
 
+Unit benches
+============
+
+The unit benches in ``tb/unit`` drive one module or a small group at its own
+ports, with stand-ins for the rest of the chip. ``make unit`` builds and runs
+them in the two-state simulator that the chip bench uses, three seeds each
+where the bench draws at random, and fails if any run fails; the same
+benches also run in four states (``tools/README.rst``). On 8a9d503 all
+passed in both, in 122 s and 6 s.
+
+=========================  ======================================================================
+Bench                      Checks
+=========================  ======================================================================
+``elastic_buffer_marks``,  words and marks through a buffer at slow, fast, equal and random
+``elastic_buffer_plain``   rates on both clocks, overflow, resets of either side in mid-traffic,
+                           ``wr_ready`` and ``rd_ready`` only while both sides are out of reset,
+                           the peer reset terms, and a write in the first ready cycle
+``spi_registers``          every register's reset value, fields and outputs, the slot table
+                           port, the interrupt and its clears, over the SPI pins
+``test_mode``              every clock is ``clk_core`` in test mode and its own source
+                           otherwise, ``clk_mem`` at half the core rate, resets and buffer
+                           terms follow the pad in test mode, and the SRAM wrapper writes and
+                           reads in operation and capture and stays idle in scan shift
+``arbiter``                the arbiter and the SDRAM controller with buffer stand-ins over one
+                           scenario: frame decisions and switches, black frames, the hold of a
+                           port with a burst in flight, round order rules, read latency, round
+                           length (56 cycles at most), refresh gaps (937 cycles at most) and
+                           the buffer stand-ins' underflow and overflow
+``ingest_*``,              the ingest port, output timing and playout port of each standard:
+``timing_*``,              packing, frame marks with a busy buffer, trimmed and broken frames,
+``playout_*``              EDH packets, TRS words, the closing line, black frames and the
+                           packer and unpacker queues
+=========================  ======================================================================
+
+The arbiter bench changes some of its stimulus in the time step of a clock
+edge, so the two simulators order those events differently, and its runs
+split from the first such change. On the RTL before 8a9d503 it failed in
+the two-state runs and passed in the four-state ones, although the fault
+that it found (design review, S12) was present in both. Its stimulus is
+not yet moved off the clock edges.
+
 Mutant survivors
 ================
 
@@ -106,13 +148,17 @@ no frame for it, and fails on a copy of the RTL with the mutant applied by
 hand (buffer underflow at the refused switch). Survivor 31 got one next (see
 `Decision flags`_): ``frame_choice`` switches outputs onto sources that no
 output plays, in frames of both parities, and the sign-off mutant check on
-the bench of 6ff9f60 caught 26 of 30 and 14 of 20. Survivor 99 got one last:
-``frame_choice`` of 54f1831 ends with a join whose source's mark falls
-between two decisions for one frame, and the check catches 26 of 30 and 15
-of 20 (`Mutant check`_).
+the bench of 6ff9f60 caught 26 of 30 and 14 of 20. Survivor 99 got one
+after that: ``frame_choice`` of 54f1831 ends with a join whose source's mark
+falls between two decisions for one frame, and the check caught 26 of 30
+and 15 of 20. On the RTL of 8a9d503, whose wider burst counts moved the
+draw, it catches 27 of 30 and 15 of 20 (`Mutant check`_).
 
-Where an answer below says that no run shows a mutant, the mutant was not
-traced again on f92ce77 unless stated; the arguments rest on the RTL.
+The sign-off check runs the chip bench only. The survivors that no chip run
+can show were each applied by hand to a copy of the RTL (to the module, so
+to every instance) and run in the unit benches (`Unit benches`_). The
+table gives the survivors of the draw on 8a9d503 and the three mutants that
+got a chip test; line numbers are those of that commit.
 
 .. list-table::
    :header-rows: 1
@@ -121,25 +167,24 @@ traced again on f92ce77 unless stated; the arguments rest on the RTL.
    * - #
      - Place and change
      - Answer
-   * - 7
-     - ``sdram_controller.sv`` 603: ``done_port[3]`` stuck at 0 in the next
-       ``port_busy_q``
-     - equivalent (see `Port busy`_)
    * - 16
      - ``clock_mux.sv`` 9: input ``A1`` of the lane 0 receive clock mux
        inverted
-     - test mode only, no pin of the RTL shows it (see `Test mode`_)
+     - test mode only, no pin of the chip shows it (see `Test mode`_); the
+       ``test_mode`` unit bench fails on it (``clk_rx[0]`` is not the core
+       clock in test mode)
    * - 18
      - ``sram_2p_512x32.sv`` 24: ``shift`` stuck at 0 in the read enable of
        playout buffer 2
-     - test mode only (see `Test mode`_)
+     - test mode only; the ``test_mode`` unit bench fails on it (SRAM
+       output changed in scan shift)
    * - 23
-     - ``calendar_arbiter.sv`` 445: ``!order_previous_valid_q`` stuck at 1 in
+     - ``calendar_arbiter.sv`` 437: ``!order_previous_valid_q`` stuck at 1 in
        the first-burst term of a round without writes
      - equivalent (see `First burst of a reads-only round`_)
    * - 30
-     - ``calendar_arbiter.sv`` 1207: the engine's write for port 0 never
-       updates ``switch_refused_q[0]``
+     - ``calendar_arbiter.sv`` 1207 of f92ce77: the engine's write for port 0
+       never updates ``switch_refused_q[0]``
      - caught by hand by ``frame_choice`` of 3f4c460 (see above)
    * - 31
      - ``decision_made_q[0]`` of the netlist that the check reads (source 2
@@ -147,9 +192,9 @@ traced again on f92ce77 unless stated; the arguments rest on the RTL.
        the other parity's flags
      - caught by ``frame_choice`` (see `Decision flags`_)
    * - 90
-     - ``calendar_arbiter.sv`` 906: the memory clock stage copies
+     - ``calendar_arbiter.sv`` 898: the memory clock stage copies
        ``cmd_measure_q`` in the wrong core cycle
-     - no run of the RTL shows it (see `Round measure`_)
+     - no zero-delay run shows it (see `Round measure`_)
    * - 92
      - ``sdram_controller.sv`` 263: ``act_wait_q[b] != 3'd0`` stuck at 0 in
        ``banks_rested``
@@ -157,24 +202,30 @@ traced again on f92ce77 unless stated; the arguments rest on the RTL.
    * - 94
      - ``elastic_buffer.sv`` 107: ``rd_running_q`` of playout buffer 1 never
        reset
-     - no pin shows it (see `Read side of a playout buffer`_)
+     - no pin of the chip shows it (see `Read side of a playout buffer`_);
+       the elastic buffer unit bench fails on it in three of its six runs
+       (write side ready while a side is in reset)
    * - 99
-     - ``calendar_arbiter.sv`` 1088: ``parity_event`` stuck at 1 where the
+     - ``calendar_arbiter.sv`` 1080: ``parity_event`` stuck at 1 where the
        engine clears the decision flags
      - caught by ``frame_choice`` (see `Decision flags`_)
    * - 103
      - ``sample_packer.sv`` 265: ``mark_pending && !buf_mark_busy`` stuck at 1
        for ``buf_mark`` of ingest port 1
-     - no check can reach it (see `Late frame mark`_)
+     - no pin of the chip shows it (see `Late frame mark`_); the ingest unit
+       benches of both standards fail on it (15 marks where 14 were due)
    * - 107
      - ``sram_2p_512x32.sv`` 22: ``scan_en`` stuck at 1 in the shift term of
        ingest buffer 2
-     - test mode only (see `Test mode`_)
+     - test mode only; the ``test_mode`` unit bench fails on it (words
+       written in capture read back wrong)
 
 Port busy
 ---------
 
-The arbiter holds a port in reset while ``port_busy`` is set or its own count
+This was mutant 7 of the draw before 8a9d503, which widened the counts; the
+draw on 8a9d503 no longer holds it, and the argument holds for the wider
+counts. The arbiter holds a port in reset while ``port_busy`` is set or its own count
 of bursts in flight is not zero. That count rises when the burst is issued,
 before the controller queues it, and falls on ``cmd_done``, which the
 controller registers one memory cycle after ``done_port``. The mutant keeps
@@ -247,7 +298,8 @@ ends 200 ns into the closing line before frame 14 (the run fails if it does
 not). Output 2's join decides at the start of that line, before the frame's
 mark, and output 0 must reuse that decision: both show in frame 14 the frame
 chosen before the mark. In the debug copy the mark came 1.95 us into the
-line, between the join's decision (0.03 us) and output 0's (3.57 us). The
+line, between the join's decision (0.03 us) and output 0's (3.57 us), on
+the RTL of f92ce77 and again on that of 8a9d503. The
 run fails on a copy of the RTL with mutant 99 applied by hand (output 0
 shows source 1 frame 12, where the join chose frame 11), and the sign-off
 mutant check catches 99 with it. The aim rests on the mark's latency,
@@ -305,14 +357,13 @@ Late frame mark
 ---------------
 
 When a frame ends while the previous mark is still pending, the packer posts
-a late mark with ``complete`` clear. The mutant raises ``buf_mark`` one cycle
-early in that case. The buffer ignores it unless its pending mark is taken in
-exactly that cycle, and then the late mark is accepted one cycle earlier, one
-word before the first word of the next frame at most. The frames on both
-sides of the mark are rejected and written over in the normal and in the
-mutated design, so the records, ``FRAME_CNT`` and every output are the same.
-Only the SDRAM writes inside the rejected frames could differ, and only when
-the mark take meets that single cycle.
+a late mark with ``complete`` clear once the buffer takes the pending one.
+The mutant also raises ``buf_mark`` at once, while the buffer still reports
+busy. The buffer ignores a mark while busy, so the chip behaves the same
+unless the pending mark is taken in exactly that cycle, and no chip run was
+seen to meet it. The ingest unit benches' buffer stand-in records every mark
+pulse, busy or not, and both fail on the mutant with one mark more than the
+frames sent.
 
 Mark status
 -----------
@@ -334,28 +385,27 @@ SRAM words of the lanes and buffers. In test mode the SDRAM is out of use
 (specification, section Test), the data outputs carry the tied chain ends,
 ``spi_miso`` stays low after the first 56 cycles and the PHY's inputs are
 held, so no pin of the RTL shows these registers. The ``test_mode`` run
-checks what test mode does show at the pins. The terms can be seen only
-through stitched scan chains, which the RTL does not have.
+checks what test mode does show at the pins. At the chip's pins the terms
+can be seen only through stitched scan chains, which the RTL does not have.
+The ``test_mode`` unit bench checks them at the ports of the clock and reset
+block and of the SRAM wrapper, and fails on each of the three.
 
 Mutant check
 ------------
 
 The sign-off mutant check (``signoff run --only bench,coverage,mutants``,
-eight jobs) on the bench of 54f1831, which added the join in the closing
-line, with the RTL of f92ce77 unchanged, took 375 s (coverage 93 s before
-it, 98.8% of lines and 97.9% of branches); its runs together simulated for
-25.3 s on this machine. On the bench of 6ff9f60 it had caught 26 and 14.
+eight jobs) on 8a9d503 took 391 s (coverage 86 s before it, 98.8% of lines
+and 97.9% of branches); its runs together simulated for 24.0 s on this
+machine. The draw over all modules moved with the counts that 8a9d503
+widened: three mutants were replaced as proved equivalent.
 
-=============================  ========  ======  ========
-Draw                           Mutants   Caught  Required
-=============================  ========  ======  ========
-all modules                    30        26      26
-control logic                  20        15      14
-=============================  ========  ======  ========
+=============================  ========  ======  =======  ========
+Draw                           Mutants   Caught  54f1831  Required
+=============================  ========  ======  =======  ========
+all modules                    30        27      26       26
+control logic                  20        15      15       14
+=============================  ========  ======  =======  ========
 
-Its survivors are the nine in the table above other than 30, 31 and 99; of
-them, 7, 23 and 92 are argued equivalent. Two more mutants of the draw over
-all modules were replaced as proved equivalent. The draw over all modules
-stands at its bar, so one further survivor there fails the check; its two
-survivors that are not argued equivalent (16 and 18) change test mode only,
-which the RTL's tied chain ends do not show.
+Its survivors are the eight in the table above other than 30, 31 and 99. Of
+them, 23 and 92 are argued equivalent, 90 is not seen by a zero-delay run,
+and the unit benches catch the other five.
