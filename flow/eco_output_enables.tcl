@@ -55,6 +55,31 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
 file delete $hold_spef
 puts "ECO: [expr {[llength $thin_scan_pins] / 3}] scan pins under $thin_hold ns of shift hold at the fast corner"
 
+# SHIFT-MODE RESET RECOVERY
+# In test mode the reset pad reaches every register through the reset
+# synchronizers' bypass muxes within one period of clk_core. Behind the
+# muxes of the transmit and receive domains the trees are built for their
+# own slow clocks from buffers of strength 1 and 2, which left one such
+# path 0.25 ns short at the slow corner in the layout of 8a9d503. Those
+# buffers on the pad's reset paths under half a nanosecond are upsized.
+# This extraction gives the pad's outside net 1.9 pF, where sign-off reads
+# 0.24 pF, so these paths read about 1.7 ns below sign-off's slack, and the
+# margin takes in every path under about 2.2 ns there (561 buffers, and
+# +1.26 ns at sign-off, in the layout of 8a9d503).
+set recovery_margin 0.5
+set weak_reset_buffers {}
+foreach path [find_timing_paths -from [get_ports rst_n] -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $recovery_margin] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    if {[get_property $inst ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      lappend weak_reset_buffers [get_full_name $inst]
+    }
+  }
+}
+set weak_reset_buffers [lsort -unique $weak_reset_buffers]
+
 # DATA OUTPUT ENABLES
 # One register and gate per byte drive the enables of eight data pads
 # spread over 640 um, which misses the SDRAM output budget at the slow
@@ -295,6 +320,19 @@ dict for {net_name entries} $thin_by_net {
   lappend touched $net_name [$delay_net getName]
 }
 puts "ECO: $hold_cells delay cells for the thin scan pins"
+
+set reset_master [$db findMaster sg13g2_buf_4]
+foreach name $weak_reset_buffers {
+  set inst [$block findInst $name]
+  $inst swapMaster $reset_master
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+set worst [lindex [find_timing_paths -from [get_ports rst_n] -path_delay max -corner slow] 0]
+puts "ECO: [llength $weak_reset_buffers] reset buffers upsized, shift recovery from rst_n now [format %.3f [get_property $worst slack]] ns at slow (extracted before the edits)"
 
 # Buffers and gates left without loads go, back to the registers.
 set removed 0
