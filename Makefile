@@ -39,7 +39,7 @@ help:
 .PHONY: help
 
 # CONTINUOUS INTEGRATION
-# Bench, coverage and mutants, synthesis, the flow through placement with its own stop
+# Bench, coverage and mutants, the unit benches, synthesis, the flow through placement with its own stop
 # checks, equivalence of the placed netlist with the RTL, early sign-off on
 # the placed layout, and the floorplan and scan targets. The bond pads carry
 # no logic and have no Liberty view, so they are left out of the netlist that
@@ -64,6 +64,6 @@ ci-equiv-placed: ci-place
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
-ci: ci-bench ci-place ci-equiv ci-equiv-placed ci-early
+ci: ci-bench unit ci-place ci-equiv ci-equiv-placed ci-early
 
 .PHONY: ci ci-bench ci-place ci-equiv ci-equiv-placed ci-early
