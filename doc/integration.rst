@@ -4,11 +4,14 @@ Integration notes
 
 The chip is delivered as one flat level, ``fsr_chip``, with its pad ring, the
 PHY macro and the digital core. These notes are for the board designer and
-for the integrator who places the PHY's real views. Figures are from run 21,
-the release run of 1.0 (commit fde6ccc, tag v1.0), which built the layout
+for the integrator who places the PHY's real views. Figures are from run 24,
+the release run of 1.1 (commit 4feec90, tag v1.1), which built the layout
 from an empty build folder, signed it off and then ran ``make handoff`` on
-it. Its RTL and layout inputs are those of run 20, whose layout equals run
-19's. Where a table or paragraph rests on an older run, it names that run.
+it. Its RTL is that of commit 8a9d503, whose arbiter and SDRAM controller
+count a port's bursts in flight in three bits, and its ECO stage upsizes 561
+buffers on the reset pad's shift-mode paths (commit 4feec90). Release 1.0 was
+run 21 (commit fde6ccc). Where a table or paragraph rests on an older run, it
+names that run.
 The run records describe each run. Pins and registers are in the interface
 specification, and the floorplan, grid and clocks behind these figures in
 the specification.
@@ -55,22 +58,22 @@ Output budget
 -------------
 
 The worst output path is a data pad's output enable, from
-``u_core/u_sdram/dq_oe_q[3]`` to ``sdram_dq[24]``, at every corner. Its
-budget in run 21, in ns from the clk_mem edge at the ``clk_core`` pin, with
+``u_core/u_sdram/dq_oe_q[3]`` to ``sdram_dq[31]``, at every corner. Its
+budget in run 24, in ns from the clk_mem edge at the ``clk_core`` pin, with
 5% derating, is taken from sign-off's setup reports:
 
 ==============================================  =======  ========  =======
 Item                                            Slow     Typical   Fast
 ==============================================  =======  ========  =======
-clock tree to the I/O register                  4.37     2.84      1.96
-register, fan-out buffer and enable gate        0.97     0.60      0.39
-pad enable arc at the board load                4.47     2.79      2.00
-data at the pin                                 9.81     6.23      4.35
-``sdram_clk`` edge at the pin                   16.23    13.31     11.82
-uncertainty and reconvergence                   +0.14    0.00      -0.09
+clock tree to the I/O register                  5.32     3.33      2.19
+register, fan-out buffer and enable gate        0.96     0.60      0.39
+pad enable arc at the board load                4.48     2.80      2.00
+data at the pin                                 10.76    6.72      4.57
+``sdram_clk`` edge at the pin                   16.97    13.68     12.00
+uncertainty and reconvergence                   +0.22    +0.04     -0.06
 output setup                                    -6.00    -6.00     -6.00
-required                                        10.37    7.31      5.73
-margin                                          0.56     1.07      1.39
+required                                        11.19    7.72      5.93
+margin                                          0.43     1.00      1.36
 ==============================================  =======  ========  =======
 
 Each figure is rounded from the report on its own, so a sum can differ from
@@ -79,28 +82,28 @@ plus the forwarded clock's own path, through the same tree, an inverter and a
 30 mA output pad at 10 pF (3.93 ns of pad at slow). The data pad's arcs are
 read at 10.39 pF, see `Pads and board load`_.
 
-Margins of every SDRAM path in run 21, in ns:
+Margins of every SDRAM path in run 24, in ns:
 
 ============================  ======  ========  ======  ======  ========  ======
 Path                          Setup,  Setup,    Setup,  Hold,   Hold,     Hold,
                               slow    typical   fast    slow    typical   fast
 ============================  ======  ========  ======  ======  ========  ======
-address, bank, commands, CKE  1.182   1.523     1.697   6.910   6.846     6.852
-masks                         1.169   1.530     1.705   6.868   6.818     6.830
-write data                    0.695   1.224     1.493   5.760   6.248     6.505
-data output enables           0.560   1.072     1.387
-read data into capture        2.501   4.673     5.751   6.672   5.043     4.295
+address, bank, commands, CKE  0.975   1.400     1.631   7.052   6.939     6.900
+masks                         0.899   1.331     1.564   7.115   6.972     6.920
+write data                    0.525   1.110     1.433   5.853   6.328     6.556
+data output enables           0.431   0.997     1.359
+read data into capture        2.414   4.646     5.746   6.584   4.977     4.239
 ============================  ======  ========  ======  ======  ========  ======
 
 The hold figures of the write data row hold for the data and the enables
 together. The margins are from sign-off's timing tables, which keep only the
 worse of the data and enable paths at each data pad. The data and enable
-setup rows apart come from ``make report-dq``, run on run 21's sign-off
+setup rows apart come from ``make report-dq``, run on run 24's sign-off
 database and parasitics after the release run, which gives the same worst
-paths as sign-off to the picosecond (+0.560 ns at ``sdram_dq[24]`` for the
-enable and +0.695 ns at ``sdram_dq[19]`` for the data, at slow). The
-chip's worst functional hold, +0.026 ns at fast, is not at an SDRAM port but
-at an SRAM data pin (``A_DIN[14]`` of ingest buffer 0).
+paths as sign-off to the picosecond (+0.431 ns at ``sdram_dq[31]`` for the
+enable and +0.525 ns at ``sdram_dq[19]`` for the data, at slow). The
+chip's worst functional hold, +0.052 ns at fast, is not at an SDRAM port but
+at an SRAM address pin (``A_ADDR[2]`` of ingest buffer 2).
 
 Read capture window
 -------------------
@@ -109,26 +112,26 @@ The capture registers sample on the falling edge of clk_mem. Times are in ns
 from the clk_mem rising edge at the ``clk_core`` pin. ``sdram_clk`` rises
 8.33 ns later plus its path to the pin, and the word that this edge launches
 is captured by the clk_mem falling edge at 25 ns plus the tree. The figures
-are those of run 21, from sign-off's setup reports and, for the hold side,
+are those of run 24, from sign-off's setup reports and, for the hold side,
 from ``make report-read-window`` (``scripts/report_read_window.tcl``) on run
-21's sign-off database and parasitics with the functional constraints, whose
+24's sign-off database and parasitics with the functional constraints, whose
 setup margins equal sign-off's:
 
 =========  =============  =============  ===============  =============  ============
 Corner     Data settles   Data changes   Capture edge     Setup margin   Hold margin
 =========  =============  =============  ===============  =============  ============
-slow       26.15          35.51          28.96 to 29.45   2.50           6.67
-typical    22.60          32.55          27.54 to 27.87   4.67           5.04
-fast       20.75          31.03          26.74 to 26.96   5.75           4.29
+slow       27.04          36.26          29.74 to 30.35   2.41           6.58
+typical    23.05          32.92          27.95 to 28.34   4.65           4.98
+fast       20.96          31.21          26.94 to 27.21   5.75           4.24
 =========  =============  =============  ===============  =============  ============
 
 The data settles 7.5 ns after ``sdram_clk`` reaches the pin, plus the data
-pad's input arc (1.49 ns at slow). It changes no sooner than 2.5 ns after the
+pad's input arc (1.54 ns at slow). It changes no sooner than 2.5 ns after the
 next edge. The capture edge runs from its earliest (setup) to its latest
 (hold) arrival. The margins are after uncertainty, reconvergence and the
 register's own setup or hold. The capture edge follows the same tree as the
 forwarded clock, so the window moves with the corner and the margin stays
-at 2.50 ns or more.
+at 2.41 ns or more.
 
 Pads and board load
 -------------------
@@ -165,18 +168,18 @@ Forwarded clock
 
 ``sdram_clk`` is made in the core from clk_mem by an inverter at a leaf of
 the clk_mem tree, balanced with the I/O registers, and leaves through the
-first pad of the west edge, a 30 mA output pad, at 60 MHz. In run 21 it
-reaches the pin 8.35 ns after the ``clk_core`` edge at its pin at slow,
-5.26 ns at typical and 3.68 ns at fast (clock arrivals of sign-off's timing
-check). The inverter input arrives within the spread of the 59 output
-registers' clocks at every corner (section Forwarded clock of the
-specification, measured in run 16).
+first pad of the west edge, a 30 mA output pad, at 60 MHz. In run 24 it
+reaches the pin 9.14 ns after the ``clk_core`` edge at its pin at slow,
+5.65 ns at typical and 3.87 ns at fast (clock arrivals of sign-off's timing
+check). The inverter input arrives 0.01 to 0.02 ns before the earliest of the
+59 output registers' clocks at every corner (section Forwarded clock of the
+specification, measured in run 24).
 
 For the board:
 
 - Route ``sdram_clk`` and the SDRAM lines with matched flight times. The
   budgets take the skew of a line against the clock from the SDRAM's setup
-  and hold, and the worst output path keeps 0.56 ns at slow (run 21).
+  and hold, and the worst output path keeps 0.43 ns at slow (run 24).
 - The read figures (7.5 and 2.5 ns) include the clock's flight to the SDRAM
   and the data's flight back, both at the chip's pins.
 - The hand-off timing models do not carry the forwarded clock (section
@@ -214,21 +217,22 @@ The two timing figures and the pin names and sides are the contract with the
 analog team. The lock flags are levels. Their clock arcs are cut and they are
 bounded to one core period (8.333 ns) from the PHY's pins instead, since a
 receive clock may stop while its lane is unlocked. Margins in the functional
-mode in run 21, in ns:
+mode in run 24, in ns:
 
 ===============================  ======  ========  ======  ======  ========  ======
 Path                             Setup,  Setup,    Setup,  Hold,   Hold,     Hold,
                                  slow    typical   fast    slow    typical   fast
 ===============================  ======  ========  ======  ======  ========  ======
-receive data into ingest ports   19.17   19.60     19.84   0.373   0.185     0.091
-transmit data into the PHY       15.00   16.28     16.99   2.146   1.299     0.843
-lock flags to synchronizers      6.92    7.52      7.83
+receive data into ingest ports   18.86   19.43     19.74   0.398   0.232     0.148
+transmit data into the PHY       14.13   15.78     16.71   2.265   1.373     0.887
+lock flags to synchronizers      5.98    7.01      7.54
 ===============================  ======  ========  ======  ======  ========  ======
 
 These rest on the PHY's Liberty, which the project writes from the two
 figures, so they are estimates. The constraints derate the PHY's arcs by 10%
 for that reason. In test mode the PHY's data pins are wrapped (see `Test`_),
-and in run 13 the only PHY path timed in shift mode was ``TX_LOCKED``.
+and in run 24 the only PHY paths timed in shift mode are those from the four
+lock flags.
 
 Keep-out and analog supplies
 ----------------------------
@@ -238,15 +242,15 @@ PHY, and the keep-out reaches up to the core's north edge. The core ring is
 open across the PHY's north side. Each analog supply runs from its PHY pin on
 TopMetal2 alone to its analog pad on the north edge, where a via stack outside
 the pad drops to the pad's pin. The narrowest piece is 4 um of TopMetal2,
-whose DC limit is 64 mA (``make check-em``). In run 21 ``make check-phy``
+whose DC limit is 64 mA (``make check-em``). In run 24 ``make check-phy``
 found the keep-out clear and the analog supply shapes apart from every other
-wire (604 shapes on the layout of run 15).
+wire (604 shapes).
 
 The pads of the north edge are, west to east: the core pair, ``phy_rx_p/n``
 of lanes 0 to 2, ``AVDD_RX``, ``AVSS_RX``, ``AVDD_TX``, ``AVSS_TX`` and
 ``phy_tx_p/n`` of lanes 0 to 2. The supply nets join no core rail. The PHY's
 views state no current, so the drop of its supplies (0.001 mV at most in run
-21) says nothing about the real PHY. Its real currents must be checked against
+24) says nothing about the real PHY. Its real currents must be checked against
 the 64 mA.
 
 PHY views
@@ -283,25 +287,25 @@ rules break where an ``IOVDD`` pad abuts an ``IOVSS`` pad.
 Measured on the workload
 ------------------------
 
-The power check of run 21 takes the activity of the bench's workload run
+The power check of run 24 takes the activity of the bench's workload run
 (1.18 ms with all six ports at full rate) at the typical corner:
 
 ==================================  ========
 Part                                mW
 ==================================  ========
 pads                                98.1
-sequential cells                    15.9
-clock trees                         6.6
-combinational cells                 3.05
+sequential cells                    16.0
+clock trees                         6.1
+combinational cells                 3.27
 SRAMs                               0.62
-leakage                             0.012
-total                               124.3
+leakage                             0.011
+total                               124.1
 ==================================  ========
 
-By kind, the same total is 68.4 mW of internal power, 55.9 mW of switching
-power and the leakage. The core rails carry the total less the pads, 124.3
-less 98.1 mW, which is 26.2 mW and 21.8 mA at 1.2 V. The drop solver's own
-total for ``VDD`` agrees at 26.2 mW. If all of the pads' power is drawn from
+By kind, the same total is 68.4 mW of internal power, 55.7 mW of switching
+power and the leakage. The core rails carry the total less the pads, 124.1
+less 98.1 mW, which is 26.0 mW and 21.7 mA at 1.2 V. The drop solver's own
+total for ``VDD`` agrees at 26.0 mW. If all of the pads' power is drawn from
 the 3.3 V I/O supply, the I/O pairs carry 98.1 mW / 3.3 V, about 30 mA,
 together.
 The activity comes from a run without cell delays, so glitch power is left
@@ -311,21 +315,23 @@ board's supplies.
 ====================================  ==========================================================
 Check                                 Figure
 ====================================  ==========================================================
-static drop, VDD                      3.09 mV, 0.257% (limit 3%), at a logic cell east of the
-                                      core's centre, run 21
-static drop, VSS                      2.21 mV, 0.184%, at a clock buffer, run 21
+static drop, VDD                      3.08 mV, 0.257% (limit 3%), at a logic cell east of the
+                                      core's centre, run 24
+static drop, VSS                      2.05 mV, 0.171%, at an inverter east of the core's
+                                      centre, run 24
 current by pad, VDD                   11.1 mA west, 9.3 mA east, 0.9 mA north, run 16
 current by pad, VSS                   9.6 mA west, 11.4 mA east, 0.2 mA north, run 16
-DC current limits                     all met, at worst 11.0% on a Metal1 rail, 4.9% on Via4,
-                                      4.8% on TopVia2, 3.2% on TopMetal1, run 21
+DC current limits                     all met, at worst 10.9% on a Metal1 rail, 5.1% on Via4,
+                                      4.8% on TopVia2, 3.1% on TopMetal1, run 24
 ====================================  ==========================================================
 
 The current by pad is summed from the drop solver's current table at the
 edges of each bond pad. That sum was made for run 16 and not repeated on run
-21, whose core rails carry 21.8 mA in all against run 16's 21.3 mA. The DC
-current figures are from ``make check-em`` on run 21's drop solver tables,
-rerun after the release run. The drop check leaves the pads' own current out
-and does not analyse ``IOVDD`` and ``IOVSS``, which feed no logic cell.
+24, whose core rails carry 21.7 mA in all against run 16's 21.3 mA. The DC
+current figures are from ``make check-em`` on run 24's drop solver tables,
+among the project checks of the release run. The drop check leaves the pads'
+own current out and does not analyse ``IOVDD`` and ``IOVSS``, which feed no
+logic cell.
 
 Reset and start-up
 ==================
@@ -335,7 +341,7 @@ its own synchronizer, two edges of that domain's clock later. ``clk_core``
 must run while ``rst_n`` is released. A receive domain stays in reset while
 its lane is unlocked or disabled, and the transmit domain while the PLL is
 unlocked. What each domain's reset alone does is in the specification
-(section Resets). The reset check of run 21 holds ``rst_n`` low for 1,000 ns
+(section Resets). The reset check of run 24 holds ``rst_n`` low for 1,000 ns
 (120 core clock edges) and finds no control output unknown for 5,000 ns after,
 on the RTL and on the synthesized netlist.
 
@@ -380,11 +386,11 @@ shift    1              1            40 ns
 =======  =============  ===========  ========================
 
 The shift mode is timed with ``scan_en`` free, so that capture at 40 ns is
-timed too. In run 21 the 16 chains hold 430 or 431 flops each, 6,891 in all,
-with 6 lockup latches, so a load takes 431 shift cycles. Shift setup has
-+0.381 ns at slow (``scan_en`` to the scan enable pin of
-``u_core/u_sdram/capture_q[23]``) and shift hold +0.026 ns at fast (an SRAM
-data pin of ingest buffer 0), and ``make check-scan`` shifted a pattern
+timed too. In run 24 the 16 chains hold 431 or 432 flops each, 6,903 in all,
+with 6 lockup latches, so a load takes 432 shift cycles. Shift setup has
++0.973 ns at slow (``rst_n`` to the first stage of ingest buffer 0's read-side
+synchronizer of the write side's reset) and shift hold +0.052 ns at fast (an
+SRAM address pin of ingest buffer 2), and ``make check-scan`` shifted a pattern
 through all 16 chains of the routed netlist with their expected length. The
 scan inputs and outputs are timed at 40% of the period (limits of sign-off).
 
@@ -408,8 +414,8 @@ Hand-off views
 
 ``make handoff`` writes the views of the final layout into ``build/handoff``
 from that layout and committed files only. It rebuilds no stage of the
-layout. The figures below are from its run in run 21 (commit fde6ccc), which
-took 75 s with four threads from empty hand-off folders, unless a paragraph
+layout. The figures below are from its run in run 24 (commit 4feec90), which
+took 79 s with four threads from empty hand-off folders, unless a paragraph
 names another run.
 
 ============================================  ==========================================================
@@ -437,14 +443,14 @@ How each file is made and checked
 ---------------------------------
 
 - The router reads the final DEF and writes both netlists and the DEF. Nets
-  that the ECO stage named like instances get a suffix (none in run 21).
+  that the ECO stage named like instances get a suffix (none in run 24).
   Fill, pad fillers, corners and bond pads are left out of the netlists, and
   the antenna diodes stay, because they load their nets.
 - OpenROAD writes the abstract from the DEF.
 - The router extracts the typical SPEF with the kit's reference rules. The
   slow and fast SPEF scale it by the spread of the kit's max and min rule
-  sets over the nom set (resistance x1.1704 and capacitance x1.1148 at slow,
-  x0.8296 and x0.8835 at fast). Each SPEF is read back against the netlist:
+  sets over the nom set (resistance x1.1704 and capacitance x1.1135 at slow,
+  x0.8296 and x0.8849 at fast). Each SPEF is read back against the netlist:
   every net with a load is annotated, and 198 drivers without loads are not.
 - Each timing model is written in a session of its own, one corner loaded,
   from its mode's constraints without the input driving cells and without OCV
@@ -475,12 +481,12 @@ rising edge of ``clk_core``.
 Corner                 ``clk_core`` to ``sdram_clk``   read setup                read hold
                        at 10 pF, rise / fall (ns)      (ns)                      (ns)
 =====================  ==============================  ========================  ======================
-slow_1p08V_125C        8.43 / 8.29                     -3.56 to -2.02            2.14 to 3.65
-typ_1p20V_25C          5.32 / 5.05                     -2.28 to -1.06            1.13 to 2.33
-fast_1p32V_m40C        3.70 / 3.40                     -1.51 to -0.50            0.55 to 1.54
+slow_1p08V_125C        9.16 / 9.11                     -4.38 to -2.73            2.85 to 4.46
+typ_1p20V_25C          5.70 / 5.48                     -2.71 to -1.42            1.50 to 2.76
+fast_1p32V_m40C        3.90 / 3.63                     -1.75 to -0.70            0.75 to 1.78
 =====================  ==============================  ========================  ======================
 
-The figures are read from run 21's models at their 10 pF and zero-transition
+The figures are read from run 24's models at their 10 pF and zero-transition
 points. The arc delays are the late values with an ideal ``clk_core`` edge,
 and the early values lie within 0.015 ns of them. The checks are the range
 over the 32 data pins and both data edges, with an ideal ``clk_core`` edge
@@ -536,19 +542,19 @@ cannot carry, and are left out.
 =====================================  ====  ==================  =============================
 Model                                  Arcs  Largest difference  Where
 =====================================  ====  ==================  =============================
-``fsr_chip_slow_1p08V_125C``           362   0.077 ns            ``sdram_dq`` output hold, fall
-``fsr_chip_typ_1p20V_25C``             362   0.110 ns            ``sdram_dq`` output setup, fall
-``fsr_chip_fast_1p32V_m40C``           362   0.133 ns            ``sdram_dq`` output setup, fall
-``fsr_chip_shift_slow_1p08V_125C``     296   0.043 ns            ``sdram_a`` output hold, rise
+``fsr_chip_slow_1p08V_125C``           362   0.069 ns            ``sdram_dq`` output hold, fall
+``fsr_chip_typ_1p20V_25C``             362   0.115 ns            ``sdram_dq`` output setup, fall
+``fsr_chip_fast_1p32V_m40C``           362   0.111 ns            ``sdram_dq`` output setup, fall
+``fsr_chip_shift_slow_1p08V_125C``     296   0.043 ns            ``sdram_dqm`` output hold, rise
 ``fsr_chip_shift_typ_1p20V_25C``       296   0.019 ns            ``sdram_a`` output hold, rise
-``fsr_chip_shift_fast_1p32V_m40C``     296   0.008 ns            ``sdram_a`` output hold, rise
+``fsr_chip_shift_fast_1p32V_m40C``     296   0.008 ns            ``sdram_dqm`` output hold, rise
 =====================================  ====  ==================  =============================
 
 The tolerance is set by the data pads. The kit's bidirectional pad has
 tables up to 10 pF, and so has the model's arc through it, while the
 board's 10 pF and the pad's own pin lie beyond both. Every arc that does
 not pass a data pad's output agrees within 0.05 ns (0.048 ns at most in
-run 21). In the shift models the largest difference is shared by many
+run 24). In the shift models the largest difference is shared by many
 ports, among them every address, bank, command and mask output.
 
 The check was seen to fail on two bad models at the slow corner, on the
@@ -598,8 +604,8 @@ Scan description
 
 ``fsr_chip_scan.txt`` gives the settings of the test pins, the test clock,
 a table of the 16 chains, the lockup latches, the shift sequence and every
-chain's elements in order. Run 21 has chains of 430 and 431 flops, 6,891
-flops and 6 lockup latches in all, and the longest chain takes 431 shift
+chain's elements in order. Run 24 has chains of 431 and 432 flops, 6,903
+flops and 6 lockup latches in all, and the longest chain takes 432 shift
 cycles. No chain inverts. The test clock and pin timing come from
 ``constraints/shift.sdc``, and the pad numbers from the pad list.
 
@@ -616,10 +622,10 @@ Hand-off checks
 ===============
 
 The files and how each is written are in section Hand-off views. The
-hand-off of run 21 was made by ``make handoff`` with the hand-off target of
-commit fde6ccc, on run 21's layout, after its sign-off. It took 75 s and
+hand-off of run 24 was made by ``make handoff`` with the hand-off target of
+commit 4feec90, on run 24's layout, after its sign-off. It took 79 s and
 passed. The model and SPEF figures are from its logs in the hand-off work
-folder, and the other figures from run 21's sign-off and project checks:
+folder, and the other figures from run 24's sign-off and project checks:
 
 ===================================  ====================================================================
 File                                 Checked
@@ -630,10 +636,10 @@ File                                 Checked
 ``fsr_chip_<corner>.spef``           16 signal pins taken off the supply nets; read back at each corner
                                      with no loaded net unannotated or partly annotated and 198 drivers
                                      without loads; slow takes resistance x 1.1704 and capacitance
-                                     x 1.1148 of the extracted values, fast x 0.8296 and x 0.8835
+                                     x 1.1135 of the extracted values, fast x 0.8296 and x 0.8849
 ``fsr_chip_<corner>.lib``,           compared with flat timing on every SDRAM, SPI and PHY-side
 ``fsr_chip_shift_<corner>.lib``      port arc, 362 arcs a functional model and 296 a shift model,
-                                     none failing, largest difference 0.133 ns (Model check above)
+                                     none failing, largest difference 0.115 ns (Model check above)
 ``func.sdc``, ``shift.sdc``          copies of the constraints, which sign-off's sdc, constrained and
                                      exceptions checks pass (24, 19 and 3 items)
 ``fsr_chip.lef``                     not checked beyond being written
@@ -642,9 +648,9 @@ File                                 Checked
 Open items
 ==========
 
-Sign-off ends OPEN on run 21 on the electrical check alone. Its 30 other
-applicable checks pass, the mutants among them at their bars (26 of 30 over
-all modules, 14 of 20 in control logic). The list of pending items holds one
+Sign-off ends OPEN on run 24 on the electrical check alone. Its 30 other
+applicable checks pass, the mutants among them at their bars (27 of 30 over
+all modules, 15 of 20 in control logic). The list of pending items holds one
 item:
 
 - The 32 ``sdram_dq`` pads carry 10.39 pF at slow (10.37 pF typical,
@@ -659,13 +665,14 @@ These figures rest on models and stay estimates until replaced:
 - power and the pads' current, from a zero-delay workload run at the typical
   corner, with the PHY's power left out.
 
-Run 21 also left these unchecked or not fully proved:
+Run 24 also left these unchecked or not fully proved:
 
 - The kit's extra DRC rules are not run by sign-off, since the design has
-  over 10,000 cells. They passed on the same layout in run 19, run on their
-  own by ``make drc-extra`` in 7,190 s.
+  over 10,000 cells. They passed on the layout of 1.0 in run 19, run on their
+  own by ``make drc-extra`` in 7,190 s, and have not been run on the layout
+  of run 24.
 - The antenna check could not judge the inputs of the pads and bond pads,
   whose LEF has no gate area.
-- The ``rtl`` equivalence check proved 58 of 58 outputs and 6,354 of 6,486
-  registers' next states. It left 132 of 21,393 compare points to 64 random
+- The ``rtl`` equivalence check proved 58 of 58 outputs and 6,364 of 6,495
+  registers' next states. It left 131 of 21,420 compare points to 64 random
   runs of 20,000 cycles, which found 0 differences.
