@@ -494,9 +494,11 @@ SLOT_ENTRIES    Logic cells
 
 These are the first synthesis of the full RTL. The setting is 128, the largest
 accepted, and the design is still below the plan, so the planned size is
-corrected to about 29,600 logic cells: the synthesis of the current RTL at
-128 entries gives 29,578 logic cells with 6,807 registers and 33 clock gates,
-plus 1,564 synthesis buffers. Neither padding nor cutting was done.
+corrected to about 29,600 logic cells, from a synthesis of the RTL of that
+time at 128 entries (29,578 logic cells with 6,807 registers and 33 clock
+gates, plus 1,564 synthesis buffers). The synthesis of run 24 at 128 entries
+gives 30,302 logic cells with 6,903 registers and 33 clock gates, plus 1,701
+synthesis buffers. Neither padding nor cutting was done.
 
 Pin budgets
 ===========
@@ -550,16 +552,20 @@ Floorplan
 
 The floorplan is laid out by script on the core that the pad ring leaves,
 3,155.5 x 1,871.1 um. Positions here are in um from the core's south-west
-corner, which lies at (345.12, 347.76) on the die. Measured figures are from
-the layout of run 15 (commit 47e9631, ``runs/006-three-rows.rst``) and its
-sign-off in run 16 (``runs/007-bench-time.rst``), rows 15 and 16 of
-``runs/runs.rst``. The release layout of 1.0 (run 21,
-``runs/013-release-1.0.rst``) keeps this floorplan, grid, pad ring and
-routing set-up; its RTL adds the arbiter's partner-row rule (f92ce77) and its
-ECO stage the scan data delays of f6cacf5, so its cell counts, clock trees
-and slacks differ from the figures of runs 15 and 16 given below. Run 21's
-own figures (cell area, slacks, IR drop, current, power) are in its record
-and in the README. The placed picture, ``doc/layout.png``, is run 21's.
+corner, which lies at (345.12, 347.76) on the die. Measured figures that
+name run 24 are from the release run of 1.1 (commit 4feec90, tag v1.1). The
+others are from the layout of run 15 (commit 47e9631,
+``runs/006-three-rows.rst``) and its sign-off in run 16
+(``runs/007-bench-time.rst``), rows 15 and 16 of ``runs/runs.rst``. The
+release layouts of 1.0 (run 21, ``runs/013-release-1.0.rst``) and 1.1 (run
+24) keep this floorplan, grid, pad ring and routing set-up. Their RTL adds
+the arbiter's partner-row rule (f92ce77), and that of run 24 also the
+three-bit counts of bursts in flight (8a9d503). Their ECO stage adds the scan
+data delays of f6cacf5, and that of run 24 also the upsized reset buffers of
+4feec90. So their cell counts, clock trees and slacks differ from the figures
+of runs 15 and 16 given below. Run 21's own figures (cell area, slacks, IR
+drop, current, power) are in its record and in the README. The placed
+picture, ``doc/layout.png``, is run 21's.
 
 ======================================  =========================  ======================  ==================
 Block                                   x                          y                       Orientation
@@ -600,8 +606,8 @@ each other across the band.
 The ingest row is the one next to the PHY. Each receive lane brings its own
 recovered clock from the PHY's south edge, and its domain (ingest port i and
 port A of ingest buffer i) should stay compact, while the three playout ports
-share clk_tx with the output timing. In run 16 the receive trees reach their
-port registers at 0.91 to 1.03 ns at the slow corner, and clk_tx at 1.31 ns.
+share clk_tx with the output timing. In run 24 the receive trees reach their
+port registers at 1.07 to 1.12 ns at the slow corner, and clk_tx at 1.59 ns.
 
 The heights of the rows follow from the bands that they leave:
 
@@ -646,7 +652,7 @@ Row heights and the channel width are settings of ``flow/config.mk``
 site grid, in another orientation or overlapping another, and
 ``scripts/check_floorplan.py`` holds the rows, columns, channels and
 orientations to this section in continuous integration. The macros check of
-run 16 passed 11 of 11 items.
+run 24 passed 11 of 11 items.
 
 Channels
 --------
@@ -715,17 +721,17 @@ now also gives each data pad its own enable gate 10 um inside the core in
 front of it, fed by a buffer at the byte's middle, and moves every load that
 is not on the way to the pad behind a buffer of its own.
 
-In run 15, 146 cells are held in front of 65 pads, 8 of them at the middle of
-several. The ECO stage added the 32 enable gates and split side loads off 76
-nets. The DQ output and capture registers sit 87 to 94 um from the core's
-south edge, the masks at 64 to 68 um. The address registers stand 80 to 83 um
-from the west edge at the height of their pads, and the command and clock
+In run 24, 141 cells are held in front of 65 pads, 9 of them at the middle of
+several, and the ECO stage added the 32 enable gates and split side loads off
+80 nets. In run 15 the DQ output and capture registers sit 87 to 94 um from the
+core's south edge, the masks at 64 to 68 um. The address registers stand 80 to
+83 um from the west edge at the height of their pads, and the command and clock
 enable registers 69 to 104 um. The SPI output and the interrupt registers sit
-100 um from the east edge. The worst output path of run 16 spends 0.99 ns from
-the register's clock pin to the pad's input at the slow corner, and the 91
-port registers of clk_mem arrive within 0.170 ns of each other (limit 0.5 ns).
-``scripts/check_floorplan.py`` holds every SDRAM output register within
-250 um of its pad.
+100 um from the east edge. The worst output path of run 24 spends 0.96 ns from
+the register's clock pin to the pad's input at the slow corner, and the 91 port
+registers of clk_mem arrive within 0.154 ns of each other (limit 0.5 ns).
+``scripts/check_floorplan.py`` holds every SDRAM output register within 250 um
+of its pad.
 
 PHY keep-out and supplies
 -------------------------
@@ -743,7 +749,7 @@ The keep-out is made three ways, all 40 um (``PHY_KEEP_OUT``):
 - no rows within 40 um of any macro, so no Metal1 rail enters the keep-out
   (``flow/macros.tcl``);
 - every VDD and VSS shape cut back from the zone after the grid is built
-  (``flow/pdn_finish.tcl``, 470 shapes in run 15), see `Power grid`_.
+  (``flow/pdn_finish.tcl``, 470 shapes in run 24), see `Power grid`_.
 
 The four analog supplies run from the PHY's TopMetal2 pins straight to their
 analog pads on TopMetal2 alone, 10 um wide, inside the grid's opening. A via
@@ -754,10 +760,10 @@ judges each via alone. Single-cut arrays gave 468 markers in run 1
 (``runs/001-first-route.rst``). The supply nets keep their own names and
 join no core rail.
 
-``make check-phy`` (``scripts/check_phy.py``) passed on run 16: the keep-out
+``make check-phy`` (``scripts/check_phy.py``) passed on run 24: the keep-out
 from (1,483.04, 1,728.86) to (2,363.04, 2,258.86) on the die holds none of
-296,734 cells and 3,158,951 grid shapes, and the 604 analog supply shapes meet
-none of 4,516,448 other wires and vias. The PHY and its keep-out take
+296,777 cells and 3,158,951 grid shapes, and the 604 analog supply shapes meet
+none of 4,530,519 other wires and vias. The PHY and its keep-out take
 0.431 mm2, the keep-out alone 0.071 mm2.
 
 Power grid
@@ -786,8 +792,8 @@ layers short the pads' signal pins.
 Current
 -------
 
-The workload draws 25.5 mW from the core rails at the typical corner, of
-113.9 mW in all (power check of run 16, 88.3 mW in the pads), so 21.3 mA flows
+The workload draws 26.0 mW from the core rails at the typical corner, of
+124.1 mW in all (power check of run 24, 98.1 mW in the pads), so 21.7 mA flows
 in each rail. All six core supply pads stand in the north half of the die
 (west edge top, north edge west of the PHY pads, east edge top), because the
 south edge is full with the data pads and their I/O supplies. In run 16 the
@@ -802,26 +808,26 @@ The grid is sized from the cell outward:
 
 - Rails. A rail has a via stack to each TopMetal1 strap of its net, so no
   point of it is more than 50 um from a tap. The largest rail current of run
-  16 is 47 uA at a tap (``make check-em``). With the current falling to zero
-  halfway, the rail adds at most 47 uA x 0.31 Ohm/um x 50 um / 2 = 0.36 mV. The
-  same pitch holds the rails' electromigration use at 10.8% of their 0.44 mA
+  24 is 48 uA at a tap (``make check-em``). With the current falling to zero
+  halfway, the rail adds at most 48 uA x 0.31 Ohm/um x 50 um / 2 = 0.37 mV. The
+  same pitch holds the rails' electromigration use at 10.9% of their 0.44 mA
   limit, and the pitch is chosen for that, since the rail's current grows with
   the distance between taps.
 - Straps. The 31 TopMetal1 straps of a net carry the current from the north
   to the southern rows. Over the core's height they have 0.021 x 1,871 /
   (31 x 20) = 0.063 Ohm together, and with the current taken off evenly along
-  them the drop to the south edge is 21.3 mA x 0.063 Ohm / 2 = 0.67 mV. The
+  them the drop to the south edge is 21.7 mA x 0.063 Ohm / 2 = 0.68 mV. The
   TopMetal2 straps spread the current east and west from the ring.
 - Ring. The rest is the way from three pads around the ring. The solver puts
   2.5 mV of VDD's drop already at the pads' own supply pins in the south-west
   corner, so the ring and the pads' rails carry most of it.
 
-The IR check of run 16 measures 3.07 mV on VDD and 2.18 mV on VSS (0.256% and
-0.181%), worst at clock buffers in the middle of the core. Static drop scales
-with current, so the grid holds the 3% up to about 11 times the workload's
-current. Halving the straps would add about 0.7 mV. The current check of run 16
-finds every wire and via within its DC limit, at worst 10.8% on Metal1, 4.8% on
-Via4 and 4.7% on TopVia2.
+The IR check of run 24 measures 3.08 mV on VDD and 2.05 mV on VSS (0.257% and
+0.171%), worst at an XNOR gate and an inverter east of the core's centre.
+Static drop scales with current, so the grid holds the 3% up to about 11 times
+the workload's current. Halving the straps would add about 0.7 mV. The current
+check of run 24 finds every wire and via within its DC limit, at worst 10.9% on
+Metal1, 5.1% on Via4 and 4.8% on TopVia2.
 
 SRAM grid
 ---------
@@ -848,7 +854,7 @@ because straps stopped by an obstruction overran it and left rails at its
 edge without vias. The cells east and west of the PHY are fed by the
 TopMetal2 straps below the keep-out and by the ring's ends. The script then
 stops the flow on any supply pin not on a supply net and checks that every
-grid shape joins its net. The grid check of run 16 passed 19 of 19 items.
+grid shape joins its net. The grid check of run 24 passed 19 of 19 items.
 
 Clock trees
 ===========
@@ -863,20 +869,20 @@ plan places.
 ============  ===========================================  ==========  ================
 Clock         Root                                         Tree cells  Arrival, slow
 ============  ===========================================  ==========  ================
-clk_core      pad ``u_pad_clk_core``                       397         2.33 ns
-clk_mem       ``u_mem_clock_mux`` after the divider        265         5.01 ns
-clk_rx0..2    ``u_rx_clock_mux_0..2`` from ``RXi_CLK``     115, 105,   1.03, 0.91,
-                                                           117         0.95 ns
-clk_tx        ``u_tx_clock_mux`` from ``TX_CLK``           368         1.31 ns
-clk_spi       ``u_spi_clock_mux`` from the ``spi_sclk``    18          1.31 ns
+clk_core      pad ``u_pad_clk_core``                       397         2.76 ns
+clk_mem       ``u_mem_clock_mux`` after the divider        265         5.12 ns
+clk_rx0..2    ``u_rx_clock_mux_0..2`` from ``RXi_CLK``     115, 105,   1.12, 1.12,
+                                                           117         1.07 ns
+clk_tx        ``u_tx_clock_mux`` from ``TX_CLK``           368         1.59 ns
+clk_spi       ``u_spi_clock_mux`` from the ``spi_sclk``    18          1.62 ns
               pad
 ============  ===========================================  ==========  ================
 
 Tree cells are counted by the root net in their names in run 15's DEF. The
 arrivals are the clocks check's means over each clock's port registers in run
-16. The trunks of clk_core, clk_mem and clk_tx, 22 nets, are routed at double
-spacing by the tree builder's rule. The worst clock slew is 55.7 ps at the
-typical corner (limit 150 ps).
+24. The trunks of clk_core, clk_mem and clk_tx, 22 nets, are routed at double
+spacing by the tree builder's rule. The worst clock slew in run 24 is 58.7 ps
+at the typical corner (limit 150 ps).
 
 clk_mem starts at the memory clock mux, whose input is the divider register,
 a leaf of the clk_core tree. Its latency adds the clk_core tree (2.46 ns at
@@ -900,18 +906,19 @@ beside the command registers and the ``sdram_clk`` pad.
 ==========  ==================  ====================  ====================
 Corner      Inverter input      SDRAM I/O registers   ``sdram_clk`` at pin
 ==========  ==================  ====================  ====================
-slow        5.16 ns             5.13 to 5.38 ns       9.05 ns
-typical     3.24 ns             3.21 to 3.37 ns       5.62 ns
-fast        2.14 ns             2.13 to 2.23 ns       3.88 ns
+slow        5.24 ns             5.27 to 5.35 ns       9.14 ns
+typical     3.26 ns             3.27 to 3.34 ns       5.65 ns
+fast        2.13 ns             2.14 to 2.19 ns       3.87 ns
 ==========  ==================  ====================  ====================
 
 The first two columns are late arrivals with the 5% derate, from a timing
-session on run 16's netlist and parasitics that reproduces sign-off's
+session on run 24's netlist and parasitics that reproduces sign-off's
 slacks. The last is sign-off's own clock arrival at the port, from the clk_core
-edge at its pin. The inverter sits inside the spread of the 59 output
-registers at every corner. Because launch and forwarded clock share the path
-through the divider and most of the clk_mem tree, the timer gives back 0.45 ns
-of reconvergence pessimism on the worst output path at slow. The SDRAM
+edge at its pin. In run 24 the inverter input arrives 0.01 to 0.02 ns before
+the earliest of the 59 output registers at every corner. Because launch and
+forwarded clock share the path through the clk_core tree, the divider and the
+root buffer of the clk_mem tree, the timer gives back 0.47 ns of reconvergence
+pessimism on the worst output path at slow. The SDRAM
 budget itself is in the integration notes (section SDRAM interface).
 
 Test mode
@@ -919,14 +926,14 @@ Test mode
 
 In test mode every register clock is clk_core through the clock muxes, so
 the whole core is one tree from the clk_core pad. In shift at slow it reaches
-the 6,825 port registers at 2.32 ns on average, within 0.734 ns of each other
-(limit 1.2 ns, run 16).
+the 6,903 port registers at 2.74 ns on average, within 0.642 ns of each other
+(limit 1.2 ns, run 24).
 
 Scan chains
 ===========
 
 Every register becomes its scan twin before the grid is built
-(``flow/scan_replace.tcl``), 6,825 scan flops in run 15, with the scan
+(``flow/scan_replace.tcl``), 6,903 scan flops in run 24, with the scan
 enable pins on the ``scan_en`` pad's net. The 16 scan output buffers
 ``u_core/u_scan_out_k`` are the chains' fixed ends, and ``flow/keep_cells.tcl``
 marks them so that no optimization removes them.
@@ -938,34 +945,35 @@ The chains are stitched by location after the first global placement
   the clock mux, pad or port that a flop's clock traces back to;
 - each group is walked in bands of 100 um from south to north, in alternate
   directions, so that neighbours in a chain are neighbours on the die;
-- the ordered list is cut into 16 chains of equal length, 426 or 427 flops;
+- the ordered list is cut into 16 chains of equal length, 431 or 432 flops
+  in run 24;
 - where a chain passes from one branch to another on the same edge, a lockup
   latch on the earlier flop's clock holds the data for half a cycle (6 in
-  run 15);
+  run 24);
 - a chain that would end on a synchronizer's first stage swaps that flop with
   the nearest member before it that is not one.
 
-Chain k runs from ``sdram_dq[k]`` to ``sdram_dq[k+16]``, so one load takes 427
-shift cycles, 17.1 us at 25 MHz.
+Chain k runs from ``sdram_dq[k]`` to ``sdram_dq[k+16]``, so one load takes 432
+shift cycles in run 24, 17.3 us at 25 MHz.
 
 The tester may change a scan input right at the clock edge at the pins, while
 the first flop of a chain sees that edge about 2.3 ns later behind the tree.
 The flow repairs shift hold with the shift scenes loaded
 (``flow/cts_repair.tcl``), and the ECO stage puts two delay cells in front of
 each of the 16 scan data pins fed from the data pads, and one delay cell in
-front of every scan enable or scan data pin under 0.1 ns of hold on the
-extracted layout (``flow/eco_output_enables.tcl``). Run 15 has 19 such cells
-for 22 pins. These were found in runs 7 to 9 and 11 to 12
+front of the scan enable or scan data pins of a net that have under 0.15 ns
+of hold on the extracted layout (``flow/eco_output_enables.tcl``). Run 24 has
+72 such cells for 79 pins. These were found in runs 7 to 9 and 11 to 12
 (``runs/003-output-and-shift-hold.rst``,
-``runs/004-packer-fix-and-scan-hold.rst``). In run 16 shift setup has +0.651
-ns at slow (``scan_en`` into the read capture flops, which sample on the
-falling edge) and shift hold +0.035 ns at fast.
+``runs/004-packer-fix-and-scan-hold.rst``). In run 24 shift setup has +0.973
+ns at slow (``rst_n`` into ingest buffer 0's read-side synchronizer of the
+write side's reset) and shift hold +0.052 ns at fast.
 
 ``scripts/check_floorplan.py`` holds the chains in continuous integration:
 16 chains between their pads, every scan flop in a chain, a lockup wherever a
 chain changes branch on one edge, lengths within one flop of each other, and a
 buffered ``scan_en``. ``make check-scan`` shifts a pattern through every chain
-of the routed netlist in simulation. In run 16 all 16 chains shifted with
+of the routed netlist in simulation. In run 24 all 16 chains shifted with
 their expected length.
 
 Routing layers
@@ -978,13 +986,13 @@ sites and 0.42 um tracks (``flow/tracks.tcl``), because the kit's stock tracks
 miss it on every other layer and slowed detailed routing.
 
 =========  ==========  =======  ==========================================  =======  ==========  ==============
-Layer      Direction   Pitch    Use                                         Kept     Used, GRT   Wire, run 16
+Layer      Direction   Pitch    Use                                         Kept     Used, GRT   Wire, run 24
 =========  ==========  =======  ==========================================  =======  ==========  ==============
 Metal1     horizontal  0.42 um  cell pins, rails                            none     0           0
-Metal2     vertical    0.48 um  signals, pin access, SRAM pins              35%      15.9%       567,222 um
-Metal3     horizontal  0.42 um  signals, pin access                         50%      13.5%       1,081,940 um
-Metal4     vertical    0.48 um  signals, SRAM supply pins                   85%      10.4%       706,191 um
-Metal5     horizontal  0.42 um  signals, SRAM stripes, port pins            85%      7.75%       749,574 um
+Metal2     vertical    0.48 um  signals, pin access, SRAM pins              35%      15.7%       586,342 um
+Metal3     horizontal  0.42 um  signals, pin access                         50%      13.3%       1,069,031 um
+Metal4     vertical    0.48 um  signals, SRAM supply pins                   85%      10.3%       672,278 um
+Metal5     horizontal  0.42 um  signals, SRAM stripes, port pins            85%      7.46%       715,438 um
 TopMetal1  vertical    2.28 um  ring, straps                                --       --          0
 TopMetal2  horizontal  4.0 um   ring, straps, PHY analog supplies           --       --          0
 =========  ==========  =======  ==========================================  =======  ==========  ==============
@@ -992,14 +1000,14 @@ TopMetal2  horizontal  4.0 um   ring, straps, PHY analog supplies           --  
 "Kept" is the share of each layer's tracks that global routing may use
 (``flow/fastroute.tcl``). Metal2 and Metal3 carry the cells' pin access, so
 they are derated most. "Used" is global routing's demand over that capacity in
-run 15. Each port has one pin, on the Metal5 shape of its pad's outer pin
+run 24. Each port has one pin, on the Metal5 shape of its pad's outer pin
 (``flow/pad_ring.tcl``), since the router's checker refused the port of two
 pins on TopMetal2 that the flow's own command made (run 5,
 ``runs/001-first-route.rst``).
 
-The routing check of run 16 finds no net above Metal5, no supply wire above
-TopMetal2, no open among 40,937 signal nets and no rule violation, with
-3,104,927 um of wire and 330,289 vias.
+The routing check of run 24 finds no net above Metal5, no supply wire above
+TopMetal2, no open among 41,633 signal nets and no rule violation, with
+3,043,089 um of wire and 334,018 vias.
 
 RTL freeze
 ==========
