@@ -40,6 +40,9 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 19   f6cacf5  ECO, slack      +0.381     0.0         +0.026    47        0    725,105      010-clock-stage-and-partner-rows.rst
 20   0d5166b  full sign-off   +0.381     0.0         +0.026    47        0    725,105      012-release-run.rst
 21   fde6ccc  full sign-off   +0.381     0.0         +0.026    47        0    725,105      013-release-1.0.rst
+22   babe3e8  full sign-off   +0.381     0.0         +0.026    47        0    725,105      014-burst-counts-and-reset-recovery.rst
+23   8a9d503  full sign-off   -0.254     -2.0        +0.052    59        0    728,808      014-burst-counts-and-reset-recovery.rst
+24   4feec90  full sign-off   +0.431     0.0         +0.052    59        0    728,808      014-burst-counts-and-reset-recovery.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -80,3 +83,10 @@ fde6ccc with an empty build folder, on another machine (15 cores). The RTL
 and every layout input are those of run 20; the 15 figures that
 ``runs/signoff.csv`` records equal run 20's,
 and its layout picture is the same file byte for byte.
+
+Runs 22 to 24 are ``make signoff`` from clean clones with empty build
+folders on the machine of run 21. Run 22 repeats run 21's layout with the
+bench's join in the closing line. Run 23 lays out the RTL with the wider
+burst counts of 8a9d503 and fails sign-off on one shift-mode recovery path
+from ``rst_n`` (its WNS and TNS are that path group's). Run 24 adds the ECO
+stage's reset buffer upsizing and is the release run of 1.1.
