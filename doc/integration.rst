@@ -668,9 +668,10 @@ These figures rest on models and stay estimates until replaced:
 Run 24 also left these unchecked or not fully proved:
 
 - The kit's extra DRC rules are not run by sign-off, since the design has
-  over 10,000 cells. They passed on the layout of 1.0 in run 19, run on their
-  own by ``make drc-extra`` in 7,190 s, and have not been run on the layout
-  of run 24.
+  over 10,000 cells. Run on their own by ``make drc-extra``, they passed on
+  the layout of run 24 in 4,243 s (and on that of 1.0 in run 19), with the
+  1,372 markers inside black boxes where a bond pad meets its I/O cell left
+  uncounted by the check.
 - The antenna check could not judge the inputs of the pads and bond pads,
   whose LEF has no gate area.
 - The ``rtl`` equivalence check proved 58 of 58 outputs and 6,364 of 6,495

@@ -177,6 +177,11 @@ Extra DRC rules
 ---------------
 
 ``make drc-extra`` (``signoff/fsr_chip_extra_rules.toml``, its own output
-folder) was started on run 24's build after the hand-off. Its result is not
-in this record yet; on the layout of 1.0 it passed in 7,190 s (run record
-012).
+folder) ran on run 24's build after the hand-off, beside the release bars
+and a continuous-integration run, and passed in 4,243 s::
+
+    PASS  drc          3 of 3 items passed, 4243 s
+      note: not counted: 1372 markers inside black boxes, where a bond pad meets its I/O cell
+      (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+On the layout of 1.0 it passed in 7,190 s (run record 012).
