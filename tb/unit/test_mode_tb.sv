@@ -233,18 +233,23 @@ module test_mode_tb;
         expect_word(9'(address), "after scan shift");
   endtask
 
-  // SEQUENCE
-  initial begin
-    void'($urandom(SEED));
-    rst_n = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
+  // Every lock and enable low and every port held, as on a tester
+  task automatic tester_terms();
     rx_locked = '0;
     tx_locked = 1'b0;
     ingest_enable = '0;
     output_enable = '0;
     ing_hold = '1;
     pla_hold = '1;
+  endtask
+
+  // SEQUENCE
+  initial begin
+    void'($urandom(SEED));
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    tester_terms();
     wr_en = 1'b0;
     wr_addr = '0;
     wr_data = '0;
@@ -269,12 +274,7 @@ module test_mode_tb;
     access_phase("operation", 40);
 
     // Test mode, capture, with every lock and enable low as on a tester
-    rx_locked = '0;
-    tx_locked = 1'b0;
-    ingest_enable = '0;
-    output_enable = '0;
-    ing_hold = '1;
-    pla_hold = '1;
+    tester_terms();
     @(negedge clk_core);
     test_mode = 1'b1;
     check_test_resets("capture");
