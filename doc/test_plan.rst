@@ -121,8 +121,10 @@ Bench                      Checks
 ``arbiter``                the arbiter and the SDRAM controller with buffer stand-ins over one
                            scenario: frame decisions and switches, black frames, the hold of a
                            port with a burst in flight, round order rules, read latency, round
-                           length (56 cycles at most), refresh gaps (937 cycles at most) and
-                           the buffer stand-ins' underflow and overflow
+                           length (56 cycles at most), refresh gaps (937 cycles at most),
+                           the buffer stand-ins' underflow and overflow, and that the
+                           command and mark take to the memory clock change only at the core
+                           edges between clk_mem edges (`Round measure`_)
 ``ingest_*``,              the ingest port, output timing and playout port of each standard:
 ``timing_*``,              packing, frame marks with a busy buffer, trimmed and broken frames,
 ``playout_*``              EDH packets, TRS words, the closing line, black frames and the
@@ -133,8 +135,16 @@ The arbiter bench changes some of its stimulus in the time step of a clock
 edge, so the two simulators order those events differently, and its runs
 split from the first such change. On the RTL before 8a9d503 it failed in
 the two-state runs and passed in the four-state ones, although the fault
-that it found (design review, S12) was present in both. Its stimulus is
-not yet moved off the clock edges.
+that it found (design review, S12) was present in both. One of those
+changes was ``mem_phase``, which the bench set beside the clock edge; the
+two-state simulator gave the arbiter its new value, so that the arbiter's
+phase stood half a memory cycle off the chip's, where ``mem_phase`` is a
+``clk_core`` register. It is now a register of the bench's core clock, and
+both clocks change in one step, so that a register of either domain takes
+the other's value from before the edge, as in the layout. With it, the two
+simulators still differ in the bench's figures (416 and 417 rounds
+measured, longest refresh gaps 909 and 895 cycles), so other stimulus is
+still on the clock edges.
 
 Mutant survivors
 ================
@@ -194,7 +204,9 @@ got a chip test; line numbers are those of that commit.
    * - 90
      - ``calendar_arbiter.sv`` 898: the memory clock stage copies
        ``cmd_measure_q`` in the wrong core cycle
-     - no zero-delay run shows it (see `Round measure`_)
+     - no chip run shows it; the ``arbiter`` unit bench fails on it in both
+       simulators (the flag changes at a clk_mem rising edge; see
+       `Round measure`_)
    * - 92
      - ``sdram_controller.sv`` 263: ``act_wait_q[b] != 3'd0`` stuck at 0 in
        ``banks_rested``
@@ -319,11 +331,26 @@ the value from before that edge, and takes the new one only at the next
 clk_mem edge. In a zero-delay simulation clk_mem rises after every core
 register has taken its new value, so the controller then loads the new
 copy, as it does in the unmutated design one core cycle after the copy. The
-controller therefore sees the same flag with the same command in every run,
-and ``ROUND_MAX`` is the same. In the layout the controller would take the
-stale copy; a simulation with clk_mem's edge before the core registers'
-updates (the scratch bench of run record 010) would show it. The mutant was
-not traced on f92ce77.
+controller therefore sees the same flag with the same command in every
+chip run, and ``ROUND_MAX`` is the same. In the layout the controller would
+take the stale copy.
+
+The ``arbiter`` unit bench clocks both domains in one time step, with
+``mem_phase`` a core register, so that its controller takes the values from
+before the edge, as in the layout. It samples the command and mark take in
+each core cycle that ends at a clk_mem rising edge and in the one after, and
+fails on any change between the two. On the RTL it checked 258,704 edges and
+saw 36,344 changes between them, all at the other edges. With the mutant
+applied by hand (the flag copied only in ``mem_phase`` cycles), it failed in
+both simulators with 832 such changes, the first at memory cycle 46,352.
+
+The bench's figures were the same with and without the mutant (416 rounds
+measured, the longest 51 cycles): the controller takes a stale flag only in
+the first cycle in which a command is offered, and in these runs every
+command that carries the flag, and the one after it, waited at least one
+cycle for the controller's queue. Whether some state takes such a command in
+its first cycle has not been shown either way, so the only test that kills
+the mutant is the check of the stage's timing rule.
 
 Refresh after PRECHARGE ALL
 ---------------------------
@@ -407,5 +434,6 @@ control logic                  20        15      15       14
 =============================  ========  ======  =======  ========
 
 Its survivors are the eight in the table above other than 30, 31 and 99. Of
-them, 23 and 92 are argued equivalent, 90 is not seen by a zero-delay run,
-and the unit benches catch the other five.
+them, 23 and 92 are argued equivalent, and the unit benches catch the other
+six (90 by the ``arbiter`` bench's check of the memory clock stage, added
+after that check ran).

@@ -17,21 +17,25 @@ module arbiter_bench;
   // CLOCKS
   logic clk_core = 1'b0;
   logic clk_mem = 1'b0;
-  logic mem_phase = 1'b0;
+  logic mem_phase = 1'b1;                    // this core cycle ends at a clk_mem rising edge
   logic rst_n = 1'b0;
   longint core_cycles = 0;
   int   mem_cycles = 0;
 
+  // Both clocks change in one step, so that a register of either domain
+  // takes the other's value from before the edge, as in the layout. The phase
+  // is a clk_core register, as in the chip's clock divider.
   initial begin
     forever begin
       #4.1665;
       clk_core = 1'b1;
       clk_mem = !clk_mem;
-      mem_phase <= !clk_mem;
       #4.1665;
       clk_core = 1'b0;
     end
   end
+
+  always @(posedge clk_core) mem_phase <= !mem_phase;
 
   always @(posedge clk_core) core_cycles++;
   always @(posedge clk_mem) mem_cycles++;
@@ -465,6 +469,39 @@ module arbiter_bench;
     end
   end
 
+  // MEMORY CLOCK STAGE
+  // The controller and the ingest buffers take the arbiter's command and mark
+  // take at clk_mem's rising edge. In the layout a clk_mem register takes the
+  // value from before a clk_core edge that comes with that edge; a zero-delay
+  // run gives it the value after, and hides the difference. The arbiter
+  // therefore changes these outputs only at the clk_core edges between
+  // clk_mem edges, where both read alike. Each is sampled in the core cycle
+  // that ends at a clk_mem rising edge and again in the one after; any change
+  // between the two samples is an error.
+  localparam int STAGE_BITS = 1 + 2 + 2 + 2 + 12 + 8 + 1 + 1 + LANES;
+  logic [STAGE_BITS-1:0] stage_now;
+  logic [STAGE_BITS-1:0] stage_before;
+  bit  stage_armed = 0;
+  int  stage_checks = 0;
+  int  stage_toggles = 0;
+  assign stage_now = {cmd_valid, cmd_kind, cmd_lane, cmd_bank, cmd_row, cmd_column,
+                      cmd_first, cmd_measure, ing_mark_take};
+
+  always @(negedge clk_core) begin
+    if (rst_n && mem_phase) begin
+      if (stage_armed && stage_now !== stage_before) stage_toggles++;
+      stage_before = stage_now;
+      stage_armed = 1;
+    end else if (rst_n && stage_armed) begin
+      stage_checks++;
+      if (stage_now !== stage_before) begin
+        fail($sformatf("memory stage outputs changed at a clk_mem rising edge: %h to %h",
+                       stage_before, stage_now));
+      end
+      stage_before = stage_now;
+    end
+  end
+
   // SCENARIO
   task automatic wait_mem(int cycles);
     repeat (cycles) @(posedge clk_mem);
@@ -630,6 +667,8 @@ module arbiter_bench;
     if (rounds_measured < 100) fail("too few rounds measured");
     if (refresh_gap_max > 937) fail("refresh gap above tREFI");
     if (sdram_errors != 0) fail($sformatf("%0d SDRAM timing errors", sdram_errors));
+    $display("memory stage: %0d clk_mem edges checked, %0d changes between them", stage_checks, stage_toggles);
+    if (stage_checks < 1000 || stage_toggles < 1000) fail("memory stage check saw too few edges or changes");
     if (errors == 0) begin
       $display("PASS arbiter bench");
     end else begin
