@@ -342,5 +342,7 @@ Review of the three-row change
      - serious
      - Both counts have three bits, and the threshold is one burst more
        than the bursts in flight.
-     - ``arbiter`` unit bench (failed on 771982c); the chip bench passes,
-       with the counts traced in a debug copy (four at most)
+     - ``arbiter`` unit bench: the arbiter's count of a port's bursts in
+       flight is never below the controller's, and some port reaches four
+       (fails on the RTL before 8a9d503 in both simulators); the chip bench
+       passes, with the counts traced in a debug copy (four at most)

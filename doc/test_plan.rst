@@ -122,29 +122,42 @@ Bench                      Checks
                            scenario: frame decisions and switches, black frames, the hold of a
                            port with a burst in flight, round order rules, read latency, round
                            length (56 cycles at most), refresh gaps (937 cycles at most),
-                           the buffer stand-ins' underflow and overflow, and that the
+                           the buffer stand-ins' underflow and overflow, that the
                            command and mark take to the memory clock change only at the core
-                           edges between clk_mem edges (`Round measure`_)
+                           edges between clk_mem edges (`Round measure`_), and that the
+                           arbiter never counts fewer bursts of a port in flight than the
+                           controller holds, with some port at four
 ``ingest_*``,              the ingest port, output timing and playout port of each standard:
 ``timing_*``,              packing, frame marks with a busy buffer, trimmed and broken frames,
 ``playout_*``              EDH packets, TRS words, the closing line, black frames and the
                            packer and unpacker queues
 =========================  ======================================================================
 
-The arbiter bench changes some of its stimulus in the time step of a clock
-edge, so the two simulators order those events differently, and its runs
-split from the first such change. On the RTL before 8a9d503 it failed in
-the two-state runs and passed in the four-state ones, although the fault
-that it found (design review, S12) was present in both. One of those
-changes was ``mem_phase``, which the bench set beside the clock edge; the
+Up to 8a9d503 the arbiter bench changed some of its stimulus in the time
+step of a clock edge, so the two simulators ordered those events
+differently and its runs split from the first such change. One of those
+changes was ``mem_phase``, which the bench set beside the clock edge: the
 two-state simulator gave the arbiter its new value, so that the arbiter's
 phase stood half a memory cycle off the chip's, where ``mem_phase`` is a
-``clk_core`` register. It is now a register of the bench's core clock, and
-both clocks change in one step, so that a register of either domain takes
-the other's value from before the edge, as in the layout. With it, the two
-simulators still differ in the bench's figures (416 and 417 rounds
-measured, longest refresh gaps 909 and 895 cycles), so other stimulus is
-still on the clock edges.
+``clk_core`` register. On the RTL before 8a9d503 the bench failed in the
+two-state runs and passed in the four-state ones, although the fault that
+it found (design review, S12) was present in both.
+
+Now ``mem_phase`` is a register of the bench's core clock, both clocks
+change in one step, so that a register of either domain takes the other's
+value from before the edge as in the layout, and every stimulus change
+waits for a falling core edge. The two simulators then print the same
+lines (492 rounds measured, the longest 51 cycles, longest refresh gap 906
+cycles). With that timing the bench no longer failed on the RTL before
+8a9d503, so it got a check of its own for S12: the bench counts each port's
+bursts from the command that the controller takes to its done pulse, fails
+where the arbiter's count is the smaller, and fails unless some port
+reaches four bursts in flight (ingest 1 and output 2 do, after a closing
+scenario in which the lanes run fast behind full rounds and then only two
+lanes write). The RTL before 8a9d503, and the present RTL with its counts
+cut to two bits, fail it in both simulators (the arbiter counts 0 bursts
+of output 2 in flight while the controller holds 3, at memory cycle
+44,882).
 
 Mutant survivors
 ================
@@ -339,12 +352,12 @@ The ``arbiter`` unit bench clocks both domains in one time step, with
 ``mem_phase`` a core register, so that its controller takes the values from
 before the edge, as in the layout. It samples the command and mark take in
 each core cycle that ends at a clk_mem rising edge and in the one after, and
-fails on any change between the two. On the RTL it checked 258,704 edges and
-saw 36,344 changes between them, all at the other edges. With the mutant
+fails on any change between the two. On the RTL it checks 284,265 edges and
+sees 40,102 changes between them, all at the other edges. With the mutant
 applied by hand (the flag copied only in ``mem_phase`` cycles), it failed in
-both simulators with 832 such changes, the first at memory cycle 46,352.
+both simulators with 984 errors, the first at memory cycle 46,353.
 
-The bench's figures were the same with and without the mutant (416 rounds
+The bench's figures were the same with and without the mutant (492 rounds
 measured, the longest 51 cycles): the controller takes a stale flag only in
 the first cycle in which a command is offered, and in these runs every
 command that carries the flag, and the one after it, waited at least one

@@ -502,9 +502,40 @@ module arbiter_bench;
     end
   end
 
+  // BURSTS IN FLIGHT
+  // The bench counts each port's bursts from the command that the controller
+  // takes to its done pulse. The arbiter counts from its own issue, a cycle
+  // or more earlier, so its count is never the smaller one; a count that
+  // wraps (design review, S12) reads less than the controller holds.
+  int held [PORTS] = '{default: 0};
+  int held_max [PORTS] = '{default: 0};
+  int counted_max [PORTS] = '{default: 0};
+
+  always @(posedge clk_mem) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (rst_n && int'(u_arbiter.in_flight_q[p]) < held[p]) begin
+        fail($sformatf("arbiter counts %0d bursts of port %0d in flight, the controller holds %0d",
+                       u_arbiter.in_flight_q[p], p, held[p]));
+      end
+      if (int'(u_arbiter.in_flight_q[p]) > counted_max[p]) counted_max[p] = int'(u_arbiter.in_flight_q[p]);
+      if (cmd_done[p]) held[p]--;
+    end
+    if (cmd_valid && cmd_ready && cmd_kind != 2'd2) held[(cmd_kind == 2'd1 ? LANES : 0) + int'(cmd_lane)]++;
+    for (int p = 0; p < PORTS; p++) begin
+      if (held[p] > held_max[p]) held_max[p] = held[p];
+    end
+  end
+
   // SCENARIO
+  // Stimulus changes at a falling core edge, away from every register's
+  // edge, so that each simulator gives it to the same clock edge.
+  task automatic apart();
+    @(negedge clk_core);
+  endtask
+
   task automatic wait_mem(int cycles);
     repeat (cycles) @(posedge clk_mem);
+    apart();
   endtask
 
   task automatic write_slot(int index, logic [3:0] value);
@@ -541,6 +572,7 @@ module arbiter_bench;
     end
 
     repeat (5) @(posedge clk_core);
+    apart();
     rst_n = 1'b1;
 
     // every slot entry holds what was written, beyond the reset round too
@@ -562,6 +594,7 @@ module arbiter_bench;
 
     // initialization
     wait (sdram_ready);
+    apart();
     $display("sdram ready after %0d memory cycles", mem_cycles);
     if (!sdram_initialized) fail("ready before the mode register was set");
     if (u_arbiter.slot_rdata !== 4'd0) fail("slot entry 0 does not read 0");
@@ -576,14 +609,15 @@ module arbiter_bench;
     $display("black check: output 2 fetched %0d bursts, sent %0d black frames", reads_before_lane2, black_frames[2]);
 
     // a short frame on lane 1 is rejected
-    @(posedge clk_mem);
+    wait_mem(1);
     ingest_short[1] = 1;
-    @(posedge clk_mem);
+    wait_mem(1);
     ingest_short[1] = 0;
     wait_mem(3 * OUTPUT_PERIOD);
 
     // output 0 switches from source 0 to source 1 in mid frame
     wait (frame_timer == OUTPUT_PERIOD / 2);
+    apart();
     output_source[0] = 2'd1;
     wait_mem(2 * OUTPUT_PERIOD);
     if (switches[0] != 1) fail($sformatf("output 0 switched %0d times", switches[0]));
@@ -594,11 +628,13 @@ module arbiter_bench;
     black_before = black_frames[0];
     played_before = frames_played[0];
     wait (frame_timer == OUTPUT_PERIOD / 2);
+    apart();
     output_source[0] = 2'd3;
     wait_mem(3 * OUTPUT_PERIOD);
     if (frames_played[0] != played_before) fail($sformatf("output 0 played %0d frames after black was chosen", frames_played[0] - played_before));
     if (black_frames[0] < black_before + 2) fail("output 0 did not turn black at the next frame");
     wait (frame_timer == OUTPUT_PERIOD / 2);
+    apart();
     output_source[0] = 2'd0;
     black_before = black_frames[0];
     wait_mem(3 * OUTPUT_PERIOD);
@@ -607,14 +643,14 @@ module arbiter_bench;
 
     // output 1 reset with a read burst of it in flight
     wait (cmd_valid && cmd_ready && cmd_kind == 2'd1 && cmd_lane == 2'd1);
-    @(posedge clk_mem);
+    wait_mem(1);
     wait (pla_wr_en[1]);
+    apart();
     drain_start = mem_cycles;
     pla_peer_reset[1] = 1'b1;
-    @(posedge clk_mem);
-    @(posedge clk_mem);
+    wait_mem(2);
     pla_peer_reset[1] = 1'b0;
-    @(posedge clk_mem);
+    wait_mem(1);
     if (!pla_hold[1]) fail("hold of output 1 fell with its burst in flight");
     wait (!pla_hold[1]);
     $display("drain: hold of output 1 for %0d memory cycles, %0d words discarded", mem_cycles - drain_start, drained_words[1]);
@@ -623,6 +659,7 @@ module arbiter_bench;
 
     // lane 0 reset in mid frame
     wait (frame_timer == OUTPUT_PERIOD / 3);
+    apart();
     ing_peer_reset[0] = 1'b1;
     wait_mem(50);
     ing_peer_reset[0] = 1'b0;
@@ -630,6 +667,7 @@ module arbiter_bench;
 
     // six-burst rounds: every port a little faster than the round allows
     wait (frame_start);
+    apart();
     rate_step = 960;
     output_period = FRAME_WORDS * RATE_WHOLE / 960 + 40;
     wait_mem(3 * output_period);
@@ -645,6 +683,28 @@ module arbiter_bench;
     any_round_open = 0;
     $display("one source on three outputs: longest round %0d cycles", any_round_max);
     if (any_round_max > 56) fail("a round with one source on three outputs exceeds 56 cycles");
+
+    // few ports with a backlog: the lanes run fast behind full rounds, then
+    // every output turns black and lane 2 stops, so that rounds hold one or
+    // two writes and a port's bursts follow one another
+    rate_step = 960;
+    output_source = {2'd1, 2'd2, 2'd0};
+    ingest_enabled[1] = 1;
+    wait_mem(2 * output_period);
+    wait (frame_start);
+    apart();
+    output_source = {2'd3, 2'd3, 2'd3};
+    ingest_enabled[2] = 0;
+    wait_mem(output_period);
+    rate_step = RATE_STEP;
+    ingest_enabled[2] = 1;
+    $display("bursts in flight, most per port: arbiter %p, controller %p", counted_max, held_max);
+    begin
+      int most;
+      most = 0;
+      foreach (counted_max[p]) if (counted_max[p] > most) most = counted_max[p];
+      if (most < 4) fail("no port reached four bursts in flight");
+    end
 
     $display("FIGURE round_cycles_max %0d", round_max);
     $display("rounds measured %0d, min %0d, mean %0.2f", rounds_measured, round_min,
