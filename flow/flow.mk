@@ -189,7 +189,7 @@ HANDOFF_SPREAD_CORNERS = slow_1p08V_125C max fast_1p32V_m40C min
 
 # The kit's bidirectional pad has tables up to 10 pF, and so has the model's
 # arc through it. The board's 10 pF and the pad's own pin lie beyond both,
-# and the two readings differ by up to 0.133 ns (fast corner, run 21). A
+# and the two readings differ by up to 0.115 ns (typical corner, run 24). A
 # check on the wrong clock edge is off by half a core period.
 HANDOFF_MODEL_TOLERANCE = 0.15
 
