@@ -554,18 +554,17 @@ The floorplan is laid out by script on the core that the pad ring leaves,
 3,155.5 x 1,871.1 um. Positions here are in um from the core's south-west
 corner, which lies at (345.12, 347.76) on the die. Measured figures that
 name run 24 are from the release run of 1.1 (commit 4feec90, tag v1.1). The
-others are from the layout of run 15 (commit 47e9631,
-``runs/006-three-rows.rst``) and its sign-off in run 16
-(``runs/007-bench-time.rst``), rows 15 and 16 of ``runs/runs.rst``. The
-release layouts of 1.0 (run 21, ``runs/013-release-1.0.rst``) and 1.1 (run
-24) keep this floorplan, grid, pad ring and routing set-up. Their RTL adds
-the arbiter's partner-row rule (f92ce77), and that of run 24 also the
-three-bit counts of bursts in flight (8a9d503). Their ECO stage adds the scan
-data delays of f6cacf5, and that of run 24 also the upsized reset buffers of
-4feec90. So their cell counts, clock trees and slacks differ from the figures
-of runs 15 and 16 given below. Run 21's own figures (cell area, slacks, IR
-drop, current, power) are in its record and in the README. The placed
-picture, ``doc/layout.png``, is run 21's.
+cells by band, the nets across the rows and the clock tree cells are
+printed from its final DEF and netlist by ``make report-floorplan``
+(``scripts/floorplan_figures.py``). The others are from the layout of run
+15 (commit 47e9631, ``runs/006-three-rows.rst``) and its sign-off in run 16
+(``runs/007-bench-time.rst``), rows 15 and 16 of ``runs/runs.rst``, and
+each names its run. Every layout from run 15 to run 24 keeps this
+floorplan, grid, pad ring and routing set-up. The RTL of run 24 adds the
+arbiter's partner-row rule (f92ce77) and the three-bit counts of bursts in
+flight (8a9d503), and its ECO stage the scan data delays of f6cacf5 and the
+upsized reset buffers of 4feec90, so a run 15 figure of cells or slack is
+not run 24's. The layout picture, ``doc/layout.png``, is run 24's.
 
 ======================================  =========================  ======================  ==================
 Block                                   x                          y                       Orientation
@@ -621,18 +620,19 @@ The heights of the rows follow from the bands that they leave:
   registers and the receive side of the ingest ports.
 
 ===============  ========  =======  ===============  ===========
-Band (run 15)    Height    Cells    Cell area (um2)  Row use
+Band (run 24)    Height    Cells    Cell area (um2)  Row use
 ===============  ========  =======  ===============  ===========
-south            249.5     4,230    79,217           11.5%
-playout row      219.8     2,507    43,275           22.6%
-middle           532.5     24,524   441,244          29.7%
-ingest row       219.8     2,378    47,238           24.7%
-under the PHY    159.6     4,516    94,922           23.1%
-beside the PHY   490.0     2,242    42,132           3.8%
+south            249.5     3,579    64,901           9.3%
+playout row      219.8     2,120    40,808           21.7%
+middle           532.4     24,180   435,982          29.3%
+ingest row       219.8     2,234    45,852           24.0%
+under the PHY    159.6     5,095    96,131           23.4%
+beside the PHY   490.0     3,886    79,133           7.1%
 ===============  ========  =======  ===============  ===========
 
-The cells are counted by their placed origin in the final DEF of run 15, and
-row use is their area over the rows that lie in the band. The middle band
+The cells are counted by their placed origin in the final DEF of run 24,
+filler and decap cells left out, and row use is their area over the rows
+that lie in the band. The six bands hold 762,807 um2 together. The middle band
 stays under the placer's target density of 0.35 (``PLACE_DENSITY``), which
 run 2 lowered from 0.45 for the congestion between the rows
 (``runs/001-first-route.rst``).
@@ -642,7 +642,7 @@ registers of ingest ports 1 and 2 north of the ingest row, into the band under
 the PHY and beside it. About half of the registers of playout ports 0 and 1
 lie south of the playout row, and most of the rest in the channels beside it.
 Their buffer data then crosses the rows through the channels. Timing closes
-with it in run 16, so the placer is left free there.
+with it in run 24, so the placer is left free there.
 
 The rows are placed by ``flow/macros.tcl``, which finds the buffers by their
 instance names, centres each row on the core and snaps it to the site grid.
@@ -682,21 +682,22 @@ the 40 um macro halo. The ends get 189.6 um and the two channels 360 um
 each (``BUFFER_CHANNEL``), which holds the 40 um halo on both sides, where no
 rows are made, and 280 um of rows for the ports' cells.
 
-The nets that cross each row in run 15 were counted as the distinct nets with
+The nets that cross each row in run 24 were counted as the distinct nets with
 a Metal2 or Metal4 wire across the row's middle line in the final DEF:
 
 ==========================  ==========  =========  =========  ==========
 Row                         West strip  Channel 1  Channel 2  East strip
 ==========================  ==========  =========  =========  ==========
-playout row (y 359.4)       22          276        264        19
-ingest row (y 1,111.6)      19          172        302        23
+playout row (y 359.4)       20          195        236        17
+ingest row (y 1,111.6)      36          235        210        21
 ==========================  ==========  =========  =========  ==========
 
-The counts are three times those of the data flow, because port logic lies
-on both sides of each row and repair buffers split the long nets. The busiest
-channel uses 76 of its 262 usable Metal2 tracks and 229 of its 637 usable
-Metal4 tracks. Of the 39 congestion markers of run 15's global route, 31 lie
-in the middle band, where the port logic meets the buses, and one lies in the
+The counts are two to three times those of the data flow, because port logic
+lies on both sides of each row and repair buffers split the long nets. The
+busiest channel, the playout row's second, uses 69 of its 262 usable Metal2
+tracks and 169 of its 637 usable Metal4 tracks, and the ingest row's first 79
+and 160. Of the 39 congestion markers of run 15's global route, 31 lie in the
+middle band, where the port logic meets the buses, and one lies in the
 playout row.
 
 I/O register columns
@@ -869,18 +870,18 @@ plan places.
 ============  ===========================================  ==========  ================
 Clock         Root                                         Tree cells  Arrival, slow
 ============  ===========================================  ==========  ================
-clk_core      pad ``u_pad_clk_core``                       397         2.76 ns
-clk_mem       ``u_mem_clock_mux`` after the divider        265         5.12 ns
-clk_rx0..2    ``u_rx_clock_mux_0..2`` from ``RXi_CLK``     115, 105,   1.12, 1.12,
-                                                           117         1.07 ns
-clk_tx        ``u_tx_clock_mux`` from ``TX_CLK``           368         1.59 ns
-clk_spi       ``u_spi_clock_mux`` from the ``spi_sclk``    18          1.62 ns
+clk_core      pad ``u_pad_clk_core``                       409         2.76 ns
+clk_mem       ``u_mem_clock_mux`` after the divider        204         5.12 ns
+clk_rx0..2    ``u_rx_clock_mux_0..2`` from ``RXi_CLK``     130, 113,   1.12, 1.12,
+                                                           100         1.07 ns
+clk_tx        ``u_tx_clock_mux`` from ``TX_CLK``           491         1.59 ns
+clk_spi       ``u_spi_clock_mux`` from the ``spi_sclk``    16          1.62 ns
               pad
 ============  ===========================================  ==========  ================
 
-Tree cells are counted by the root net in their names in run 15's DEF. The
-arrivals are the clocks check's means over each clock's port registers in run
-24. The trunks of clk_core, clk_mem and clk_tx, 22 nets, are routed at double
+Tree cells are the tree builder's buffers reached from each root through
+other tree buffers in run 24's final netlist. The arrivals are the clocks
+check's means over each clock's port registers in run 24. The trunks of clk_core, clk_mem and clk_tx, 22 nets, are routed at double
 spacing by the tree builder's rule. The worst clock slew in run 24 is 58.7 ps
 at the typical corner (limit 150 ps).
 
@@ -928,6 +929,21 @@ In test mode every register clock is clk_core through the clock muxes, so
 the whole core is one tree from the clk_core pad. In shift at slow it reaches
 the 6,903 port registers at 2.74 ns on average, within 0.642 ns of each other
 (limit 1.2 ns, run 24).
+
+Reset distribution
+------------------
+
+``rst_n`` is not a clock, so the tree builder leaves it to the resizer's
+repair, which buffers it as a line of small buffers. In run 24's final
+netlist it reaches 45 pins (16 reset pins of synchronizers, 14 gates and 15
+muxes of the test-mode reset terms) through 144 buffers and inverters, 31
+deep, from its pad on the east edge to synchronizers up to 2.1 mm away. On
+the worst ``rst_n`` path in shift mode at slow, 28 buffers of one load each
+take 3.30 ns, and the path ends with 0.97 ns of slack against its 8.333 ns
+bound. The ECO stage's upsizing of these buffers (``flow/eco_output_enables.tcl``)
+is what closed shift-mode recovery in run 24. A planned tree with larger
+buffers on the upper layers would take a fraction of that time, but it is
+not built, because every reset path meets its bound.
 
 Scan chains
 ===========

@@ -36,6 +36,14 @@ check-outline:
 	$(need_layout)
 	@python3 $(CHECK_SCRIPTS)/check_outline.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --netlist $(CHECK_SYNTH_NETLIST)
 
+# FLOORPLAN FIGURES
+# Cells by band, nets across the buffer rows and clock tree cells, as the
+# plan's floorplan and clock sections give them, from the final layout.
+report-floorplan:
+	$(need_layout)
+	@python3 $(CHECK_SCRIPTS)/floorplan_figures.py --def $(CHECK_DEF) --netlist $(basename $(CHECK_DEF)).v \
+	  --lef $(CHECK_LEFS)
+
 # ELECTROMIGRATION
 # The current tables and the DEF that they were solved on come from one
 # sign-off run with the IR check, not from the flow's results.
@@ -164,4 +172,4 @@ checks:
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "all project checks pass"
 
-.PHONY: checks $(CHECKS) fault-break-chain fault-falling-read-capture report-dq report-read-window pad-tables
+.PHONY: checks $(CHECKS) fault-break-chain fault-falling-read-capture report-dq report-read-window pad-tables report-floorplan

@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+
+CORE_X = 345.12
+CORE_Y = 347.76
+CORE_WIDTH = 3155.5
+
+# BANDS
+# Core coordinates, south to north, as the plan's floorplan section gives them
+BANDS = [
+    ("south", 0.0, 249.5),
+    ("playout row", 249.5, 469.3),
+    ("middle", 469.3, 1001.7),
+    ("ingest row", 1001.7, 1221.5),
+    ("under the PHY", 1221.5, 1381.1),
+    ("beside the PHY", 1381.1, 1871.1),
+]
+
+# CROSSINGS
+# Each buffer row's middle line, and the strips and channels along it
+ROW_LINES = [("playout row", 359.4), ("ingest row", 1111.6)]
+GAPS = [
+    ("West strip", 0.0, 189.6),
+    ("Channel 1", 875.1, 1235.0),
+    ("Channel 2", 1920.5, 2280.5),
+    ("East strip", 2966.0, CORE_WIDTH),
+]
+
+CLOCK_ROOTS = [
+    ("clk_core", "u_pad_clk_core"),
+    ("clk_mem", "u_core/u_clock_reset/u_mem_clock_mux/u_mux"),
+    ("clk_rx0", "u_core/u_clock_reset/u_rx_clock_mux_0/u_mux"),
+    ("clk_rx1", "u_core/u_clock_reset/u_rx_clock_mux_1/u_mux"),
+    ("clk_rx2", "u_core/u_clock_reset/u_rx_clock_mux_2/u_mux"),
+    ("clk_tx", "u_core/u_clock_reset/u_tx_clock_mux/u_mux"),
+    ("clk_spi", "u_core/u_clock_reset/u_spi_clock_mux/u_mux"),
+]
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "p2c", "GCLK"}
+UNCOUNTED = re.compile(r"sg13g2_(fill|decap)")
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = float(words[1]) * float(words[3])
+    return sizes
+
+
+def read_def(path):
+    units = 1000.0
+    rows = []
+    cells = []
+    crossings = collections.defaultdict(lambda: collections.defaultdict(set))
+    section = None
+    name = master = None
+    net = None
+    statement = []
+
+    def close_statement():
+        if net is None or not statement:
+            return
+        tokens = statement[1:]
+        if not tokens:
+            return
+        layer = tokens[0]
+        points = []
+        index = 1
+        while index < len(tokens):
+            if tokens[index] == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                x = points[-1][0] if values[0] == "*" else float(values[0]) / units
+                y = points[-1][1] if values[1] == "*" else float(values[1]) / units
+                points.append((x, y))
+                index = end + 1
+            elif tokens[index] in ("RECT", "VIRTUAL", "MASK"):
+                return
+            else:
+                index += 1
+        if layer not in ("Metal2", "Metal4"):
+            return
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            if x1 != x2:
+                continue
+            x = x1 - CORE_X
+            for row, line_y in ROW_LINES:
+                line = line_y + CORE_Y
+                if min(y1, y2) < line < max(y1, y2):
+                    for gap, west, east in GAPS:
+                        if west <= x < east:
+                            crossings[(row, gap)][layer].add(net)
+
+    for raw in open(path):
+        words = raw.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            units = float(words[3])
+        elif words[0] == "ROW":
+            x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+            rows.append(((x / units) - CORE_X, (y / units) - CORE_Y, count * step / units))
+        elif words[0] in ("COMPONENTS", "NETS") and len(words) == 3:
+            section = words[0]
+        elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "NETS"):
+            if section == "NETS":
+                close_statement()
+            section = None
+        elif section == "COMPONENTS":
+            if words[0] == "-":
+                name, master = words[1], words[2]
+            match = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", raw)
+            if match and name:
+                cells.append((name.replace("\\", ""), master,
+                              int(match.group(2)) / units - CORE_X, int(match.group(3)) / units - CORE_Y))
+                name = None
+        elif section == "NETS":
+            if words[0] == "-":
+                close_statement()
+                statement = []
+                net = words[1]
+                continue
+            for word in words:
+                if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD", "NOSHIELD"):
+                    close_statement()
+                    statement = [word]
+                elif word == ";" and statement:
+                    close_statement()
+                    statement = []
+                elif word.startswith("+"):
+                    close_statement()
+                    statement = []
+                elif statement:
+                    statement.append(word)
+    return rows, cells, crossings
+
+
+def read_netlist(path):
+    text = open(path).read()
+    loads = collections.defaultdict(list)
+    driven = {}
+    masters = {}
+    for master, name, body in re.findall(r"\n\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.S):
+        name = name.lstrip("\\")
+        masters[name] = master
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+            net = net.strip()
+            if pin in OUTPUT_PINS:
+                driven[name] = net
+            else:
+                loads[net].append(name)
+    return masters, driven, loads
+
+
+def tree_cells(root, driven, loads):
+    count = 0
+    pending = [driven[root]]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        for name in loads[net]:
+            if name.startswith("clkbuf") and name not in seen:
+                seen.add(name)
+                count += 1
+                pending.append(driven[name])
+    return count
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    rows, cells, crossings = read_def(args.def_file)
+    masters, driven, loads = read_netlist(args.netlist)
+    if not rows or not cells:
+        sys.exit("floorplan_figures: no rows or no placed cells read")
+
+    # BAND TABLE
+    print("Band            Height    Cells    Cell area (um2)  Row use")
+    missing = set()
+    for band, south, north in BANDS:
+        count = 0
+        area = 0.0
+        for name, master, x, y in cells:
+            if UNCOUNTED.match(master) or master not in sizes:
+                if master not in sizes:
+                    missing.add(master)
+                continue
+            if master.startswith("sg13g2_") and 0.0 <= x < CORE_WIDTH and south <= y < north:
+                count += 1
+                area += sizes[master]
+        row_area = sum(length * 3.78 for x, y, length in rows if south <= y < north)
+        use = 100.0 * area / row_area if row_area else 0.0
+        print(f"{band:<15} {north - south:7.1f}  {count:7,d}  {area:15,.0f}  {use:6.1f}%")
+    if missing:
+        sys.exit(f"floorplan_figures: no LEF size for {sorted(missing)}")
+
+    # CROSSING TABLE
+    print()
+    print("Row            " + "  ".join(f"{gap:>11}" for gap, west, east in GAPS))
+    for row, line_y in ROW_LINES:
+        counts = []
+        for gap, west, east in GAPS:
+            layers = crossings[(row, gap)]
+            union = layers["Metal2"] | layers["Metal4"]
+            counts.append(f"{len(union):4d} ({len(layers['Metal2'])}/{len(layers['Metal4'])})")
+        print(f"{row:<15}" + "  ".join(f"{count:>11}" for count in counts))
+
+    # CLOCK TREES
+    print()
+    for clock, root in CLOCK_ROOTS:
+        if root not in driven:
+            sys.exit(f"floorplan_figures: clock root {root} not in the netlist")
+        print(f"{clock:<10} {tree_cells(root, driven, loads):5d} tree cells")
+
+
+if __name__ == "__main__":
+    main()
