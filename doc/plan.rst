@@ -885,6 +885,16 @@ check's means over each clock's port registers in run 24. The trunks of clk_core
 spacing by the tree builder's rule. The worst clock slew in run 24 is 58.7 ps
 at the typical corner (limit 150 ps).
 
+The trees of run 24 are later than those of runs 21 and 22, which had the
+same settings. There the tree builder took inverters for 515 of its cells
+(``inv_2`` to ``inv_16``, 65 to 92 ps a stage on the clk_core trunk at slow),
+and in run 24 buffers only (118 to 157 ps a stage) at about the same depth.
+At the tree stage's own report the clk_core registers' arrivals went from
+2.15 to 2.57 ns up to 2.52 to 3.04 ns, and clk_mem's source latency from
+2.93 to 3.29 ns up to 3.65 to 4.09 ns. Nothing in the flow's settings
+changed between them, so the choice of cells is the builder's own, on a
+netlist that differs by the wider counts of 8a9d503.
+
 clk_mem starts at the memory clock mux, whose input is the divider register,
 a leaf of the clk_core tree. Its latency adds the clk_core tree (2.46 ns at
 slow), the register (1.01 ns), the mux (0.55 ns) and its own tree (1.34 ns),
