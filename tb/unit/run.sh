@@ -4,8 +4,7 @@ cd "$(dirname "$0")/../.."
 
 out=${UNIT_DIR:-build/unit}
 mkdir -p "$out"
-cells=(tb/cells/*.sv)
-wrappers=(rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/clock_invert.sv rtl/sram_2p_512x32.sv)
+source tb/unit/sources.sh
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
   benches=(elastic_buffer_marks elastic_buffer_plain spi_registers test_mode arbiter)
@@ -30,8 +29,7 @@ run() {
 # The arbiter bench checks its own figures over one fixed scenario
 arbiter() {
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module arbiter_bench -Mdir "$out/arbiter" \
-    rtl/fsr_pkg.sv rtl/sync_bit.sv rtl/clock_invert.sv tb/cells/sg13g2_inv_4.sv rtl/calendar_arbiter.sv \
-    rtl/sdram_controller.sv tb/unit/arbiter_*.sv > "$out/arbiter.build.log" 2>&1
+    "${arbiter_files[@]}" > "$out/arbiter.build.log" 2>&1
   if "$out/arbiter/Varbiter_bench" > "$out/arbiter.log" 2>&1 && grep -q "^PASS arbiter bench" "$out/arbiter.log"; then
     grep -E "^FIGURE|^refreshes" "$out/arbiter.log" | sed "s/^/arbiter: /"
   else
@@ -44,15 +42,15 @@ status=0
 for bench in "${benches[@]}"; do
   case $bench in
     elastic_buffer_marks)
-      run "$bench" elastic_buffer_tb -GMARKS=1 tb/unit/lint.vlt "${wrappers[@]}" rtl/elastic_buffer.sv "${cells[@]}" tb/unit/elastic_buffer_tb.sv ;;
+      run "$bench" elastic_buffer_tb -GMARKS=1 tb/unit/lint.vlt "${elastic_buffer_files[@]}" ;;
     elastic_buffer_plain)
-      run "$bench" elastic_buffer_tb -GMARKS=0 tb/unit/lint.vlt "${wrappers[@]}" rtl/elastic_buffer.sv "${cells[@]}" tb/unit/elastic_buffer_tb.sv ;;
+      run "$bench" elastic_buffer_tb -GMARKS=0 tb/unit/lint.vlt "${elastic_buffer_files[@]}" ;;
     arbiter)
       arbiter ;;
     spi_registers)
-      run "$bench" spi_registers_tb tb/unit/lint.vlt rtl/fsr_pkg.sv "${wrappers[@]}" rtl/spi_target.sv rtl/register_file.sv "${cells[@]}" tb/unit/spi_registers_tb.sv ;;
+      run "$bench" spi_registers_tb tb/unit/lint.vlt "${spi_registers_files[@]}" ;;
     test_mode)
-      run "$bench" test_mode_tb tb/unit/lint.vlt rtl/fsr_pkg.sv "${wrappers[@]}" rtl/clock_reset.sv "${cells[@]}" tb/unit/test_mode_tb.sv ;;
+      run "$bench" test_mode_tb tb/unit/lint.vlt "${test_mode_files[@]}" ;;
     *)
       echo "unknown bench $bench"
       status=1 ;;
