@@ -5,10 +5,7 @@ cd "$(dirname "$0")/.."
 out=${UNIT_DIR:-build/unit/poppy}
 threads=${UNIT_THREADS:-4}
 mkdir -p "$out"
-cells=(tb/cells/*.sv)
-wrappers=(rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/clock_invert.sv rtl/sram_2p_512x32.sv)
-units=(rtl/fsr_pkg.sv rtl/sync_bit.sv rtl/edh_crc.sv rtl/edh_packet.sv rtl/sample_packer.sv rtl/sample_unpacker.sv
-       rtl/ingest_port.sv rtl/playout_port.sv rtl/output_timing.sv tb/unit/video_bench_pkg.sv)
+source tb/unit/sources.sh
 
 # Poppy exits 0 after a time-out or a video bench's own failure count, so
 # a run passes only with exit 0 and its pass line.
@@ -31,21 +28,18 @@ for seed in 1 2 3; do
   for marks in 1 0; do
     [ $marks = 1 ] && name=elastic_buffer_marks || name=elastic_buffer_plain
     run "$name.$seed" "^elastic_buffer MARKS=$marks seed $seed:" elastic_buffer_tb "$seed" -GMARKS=$marks -GSEED=$seed \
-      "${wrappers[@]}" rtl/elastic_buffer.sv "${cells[@]}" tb/unit/elastic_buffer_tb.sv
+      "${elastic_buffer_files[@]}"
   done
   run "spi_registers.$seed" "^spi_registers seed $seed: .* 0 errors" spi_registers_tb "$seed" -GSEED=$seed \
-    rtl/fsr_pkg.sv "${wrappers[@]}" rtl/spi_target.sv rtl/register_file.sv "${cells[@]}" tb/unit/spi_registers_tb.sv
-  run "test_mode.$seed" "^1 passed, 0 failed" test_mode_tb "$seed" -GSEED=$seed \
-    rtl/fsr_pkg.sv "${wrappers[@]}" rtl/clock_reset.sv "${cells[@]}" tb/unit/test_mode_tb.sv
+    "${spi_registers_files[@]}"
+  run "test_mode.$seed" "^1 passed, 0 failed" test_mode_tb "$seed" -GSEED=$seed "${test_mode_files[@]}"
 done
-run arbiter "^PASS arbiter bench" arbiter_bench 1 \
-  rtl/fsr_pkg.sv rtl/sync_bit.sv rtl/clock_invert.sv tb/cells/sg13g2_inv_4.sv rtl/calendar_arbiter.sv \
-  rtl/sdram_controller.sv tb/unit/arbiter_*.sv
+run arbiter "^PASS arbiter bench" arbiter_bench 1 "${arbiter_files[@]}"
 for bench in ingest timing playout; do
   for standard in 525 625; do
     [ $standard = 525 ] && is_525=1 || is_525=0
     run "${bench}_$standard" "^1 passed, 0 failed" video_${bench}_tb 1 -GSTANDARD_525=$is_525 \
-      "${units[@]}" tb/unit/video_${bench}_tb.sv
+      "${video_units[@]}" tb/unit/video_${bench}_tb.sv
   done
 done
 exit $failed
