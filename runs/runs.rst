@@ -43,6 +43,7 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 22   babe3e8  full sign-off   +0.381     0.0         +0.026    47        0    725,105      014-burst-counts-and-reset-recovery.rst
 23   8a9d503  full sign-off   -0.254     -2.0        +0.052    59        0    728,808      014-burst-counts-and-reset-recovery.rst
 24   4feec90  full sign-off   +0.431     0.0         +0.052    59        0    728,808      014-burst-counts-and-reset-recovery.rst
+25   098aaac  full sign-off   +0.431     0.0         +0.052    59        0    728,808      (this page)
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -90,3 +91,17 @@ bench's join in the closing line. Run 23 lays out the RTL with the wider
 burst counts of 8a9d503 and fails sign-off on one shift-mode recovery path
 from ``rst_n`` (its WNS and TNS are that path group's). Run 24 adds the ECO
 stage's reset buffer upsizing and is the release run of 1.1.
+
+Run 25 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+098aaac with an empty build folder, on the machine of run 21. Since 1.1 its
+commits change the arbiter's unit bench, scripts, the README and documents,
+and no RTL, constraint or layout input. It took 53 minutes 15 seconds and
+ended as run 24 did::
+
+    SIGNOFF OPEN fsr_chip (not signed off): 30 passed; open: electrical; not applicable: frozen, levels, record
+
+with every project check passed after it. Its final DEF is the same file
+byte for byte as run 24's, so is its layout picture, and ``--record`` left
+``runs/signoff.csv`` unchanged. The mutant check caught 27 of 30 and 15 of
+20 with the same survivors, and ``make handoff`` on the same build passed
+in 107 s (largest model difference 0.115 ns at typical, as before).
