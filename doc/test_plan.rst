@@ -102,8 +102,9 @@ The unit benches in ``tb/unit`` drive one module or a small group at its own
 ports, with stand-ins for the rest of the chip. ``make unit`` builds and runs
 them in the two-state simulator that the chip bench uses, three seeds each
 where the bench draws at random, and fails if any run fails; the same
-benches also run in four states (``tools/README.rst``). On 8a9d503 all
-passed in both, in 122 s and 6 s.
+benches also run in four states (``tools/README.rst``). Both read their
+sources from ``tb/unit/sources.sh``. On 0f43b58 all passed in both, in
+138 s and 7 s from an empty unit folder.
 
 =========================  ======================================================================
 Bench                      Checks
