@@ -297,7 +297,10 @@ Review of the three-row change
        clk_mem edges. A scratch bench whose clk_mem edges come in clk_core's
        own step, as in the layout, then gave logs identical to the RTL runs
        (workload, switching, slots, frame_choice).
-     - every run; the scratch comparison is recorded in run record 010
+     - every run; the ``arbiter`` unit bench clocks both domains in one
+       step and fails where the command or mark take changes at a clk_mem
+       rising edge (it fails on survivor 90); the scratch comparison is
+       recorded in run record 010
    * - S9
      - Timed as in S8, a round whose only write goes to the bank of the round
        before's last read, in another row, starts with that row change, and
