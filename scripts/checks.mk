@@ -37,12 +37,15 @@ check-outline:
 	@python3 $(CHECK_SCRIPTS)/check_outline.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --netlist $(CHECK_SYNTH_NETLIST)
 
 # FLOORPLAN FIGURES
-# Cells by band, nets across the buffer rows and clock tree cells, as the
-# plan's floorplan and clock sections give them, from the final layout.
+# Cells by band, nets across the buffer rows, the I/O registers' distances
+# from the core edge, the global route's congestion markers and clock tree
+# cells, as the plan's floorplan and clock sections give them, from the final
+# layout and the global route's reports.
 report-floorplan:
 	$(need_layout)
 	@python3 $(CHECK_SCRIPTS)/floorplan_figures.py --def $(CHECK_DEF) --netlist $(basename $(CHECK_DEF)).v \
-	  --lef $(CHECK_LEFS)
+	  --lef $(CHECK_LEFS) --congestion \
+	  $(addprefix $(FLOW_REPORTS)/congestion,.rpt _post_repair_design.rpt _post_repair_timing.rpt _post_recover_power.rpt)
 
 # ELECTROMIGRATION
 # The current tables and the DEF that they were solved on come from one
@@ -54,6 +57,14 @@ EM_CURRENTS = $(wildcard $(EM_RUN)/ir/*.current.csv)
 check-em:
 	@echo "layout $(EM_DEF)"
 	@python3 $(CHECK_SCRIPTS)/check_em.py --def $(EM_DEF) --lef $(CHECK_LEFS) --currents $(EM_CURRENTS)
+
+# CURRENT BY PAD
+# The current that each core supply pad feeds and the worst drop at the SRAMs'
+# supply pins, from the current and voltage tables of VDD and VSS
+report-pad-currents:
+	@echo "layout $(EM_DEF)"
+	@python3 $(CHECK_SCRIPTS)/pad_currents.py --def $(EM_DEF) --lef $(CHECK_LEFS) \
+	  --currents $(EM_RUN)/ir/VDD.current.csv $(EM_RUN)/ir/VSS.current.csv
 
 # DATA PAD PATHS
 # The data and enable slack of each sdram_dq pad, on the database and
@@ -172,4 +183,4 @@ checks:
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "all project checks pass"
 
-.PHONY: checks $(CHECKS) fault-break-chain fault-falling-read-capture report-dq report-read-window pad-tables report-floorplan
+.PHONY: checks $(CHECKS) fault-break-chain fault-falling-read-capture report-dq report-read-window pad-tables report-floorplan report-pad-currents

@@ -39,6 +39,22 @@ CLOCK_ROOTS = [
     ("clk_spi", "u_core/u_clock_reset/u_spi_clock_mux/u_mux"),
 ]
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "p2c", "GCLK"}
+CORE_HEIGHT = 1871.1
+
+# I/O REGISTERS
+# Pad groups whose registers the plan's I/O register columns give, with the
+# core edge that faces their pads. "out" traces back from the pad's data pin,
+# "in" forward from its receive pin, through buffers and gates, to a register.
+IO_GROUPS = [
+    ("sdram_dq out", r"u_pad_sdram_dq_\d+$", "out", "south"),
+    ("sdram_dq capture", r"u_pad_sdram_dq_\d+$", "in", "south"),
+    ("sdram_dqm", r"u_pad_sdram_dqm_\d+$", "out", "south"),
+    ("sdram_a, sdram_ba", r"u_pad_sdram_(a|ba)_\d+$", "out", "west"),
+    ("command, cke", r"u_pad_sdram_(cs_n|ras_n|cas_n|we_n|cke)$", "out", "west"),
+    ("spi_miso, irq", r"u_pad_(spi_miso|irq)$", "out", "east"),
+]
+REGISTER = re.compile(r"sg13g2_s?dfr")
+TRACE_DEPTH = 6
 UNCOUNTED = re.compile(r"sg13g2_(fill|decap)")
 
 
@@ -160,6 +176,47 @@ def read_netlist(path):
     return masters, driven, loads
 
 
+def read_pins(path):
+    """Instance -> (master, {pin: net}) from the netlist."""
+    text = open(path).read()
+    pins = {}
+    for master, name, body in re.findall(r"\n\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.S):
+        pins[name.lstrip("\\")] = (master, {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)})
+    return pins
+
+
+def trace_register(pad, direction, pins):
+    """Nearest register behind (out) or after (in) a pad, breadth first."""
+    drivers = {}
+    sinks = collections.defaultdict(list)
+    for name, (master, connections) in pins.items():
+        for pin, net in connections.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+            else:
+                sinks[net].append(name)
+    start = pins[pad][1].get("c2p" if direction == "out" else "p2c")
+    frontier = [start] if start else []
+    seen = set()
+    for _ in range(TRACE_DEPTH):
+        following = []
+        for net in frontier:
+            names = [drivers.get(net)] if direction == "out" else sinks.get(net, [])
+            for name in names:
+                if not name or name in seen or name == pad:
+                    continue
+                seen.add(name)
+                master, connections = pins[name]
+                if REGISTER.match(master):
+                    return name
+                if direction == "out":
+                    following += [net for pin, net in connections.items() if pin not in OUTPUT_PINS]
+                else:
+                    following += [net for pin, net in connections.items() if pin in OUTPUT_PINS]
+        frontier = following
+    return None
+
+
 def tree_cells(root, driven, loads):
     count = 0
     pending = [driven[root]]
@@ -179,6 +236,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--congestion", nargs="+", required=True,
+                        help="the global route's congestion reports, first route and after each repair")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -217,6 +276,41 @@ def main():
             union = layers["Metal2"] | layers["Metal4"]
             counts.append(f"{len(union):4d} ({len(layers['Metal2'])}/{len(layers['Metal4'])})")
         print(f"{row:<15}" + "  ".join(f"{count:>11}" for count in counts))
+
+    # I/O REGISTER TABLE
+    # Distance of each register's origin from the core edge that faces its pads
+    print()
+    pins = read_pins(args.netlist)
+    origin = {name: (x, y) for name, master, x, y in cells}
+    print("Registers          Pads  Edge    From edge (um)")
+    for group, pattern, direction, edge in IO_GROUPS:
+        pads = [name for name in pins if re.match(pattern, name)]
+        distances = []
+        for pad in pads:
+            register = trace_register(pad, direction, pins)
+            if register is None or register not in origin:
+                sys.exit(f"floorplan_figures: no placed register found for {pad} ({direction})")
+            x, y = origin[register]
+            distances.append({"south": y, "west": x, "east": CORE_WIDTH - x, "north": CORE_HEIGHT - y}[edge])
+        if not distances:
+            sys.exit(f"floorplan_figures: no pads match {pattern}")
+        print(f"{group:<18} {len(pads):4d}  {edge:<6}  {min(distances):6.1f} to {max(distances):6.1f}")
+
+    # CONGESTION TABLE
+    # The global route's congestion markers by band, from the corners of their boxes
+    print()
+    names = [name for name, south, north in BANDS] + ["outside the core"]
+    for report in args.congestion:
+        text = open(report).read()
+        markers = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\)", text)
+        if len(markers) != text.count("violation type:"):
+            sys.exit(f"floorplan_figures: a congestion marker without a box in {report}")
+        by_band = collections.Counter()
+        for x, y in markers:
+            core_y = float(y) - CORE_Y
+            by_band[next((name for name, south, north in BANDS if south <= core_y < north), "outside the core")] += 1
+        print(f"{report.rsplit('/', 1)[-1]}: {len(markers)} congestion markers; " +
+              ", ".join(f"{band} {by_band[band]}" for band in names if by_band[band]))
 
     # CLOCK TREES
     print()
