@@ -319,15 +319,16 @@ static drop, VDD                      3.08 mV, 0.257% (limit 3%), at a logic cel
                                       core's centre, run 24
 static drop, VSS                      2.05 mV, 0.171%, at an inverter east of the core's
                                       centre, run 24
-current by pad, VDD                   11.1 mA west, 9.3 mA east, 0.9 mA north, run 16
-current by pad, VSS                   9.6 mA west, 11.4 mA east, 0.2 mA north, run 16
+current by pad, VDD                   11.30 mA west, 9.42 mA east, 0.93 mA north, run 26
+current by pad, VSS                   9.82 mA west, 11.60 mA east, 0.24 mA north, run 26
 DC current limits                     all met, at worst 10.9% on a Metal1 rail, 5.1% on Via4,
                                       4.8% on TopVia2, 3.1% on TopMetal1, run 24
 ====================================  ==========================================================
 
-The current by pad is summed from the drop solver's current table at the
-edges of each bond pad. That sum was made for run 16 and not repeated on run
-24, whose core rails carry 21.7 mA in all against run 16's 21.3 mA. The DC
+The current by pad is summed from the drop solver's current table over the
+resistors that leave each bond pad (``make report-pad-currents``,
+``scripts/pad_currents.py``), on run 26, whose layout is run 24's; each rail
+draws 21.65 mA in all. The DC
 current figures are from ``make check-em`` on run 24's drop solver tables,
 among the project checks of the release run. The drop check leaves the pads'
 own current out and does not analyse ``IOVDD`` and ``IOVSS``, which feed no

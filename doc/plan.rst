@@ -556,15 +556,18 @@ corner, which lies at (345.12, 347.76) on the die. Measured figures that
 name run 24 are from the release run of 1.1 (commit 4feec90, tag v1.1). The
 cells by band, the nets across the rows and the clock tree cells are
 printed from its final DEF and netlist by ``make report-floorplan``
-(``scripts/floorplan_figures.py``). The others are from the layout of run
-15 (commit 47e9631, ``runs/006-three-rows.rst``) and its sign-off in run 16
-(``runs/007-bench-time.rst``), rows 15 and 16 of ``runs/runs.rst``, and
-each names its run. Every layout from run 15 to run 24 keeps this
+(``scripts/floorplan_figures.py``). Figures that name run 26 are from the
+same layout rebuilt from a clean clone of f01a00c on a new machine (its
+layout picture is run 24's byte for byte, and its recorded figures equal
+run 24's): the I/O register distances and the congestion markers by
+``make report-floorplan``, the current by pad and the SRAM supply pin drop by
+``make report-pad-currents``. Every layout from run 15 (commit 47e9631,
+``runs/006-three-rows.rst``) to run 26 keeps this
 floorplan, grid, pad ring and routing set-up. The RTL of run 24 adds the
 arbiter's partner-row rule (f92ce77) and the three-bit counts of bursts in
 flight (8a9d503), and its ECO stage the scan data delays of f6cacf5 and the
-upsized reset buffers of 4feec90, so a run 15 figure of cells or slack is
-not run 24's. The layout picture, ``doc/layout.png``, is run 24's.
+upsized reset buffers of 4feec90, so the cells and slack that
+``runs/runs.rst`` gives for runs 15 to 22 are not run 24's. The layout picture, ``doc/layout.png``, is run 24's.
 
 ======================================  =========================  ======================  ==================
 Block                                   x                          y                       Orientation
@@ -696,9 +699,13 @@ The counts are two to three times those of the data flow, because port logic
 lies on both sides of each row and repair buffers split the long nets. The
 busiest channel, the playout row's second, uses 69 of its 262 usable Metal2
 tracks and 169 of its 637 usable Metal4 tracks, and the ingest row's first 79
-and 160. Of the 39 congestion markers of run 15's global route, 31 lie in the
-middle band, where the port logic meets the buses, and one lies in the
-playout row.
+and 160. The first global route of run 26 (the layout of run 24, rebuilt)
+marks 53 gcell edges, 38 of them in the middle band, where the port logic
+meets the buses, four in the ingest row and one in the playout row. After the
+repairs at global route 22 remain, 16 of them in the middle band. All of them
+are over the derated capacity that the router plans with: its log ends with
+59 tracks of overflow on 53 edges and none short of the real tracks, and
+detailed routing ends without a violation.
 
 I/O register columns
 --------------------
@@ -724,11 +731,12 @@ is not on the way to the pad behind a buffer of its own.
 
 In run 24, 141 cells are held in front of 65 pads, 9 of them at the middle of
 several, and the ECO stage added the 32 enable gates and split side loads off
-80 nets. In run 15 the DQ output and capture registers sit 87 to 94 um from the
-core's south edge, the masks at 64 to 68 um. The address registers stand 80 to
-83 um from the west edge at the height of their pads, and the command and clock
-enable registers 69 to 104 um. The SPI output and the interrupt registers sit
-100 um from the east edge. The worst output path of run 24 spends 0.96 ns from
+80 nets. In run 26, by the origin of each register, the DQ output registers
+sit 90.7 to 94.5 um from the core's south edge, the DQ capture registers 86.9
+to 94.5 um and the masks 79.4 to 83.2 um. The address and bank registers stand
+79.7 to 82.6 um from the west edge at the height of their pads, and the
+command and clock enable registers 69.6 to 83.0 um. The SPI output and the
+interrupt registers sit 96.0 to 99.8 um from the east edge. The worst output path of run 24 spends 0.96 ns from
 the register's clock pin to the pad's input at the slow corner, and the 91 port
 registers of clk_mem arrive within 0.154 ns of each other (limit 0.5 ns).
 ``scripts/check_floorplan.py`` holds every SDRAM output register within 250 um
@@ -797,10 +805,11 @@ The workload draws 26.0 mW from the core rails at the typical corner, of
 124.1 mW in all (power check of run 24, 98.1 mW in the pads), so 21.7 mA flows
 in each rail. All six core supply pads stand in the north half of the die
 (west edge top, north edge west of the PHY pads, east edge top), because the
-south edge is full with the data pads and their I/O supplies. In run 16 the
-drop solver fed VDD with 11.1 mA from the west pad, 9.3 mA from the east pad
-and 0.9 mA from the north pad, summed from its current table at the edges
-of each bond pad.
+south edge is full with the data pads and their I/O supplies. In run 26 the
+drop solver fed VDD with 11.30 mA from the west pad, 9.42 mA from the east pad
+and 0.93 mA from the north pad, and VSS with 9.82, 11.60 and 0.24 mA, summed
+from its current tables over the resistors that leave each bond pad
+(``make report-pad-currents``).
 
 Sizing
 ------
@@ -838,8 +847,9 @@ The SRAMs take their supplies on Metal4 stripes that run the macro's height
 in ``flow/pdn.tcl``) lays Metal5 stripes of 4 um every 20 um per net over each
 SRAM, which cross every Metal4 stripe at 11 points and reach a TopMetal1 strap
 of their net within 50 um. The macros draw 0.60 mW on the workload (the PHY's
-views state no power), and the worst SRAM supply pin drops 2.78 mV on VDD in
-run 16, close to the cells around it. The stripes take 8 um of every 20 um of
+views state no power), and the worst SRAM supply pin drops 2.83 mV on VDD and
+1.81 mV on VSS in run 26 (``make report-pad-currents``), close to the cells
+around it. The stripes take 8 um of every 20 um of
 Metal5 over the buffers, which leaves 60% of it to the buses that pass over
 them.
 

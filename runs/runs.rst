@@ -44,6 +44,7 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 23   8a9d503  full sign-off   -0.254     -2.0        +0.052    59        0    728,808      014-burst-counts-and-reset-recovery.rst
 24   4feec90  full sign-off   +0.431     0.0         +0.052    59        0    728,808      014-burst-counts-and-reset-recovery.rst
 25   098aaac  full sign-off   +0.431     0.0         +0.052    59        0    728,808      (this page)
+26   f01a00c  full sign-off   +0.431     0.0         +0.052    59        0    728,808      (this page)
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -105,3 +106,29 @@ byte for byte as run 24's, so is its layout picture, and ``--record`` left
 ``runs/signoff.csv`` unchanged. The mutant check caught 27 of 30 and 15 of
 20 with the same survivors, and ``make handoff`` on the same build passed
 in 107 s (largest model difference 0.115 ns at typical, as before).
+
+Run 26 is ``make signoff`` from a clean clone of f01a00c with an empty build
+folder, on a new machine (15 cores, 47 GB), whose cache held nothing of the
+earlier runs. Since run 25 its commits change the arbiter's unit bench,
+documents and run records only. The continuous-integration test ran beside
+it for its first 21 minutes. It took 96 minutes 50 seconds, 75 minutes of
+them in the sign-off command (its last check, LVS, ended 4,491 s in), and
+ended::
+
+    SIGNOFF OPEN fsr_chip (not signed off): 31 passed; open: electrical; not applicable: frozen, levels
+
+Without ``--record``, the record check compared the run with
+``runs/signoff.csv`` and passed 17 of 17, so it counts among the 31. Every
+figure of its report equals run 24's as this page and the README give them
+(setup +0.431 ns, hold +0.052 ns, shift setup +0.973 ns, 32,088 cells,
+762,806 um2, 124.1 mW, IR drop 0.257%, mutants 27 of 30 and 15 of 20 with
+the same eight survivors, coverage 98.8% of lines and 97.9% of branches), and
+its layout picture is run 24's file byte for byte. Every project check
+passed after it, and ``make handoff`` on the same build passed in 216 s
+(largest model difference 0.115 ns at typical, as in runs 24 and 25). The
+bench's runs took 72 s in the bench check, against 25 to 33 s on the machine
+of runs 21 to 25, and the whole of ``make signoff`` took 1.8 times as long
+as run 25 there. The I/O register distances, the congestion
+markers by band, the current by pad and the SRAM supply pin drop in
+``doc/plan.rst`` and ``doc/integration.rst`` are read from this run's build
+by ``make report-floorplan`` and ``make report-pad-currents``.
