@@ -123,7 +123,11 @@ figure of its report equals run 24's as this page and the README give them
 (setup +0.431 ns, hold +0.052 ns, shift setup +0.973 ns, 32,088 cells,
 762,806 um2, 124.1 mW, IR drop 0.257%, mutants 27 of 30 and 15 of 20 with
 the same eight survivors, coverage 98.8% of lines and 97.9% of branches), and
-its layout picture is run 24's file byte for byte. Every project check
+its layout picture is run 24's file byte for byte. Its final DEF
+(``eco/6_final.def``) has the SHA-256 sum
+2dd8ac62437681e867d3763cab534daef3436b308607117df3923e987250ce90, against
+which a later rebuild can be compared; run 24's DEF was not kept on this
+machine, so the two were not compared. Every project check
 passed after it, and ``make handoff`` on the same build passed in 216 s
 (largest model difference 0.115 ns at typical, as in runs 24 and 25). The
 bench's runs took 72 s in the bench check, against 25 to 33 s on the machine
