@@ -44,7 +44,17 @@ those of 54f1831 (frames 13 and 14 added) for 25.3 s, and with the RTL of
 8a9d503 for 24.0 s (`Mutant check`_). The
 time in the ``frame_choice`` row's brackets is that run alone on that
 machine at 54f1831; it was 3.6 s at 6ff9f60. The release run (run 21,
-fde6ccc) measured 25.0 s for the twelve runs in its bench check.
+fde6ccc) measured 25.0 s for the twelve runs in its bench check. On the
+machine of run 26 (2.0 GHz, 15 cores), sign-off's bench check alone on
+f01a00c measured 68 s for the twelve runs, and 71.6 s within run 26, above
+the 40 s target, which stays open (``signoff/pending``, ``bench-runtime``).
+Its runs took, in the same order as the table: ``workload`` 3.1 s,
+``repeat_drop`` 7.1 s, ``switching`` 7.1 s, ``edh`` 4.4 s, ``resets``
+7.6 s, ``spi`` 2.7 s, ``short_frames`` 5.1 s, ``slots`` 8.0 s,
+``slots_partner`` 8.0 s, ``rounds`` 3.5 s, ``test_mode`` 0.1 s and
+``frame_choice`` 11.6 s. A profile of the ``workload`` run there puts no
+function of the compiled bench above 11% of the samples: the time is the
+evaluation of the whole chip at each edge of its clocks.
 
 ================================  ===========================================================  ======
 Run                               Set-up and checks                                            Time
