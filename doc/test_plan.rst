@@ -52,9 +52,13 @@ Its runs took, in the same order as the table: ``workload`` 3.1 s,
 ``repeat_drop`` 7.1 s, ``switching`` 7.1 s, ``edh`` 4.4 s, ``resets``
 7.6 s, ``spi`` 2.7 s, ``short_frames`` 5.1 s, ``slots`` 8.0 s,
 ``slots_partner`` 8.0 s, ``rounds`` 3.5 s, ``test_mode`` 0.1 s and
-``frame_choice`` 11.6 s. A profile of the ``workload`` run there puts no
-function of the compiled bench above 11% of the samples: the time is the
-evaluation of the whole chip at each edge of its clocks.
+``frame_choice`` 11.6 s. A profile of the ``workload`` run there (the bench
+built as sign-off builds it, with the simulator's per-source function names,
+sampled by perf) gives the chip's RTL 55% of the samples (the arbiter 12.7%,
+the SRAM models 8.7%, the synchronizers 6.2%), the simulator's evaluation and
+scheduling 44%, and the bench's own models (SDRAM, PHY, checkers) 2%. The
+time follows the chip and the simulated time, so only shorter runs would
+bring it under 40 s there, and the runs are what the mutant scores rest on.
 
 ================================  ===========================================================  ======
 Run                               Set-up and checks                                            Time
