@@ -652,12 +652,16 @@ Open items
 Sign-off ends OPEN on run 24 on the electrical check alone. Its 30 other
 applicable checks pass, the mutants among them at their bars (27 of 30 over
 all modules, 15 of 20 in control logic). The list of pending items holds one
-item:
+item of sign-off:
 
 - The 32 ``sdram_dq`` pads carry 10.39 pF at slow (10.37 pF typical,
   10.36 pF fast) against the 10 pF where their tables end (`Pads and board
   load`_). The board's 10 pF is the target, and no bidirectional pad of the
   kit reaches it with the pad's own pin.
+
+and one of the project, which does not touch the chip: the bench's twelve
+runs take 68 s together on the machine of run 26 against under 40 s (24.0
+to 33.6 s on the machine of runs 21 to 25; ``doc/test_plan.rst``, Runs).
 
 These figures rest on models and stay estimates until replaced:
 
