@@ -660,7 +660,7 @@ item of sign-off:
   kit reaches it with the pad's own pin.
 
 and one of the project, which does not touch the chip: the bench's twelve
-runs take 68 s together on the machine of run 26 against under 40 s (24.0
+runs take 52 to 72 s together on the machine of run 26 against under 40 s (24.0
 to 33.6 s on the machine of runs 21 to 25; ``doc/test_plan.rst``, Runs).
 
 These figures rest on models and stay estimates until replaced:

@@ -46,8 +46,8 @@ time in the ``frame_choice`` row's brackets is that run alone on that
 machine at 54f1831; it was 3.6 s at 6ff9f60. The release run (run 21,
 fde6ccc) measured 25.0 s for the twelve runs in its bench check. On the
 machine of run 26 (2.0 GHz, 15 cores), sign-off's bench check alone on
-f01a00c measured 68 s for the twelve runs, and 71.6 s within run 26, above
-the 40 s target, which stays open (``signoff/pending``, ``bench-runtime``).
+f01a00c measured 68 s for the twelve runs, 71.6 s within run 26 and 52 s in
+the continuous-integration run of 48c93b7, above the 40 s target, which stays open (``signoff/pending``, ``bench-runtime``).
 Its runs took, in the same order as the table: ``workload`` 3.1 s,
 ``repeat_drop`` 7.1 s, ``switching`` 7.1 s, ``edh`` 4.4 s, ``resets``
 7.6 s, ``spi`` 2.7 s, ``short_frames`` 5.1 s, ``slots`` 8.0 s,
