@@ -66,6 +66,26 @@ report-pad-currents:
 	@python3 $(CHECK_SCRIPTS)/pad_currents.py --def $(EM_DEF) --lef $(CHECK_LEFS) \
 	  --currents $(EM_RUN)/ir/VDD.current.csv $(EM_RUN)/ir/VSS.current.csv
 
+# STRICT ANTENNA CHECK
+# The kit's antenna deck with each diode counted only from the metal level
+# that joins it to the gate (scripts/antenna_strict.py), on the final GDS. It
+# runs for over half an hour, so it is not among the checks.
+ANTENNA_GDS ?= $(ECO_RESULTS)/fsr_chip.gds
+antenna-strict:
+	@test -f $(ANTENNA_GDS) || { echo "FAIL no final GDS $(ANTENNA_GDS)"; exit 1; }
+	python3 $(CHECK_SCRIPTS)/antenna_strict.py --kit-decks $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks \
+	  --gds $(ANTENNA_GDS) --top fsr_chip --out $(BUILD)/antenna_strict --threads 8
+
+# The same check on a small GDS whose inverter input carries a long Metal1
+# line and a diode joined only through Metal2 (tests/faults/antenna_fixture.py):
+# the kit's deck passes it, and this check must end in FAIL with Ant.b markers.
+fault-antenna-strict:
+	mkdir -p $(BUILD)/antenna_fault
+	$(PYTHON_EXE) tests/faults/antenna_fixture.py $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	  $(BUILD)/antenna_fault/fixture.gds
+	python3 $(CHECK_SCRIPTS)/antenna_strict.py --kit-decks $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks \
+	  --gds $(BUILD)/antenna_fault/fixture.gds --top antenna_fault --out $(BUILD)/antenna_fault --threads 2
+
 # DATA PAD PATHS
 # The data and enable slack of each sdram_dq pad, on the database and
 # parasitics of one sign-off run, with the pad libraries of each corner.
@@ -183,4 +203,4 @@ checks:
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "all project checks pass"
 
-.PHONY: checks $(CHECKS) fault-break-chain fault-falling-read-capture report-dq report-read-window pad-tables report-floorplan report-pad-currents
+.PHONY: checks $(CHECKS) fault-break-chain fault-falling-read-capture report-dq report-read-window pad-tables report-floorplan report-pad-currents antenna-strict fault-antenna-strict
