@@ -679,6 +679,12 @@ Run 24 also left these unchecked or not fully proved:
   uncounted by the check.
 - The antenna check could not judge the inputs of the pads and bond pads,
   whose LEF has no gate area.
+- Sign-off's antenna check, like the kit's antenna deck, counts a diode for
+  a net's every metal once any metal joins it. ``make antenna-strict``
+  counts each diode only from the metal that joins it; on run 26's GDS (the
+  layout of run 24) it found no marker in its 31 rules (56 minutes on 8
+  threads). It sees only what the GDS holds, so the PHY's own gates and
+  diodes, which its views do not draw, are not judged.
 - The ``rtl`` equivalence check proved 58 of 58 outputs and 6,364 of 6,495
   registers' next states. It left 131 of 21,420 compare points to 64 random
   runs of 20,000 cycles, which found 0 differences.

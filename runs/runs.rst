@@ -136,3 +136,11 @@ as run 25 there. The I/O register distances, the congestion
 markers by band, the current by pad and the SRAM supply pin drop in
 ``doc/plan.rst`` and ``doc/integration.rst`` are read from this run's build
 by ``make report-floorplan`` and ``make report-pad-currents``.
+
+After run 26, ``make antenna-strict`` (``scripts/antenna_strict.py`` at
+9427f5b) ran the kit's antenna deck, with each diode counted only from the
+metal that joins it, on run 26's final GDS: 31 rules, no marker, from 07:46
+to 08:42 on 8 threads. The same deck on run 15's GDS, by hand, had found no
+marker either (``006-three-rows.rst``). ``make fault-antenna-strict`` shows
+the check failing (14 Ant.b markers) on a small GDS that the kit's deck
+passes.
