@@ -679,8 +679,9 @@ Run 24 also left these unchecked or not fully proved:
   uncounted by the check.
 - The antenna check could not judge the inputs of the pads and bond pads,
   whose LEF has no gate area.
-- Sign-off's antenna check, like the kit's antenna deck, counts a diode for
-  a net's every metal once any metal joins it. ``make antenna-strict``
+- The kit's antenna deck counts a diode for all of a net's metal once any
+  metal joins it, so a diode that only an upper metal reaches excuses the
+  lower metals too. ``make antenna-strict``
   counts each diode only from the metal that joins it; on run 26's GDS (the
   layout of run 24) it found no marker in its 31 rules (56 minutes on 8
   threads). It sees only what the GDS holds, so the PHY's own gates and
