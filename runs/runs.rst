@@ -135,7 +135,8 @@ of runs 21 to 25, and the whole of ``make signoff`` took 1.8 times as long
 as run 25 there. The I/O register distances, the congestion
 markers by band, the current by pad and the SRAM supply pin drop in
 ``doc/plan.rst`` and ``doc/integration.rst`` are read from this run's build
-by ``make report-floorplan`` and ``make report-pad-currents``.
+by ``make report-floorplan`` and ``make report-pad-currents``. Excerpts of its
+report are in ``015-signoff-excerpt.txt``.
 
 After run 26, ``make antenna-strict`` (``scripts/antenna_strict.py`` at
 9427f5b) ran the kit's antenna deck, with each diode counted only from the

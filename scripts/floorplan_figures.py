@@ -4,6 +4,8 @@ import collections
 import re
 import sys
 
+from lef_sizes import macro_sizes
+
 CORE_X = 345.12
 CORE_Y = 347.76
 CORE_WIDTH = 3155.5
@@ -59,16 +61,7 @@ UNCOUNTED = re.compile(r"sg13g2_(fill|decap)")
 
 
 def read_sizes(lef_files):
-    sizes = {}
-    for path in lef_files:
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = float(words[1]) * float(words[3])
-    return sizes
+    return {macro: width * height for macro, (width, height) in macro_sizes(lef_files).items()}
 
 
 def read_def(path):

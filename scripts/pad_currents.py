@@ -18,6 +18,8 @@ import re
 import sys
 from pathlib import Path
 
+from lef_sizes import macro_sizes
+
 # Core supply pads of each net, as the pad ring places them. The PHY's
 # analog nets are fed at its pins in the drop analysis, not at their pads.
 PADS = {"VDD": r"u_pad_vdd_\w+$", "VSS": r"u_pad_vss_\w+$"}
@@ -26,15 +28,10 @@ SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 
 def bond_pad_size(lef_files):
-    for path in lef_files:
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro == BOND_PAD and len(words) >= 4 and words[0] == "SIZE":
-                return float(words[1]), float(words[3])
-    sys.exit(f"pad_currents: no SIZE for {BOND_PAD} in the LEF files")
+    size = macro_sizes(lef_files).get(BOND_PAD)
+    if size is None:
+        sys.exit(f"pad_currents: no SIZE for {BOND_PAD} in the LEF files")
+    return size
 
 
 def bond_pads(def_file, size):
