@@ -13,6 +13,13 @@ estimate_parasitics -placement
 write_clock_report $::env(REPORTS_DIR)/4_clocks.txt
 write_timing_summary $::env(REPORTS_DIR)/4_cts_before_repair.txt "clock trees built, before repair" slow fast
 
+# HOLD ON THE PLANNED TREES
+# Delay at the roots of the reset trees, for their removal checks, before
+# repair, which may not touch the trees and would otherwise pad the paths
+# into their roots.
+source [file join [file dirname [info script]] distribution_hold.tcl]
+settle_tree_hold {func fast} {func slow} 0.2 1.0
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement
@@ -32,6 +39,7 @@ set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
 estimate_parasitics -placement
+settle_tree_hold {shift shift_fast} {shift shift_slow} 0.2 1.0
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

@@ -73,6 +73,8 @@ foreach path [find_timing_paths -from [get_ports rst_n] -path_delay max -corner 
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} continue
     set inst [get_cells -of_objects $pin]
+    set db_inst [$block findInst [get_full_name $inst]]
+    if {$db_inst ne "NULL" && [$db_inst isDoNotTouch]} continue
     if {[get_property $inst ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
       lappend weak_reset_buffers [get_full_name $inst]
     }
@@ -93,6 +95,30 @@ proc driver_of {net} {
     }
   }
   return ""
+}
+
+# A planned distribution net (flow/distribution.tcl) is kept from edits, so
+# a pin that this stage moves onto or off it goes with the mark lifted.
+proc connect_kept {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
+proc destroy_kept {inst} {
+  set kept {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend kept $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $kept {
+    $net setDoNotTouch 1
+  }
 }
 
 proc is_buffer {inst} {
@@ -144,7 +170,7 @@ for {set byte 0} {$byte < 4} {incr byte} {
     }]
     set buffer [odb::dbInst_create $block $buffer_master "eco_oe_${byte}_${pin}_buffer"]
     set fanout_net [odb::dbNet_create $block "eco_oe_${byte}_${pin}"]
-    [$buffer findITerm A] connect $net
+    connect_kept [$buffer findITerm A] $net
     [$buffer findITerm X] connect $fanout_net
     $buffer setLocation $middle_x $front_y
     $buffer setPlacementStatus PLACED
@@ -207,7 +233,7 @@ foreach pad [$block getInsts] {
     set next {}
     foreach keep $toward {
       set net [$keep getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] > 9} continue
+      if {$net eq "NULL" || [llength [$net getITerms]] > 9 || [$net isDoNotTouch]} continue
       set driver [driver_of $net]
       if {$driver eq ""} continue
       set inst [$driver getInst]
@@ -297,10 +323,20 @@ puts "ECO: $delayed scan data pins behind two more delay cells"
 # thin pins of one net. The longer cell serves where setup leaves room for it.
 set short_delay [$db findMaster sg13g2_dlygate4sd1_1]
 set long_delay [$db findMaster sg13g2_dlygate4sd3_1]
+# Pins on a planned tree (flow/distribution.tcl) are left as they are: the
+# tree's hold is settled at its root (flow/distribution_hold.tcl).
 set thin_by_net [dict create]
+set on_trees 0
 foreach {iterm hold setup} $thin_scan_pins {
+  if {[[$iterm getNet] isDoNotTouch]} {
+    incr on_trees
+    puts [format "ECO: thin scan pin %s/%s on planned net %s, %.3f ns" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [[$iterm getNet] getName] $hold]
+    continue
+  }
   dict lappend thin_by_net [[$iterm getNet] getName] $iterm $setup
 }
+puts "ECO: $on_trees thin scan pins on planned trees left to the tree's root delay"
 set hold_cells 0
 dict for {net_name entries} $thin_by_net {
   set net [$block findNet $net_name]
@@ -323,6 +359,7 @@ puts "ECO: $hold_cells delay cells for the thin scan pins"
 
 set reset_master [$db findMaster sg13g2_buf_4]
 foreach name $weak_reset_buffers {
+  puts "ECO: reset path buffer $name upsized"
   set inst [$block findInst $name]
   $inst swapMaster $reset_master
   foreach iterm [$inst getITerms] {
@@ -341,7 +378,7 @@ while {$again} {
   set again 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad] || [$inst isFixed]} continue
+    if {[$master isBlock] || [$master isPad] || [$inst isFixed] || [$inst isDoNotTouch]} continue
     set outputs [lmap iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
       set iterm
@@ -354,7 +391,7 @@ while {$again} {
         lappend touched [[$iterm getNet] getName]
       }
     }
-    odb::dbInst_destroy $inst
+    destroy_kept $inst
     if {$net ne "NULL"} {
       odb::dbNet_destroy $net
     }
