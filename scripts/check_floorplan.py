@@ -287,7 +287,7 @@ def check_chains(chain_list, components, nets, faults):
         chains[int(row["chain"])].append(row)
     if sorted(chains) != list(range(SCAN_CHAINS)):
         fail(faults, f"{len(chains)} scan chains, not {SCAN_CHAINS}")
-        return
+        return 0, 0
 
     pin_of = {}
     for net, pins in nets.items():
@@ -346,7 +346,12 @@ def check_chains(chain_list, components, nets, faults):
 
     scan_flops = {name for name, component in components.items()
                   if re.match(r"sg13g2_sdfr", component["master"])}
-    missing = scan_flops - in_chains
+    # Spare flops stay out of the chains, with their clock tied low.
+    def tied_low(component, pin):
+        return any(other_pin == "L_LO" for _, other_pin in nets.get(pin_of.get((component, pin)), []))
+
+    spares = {name for name in scan_flops - in_chains if name.startswith("spare_") and tied_low(name, "CLK")}
+    missing = scan_flops - in_chains - spares
     if missing:
         fail(faults, f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
     plain = [name for name, component in components.items() if re.match(r"sg13g2_dfr", component["master"])]
@@ -358,7 +363,7 @@ def check_chains(chain_list, components, nets, faults):
         fail(faults, "the scan_en pad drives no net")
     elif len(nets[enable_net]) - 1 > SCAN_ENABLE_FANOUT_MAX:
         fail(faults, f"scan_en drives {len(nets[enable_net]) - 1} pins without a buffer tree")
-    return sum(lengths)
+    return sum(lengths), len(spares)
 
 
 def main():
@@ -390,7 +395,7 @@ def main():
     check_grid(special, components, masters, faults)
     check_pads(components, masters, die, args.pads, faults)
     check_io_registers(components, masters, nets, faults)
-    chained = check_chains(args.chains, components, nets, faults)
+    chained, spare_flops = check_chains(args.chains, components, nets, faults)
 
     cell_area = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1]
                     for component in components.values()
@@ -406,6 +411,7 @@ def main():
     print(f"die {die[2] - die[0]:.0f} x {die[3] - die[1]:.0f} um, core {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um")
     print(f"standard cells {cell_area:.0f} um2, utilization {utilization:.1%} of the core outside macros and halos")
     print(f"scan flops in chains {chained}")
+    print(f"spare flops outside the chains {spare_flops}, clocks tied low")
     if faults:
         print("\n".join(f"FAIL {fault}" for fault in faults))
         return 1

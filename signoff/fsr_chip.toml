@@ -85,6 +85,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join chain segments on different clock branches, so that shift data is held half a cycle at each change"
 
+# SPARE CELLS
+# The spare clusters for a metal-only change (doc/plan.rst, Spare cells) are
+# the instances spare_* (gates and sg13g2_sdfrbpq_1 flops, with their
+# sg13g2_tielo ties spare_*_tie_*). Every input is tied low, each flop is
+# held in reset with its clock low, and every output stays open until a
+# change connects it. They take no [[allow]] entry: the structure check
+# finds no constant output, open input or latch among them, and an entry
+# that matches no finding fails it.
+
 # Synthesis recodes the arbiter's next-burst kind and lane and its round
 # positions, and drops the low bits of the buffer levels and free counts that
 # only threshold compares read. Since the packer fix the rtl check also
