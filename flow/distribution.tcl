@@ -290,6 +290,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Reset terms: any other net whose pins, through buffers, are over 32
+# register resets, such as rst_n gated with a chip select.
+set root_nets [lmap {tag net inst} $roots {$net getName}]
+set terms 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 2} continue
+  if {[$net getName] in $root_nets} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || [is_buffer_cell [$driver getInst]] || [[[$driver getInst] getMaster] isPad]} continue
+  lassign [trace_sinks $net] sinks passed
+  if {[llength $sinks] / 2 < $min_sinks} continue
+  set resets 1
+  foreach {iterm parity} $sinks {
+    if {[[$iterm getMTerm] getName] ne "RESET_B"} {
+      set resets 0
+      break
+    }
+  }
+  if {$resets} {
+    lappend roots "reset_term_[incr terms]" $net [$driver getInst]
+    puts "Distribution: reset_term_$terms is the output of [[$driver getInst] getName]"
+  }
+}
+
 set report {}
 set planned 0
 foreach {tag net driver} $roots {
