@@ -108,12 +108,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
 # DISTRIBUTION NETS AND SPARE CELLS
 # The reset, scan enable and test-mode nets are built as planned trees after
-# the global placement, before repair; the spare clusters are made after the
-# repair and legalized with the rest. SPARE_RADIUS is the lattice pitch of
-# the clusters in um, 35 um under the 250 um target for the spread of a
-# cluster's cells (doc/plan.rst, Spare cells).
+# the global placement, before repair; the spare clusters are made at the end
+# of the clock tree stage (flow/cts_repair.tcl). SPARE_RADIUS is the lattice
+# pitch of the clusters in um, 35 um under the 250 um target for the spread
+# of a cluster's cells (doc/plan.rst, Spare cells).
 export PRE_RESIZE_TCL = $(FLOW_DIR)/distribution.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_RADIUS = 215
 
 # CLOCK TREE

@@ -42,6 +42,11 @@ estimate_parasitics -placement
 settle_tree_hold {shift shift_fast} {shift shift_slow} 0.2 1.0
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# SPARE CELLS
+# Made once the clock trees stand and timing is repaired, so that no repair
+# sees them and their reach counts the trees' buffers too.
+source [file join [file dirname [info script]] spares.tcl]
 detailed_placement
 check_placement -verbose
 

@@ -1,13 +1,13 @@
 # SPARE CELLS
 # Clusters of unused gates and scan flops for a later metal-only change
-# (doc/plan.rst, Spare cells). They are made after the repair of the
-# placement, so that no repair sees them, and placed on a grid over every
+# (doc/plan.rst, Spare cells). They are made once the clock trees stand and
+# timing is repaired, so that no repair sees them, and placed on a grid over every
 # band that holds logic: the points of a checkerboard lattice of pitch R,
 # whose diamonds of radius R cover the core, so that every point lies within
 # R um (Manhattan) of a lattice point. A point with no logic cell within R is
-# left out; a point on a macro or its halo moves to the nearest logic cell;
-# any logic cell still farther than R from every cluster gets a cluster of
-# its own, and so does any band between the macro rows that holds logic and
+# left out, a point on a macro or its halo moves to the nearest logic cell,
+# logic cells still farther than R from every cluster are covered by more
+# clusters, and so is any band between the macro rows that holds logic and
 # has none. R is 200 um, 50 um under the 250 um target, for the spread of a
 # cluster's cells and their legalization.
 global block dbu core radius logic keep_out
