@@ -38,14 +38,23 @@ check-outline:
 
 # FLOORPLAN FIGURES
 # Cells by band, nets across the buffer rows, the I/O registers' distances
-# from the core edge, the global route's congestion markers and clock tree
-# cells, as the plan's floorplan and clock sections give them, from the final
-# layout and the global route's reports.
+# from the core edge, the global route's congestion markers, clock tree
+# cells and spare cells, as the plan's floorplan and clock sections give
+# them, from the final layout and the global route's reports. Then the
+# distribution nets with their slow-corner delays, which need the parasitics
+# extracted from the same layout by sign-off.
+DISTRIBUTION_SPEF ?= $(BUILD)/signoff/fsr_chip/parasitics/slow_1p08V_125C.spef
+DISTRIBUTION_DIR = $(CHECKS_DIR)/distribution
+
 report-floorplan:
 	$(need_layout)
 	@python3 $(CHECK_SCRIPTS)/floorplan_figures.py --def $(CHECK_DEF) --netlist $(basename $(CHECK_DEF)).v \
 	  --lef $(CHECK_LEFS) --congestion \
 	  $(addprefix $(FLOW_REPORTS)/congestion,.rpt _post_repair_design.rpt _post_repair_timing.rpt _post_recover_power.rpt)
+	@echo
+	@python3 $(CHECK_SCRIPTS)/distribution_nets.py --def $(CHECK_DEF) --netlist $(basename $(CHECK_DEF)).v \
+	  --lef $(CHECK_LEFS) --spef $(DISTRIBUTION_SPEF) --libs $(HANDOFF_LIBS_slow_1p08V_125C) \
+	  --work $(DISTRIBUTION_DIR)
 
 # ELECTROMIGRATION
 # The current tables and the DEF that they were solved on come from one

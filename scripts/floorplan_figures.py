@@ -4,6 +4,7 @@ import collections
 import re
 import sys
 
+from layout_data import read_library
 from lef_sizes import macro_sizes
 
 CORE_X = 345.12
@@ -58,6 +59,13 @@ IO_GROUPS = [
 REGISTER = re.compile(r"sg13g2_s?dfr")
 TRACE_DEPTH = 6
 UNCOUNTED = re.compile(r"sg13g2_(fill|decap)")
+
+# SPARE CELLS
+SPARE_KINDS = ["inv", "buf", "nand2", "nor2", "and2", "or2", "xor2", "mux2", "a21oi", "o21ai", "flop_a", "flop_b"]
+SPARE = re.compile(r"spare_(.+?)_(" + "|".join(SPARE_KINDS) + r")$")
+SPARE_TIE = re.compile(r"spare_(.+?)_tie_\d+$")
+SPARE_REACH = 250.0
+NOT_LOGIC = re.compile(r"sg13g2_(fill|decap|antenna|tap)")
 
 
 def read_sizes(lef_files):
@@ -224,6 +232,84 @@ def tree_cells(root, driven, loads):
     return count
 
 
+def farthest_from(points, cells):
+    """Largest Manhattan distance from any cell to its nearest point."""
+    worst = 0.0
+    nearest = points[0]
+    for x, y in cells:
+        # Cells are sorted along the rows, so the previous cell's nearest point
+        # is tried first. When it lies within the worst distance so far, this
+        # cell cannot raise it and the full search is skipped.
+        if abs(x - nearest[0]) + abs(y - nearest[1]) <= worst:
+            continue
+        distance, nearest = min((abs(x - px) + abs(y - py), (px, py)) for px, py in points)
+        worst = max(worst, distance)
+    return worst
+
+
+def report_spares(cells, library):
+    centres = {}
+    logic = []
+    for name, master, x, y in cells:
+        width, height = library.masters[master]["size"]
+        centre = (x + width / 2, y + height / 2)
+        if SPARE.match(name) or SPARE_TIE.match(name):
+            centres[name] = centre
+        elif library.masters[master]["class"] == "CORE" and not NOT_LOGIC.match(master):
+            logic.append(centre)
+    if not logic:
+        sys.exit("floorplan_figures: no logic cells read")
+    spares = [(SPARE.match(name), centre) for name, centre in centres.items() if SPARE.match(name)]
+    if not spares:
+        print(f"Spare cells: the layout holds none, so the {SPARE_REACH:.0f} um spare reach is missed")
+        return
+
+    # CLUSTERS BY BAND
+    members = collections.defaultdict(list)
+    for match, centre in spares:
+        members[match.group(1)].append(centre)
+    ties = sum(1 for name in centres if SPARE_TIE.match(name))
+    clusters = collections.Counter()
+    cluster_cells = collections.Counter()
+    for cluster, points in members.items():
+        mean_y = sum(y for x, y in points) / len(points)
+        band = next((band for band, south, north in BANDS if south <= mean_y < north), "outside the core")
+        clusters[band] += 1
+        cluster_cells[band] += len(points)
+    print("Band            Spare clusters  Spare cells")
+    for band in [band for band, south, north in BANDS] + ["outside the core"]:
+        if band != "outside the core" or clusters[band]:
+            print(f"{band:<15} {clusters[band]:14d}  {cluster_cells[band]:11d}")
+    print(f"{len(members)} clusters, {len(spares)} spare cells and {ties} tie cells")
+
+    # REACH BY KIND
+    # Largest distance, centre to centre, from a logic cell to the nearest spare of each kind
+    logic.sort(key=lambda centre: (round(centre[1], 2), centre[0]))
+    kinds = SPARE_KINDS[:-2] + ["flop"]
+    missed = []
+    print(f"Spare      Cells  Farthest logic cell (um)  Within {SPARE_REACH:.0f} um")
+    for kind in kinds:
+        points = [centre for match, centre in spares if match.group(2).split("_")[0] == kind]
+        if not points:
+            missed.append(kind)
+            print(f"{kind:<8} {0:7d}  {'none placed':>24}  missed")
+            continue
+        reach = farthest_from(points, logic)
+        if reach > SPARE_REACH:
+            missed.append(kind)
+        print(f"{kind:<8} {len(points):7d}  {reach:24.1f}  {'missed' if reach > SPARE_REACH else 'met'}")
+
+    # BANDS WITHOUT SPARES
+    for band, south, north in BANDS:
+        held = sum(1 for x, y in logic if south <= y < north)
+        if held and not clusters[band]:
+            print(f"{band} holds {held:,d} logic cells and no spare cluster")
+    if missed:
+        print(f"Spare reach missed for {len(missed)} of {len(kinds)} kinds: {', '.join(missed)}")
+    else:
+        print(f"Spare reach met for all {len(kinds)} kinds")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -311,6 +397,10 @@ def main():
         if root not in driven:
             sys.exit(f"floorplan_figures: clock root {root} not in the netlist")
         print(f"{clock:<10} {tree_cells(root, driven, loads):5d} tree cells")
+
+    # SPARE CELLS
+    print()
+    report_spares(cells, read_library(args.lef))
 
 
 if __name__ == "__main__":
