@@ -646,6 +646,53 @@ File                                 Checked
 ``fsr_chip.lef``                     not checked beyond being written
 ===================================  ====================================================================
 
+Metal-only changes
+==================
+
+From release 1.2 the layout carries spare clusters for a functional fix that
+keeps the base layers (``doc/plan.rst``, Spare cells). Each cluster holds an
+inverter, a buffer, NAND2, NOR2, AND2, OR2, XOR2, a two-input mux, AOI21,
+OAI21 and two scan flops with reset (``spare_<n>_<kind>``), with every input
+on the cluster's own tie-low cells (``spare_<n>_tie_<k>``) and every output
+open. The flops are held in reset with their clock low and are in no scan
+chain.
+
+The layers of this kit split as follows:
+
+==============================  ==========================================================
+Layers                          In a metal-only change
+==============================  ==========================================================
+NWell, Activ, GatPoly, pSD,     base layers, unchanged: drawn below Metal1, with their
+ThickGateOx, SalBlock, PolyRes, fill (Activ and GatPoly filler) and markers (EXTBlock,
+Cont                            HeatRes, SRAM, DigiBnd, Recog)
+Metal1 to Metal5, Via1 to Via4  may change, with their fill
+TopVia1, TopMetal1, TopVia2,    may change; the power grid and pad connections on them
+TopMetal2                       are left as they are in practice
+Passiv, dfpad                   unchanged (pad openings)
+==============================  ==========================================================
+
+A change goes as follows:
+
+- Synthesize the changed RTL and take the changed registers' fan-in cones,
+  since no tool computes a functional patch.
+- Give each new gate or register the nearest free spare of its kind; a
+  register takes a spare flop, whose clock pin joins the nearest leaf net of
+  its domain's clock tree and whose reset pin the nearest leaf net of its
+  domain's reset tree (``dist_reset_<domain>_*``). Its scan enable and scan
+  data stay tied, so the new bit is not scanned unless the change also
+  moves a chain's scan data connection to it.
+- In a session from the final DEF, take each used spare input off its tie
+  net, connect the new nets, and leave the tie cells in place even where
+  they end without a load.
+- Route incrementally: remove the wires of every touched net, route them
+  again, repair antennas on the changed nets only, and fill the metal again.
+- Sign off with ``[frozen]`` holding this release's DEF as the start and
+  ``base_layers`` kept, so that the check fails on any cell added, removed,
+  resized or moved, and prove the new netlist against the new RTL.
+
+A fix that needs more than a cluster's cells in one place takes spares from
+neighbouring clusters, 300 to 430 um apart on the lattice.
+
 Open items
 ==========
 
