@@ -47,7 +47,7 @@ machine at 54f1831; it was 3.6 s at 6ff9f60. The release run (run 21,
 fde6ccc) measured 25.0 s for the twelve runs in its bench check. On the
 machine of run 26 (2.0 GHz, 15 cores), sign-off's bench check alone on
 f01a00c measured 68 s for the twelve runs, 71.6 s within run 26 and 52 s in
-the continuous-integration run of 48c93b7, above the 40 s target, which stays open (``signoff/pending``, ``bench-runtime``).
+the continuous-integration run of 48c93b7, above the 40 s target, which stays open as an item of the project in the README (it is not a sign-off item, so it is not in ``signoff/pending``).
 Its runs took, in the same order as the table: ``workload`` 3.1 s,
 ``repeat_drop`` 7.1 s, ``switching`` 7.1 s, ``edh`` 4.4 s, ``resets``
 7.6 s, ``spi`` 2.7 s, ``short_frames`` 5.1 s, ``slots`` 8.0 s,
