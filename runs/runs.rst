@@ -45,6 +45,8 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 24   4feec90  full sign-off   +0.431     0.0         +0.052    59        0    728,808      014-burst-counts-and-reset-recovery.rst
 25   098aaac  full sign-off   +0.431     0.0         +0.052    59        0    728,808      (this page)
 26   f01a00c  full sign-off   +0.431     0.0         +0.052    59        0    728,808      (this page)
+27   fce4bd6  sign-off, cut                                                                016-distribution-trees-and-spares.rst
+28   dda1ec5  full sign-off   +0.574     0.0         +0.043    51        0    716,336      016-distribution-trees-and-spares.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -145,3 +147,16 @@ to 08:42 on 8 threads. The same deck on run 15's GDS, by hand, had found no
 marker either (``006-three-rows.rst``). ``make fault-antenna-strict`` shows
 the check failing (14 Ant.b markers) on a small GDS that the kit's deck
 passes.
+
+Runs 27 and 28 lay out release 1.2, whose planned distribution trees and
+spare clusters are described in ``016-distribution-trees-and-spares.rst``.
+Run 27, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+fce4bd6, was cut off in its sign-off when its machine was shut down, and its
+figures were lost with the build. Run 28 is the release run of 1.2, the same
+command and ``make handoff`` from a clean clone of dda1ec5 on a new machine
+(15 cores, 2.2 GHz), which built the same final DEF as run 27. It ended
+SIGNOFF OPEN with 30 checks passed and only electrical open, every project
+check passing and ``make handoff`` passing, in 49 min 44 s and 3 min 33 s.
+Its cell area in the table is that of placement, before the 864 spare and
+288 tie cells that the clock tree stage adds; the routed layout holds
+769,719 um2. The excerpt of its report is ``016-signoff-excerpt.txt``.
