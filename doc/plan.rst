@@ -553,21 +553,25 @@ Floorplan
 The floorplan is laid out by script on the core that the pad ring leaves,
 3,155.5 x 1,871.1 um. Positions here are in um from the core's south-west
 corner, which lies at (345.12, 347.76) on the die. Measured figures that
-name run 24 are from the release run of 1.1 (commit 4feec90, tag v1.1). The
-cells by band, the nets across the rows and the clock tree cells are
-printed from its final DEF and netlist by ``make report-floorplan``
-(``scripts/floorplan_figures.py``). Figures that name run 26 are from the
-same layout rebuilt from a clean clone of f01a00c on a new machine (its
-layout picture is run 24's byte for byte, and its recorded figures equal
-run 24's): the I/O register distances and the congestion markers by
-``make report-floorplan``, the current by pad and the SRAM supply pin drop by
-``make report-pad-currents``. Every layout from run 15 (commit 47e9631,
-``runs/006-three-rows.rst``) to run 26 keeps this
+name run 28 are from the release run of 1.2 (commit dda1ec5, tag v1.2,
+``runs/016-distribution-trees-and-spares.rst``). The cells by band, the nets
+across the rows, the I/O register distances, the congestion markers, the
+clock tree cells, the distribution nets and the spare clusters are printed
+from its build by ``make report-floorplan``
+(``scripts/floorplan_figures.py``, ``scripts/distribution_nets.py``).
+Figures that name run 24 are from the release run of 1.1 (commit 4feec90,
+tag v1.1), and those that name run 26 from the same layout rebuilt from a
+clean clone of f01a00c on a new machine (the current by pad and the SRAM
+supply pin drop by ``make report-pad-currents``). Every layout from run 15
+(commit 47e9631, ``runs/006-three-rows.rst``) to run 28 keeps this
 floorplan, grid, pad ring and routing set-up. The RTL of run 24 adds the
 arbiter's partner-row rule (f92ce77) and the three-bit counts of bursts in
 flight (8a9d503), and its ECO stage the scan data delays of f6cacf5 and the
 upsized reset buffers of 4feec90, so the cells and slack that
-``runs/runs.rst`` gives for runs 15 to 22 are not run 24's. The layout picture, ``doc/layout.png``, is run 24's.
+``runs/runs.rst`` gives for runs 15 to 22 are not run 24's. Run 28 has the
+RTL of run 24, with the planned distribution trees and the spare clusters of
+release 1.2 in its layout. The layout picture, ``doc/layout.png``, is run
+28's.
 
 ======================================  =========================  ======================  ==================
 Block                                   x                          y                       Orientation
@@ -608,8 +612,8 @@ each other across the band.
 The ingest row is the one next to the PHY. Each receive lane brings its own
 recovered clock from the PHY's south edge, and its domain (ingest port i and
 port A of ingest buffer i) should stay compact, while the three playout ports
-share clk_tx with the output timing. In run 24 the receive trees reach their
-port registers at 1.07 to 1.12 ns at the slow corner, and clk_tx at 1.59 ns.
+share clk_tx with the output timing. In run 28 the receive trees reach their
+port registers at 0.90 to 0.97 ns at the slow corner, and clk_tx at 1.42 ns.
 
 The heights of the rows follow from the bands that they leave:
 
@@ -623,19 +627,20 @@ The heights of the rows follow from the bands that they leave:
   registers and the receive side of the ingest ports.
 
 ===============  ========  =======  ===============  ===========
-Band (run 24)    Height    Cells    Cell area (um2)  Row use
+Band (run 28)    Height    Cells    Cell area (um2)  Row use
 ===============  ========  =======  ===============  ===========
-south            249.5     3,579    64,901           9.3%
-playout row      219.8     2,120    40,808           21.7%
-middle           532.4     24,180   435,982          29.3%
-ingest row       219.8     2,234    45,852           24.0%
-under the PHY    159.6     5,095    96,131           23.4%
-beside the PHY   490.0     3,886    79,133           7.1%
+south            249.5     3,700    67,131           9.7%
+playout row      219.8     2,143    41,200           21.9%
+middle           532.4     23,878   436,200          29.3%
+ingest row       219.8     2,273    47,456           24.8%
+under the PHY    159.6     5,078    96,533           23.5%
+beside the PHY   490.0     4,022    81,200           7.3%
 ===============  ========  =======  ===============  ===========
 
-The cells are counted by their placed origin in the final DEF of run 24,
-filler and decap cells left out, and row use is their area over the rows
-that lie in the band. The six bands hold 762,807 um2 together. The middle band
+The cells are counted by their placed origin in the final DEF of run 28,
+filler and decap cells left out and spare and tie cells in, and row use is
+their area over the rows that lie in the band. The six bands hold 769,720 um2
+together (762,807 um2 in run 24, without spares). The middle band
 stays under the placer's target density of 0.35 (``PLACE_DENSITY``), which
 run 2 lowered from 0.45 for the congestion between the rows
 (``runs/001-first-route.rst``).
@@ -685,27 +690,30 @@ the 40 um macro halo. The ends get 189.6 um and the two channels 360 um
 each (``BUFFER_CHANNEL``), which holds the 40 um halo on both sides, where no
 rows are made, and 280 um of rows for the ports' cells.
 
-The nets that cross each row in run 24 were counted as the distinct nets with
+The nets that cross each row in run 28 were counted as the distinct nets with
 a Metal2 or Metal4 wire across the row's middle line in the final DEF:
 
 ==========================  ==========  =========  =========  ==========
 Row                         West strip  Channel 1  Channel 2  East strip
 ==========================  ==========  =========  =========  ==========
-playout row (y 359.4)       20          195        236        17
-ingest row (y 1,111.6)      36          235        210        21
+playout row (y 359.4)       22          202        232        25
+ingest row (y 1,111.6)      37          257        201        23
 ==========================  ==========  =========  =========  ==========
 
 The counts are two to three times those of the data flow, because port logic
 lies on both sides of each row and repair buffers split the long nets. The
-busiest channel, the playout row's second, uses 69 of its 262 usable Metal2
-tracks and 169 of its 637 usable Metal4 tracks, and the ingest row's first 79
-and 160. The first global route of run 26 (the layout of run 24, rebuilt)
-marks 53 gcell edges, 38 of them in the middle band, where the port logic
-meets the buses, four in the ingest row and one in the playout row. After the
-repairs at global route 22 remain, 16 of them in the middle band. All of them
-are over the derated capacity that the router plans with: its log ends with
-59 tracks of overflow on 53 edges and none short of the real tracks, and
-detailed routing ends without a violation.
+busiest channel in run 24, the playout row's second, used 69 of its 262
+usable Metal2 tracks and 169 of its 637 usable Metal4 tracks, and the ingest
+row's first 79 and 160. The first global route of run 28 marks 47 gcell
+edges (53 in run 26, the layout of run 24 rebuilt), 40 of them in the middle
+band, where the port logic meets the buses, two in the ingest row and none in
+the playout row. After the repairs at global route 36 remain (22 in run 26),
+32 of them in the middle band. Of the 36, 11 name a net of a planned
+distribution tree among their sources and 3 a spare cell's net (the
+congestion reports of run 28's global route stage); the rest are port logic
+as before, and the rise was not traced further. All of them are over the derated capacity that the router
+plans with: its log ends with 51 tracks of overflow on 47 edges and none
+short of the real tracks, and detailed routing ends without a violation.
 
 I/O register columns
 --------------------
@@ -736,9 +744,12 @@ sit 90.7 to 94.5 um from the core's south edge, the DQ capture registers 86.9
 to 94.5 um and the masks 79.4 to 83.2 um. The address and bank registers stand
 79.7 to 82.6 um from the west edge at the height of their pads, and the
 command and clock enable registers 69.6 to 83.0 um. The SPI output and the
-interrupt registers sit 96.0 to 99.8 um from the east edge. The worst output path of run 24 spends 0.96 ns from
+interrupt registers sit 96.0 to 99.8 um from the east edge. Run 28 gives
+the same distances, but for the command and clock enable registers at 57.1
+to 83.0 um and the SPI output and interrupt registers both at 99.8 um. The worst output path of run 24 spends 0.96 ns from
 the register's clock pin to the pad's input at the slow corner, and the 91 port
-registers of clk_mem arrive within 0.154 ns of each other (limit 0.5 ns).
+registers of clk_mem arrive within 0.154 ns of each other (limit 0.5 ns;
+0.118 ns in run 28).
 ``scripts/check_floorplan.py`` holds every SDRAM output register within 250 um
 of its pad.
 
@@ -880,25 +891,28 @@ plan places.
 ============  ===========================================  ==========  ================
 Clock         Root                                         Tree cells  Arrival, slow
 ============  ===========================================  ==========  ================
-clk_core      pad ``u_pad_clk_core``                       409         2.76 ns
-clk_mem       ``u_mem_clock_mux`` after the divider        204         5.12 ns
-clk_rx0..2    ``u_rx_clock_mux_0..2`` from ``RXi_CLK``     130, 113,   1.12, 1.12,
-                                                           100         1.07 ns
-clk_tx        ``u_tx_clock_mux`` from ``TX_CLK``           491         1.59 ns
-clk_spi       ``u_spi_clock_mux`` from the ``spi_sclk``    16          1.62 ns
+clk_core      pad ``u_pad_clk_core``                       457         2.44 ns
+clk_mem       ``u_mem_clock_mux`` after the divider        162         4.42 ns
+clk_rx0..2    ``u_rx_clock_mux_0..2`` from ``RXi_CLK``     130, 124,   0.90, 0.96,
+                                                           111         0.97 ns
+clk_tx        ``u_tx_clock_mux`` from ``TX_CLK``           648         1.42 ns
+clk_spi       ``u_spi_clock_mux`` from the ``spi_sclk``    16          1.20 ns
               pad
 ============  ===========================================  ==========  ================
 
 Tree cells are the tree builder's buffers reached from each root through
-other tree buffers in run 24's final netlist. The arrivals are the clocks
-check's means over each clock's port registers in run 24. The trunks of clk_core, clk_mem and clk_tx, 22 nets, are routed at double
-spacing by the tree builder's rule. The worst clock slew in run 24 is 58.7 ps
+other tree buffers in run 28's final netlist. The arrivals are the clocks
+check's means over each clock's port registers in run 28. The trunks of clk_core, clk_mem and clk_tx, 22 nets, are routed at double
+spacing by the tree builder's rule. The worst clock slew in run 28 is 56.5 ps
 at the typical corner (limit 150 ps).
 
 The trees of run 24 are later than those of runs 21 and 22, which had the
 same settings. There the tree builder took inverters for 515 of its cells
 (``inv_2`` to ``inv_16``, 65 to 92 ps a stage on the clk_core trunk at slow),
 and in run 24 buffers only (118 to 157 ps a stage) at about the same depth.
+In run 28 the builder took inverters again, for 540 of its cells, and the
+trees are earlier than run 24's (clk_core 2.44 ns against 2.76 ns, clk_mem
+4.42 ns against 5.12 ns).
 At the tree stage's own report the clk_core registers' arrivals went from
 2.15 to 2.57 ns up to 2.52 to 3.04 ns, and clk_mem's source latency from
 2.93 to 3.29 ns up to 3.65 to 4.09 ns. Nothing in the flow's settings
@@ -947,30 +961,91 @@ Test mode
 
 In test mode every register clock is clk_core through the clock muxes, so
 the whole core is one tree from the clk_core pad. In shift at slow it reaches
-the 6,903 port registers at 2.74 ns on average, within 0.642 ns of each other
-(limit 1.2 ns, run 24).
+the 6,903 port registers at 2.40 ns on average, within 0.670 ns of each other
+(limit 1.2 ns, run 28; 2.74 ns and 0.642 ns in run 24).
 
 Reset distribution
 ------------------
 
-``rst_n`` is not a clock, so the tree builder leaves it to the resizer's
-repair, which buffers it as a line of small buffers. In run 24's final
-netlist it reaches 45 pins (16 reset pins of synchronizers, 14 gates and 15
-muxes of the test-mode reset terms) through 144 buffers and inverters, 31
-deep, from its pad on the east edge to synchronizers up to 2.1 mm away. On
-the worst ``rst_n`` path in shift mode at slow, 28 buffers of one load each
-take 3.30 ns, and the path ends with 0.97 ns of slack against its 8.333 ns
-bound. The ECO stage's upsizing of these buffers (``flow/eco_output_enables.tcl``)
-is what closed shift-mode recovery in run 24. A planned tree with larger
-buffers on the upper layers would take a fraction of that time, but it is
-not built, because every reset path meets its bound.
+The reset, scan enable and test-mode nets are not clocks, so the tree builder
+does not see them, and the resizer's repair would make each a line of small
+buffers (``rst_n`` reached its 45 pins 31 buffers deep in run 24, scan_en its
+6,904 pins 31 deep). Since release 1.2 each of them is built as a planned tree
+right after the global placement, before any repair
+(``flow/distribution.tcl``):
+
+- The roots are found by query: input pads whose pins, through buffers and
+  inverters, are over 32 and none a clock pin (``rst_n``, ``scan_en``,
+  ``test_mode``), the output of every reset synchronizer's bypass mux, and any
+  other net whose pins are over 32 register resets (``rst_n`` gated with the
+  SPI chip select, 58 resets).
+- The pins are traced through what synthesis left, and split by polarity.
+  Buffers and inverters on the way are removed.
+- The pins are grouped by location into groups of at most eight (the kit's
+  fanout limit), and the groups again, until one root buffer (or inverter,
+  for the inverted pins) drives them. Groups below the root span at most
+  1,500 um.
+- Each buffer is placed at the median of its parent and its children, where
+  their wires meet on the way from the root, and the root stands at the
+  driver, for a pad just inside the core in front of it.
+- Each buffer is sized for a quarter of its Liberty load limit, from 5 fF a
+  pin and the wire of 1.5 times the group's half perimeter (buf_2 to buf_16).
+- Nets above the leaves that span 150 um or more are trunks, which the router
+  keeps on Metal4 and Metal5 where it can (a hook of the router's, see
+  ``tools/README.rst``).
+- Every buffer and net of a tree is marked dont_touch, so no optimization or
+  repair changes it.
+
+Hold on the trees is settled once the clock trees stand
+(``flow/distribution_hold.tcl``, called from ``flow/cts_repair.tcl`` before
+each repair). For each tree it adds delay cells at the root, one at a time,
+until the worst hold slack on its pins reaches 0.2 ns, while setup keeps
+1.0 ns. In run 28 the reset trees' removal checks needed none (0.22 ns and
+more), and scan_en took two delay cells for shift hold (-0.17 ns before,
++0.34 ns after, on placement parasitics).
+
+In run 28 the 19 distribution nets are all within two levels of the
+fanout-limited least depth, ceil(log8(pins)), and 18 are planned trees. The
+test-mode tree carries four buffers of the ECO stage in front of the data
+pads' enable gates. The figures below are at the slow corner on sign-off's
+extracted parasitics (``make report-floorplan``):
+
+========================  =====  =======  =====  =====  ===========  ===========
+Root                      Pins   Buffers  Depth  Least  Delay (ns)   Spread (ns)
+========================  =====  =======  =====  =====  ===========  ===========
+``scan_en`` pad           6,904  992      7      5      3.965        1.003
+core reset                2,276  327      4      4      1.573        0.392
+playout read resets (3)   613    90-96    4      4      1.203-1.376  0.251-0.440
+ingest write resets (3)   562    83       4      4      1.132-1.616  0.079-0.549
+memory reset              405    59       3      3      1.147        0.355
+``test_mode`` pad         259    41       4      3      1.596        0.791
+transmit reset            138    22       3      3      0.796        0.072
+ingest read resets (3)    90     15       3      3      0.882-0.940  0.089-0.141
+playout write resets (3)  63     9        2      2      0.539-0.608  0.020-0.046
+SPI reset term            58     9        2      2      0.666        0.104
+``rst_n`` pad             45     8        2      2      0.851        0.267
+========================  =====  =======  =====  =====  ===========  ===========
+
+scan_en's depth counts its two root delay cells, which also give most of its
+delay. ``rst_n`` reaches its pins in two buffer levels and 0.851 ns, against
+3.30 ns through 28 buffers on the worst path of run 24, and the ECO stage
+upsizes none of its buffers. Shift-mode recovery from ``rst_n`` reads 2.103 ns
+of slack on the ECO stage's own extraction, where run 24 read 0.956 ns on the
+same extraction.
+
+The report lists 216 other nets of over 32 pins or 1,500 um. They are data
+nets, timed in functional mode, whose buffering the timing repair sets by
+slack: 72 are more than two levels deeper than the least, mostly mux selects
+of the port logic behind hold and timing buffers. A planned tree marked
+dont_touch would take them from the repair, so they are left to it.
 
 Scan chains
 ===========
 
 Every register becomes its scan twin before the grid is built
-(``flow/scan_replace.tcl``), 6,903 scan flops in run 24, with the scan
-enable pins on the ``scan_en`` pad's net. The 16 scan output buffers
+(``flow/scan_replace.tcl``), 6,903 scan flops in run 28, with the scan
+enable pins on the ``scan_en`` pad's net, which is later built as a planned
+tree (Reset distribution above). The 16 scan output buffers
 ``u_core/u_scan_out_k`` are the chains' fixed ends, and ``flow/keep_cells.tcl``
 marks them so that no optimization removes them.
 
@@ -997,20 +1072,94 @@ the first flop of a chain sees that edge about 2.3 ns later behind the tree.
 The flow repairs shift hold with the shift scenes loaded
 (``flow/cts_repair.tcl``), and the ECO stage puts two delay cells in front of
 each of the 16 scan data pins fed from the data pads, and one delay cell in
-front of the scan enable or scan data pins of a net that have under 0.15 ns
-of hold on the extracted layout (``flow/eco_output_enables.tcl``). Run 24 has
-72 such cells for 79 pins. These were found in runs 7 to 9 and 11 to 12
-(``runs/003-output-and-shift-hold.rst``,
-``runs/004-packer-fix-and-scan-hold.rst``). In run 24 shift setup has +0.973
-ns at slow (``rst_n`` into ingest buffer 0's read-side synchronizer of the
-write side's reset) and shift hold +0.052 ns at fast.
+front of the scan data pins of a net that have under 0.15 ns of hold on the
+extracted layout (``flow/eco_output_enables.tcl``). These were found in runs
+7 to 9 and 11 to 12 (``runs/003-output-and-shift-hold.rst``,
+``runs/004-packer-fix-and-scan-hold.rst``). Scan enable pins take their delay
+at the root of the planned scan_en tree instead (two delay cells in run 28),
+and the ECO stage leaves the tree alone. Run 28 has 77 delay cells for thin
+scan data pins and none on the scan_en tree, which had no pin under 0.15 ns.
+In run 28 shift setup has +1.474 ns at slow (+0.973 ns in run 24) and shift
+hold +0.043 ns at fast (+0.052 ns).
+
+Spare flops are not in the chains (Spare cells below).
 
 ``scripts/check_floorplan.py`` holds the chains in continuous integration:
-16 chains between their pads, every scan flop in a chain, a lockup wherever a
-chain changes branch on one edge, lengths within one flop of each other, and a
+16 chains between their pads, every scan flop in a chain but the spare flops
+(named ``spare_*`` with their clock tied low), a lockup wherever a chain
+changes branch on one edge, lengths within one flop of each other, and a
 buffered ``scan_en``. ``make check-scan`` shifts a pattern through every chain
-of the routed netlist in simulation. In run 24 all 16 chains shifted with
+of the routed netlist in simulation. In run 28 all 16 chains shifted with
 their expected length.
+
+Spare cells
+===========
+
+A fix after release needs every mask again unless it can be made in metal
+and vias alone. The layout therefore carries clusters of unused cells,
+sized to the changes that such a fix must cover in this design:
+
+======================================  ==========================================
+Change                                  Cells of a cluster
+======================================  ==========================================
+a register bit with reset               two scan flops with reset of the design's
+                                        own type (``sg13g2_sdfrbpq_1``), for a bit
+                                        and its enable or second stage
+a gate or two of control logic          NAND2, NOR2, AND2, OR2, AOI21, OAI21
+a term or a polarity under control      XOR2
+a mux on a data or status path          two-input mux
+an inverted or delayed signal           inverter and buffer of strength 2
+======================================  ==========================================
+
+The gates are of strength 1, the inverter and buffer of strength 2, so that a
+spare can drive a short net of a few loads. Every input of a cluster is tied
+low by its own ``sg13g2_tielo`` cells, eight pins to a tie (four ties for the
+31 inputs). A gate's output is then constant and a flop is held in reset
+with its clock, data, scan data and scan enable low, so no spare toggles or
+floats. Outputs stay open.
+
+The spare flops are in no scan chain. A chain through a flop whose clock is
+tied would stop shifting, and a spare joined to the tree would load it and
+toggle for nothing. A change that uses a spare flop connects its clock and
+reset to leaf nets of its domain's trees and leaves it out of the chains,
+unless the change also moves a chain's scan data connection to it.
+
+The count follows from the reach. Every logic cell should have a spare of
+every kind within 250 um, so that a patch stays as local as the logic it
+changes. The clusters stand on a checkerboard lattice of pitch R, whose
+diamonds of radius R (Manhattan) cover the plane, with R = 215 um: 35 um are
+left for the spread of a cluster's 16 cells, which stand in four rows
+around their lattice point. ``flow/spares.tcl`` lays the lattice from nine
+origins a third of R apart and keeps the one that needs the fewest clusters.
+A point with no logic cell within R is dropped, a point on a macro or its
+halo moves to the nearest logic cell, and logic cells still beyond R are
+covered by more clusters. Every band between the macro rows that holds logic
+must have a cluster. The clusters are made at the end of the clock tree
+stage, after repair, so that their reach also covers the trees' buffers, and
+they are marked dont_touch.
+
+In run 28 this gave 72 clusters (58 on the lattice, 14 to cover the rest):
+
+=================  ========  ===========
+Band               Clusters  Spare cells
+=================  ========  ===========
+south              15        180
+playout row        5         60
+middle             29        348
+ingest row         5         60
+under the PHY      7         84
+beside the PHY     11        132
+total              72        864
+=================  ========  ===========
+
+The farthest logic cell from a spare of its kind is 221.2 um (NAND2) to
+235.4 um (AOI21) away, within 250 um for every kind. The 864 spare cells are
+2.8% of the 30,334 logic cells that synthesis counts, with 288 tie cells
+besides, above the aim of about 2%. The logic spreads over the whole core at
+18% of its rows, so the reach needs a cluster for every 92,000 um2 or so of
+core; 2% would give about 50 clusters and leave logic some 300 um from a
+spare. How a change uses the spares is in the integration notes (section
+Metal-only changes).
 
 Routing layers
 ==============
