@@ -47,7 +47,8 @@ machine at 54f1831; it was 3.6 s at 6ff9f60. The release run (run 21,
 fde6ccc) measured 25.0 s for the twelve runs in its bench check. On the
 machine of run 26 (2.0 GHz, 15 cores), sign-off's bench check alone on
 f01a00c measured 68 s for the twelve runs, 71.6 s within run 26 and 52 s in
-the continuous-integration run of 48c93b7, above the 40 s target, which stays open as an item of the project in the README (it is not a sign-off item, so it is not in ``signoff/pending``).
+the continuous-integration run of 48c93b7, above the 40 s target there. The target is the project's own, not a sign-off item, so it is not in
+``signoff/pending``.
 Its runs took, in the same order as the table: ``workload`` 3.1 s,
 ``repeat_drop`` 7.1 s, ``switching`` 7.1 s, ``edh`` 4.4 s, ``resets``
 7.6 s, ``spi`` 2.7 s, ``short_frames`` 5.1 s, ``slots`` 8.0 s,
@@ -59,6 +60,16 @@ the SRAM models 8.7%, the synchronizers 6.2%), the simulator's evaluation and
 scheduling 44%, and the bench's own models (SDRAM, PHY, checkers) 2%. The
 time follows the chip and the simulated time, so only shorter runs would
 bring it under 40 s there, and the runs are what the mutant scores rest on.
+
+On the machine of run 28 (2.2 GHz, 15 cores), the bench check of the release
+run of 1.2 simulated the twelve runs for 34.0 s together, under the load of
+the other checks, which meets the target there. The bench and the RTL are
+those of run 26. Its runs took ``workload`` 1.2 s, ``repeat_drop`` 4.2 s,
+``switching`` 2.9 s, ``edh`` 2.3 s, ``resets`` 4.8 s, ``spi`` 1.2 s,
+``short_frames`` 3.0 s, ``slots`` 3.6 s, ``slots_partner`` 3.3 s,
+``rounds`` 1.6 s, ``test_mode`` 0.04 s and ``frame_choice`` 5.9 s. The time
+follows the machine, so the item is met on that machine and was missed on
+the machine of run 26.
 
 ================================  ===========================================================  ======
 Run                               Set-up and checks                                            Time
