@@ -941,19 +941,21 @@ beside the command registers and the ``sdram_clk`` pad.
 ==========  ==================  ====================  ====================
 Corner      Inverter input      SDRAM I/O registers   ``sdram_clk`` at pin
 ==========  ==================  ====================  ====================
-slow        5.24 ns             5.27 to 5.35 ns       9.14 ns
-typical     3.26 ns             3.27 to 3.34 ns       5.65 ns
-fast        2.13 ns             2.14 to 2.19 ns       3.87 ns
+slow        4.57 ns             4.55 to 4.67 ns       8.57 ns
+typical     2.93 ns             2.92 to 2.99 ns       5.39 ns
+fast        1.99 ns             1.97 to 2.02 ns       3.76 ns
 ==========  ==================  ====================  ====================
 
 The first two columns are late arrivals with the 5% derate, from a timing
-session on run 24's netlist and parasitics that reproduces sign-off's
-slacks. The last is sign-off's own clock arrival at the port, from the clk_core
-edge at its pin. In run 24 the inverter input arrives 0.01 to 0.02 ns before
-the earliest of the 59 output registers at every corner. Because launch and
+session on run 28's netlist and sign-off parasitics, loaded as ``make
+report-read-window`` loads them. The last is sign-off's own clock arrival at
+the port, from the clk_core edge at its pin. In run 28 the inverter input
+arrives 0.011 to 0.026 ns after the earliest of the 59 output registers, inside
+their spread, at every corner. In run 24 it arrived 0.01 to 0.02 ns before
+the earliest (5.24 ns against 5.27 to 5.35 ns at slow). Because launch and
 forwarded clock share the path through the clk_core tree, the divider and the
-root buffer of the clk_mem tree, the timer gives back 0.47 ns of reconvergence
-pessimism on the worst output path at slow. The SDRAM
+root buffer of the clk_mem tree, the timer gives back 0.40 ns of reconvergence
+pessimism on the worst output path at slow in run 28 (0.47 ns in run 24). The SDRAM
 budget itself is in the integration notes (section SDRAM interface).
 
 Test mode
