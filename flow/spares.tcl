@@ -8,8 +8,8 @@
 # left out, a point on a macro or its halo moves to the nearest logic cell,
 # logic cells still farther than R from every cluster are covered by more
 # clusters, and so is any band between the macro rows that holds logic and
-# has none. R is 200 um, 50 um under the 250 um target, for the spread of a
-# cluster's cells and their legalization.
+# has none. R is SPARE_RADIUS, 215 um in flow/config.mk, 35 um under the
+# 250 um target, for the spread of a cluster's cells and their legalization.
 global block dbu core radius logic keep_out
 set block [ord::get_db_block]
 set db [ord::get_db]
