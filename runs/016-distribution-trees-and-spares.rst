@@ -126,6 +126,32 @@ inverters for 540 of all its cells (none in run 24) and 162 clk_mem tree
 cells against 204. Run 24's path report was not kept, so the two branches
 were not compared stage by stage.
 
+After the run
+=============
+
+Three more checks ran on run 28's build after the hand-off, side by side,
+each with an output folder of its own:
+
+- ``signoff run signoff/fsr_chip.toml --release -j 6`` took 2,868 s and
+  ended ``SIGNOFF FAIL fsr_chip (not signed off): 31 passed; failed:
+  electrical; not applicable: frozen, levels``. At a release nothing may stay
+  open, so the data pads' load counts as a failure, as for 1.0 and 1.1. The
+  record check passed 17 of 17 items against the figures that run 28 wrote.
+- ``make antenna-strict``, the kit's antenna deck with each diode counted
+  only from the metal that joins it, found no marker in 31 rules (34 min).
+- ``make drc-extra``, the kit's extra DRC rules, passed in 5,811 s
+  (4,243 s on run 24's build)::
+
+      PASS  drc          3 of 3 items passed, 5811 s
+        note: not counted: 1372 markers inside black boxes, where a bond pad meets its I/O cell
+
+Commit a8dbc56 then corrected the radius in a comment of ``flow/spares.tcl``
+(it said 200 um, where ``SPARE_RADIUS`` is 215 um). ``make gds`` from a clean
+clone of a8dbc56 with an empty build folder took 8 min 47 s and gave run
+28's final DEF byte for byte. Its GDS has the same size and differs in 1,292
+bytes, two at a time in the records at the start of the library and of each
+cell, which hold the GDS dates.
+
 Unchecked and open
 ==================
 

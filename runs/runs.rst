@@ -160,3 +160,6 @@ check passing and ``make handoff`` passing, in 49 min 44 s and 3 min 33 s.
 Its cell area in the table is that of placement, before the 864 spare and
 288 tie cells that the clock tree stage adds; the routed layout holds
 769,719 um2. The excerpt of its report is ``016-signoff-excerpt.txt``.
+On its build, ``signoff run --release``, ``make antenna-strict`` and
+``make drc-extra`` ran afterwards, and ``make gds`` on a8dbc56 repeated its
+final DEF byte for byte (the same record).
