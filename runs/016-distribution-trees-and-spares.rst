@@ -13,7 +13,7 @@ spares is in the integration notes (section Metal-only changes).
 
 Run 28 is the release run: ``make signoff SIGNOFF_FLAGS=--record`` and then
 ``make handoff`` from a clean clone of dda1ec5 with an empty build folder, on
-the 15-core machine that this session found (AMD EPYC at 2.2 GHz, 47 GB).
+a new machine (15 cores, AMD EPYC at 2.2 GHz, 47 GB).
 Run 27 was the same pair on a clean clone of fce4bd6 on the earlier machine.
 Every check that it had reported had passed, but electrical, which was open
 as in 1.1, when that machine was shut down in the middle of its sign-off, and
