@@ -60,8 +60,8 @@ Diagnosis and fixes
   enable gate, fed at the byte's middle (run 4 of ``runs/runs.rst``).
 - Shift recovery, setup and hold were never repaired, since the flow
   repaired against the functional constraints alone. The flow now repairs
-  against a constraint set with test_mode and scan_en free
-  (``constraints/flow.sdc``) and the shift constraints as a second mode.
+  after the clock tree against the functional constraints with the shift
+  constraints read as a second mode.
 - The lockup latches are listed under ``[[allow]]``; the analog supply nets
   keep their RTL names through synthesis and have their pads as feed points.
 - Each port now has one pin on the Metal5 shape of its pad's outer pin,
