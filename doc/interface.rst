@@ -108,7 +108,8 @@ Pin                    Dir  Function
 ``RXi_ENABLE``         in   enables lane i (``CONTROL.INGEST_EN[i]``)
 ``TXi_DATA[9:0]``      in   sample to send, sampled on ``TX_CLK`` rising
 ``TXi_ENABLE``         in   enables transmitter i (``CONTROL.OUTPUT_EN[i]``)
-``TX_CLK``             out  27 MHz transmit clock, locked to ``REF_CLK``
+``TX_CLK``             out  27 MHz transmit clock, locked to ``REF_CLK``; may stop while
+                            ``TX_LOCKED`` is low
 ``TX_LOCKED``          out  transmit PLL is locked
 ``REF_CLK``            in   genlock reference
 =====================  ===  ========================================================
@@ -130,8 +131,9 @@ Bits    Content
 25-56   data ``D[31:0]``: written from MOSI, or read on MISO
 ======  ======================================================================
 
-A read samples the register between bits 16 and 24. A write takes effect in
-clk_core within 4 core cycles after the 56th rising edge. Bits after the 56th
+A read samples the register between bits 16 and 24. A write takes effect at
+its register within 5 core cycles after the 56th rising edge, and ``irq``,
+which is registered, within 6. Bits after the 56th
 are ignored, and a transaction that ends before the 56th bit has no effect.
 ``spi_cs_n`` must stay low for at least one ``spi_sclk`` period after the 56th
 rising edge and high for at least one period between transactions. Unused
@@ -152,7 +154,8 @@ Address          Name        Acc   Reset          Fields
                                                   [18:16] ``SOURCE_VALID`` (a complete frame is recorded);
                                                   [22:20] ``OUTPUT_PLAYING`` (not sending black)
 0x0003           IRQ_STATUS  RW1C  0              [2:0] ``EDH_ERROR`` per lane; [6:4] ``INGEST_OVERFLOW``;
-                                                  [10:8] ``PLAYOUT_UNDERFLOW``; [14:12] ``RX_LOCK_LOST``;
+                                                  [10:8] ``PLAYOUT_UNDERFLOW``; [14:12] ``RX_LOCK_LOST``, set at
+                                                  every fall of ``RXi_LOCKED``, also while the lane is disabled;
                                                   [16] ``TX_LOCK_LOST``; [22:20] ``FRAME_REJECTED`` per source;
                                                   [24] ``SDRAM_READY`` (set when it rises)
 0x0004           IRQ_ENABLE  RW    0              same bits as IRQ_STATUS
@@ -163,9 +166,10 @@ Address          Name        Acc   Reset          Fields
                                                   a write of any value clears
 0x000C-0x000E    FRAME_CNT   RO    0              per source: [15:0] complete frames, [31:16] rejected frames,
                                                   wrapping; a write clears
-0x000F           ROUND_MAX   RO    0              [15:0] longest round with six bursts, in memory cycles, refresh
-                                                  excluded, and a round followed by one that grants nothing;
-                                                  a write clears
+0x000F           ROUND_MAX   RO    0              [15:0] the longest time, in memory cycles, from the first READ
+                                                  or WRITE of a six-burst round to the first of the next round,
+                                                  over rounds that are followed by no refresh and by a round
+                                                  that grants something; a write clears
 0x0010-0x001B    GEOM_625    RW    see below      geometry of the 625-line standard
 0x0020-0x002B    GEOM_525    RW    see below      geometry of the 525-line standard
 0x0100-          SLOT        RW    see plan       slot table entry k at 0x0100 + k, [3:0]
@@ -173,29 +177,31 @@ Address          Name        Acc   Reset          Fields
 
 Geometry registers, at offset n from the block's base:
 
-===  ================  ==========  ==========  =====================================================
-n    Name              625 reset   525 reset   Meaning
-===  ================  ==========  ==========  =====================================================
-0    LINES             625         525         lines per frame
-1    FIRST_LINE        1           4           first line of field 1 (frame start, F falls)
-2    FIELD2_LINE       313         266         first line of field 2 (F rises)
-3    ACT1_FIRST        23          20          first active line of field 1 (V falls)
-4    ACT1_LAST         310         263         last active line of field 1
-5    ACT2_FIRST        336         283         first active line of field 2
-6    ACT2_LAST         623         525         last active line of field 2
-7    EDH1_LINE         5           9           line of field 1's EDH packet
-8    EDH2_LINE         318         272         line of field 2's EDH packet
-9    SWITCH_WORD       2800        3320        switch point, words from frame start, multiple of 40
-10   FRAME_WORDS       337504      281536      padded frame length in words, multiple of 8
-11   (reserved)        0           0
-===  ================  ==========  ==========  =====================================================
+===  ================  =======  ==========  ==========  =====================================================
+n    Name              Field    625 reset   525 reset   Meaning
+===  ================  =======  ==========  ==========  =====================================================
+0    LINES             [9:0]    625         525         lines per frame
+1    FIRST_LINE        [9:0]    1           4           first line of field 1 (frame start, F falls)
+2    FIELD2_LINE       [9:0]    313         266         first line of field 2 (F rises)
+3    ACT1_FIRST        [9:0]    23          20          first active line of field 1 (V falls)
+4    ACT1_LAST         [9:0]    310         263         last active line of field 1
+5    ACT2_FIRST        [9:0]    336         283         first active line of field 2
+6    ACT2_LAST         [9:0]    623         525         last active line of field 2
+7    EDH1_LINE         [9:0]    5           9           line of field 1's EDH packet
+8    EDH2_LINE         [9:0]    318         272         line of field 2's EDH packet
+9    SWITCH_WORD       [18:0]   2800        3320        switch point, words from frame start, multiple of 40
+10   FRAME_WORDS       [18:0]   337504      281536      padded frame length in words, multiple of 8
+11   (reserved)                 0           0
+===  ================  =======  ==========  ==========  =====================================================
 
 Lines are numbered 1 to LINES and wrap. V is 0 on the active lines and 1 on
 the others. F is 0 from FIRST_LINE to FIELD2_LINE - 1 and 1 elsewhere. H is 1
 in EAV and 0 in SAV. ``STANDARD`` and the geometry registers are static
 configuration: they may be written only while every port that uses them is
 disabled (``INGEST_EN`` and ``OUTPUT_EN`` clear), and what a port does in a
-frame during which they change is undefined.
+frame during which they change is undefined. After ports have run, a change of
+``STANDARD`` or the geometry needs ``rst_n`` before any port is enabled again,
+since the frame records still hold frames of the old format.
 
 EDH packet
 ==========

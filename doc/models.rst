@@ -319,5 +319,6 @@ Decisions taken where the specification is silent:
   "123456789" (CRC-16/KERMIT), which the self-test checks.
 - A black frame is 0x200 on even samples and 0x040 on odd samples outside its
   timing references and EDH packets, the same as the picture's blanking.
-- The first EDH packet after a playout reset carries zero CRCs with both valid
-  flags clear.
+- After a playout reset, every EDH packet of a field that began before the
+  port left reset goes out with both valid flags clear, and its CRC words are
+  free.

@@ -246,7 +246,8 @@ The slot table has ``SLOT_ENTRIES`` entries of 4 bits. ``SLOT_LENGTH`` entries
 are used, from entry 0, and the table wraps. Codes 0 to 2 name ingest ports 0
 to 2 (writes), codes 4 to 6 name playout ports 0 to 2 (reads), code 15 ends a
 round, and every other code is an empty slot. A round is the set of ports named
-between two end codes. A port named twice in one round is granted once. The
+between two end codes. The wrap from the last used entry to entry 0 also ends
+a round. A port named twice in one round is granted once. The
 arbiter alone orders a round's bursts; the order of entries has no effect.
 Reset contents: entries 0 to 6 are ``0 1 2 4 5 6 15`` and every other entry is
 15, with ``SLOT_LENGTH = 7``.
@@ -295,8 +296,8 @@ A read outside its source's lead row waits one round, never two in a row,
 while another output of that source, whose fetch is in the lead row, is
 named by the round but waits only for room in its buffer. Granted alone, it
 would end the round in its own row, and the partner's read, granted in the
-next round, would change row back: two row changes of one bank within six
-bursts. Held back, it joins the partner's read in the next round, behind it.
+next round, would change the row back. Held back, it joins the partner's read
+in the next round, behind it.
 The partner waits for room only while its buffer is ahead of its stream, so
 it is ready again within a round or two, and the read held back loses one
 round (1 us) of a buffer that holds 60 us.
@@ -356,12 +357,17 @@ go first, so a write that follows a read starts a round. Where six bursts lie
 between two such writes, three of them writes to the three banks, each burst
 comes at the first cycle that the SDRAM allows after the one before (8 cycles,
 11 from a read to a write, 12 or 13 when their bank changes row) and no
-refresh lies between them, the six bursts are a round, or a round of writes
-and the round of reads after it, with no idle cycle, and must span at most 56
-cycles, whether or not a round boundary lies among them (six such bursts may
-also be a round of five and a round of one read). Six such bursts with fewer writes hold more than three reads, so they
-span the reads of more than one round (a round reads once for each output),
-and are not judged.
+refresh lies between them, the bench requires the six bursts to span at most
+56 cycles. At full rate such bursts may be three or four rounds (such as
+W0 | W2 | W1 R0 R0 R0), where a lone write follows no bank rule, so the
+ordering rules are not judged at the pins. Each round is within 56 cycles, but
+six such bursts across a round boundary can take more. With outputs 0 and 2 on
+source 0 and their fetches in adjacent rows, a round W1 W0 W2 R0 R2 followed
+by a round of R0 alone takes 59 cycles, with two row changes of bank 0, and no
+port loses throughput. The bench would fail such a span, and none of its runs
+has produced one. Six such bursts with fewer writes hold more than three
+reads, so they span the reads of more than one round (a round reads once for
+each output), and are not judged.
 
 SDRAM controller
 ================
@@ -439,8 +445,9 @@ The SPI target's bit counter and shift register are held in reset while
 ``rst_n`` is low or ``spi_cs_n`` is high, and released by ``spi_cs_n`` falling,
 because ``spi_sclk`` is idle outside a transaction.
 
-The first EDH comparison after an ingest reset is skipped, and the first EDH
-packet after a playout reset carries its CRC-valid flags clear.
+After an ingest reset no EDH packet is compared, and after a playout reset
+every EDH packet goes out with both valid flags clear, while its field began
+before the port left reset. The CRC words of such a packet are free.
 
 EDH
 ===
@@ -455,7 +462,10 @@ HANC, ending on the sample before SAV. The format is in the interface
 specification.
 
 An ingest port compares the received CRCs against its own and counts AP and
-FF mismatches per lane. A packet whose valid flag is clear is not compared. A
+FF mismatches per lane. A packet is compared when it lies outside the active
+samples, starts 000 3FF 3FF 1F4, has DC 110 and a right checksum. DBN, the
+flag words and whether it ends on the sample before SAV are not checked. A
+packet whose valid flag is clear is not compared. A
 playout port computes both CRCs of each output field and inserts a new packet
 with the valid flags set.
 
