@@ -52,6 +52,24 @@ package video_bench_pkg;
     return r;
   endfunction
 
+  // 525: 13 lines, 22,308 samples, 6,975 words padded to 6,976. As in the full
+  // frame, the last group holds 4 samples and its last sample spans two words.
+  function automatic raster_t thirteen_line_raster();
+    raster_t r;
+    r = short_raster(1'b1);
+    r.lines = 13;
+    r.first_line = 2;
+    r.field2_line = 8;
+    r.act1_first = 4;
+    r.act1_last = 7;
+    r.act2_first = 10;
+    r.act2_last = 13;
+    r.edh1_line = 3;
+    r.edh2_line = 9;
+    r.frame_words = padded_words(r.lines * r.samples);
+    return r;
+  endfunction
+
   function automatic raster_t full_raster(bit standard_525);
     raster_t r;
     r = short_raster(standard_525);

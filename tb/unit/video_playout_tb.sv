@@ -4,13 +4,17 @@ module video_playout_tb;
 
   parameter bit STANDARD_525 = 1'b1;
   parameter int SEED = 1;
+  parameter int LINES = 0;   // 13: the 13-line 525 raster, otherwise the standard's short raster
 
-  // Output frames: 0 and 1 black (nothing fed), 2 to 7 play stored frames 1 to 6.
-  // Stored frame 3 starves for a while, stored frame 5 is corrupted on its way
-  // to the ingest port's EDH check.
-  localparam int OUTPUT_FRAMES = 8;
+  // Output frames: 0 and 1 black (nothing fed), 2 to 5 play stored frames 1 to 4,
+  // 6 is black, 7 and 8 play stored frames 5 and 6. Stored frame 3 starves for a
+  // while, stored frame 4 runs dry over its end, so the next decision finds its
+  // fetch unfinished, and stored frame 5 is corrupted on its way to the ingest
+  // port's EDH check.
+  localparam int OUTPUT_FRAMES = 9;
   localparam int STORED_FRAMES = 6;
   localparam int STARVED_FRAME = 3;
+  localparam int DRY_END_FRAME = 4;
   localparam int CORRUPT_FRAME = 5;
   localparam int BUFFER_WORDS = 512;
 
@@ -130,6 +134,8 @@ module video_playout_tb;
   logic ff_toggle_seen;
   int underflows;
   logic underflow_seen;
+  int dry_ends;
+  int spanning_ends;
 
   // The unpacker's queue must never be pushed while full
   int queue_peak = 0;
@@ -150,6 +156,14 @@ module video_playout_tb;
       ff_errors++;
     if (rst_n && underflow_toggle != underflow_seen)
       underflows++;
+
+    // Frame ends whose last sample is missing, or spans two queued words
+    if (dut.u_unpacker.take && dut.u_unpacker.take_last) begin
+      if (!dut.u_unpacker.sample_valid)
+        dry_ends++;
+      else if (dut.u_unpacker.offset > 5'd22)
+        spanning_ends++;
+    end
   end
 
   function automatic void check(bit condition, string message);
@@ -169,9 +183,17 @@ module video_playout_tb;
     int position_line [2];
     int position_sample [2];
     int starved_last_line;
+    int closing_line;
     int played [OUTPUT_FRAMES];
+    int expected_played;
 
-    raster = short_raster(STANDARD_525);
+    if (LINES == 13 && STANDARD_525)
+      raster = thirteen_line_raster();
+    else if (LINES == 0)
+      raster = short_raster(STANDARD_525);
+    else
+      $fatal(1, "no short raster of %0d lines", LINES);
+    closing_line = raster.first_line == 1 ? raster.lines : raster.first_line - 1;
     geometry = to_geometry(raster);
     monitor = new(raster);
     source = new(raster, 2);
@@ -182,6 +204,8 @@ module video_playout_tb;
     ap_errors = 0;
     ff_errors = 0;
     underflows = 0;
+    dry_ends = 0;
+    spanning_ends = 0;
     starved_last_line = 0;
 
     // Frames as the arbiter fetches them
@@ -227,8 +251,10 @@ module video_playout_tb;
         end
         if (output_frame >= 0 && output_frame < OUTPUT_FRAMES) begin
           stored_sample = played[output_frame] > 0 ? int'(stored[played[output_frame]][stored_index(l) + x]) : -1;
-          black_allowed = played[output_frame] == STARVED_FRAME;
-          if (black_allowed && stored_sample >= 0 && tx_data == blank(x) && 10'(stored_sample) != blank(x))
+          black_allowed = played[output_frame] == STARVED_FRAME
+                          || (played[output_frame] == DRY_END_FRAME && l == closing_line);
+          if (played[output_frame] == STARVED_FRAME && stored_sample >= 0 && tx_data == blank(x)
+              && 10'(stored_sample) != blank(x))
             starved_last_line = l;
           monitor.take(l, x, tx_data, stored_sample, black_allowed);
         end
@@ -238,6 +264,14 @@ module video_playout_tb;
           if (l == raster.first_line + 1)
             feeding = 1'b0;
           if (l == raster.act1_first + 1)
+            feeding = 1'b1;
+        end
+
+        // Hold the feed from the closing line of the dry frame to the frame after it
+        if (output_frame >= 0 && output_frame < OUTPUT_FRAMES && x == 0) begin
+          if (played[output_frame] == DRY_END_FRAME && l == closing_line)
+            feeding = 1'b0;
+          if (output_frame > 0 && played[output_frame - 1] == DRY_END_FRAME && l == raster.first_line)
             feeding = 1'b1;
         end
       end
@@ -255,15 +289,22 @@ module video_playout_tb;
     end
 
     errors += monitor.errors;
-    for (int f = 0; f < OUTPUT_FRAMES; f++)
-      check(played[f] == (f < 2 ? 0 : f - 1), $sformatf("output frame %0d plays stored frame %0d", f, played[f]));
-    check(underflows == 1, $sformatf("%0d underflow events, expected 1", underflows));
+    for (int f = 0; f < OUTPUT_FRAMES; f++) begin
+      if (f < 2 || f == DRY_END_FRAME + 2)
+        expected_played = 0;
+      else
+        expected_played = f <= DRY_END_FRAME + 1 ? f - 1 : f - 2;
+      check(played[f] == expected_played, $sformatf("output frame %0d plays stored frame %0d, expected %0d",
+                                                    f, played[f], expected_played));
+    end
+    check(underflows == 2, $sformatf("%0d underflow events, expected 2", underflows));
+    check(dry_ends == 1, $sformatf("%0d frames ended dry, expected 1", dry_ends));
     check(starved_last_line != 0 && starved_last_line <= raster.act1_first + 1,
           $sformatf("starved frame black until line %0d", starved_last_line));
     check(ap_errors == 1 && ff_errors == 1, $sformatf("round trip: %0d AP and %0d FF errors, expected 1 and 1", ap_errors, ff_errors));
-    $display("playout %s: %0d output frames, %0d stored and %0d black samples, %0d packets, %0d underflow, round trip %0d/%0d errors, queue peak %0d of 8",
-             STANDARD_525 ? "525" : "625", OUTPUT_FRAMES, monitor.stored_samples, monitor.black_samples,
-             monitor.packets, underflows, ap_errors, ff_errors, queue_peak);
+    $display("playout %s, %0d lines: %0d output frames, %0d stored and %0d black samples, %0d wrong, %0d packets, %0d underflows, %0d dry and %0d spanning frame ends, round trip %0d/%0d errors, queue peak %0d of 8",
+             STANDARD_525 ? "525" : "625", raster.lines, OUTPUT_FRAMES, monitor.stored_samples, monitor.black_samples,
+             monitor.errors, monitor.packets, underflows, dry_ends, spanning_ends, ap_errors, ff_errors, queue_peak);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
   end

@@ -7,7 +7,7 @@ mkdir -p "$out"
 source tb/unit/sources.sh
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(ingest_525 ingest_625 timing_525 timing_625 playout_525 playout_625)
+  benches=(ingest_525 ingest_625 timing_525 timing_625 playout_525 playout_625 playout13_525)
 fi
 
 run() {
@@ -31,6 +31,7 @@ for bench in "${benches[@]}"; do
     ingest_*)  run "$bench" video_ingest_tb -GSTANDARD_525=$is_525 tb/unit/video_ingest_tb.sv ;;
     timing_*)  run "$bench" video_timing_tb -GSTANDARD_525=$is_525 tb/unit/video_timing_tb.sv ;;
     playout_*) run "$bench" video_playout_tb -GSTANDARD_525=$is_525 tb/unit/video_playout_tb.sv ;;
+    playout13_525) run "$bench" video_playout_tb -GSTANDARD_525=1 -GLINES=13 tb/unit/video_playout_tb.sv ;;
     *)
       echo "unknown bench $bench"
       status=1 ;;
