@@ -51,6 +51,7 @@ module sample_unpacker
   logic [3:0]            queue_count;
   logic                  push;
   logic                  pop;
+  logic                  pop_next;         // second pop, with pop
 
   logic [4:0]            offset;
   logic [63:0]           window;
@@ -115,10 +116,8 @@ module sample_unpacker
         queue[queue_tail] <= buf_rd_data;
         queue_tail <= queue_tail + 3'd1;
       end
-      if (pop) begin
-        queue_head <= queue_head + 3'd1;
-      end
-      queue_count <= queue_count + {3'b0, push} - {3'b0, pop};
+      queue_head <= queue_head + {2'b0, pop} + {2'b0, pop_next};
+      queue_count <= queue_count + {3'b0, push} - {3'b0, pop} - {3'b0, pop_next};
     end
   end
 
@@ -128,6 +127,11 @@ module sample_unpacker
   assign sample_valid = (queue_count != 4'd0) && ((offset <= 5'd22) || (queue_count >= 4'd2));
   assign advance = take && ((offset >= 5'd22) || take_last);
   assign pop = advance && (queue_count != 4'd0);
+
+  // When the last group of a frame holds 4 samples, as in a 525-line frame, its
+  // last sample ends in the next word, which is popped with the head. A word
+  // not yet queued is dropped on arrival, as it lies before consume_end.
+  assign pop_next = pop && take_last && (offset > 5'd22) && (queue_count >= 4'd2);
 
   always_comb begin
     consume_index_next = consume_index;
