@@ -42,4 +42,6 @@ for bench in ingest timing playout; do
       "${video_units[@]}" tb/unit/video_${bench}_tb.sv
   done
 done
+run playout13_525 "^1 passed, 0 failed" video_playout_tb 1 -GSTANDARD_525=1 -GLINES=13 \
+  "${video_units[@]}" tb/unit/video_playout_tb.sv
 exit $failed
