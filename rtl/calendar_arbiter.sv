@@ -157,6 +157,7 @@ module calendar_arbiter
   logic [OFFSET_BITS-1:0]         fetch_offset_q [LANES];
   logic [LANES-1:0]               end_flag_q;
   logic [LANES-1:0]               switch_flag_q;
+  logic [PORTS-1:0]               switch_defer;     // read held back for a switch
   logic [LANES-1:0]               switch_refused_q; // new source had no frame at the switch word
   logic [LANES-1:0]               idle_request_q;
   logic [LANES-1:0]               fetch_go;
@@ -793,7 +794,7 @@ module calendar_arbiter
 
         ROUND_BUILD: begin
           if (walk_done_q) begin
-            pending_q <= walk_named_q & ready_q & ~read_defer & ~partner_defer & ~write_defer;
+            pending_q <= walk_named_q & ready_q & ~read_defer & ~partner_defer & ~write_defer & ~switch_defer;
             write_held_q <= write_defer != '0;
             read_held_q <= partner_defer != '0;
             refresh_now_q <= refresh_due_q;
@@ -1161,6 +1162,24 @@ module calendar_arbiter
   assign frame_bursts = geometry.frame_words[FRAME_WORD_BITS-1:3];
   assign switch_bursts = geometry.switch_word[FRAME_WORD_BITS-1:3];
 
+  // The source of the switch-word burst is decided once, at its grant. A new
+  // source seen there holds the grant back until the switch is made. Once
+  // the burst is granted, a new source waits for the next frame's switch word.
+  // A switch to black, or one refused for want of a frame of the new source,
+  // waits for the end of the frame, so the playout port never runs dry in
+  // mid-frame.
+  logic [LANES-1:0] switch_due;
+
+  always_comb begin
+    switch_defer = '0;
+    for (int p = 0; p < LANES; p++) begin
+      switch_due[p] = fetch_active_q[p] && fetch_offset_q[p] == switch_bursts && !pending_q[LANES+p]
+                      && output_source[p] != fetch_source_q[p] && output_source[p] != SOURCE_BLACK
+                      && !switch_refused_q[p];
+      switch_defer[LANES+p] = switch_due[p] || switch_flag_q[p];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_active_q <= '0;
@@ -1177,12 +1196,7 @@ module calendar_arbiter
     end else begin
       for (int p = 0; p < LANES; p++) begin
         end_flag_q[p] <= fetch_active_q[p] && fetch_offset_q[p] == frame_bursts;
-        // A switch to black waits for the end of the frame, so the playout
-        // port never runs dry in mid-frame. So does a switch refused for want
-        // of a frame of the new source.
-        switch_flag_q[p] <= fetch_active_q[p] && fetch_offset_q[p] == switch_bursts
-                            && output_source[p] != fetch_source_q[p] && output_source[p] != SOURCE_BLACK
-                            && !switch_refused_q[p];
+        switch_flag_q[p] <= switch_due[p];
 
         if (hold_q[LANES+p]) begin
           idle_request_q[p] <= 1'b0;
