@@ -334,6 +334,101 @@ module arbiter_bench;
     end
   end
 
+  // SWITCH WORD OF OUTPUT 0
+  // The source of the switch-word burst is fixed by OUTPUT_SRC at the first
+  // grant of that burst in a fetch frame, and the rest of the frame keeps it.
+  // OUTPUT_SRC is taken at the core edge, and the grant and the coming issue
+  // are read at the falling edge after it.
+  localparam int SWITCH_BURSTS = SWITCH_WORD / 8;
+  localparam int RACE_DELAYS = 16;             // cycles after the grant, one trial each
+
+  bit         race_check = 0;
+  logic [1:0] edge_source;                    // OUTPUT_SRC[1:0] at the last core edge
+  logic [1:0] head_source;                    // source of the frame's first burst
+  bit         race_granted = 0;
+  bit         race_switched;                  // the fetch switched before the grant
+  logic [1:0] race_granted_source;
+  longint     race_grant_cycle = 0;
+  longint     race_issue_cycle = 0;
+  bit         switch_burst_seen = 0;
+  logic [1:0] switch_burst_source;
+
+  always @(posedge clk_core) edge_source = output_source[0];
+
+  always @(negedge clk_core) begin
+    if (rst_n) begin
+      if (int'(u_arbiter.fetch_offset_q[0]) != SWITCH_BURSTS) begin
+        race_granted = 0;
+      end else if (u_arbiter.pending_q[LANES] && !race_granted) begin
+        race_granted = 1;
+        race_switched = u_arbiter.fetch_source_q[0] != head_source;
+        race_granted_source = edge_source;
+        race_grant_cycle = core_cycles;
+      end
+
+      if (u_arbiter.issue_port[LANES]) begin
+        int         burst;
+        logic [1:0] source;
+        burst = int'(u_arbiter.fetch_offset_q[0]);
+        source = u_arbiter.fetch_source_q[0];
+        if (burst == 0) head_source = source;
+        if (burst < SWITCH_BURSTS) begin
+          switch_burst_seen = 0;
+        end else if (burst == SWITCH_BURSTS) begin
+          race_issue_cycle = core_cycles + 1;
+          switch_burst_seen = 1;
+          switch_burst_source = source;
+          if (race_check && race_granted && race_granted_source != 2'd3 && source != race_granted_source) begin
+            fail($sformatf("output 0 fetches its switch-word burst from source %0d, granted while OUTPUT_SRC was %0d",
+                           source, race_granted_source));
+          end
+        end else if (switch_burst_seen && source != switch_burst_source) begin
+          fail($sformatf("output 0 fetches burst %0d from source %0d, its switch-word burst from source %0d",
+                         burst, source, switch_burst_source));
+          switch_burst_source = source;
+        end
+      end
+    end
+  end
+
+  // One write of OUTPUT_SRC[0], moving between sources 0 and 2, a cycle
+  // before the grant of the switch-word burst (delay -1), the given number
+  // of cycles after it, or in the cycle before the burst issues (delay -2).
+  // Writes between grant and issue are counted apart for frames that have
+  // already switched at this switch word.
+  int race_window [2] = '{0, 0};
+  int race_at_issue [2] = '{0, 0};
+  int race_span = 0;
+
+  task automatic pass_switch_word();
+    do @(negedge clk_core); while (int'(u_arbiter.fetch_offset_q[0]) >= SWITCH_BURSTS);
+    do @(negedge clk_core); while (int'(u_arbiter.fetch_offset_q[0]) <= SWITCH_BURSTS);
+  endtask
+
+  task automatic race_write(int delay);
+    longint write_cycle;
+    do @(negedge clk_core); while (int'(u_arbiter.fetch_offset_q[0]) >= SWITCH_BURSTS);
+    if (delay == -1) begin
+      do @(negedge clk_core);
+      while (!(mem_phase && u_arbiter.round_state_q == 3'd1 && u_arbiter.walk_done_q  // ROUND_BUILD
+               && u_arbiter.walk_named_q[LANES] && u_arbiter.ready_q[LANES]
+               && int'(u_arbiter.fetch_offset_q[0]) == SWITCH_BURSTS));
+    end else if (delay == -2) begin
+      do @(negedge clk_core);
+      while (!(int'(u_arbiter.fetch_offset_q[0]) == SWITCH_BURSTS && u_arbiter.issue_port[LANES]));
+    end else begin
+      do @(negedge clk_core);
+      while (!(int'(u_arbiter.fetch_offset_q[0]) == SWITCH_BURSTS && u_arbiter.pending_q[LANES]));
+      repeat (delay) @(negedge clk_core);
+    end
+    write_cycle = core_cycles;
+    output_source[0] = (output_source[0] == 2'd0) ? 2'd2 : 2'd0;
+    do @(negedge clk_core); while (int'(u_arbiter.fetch_offset_q[0]) <= SWITCH_BURSTS);
+    if (write_cycle >= race_grant_cycle && write_cycle < race_issue_cycle) race_window[race_switched]++;
+    if (write_cycle == race_issue_cycle - 1) race_at_issue[race_switched]++;
+    if (race_issue_cycle - race_grant_cycle > race_span) race_span = int'(race_issue_cycle - race_grant_cycle);
+  endtask
+
   // ROUND ORDER RULES
   // A round without writes starts outside the previous round's last bank
   // where its reads allow it, and a source changes row at most once a round.
@@ -624,6 +719,28 @@ module arbiter_bench;
     output_source[0] = 2'd0;
     wait_mem(2 * OUTPUT_PERIOD);
 
+    // OUTPUT_SRC[0] written around the grant of output 0's switch-word burst.
+    // A write after the grant switches at the next frame's switch word, so
+    // each delay is tried in a frame with no switch and then, writing back,
+    // in the frame that switches. The frame after that switches back.
+    race_check = 1;
+    race_write(-1);
+    for (int step = 0; step <= RACE_DELAYS; step++) begin
+      race_write(step < RACE_DELAYS ? step : -2);
+      race_write(step < RACE_DELAYS ? step : -2);
+      pass_switch_word();
+    end
+    race_check = 0;
+    wait (frame_timer == OUTPUT_PERIOD / 2);
+    apart();
+    output_source[0] = 2'd0;
+    wait_mem(2 * OUTPUT_PERIOD);
+    $display("switch word race: writes between grant and issue %0d, %0d behind a switch, in the issue cycle %0d, %0d; grant to issue up to %0d cycles",
+             race_window[0], race_window[1], race_at_issue[0], race_at_issue[1], race_span);
+    if (race_window[0] < 4 || race_window[1] < 4 || race_at_issue[0] < 1 || race_at_issue[1] < 1) begin
+      fail("the writes missed the switch-word burst between its grant and issue");
+    end
+
     // output 0 turns black in mid frame and plays again from a frame start
     black_before = black_frames[0];
     played_before = frames_played[0];
@@ -744,7 +861,7 @@ module arbiter_bench;
   end
 
   initial begin
-    #8ms;
+    #20ms;
     $display("FAIL arbiter bench: time-out");
     $finish;
   end
