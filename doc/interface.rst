@@ -238,8 +238,9 @@ SPI write to a slot entry in the core       the arbiter reads the old entry in t
 cycle in which the arbiter reads it         new one from the next read on; a round already taken
                                             is not changed
 SPI write to OUTPUT_SRC during a frame      applied by each output's fetch at the next switch word
-change                                      it reaches, in the frame that the fetch is in then;
-                                            to or from black (3), or to a source with no frame
+change                                      whose burst it has not yet granted, in the frame that
+                                            the fetch is in then; to or from black (3), or to a
+                                            source with no frame
                                             for that output frame, at the next frame decision
 output enabled, or switched from black,     the output decides in the closing line of the output
 in mid-frame                                frame and plays from the next frame start

@@ -215,7 +215,10 @@ active part of the switching line: 2,800 words (line 6, sample 320) for 625
 lines and 3,320 words (line 10, sample 328) for 525 lines. From the switch word
 on, the port fetches the new source's current decision for the same output
 frame (made then, if no other output has made it) at the same word offset.
-A switch never splits a sample or a burst. A switch to black (source 3),
+A switch never splits a sample or a burst. The source of the switch-word burst
+is decided once, when that burst is granted: a write seen by then switches
+the whole frame from the switch word, and a later one waits for the next
+frame's switch word. A switch to black (source 3),
 or from black to a source, is applied at the next frame decision instead,
 so that an output turns black, or starts to play, at an output frame start
 and never runs dry in mid-frame. So is a switch to a source whose decision
