@@ -836,6 +836,53 @@ module fsr_tb;
     if (value[1])
       fail("EDH_ERROR set by a packet with its flags clear");
     check_buffers(0);
+    check_reset_events();
+  endtask
+
+  // Port resets after odd counts of events, which leave the event toggles at 1
+  task automatic check_reset_events();
+    logic [31:0] flags;
+
+    // Lane 1 loses lock with 3 FF errors counted so far
+    break_frame(1);
+    rx_locked[1] = 1'b0;
+    wait_lines(0.2);
+    break_frame(1);
+    rx_locked[1] = 1'b1;
+    expect_register(EDH_COUNT + 1, 32'h0, 32'hffff_ffff, "EDH count of lane 1 after RX1_LOCKED fell");
+    expect_register(IRQ_STATUS, 32'h0, 32'h0000_0002, "EDH_ERROR of lane 1 after RX1_LOCKED fell");
+
+    // One more error in both halves, in a field that began after the relock
+    while (!(generator_line[1] == geometry.act1_last))
+      #(POLL_NS * 1ns);
+    while (!(generator_line[1] == geometry.act2_first))
+      #(POLL_NS * 1ns);
+    corrupt_active_fields[1] = 1;
+    while (!(corrupt_active_fields[1] == 0))
+      #(POLL_NS * 1ns);
+    wait_lines(0.5);
+    expect_register(EDH_COUNT + 1, 32'h0001_0001, 32'hffff_ffff, "EDH count of lane 1 after one more error");
+
+    // Ingest port 1 and playout port 1 left out of the slot table. The overflow toggle flips at every
+    // refused write, and 1.4 lines leave it at 1 here, so that a port reset that cleared it would show.
+    u_output_1.checking = 1'b0;
+    write_register(SLOT + 1, 32'd3);
+    write_register(SLOT + 4, 32'd7);
+    wait_lines(1.4);
+    write_register(SLOT + 1, 32'd1);
+    write_register(SLOT + 4, 32'd5);
+    wait_lines(0.5);
+    read_register(IRQ_STATUS, flags);
+    if ((flags & IRQ_BUFFERS) != 32'h0000_0220)
+      fail($sformatf("IRQ_STATUS 0x%08h with ingest 1 and output 1 left out, expected buffer flags 0x220", flags));
+    write_register(IRQ_STATUS, 32'hffff_ffff);
+    write_register(EDH_COUNT + 1, 32'h0);
+    expect_register(IRQ_STATUS, 32'h0, 32'h0000_0777, "EDH and buffer flags after the slot table was restored");
+
+    // Lane 1 and output 1 disabled
+    write_register(CONTROL, 32'h0000_0055);
+    expect_register(EDH_COUNT + 1, 32'h0, 32'hffff_ffff, "EDH count of lane 1 after INGEST_EN[1] was cleared");
+    expect_register(IRQ_STATUS, 32'h0, 32'h0000_0222, "EDH and buffer flags of port 1 after both were disabled");
   endtask
 
   // RESETS
