@@ -30,6 +30,8 @@ module clock_reset
   output logic                 rst_core_n,
   output logic                 rst_mem_n,
   output logic                 rst_tx_n,
+  output logic [LANES-1:0]     rst_rx_event_n,   // rst_n alone, in clk_rx
+  output logic                 rst_tx_event_n,   // rst_n alone, in clk_tx
   output logic [LANES-1:0]     ing_rx_arst_n,    // raw term, ingest buffer write side
   output logic [LANES-1:0]     ing_mem_arst_n,   // raw term, ingest buffer read side
   output logic [LANES-1:0]     pla_mem_arst_n,   // raw term, playout buffer write side
@@ -126,6 +128,42 @@ module clock_reset
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
     .rst_n      (rst_tx_n)
+  );
+
+  // EVENT TOGGLE RESETS
+  // The event toggles and their synchronizers in clk_core are reset together
+  // by rst_n alone. A lane, output or transmit reset must leave a toggle as it
+  // is, or the core counts the change as one more event.
+  reset_sync u_rx_event_0_reset_sync (
+    .clk        (clk_rx[0]),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (rst_rx_event_n[0])
+  );
+
+  reset_sync u_rx_event_1_reset_sync (
+    .clk        (clk_rx[1]),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (rst_rx_event_n[1])
+  );
+
+  reset_sync u_rx_event_2_reset_sync (
+    .clk        (clk_rx[2]),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (rst_rx_event_n[2])
+  );
+
+  reset_sync u_tx_event_reset_sync (
+    .clk        (clk_tx),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (rst_tx_event_n)
   );
 
   // BUFFER RESET TERMS

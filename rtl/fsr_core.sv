@@ -50,6 +50,8 @@ module fsr_core
   logic                  rst_core_n;
   logic                  rst_mem_n;
   logic                  rst_tx_n;
+  logic [LANES-1:0]      rst_rx_event_n;
+  logic                  rst_tx_event_n;
   logic [LANES-1:0]      ing_rx_arst_n;
   logic [LANES-1:0]      ing_mem_arst_n;
   logic [LANES-1:0]      pla_mem_arst_n;
@@ -170,6 +172,8 @@ module fsr_core
     .rst_core_n     (rst_core_n),
     .rst_mem_n      (rst_mem_n),
     .rst_tx_n       (rst_tx_n),
+    .rst_rx_event_n (rst_rx_event_n),
+    .rst_tx_event_n (rst_tx_event_n),
     .ing_rx_arst_n  (ing_rx_arst_n),
     .ing_mem_arst_n (ing_mem_arst_n),
     .pla_mem_arst_n (pla_mem_arst_n),
@@ -384,6 +388,7 @@ module fsr_core
   ingest_port u_ingest_0 (
     .clk                 (clk_rx[0]),
     .rst_n               (ing_wr_rst_n[0]),
+    .event_rst_n         (rst_rx_event_n[0]),
     .rx_data             (rx_data[0]),
     .standard_525        (geometry.standard_525),
     .frame_words         (geometry.frame_words),
@@ -403,6 +408,7 @@ module fsr_core
   ingest_port u_ingest_1 (
     .clk                 (clk_rx[1]),
     .rst_n               (ing_wr_rst_n[1]),
+    .event_rst_n         (rst_rx_event_n[1]),
     .rx_data             (rx_data[1]),
     .standard_525        (geometry.standard_525),
     .frame_words         (geometry.frame_words),
@@ -422,6 +428,7 @@ module fsr_core
   ingest_port u_ingest_2 (
     .clk                 (clk_rx[2]),
     .rst_n               (ing_wr_rst_n[2]),
+    .event_rst_n         (rst_rx_event_n[2]),
     .rx_data             (rx_data[2]),
     .standard_525        (geometry.standard_525),
     .frame_words         (geometry.frame_words),
@@ -643,6 +650,7 @@ module fsr_core
   playout_port u_playout_0 (
     .clk              (clk_tx),
     .rst_n            (pla_rd_rst_n[0]),
+    .event_rst_n      (rst_tx_event_n),
     .geometry         (output_geometry),
     .sample           (sample),
     .line             (line),
@@ -661,6 +669,7 @@ module fsr_core
   playout_port u_playout_1 (
     .clk              (clk_tx),
     .rst_n            (pla_rd_rst_n[1]),
+    .event_rst_n      (rst_tx_event_n),
     .geometry         (output_geometry),
     .sample           (sample),
     .line             (line),
@@ -679,6 +688,7 @@ module fsr_core
   playout_port u_playout_2 (
     .clk              (clk_tx),
     .rst_n            (pla_rd_rst_n[2]),
+    .event_rst_n      (rst_tx_event_n),
     .geometry         (output_geometry),
     .sample           (sample),
     .line             (line),

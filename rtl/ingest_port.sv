@@ -4,6 +4,7 @@ module ingest_port
 (
   input  logic                       clk,    // clk_rx of the lane
   input  logic                       rst_n,  // write side reset of the lane's buffer
+  input  logic                       event_rst_n,     // rst_n alone, for the event toggles
   input  logic [9:0]                 rx_data,
   input  logic                       standard_525,    // clk_core, static configuration
   input  logic [FRAME_WORD_BITS-1:0] frame_words,     // clk_core, static configuration
@@ -324,8 +325,8 @@ module ingest_port
   end
 
   // ERROR EVENTS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge event_rst_n) begin
+    if (!event_rst_n) begin
       edh_ap_error_toggle <= 1'b0;
       edh_ff_error_toggle <= 1'b0;
       overflow_toggle <= 1'b0;

@@ -4,6 +4,7 @@ module playout_port
 (
   input  logic                   clk,        // clk_tx
   input  logic                   rst_n,      // read side reset of the port's buffer
+  input  logic                   event_rst_n, // rst_n alone, for the underflow toggle
   input  output_geometry_t       geometry,   // the output timing's clk_tx copy
 
   // OUTPUT TIMING
@@ -164,12 +165,16 @@ module playout_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       starved <= 1'b0;
-      underflow_toggle <= 1'b0;
     end else begin
       starved <= take && !stream_valid;
-      if (take && !stream_valid && !starved) begin
-        underflow_toggle <= !underflow_toggle;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge event_rst_n) begin
+    if (!event_rst_n) begin
+      underflow_toggle <= 1'b0;
+    end else if (take && !stream_valid && !starved) begin
+      underflow_toggle <= !underflow_toggle;
     end
   end
 

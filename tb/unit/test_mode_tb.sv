@@ -40,6 +40,8 @@ module test_mode_tb;
   logic             rst_core_n;
   logic             rst_mem_n;
   logic             rst_tx_n;
+  logic [LANES-1:0] rst_rx_event_n;
+  logic             rst_tx_event_n;
   logic [LANES-1:0] ing_rx_arst_n;
   logic [LANES-1:0] ing_mem_arst_n;
   logic [LANES-1:0] pla_mem_arst_n;
@@ -66,6 +68,8 @@ module test_mode_tb;
     .rst_core_n     (rst_core_n),
     .rst_mem_n      (rst_mem_n),
     .rst_tx_n       (rst_tx_n),
+    .rst_rx_event_n (rst_rx_event_n),
+    .rst_tx_event_n (rst_tx_event_n),
     .ing_rx_arst_n  (ing_rx_arst_n),
     .ing_mem_arst_n (ing_mem_arst_n),
     .pla_mem_arst_n (pla_mem_arst_n),
@@ -154,7 +158,8 @@ module test_mode_tb;
   // term holds a buffer in reset.
   task automatic check_test_resets(input string when);
     #1ns;
-    if (rst_core_n !== rst_n || rst_mem_n !== rst_n || rst_tx_n !== rst_n)
+    if (rst_core_n !== rst_n || rst_mem_n !== rst_n || rst_tx_n !== rst_n
+        || rst_rx_event_n !== {LANES{rst_n}} || rst_tx_event_n !== rst_n)
       fail($sformatf("%s: a domain reset does not follow the pad in test mode", when));
     if (ing_rx_arst_n !== {LANES{rst_n}} || ing_mem_arst_n !== {LANES{rst_n}}
         || pla_mem_arst_n !== {LANES{rst_n}} || pla_tx_arst_n !== {LANES{rst_n}})

@@ -38,6 +38,7 @@ module video_ingest_tb;
   ingest_port dut (
     .clk (clk),
     .rst_n (rst_n),
+    .event_rst_n (rst_n),
     .rx_data (rx_data),
     .standard_525 (geometry.standard_525),
     .frame_words (geometry.frame_words),

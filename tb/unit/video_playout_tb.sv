@@ -54,6 +54,7 @@ module video_playout_tb;
   playout_port dut (
     .clk (clk),
     .rst_n (rst_n),
+    .event_rst_n (rst_n),
     .geometry (output_geometry),
     .sample (sample),
     .line (line),
@@ -73,6 +74,7 @@ module video_playout_tb;
   ingest_port u_ingest (
     .clk (clk),
     .rst_n (rst_n),
+    .event_rst_n (rst_n),
     .rx_data (tx_data ^ corruption),
     .standard_525 (geometry.standard_525),
     .frame_words (geometry.frame_words),

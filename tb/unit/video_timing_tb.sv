@@ -45,6 +45,7 @@ module video_timing_tb;
   playout_port u_playout (
     .clk (clk),
     .rst_n (rst_n),
+    .event_rst_n (rst_n),
     .geometry (output_geometry),
     .sample (sample),
     .line (line),
