@@ -58,6 +58,7 @@ module video_playout_tb;
   playout_port dut (
     .clk (clk),
     .rst_n (rst_n),
+    .event_rst_n (rst_n),
     .geometry (output_geometry),
     .sample (sample),
     .line (line),
@@ -77,6 +78,7 @@ module video_playout_tb;
   ingest_port u_ingest (
     .clk (clk),
     .rst_n (rst_n),
+    .event_rst_n (rst_n),
     .rx_data (tx_data ^ corruption),
     .standard_525 (geometry.standard_525),
     .frame_words (geometry.frame_words),
