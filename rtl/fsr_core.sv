@@ -121,6 +121,7 @@ module fsr_core
   logic [LANES-1:0][9:0] pla_rd_level;
 
   // OUTPUT TIMING
+  logic                  raster_enable_q;
   output_geometry_t       output_geometry;
   logic [SAMPLE_BITS-1:0] sample;
   logic [LINE_BITS-1:0]  line;
@@ -626,9 +627,21 @@ module fsr_core
     .rd_mark_take     (1'b0)
   );
 
+  // OUTPUT TIMING
+  // The OR of the enables is registered before it crosses, so a CONTROL write
+  // that moves the enable from one output to another cannot pulse it low.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      raster_enable_q <= 1'b0;
+    end else begin
+      raster_enable_q <= |output_enable;
+    end
+  end
+
   output_timing u_output_timing (
     .clk             (clk_tx),
     .rst_n           (rst_tx_n),
+    .enable          (raster_enable_q),
     .geometry        (geometry),
     .output_geometry (output_geometry),
     .sample          (sample),

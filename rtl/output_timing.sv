@@ -4,7 +4,8 @@ module output_timing
 (
   input  logic                   clk,        // clk_tx
   input  logic                   rst_n,
-  input  geometry_t              geometry,   // clk_core, static configuration
+  input  logic                   enable,     // clk_core level, some output enabled
+  input  geometry_t              geometry,   // clk_core, static while enable is low
   output output_geometry_t       output_geometry,  // clk_tx copy for the playout ports
   output logic [SAMPLE_BITS-1:0] sample,     // 0 at the first word of EAV
   output logic [LINE_BITS-1:0]   line,       // standard's line number
@@ -15,6 +16,7 @@ module output_timing
   output logic                   frame_closing   // last line before FIRST_LINE
 );
 
+  logic                   enable_sync;
   output_geometry_t       geometry_q;
   logic                   loaded;
   logic                   started;
@@ -28,15 +30,29 @@ module output_timing
   logic [LINE_BITS-1:0]   closing_line;
   logic                   next_closing;
 
+  // RASTER ENABLE
+  // The raster is held at line 0 while every output is disabled, which is
+  // when the standard and geometry may be written, and starts again from
+  // FIRST_LINE once an output is enabled.
+  sync_bit #(.STAGES(2)) u_enable_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (enable),
+    .q     (enable_sync)
+  );
+
   // GEOMETRY COPY
-  // The geometry changes only while every output is disabled, so it enters
-  // clk_tx through one register stage without a synchronizer. The copy is
-  // reset with the raster, so the raster waits one cycle for it to load.
+  // Loaded once per start, on the cycle after the enable leaves its
+  // synchronizer. The standard and geometry are written only while every
+  // output is disabled, so they have been still for at least two cycles by
+  // then and no bit of the copy can be taken in mid-change.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       geometry_q <= '0;
       loaded <= 1'b0;
-    end else begin
+    end else if (!enable_sync) begin
+      loaded <= 1'b0;
+    end else if (!loaded) begin
       geometry_q.standard_525 <= geometry.standard_525;
       geometry_q.lines <= geometry.lines;
       geometry_q.first_line <= geometry.first_line;
@@ -63,12 +79,13 @@ module output_timing
     next_line = line;
     if (!loaded) begin
       next_sample = '0;
+      next_line = '0;
     end else if (!started) begin
       next_sample = '0;
       next_line = geometry_q.first_line;
     end else if (line_end) begin
       next_sample = '0;
-      next_line = (line == geometry_q.lines) ? 10'd1 : line + 10'd1;
+      next_line = (line >= geometry_q.lines) ? 10'd1 : line + 10'd1;
     end
   end
 
@@ -81,7 +98,9 @@ module output_timing
   assign next_closing = loaded && started && (next_line == closing_line);
 
   // COUNTERS
-  // Line 0 marks the two cycles after reset before the raster starts.
+  // Line 0 marks the raster held, and the two cycles before it starts. The
+  // frame parity keeps its value through a hold, so a hold alone shows the
+  // arbiter no frame start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;

@@ -41,6 +41,7 @@ module video_playout_tb;
   output_timing u_timing (
     .clk (clk),
     .rst_n (rst_n),
+    .enable (1'b1),
     .geometry (geometry),
     .output_geometry (output_geometry),
     .sample (sample),
