@@ -160,7 +160,8 @@ reason = "toggles that flip once per mark, event or SPI transfer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_playout_*.playing", "u_core.u_output_timing.frame_parity", "u_core.u_output_timing.frame_closing"]
+from = ["u_core.u_playout_*.playing", "u_core.u_output_timing.frame_parity", "u_core.u_output_timing.frame_closing",
+        "u_core.raster_enable_q"]
 reason = "levels that hold for many cycles of the reading clock"
 
 [[crossing]]
@@ -179,11 +180,18 @@ from = ["u_core.u_spi.shift_q", "u_core.u_spi.address_q", "u_core.u_spi.write_q"
 reason = "SPI address, data and read-back are held across the request and acknowledge handshake"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["u_core.u_registers.standard_q", "u_core.u_registers.g_geometry_lines*.line_625_q",
         "u_core.u_registers.g_geometry_lines*.line_525_q", "u_core.u_registers.frame_words_625_q",
         "u_core.u_registers.frame_words_525_q"]
-reason = "the standard and geometry are written only while every port that reads them is disabled"
+to = ["u_core.u_output_timing.geometry_q"]
+reason = "the output timing loads its copy once per start, behind the synchronized output enable, and the standard and geometry are written only while every output is disabled"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_registers.standard_q", "u_core.u_registers.frame_words_625_q", "u_core.u_registers.frame_words_525_q"]
+to = ["u_core.u_ingest_*.standard_525_q", "u_core.u_ingest_*.frame_words_q"]
+reason = "the standard and frame length are written only while every lane is disabled, and a disabled lane holds its ingest port in reset"
 
 [[crossing]]
 scheme = "other"
