@@ -843,6 +843,7 @@ module fsr_tb;
     logic [31:0] value;
     real relock;
     real enabled_again;
+    realtime deadline;
     bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0210, 3'b111);
     set_checking(1'b1);
     wait_frames(0.2);
@@ -916,7 +917,46 @@ module fsr_tb;
     expect_register(OFFSETS, 32'h0000_0005, 32'hffff_ffff, "OFFSETS written right after reset");
     expect_register(STATUS, 32'h0, 32'h0007_0100, "SDRAM_READY and SOURCE_VALID after reset");
     wait_ready();
+
+    // Traffic again on the cleared state, with every output judged from its enable on. The reset cleared
+    // the transmit side too, so the first packet of each output must have its flags clear.
+    u_output_0.frames.delete();
+    u_output_1.frames.delete();
+    u_output_2.frames.delete();
+    u_output_0.transmit_reset();
+    u_output_1.transmit_reset();
+    u_output_2.transmit_reset();
+    u_output_0.checking = 1'b1;
+    u_output_1.checking = 1'b1;
+    u_output_2.checking = 1'b1;
+
+    write_geometry();
+    write_register(OFFSETS, 32'h0);
+    write_register(OUTPUT_SRC, 32'h0000_0210);
+    write_register(CONTROL, 32'h0000_0077);
+    wait_playing(3'b111, 4.0);
+    write_register(IRQ_STATUS, 32'hffff_ffff);
+    set_checking(1'b1);
+    deadline = $realtime + 3.0 * FRAME_NS * 1ns;
+    while ((pictures(0) == 0 || pictures(1) == 0 || pictures(2) == 0) && $realtime < deadline)
+      #(POLL_NS * 1ns);
+    for (int j = 0; j < 3; j++)
+      check_sequence(j, j, 3'b000, 1);
+    check_buffers(0);
   endtask
+
+  // Whole frames of picture that an output has shown
+  function automatic int pictures(int output_index);
+    frame_record_t record;
+    int count;
+    count = 0;
+    for (int i = 0; i < frame_count(output_index); i++) begin
+      record = frame_record(output_index, i);
+      if (record.whole && record.first_source != 3)
+        count++;
+    end
+    return count;
+  endfunction
 
   // SPI
   task automatic expect_reset_values();
