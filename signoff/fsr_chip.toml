@@ -156,7 +156,7 @@ scheme = "synchroniser"
 from = ["u_core.u_ingest_buffer_*.g_marks.mark_toggle_q", "u_core.u_ingest_buffer_*.g_marks.take_toggle_q",
         "u_core.u_ingest_*.edh_ap_error_toggle", "u_core.u_ingest_*.edh_ff_error_toggle", "u_core.u_ingest_*.overflow_toggle",
         "u_core.u_playout_*.underflow_toggle", "u_core.u_spi.request_q", "u_core.u_spi.acknowledge_q"]
-reason = "toggles that flip once per mark, event or SPI transfer"
+reason = "toggles that flip once per mark or event, and the SPI request and acknowledge, levels that rise once per transfer and fall only after the transfer ends"
 
 [[crossing]]
 scheme = "synchroniser"
