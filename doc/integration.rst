@@ -378,11 +378,14 @@ While ``rst_n`` is low, ``sdram_cke`` is low, the command pins and
    counters. ``STATUS.SDRAM_READY`` then reads 1, and ``IRQ_STATUS`` bit 24
    is set.
 2. Write ``STANDARD`` and, if needed, the geometry registers while every port
-   is disabled. They are static configuration.
+   is disabled. They are static configuration. The output raster is held
+   while every output is disabled, so it does not run during this step.
 3. Write ``OFFSETS``, ``OUTPUT_SRC`` and the slot table if the defaults do not
    serve.
 4. Set ``INGEST_EN`` and ``OUTPUT_EN``. Ingest ports begin at their next frame
-   start, and each output sends black until its source has a complete frame.
+   start. The output raster starts at ``FIRST_LINE`` with the standard and
+   geometry of this moment, and each output sends black until its source has
+   a complete frame.
 
 Resets of single domains, switching and the order of colliding requests are
 in the interface specification.

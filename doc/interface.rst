@@ -244,6 +244,10 @@ change                                      whose burst it has not yet granted, 
                                             for that output frame, at the next frame decision
 output enabled, or switched from black,     the output decides in the closing line of the output
 in mid-frame                                frame and plays from the next frame start
+first output enabled, every other           the output raster, held while every output is
+disabled                                    disabled, starts at ``FIRST_LINE`` about four
+                                            ``TX_CLK`` cycles later with the standard and geometry
+                                            of then; that frame is black
 SPI write to OFFSETS                        used from the source's next complete frame on; no
                                             output goes back to an older frame
 two outputs on one source                   one frame decision per source and output frame; both

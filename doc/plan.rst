@@ -444,6 +444,14 @@ asserted. Each side sees the other side's reset through a synchronizer, and
 neither side transfers until both are out of reset. So no stale word of a
 burst granted before the reset can enter the buffer after it.
 
+The output timing is held at line 0 while every ``OUTPUT_EN`` bit is clear,
+and starts at ``FIRST_LINE`` about four clk_tx cycles after the first output is
+enabled. It takes the standard and geometry into clk_tx once, at that start.
+Any line at or past ``LINES`` ends the frame.
+
+The event toggles of the ports (EDH errors, overflow, underflow) and their
+synchronizers are reset by ``rst_n`` alone, so a port reset reports no event.
+
 The SPI target's bit counter and shift register are held in reset while
 ``rst_n`` is low or ``spi_cs_n`` is high, and released by ``spi_cs_n`` falling,
 because ``spi_sclk`` is idle outside a transaction.
