@@ -167,18 +167,31 @@ module calendar_arbiter
   logic [LANES-1:0]               engine_on_port;
 
   // PORT HOLD
-  // A port stays held until its far side has left reset and every burst
-  // already given to the controller has ended, so no stale word reaches it.
+  // A port stays held until the buffer's report of the far side's reset has
+  // cleared and nothing of the port is left: a burst granted before the
+  // reset is skipped at its turn, one already issued ends at the controller,
+  // and the fetch engine finishes its work for the port. The hold keeps the
+  // buffer's core side in reset, so no stale word reaches it.
   logic [PORTS-1:0] peer_reset;
+  logic [PORTS-1:0] port_left;
 
   assign peer_reset = {pla_peer_reset, ing_peer_reset};
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_left[p] = pending_q[p] || port_busy[p] || in_flight_q[p] != 3'd0;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      port_left[LANES+i] = port_left[LANES+i] || engine_on_port[i];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_q <= '0;
     end else if (mem_phase) begin
       for (int p = 0; p < PORTS; p++) begin
-        hold_q[p] <= peer_reset[p] || (hold_q[p] && (port_busy[p] || in_flight_q[p] != 3'd0));
+        hold_q[p] <= peer_reset[p] || (hold_q[p] && port_left[p]);
       end
     end
   end

@@ -10,7 +10,7 @@ module elastic_buffer #(
   input  logic        wr_clk,
   input  logic        wr_arst_n,             // raw reset term of the write side
   output logic        wr_rst_n,              // write side's synchronized reset, both terms
-  output logic        wr_peer_reset,         // read side's raw term, synchronized
+  output logic        wr_peer_reset,         // read side's term, synchronized, at least two edges
   output logic        wr_ready,              // both sides out of reset
   input  logic        wr_en,
   input  logic [31:0] wr_data,
@@ -24,7 +24,7 @@ module elastic_buffer #(
   input  logic        rd_clk,
   input  logic        rd_arst_n,             // raw reset term of the read side
   output logic        rd_rst_n,
-  output logic        rd_peer_reset,         // write side's raw term, synchronized
+  output logic        rd_peer_reset,         // write side's term, synchronized, at least two edges
   output logic        rd_ready,
   input  logic        rd_en,
   output logic [31:0] rd_data,               // valid two rd_clk cycles after rd_en
@@ -50,17 +50,61 @@ module elastic_buffer #(
   endfunction
 
   // RESETS
-  logic both_arst_n;
-  logic rd_term_seen;                        // read side's raw term, in wr_clk
-  logic wr_term_seen;                        // write side's raw term, in rd_clk
+  // Each side sees the other side's raw term through a reset synchronizer
+  // and then a plain one, so that a pulse of any width lasts at least two
+  // edges before it is sampled. A side is reset at once by either term and
+  // stays in reset until its view of the other term has cleared.
+  logic rd_term_rst_n;                       // read side's term, released in wr_clk
+  logic wr_term_rst_n;                       // write side's term, released in rd_clk
+  logic rd_term_seen;                        // rd_term_rst_n synchronized, for logic
+  logic wr_term_seen;                        // wr_term_rst_n synchronized, for logic
+  logic wr_side_arst_n;
+  logic rd_side_arst_n;
   logic rd_side_up;                          // read side out of reset, in wr_clk
   logic wr_side_up;                          // write side out of reset, in rd_clk
 
-  assign both_arst_n = wr_arst_n & rd_arst_n;
+  reset_sync u_wr_peer_reset_sync (
+    .clk        (wr_clk),
+    .arst_n     (rd_arst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (test_rst_n),
+    .rst_n      (rd_term_rst_n)
+  );
+
+  reset_sync u_rd_peer_reset_sync (
+    .clk        (rd_clk),
+    .arst_n     (wr_arst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (test_rst_n),
+    .rst_n      (wr_term_rst_n)
+  );
+
+  // The peer synchronizers are reset by the pad alone, so a side held in
+  // reset still reports that the other side is in reset.
+  sync_bit u_wr_peer_sync (
+    .clk   (wr_clk),
+    .rst_n (test_rst_n),
+    .d     (rd_term_rst_n),
+    .q     (rd_term_seen)
+  );
+
+  sync_bit u_rd_peer_sync (
+    .clk   (rd_clk),
+    .rst_n (test_rst_n),
+    .d     (wr_term_rst_n),
+    .q     (wr_term_seen)
+  );
+
+  assign wr_peer_reset = ~rd_term_seen;
+  assign rd_peer_reset = ~wr_term_seen;
+
+  // Written as AND and OR of the pad reset, so no term can pulse low in a mux
+  assign wr_side_arst_n = test_rst_n & (test_mode | (wr_arst_n & rd_term_rst_n & rd_term_seen));
+  assign rd_side_arst_n = test_rst_n & (test_mode | (rd_arst_n & wr_term_rst_n & wr_term_seen));
 
   reset_sync u_wr_reset_sync (
     .clk        (wr_clk),
-    .arst_n     (both_arst_n),
+    .arst_n     (wr_side_arst_n),
     .test_mode  (test_mode),
     .test_rst_n (test_rst_n),
     .rst_n      (wr_rst_n)
@@ -68,30 +112,11 @@ module elastic_buffer #(
 
   reset_sync u_rd_reset_sync (
     .clk        (rd_clk),
-    .arst_n     (both_arst_n),
+    .arst_n     (rd_side_arst_n),
     .test_mode  (test_mode),
     .test_rst_n (test_rst_n),
     .rst_n      (rd_rst_n)
   );
-
-  // The peer term synchronizers are reset by the pad alone, so a side held in
-  // reset still reports that the other side is in reset.
-  sync_bit u_wr_peer_sync (
-    .clk   (wr_clk),
-    .rst_n (test_rst_n),
-    .d     (rd_arst_n),
-    .q     (rd_term_seen)
-  );
-
-  sync_bit u_rd_peer_sync (
-    .clk   (rd_clk),
-    .rst_n (test_rst_n),
-    .d     (wr_arst_n),
-    .q     (wr_term_seen)
-  );
-
-  assign wr_peer_reset = ~rd_term_seen;
-  assign rd_peer_reset = ~wr_term_seen;
 
   logic wr_running_q;                        // write side out of reset
   logic rd_running_q;                        // read side out of reset
