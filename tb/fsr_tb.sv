@@ -565,6 +565,56 @@ module fsr_tb;
       fail($sformatf("IRQ_STATUS 0x%08h shows buffer overflow or underflow", flags));
   endtask
 
+  // SHORT LOCK PULSES
+  function automatic frame_record_t current_record(int output_index);
+    case (output_index)
+      0: return u_output_0.open_record();
+      1: return u_output_1.open_record();
+      default: return u_output_2.open_record();
+    endcase
+  endfunction
+
+  function automatic bit whole_of(frame_record_t record, int source, int frame, real from_ns);
+    return record.whole && record.start_ns > from_ns && record.first_source == source
+           && (frame < 0 || record.first_frame == frame);
+  endfunction
+
+  // The output has shown, or is showing, the frame from its start in an output frame begun after from_ns
+  function automatic bit shows_whole(int output_index, int source, int frame, real from_ns);
+    for (int i = 0; i < frame_count(output_index); i++)
+      if (whole_of(frame_record(output_index, i), source, frame, from_ns))
+        return 1'b1;
+    return whole_of(current_record(output_index), source, frame, from_ns);
+  endfunction
+
+  task automatic wait_shown(input int output_index, input int source, input int frame, input real from_ns,
+                            input real timeout_frames, input string what);
+    realtime deadline;
+    deadline = $realtime + timeout_frames * FRAME_NS * 1ns;
+    while (!shows_whole(output_index, source, frame, from_ns) && $realtime < deadline)
+      #(20us);
+    if (!shows_whole(output_index, source, frame, from_ns)) begin
+      fail($sformatf("output %0d never showed %s", output_index, what));
+      show_frames(output_index);
+    end
+  endtask
+
+  // Every line of a frame is in the frame store, from a multiple of the frame length
+  task automatic expect_stored(input int source, input int frame, input string what);
+    int bad;
+    bad = 0;
+    if (frame_base(source, frame) < 0) begin
+      fail($sformatf("%s: frame %0d of source %0d is not stored from a frame boundary", what, frame, source));
+      return;
+    end
+    for (int n = 0; n < geometry.lines; n++)
+      if (!line_stored(source, frame, n))
+        bad++;
+    if (bad != 0)
+      fail($sformatf("%s: %0d lines of frame %0d of source %0d differ in the frame store", what, bad, frame,
+                     source));
+  endtask
+
   // RUNS
   task automatic run_workload();
     real minimum;
@@ -891,9 +941,22 @@ module fsr_tb;
     real relock;
     real enabled_again;
     realtime deadline;
+    int  lost_frame;                         // the frame after one cut short
+    real lost_ns;
     bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0210, 3'b111);
     set_checking(1'b1);
     wait_frames(0.2);
+
+    // Lane 0 unlocks for 1 ns in mid-frame with its clock running. The frame is lost, and the next one is
+    // written over it and plays whole.
+    while (!(line_counter[0] > 0 && line_counter[0] < geometry.lines - 1))
+      #(POLL_NS * 1ns);
+    break_frame(0);
+    lost_frame = generator_frame[0] + 1;
+    lost_ns = $realtime;
+    rx_locked[0] = 1'b0;
+    #(1ns);
+    rx_locked[0] = 1'b1;
 
     // Lane 1 unlocks mid-frame; the frames in progress at loss and at relock are lost
     break_frame(1);
@@ -918,6 +981,9 @@ module fsr_tb;
     if (newest_whole(1, $realtime) < 0 || frame_done_ns[frame_key(1, newest_whole(1, $realtime))] < relock)
       fail("no whole frame of lane 1 after its relock");
 
+    wait_shown(0, 0, lost_frame, lost_ns, 2.0, "the frame of lane 0 after its 1 ns unlock");
+    expect_stored(0, lost_frame, "after the 1 ns unlock of lane 0");
+
     // Transmit PLL unlock for about 100 ns while reads run
     while (!(u_output_0.line == geometry.act1_first))
       #(POLL_NS * 1ns);
@@ -932,6 +998,19 @@ module fsr_tb;
     expect_register(IRQ_STATUS, 32'h0001_0000, 32'h0001_0000, "TX_LOCK_LOST");
     if (u_output_0.clear_packets == 0)
       fail("no EDH packet with clear flags after the transmit reset");
+
+    // Transmit PLL unlock for 4 ns while every output plays, TX_CLK running
+    while (!(whole_of(current_record(0), 0, -1, 0.0) && active_line(u_output_0.line)))
+      #(POLL_NS * 1ns);
+    lost_ns = $realtime;
+    tx_locked = 1'b0;
+    #(4ns);
+    tx_locked = 1'b1;
+    u_output_0.transmit_reset();
+    u_output_1.transmit_reset();
+    u_output_2.transmit_reset();
+    for (int j = 0; j < 3; j++)
+      wait_shown(j, j, -1, lost_ns, 3.0, "a whole frame after the 4 ns transmit unlock");
 
     // Output 0 disabled and enabled again
     write_register(CONTROL, 32'h0000_0067);

@@ -104,9 +104,11 @@ module output_checker #(
       $error("output %0d line %0d: %s", OUTPUT, line, message);
   endfunction
 
-  // Called by the bench after it resets the transmit side, so the next packet must have its flags clear
+  // Called by the bench after it resets the transmit side, so the next packet must have its flags clear.
+  // The field bit of the old stream says nothing of where the new one starts.
   function automatic void transmit_reset();
     expect_clear_flags = 1'b1;
+    previous_f = 1'b0;
     lose_sync();
   endfunction
 

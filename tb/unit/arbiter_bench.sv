@@ -823,6 +823,43 @@ module arbiter_bench;
       if (most < 4) fail("no port reached four bursts in flight");
     end
 
+    // lane 1 reset for one memory cycle just after a write burst of it was
+    // granted: the burst is withdrawn, and the next frame is recorded where
+    // its words were written
+    do begin
+      @(negedge clk_core);
+    end while (!(mem_phase && u_arbiter.pending_q[1] && int'(u_arbiter.round_state_q) == 2
+                 && u_arbiter.order_wait_q == 2'd2 && u_arbiter.in_flight_q[1] == 3'd0 && !port_busy[1]));
+    ing_peer_reset[1] = 1'b1;
+    wait_mem(1);
+    ing_peer_reset[1] = 1'b0;
+    drain_start = mem_cycles;
+    do begin
+      @(negedge clk_core);
+    end while (!frame_complete[1] && mem_cycles - drain_start < 2 * OUTPUT_PERIOD);
+    if (!frame_complete[1]) begin
+      fail("lane 1 recorded no frame within two output frames of its reset");
+    end else begin
+      int start;
+      int frame;
+      logic [31:0] word;
+      logic [31:0] expected;
+      int wrong;
+      start = (1 << 20) | (int'(u_arbiter.complete_start_q[1][0]) << 3);
+      word = u_model.memory.exists(start) ? u_model.memory[start] : 32'hdead_beef;
+      frame = int'(word[29:20]);
+      wrong = 0;
+      for (int w = 0; w < FRAME_WORDS; w++) begin
+        expected = {2'd1, 10'(frame), 20'(w)};
+        if (!u_model.memory.exists(start + w) || u_model.memory[start + w] !== expected) begin
+          if (wrong == 0) fail($sformatf("lane 1 frame recorded at word %0d holds %h at word %0d, expected %h", start & 20'hfffff, u_model.memory.exists(start + w) ? u_model.memory[start + w] : 32'hdead_beef, w, expected));
+          wrong++;
+        end
+      end
+      $display("granted burst reset: lane 1 frame %0d recorded at word %0d, %0d words wrong", frame, start & 20'hfffff, wrong);
+    end
+    wait_mem(2 * OUTPUT_PERIOD);
+
     $display("FIGURE round_cycles_max %0d", round_max);
     $display("rounds measured %0d, min %0d, mean %0.2f", rounds_measured, round_min,
              rounds_measured ? real'(round_sum) / rounds_measured : 0.0);

@@ -178,14 +178,13 @@ module elastic_buffer_tb;
       fail("read side ready while a side is in reset");
     end
 
-    // Peer reset follows the far raw term within three clock periods
-    if ($realtime - wr_term_changed > 6 * rd_half) begin
-      if (!wr_arst_n && !rd_peer_reset) begin
-        fail("rd_peer_reset missed the write side's reset");
-      end
-      if (wr_arst_n && rd_peer_reset) begin
-        fail("rd_peer_reset stayed after the write side's reset ended");
-      end
+    // Peer reset rises within three clock periods of the far raw term and
+    // falls within five of its end
+    if (!wr_arst_n && !rd_peer_reset && $realtime - wr_term_changed > 6 * rd_half) begin
+      fail("rd_peer_reset missed the write side's reset");
+    end
+    if (wr_arst_n && rd_peer_reset && $realtime - wr_term_changed > 10 * rd_half) begin
+      fail("rd_peer_reset stayed after the write side's reset ended");
     end
 
     rd_en = (traffic || draining) && (rd_level != 10'd0) && ($urandom_range(99) < read_percent);
@@ -218,13 +217,43 @@ module elastic_buffer_tb;
   end
 
   always @(negedge wr_clk) begin
-    if ($realtime - rd_term_changed > 6 * wr_half) begin
-      if (!rd_arst_n && !wr_peer_reset) begin
-        fail("wr_peer_reset missed the read side's reset");
-      end
-      if (rd_arst_n && wr_peer_reset) begin
-        fail("wr_peer_reset stayed after the read side's reset ended");
-      end
+    if (!rd_arst_n && !wr_peer_reset && $realtime - rd_term_changed > 6 * wr_half) begin
+      fail("wr_peer_reset missed the read side's reset");
+    end
+    if (rd_arst_n && wr_peer_reset && $realtime - rd_term_changed > 10 * wr_half) begin
+      fail("wr_peer_reset stayed after the read side's reset ended");
+    end
+  end
+
+  // A pulse of either term, however short, is reported to the other side,
+  // and that side leaves reset only after its report has been sampled
+  bit wr_term_reported = 1'b1;
+  bit rd_term_reported = 1'b1;
+
+  always @(negedge wr_arst_n) wr_term_reported = 1'b0;
+  always @(negedge rd_arst_n) rd_term_reported = 1'b0;
+
+  always @(posedge rd_clk) begin
+    if (rd_peer_reset) begin
+      wr_term_reported = 1'b1;
+    end
+  end
+
+  always @(posedge wr_clk) begin
+    if (wr_peer_reset) begin
+      rd_term_reported = 1'b1;
+    end
+  end
+
+  always @(posedge rd_rst_n) begin
+    if (!wr_term_reported) begin
+      fail("read side out of reset with the write side's reset never reported");
+    end
+  end
+
+  always @(posedge wr_rst_n) begin
+    if (!rd_term_reported) begin
+      fail("write side out of reset with the read side's reset never reported");
     end
   end
 
@@ -312,6 +341,15 @@ module elastic_buffer_tb;
         run_phase($urandom_range(40, 10) * 1ns, $urandom_range(40, 10) * 1ns,
                   $urandom_range(100, 30), $urandom_range(100, 20), 50, 1500);
         pulse_reset(i[0], $urandom_range(400, 5) * 1ns);
+      join
+    end
+
+    // Pulses shorter than either clock period
+    for (int i = 0; i < 12; i++) begin
+      fork
+        run_phase($urandom_range(40, 10) * 1ns, $urandom_range(40, 10) * 1ns,
+                  $urandom_range(100, 30), $urandom_range(100, 20), 50, 600);
+        pulse_reset(i[0], $urandom_range(5, 1) * 1ns);
       join
     end
 
