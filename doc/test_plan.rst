@@ -87,10 +87,17 @@ Run                               Set-up and checks                             
                                   ``ROUND_MAX`` within 56 cycles, reads grouped by row
 ``edh``                           reference packets from the model, active and blanking        2.9 s
                                   errors counted per lane, the interrupt and its clear,
-                                  packets with clear flags not compared
-``resets``                        lane unlock, lane disable, transmit unlock, output           5.0 s
+                                  packets with clear flags not compared, and no EDH error,
+                                  overflow or underflow reported by a lane unlock or a lane
+                                  and output disable after odd event counts
+``resets``                        a 1 ns lane unlock in mid-frame (the next frame stored and   5.0 s
+                                  shown whole), lane unlock, lane disable, transmit unlock,
+                                  a 4 ns transmit unlock while every output plays, output
                                   disable, an aborted SPI transaction, a chip reset in
-                                  mid-traffic with a transaction right after it
+                                  mid-traffic with a transaction right after it, then the
+                                  SDRAM initialized again, traffic brought up on the cleared
+                                  state and every output checked sample for sample through
+                                  two black frames and a whole frame of each source
 ``spi``                           reset values, field masks, slot page decode, unused          1.7 s
                                   addresses, short and long transactions, ``SDRAM_READY``
                                   interrupt, counter clears, second reset
@@ -137,7 +144,8 @@ Bench                      Checks
 ``elastic_buffer_marks``,  words and marks through a buffer at slow, fast, equal and random
 ``elastic_buffer_plain``   rates on both clocks, overflow, resets of either side in mid-traffic,
                            ``wr_ready`` and ``rd_ready`` only while both sides are out of reset,
-                           the peer reset terms, and a write in the first ready cycle
+                           the peer reset terms, pulses of either term shorter than either
+                           clock, and a write in the first ready cycle
 ``spi_registers``          every register's reset value, fields and outputs, the slot table
                            port, the interrupt and its clears, over the SPI pins
 ``test_mode``              every clock is ``clk_core`` in test mode and its own source
@@ -146,17 +154,25 @@ Bench                      Checks
                            reads in operation and capture and stays idle in scan shift
 ``arbiter``                the arbiter and the SDRAM controller with buffer stand-ins over one
                            scenario: frame decisions and switches, black frames, the hold of a
-                           port with a burst in flight, round order rules, read latency, round
+                           port with a burst in flight, a one-cycle lane reset right after its
+                           write burst is granted (every word of the next recorded frame
+                           checked), round order rules, read latency, round
                            length (56 cycles at most), refresh gaps (937 cycles at most),
                            the buffer stand-ins' underflow and overflow, that the
                            command and mark take to the memory clock change only at the core
                            edges between clk_mem edges (`Round measure`_), and that the
                            arbiter never counts fewer bursts of a port in flight than the
-                           controller holds, with some port at four
+                           controller holds, with some port at four, and ``OUTPUT_SRC``
+                           written from one cycle before to the issue of the switch-word
+                           burst's grant: the whole frame switches at the switch word or not
+                           before the next one
 ``ingest_*``,              the ingest port, output timing and playout port of each standard:
 ``timing_*``,              packing, frame marks with a busy buffer, trimmed and broken frames,
-``playout_*``              EDH packets, TRS words, the closing line, black frames and the
-                           packer and unpacker queues
+``playout_*``,             EDH packets, TRS words, the closing line, black frames, the
+``playout13_525``          packer and unpacker queues, a frame whose feed runs dry over its
+                           end, a change of standard and geometry while the output is
+                           disabled (timing), and 525-line frames of 13 lines whose last
+                           packing group holds 4 samples (``playout13_525``)
 =========================  ======================================================================
 
 Up to 8a9d503 the arbiter bench changed some of its stimulus in the time
