@@ -435,14 +435,24 @@ output j (``OUTPUT_EN[j]`` 0)      playout port j and both sides of playout buff
 SPI (``spi_cs_n`` high)            the SPI target's bit counter and shift register only
 =================================  =========================================================
 
-A port reset reaches the arbiter through a synchronizer into clk_core. The
-arbiter stops granting the port at once and waits until the controller reports
-that every burst of the port, including read data still returning, has ended.
-Only then is the buffer's core side reset. The far side (receive or transmit)
-is held in reset while its own reset term or the core side's reset is
-asserted. Each side sees the other side's reset through a synchronizer, and
-neither side transfers until both are out of reset. So no stale word of a
-burst granted before the reset can enter the buffer after it.
+A port's reset term (``RXi_LOCKED`` and ``INGEST_EN[i]``, or ``TX_LOCKED`` and
+``OUTPUT_EN[j]``) resets the port and both sides of its buffer at once, for a
+pulse of any width. Each side sees the other side's term through a reset
+synchronizer, which any pulse asserts, and then a plain synchronizer, and
+stays in reset until that view has cleared. The core side's view is the
+arbiter's, so it rises within 3 memory cycles of the term and lasts at least
+2. The arbiter holds the port from then until the view has cleared and
+nothing of the port is left: a burst granted before the reset is skipped at
+its turn, bursts already issued have ended at the controller, including read
+data still returning, and for an output the fetch engine has finished. The
+hold keeps the core side in reset, and the far side leaves reset only after
+it has seen the hold end. During the hold an ingest port's write address is
+rewound to its frame start, and an output's fetch state is cleared. A write
+burst issued in the cycles before the hold begins carries zeros from the
+buffer in reset into the abandoned frame, which is written again from its
+start. Read data of an output's burst is dropped. Neither side transfers
+until both are out of reset, so no stale word of a burst granted before the
+reset can enter the buffer after it.
 
 The output timing is held at line 0 while every ``OUTPUT_EN`` bit is clear,
 and starts at ``FIRST_LINE`` about four clk_tx cycles after the first output is

@@ -424,7 +424,7 @@ above zero.
 Read side of a playout buffer
 -----------------------------
 
-Both sides of a playout buffer take the same reset. ``rd_ready`` is
+Either side's reset term resets both sides of a playout buffer. ``rd_ready`` is
 ``rd_running_q`` ANDed with the synchronized write-side flag, which rises two
 read clock edges after the reset ends, later than ``rd_running_q`` would, so
 the read side is unchanged. The mutant changes only the write side's view,
