@@ -446,8 +446,8 @@ nothing of the port is left: a burst granted before the reset is skipped at
 its turn, bursts already issued have ended at the controller, including read
 data still returning, and for an output the fetch engine has finished. The
 hold keeps the core side in reset, and the far side leaves reset only after
-it has seen the hold end. During the hold an ingest port's write address is
-rewound to its frame start, and an output's fetch state is cleared. A write
+it has seen the hold end. During the hold the arbiter rewinds an ingest port's
+write address to its frame start and clears an output's fetch state. A write
 burst issued in the cycles before the hold begins carries zeros from the
 buffer in reset into the abandoned frame, which is written again from its
 start. Read data of an output's burst is dropped. Neither side transfers
