@@ -47,6 +47,9 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 26   f01a00c  full sign-off   +0.431     0.0         +0.052    59        0    728,808      (this page)
 27   fce4bd6  sign-off, cut                                                                016-distribution-trees-and-spares.rst
 28   dda1ec5  full sign-off   +0.574     0.0         +0.043    51        0    716,336      016-distribution-trees-and-spares.rst
+29   b2a775e  slack only      +0.494     0.0         +0.029    78        0                 017-rtl-repairs.rst
+30   (tree)   slack only      +0.453     0.0         +0.028    43        0                 017-rtl-repairs.rst
+31   e9b3454  full sign-off   +0.453     0.0         +0.028                                017-rtl-repairs.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -163,3 +166,9 @@ Its cell area in the table is that of placement, before the 864 spare and
 On its build, ``signoff run --release``, ``make antenna-strict`` and
 ``make drc-extra`` ran afterwards, and ``make gds`` on a8dbc56 repeated its
 final DEF byte for byte (the same record).
+
+Runs 29 to 31 lay out the RTL repairs after 1.2
+(``017-rtl-repairs.rst``). Run 30 was built from a work tree holding the
+reset hold before it was committed as b76c679 and e9b3454, whose RTL is the
+same. Run 31 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of e9b3454; its overflow and placed area were not read into this table.
