@@ -71,6 +71,13 @@ those of run 26. Its runs took ``workload`` 1.2 s, ``repeat_drop`` 4.2 s,
 follows the machine, so the item is met on that machine and was missed on
 the machine of run 26.
 
+On the same machine, the bench check of run 31 (e9b3454) reported 42 s for
+the twelve runs together, under the load of the other checks, which misses
+the target. Its ``edh`` and ``resets`` runs are longer by the checks of the
+port resets, the short lock pulses and the traffic after the chip reset. The
+times in the table below are of earlier commits and were not measured
+again.
+
 ================================  ===========================================================  ======
 Run                               Set-up and checks                                            Time
 ================================  ===========================================================  ======
