@@ -95,6 +95,15 @@ Causes
   where there were 32, in a work-tree run). ``round_cycles_max`` is 51.65
   there.
 
+``make report-floorplan`` on run 31's build: ``rst_n`` has 93 loads (45 in
+run 28) and reaches them in 3 levels and 1.184 ns at slow, with no reset
+buffer upsized by the ECO stage; 19 distribution nets over 32 loads are
+within two levels of the least or planned, and 35 in all; the spare lattice
+gives 71 clusters (852 spares, 284 ties), and the mux2 spares' reach is
+257.3 um against the 250 um target, a miss, while the other ten kinds reach
+237.8 to 249.8 um. Congestion markers were 41 at the first global route and
+36 after repair (47 and 36 in run 28).
+
 Not checked or left open
 ========================
 
