@@ -936,6 +936,16 @@ module fsr_tb;
   endtask
 
   // RESETS
+  // TX_LOCKED low for the given time, after which every output checker expects a new stream
+  task automatic pulse_transmit_lock(input realtime width);
+    tx_locked = 1'b0;
+    #(width);
+    tx_locked = 1'b1;
+    u_output_0.transmit_reset();
+    u_output_1.transmit_reset();
+    u_output_2.transmit_reset();
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     real relock;
@@ -988,12 +998,7 @@ module fsr_tb;
     while (!(u_output_0.line == geometry.act1_first))
       #(POLL_NS * 1ns);
     set_checking(1'b0);
-    tx_locked = 1'b0;
-    #(100ns);
-    tx_locked = 1'b1;
-    u_output_0.transmit_reset();
-    u_output_1.transmit_reset();
-    u_output_2.transmit_reset();
+    pulse_transmit_lock(100ns);
     wait_frames(1.6);
     expect_register(IRQ_STATUS, 32'h0001_0000, 32'h0001_0000, "TX_LOCK_LOST");
     if (u_output_0.clear_packets == 0)
@@ -1003,12 +1008,7 @@ module fsr_tb;
     while (!(whole_of(current_record(0), 0, -1, 0.0) && active_line(u_output_0.line)))
       #(POLL_NS * 1ns);
     lost_ns = $realtime;
-    tx_locked = 1'b0;
-    #(4ns);
-    tx_locked = 1'b1;
-    u_output_0.transmit_reset();
-    u_output_1.transmit_reset();
-    u_output_2.transmit_reset();
+    pulse_transmit_lock(4ns);
     for (int j = 0; j < 3; j++)
       wait_shown(j, j, -1, lost_ns, 3.0, "a whole frame after the 4 ns transmit unlock");
 

@@ -303,6 +303,17 @@ module elastic_buffer_tb;
     rd_term_changed = $realtime;
   endtask
 
+  // Traffic phases, each with a reset pulse of either side from shortest to longest
+  task automatic reset_phases(input int count, input int shortest_ns, input int longest_ns, input int cycles);
+    for (int i = 0; i < count; i++) begin
+      fork
+        run_phase($urandom_range(40, 10) * 1ns, $urandom_range(40, 10) * 1ns,
+                  $urandom_range(100, 30), $urandom_range(100, 20), 50, cycles);
+        pulse_reset(i[0], $urandom_range(longest_ns, shortest_ns) * 1ns);
+      join
+    end
+  endtask
+
   initial begin
     void'($urandom(SEED));
     test_rst_n = 1'b0;
@@ -336,22 +347,10 @@ module elastic_buffer_tb;
     end
 
     // Resets of either side in mid-traffic
-    for (int i = 0; i < 16; i++) begin
-      fork
-        run_phase($urandom_range(40, 10) * 1ns, $urandom_range(40, 10) * 1ns,
-                  $urandom_range(100, 30), $urandom_range(100, 20), 50, 1500);
-        pulse_reset(i[0], $urandom_range(400, 5) * 1ns);
-      join
-    end
+    reset_phases(16, 5, 400, 1500);
 
     // Pulses shorter than either clock period
-    for (int i = 0; i < 12; i++) begin
-      fork
-        run_phase($urandom_range(40, 10) * 1ns, $urandom_range(40, 10) * 1ns,
-                  $urandom_range(100, 30), $urandom_range(100, 20), 50, 600);
-        pulse_reset(i[0], $urandom_range(5, 1) * 1ns);
-      join
-    end
+    reset_phases(12, 1, 5, 600);
 
     // Marks only, with empty frames between them
     run_phase(37.037ns, 16.667ns, 3, 80, 4, 4000);
