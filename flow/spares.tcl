@@ -46,6 +46,21 @@ foreach inst [$block getInsts] {
   lappend logic [list $x $y]
 }
 
+# The output-enable stage after routing puts a gate 10 um inside the core in
+# front of each data pad (flow/eco_output_enables.tcl). Those places count as
+# logic, since the lattice can't see cells that come later, and one such gate
+# stood 257 um from the nearest mux2 spare in the layout of e9b3454.
+set eco_sites 0
+foreach inst [$block getInsts] {
+  if {![string match u_pad_sdram_dq_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMin] + round(10 * $dbu)}]]
+  incr eco_sites
+}
+if {$eco_sites != 32} {
+  error "spares: $eco_sites data pads found, 32 expected"
+}
+
 # Macros grown by their 40 um halo, where no cluster may stand.
 set halo [expr {round(40 * $dbu)}]
 set keep_out {}
@@ -245,7 +260,7 @@ foreach anchor $anchors {
   }
   incr cluster
 }
-puts "Spares: $cluster clusters ($lattice on the lattice, $added added to cover), $spare_count spare cells and $tie_count tie cells, flops $flop_master"
+puts "Spares: $cluster clusters ($lattice on the lattice, $added added to cover), $spare_count spare cells and $tie_count tie cells, flops $flop_master, $eco_sites output-enable sites covered"
 foreach band $bands {
   lassign $band low high cells
   set count 0
