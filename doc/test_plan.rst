@@ -152,7 +152,8 @@ Bench                      Checks
 ``elastic_buffer_plain``   rates on both clocks, overflow, resets of either side in mid-traffic,
                            ``wr_ready`` and ``rd_ready`` only while both sides are out of reset,
                            the peer reset terms, pulses of either term shorter than either
-                           clock, and a write in the first ready cycle
+                           clock, the read side's outputs at 0 in reset, and a write in the
+                           first ready cycle
 ``spi_registers``          every register's reset value, fields and outputs, the slot table
                            port, the interrupt and its clears, over the SPI pins
 ``test_mode``              every clock is ``clk_core`` in test mode and its own source
@@ -230,7 +231,8 @@ The sign-off check runs the chip bench only. The survivors that no chip run
 can show were each applied by hand to a copy of the RTL (to the module, so
 to every instance) and run in the unit benches (`Unit benches`_). The
 table gives the survivors of the draw on 8a9d503 and the three mutants that
-got a chip test; line numbers are those of that commit.
+got a chip test; line numbers are those of that commit. The draw of run 31
+(e9b3454) numbers 103 and 107 as 102 and 106, and adds survivor 109.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +295,12 @@ got a chip test; line numbers are those of that commit.
        ingest buffer 2
      - test mode only; the ``test_mode`` unit bench fails on it (words
        written in capture read back wrong)
+   * - 109
+     - ``elastic_buffer.sv`` 322 of e9b3454: ``mark_complete_q`` of ingest
+       buffer 2 never reset
+     - no pin of the chip shows it (see `Mark status`_); the elastic buffer
+       unit bench fails on it in its three runs with marks in both
+       simulators (``rd_mark_complete`` not cleared in reset)
 
 Port busy
 ---------
@@ -460,8 +468,13 @@ Mark status
 ``mark_complete_q`` is written by every accepted mark, and the read side
 reads it only while ``rd_mark_valid`` is set. That flag needs a mark toggle
 that differs from the take toggle, and both toggles and the synchronizer
-between them are reset with the buffer. After any reset a mark must be
-accepted, which writes ``mark_complete_q``, before the flag can rise.
+between them are reset with the buffer. A reset of either side resets the
+other at once through its peer term, so no side can see the other's toggle
+fall alone. After any reset a mark must be accepted, which writes
+``mark_complete_q``, before the flag can rise, so the arbiter never reads a
+flag left from before the reset. The elastic buffer unit bench checks the
+read side's outputs while their side is in reset (``rd_level``,
+``rd_mark_valid`` and ``rd_mark_complete`` at 0), which the mutant fails.
 
 Test mode
 ---------

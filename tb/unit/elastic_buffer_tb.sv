@@ -178,6 +178,14 @@ module elastic_buffer_tb;
       fail("read side ready while a side is in reset");
     end
 
+    // Read side outputs at their reset values while the side that drives them is in reset
+    if (!rd_rst_n && (rd_level !== 10'd0 || rd_mark_valid !== 1'b0)) begin
+      fail("rd_level or rd_mark_valid not cleared in reset");
+    end
+    if (!wr_rst_n && rd_mark_complete !== 1'b0) begin
+      fail("rd_mark_complete not cleared in reset");
+    end
+
     // Peer reset rises within three clock periods of the far raw term and
     // falls within five of its end
     if (!wr_arst_n && !rd_peer_reset && $realtime - wr_term_changed > 6 * rd_half) begin
