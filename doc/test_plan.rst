@@ -78,6 +78,15 @@ port resets, the short lock pulses and the traffic after the chip reset. The
 times in the table below are of earlier commits and were not measured
 again.
 
+Run 32 (cd1e852, the same RTL and chip bench) reported 42 s again, and the
+continuous-integration run of cacf222 reported 50 s beside its other jobs.
+Built as sign-off builds it and run one after another on the same machine,
+with a layout running beside them, the twelve runs took 37.1 s for cd1e852
+and 35.4 s for dda1ec5 (release 1.2), one pass each. Repeats of one run in
+that session spread by up to a factor of two (``workload`` of cd1e852 from 1.1 to
+2.3 s), so the load on the machine sets much of the figure. The ``resets``
+run now simulates 6 ms where that of 1.2 simulated 3 ms.
+
 ================================  ===========================================================  ======
 Run                               Set-up and checks                                            Time
 ================================  ===========================================================  ======

@@ -50,6 +50,7 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 29   b2a775e  slack only      +0.494     0.0         +0.029    78        0                 017-rtl-repairs.rst
 30   (tree)   slack only      +0.453     0.0         +0.028    43        0                 017-rtl-repairs.rst
 31   e9b3454  full sign-off   +0.453     0.0         +0.028                                017-rtl-repairs.rst
+32   cd1e852  full sign-off   +0.471     0.0         +0.025    43        0                 018-spares-reach.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -172,3 +173,9 @@ Runs 29 to 31 lay out the RTL repairs after 1.2
 reset hold before it was committed as b76c679 and e9b3454, whose RTL is the
 same. Run 31 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
 of e9b3454; its overflow and placed area were not read into this table.
+
+Run 32 lays out the spare step that counts the places in front of the data
+pads (``018-spares-reach.rst``): ``make signoff SIGNOFF_FLAGS=--record`` and
+``make handoff`` from a clean clone of cd1e852, beside the folder of the
+locked limits, so that its lock check ran. Its placed area was not read into
+this table.
