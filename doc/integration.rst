@@ -778,7 +778,11 @@ Run 32 also left these unchecked:
   (34 minutes). It was not run on the GDS of run 32. It sees only what the GDS holds, so the PHY's own gates and
   diodes, which its views do not draw, are not judged.
 
-The ``rtl`` equivalence check proved 58 of 58 outputs and 6,899 of 6,899
-registers' next states in run 28. In run 24 it proved 6,364 of 6,495 and
-left 131 of 21,420 compare points to 64 random runs of 20,000 cycles, which
-found 0 differences.
+The ``rtl`` equivalence check proved 58 of 58 outputs and 6,406 of 6,540
+registers' next states in run 32. It left 134 of 21,555 compare points to
+64 random runs of 20,000 cycles, which found 0 differences: 124 registers
+that it lists as unmatched, all in the arbiter but three bits of the status
+word, and 10 undecided (three bits of the arbiter's ``entry_q`` and seven of
+the playout ports' ``tx_data``). In run 28 it proved 6,899 of 6,899, and in
+run 24 6,364 of 6,495, with 131 of 21,420 compare points left to the random
+runs.

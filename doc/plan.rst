@@ -585,7 +585,9 @@ The floorplan is laid out by script on the core that the pad ring leaves,
 3,155.5 x 1,871.1 um. Positions here are in um from the core's south-west
 corner, which lies at (345.12, 347.76) on the die. Measured figures that
 name run 32 are from a full layout and sign-off of commit cd1e852 from a
-clean clone, the RTL repaired after release 1.2 (``runs/017-rtl-repairs.rst``). The cells by band, the nets
+clean clone, the RTL repaired after release 1.2 with the spare step of
+7c0e8f1 (``runs/017-rtl-repairs.rst``, ``runs/018-spares-reach.rst``). The
+cells by band, the nets
 across the rows, the I/O register distances, the congestion markers, the
 clock tree cells, the distribution nets and the spare clusters are printed
 from its build by ``make report-floorplan``
@@ -604,7 +606,7 @@ upsized reset buffers of 4feec90, so the cells and slack that
 ``runs/runs.rst`` gives for runs 15 to 22 are not run 24's. Run 28 has the
 RTL of run 24, with the planned distribution trees and the spare clusters of
 release 1.2 in its layout, and run 32 the repaired RTL in that layout. The
-layout picture, ``doc/layout.png``, is still run 28's.
+layout picture, ``doc/layout.png``, is run 32's.
 
 ======================================  =========================  ======================  ==================
 Block                                   x                          y                       Orientation
@@ -1180,7 +1182,9 @@ halo moves to the nearest logic cell, and logic cells still beyond R are
 covered by more clusters. Every band between the macro rows that holds logic
 must have a cluster. The clusters are made at the end of the clock tree
 stage, after repair, so that their reach also covers the trees' buffers, and
-they are marked dont_touch.
+they are marked dont_touch. The stage after routing adds a gate 10 um inside
+the core in front of each data pad (I/O register columns above), so the
+step counts those 32 places as logic too.
 
 In run 32 this gave 71 clusters (54 on the lattice, 17 to cover the rest),
 where run 28 had 72:
