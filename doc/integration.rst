@@ -775,8 +775,9 @@ Run 32 also left these unchecked:
   lower metals too. ``make antenna-strict`` counts each diode only from the
   metal that joins it. On run 26's GDS (the layout of run 24) it found no
   marker in its 31 rules (56 minutes on 8 threads), nor on the GDS of run 28
-  (34 minutes). It was not run on the GDS of run 32. It sees only what the GDS holds, so the PHY's own gates and
-  diodes, which its views do not draw, are not judged.
+  (34 minutes), nor on the GDS of run 32 (34 minutes, 8 threads). It sees
+  only what the GDS holds, so the PHY's own gates and diodes, which its
+  views do not draw, are not judged.
 
 The ``rtl`` equivalence check proved 58 of 58 outputs and 6,406 of 6,540
 registers' next states in run 32. It left 134 of 21,555 compare points to

@@ -90,3 +90,6 @@ Not checked or left open
 - The bench check again reported 42 s, over the 40 s target.
 - The other items of ``017-rtl-repairs.rst``, Not checked or left open,
   stand unchanged.
+
+After the run, ``make antenna-strict`` on run 32's final GDS found no
+marker in its 31 rules (18:38 to 19:12 on 8 threads).
