@@ -767,7 +767,7 @@ Run 32 also left these unchecked:
   the layout of run 24 in 4,243 s (and on that of 1.0 in run 19), with the
   1,372 markers inside black boxes where a bond pad meets its I/O cell left
   uncounted by the check. They passed on the layout of run 28 in 5,811 s
-  and were not run on that of run 32.
+  and on that of run 32 in 5,091 s, with the same 1,372 markers uncounted.
 - The antenna check could not judge the inputs of the pads and bond pads,
   whose LEF has no gate area.
 - The kit's antenna deck counts a diode for all of a net's metal once any

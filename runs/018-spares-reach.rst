@@ -92,4 +92,8 @@ Not checked or left open
   stand unchanged.
 
 After the run, ``make antenna-strict`` on run 32's final GDS found no
-marker in its 31 rules (18:38 to 19:12 on 8 threads).
+marker in its 31 rules (18:38 to 19:12 on 8 threads), and ``make
+drc-extra`` passed the kit's extra rules in 5,091 s, with the 1,372 markers
+inside black boxes where a bond pad meets its I/O cell not counted::
+
+    PASS  drc          3 of 3 items passed, 5091 s
