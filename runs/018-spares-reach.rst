@@ -85,8 +85,9 @@ Not checked or left open
 - ``rst_n`` reaches its pins in 1.198 ns against the 1.2 ns target, with
   2 ps to spare.
 - The RTL check proved 6,406 of 6,540 registers, and 134 compare points
-  (the arbiter's ``addend_q``) rest on 20,000 random cycles. The cause was
-  not traced.
+  rest on 20,000 random cycles: 124 registers it lists as unmatched, all in
+  the arbiter but three bits of the status word, and 10 undecided. The
+  cause was not traced.
 - The bench check again reported 42 s, over the 40 s target.
 - The other items of ``017-rtl-repairs.rst``, Not checked or left open,
   stand unchanged.
