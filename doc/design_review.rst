@@ -122,8 +122,9 @@ First review
      - After a relock or transmit reset the first EDH comparison covers a
        partial field, and the first regenerated packet too.
      - minor
-     - The first comparison is skipped; the first output packet has its
-       CRC-valid flags clear.
+     - No packet is compared, and every regenerated packet goes out with
+       both valid flags clear, while its field began before the port left
+       reset.
      - ``resets`` run
    * - 13
      - SDRAM output slack with OCV on both pad delays is about 1.3 ns for
