@@ -462,6 +462,12 @@ Any line at or past ``LINES`` ends the frame.
 The event toggles of the ports (EDH errors, overflow, underflow) and their
 synchronizers are reset by ``rst_n`` alone, so a port reset reports no event.
 
+The register file takes each lock flag first through a reset synchronizer,
+which a low level of any width clears at once and which releases two clk_core
+edges after the flag rises, and then through a plain synchronizer. Every fall
+of a flag, however short, therefore reaches ``STATUS`` as a low level of at
+least two cycles and sets its ``RX_LOCK_LOST`` or ``TX_LOCK_LOST`` bit.
+
 The SPI target's bit counter and shift register are held in reset while
 ``rst_n`` is low or ``spi_cs_n`` is high, and released by ``spi_cs_n`` falling,
 because ``spi_sclk`` is idle outside a transaction.

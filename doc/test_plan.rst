@@ -106,10 +106,12 @@ Run                               Set-up and checks                             
                                   packets with clear flags not compared, and no EDH error,
                                   overflow or underflow reported by a lane unlock or a lane
                                   and output disable after odd event counts
-``resets``                        a 1 ns lane unlock in mid-frame (the next frame stored and   5.0 s
-                                  shown whole), lane unlock, lane disable, transmit unlock,
-                                  a 4 ns transmit unlock while every output plays, output
-                                  disable, an aborted SPI transaction, a chip reset in
+``resets``                        a 1 ns lane unlock in mid-frame between two clk_core edges   5.0 s
+                                  (its ``RX_LOCK_LOST`` bit and ``irq`` set, the next frame
+                                  stored and shown whole), lane unlock, lane disable,
+                                  transmit unlock, a 4 ns transmit unlock between two
+                                  clk_core edges while every output plays (``TX_LOCK_LOST``
+                                  and ``irq`` set), output disable, an aborted SPI transaction, a chip reset in
                                   mid-traffic with a transaction right after it, then the
                                   SDRAM initialized again, traffic brought up on the cleared
                                   state and every output checked sample for sample through

@@ -340,11 +340,34 @@ module register_file
   logic             tx_locked_seen;
   logic [LANES-1:0] output_playing_seen;
 
+  // A lock flag has no least pulse width, and any low pulse resets its port.
+  // Each flag therefore clears a reset synchronizer at once, which releases
+  // two clk_core edges after the flag has risen again, and that view passes a
+  // plain synchronizer, so every fall of the flag reaches STATUS and
+  // RX_LOCK_LOST or TX_LOCK_LOST. The clear is written as AND and OR of the
+  // reset, so that test mode holds it released. In test mode the view is the
+  // flag itself, which is then a wrapper register, so scan still observes it.
+  logic [LANES-1:0] rx_locked_arst_n;
+  logic [LANES-1:0] rx_locked_held;          // low from each fall until two edges after the rise
+  logic             tx_locked_arst_n;
+  logic             tx_locked_held;
+
+  assign rx_locked_arst_n = {LANES{rst_n}} & ({LANES{test_mode}} | rx_locked);
+  assign tx_locked_arst_n = rst_n & (test_mode | tx_locked);
+
   for (genvar i = 0; i < LANES; i++) begin : g_level_sync
+    reset_sync u_rx_locked_hold (
+      .clk        (clk),
+      .arst_n     (rx_locked_arst_n[i]),
+      .test_mode  (test_mode),
+      .test_rst_n (rx_locked[i]),
+      .rst_n      (rx_locked_held[i])
+    );
+
     sync_bit u_rx_locked_sync (
       .clk   (clk),
       .rst_n (rst_n),
-      .d     (rx_locked[i]),
+      .d     (rx_locked_held[i]),
       .q     (rx_locked_seen[i])
     );
 
@@ -356,10 +379,18 @@ module register_file
     );
   end
 
+  reset_sync u_tx_locked_hold (
+    .clk        (clk),
+    .arst_n     (tx_locked_arst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (tx_locked),
+    .rst_n      (tx_locked_held)
+  );
+
   sync_bit u_tx_locked_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (tx_locked),
+    .d     (tx_locked_held),
     .q     (tx_locked_seen)
   );
 

@@ -142,9 +142,9 @@ reason = "the reset pad is released into each domain through its own reset synch
 scheme = "reset"
 from = ["u_core.u_registers.ingest_enable_q", "u_core.u_registers.output_enable_q", "u_core.u_arbiter.hold_q",
         "u_core.u_*_buffer_*.wr_running_q", "u_core.u_*_buffer_*.rd_running_q",
-        "u_core.u_phy_wrap_*.rx_locked_q", "u_core.u_phy_wrap_0.g_tx_locked.tx_locked_q"]
+        "u_core.u_phy_wrap_0.g_tx_locked.tx_locked_q"]
 modes = ["func"]
-reason = "lane, output and drain terms reset both sides of a buffer through its reset and peer synchronizers"
+reason = "lane, output and drain terms reset both sides of a buffer through its reset and peer synchronizers; the receive lock wrappers' registers reach no other clock once test mode is held at 0, and every lock flag clears a reset synchronizer in clk_core ahead of the plain synchronizer of STATUS and the lock interrupt bits"
 
 [[crossing]]
 scheme = "synchroniser"

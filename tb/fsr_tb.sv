@@ -936,6 +936,23 @@ module fsr_tb;
   endtask
 
   // RESETS
+  // Waits until a low pulse of the given width, started now, spans no clk_core edge: it then lies in the
+  // middle of a core period, so that only a circuit that stretches it can see it in clk_core.
+  task automatic between_core_edges(input realtime width);
+    @(posedge clk_core);
+    #(((core_period_ns * 1ns) - width) / 2.0);
+  endtask
+
+  // The lock bits of IRQ_STATUS after a short pulse of one lock flag: the bit of that flag is set and irq
+  // is high, since IRQ_ENABLE has every bit set. The bit is cleared again afterwards.
+  task automatic expect_lock_lost(input logic [31:0] bit_mask, input string what);
+    expect_register(IRQ_STATUS, bit_mask, 32'h0001_7000, what);
+    if (irq !== 1'b1)
+      fail($sformatf("irq low after %s", what));
+    write_register(IRQ_STATUS, bit_mask);
+    expect_register(IRQ_STATUS, 32'h0, 32'h0001_7000, {"lock bits cleared after ", what});
+  endtask
+
   // TX_LOCKED low for the given time, after which every output checker expects a new stream
   task automatic pulse_transmit_lock(input realtime width);
     tx_locked = 1'b0;
@@ -956,6 +973,10 @@ module fsr_tb;
     bring_up(3'b111, 3'b111, 3'b000, 32'h0000_0210, 3'b111);
     set_checking(1'b1);
     wait_frames(0.2);
+    write_register(IRQ_STATUS, 32'h0001_7000);
+    expect_register(IRQ_STATUS, 32'h0, 32'h0001_7000, "lock bits before the lock pulses");
+    if (irq !== 1'b0)
+      fail("irq high before the lock pulses");
 
     // Lane 0 unlocks for 1 ns in mid-frame with its clock running. The frame is lost, and the next one is
     // written over it and plays whole.
@@ -963,10 +984,12 @@ module fsr_tb;
       #(POLL_NS * 1ns);
     break_frame(0);
     lost_frame = generator_frame[0] + 1;
+    between_core_edges(1ns);
     lost_ns = $realtime;
     rx_locked[0] = 1'b0;
     #(1ns);
     rx_locked[0] = 1'b1;
+    expect_lock_lost(32'h0000_1000, "the 1 ns unlock of lane 0 between clk_core edges");
 
     // Lane 1 unlocks mid-frame; the frames in progress at loss and at relock are lost
     break_frame(1);
@@ -1007,8 +1030,12 @@ module fsr_tb;
     // Transmit PLL unlock for 4 ns while every output plays, TX_CLK running
     while (!(whole_of(current_record(0), 0, -1, 0.0) && active_line(u_output_0.line)))
       #(POLL_NS * 1ns);
+    write_register(IRQ_STATUS, 32'h0001_7000);
+    expect_register(IRQ_STATUS, 32'h0, 32'h0001_7000, "lock bits before the 4 ns transmit unlock");
+    between_core_edges(4ns);
     lost_ns = $realtime;
     pulse_transmit_lock(4ns);
+    expect_lock_lost(32'h0001_0000, "the 4 ns transmit unlock between clk_core edges");
     for (int j = 0; j < 3; j++)
       wait_shown(j, j, -1, lost_ns, 3.0, "a whole frame after the 4 ns transmit unlock");
 
