@@ -87,6 +87,11 @@ that session spread by up to a factor of two (``workload`` of cd1e852 from 1.1 t
 2.3 s), so the load on the machine sets much of the figure. The ``resets``
 run now simulates 6 ms where that of 1.2 simulated 3 ms.
 
+Run 33 (56a0d1d, whose ``resets`` run also checks the lock interrupt bits)
+reported 40.5 s for the twelve runs under the load of the other checks,
+still over the target, and the continuous-integration run of the same
+commit printed no run-time note, so it stayed within 40 s there.
+
 ================================  ===========================================================  ======
 Run                               Set-up and checks                                            Time
 ================================  ===========================================================  ======
