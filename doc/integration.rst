@@ -4,17 +4,18 @@ Integration notes
 
 The chip is delivered as one flat level, ``fsr_chip``, with its pad ring, the
 PHY macro and the digital core. These notes are for the board designer and
-for the integrator who places the PHY's real views. Figures are from run 32,
-which built the layout of commit cd1e852 from a clean clone and ran sign-off
+for the integrator who places the PHY's real views. Figures are from run 33,
+which built the layout of commit 56a0d1d from a clean clone and ran sign-off
 on it with ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
 folder, and then ran ``make handoff``. Its RTL is that of 1.2 with the
-repairs of ``runs/017-rtl-repairs.rst``. Release 1.2 was run 28 (commit
-dda1ec5, tag v1.2), on the RTL of 1.1 (commit 8a9d503, whose arbiter and
-SDRAM controller count a port's bursts in flight in three bits). Both
-layouts build the reset, scan enable and test-mode nets as planned buffer
-trees (``flow/distribution.tcl``) and place spare-cell clusters
-(``flow/spares.tcl``, see `Metal-only changes`_), 72 in run 28 and 71 in
-run 32, and neither ECO stage upsizes a reset buffer. Release 1.1 was run 24
+repairs of ``runs/017-rtl-repairs.rst``, and each lock flag passes a reset
+synchronizer of the register file before its plain synchronizer. Release
+1.2 was run 28 (commit dda1ec5, tag v1.2), on the RTL of 1.1 (commit
+8a9d503, whose arbiter and SDRAM controller count a port's bursts in flight
+in three bits). Both layouts build the reset, scan enable and test-mode nets
+as planned buffer trees (``flow/distribution.tcl``) and place spare-cell
+clusters (``flow/spares.tcl``, see `Metal-only changes`_), 72 in each, and
+neither ECO stage upsizes a reset buffer. Release 1.1 was run 24
 (commit 4feec90, tag v1.1), whose ECO stage upsized 561 buffers on the reset
 pad's shift-mode paths, and release 1.0 was run 21 (commit fde6ccc). Where a
 table or paragraph rests on an older run, it names that run. A figure of run
@@ -66,57 +67,57 @@ Output budget
 
 The worst output path is a data pad's output enable, from
 ``u_core/u_sdram/dq_oe_q[3]`` to ``sdram_dq[31]``, at every corner. Its
-budget in run 32, in ns from the clk_mem edge at the ``clk_core`` pin, with
+budget in run 33, in ns from the clk_mem edge at the ``clk_core`` pin, with
 5% derating, is taken from sign-off's setup reports:
 
 ==============================================  =======  ========  =======
 Item                                            Slow     Typical   Fast
 ==============================================  =======  ========  =======
-clock tree to the I/O register                  4.73     3.00      2.02
-register, fan-out buffer and enable gate        1.00     0.62      0.40
-pad enable arc at the board load                4.48     2.80      2.00
-data at the pin                                 10.21    6.41      4.41
-``sdram_clk`` edge at the pin                   16.52    13.46     11.91
-uncertainty and reconvergence                   +0.17    +0.01     -0.08
+clock tree to the I/O register                  4.23     2.74      1.89
+register, fan-out buffer and enable gate        0.89     0.55      0.36
+pad enable arc at the board load                4.45     2.78      1.99
+data at the pin                                 9.57     6.07      4.24
+``sdram_clk`` edge at the pin                   16.09    13.23     11.77
+uncertainty and reconvergence                   +0.11    -0.02     -0.09
 output setup                                    -6.00    -6.00     -6.00
-required                                        10.68    7.47      5.83
-margin                                          0.47     1.06      1.42
+required                                        10.21    7.21      5.67
+margin                                          0.63     1.13      1.43
 ==============================================  =======  ========  =======
 
 Each figure is rounded from the report on its own, so a sum can differ from
 its parts by 0.01 ns. The ``sdram_clk`` edge is the half cycle of 8.33 ns
 plus the forwarded clock's own path, through the same tree, an inverter and a
-30 mA output pad at 10 pF (3.92 ns of pad at slow). The data pad's arcs are
+30 mA output pad at 10 pF (3.93 ns of pad at slow). The data pad's arcs are
 read at 10.39 pF, see `Pads and board load`_. The margin at slow was 0.57 ns
-in run 28 and 0.43 ns in run 24. Against run 28, the clk_mem tree of run 32
-reaches the enable register 0.12 ns later (4.61 ns) and the forwarded
-clock's pin 0.09 ns later (16.43 ns), and the register and its gates take
-0.07 ns more (0.93 ns).
+in run 28 and 0.43 ns in run 24. Against run 28, the clk_mem tree of run 33
+reaches the enable register 0.38 ns sooner (4.61 ns) and the forwarded
+clock's pin 0.34 ns sooner (16.43 ns), and the register and its gates take
+0.04 ns less (0.93 ns).
 
-Margins of every SDRAM path in run 32, in ns:
+Margins of every SDRAM path in run 33, in ns:
 
 ============================  ======  ========  ======  ======  ========  ======
 Path                          Setup,  Setup,    Setup,  Hold,   Hold,     Hold,
                               slow    typical   fast    slow    typical   fast
 ============================  ======  ========  ======  ======  ========  ======
-address, bank, commands, CKE  1.040   1.442     1.659   6.949   6.879     6.868
-masks                         1.017   1.438     1.657   6.984   6.875     6.849
-write data                    0.671   1.220     1.513   5.828   6.300     6.529
-data output enables           0.471   1.060     1.418
-read data into capture        2.458   4.679     5.748   6.643   5.043     4.309
+address, bank, commands, CKE  1.069   1.460     1.664   6.943   6.872     6.865
+masks                         1.064   1.421     1.617   6.973   6.903     6.893
+write data                    0.703   1.217     1.482   5.687   6.232     6.511
+data output enables           0.633   1.133     1.434
+read data into capture        2.435   4.658     5.753   6.626   5.004     4.264
 ============================  ======  ========  ======  ======  ========  ======
 
 The hold figures of the write data row hold for the data and the enables
 together. The margins are from sign-off's timing tables, which keep only the
 worse of the data and enable paths at each data pad. The data and enable
-setup rows apart come from ``make report-dq``, run on run 32's sign-off
+setup rows apart come from ``make report-dq``, run on run 33's sign-off
 database and parasitics after the run, which gives the worse of data and
-enable at every pad equal to sign-off's within a picosecond (+0.471 ns at
-``sdram_dq[31]`` for the enable and +0.671 ns at ``sdram_dq[16]`` for the
+enable at every pad equal to sign-off's within a picosecond (+0.633 ns at
+``sdram_dq[31]`` for the enable and +0.703 ns at ``sdram_dq[19]`` for the
 data, at slow, against +0.574 and +0.664 ns in run 28). The chip's worst
-functional hold, +0.025 ns at fast (+0.043 ns in run 28), is not at an SDRAM
-port but at an SRAM data pin (``A_DIN[11]`` of ingest buffer 2, from
-``u_core/u_ingest_2/u_packer/buf_wr_data[11]``).
+functional hold, +0.031 ns at fast (+0.043 ns in run 28), is not at an SDRAM
+port but at an SRAM data pin (``A_DIN[29]`` of playout buffer 2, from
+``u_core/u_sdram/retime_q[29]``).
 
 Read capture window
 -------------------
@@ -125,26 +126,26 @@ The capture registers sample on the falling edge of clk_mem. Times are in ns
 from the clk_mem rising edge at the ``clk_core`` pin. ``sdram_clk`` rises
 8.33 ns later plus its path to the pin, and the word that this edge launches
 is captured by the clk_mem falling edge at 25 ns plus the tree. The figures
-are those of run 32, from sign-off's setup reports and, for the hold side,
+are those of run 33, from sign-off's setup reports and, for the hold side,
 from ``make report-read-window`` (``scripts/report_read_window.tcl``) on run
-32's sign-off database and parasitics with the functional constraints, whose
+33's sign-off database and parasitics with the functional constraints, whose
 setup margins equal sign-off's:
 
 =========  =============  =============  ===============  =============  ============
 Corner     Data settles   Data changes   Capture edge     Setup margin   Hold margin
 =========  =============  =============  ===============  =============  ============
-slow       26.51          35.79          29.23 to 29.77   2.46           6.64
-typical    22.79          32.70          27.70 to 28.02   4.68           5.04
-fast       20.84          31.12          26.82 to 27.04   5.75           4.31
+slow       26.04          35.38          28.77 to 29.33   2.43           6.63
+typical    22.53          32.47          27.44 to 27.80   4.66           5.00
+fast       20.70          30.98          26.68 to 26.93   5.75           4.26
 =========  =============  =============  ===============  =============  ============
 
 The data settles 7.5 ns after ``sdram_clk`` reaches the pin, plus the data
-pad's input arc (1.53 ns at slow). It changes no sooner than 2.5 ns after the
+pad's input arc (1.52 ns at slow). It changes no sooner than 2.5 ns after the
 next edge. The capture edge runs from its earliest (setup) to its latest
 (hold) arrival. The margins are after uncertainty, reconvergence and the
 register's own setup or hold. The capture edge follows the same tree as the
 forwarded clock, so the window moves with the corner and the margin stays
-at 2.46 ns or more (2.41 ns in run 24).
+at 2.43 ns or more (2.41 ns in run 24).
 
 Pads and board load
 -------------------
@@ -181,14 +182,14 @@ Forwarded clock
 
 ``sdram_clk`` is made in the core from clk_mem by an inverter at a leaf of
 the clk_mem tree, balanced with the I/O registers, and leaves through the
-first pad of the west edge, a 30 mA output pad, at 60 MHz. In run 32 it
-reaches the pin 8.65 ns after the ``clk_core`` edge at its pin at slow,
-5.42 ns at typical and 3.78 ns at fast (clock arrivals of sign-off's timing
+first pad of the west edge, a 30 mA output pad, at 60 MHz. In run 33 it
+reaches the pin 8.20 ns after the ``clk_core`` edge at its pin at slow,
+5.17 ns at typical and 3.63 ns at fast (clock arrivals of sign-off's timing
 check, against 8.57, 5.39 and 3.76 ns in run 28). The inverter input arrives
-within the spread of the 59 output registers' clocks at every corner, 0.039
-to 0.046 ns after the earliest of them (4.699 ns against 4.653 to 4.788 ns at
+within the spread of the 59 output registers' clocks at every corner, 0.023
+to 0.039 ns after the earliest of them (4.201 ns against 4.162 to 4.254 ns at
 slow). These are late arrivals with the 5% derate, from a timing session on
-run 32's sign-off database and parasitics, loaded as ``make
+run 33's sign-off database and parasitics, loaded as ``make
 report-read-window`` loads them. In run 24 the inverter input arrived 0.01 to
 0.02 ns before the earliest register (section Forwarded clock of the
 specification).
@@ -197,7 +198,7 @@ For the board:
 
 - Route ``sdram_clk`` and the SDRAM lines with matched flight times. The
   budgets take the skew of a line against the clock from the SDRAM's setup
-  and hold, and the worst output path keeps 0.47 ns at slow (run 32).
+  and hold, and the worst output path keeps 0.63 ns at slow (run 33).
 - The read figures (7.5 and 2.5 ns) include the clock's flight to the SDRAM
   and the data's flight back, both at the chip's pins.
 - The hand-off timing models do not carry the forwarded clock (section
@@ -222,7 +223,7 @@ Pins                     Dir   Count  Side   Timing
 ``TXi_DATA[9:0]``        in    30     south  required 18.5 ns before ``TX_CLK`` rises
 ``TXi_ENABLE``           in    3      south  static, ``CONTROL.OUTPUT_EN[i]``
 ``TX_CLK``               out   1      south  27 MHz, locked to ``REF_CLK``, root of clk_tx
-``TX_LOCKED``            out   1      south  level, taken through a synchronizer
+``TX_LOCKED``            out   1      south  level, taken through synchronizers
 ``REF_CLK``              in    1      south  ``genlock_clk``
 serial ``rx/tx_p/n``     io    12     north  to the analog pads
 ``AVDD/AVSS_RX/TX``      pwr   4      north  on TopMetal2, to the analog pads
@@ -235,31 +236,36 @@ The two timing figures and the pin names and sides are the contract with the
 analog team. The lock flags are levels. Their clock arcs are cut and they are
 bounded to one core period (8.333 ns) from the PHY's pins instead, since a
 receive clock may stop while its lane is unlocked. Margins in the functional
-mode in run 32, from sign-off's timing tables, in ns:
+mode in run 33, from sign-off's timing tables, in ns:
 
-===============================  ======  ========  ======  ======  ========  ======
-Path                             Setup,  Setup,    Setup,  Hold,   Hold,     Hold,
-                                 slow    typical   fast    slow    typical   fast
-===============================  ======  ========  ======  ======  ========  ======
-receive data into ingest ports   19.07   19.55     19.82   0.361   0.197     0.110
-transmit data into the PHY       15.63   16.63     17.19   2.080   1.290     0.852
-lock flags to synchronizers      4.00    5.72      6.68
-===============================  ======  ========  ======  ======  ========  ======
+=================================  ======  ========  ======  ======  ========  ======
+Path                               Setup,  Setup,    Setup,  Hold,   Hold,     Hold,
+                                   slow    typical   fast    slow    typical   fast
+=================================  ======  ========  ======  ======  ========  ======
+receive data into ingest ports     19.13   19.58     19.84   0.322   0.181     0.109
+transmit data into the PHY         14.86   16.22     16.98   2.305   1.396     0.904
+lock flags to reset synchronizers  4.57    6.10      6.92
+=================================  ======  ========  ======  ======  ========  ======
 
 The lock flag row is the worst path from the four flags under their bound.
-Sign-off's tables keep one path for each endpoint, which at the write-side
-reset synchronizers is a path from the PHY wrapper, so this row comes from a
-timing session on run 32's sign-off database, loaded as ``make
-report-read-window`` loads it. In run 32 the row runs from ``RX2_LOCKED``
-through three hold delay cells to the reset pin of ingest buffer 2's
-write-side reset synchronizer, and the worst flag into its level
-synchronizer has 6.54 ns at slow. The row gave 3.78 ns at slow in run 28,
-to the read-side reset synchronizer, from sign-off's tables.
+Each flag now goes first to reset synchronizers, those of the buffers' reset
+terms and its own lock reset synchronizer in the register file
+(``u_rx_locked_hold``, ``u_tx_locked_hold``), which stands ahead of the
+plain synchronizer of ``STATUS``. Sign-off's tables keep one path for each
+endpoint, which at several of the buffers' reset synchronizers is a path
+from an enable register or the PHY wrapper, so this row comes from a timing
+session on run 33's sign-off database, loaded as ``make report-read-window``
+loads it. In run 33 the row runs from ``RX1_LOCKED`` through one hold delay
+cell and five slew buffers to the reset pin of ingest buffer 1's write-side
+reset synchronizer. The worst flag into a lock reset synchronizer is
+``TX_LOCKED``, with 6.70 ns at slow at the reset pins of
+``u_tx_locked_hold``, as in sign-off's tables. The row gave 3.78 ns at slow
+in run 28, to the read-side reset synchronizer, from sign-off's tables.
 
 These rest on the PHY's Liberty, which the project writes from the two
 figures, so they are estimates. The constraints derate the PHY's arcs by 10%
 for that reason. In test mode the PHY's data pins are wrapped (see `Test`_),
-and in run 32 the only PHY paths timed in shift mode are those from the four
+and in run 33 the only PHY paths timed in shift mode are those from the four
 lock flags.
 
 Keep-out and analog supplies
@@ -270,7 +276,7 @@ PHY, and the keep-out reaches up to the core's north edge. The core ring is
 open across the PHY's north side. Each analog supply runs from its PHY pin on
 TopMetal2 alone to its analog pad on the north edge, where a via stack outside
 the pad drops to the pad's pin. The narrowest piece is 4 um of TopMetal2,
-whose DC limit is 64 mA (``make check-em``). In run 32 ``make check-phy``
+whose DC limit is 64 mA (``make check-em``). In run 33 ``make check-phy``
 found the keep-out clear and the analog supply shapes apart from every other
 wire (604 shapes).
 
@@ -278,7 +284,7 @@ The pads of the north edge are, west to east: the core pair, ``phy_rx_p/n``
 of lanes 0 to 2, ``AVDD_RX``, ``AVSS_RX``, ``AVDD_TX``, ``AVSS_TX`` and
 ``phy_tx_p/n`` of lanes 0 to 2. The supply nets join no core rail. The PHY's
 views state no current, so the drop of its supplies (0.001 mV at most in run
-32) says nothing about the real PHY. Its real currents must be checked against
+33) says nothing about the real PHY. Its real currents must be checked against
 the 64 mA.
 
 PHY views
@@ -315,25 +321,25 @@ rules break where an ``IOVDD`` pad abuts an ``IOVSS`` pad.
 Measured on the workload
 ------------------------
 
-The power check of run 32 takes the activity of the bench's workload run
+The power check of run 33 takes the activity of the bench's workload run
 (1.18 ms with all six ports at full rate) at the typical corner:
 
 ==================================  ========
 Part                                mW
 ==================================  ========
 pads                                97.8
-sequential cells                    16.0
-clock trees                         6.4
-combinational cells                 3.03
+sequential cells                    16.1
+clock trees                         6.5
+combinational cells                 3.26
 SRAMs                               0.62
 leakage                             0.012
-total                               123.9
+total                               124.3
 ==================================  ========
 
-By kind, the same total is 68.3 mW of internal power, 55.6 mW of switching
-power and the leakage. The core rails carry the total less the pads, 123.9
-less 97.8 mW, which is 26.1 mW and 21.7 mA at 1.2 V. The drop solver's own
-total for ``VDD`` agrees at 26.1 mW. Run 28 gave 124.3 mW in all, 6.5 mW of
+By kind, the same total is 68.4 mW of internal power, 55.8 mW of switching
+power and the leakage. The core rails carry the total less the pads, 124.3
+less 97.8 mW, which is 26.5 mW and 22.0 mA at 1.2 V. The drop solver's own
+total for ``VDD`` agrees at 26.5 mW. Run 28 gave 124.3 mW in all, 6.5 mW of
 it in the clock trees and 3.13 mW in combinational cells. If all of the
 pads' power is drawn from the 3.3 V I/O supply, the I/O pairs carry
 97.8 mW / 3.3 V, about 30 mA, together.
@@ -344,22 +350,22 @@ board's supplies.
 ====================================  ==========================================================
 Check                                 Figure
 ====================================  ==========================================================
-static drop, VDD                      3.09 mV, 0.258% (limit 3%), at a clk_core tree buffer
-                                      south-east of the core's centre, run 32
-static drop, VSS                      2.03 mV, 0.169%, at a clk_core tree buffer south-west
-                                      of the core's centre, run 32
-current by pad, VDD                   11.28 mA west, 9.51 mA east, 0.93 mA north, run 32
-current by pad, VSS                   9.76 mA west, 11.72 mA east, 0.24 mA north, run 32
-DC current limits                     all met, at worst 12.7% on a Metal1 rail, 5.0% on Via4,
-                                      4.7% on TopVia2, 3.2% on TopMetal1, run 32
+static drop, VDD                      3.16 mV, 0.264% (limit 3%), at a clk_core tree buffer
+                                      east of the core's centre, run 33
+static drop, VSS                      2.10 mV, 0.175%, at a clk_core tree buffer west
+                                      of the core's centre, run 33
+current by pad, VDD                   11.48 mA west, 9.62 mA east, 0.94 mA north, run 33
+current by pad, VSS                   9.97 mA west, 11.83 mA east, 0.24 mA north, run 33
+DC current limits                     all met, at worst 13.3% on a Metal1 rail, 5.1% on Via4,
+                                      4.8% on TopVia2, 3.2% on TopMetal1, run 33
 ====================================  ==========================================================
 
 The current by pad is summed from the drop solver's current table over the
 resistors that leave each bond pad (``make report-pad-currents``,
-``scripts/pad_currents.py``), on run 32's drop solver tables, and each rail
-draws 21.72 mA in all. The DC current figures are from ``make check-em`` on
-the same tables, among the project checks of the release run, and the same
-again when run on their own afterwards. The drop check leaves the pads'
+``scripts/pad_currents.py``), on run 33's drop solver tables, and each rail
+draws 22.05 mA in all. The DC current figures are from ``make check-em`` on
+the same tables, among the project checks of the run, and the same again
+when run on their own afterwards. The drop check leaves the pads'
 own current out and does not analyse ``IOVDD`` and ``IOVSS``, which feed no
 logic cell.
 
@@ -371,7 +377,7 @@ its own synchronizer, two edges of that domain's clock later. ``clk_core``
 must run while ``rst_n`` is released. A receive domain stays in reset while
 its lane is unlocked or disabled, and the transmit domain while the PLL is
 unlocked. What each domain's reset alone does is in the specification
-(section Resets). The reset check of run 32 holds ``rst_n`` low for 1,000 ns
+(section Resets). The reset check of run 33 holds ``rst_n`` low for 1,000 ns
 (120 core clock edges) and finds no control output unknown for 5,000 ns after,
 on the RTL and on the synthesized netlist.
 
@@ -419,13 +425,13 @@ shift    1              1            40 ns
 =======  =============  ===========  ========================
 
 The shift mode is timed with ``scan_en`` free, so that capture at 40 ns is
-timed too. In run 32 the 16 chains hold 434 or 435 flops each, 6,950 in all,
+timed too. In run 33 the 16 chains hold 434 or 435 flops each, 6,958 in all,
 with 6 lockup latches, so a load takes 435 shift cycles. Shift setup has
-+1.290 ns at slow, from ``scan_en`` through the three delay cells and five
++0.814 ns at slow, from ``scan_en`` through the three delay cells and five
 buffer levels of its tree to the scan enable of
-``u_core/u_sdram/capture_q[1]``, a capture register on the falling edge
-(+1.474 ns in run 28, on the same kind of path). Shift hold has +0.025 ns at
-fast on the functional hold path (``A_DIN[11]`` of ingest buffer 2's SRAM). ``make check-scan`` shifted a pattern through all 16 chains
+``u_core/u_sdram/capture_q[14]``, a capture register on the falling edge
+(+1.474 ns in run 28, on the same kind of path). Shift hold has +0.031 ns at
+fast on the functional hold path (``A_DIN[29]`` of playout buffer 2's SRAM). ``make check-scan`` shifted a pattern through all 16 chains
 of the routed netlist with their expected length. The scan inputs and
 outputs are timed at 40% of the period (limits of sign-off).
 
@@ -449,8 +455,8 @@ Hand-off views
 
 ``make handoff`` writes the views of the final layout into ``build/handoff``
 from that layout and committed files only. It rebuilds no stage of the
-layout. The figures below are from its run in run 32 (commit cd1e852), which
-took about 220 s with four threads from empty hand-off folders, unless a
+layout. The figures below are from its run in run 33 (commit 56a0d1d), which
+took 228 s with four threads from empty hand-off folders, unless a
 paragraph names another run.
 
 ============================================  ==========================================================
@@ -478,17 +484,17 @@ How each file is made and checked
 ---------------------------------
 
 - The router reads the final DEF and writes both netlists and the DEF. Nets
-  that the ECO stage named like instances get a suffix (none in run 32).
+  that the ECO stage named like instances get a suffix (none in run 33).
   Fill, pad fillers, corners and bond pads are left out of the netlists. The
-  antenna diodes stay, because they load their nets, and so do the 1,136
+  antenna diodes stay, because they load their nets, and so do the 1,152
   spare and tie cells.
 - OpenROAD writes the abstract from the DEF.
 - The router extracts the typical SPEF with the kit's reference rules. The
   slow and fast SPEF scale it by the spread of the kit's max and min rule
-  sets over the nom set (resistance x1.1704 and capacitance x1.1148 at slow,
-  x0.8296 and x0.8836 at fast in run 32). Each SPEF is read back against the
-  netlist: every net with a load is annotated, and 1,050 drivers without
-  loads are not. Of these, 852 are the spare cells' open outputs and 192 the
+  sets over the nom set (resistance x1.1704 and capacitance x1.1146 at slow,
+  x0.8296 and x0.8844 at fast in run 33). Each SPEF is read back against the
+  netlist: every net with a load is annotated, and 1,062 drivers without
+  loads are not. Of these, 864 are the spare cells' open outputs and 192 the
   SRAMs' unused read data pins.
 - Each timing model is written in a session of its own, one corner loaded,
   from its mode's constraints without the input driving cells and without OCV
@@ -519,12 +525,12 @@ rising edge of ``clk_core``.
 Corner                 ``clk_core`` to ``sdram_clk``   read setup                read hold
                        at 10 pF, rise / fall (ns)      (ns)                      (ns)
 =====================  ==============================  ========================  ======================
-slow_1p08V_125C        8.70 / 8.62                     -3.86 to -2.24            2.36 to 3.94
-typ_1p20V_25C          5.47 / 5.23                     -2.42 to -1.18            1.25 to 2.47
-fast_1p32V_m40C        3.79 / 3.51                     -1.59 to -0.58            0.63 to 1.62
+slow_1p08V_125C        8.27 / 8.16                     -3.44 to -1.78            1.90 to 3.52
+typ_1p20V_25C          5.22 / 4.97                     -2.21 to -0.92            0.99 to 2.26
+fast_1p32V_m40C        3.64 / 3.35                     -1.47 to -0.42            0.47 to 1.51
 =====================  ==============================  ========================  ======================
 
-The figures are read from run 32's models at their 10 pF and zero-transition
+The figures are read from run 33's models at their 10 pF and zero-transition
 points (8.63 / 8.51 ns for the arc at slow in run 28). The arc delays are the
 late values with an ideal ``clk_core`` edge, and the early values lie within
 0.015 ns of them. The checks are the range
@@ -581,11 +587,11 @@ cannot carry, and are left out.
 =====================================  ====  ==================  =============================
 Model                                  Arcs  Largest difference  Where
 =====================================  ====  ==================  =============================
-``fsr_chip_slow_1p08V_125C``           362   0.078 ns            ``sdram_dq`` output hold, fall
-``fsr_chip_typ_1p20V_25C``             362   0.107 ns            ``sdram_dq`` output setup, fall
-``fsr_chip_fast_1p32V_m40C``           362   0.125 ns            ``sdram_dq`` output setup, fall
+``fsr_chip_slow_1p08V_125C``           362   0.069 ns            ``sdram_dq`` output hold, fall
+``fsr_chip_typ_1p20V_25C``             362   0.115 ns            ``sdram_dq`` output setup, fall
+``fsr_chip_fast_1p32V_m40C``           362   0.113 ns            ``sdram_dq`` output setup, fall
 ``fsr_chip_shift_slow_1p08V_125C``     296   0.043 ns            ``sdram_dqm`` output hold, rise
-``fsr_chip_shift_typ_1p20V_25C``       296   0.019 ns            ``sdram_dqm`` output hold, rise
+``fsr_chip_shift_typ_1p20V_25C``       296   0.019 ns            ``sdram_cas_n`` output hold, rise
 ``fsr_chip_shift_fast_1p32V_m40C``     296   0.008 ns            ``sdram_dqm`` output hold, rise
 =====================================  ====  ==================  =============================
 
@@ -593,8 +599,9 @@ The tolerance is set by the data pads. The kit's bidirectional pad has
 tables up to 10 pF, and so has the model's arc through it, while the
 board's 10 pF and the pad's own pin lie beyond both. Every arc that does
 not pass a data pad's output agrees within 0.05 ns (0.048 ns at most in
-run 32, as in runs 24 and 28). In the shift models the largest difference is shared
-by many ports, among them every address, bank, command and mask output.
+run 33, as in runs 24 and 28). In the shift models the largest difference is
+shared by many ports, at slow and typical by every address, bank, command
+and mask output.
 
 The check was seen to fail on two bad models at the slow corner, on the
 layout of run 15. The model as
@@ -603,7 +610,7 @@ the writer leaves it fails 352 of 362 arcs: the SDRAM outputs are up to
 are 4.9 ns off with a capture phase of 4.167 ns against 0. A model whose
 read checks alone are moved to the falling edge fails 128 arcs, each by
 4.17 ns. That model is a planted fault of sign-off
-(``read_capture_on_falling_edge``), which the check fails again in run 32
+(``read_capture_on_falling_edge``), which the check fails again in run 33
 (capture phase 4.167 ns against 0).
 
 Pad list
@@ -644,7 +651,7 @@ Scan description
 
 ``fsr_chip_scan.txt`` gives the settings of the test pins, the test clock,
 a table of the 16 chains, the lockup latches, the shift sequence and every
-chain's elements in order. Run 32 has chains of 434 and 435 flops, 6,950
+chain's elements in order. Run 33 has chains of 434 and 435 flops, 6,958
 flops and 6 lockup latches in all, and the longest chain takes 435 shift
 cycles. No chain inverts. The test clock and pin timing come from
 ``constraints/shift.sdc``, and the pad numbers from the pad list.
@@ -662,10 +669,10 @@ Hand-off checks
 ===============
 
 The files and how each is written are in section Hand-off views. The
-hand-off of run 32 was made by ``make handoff`` with the hand-off target of
-commit cd1e852, on run 32's layout, after its sign-off. It took about 220 s
-and passed. The model and SPEF figures are from its logs in the hand-off work
-folder, and the other figures from run 32's sign-off and project checks:
+hand-off of run 33 was made by ``make handoff`` with the hand-off target of
+commit 56a0d1d, on run 33's layout, after its sign-off. It took 228 s and
+passed. The model and SPEF figures are from its logs in the hand-off work
+folder, and the other figures from run 33's sign-off and project checks:
 
 ===================================  ====================================================================
 File                                 Checked
@@ -674,13 +681,13 @@ File                                 Checked
 ``fsr_chip.v``, ``fsr_chip.def``     written with 0 nets renamed, the routed netlist with its spare cells
                                      proved equal to the RTL with ``scan_en`` at 0 (``make equiv-placed``)
 ``fsr_chip_<corner>.spef``           16 signal pins taken off the supply nets; read back at each corner
-                                     with no loaded net unannotated or partly annotated and 1,050
+                                     with no loaded net unannotated or partly annotated and 1,062
                                      drivers without loads; slow takes resistance x 1.1704 and
-                                     capacitance x 1.1148 of the extracted values, fast x 0.8296 and
-                                     x 0.8836
+                                     capacitance x 1.1146 of the extracted values, fast x 0.8296 and
+                                     x 0.8844
 ``fsr_chip_<corner>.lib``,           compared with flat timing on every SDRAM, SPI and PHY-side
 ``fsr_chip_shift_<corner>.lib``      port arc, 362 arcs a functional model and 296 a shift model,
-                                     none failing, largest difference 0.125 ns (Model check above)
+                                     none failing, largest difference 0.115 ns (Model check above)
 ``func.sdc``, ``shift.sdc``          copies of the constraints, which sign-off's sdc, constrained and
                                      exceptions checks pass (24, 19 and 3 items)
 ``fsr_chip.lef``                     not checked beyond being written
@@ -695,9 +702,9 @@ inverter, a buffer, NAND2, NOR2, AND2, OR2, XOR2, a two-input mux, AOI21,
 OAI21 and two scan flops with reset (``spare_<n>_<kind>``), with every input
 on the cluster's own tie-low cells (``spare_<n>_tie_<k>``) and every output
 open. The flops are held in reset with their clock low and are in no scan
-chain. Run 32 has 71 clusters, 852 spare cells and 284 tie cells, with
+chain. Run 33 has 72 clusters, 864 spare cells and 288 tie cells, with
 clusters in every band of the floorplan, and every logic cell has a spare of
-each of the 11 kinds within 217.0 to 235.7 um (``make report-floorplan``).
+each of the 11 kinds within 217.2 to 247.3 um (``make report-floorplan``).
 
 The layers of this kit split as follows:
 
@@ -738,7 +745,7 @@ neighbouring clusters, 300 to 430 um apart on the lattice.
 Open items
 ==========
 
-Sign-off ends OPEN on run 32 on the electrical check alone, as on runs 24
+Sign-off ends OPEN on run 33 on the electrical check alone, as on runs 24
 and 28. Its 30 other applicable checks pass, the mutants among them at their
 bars (27 of 30 over all modules and 15 of 20 in control logic in run 28). The list of pending
 items holds one item of sign-off:
@@ -760,7 +767,7 @@ These figures rest on models and stay estimates until replaced:
 - power and the pads' current, from a zero-delay workload run at the typical
   corner, with the PHY's power left out.
 
-Run 32 also left these unchecked:
+Run 33 also left these unchecked:
 
 - The kit's extra DRC rules are not run by sign-off, since the design has
   over 10,000 cells. Run on their own by ``make drc-extra``, they passed on
@@ -768,6 +775,8 @@ Run 32 also left these unchecked:
   1,372 markers inside black boxes where a bond pad meets its I/O cell left
   uncounted by the check. They passed on the layout of run 28 in 5,811 s
   and on that of run 32 in 5,091 s, with the same 1,372 markers uncounted.
+  Their run on the layout of run 33 had not ended when these figures were
+  taken.
 - The antenna check could not judge the inputs of the pads and bond pads,
   whose LEF has no gate area.
 - The kit's antenna deck counts a diode for all of a net's metal once any
@@ -775,15 +784,13 @@ Run 32 also left these unchecked:
   lower metals too. ``make antenna-strict`` counts each diode only from the
   metal that joins it. On run 26's GDS (the layout of run 24) it found no
   marker in its 31 rules (56 minutes on 8 threads), nor on the GDS of run 28
-  (34 minutes), nor on the GDS of run 32 (34 minutes, 8 threads). It sees
+  (34 minutes), nor on the GDS of run 32 (34 minutes, 8 threads). Its run
+  on the GDS of run 33 had not ended when these figures were taken. It sees
   only what the GDS holds, so the PHY's own gates and diodes, which its
   views do not draw, are not judged.
 
-The ``rtl`` equivalence check proved 58 of 58 outputs and 6,406 of 6,540
-registers' next states in run 32. It left 134 of 21,555 compare points to
-64 random runs of 20,000 cycles, which found 0 differences: 124 registers
-that it lists as unmatched, all in the arbiter but three bits of the status
-word, and 10 undecided (three bits of the arbiter's ``entry_q`` and seven of
-the playout ports' ``tx_data``). In run 28 it proved 6,899 of 6,899, and in
+The ``rtl`` equivalence check proved 58 of 58 outputs and 6,951 of 6,951
+registers' next states in run 33, and left no compare point to random runs.
+In run 28 it proved 6,899 of 6,899, and in
 run 24 6,364 of 6,495, with 131 of 21,420 compare points left to the random
 runs.

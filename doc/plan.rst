@@ -590,11 +590,12 @@ Floorplan
 The floorplan is laid out by script on the core that the pad ring leaves,
 3,155.5 x 1,871.1 um. Positions here are in um from the core's south-west
 corner, which lies at (345.12, 347.76) on the die. Measured figures that
-name run 32 are from a full layout and sign-off of commit cd1e852 from a
-clean clone, the RTL repaired after release 1.2 with the spare step of
-7c0e8f1 (``runs/017-rtl-repairs.rst``, ``runs/018-spares-reach.rst``). The
-cells by band, the nets
-across the rows, the I/O register distances, the congestion markers, the
+name run 33 are from a full layout and sign-off of commit 56a0d1d from a
+clean clone. Its RTL is that of run 32 (commit cd1e852, the RTL repaired
+after release 1.2 with the spare step of 7c0e8f1, ``runs/017-rtl-repairs.rst``,
+``runs/018-spares-reach.rst``), and each lock flag now passes a reset
+synchronizer of the register file, eight flops in all. The cells by band, the
+nets across the rows, the I/O register distances, the congestion markers, the
 clock tree cells, the distribution nets and the spare clusters are printed
 from its build by ``make report-floorplan``
 (``scripts/floorplan_figures.py``, ``scripts/distribution_nets.py``).
@@ -604,15 +605,16 @@ from the release run of 1.1 (commit 4feec90,
 tag v1.1), and those that name run 26 from the same layout rebuilt from a
 clean clone of f01a00c on a new machine (the current by pad and the SRAM
 supply pin drop by ``make report-pad-currents``). Every layout from run 15
-(commit 47e9631, ``runs/006-three-rows.rst``) to run 32 keeps this
+(commit 47e9631, ``runs/006-three-rows.rst``) to run 33 keeps this
 floorplan, grid, pad ring and routing set-up. The RTL of run 24 adds the
 arbiter's partner-row rule (f92ce77) and the three-bit counts of bursts in
 flight (8a9d503), and its ECO stage the scan data delays of f6cacf5 and the
 upsized reset buffers of 4feec90, so the cells and slack that
 ``runs/runs.rst`` gives for runs 15 to 22 are not run 24's. Run 28 has the
 RTL of run 24, with the planned distribution trees and the spare clusters of
-release 1.2 in its layout, and run 32 the repaired RTL in that layout. The
-layout picture, ``doc/layout.png``, is run 32's.
+release 1.2 in its layout, run 32 the repaired RTL in that layout, and run
+33 the lock flags' reset synchronizers besides. The layout picture,
+``doc/layout.png``, is run 32's.
 
 ======================================  =========================  ======================  ==================
 Block                                   x                          y                       Orientation
@@ -653,8 +655,8 @@ each other across the band.
 The ingest row is the one next to the PHY. Each receive lane brings its own
 recovered clock from the PHY's south edge, and its domain (ingest port i and
 port A of ingest buffer i) should stay compact, while the three playout ports
-share clk_tx with the output timing. In run 32 the receive trees reach their
-port registers at 0.87 to 0.90 ns at the slow corner, and clk_tx at 1.43 ns.
+share clk_tx with the output timing. In run 33 the receive trees reach their
+port registers at 0.85 to 1.05 ns at the slow corner, and clk_tx at 1.26 ns.
 
 The heights of the rows follow from the bands that they leave:
 
@@ -668,19 +670,19 @@ The heights of the rows follow from the bands that they leave:
   registers and the receive side of the ingest ports.
 
 ===============  ========  =======  ===============  ===========
-Band (run 32)    Height    Cells    Cell area (um2)  Row use
+Band (run 33)    Height    Cells    Cell area (um2)  Row use
 ===============  ========  =======  ===============  ===========
-south            249.5     5,145    94,539           13.6%
-playout row      219.8     1,899    35,600           18.9%
-middle           532.4     24,613   449,728          30.2%
-ingest row       219.8     2,208    47,927           25.1%
-under the PHY    159.6     4,448    84,647           20.6%
-beside the PHY   490.0     3,098    62,101           5.6%
+south            249.5     3,626    70,431           10.1%
+playout row      219.8     2,416    43,402           23.1%
+middle           532.4     25,862   467,917          31.5%
+ingest row       219.8     2,252    48,836           25.5%
+under the PHY    159.6     4,116    83,519           20.3%
+beside the PHY   490.0     3,236    64,457           5.8%
 ===============  ========  =======  ===============  ===========
 
-The cells are counted by their placed origin in the final DEF of run 32,
+The cells are counted by their placed origin in the final DEF of run 33,
 filler and decap cells left out and spare and tie cells in, and row use is
-their area over the rows that lie in the band. The six bands hold 774,542 um2
+their area over the rows that lie in the band. The six bands hold 778,562 um2
 together (769,720 um2 in run 28). The middle band
 stays under the placer's target density of 0.35 (``PLACE_DENSITY``), which
 run 2 lowered from 0.45 for the congestion between the rows
@@ -731,30 +733,31 @@ the 40 um macro halo. The ends get 189.6 um and the two channels 360 um
 each (``BUFFER_CHANNEL``), which holds the 40 um halo on both sides, where no
 rows are made, and 280 um of rows for the ports' cells.
 
-The nets that cross each row in run 32 were counted as the distinct nets with
+The nets that cross each row in run 33 were counted as the distinct nets with
 a Metal2 or Metal4 wire across the row's middle line in the final DEF:
 
 ==========================  ==========  =========  =========  ==========
 Row                         West strip  Channel 1  Channel 2  East strip
 ==========================  ==========  =========  =========  ==========
-playout row (y 359.4)       43          224        255        20
-ingest row (y 1,111.6)      19          192        318        27
+playout row (y 359.4)       26          257        289        18
+ingest row (y 1,111.6)      18          279        302        22
 ==========================  ==========  =========  =========  ==========
 
-The channel counts are two to four times those of the data flow, because port logic
+The channel counts are three to four times those of the data flow, because port logic
 lies on both sides of each row and repair buffers split the long nets. The
 busiest channel in run 24, the playout row's second, used 69 of its 262
 usable Metal2 tracks and 169 of its 637 usable Metal4 tracks, and the ingest
-row's first 79 and 160. The first global route of run 32 marks 43 gcell
-edges (47 in run 28), 39 of them in the middle band, where the port logic
-meets the buses, three in the south band, one under the PHY and none in
-either row. After the repairs at global route 38 remain (36 in run 28), 33
-of them in the middle band. Of the 38, 11 name a net of a planned
-distribution tree among their sources and none a spare cell's net (the
-congestion reports of run 32's global route stage). The rest were not
-traced. All of them are over the derated capacity that the router plans
-with: its log ends with 45 tracks of overflow on 43 edges and none short of
-the real tracks, and detailed routing ends without a violation.
+row's first 79 and 160. The first global route of run 33 marks 94 gcell
+edges (47 in run 28), 65 of them in the middle band, where the port logic
+meets the buses, 20 in the south band, four in the playout row, three in the
+ingest row, one under the PHY and one beside it. After the repairs at global
+route 78 remain (36 in run 28), 53 of them in the middle band. Of the 78,
+eight name a net of a planned distribution tree among their sources and six
+a tie net of a spare cluster (the congestion reports of run 33's global
+route stage). The rest were not traced. All of them are over the derated
+capacity that the router plans with: its log ends with 104 tracks of
+overflow on 94 edges and none short of the real tracks, and detailed routing
+ends without a violation.
 
 I/O register columns
 --------------------
@@ -785,14 +788,15 @@ sit 90.7 to 94.5 um from the core's south edge, the DQ capture registers 86.9
 to 94.5 um and the masks 79.4 to 83.2 um. The address and bank registers stand
 79.7 to 82.6 um from the west edge at the height of their pads, and the
 command and clock enable registers 69.6 to 83.0 um. The SPI output and the
-interrupt registers sit 96.0 to 99.8 um from the east edge. Run 32 gives
-the same distances for the DQ registers, but the masks stand 86.9 to 94.5 um
-from the south edge, the address and bank registers 82.1 to 82.6 um and the
-command and clock enable registers 82.6 to 83.0 um from the west edge, and
-the SPI output and interrupt registers both 99.8 um from the east edge. The worst output path of run 24 spends 0.96 ns from
+interrupt registers sit 96.0 to 99.8 um from the east edge. In run 33 the
+DQ output registers sit 86.9 to 94.5 um from the south edge, the capture
+registers as in run 26 and the masks 86.9 to 90.7 um. The address and bank
+registers stand 80.2 to 82.6 um and the command and clock enable registers
+56.6 to 83.0 um from the west edge, and the SPI output and interrupt
+registers both 99.8 um from the east edge. The worst output path of run 24 spends 0.96 ns from
 the register's clock pin to the pad's input at the slow corner, and the 91 port
 registers of clk_mem arrive within 0.154 ns of each other (limit 0.5 ns;
-0.127 ns in run 32).
+0.111 ns in run 33).
 ``scripts/check_floorplan.py`` holds every SDRAM output register within 250 um
 of its pad.
 
@@ -934,20 +938,20 @@ plan places.
 ============  ===========================================  ==========  ================
 Clock         Root                                         Tree cells  Arrival, slow
 ============  ===========================================  ==========  ================
-clk_core      pad ``u_pad_clk_core``                       458         2.45 ns
-clk_mem       ``u_mem_clock_mux`` after the divider        200         4.53 ns
-clk_rx0..2    ``u_rx_clock_mux_0..2`` from ``RXi_CLK``     113, 112,   0.88, 0.87,
-                                                           136         0.90 ns
-clk_tx        ``u_tx_clock_mux`` from ``TX_CLK``           398         1.43 ns
-clk_spi       ``u_spi_clock_mux`` from the ``spi_sclk``    17          1.32 ns
+clk_core      pad ``u_pad_clk_core``                       426         2.36 ns
+clk_mem       ``u_mem_clock_mux`` after the divider        218         4.05 ns
+clk_rx0..2    ``u_rx_clock_mux_0..2`` from ``RXi_CLK``     124, 113,   1.05, 0.85,
+                                                           110         1.02 ns
+clk_tx        ``u_tx_clock_mux`` from ``TX_CLK``           369         1.26 ns
+clk_spi       ``u_spi_clock_mux`` from the ``spi_sclk``    15          1.30 ns
               pad
 ============  ===========================================  ==========  ================
 
 Tree cells are the tree builder's buffers reached from each root through
-other tree buffers in run 32's final netlist. The arrivals are the clocks
-check's means over each clock's port registers in run 32. The tree builder's
-rule routes 23 trunk nets at double spacing, 19 of them in clk_core, clk_mem
-and clk_tx. The worst clock slew in run 32 is 53.6 ps at the typical corner
+other tree buffers in run 33's final netlist. The arrivals are the clocks
+check's means over each clock's port registers in run 33. The tree builder's
+rule routes 22 trunk nets at double spacing, 18 of them in clk_core, clk_mem
+and clk_tx. The worst clock slew in run 33 is 54.3 ps at the typical corner
 (limit 150 ps).
 
 The trees of run 24 are later than those of runs 21 and 22, which had the
@@ -955,8 +959,8 @@ same settings. There the tree builder took inverters for 515 of its cells
 (``inv_2`` to ``inv_16``, 65 to 92 ps a stage on the clk_core trunk at slow),
 and in run 24 buffers only (118 to 157 ps a stage) at about the same depth.
 In run 28 the builder took inverters again, for 540 of its cells, and in
-run 32 for 560 of its 1,585 cells. The trees of run 32 are earlier than run
-24's (clk_core 2.45 ns against 2.76 ns, clk_mem 4.53 ns against 5.12 ns).
+run 33 for 533 of its 1,537 cells. The trees of run 33 are earlier than run
+24's (clk_core 2.36 ns against 2.76 ns, clk_mem 4.05 ns against 5.12 ns).
 At the tree stage's own report the clk_core registers' arrivals went from
 2.15 to 2.57 ns up to 2.52 to 3.04 ns, and clk_mem's source latency from
 2.93 to 3.29 ns up to 3.65 to 4.09 ns. Nothing in the flow's settings
@@ -964,9 +968,9 @@ changed between them, so the choice of cells is the builder's own, on a
 netlist that differs by the wider counts of 8a9d503.
 
 clk_mem starts at the memory clock mux, whose input is the divider register,
-a leaf of the clk_core tree. On the worst output path of run 32 its latency
-adds the clk_core tree (2.63 ns at slow), the register (0.63 ns), the mux
-(0.38 ns) and its own tree (1.09 ns), about 4.7 ns at the SDRAM registers. Every SDRAM path is timed with it, and
+a leaf of the clk_core tree. On the worst output path of run 33 its latency
+adds the clk_core tree (2.48 ns at slow), the register (0.38 ns), the mux
+(0.25 ns) and its own tree (1.12 ns), about 4.2 ns at the SDRAM registers. Every SDRAM path is timed with it, and
 the forwarded clock shares it.
 
 Forwarded clock
@@ -985,21 +989,21 @@ beside the command registers and the ``sdram_clk`` pad.
 ==========  ==================  ====================  ====================
 Corner      Inverter input      SDRAM I/O registers   ``sdram_clk`` at pin
 ==========  ==================  ====================  ====================
-slow        4.70 ns             4.65 to 4.79 ns       8.65 ns
-typical     2.99 ns             2.95 to 3.04 ns       5.42 ns
-fast        2.03 ns             1.98 to 2.05 ns       3.78 ns
+slow        4.20 ns             4.16 to 4.25 ns       8.20 ns
+typical     2.71 ns             2.68 to 2.74 ns       5.17 ns
+fast        1.86 ns             1.84 to 1.90 ns       3.63 ns
 ==========  ==================  ====================  ====================
 
 The first two columns are late arrivals with the 5% derate, from a timing
-session on run 32's netlist and sign-off parasitics, loaded as ``make
+session on run 33's netlist and sign-off parasitics, loaded as ``make
 report-read-window`` loads them. The last is sign-off's own clock arrival at
-the port, from the clk_core edge at its pin. In run 32 the inverter input
-arrives 0.039 to 0.046 ns after the earliest of the 59 output registers, inside
+the port, from the clk_core edge at its pin. In run 33 the inverter input
+arrives 0.023 to 0.039 ns after the earliest of the 59 output registers, inside
 their spread, at every corner (0.011 to 0.026 ns in run 28). In run 24 it arrived 0.01 to 0.02 ns before
 the earliest (5.24 ns against 5.27 to 5.35 ns at slow). Because launch and
 forwarded clock share the path through the clk_core tree, the divider and the
-root buffer of the clk_mem tree, the timer gives back 0.42 ns of reconvergence
-pessimism on the worst output path at slow in run 32 (0.40 ns in run 28). The SDRAM
+root buffer of the clk_mem tree, the timer gives back 0.36 ns of reconvergence
+pessimism on the worst output path at slow in run 33 (0.40 ns in run 28). The SDRAM
 budget itself is in the integration notes (section SDRAM interface).
 
 Test mode
@@ -1007,8 +1011,8 @@ Test mode
 
 In test mode every register clock is clk_core through the clock muxes, so
 the whole core is one tree from the clk_core pad. In shift at slow it reaches
-the 6,950 port registers at 2.41 ns on average, within 0.649 ns of each other
-(limit 1.2 ns, run 32; 2.40 ns and 0.670 ns in run 28).
+the 6,958 port registers at 2.33 ns on average, within 0.669 ns of each other
+(limit 1.2 ns, run 33; 2.40 ns and 0.670 ns in run 28).
 
 Reset distribution
 ------------------
@@ -1046,48 +1050,50 @@ Hold on the trees is settled once the clock trees stand
 (``flow/distribution_hold.tcl``, called from ``flow/cts_repair.tcl`` before
 each repair). For each tree it adds delay cells at the root, one at a time,
 until the worst hold slack on its pins reaches 0.2 ns, while setup keeps
-1.0 ns. In run 32 one reset tree needed a delay cell for its removal
-checks, the SPI reset term (+0.18 ns before, +0.40 ns after), and the others
-had +0.40 ns and more. scan_en took three delay cells for shift hold
-(-0.49 ns before, +0.25 ns after, on placement parasitics), where run 28 took
+1.0 ns. In run 33 one reset tree needed a delay cell for its removal
+checks, the SPI reset term (+0.19 ns before, +0.41 ns after), and the others
+had +0.38 ns and more. scan_en took three delay cells for shift hold
+(-0.41 ns before, +0.33 ns after, on placement parasitics), where run 28 took
 two.
 
-In run 32 the report finds 35 distribution nets. The 19 of over 32 pins are
+In run 33 the report finds 35 distribution nets. The 19 of over 32 pins are
 below, and 18 of them are planned trees in full. The test-mode tree carries
 four buffers of the ECO stage in front of the data pads' enable gates. The
 other 16 are the outputs of the event and peer reset synchronizers, with two
-or three pins each. Every net but scan_en lies within two levels of the
+or three pins each. Every net but three lies within two levels of the
 fanout-limited least depth, ceil(log8(pins)). scan_en lies three levels
-deeper, which are its three root delay cells. The figures are at the slow
+deeper, which are its three root delay cells. The event resets of receive
+lane 0 and of the transmit domain, three pins each, lie three and four
+levels deeper, behind chains of the repair's slew buffers. The figures are at the slow
 corner on sign-off's extracted parasitics (``make report-floorplan``):
 
 ========================  =====  =======  =====  =====  ===========  ===========
 Root                      Pins   Buffers  Depth  Least  Delay (ns)   Spread (ns)
 ========================  =====  =======  =====  =====  ===========  ===========
-``scan_en`` pad           6,952  1,000    8      5      3.967        0.662
-core reset                2,277  327      4      4      1.497        0.298
-playout read resets (3)   612    90-93    4      4      1.350-1.721  0.341-0.725
-ingest write resets (3)   559    82       4      4      1.184-1.255  0.143-0.173
-memory reset              405    60       3      3      1.355        0.491
-``test_mode`` pad         288    45       4      3      1.513        0.619
-transmit reset            140    22       3      3      0.883        0.095
-``rst_n`` pad             93     16       3      3      1.198        0.494
-ingest read resets (3)    90     15       3      3      0.880-1.048  0.100-0.179
-playout write resets (3)  63     9        2      2      0.576-0.674  0.023-0.078
-SPI reset term            58     10       3      2      1.307        0.124
+``scan_en`` pad           6,959  1,001    8      5      4.207        0.767
+core reset                2,281  328      4      4      1.653        1.458
+playout read resets (3)   612    90       4      4      1.169-1.643  0.111-0.531
+ingest write resets (3)   559    82       4      4      1.220-1.494  0.152-0.276
+memory reset              405    59       3      3      1.163        0.341
+``test_mode`` pad         291    47       4      3      1.841        0.994
+transmit reset            140    22       3      3      0.799        0.083
+``rst_n`` pad             93     17       3      3      1.112        0.453
+ingest read resets (3)    90     15       3      3      0.863-1.177  0.199-0.247
+playout write resets (3)  63     9        2      2      0.544-0.642  0.039-0.118
+SPI reset term            58     10       3      2      1.321        0.120
 ========================  =====  =======  =====  =====  ===========  ===========
 
 The depths of scan_en and the SPI reset term count their root delay cells,
 which give about half of scan_en's delay. ``rst_n`` now has 93 pins (45 in
-run 28) and reaches them in three buffer levels and 1.198 ns, against 3.30 ns
+run 28) and reaches them in three buffer levels and 1.112 ns, against 3.30 ns
 through 28 buffers on the worst path of run 24, and the ECO stage upsizes
-none of its buffers. Shift-mode recovery from ``rst_n`` reads 2.668 ns of
+none of its buffers. Shift-mode recovery from ``rst_n`` reads 2.386 ns of
 slack on the ECO stage's own extraction, where run 24 read 0.956 ns on the
 same extraction.
 
-The report lists 225 other nets of over 32 pins or 1,500 um in run 32. They
+The report lists 219 other nets of over 32 pins or 1,500 um in run 33. They
 are data nets, timed in functional mode, whose buffering the timing repair
-sets by slack: 85 are more than two levels deeper than the least, mostly mux selects
+sets by slack: 71 are more than two levels deeper than the least, mostly mux selects
 of the port logic behind hold and timing buffers. A planned tree marked
 dont_touch would take them from the repair, so they are left to it.
 
@@ -1095,7 +1101,7 @@ Scan chains
 ===========
 
 Every register becomes its scan twin before the grid is built
-(``flow/scan_replace.tcl``), 6,950 scan flops in run 32, with the scan
+(``flow/scan_replace.tcl``), 6,958 scan flops in run 33, with the scan
 enable pins on the ``scan_en`` pad's net, which is later built as a planned
 tree (Reset distribution above). The 16 scan output buffers
 ``u_core/u_scan_out_k`` are the chains' fixed ends, and ``flow/keep_cells.tcl``
@@ -1129,10 +1135,10 @@ extracted layout (``flow/eco_output_enables.tcl``). These were found in runs
 7 to 9 and 11 to 12 (``runs/003-output-and-shift-hold.rst``,
 ``runs/004-packer-fix-and-scan-hold.rst``). Scan enable pins take their delay
 at the root of the planned scan_en tree instead (three delay cells in run
-32), and the ECO stage leaves the tree alone. Run 32 has 70 delay cells for
+33), and the ECO stage leaves the tree alone. Run 33 has 104 delay cells for
 thin scan data pins and none on the scan_en tree, which had no pin under
-0.15 ns. In run 32 shift setup has +1.290 ns at slow (+1.474 ns in run 28)
-and shift hold +0.025 ns at fast (+0.043 ns).
+0.15 ns. In run 33 shift setup has +0.814 ns at slow (+1.474 ns in run 28)
+and shift hold +0.031 ns at fast (+0.043 ns).
 
 Spare flops are not in the chains (Spare cells below).
 
@@ -1141,7 +1147,7 @@ Spare flops are not in the chains (Spare cells below).
 (named ``spare_*`` with their clock tied low), a lockup wherever a chain
 changes branch on one edge, lengths within one flop of each other, and a
 buffered ``scan_en``. ``make check-scan`` shifts a pattern through every chain
-of the routed netlist in simulation. In run 32 all 16 chains shifted with
+of the routed netlist in simulation. In run 33 all 16 chains shifted with
 their expected length.
 
 Spare cells
@@ -1192,8 +1198,8 @@ they are marked dont_touch. The stage after routing adds a gate 10 um inside
 the core in front of each data pad (I/O register columns above), so the
 step counts those 32 places as logic too.
 
-In run 32 this gave 71 clusters (54 on the lattice, 17 to cover the rest),
-where run 28 had 72:
+In run 33 this gave 72 clusters (54 on the lattice, 18 to cover the rest),
+as many as run 28 had:
 
 =================  ========  ===========
 Band               Clusters  Spare cells
@@ -1201,15 +1207,15 @@ Band               Clusters  Spare cells
 south              15        180
 playout row        5         60
 middle             30        360
-ingest row         5         60
-under the PHY      6         72
-beside the PHY     10        120
-total              71        852
+ingest row         6         72
+under the PHY      7         84
+beside the PHY     9         108
+total              72        864
 =================  ========  ===========
 
-The farthest logic cell from a spare of its kind is 217.0 um (flop) to
-235.7 um (NOR2 and AOI21) away, within 250 um for every kind. The 852 spare
-cells are 2.8% of the 30,840 logic cells that synthesis counts, with 284 tie
+The farthest logic cell from a spare of its kind is 217.2 um (flop) to
+247.3 um (OAI21) away, within 250 um for every kind. The 864 spare
+cells are 2.8% of the 30,766 logic cells that synthesis counts, with 288 tie
 cells besides, above the aim of about 2%. The logic spreads over the whole core at
 18% of its rows, so the reach needs a cluster for every 92,000 um2 or so of
 core; 2% would give about 50 clusters and leave logic some 300 um from a
