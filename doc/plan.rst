@@ -614,7 +614,7 @@ upsized reset buffers of 4feec90, so the cells and slack that
 RTL of run 24, with the planned distribution trees and the spare clusters of
 release 1.2 in its layout, run 32 the repaired RTL in that layout, and run
 33 the lock flags' reset synchronizers besides. The layout picture,
-``doc/layout.png``, is run 32's.
+``doc/layout.png``, is run 33's.
 
 ======================================  =========================  ======================  ==================
 Block                                   x                          y                       Orientation
