@@ -535,7 +535,9 @@ corrected to about 29,600 logic cells, from a synthesis of the RTL of that
 time at 128 entries (29,578 logic cells with 6,807 registers and 33 clock
 gates, plus 1,564 synthesis buffers). The synthesis of run 24 at 128 entries
 gives 30,302 logic cells with 6,903 registers and 33 clock gates, plus 1,701
-synthesis buffers. Neither padding nor cutting was done.
+synthesis buffers, and that of run 33 30,766 logic cells with 6,958
+registers, plus 1,704 synthesis buffers and tie cells. Neither padding nor
+cutting was done.
 
 Pin budgets
 ===========
