@@ -248,7 +248,7 @@ lock flags to reset synchronizers  4.57    6.10      6.92
 =================================  ======  ========  ======  ======  ========  ======
 
 The lock flag row is the worst path from the four flags under their bound.
-Each flag now goes first to reset synchronizers, those of the buffers' reset
+Each flag goes first to reset synchronizers, those of the buffers' reset
 terms and its own lock reset synchronizer in the register file
 (``u_rx_locked_hold``, ``u_tx_locked_hold``), which stands ahead of the
 plain synchronizer of ``STATUS``. Sign-off's tables keep one path for each
@@ -774,9 +774,8 @@ Run 33 also left these unchecked:
   the layout of run 24 in 4,243 s (and on that of 1.0 in run 19), with the
   1,372 markers inside black boxes where a bond pad meets its I/O cell left
   uncounted by the check. They passed on the layout of run 28 in 5,811 s
-  and on that of run 32 in 5,091 s, with the same 1,372 markers uncounted.
-  Their run on the layout of run 33 had not ended when these figures were
-  taken.
+  on that of run 32 in 5,091 s, and on that of run 33 in 5,220 s, with the
+  same 1,372 markers uncounted.
 - The antenna check could not judge the inputs of the pads and bond pads,
   whose LEF has no gate area.
 - The kit's antenna deck counts a diode for all of a net's metal once any
@@ -784,8 +783,8 @@ Run 33 also left these unchecked:
   lower metals too. ``make antenna-strict`` counts each diode only from the
   metal that joins it. On run 26's GDS (the layout of run 24) it found no
   marker in its 31 rules (56 minutes on 8 threads), nor on the GDS of run 28
-  (34 minutes), nor on the GDS of run 32 (34 minutes, 8 threads). Its run
-  on the GDS of run 33 had not ended when these figures were taken. It sees
+  (34 minutes), nor on the GDS of run 32 (34 minutes, 8 threads), nor on
+  the GDS of run 33 (36 minutes, 8 threads). It sees
   only what the GDS holds, so the PHY's own gates and diodes, which its
   views do not draw, are not judged.
 

@@ -110,7 +110,16 @@ Not checked or left open
 - The lock flags' short pulses are tested at two of the four flags
   (``RX0_LOCKED`` and ``TX_LOCKED``); lanes 1 and 2 have the same RTL by
   generate loop and are not pulsed for the interrupt.
-- ``make antenna-strict`` and ``make drc-extra`` were not run on run 33's
-  GDS.
 - The other items of ``017-rtl-repairs.rst``, Not checked or left open,
   stand unchanged.
+
+After the run, ``make antenna-strict`` on run 33's final GDS found no
+marker in its 31 rules (36 minutes on 8 threads), and ``make drc-extra``
+passed the kit's extra rules in 5,220 s, with the 1,372 markers inside black
+boxes where a bond pad meets its I/O cell not counted::
+
+    PASS  drc          3 of 3 items passed, 5220 s
+
+Both ran beside a second CI run, on 5124c97 (documents only after
+56a0d1d), which passed in 858 s; its bench check, sharing the machine with
+them, reported 55 s for the twelve runs.
