@@ -854,9 +854,12 @@ SRAM stripes             Metal5                4 um      20 um          26 mOhm/
 
 The resistances follow from the kit's sheet resistances (0.021, 0.0145, 0.135
 and 0.103 Ohm per square); the ring's is its two layers together. The ring
-(3 um offset, 8 um, 2 um, 8 um) fits the 25 um between core and pads. It joins
-the pads' own supply rails on the top metals only, since stubs on lower
-layers short the pads' signal pins.
+(2 um offset, 8 um, 5 um, 8 um) fits the 25 um between core and pads, 2 um
+clear of the pads. Its lines stand 5 um apart, the kit's space beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR, a
+recommended rule, which ``make check-top-metal2`` checks on the final GDS).
+It joins the pads' own supply rails on the top metals only, since stubs on
+lower layers short the pads' signal pins.
 
 Current
 -------

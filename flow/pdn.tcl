@@ -22,12 +22,14 @@ foreach iterm [[$block findInst $::env(PHY_INSTANCE)] getITerms] {
 }
 
 # CORE GRID
-# The ring (3 + 8 + 2 + 8 um) fits the 25 um between core and pads. It joins
-# the pads' own supply rails on the top metals only, since stubs on lower
-# layers short the pads' signal pins.
+# The ring (2 + 8 + 5 + 8 um) fits the 25 um between core and pads, 2 um clear
+# of each. Its lines are 5 um apart: the kit wants 5 um beside a TopMetal2
+# line wider than 5 um over a run of more than 50 um (TM2.bR). It joins the
+# pads' own supply rails on the top metals only, since stubs on lower layers
+# short the pads' signal pins.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 2.0 \
-  -core_offsets 3.0 -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 5.0 \
+  -core_offsets 2.0 -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_STRAP_WIDTH) \
   -pitch $::env(PDN_STRAP_PITCH) -offset 20.0 -extend_to_core_ring
