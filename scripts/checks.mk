@@ -75,6 +75,18 @@ report-pad-currents:
 	@python3 $(CHECK_SCRIPTS)/pad_currents.py --def $(EM_DEF) --lef $(CHECK_LEFS) \
 	  --currents $(EM_RUN)/ir/VDD.current.csv $(EM_RUN)/ir/VSS.current.csv
 
+# WIDE-LINE SPACE ON TOPMETAL2
+# The kit's recommended space beside a wide TopMetal2 line (TM2.bR) as its
+# design rules word it, on the final GDS (scripts/check_top_metal2.py). The
+# kit's deck runs the rule shielded and passes two wide lines 2 um apart.
+TOP_METAL2_GDS ?= $(ECO_RESULTS)/fsr_chip.gds
+
+check-top-metal2:
+	@test -n "$(PYTHON_EXE)" || { echo "FAIL PYTHON_EXE (Python with the klayout module) is not set"; exit 1; }
+	@test -f $(TOP_METAL2_GDS) || { echo "FAIL no final GDS $(TOP_METAL2_GDS)"; exit 1; }
+	@echo "layout $(TOP_METAL2_GDS)"
+	@$(PYTHON_EXE) $(CHECK_SCRIPTS)/check_top_metal2.py --gds $(TOP_METAL2_GDS) --top fsr_chip
+
 # STRICT ANTENNA CHECK
 # The kit's antenna deck with each diode counted only from the metal level
 # that joins it to the gate (scripts/antenna_strict.py), on the final GDS. It
@@ -203,13 +215,18 @@ fault-falling-read-capture:
 	  -a -f $(HANDOFF_WORK)/flat_fsr_chip_slow_1p08V_125C.tcl || $(MAKE) --no-print-directory handoff-model-slow_1p08V_125C
 	sed -i '/pin(.sdram_dq/,/^    }$$/ s/_rising;/_falling;/' $(HANDOFF_DIR)/fsr_chip_slow_1p08V_125C.lib
 
+# It adds a TopMetal2 line 2 um wide and 100 um long 3 um beside a strap of the
+# final GDS (tests/faults/top_metal2_line.py).
+fault-top-metal2:
+	$(PYTHON_EXE) tests/faults/top_metal2_line.py $(TOP_METAL2_GDS) fsr_chip
+
 # ALL
 # The routed netlist's proof against the RTL joins the checks.
-CHECKS := check-scan check-reset check-phy check-pads check-outline check-em check-figures equiv-placed
+CHECKS := check-scan check-reset check-phy check-pads check-outline check-top-metal2 check-em check-figures equiv-placed
 
 checks:
 	@failed=""; for check in $(CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; echo "all project checks pass"
 
-.PHONY: checks $(CHECKS) fault-break-chain fault-falling-read-capture report-dq report-read-window pad-tables report-floorplan report-pad-currents antenna-strict fault-antenna-strict
+.PHONY: checks $(CHECKS) fault-break-chain fault-falling-read-capture fault-top-metal2 report-dq report-read-window pad-tables report-floorplan report-pad-currents antenna-strict fault-antenna-strict

@@ -265,6 +265,13 @@ says = "capture phase 4.167 ns against 0.000"
 needs = ["build/flow/results/ihp-sg13g2/fsr_chip/eco/6_final.def", "build/flow/results/ihp-sg13g2/fsr_chip/eco/fsr_chip.gds"]
 
 [[fault]]
+name = "top_metal2_wide_space"
+build = "make fault-top-metal2"
+command = "make check-top-metal2"
+says = "FAIL TM2.bR"
+needs = ["build/flow/results/ihp-sg13g2/fsr_chip/eco/fsr_chip.gds"]
+
+[[fault]]
 name = "em_over_limit"
 build = "python3 tests/faults/scale_currents.py tests/faults/em/ir/VDD.current.csv 100"
 command = "make check-em EM_RUN=tests/faults/em EM_DEF=tests/faults/em/one_strap_layout.txt"
