@@ -52,6 +52,7 @@ Run  Commit   Stage reached   WNS (ns)   TNS (ns)    Hold      Overflow  DRC  Ce
 31   e9b3454  full sign-off   +0.453     0.0         +0.028                                017-rtl-repairs.rst
 32   cd1e852  full sign-off   +0.471     0.0         +0.025    43        0                 018-spares-reach.rst
 33   56a0d1d  full sign-off   +0.633     0.0         +0.031    104       0                 019-lock-interrupts.rst
+34   e075d67  full sign-off   +0.627     0.0         +0.031    104       0                 020-top-metal2-ring-space.rst
 ===  =======  ==============  =========  ==========  ========  ========  ===  ===========  ======================
 
 The first full sign-off run, on the layout of run 2, is recorded in
@@ -185,3 +186,8 @@ Run 33 lays out the lock interrupt repair (``019-lock-interrupts.rst``):
 ``make signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` from a clean
 clone of 56a0d1d, beside the folder of the locked limits. Its placed area
 was not read into this table.
+
+Run 34 lays out the core ring with its lines 5 um apart
+(``020-top-metal2-ring-space.rst``): ``make signoff SIGNOFF_FLAGS=--record``
+and ``make handoff`` from a clean clone of e075d67, beside the folder of the
+locked limits. Its placed area was not read into this table.
