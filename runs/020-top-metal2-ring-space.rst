@@ -119,7 +119,20 @@ Not checked or left open
   in run 33.
 - Only TopMetal2 was read for the kit's recommended rules. No other
   recommended rule of the kit was run on this GDS.
-- ``make antenna-strict`` was not run on run 34's GDS. Its last run was on
-  run 33's GDS.
 - The other items of ``019-lock-interrupts.rst``, Not checked or left open,
   stand unchanged.
+
+Extra DRC rules and strict antenna check
+========================================
+
+``make drc-extra`` ran on the GDS that ``make gds`` built in the main work
+tree from 78e0ebc, whose layout inputs are e075d67's. Its final DEF equals
+run 34's byte for byte, and its GDS differs from run 34's only in 348 date
+records of 12,865,316. The kit's extra rules passed it in 5,476 s, with the
+1,372 markers inside black boxes where a bond pad meets its I/O cell not
+counted::
+
+    PASS  drc          3 of 3 items passed, 5468 s
+
+After the run, ``make antenna-strict`` on run 34's own GDS found no marker
+in its 31 rules in 1,844 s (8 threads).
